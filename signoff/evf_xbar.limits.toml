@@ -1,0 +1,27 @@
+# Crossbar partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 38000                    # twice the planned 19,000
+
+[limits]
+ir_drop_pct = 1.0                # the partition's share of the 3% rail limit
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.025]

@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x64.v
+// Simulation model of the 256x64 single-port SRAM macro
+// ============================================================================
+module fakeram_256x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] mem [0:255];
+
+  // Read data is only defined in the cycle after a read
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out       <= 64'bx;
+    end else if (ce_in) begin
+      rd_out       <= mem[addr_in];
+    end else begin
+      rd_out       <= 64'bx;
+    end
+  end
+
+endmodule
