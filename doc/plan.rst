@@ -1,0 +1,860 @@
+================================
+Estampie-EVF slice specification
+================================
+
+Estampie-EVF is one slice of the event message fabric of a logic-simulation
+accelerator. Eight gate evaluators outside the slice send it value-change
+events. The slice expands each event into its fanout through per-evaluator
+tables, routes the fanout events through a 10x10 crossbar and stores them in
+timing wheels, which release them to the evaluators in time order. The slice
+advances its current time only when nothing is left in flight. It is built
+hierarchically in ASAP7 at 1.125 GHz (889 ps).
+
+The ports, data formats and registers are specified in the Estampie-EVF slice
+interface specification, which is the reference for verification.
+
+
+1. Function
+===========
+
+Each evaluator emits 64-bit events that carry a source net, a four-state value
+and a 32-bit timestamp. The tile that serves the evaluator looks the net up in
+its net-index table, reads up to 255 fanout entries from its fanout-list table
+and emits one fabric flit per entry, with the entry's delay added to the
+timestamp. The crossbar delivers each flit to the timing wheel of its
+destination evaluator, to the inter-slice link or to the overflow store. A
+wheel holds 32 time slots of eight events and releases the slot of the current
+time to its evaluator. Events that do not fit a slot, or lie 32 or more steps
+ahead, are kept in the overflow store and re-injected at their time.
+
+The time-advance unit (TAU) watches every register that can hold a flit. When
+the whole slice is quiet, it moves the current time to the earliest pending
+event, bounded by the time that the inter-slice link declares safe, and
+broadcasts it on ``time_now``. Tables are loaded over APB.
+
+The design has three levels. The tile is hardened once and placed four times,
+the crossbar once, as the following table shows.
+
+================  ============  ======================  ============  ======
+Level             Module        Instances               Cells         Macros
+================  ============  ======================  ============  ======
+Tile partition    ``evf_tile``  ``u_tile0`` to          20,000        8
+                                ``u_tile3``
+Crossbar          ``evf_xbar``  ``u_xbar``              19,000        0
+partition
+Top               ``evf_top``                           13,000 own    2
+================  ============  ======================  ============  ======
+
+The slice therefore places 4 x 20,000 + 19,000 + 13,000 = 112,000 cells, of
+which 52,000 are unique, and 4 x 8 + 2 = 34 SRAM macros. Evaluator k is served
+by tile k/2, lane k%2, and enters crossbar port k. Crossbar port 8 is the
+inter-slice link and port 9 the overflow store.
+
+
+2. Event formats
+================
+
+Every event and flit is 64 bits wide. Time is a 32-bit unsigned count that
+wraps. A time t is never compared directly. Its offset from the current time,
+off(t) = (t - time_now) mod 2^32, is compared instead, and an offset of 2^31 or
+more means that t is behind the current time. Minima over times are taken on
+offsets, each with a valid bit.
+
+The bit layouts of the evaluator event, the released event, the fabric flit
+(which is also the link flit) and the two table words are given in the
+interface specification, section 2. The rules below are internal to the
+fabric.
+
+* A fanout entry's delay is 1 to 255. A delay of 0 is rejected by the table
+  loader, so a flit is always at least one step ahead of the event that caused
+  it.
+* A net with a count of 0 emits nothing. Fanout-list index base + i wraps
+  modulo 512.
+* Every unit that injects a flit into the crossbar writes its port field
+  (0 to 7 a wheel, 8 the link, 9 the store). The crossbar sends port values
+  10 to 15, which no unit produces, to output 9.
+
+The following table shows which unit writes the fabric-only fields.
+
+======================  ====================================  ======  ======
+Injecting unit          Port field                            reinj   mark
+======================  ====================================  ======  ======
+Expander                8 if the slice differs, 9 if the      0       0
+                        offset is 32 to 2^31-1, else wheel
+Link receiver           9 if the offset is 32 to 2^31-1,      0       0
+                        else wheel
+Store, re-injection     wheel                                 1       0
+Store, end of phase F   wheel                                 1       1
+======================  ====================================  ======  ======
+
+A flit with mark = 1 is a marker. It carries no event, and all its fields
+other than wheel, port, reinj and mark are 0.
+
+
+3. Units
+========
+
+3.1 Tile lane
+-------------
+
+Each tile holds two lanes, one per evaluator, and one spill channel shared by
+both lanes. The units of a lane are listed in the following table.
+
+===============  =====================================  ============================
+Unit             Function                               Storage
+===============  =====================================  ============================
+Input FIFO       Skid buffer behind ``evK_in_ready``    flops, 4 entries
+Expander         Table reads, delay add, port choice,   ``fakeram7_256x34`` (net
+                 one flit per cycle                     index), ``fakeram_256x64``
+                                                        (fanout list)
+Wheel            32 slots of 8 events, slot =           two ``fakeregfile_128x64``
+                 time[4:0], ingress classification      (slots 0-15 and 16-31),
+                 and release sequence                   slot counts in flops
+Release queue    8 entries of value, gate and pin       flops
+                 (19 bits), output register
+Lane report      Busy, idle, epoch, next slot,          flops
+                 credits and late pulse to the TAU
+                 and the store
+===============  =====================================  ============================
+
+**Input FIFO.** The FIFO has four entries. ``evK_in_ready`` is a flop that is
+high when the FIFO is not full, counting a write in the same cycle, and low in
+reset.
+
+**Expander.** The expander reads the net-index word at net[8:1] and selects the
+half given by net[0]. It then reads one fanout-list word per cycle at index
+j = base + i (word j[8:1], half j[0]) and emits one flit per cycle, up to 255
+per event. The next event's net-index read overlaps the current event's last
+fanout reads, so the rate stays at one flit per cycle across event boundaries.
+At the last stage it adds the delay to the event time and chooses the port as
+section 2 gives. A flit behind the current time goes to its wheel, which
+discards and counts it. The expander issues an SRAM read only when the result
+has a register to land in, so a stall from the crossbar never loses a read. A
+table load takes the SRAM port in its cycle and delays the expander's read by
+one cycle.
+
+**Wheel ingress.** The wheel takes one flit per cycle, and its ingress never
+waits on the release side. Each flit is classified by its offset from the
+lane's current time, in this order:
+
+1. A re-injected flit (reinj = 1) goes to the release queue against a credit
+   that the wheel has given. A marker ends phase F and is not queued.
+2. A flit with an offset of 2^31 or more is discarded, and the lane's late
+   pulse is raised once.
+3. A flit with an offset of 0 (only the link can deliver one), an offset of 32
+   or more, or a full slot goes to the lane's 2-entry spill queue.
+4. Any other flit is written into slot time[4:0] at the slot's count, and the
+   count increments. Back-to-back flits to one slot are both written.
+
+The ingress ready (``xiL_ready``) is low in reset and whenever the spill queue
+could not take a flit.
+
+**Release sequence.** The wheel adopts a new time when the epoch bit from the
+TAU toggles. For the new time T it then runs three phases.
+
+1. Phase F (far). The wheel grants credits tagged phase F. The store
+   re-injects the far-class events of time T for this wheel, in write order,
+   one per credit, followed by one marker, which also takes a credit. The
+   marker ends phase F.
+2. Phase S (slot). The wheel reads slot T[4:0] in index order into the release
+   queue and clears its count.
+3. Phase B (back). The wheel grants credits tagged phase B. The store
+   re-injects the spill-class events of time T for this wheel (full-slot and
+   current-time link events), in write order, including those written during
+   the step. Phase B lasts until the next epoch.
+
+Far-class events were at least 32 steps ahead when they arrived, so they were
+emitted before any slot event of the same time for the same pin from the same
+source. Spill-class events were emitted after the slot filled. The order F, S, B therefore keeps
+the events of one time for one pin in the order in which they were emitted.
+
+The release queue sends one event per cycle to the output register, which
+drives ``evK_out``. The wheel grants at most one credit per cycle, and only
+while the free entries of the release queue exceed the outstanding credits
+plus the slot reads in flight. A credit is outstanding from its grant until a
+re-injected flit or marker uses it. At a new epoch the outstanding count
+restarts at 0, and the store drops its unused credits as well. At the marker,
+the outstanding phase F credits are abandoned, and the store ignores further
+phase F credits of that epoch.
+
+**Lane report.** Every report bit is computed from the lane's state after edge
+e and registered at edge e+1 in the tile. The fields are listed in the
+following table.
+
+=====================  =====  ==================================================
+Field                  Bits   Meaning
+=====================  =====  ==================================================
+``repL_busy``          1      The lane holds a flit or has work pending
+``repL_idle``          1      ``evL_idle`` as sampled by the tile's input flop
+``repL_epoch``         1      Epoch bit of the time that the lane has adopted
+``repL_next_valid``    1      A slot at offset 1 to 31 is not empty
+``repL_next_offset``   5      Offset of the nearest such slot, exact whenever
+                              busy is 0 in the same report
+``repL_credit``        1      One release credit for the store
+``repL_credit_phase``  1      0 for phase F, 1 for phase B
+``repL_late``          1      One flit was discarded as behind the current time
+=====================  =====  ==================================================
+
+The lane is busy while any of these hold a flit or work: the input FIFO, the
+expander stages and egress register, the ingress pipeline, the spill queue and
+the tile's spill register (both lanes report it), phase F or S unfinished, the
+release queue or output register not empty, and the two cycles after each
+``evK_out`` transfer. The last item covers an evaluator that keeps
+``evK_idle`` high for one cycle after it takes an event.
+
+**Spill channel.** The two lanes' spill queues are arbitrated round robin into
+one tile spill register with valid and ready towards the store. Flits pass
+unchanged.
+
+3.2 Crossbar
+------------
+
+The crossbar has one input queue per port, a round-robin arbiter per output and
+a registered output per port. The queue depth is the parameter ``QDEPTH`` (2 to
+4, default 3), which is the main area variable. The depth used and the cell
+count it gives are stated in the README with the synthesis run that chose them.
+Each queue entry stores its output as a one-hot vector computed from the port
+field at enqueue, so arbitration, grant and dequeue fit in one cycle. An output
+takes a new flit when its register is empty or drains in the same cycle.
+``in_ready`` is a flop that counts the entry being written, and ``busy`` is a
+flop that is high while any queue entry or output register is valid.
+
+An input requests only the output of its head flit. With uniformly random
+destinations this head-of-line limit gives about 0.62 flits per input per
+cycle, or about 4.9 per cycle over eight busy lanes.
+
+3.3 Stations
+------------
+
+A station is a two-entry elastic buffer whose ready and valid are flops. It
+takes one flit per cycle with one cycle of latency. The top places one station
+each way on every tile-to-crossbar port and one on every tile's spill channel,
+which gives 8 + 8 + 4 = 20 stations. Their data flops number
+20 x 2 x 64 = 2,560, of which 16 x 2 x 64 = 2,048 are on the crossbar paths and
+512 on the spill channels. Each tile-to-crossbar port has 64 data wires plus
+valid and ready, so 16 x 66 = 1,056 wires cross two partition boundaries
+through one station each, or 2,112 boundary crossings in all.
+
+Plain pipeline flops carry the time broadcast to the tiles (33 bits per tile),
+the lane and crossbar reports to the TAU, and the table-load bus.
+
+3.4 Overflow store
+------------------
+
+The store holds 512 events in two ``fakeram_256x64`` macros and is specified in
+section 6.
+
+3.5 Time-advance unit
+---------------------
+
+The TAU takes a snapshot of every busy report and computes the next time as
+section 5 gives. ``time_now`` and the epoch bit reset to 0.
+
+3.6 Link interface
+------------------
+
+The link interface connects crossbar port 8 to the credit-based ``xs_`` ports
+and is specified in section 7.
+
+3.7 APB bridge
+--------------
+
+The APB registers sit in the ``pclk`` domain. An access to a core-domain
+register or a table load crosses to ``clk`` through a four-phase request and
+acknowledge handshake with two-flop synchronizers in both directions. A table
+word is staged whole in APB registers and written in one SRAM write, so no
+read-modify-write is needed. The load travels on a ``clk`` bus through
+pipeline flops to the tile, where it takes the SRAM port for one cycle and the
+tile acknowledges it once the write is done. While the core domain is in reset,
+a core-domain access ends at once with PSLVERR. The register map is in the
+interface specification, section 5.
+
+
+4. Pipeline and latency
+=======================
+
+An event's first fanout must be written into its wheel within 15 cycles of its
+acceptance at the evaluator port, with no contention. The path takes 13 edges,
+as the following table counts, which leaves 2 edges for retiming of the SRAM
+read paths.
+
+====  =================================================  ========
+Edge  Stage                                              Level
+====  =================================================  ========
+0     ``evK_in`` handshake, input FIFO write             tile
+1     Net-index address captured by the SRAM             tile
+2     Net-index word registered                          tile
+3     Fanout-list address captured by the SRAM           tile
+4     Fanout entry registered                            tile
+5     Delay add and port choice, egress register         tile
+6     Station                                            top
+7     Input queue write                                  crossbar
+8     Arbitration and grant, dequeue                     crossbar
+9     Output register                                    crossbar
+10    Station                                            top
+11    Ingress register                                   tile
+12    Slot count read, write request registered          tile
+13    Wheel SRAM write                                   tile
+====  =================================================  ========
+
+Every partition output is driven by a flop and every partition input is
+captured by a flop, so each boundary crossing is a single register-to-register
+path through one top station.
+
+The path from quiescence to a new time is counted from the edge after which the
+last flit-holding register is empty (edge e) or at which an evaluator raises
+``evK_idle`` (edge i). The following table gives the stages.
+
+===================================  ==========  ==========
+Stage                                From flit   From idle
+===================================  ==========  ==========
+``evK_idle`` captured by tile flop               i+1
+Source report flop                   e+1         i+2
+Top report flop                      e+2         i+3
+TAU snapshot                         e+3         i+4
+Minimum, first stage                 e+4         i+5
+Minimum, second stage                e+5         i+6
+``time_now`` register                e+6         i+7
+===================================  ==========  ==========
+
+A new time is therefore broadcast 6 edges after the last flit leaves and
+7 edges after the last ``evK_idle`` rise, against the bound of 8. Both counts
+are part of the interface, because the testbench derives wheel writes from
+them.
+
+
+5. Time advance and quiescence
+==============================
+
+The current time advances only when the whole slice is quiet. Every register
+that can hold a valid flit reports busy, so that a flit is always held by some
+reporting register while it moves. The busy sources and their paths to the TAU
+are listed in the following table.
+
+======================================  ==============================================
+Source                                  Path to the snapshot
+======================================  ==============================================
+Lanes (all units of section 3.1)        tile report flop, top flop, snapshot
+Crossbar queues, grant and output       crossbar ``busy`` flop, top flop, snapshot
+registers
+Stations                                busy computed in the top, two delay flops,
+                                        snapshot
+Overflow store (pending write, offset   store report, two delay flops, snapshot
+0 entry, marker unsent, re-injection)
+Link rx buffer and link tx (credits     link report, two delay flops, snapshot
+outstanding while the peer is up)
+Table-load bus                          two delay flops, snapshot
+``evK_idle``                            tile input flop, then as a lane report
+``xs_safe_time``                        input flop at the edge that captures
+                                        ``xs_rx_*``, two delay flops, snapshot
+======================================  ==============================================
+
+Every report reaches the snapshot exactly 3 edges after the state it
+describes. One snapshot therefore shows every source in one earlier cycle, and
+a snapshot in which every source is quiet proves that nothing is in flight.
+``xs_safe_time`` takes the same 3 edges from the edge that captures the link's
+receive flits, so a flit received in a cycle is always seen as busy together
+with a safe time that does not yet account for it. The alignment costs the top
+one flop per lane report bit (8 x 12 = 96), one for the crossbar's busy, two
+for each busy source that the top computes, and 3 x 32 = 96 for
+``xs_safe_time``.
+
+Each lane and the store report the epoch bit of the time that they have
+adopted. The epoch toggles with each broadcast, and the TAU ignores any report
+whose epoch is not the current one, so a report from before the last broadcast
+can never start another step.
+
+The TAU decides that the slice is quiet when every snapshot source is not busy,
+every lane's idle is 1, every lane's epoch and the store's epoch equal the
+current epoch, and the store has not overflowed. Its candidates are the lanes'
+next offsets, the store's earliest offset and the safe offset
+s = (``xs_safe_time`` - ``time_now``) mod 2^32, where s of 2^31 or more counts
+as 0. When the slice is quiet and at least one event candidate is valid, the
+TAU computes m, the minimum of the valid event offsets, and the new offset
+min(m, s). If the new offset is greater than 0, it broadcasts
+``time_now`` + offset and toggles the epoch. With no valid event candidate the
+time stays. After a broadcast the TAU takes no further decision until every
+epoch matches again.
+
+``xs_safe_time`` is the earliest time that a flit not yet received on ``xs_rx``
+can carry. The link transmitter reports busy until every credit has returned,
+so a slice never advances while its own link flits are on the way, and a peer
+can take this slice's ``time_now`` plus the least link delay as its safe time.
+The integration notes give the derivation.
+
+
+6. Overflow store
+=================
+
+The store holds 512 events in two ``fakeram_256x64`` macros. It has five
+writers, each with valid and ready: the far writer (crossbar output 9) and the
+four tile spill channels (through their stations). Far writes are stored as
+far class and spill writes as spill class.
+
+The store performs up to two writes per cycle, one per macro, ahead of its own
+reads. It stalls a writer for bandwidth only, never for occupancy, and a write
+waits on nothing downstream. Arbitration among the writers is free, but each
+writer's own order is kept. With unit delays the slot at now+1 fills, and all
+five writers can offer an event in one cycle. The store then holds the writers
+to two writes a cycle, and the back-pressure reaches the spill queues and the
+crossbar, but no event is discarded while an entry is free.
+
+The store keeps the events of each wheel in write order. Once an event is
+stored, its slice (4 bits), port (4), reinj (1) and mark (1) fields are no
+longer needed, so 10 bits are free for the class bit and a 9-bit link to the
+next of 512 entries. Whether the store uses per-wheel lists in these bits is the
+store's own design.
+
+At each new time T the store serves every wheel's phase F and phase B as
+section 3.1 gives. It counts per-wheel credits for each phase, only from credit
+pulses whose epoch is the current one, clears all counters at a new epoch, and
+ignores phase F credits after it has sent the wheel's marker. Re-injected flits
+carry reinj = 1, mark = 0 and port = wheel.
+
+The store reports busy while it holds an entry of offset 0, any wheel's marker
+for the current epoch is unsent, a write is pending or a re-injection is in
+flight. Whenever it reports quiet, its earliest offset is the exact minimum
+over all entries.
+
+When all 512 entries are full, an arriving event is discarded and counted in
+``DROP_COUNT``, the sticky overflow status is set, and the TAU stops advancing
+until a core reset. An event is never discarded while an entry is free. For
+scale, three lanes that expand a 255-fanout net to one wheel at one delay
+produce 3 x 255 - 8 = 757 spills against 512 entries.
+
+
+7. Inter-slice link
+===================
+
+The link joins this slice to one peer slice in both directions. Flits move on
+``xs_tx_*`` and ``xs_rx_*`` with one credit per receive-buffer entry. Each
+side drives ``xs_rx_up``, a flop that is 0 while its core is in reset and 1
+after, and reads the peer's as ``xs_tx_up``.
+
+**Transmitter.** The transmitter takes flits from crossbar output 8. Its credit
+count runs from 0 to 8, resets to 0, is cleared while ``xs_tx_up`` is 0, gains
+one for every cycle with ``xs_tx_credit`` = 1 while ``xs_tx_up`` is 1, and
+loses one for every flit sent. It sends only while the count is above 0 and
+``xs_tx_up`` is 1. It reports busy while ``xs_tx_up`` is 1 and the count is
+below 8. When ``xs_tx_up`` falls while the count is below 8, flits in flight
+may have been lost, and the sticky link-lost status is set.
+
+**Receiver.** Received flits are captured by input flops into an 8-entry
+buffer. A flit whose slice field differs from ``SLICE`` is discarded and
+counted in ``MISROUTE_COUNT``, and its credit is returned as if it had drained.
+Every other flit is injected on crossbar input 8 with its port rewritten as
+section 2 gives and reinj and mark cleared. The receiver reports busy while its
+buffer holds a flit.
+
+**Reset handshake.** The receiver returns no credit while its own core is in
+reset or while ``xs_tx_up`` is 0. At link-up (the first cycle with ``xs_tx_up``
+= 1 after its reset or after ``xs_tx_up`` was 0), it returns one credit per
+free buffer entry, then one for each entry that drains while ``xs_tx_up`` is 1,
+at most one per cycle. The peer's transmitter thus regains exactly 8 credits
+after a reset of either side, and flits that were already buffered are
+delivered and credited normally. Flits in flight towards a slice that enters
+reset are lost, and the sending side's link-lost status says so.
+
+The link keeps one flit per cycle while the credit loop, from a flit leaving
+``xs_tx_data`` to its credit being counted again, is at most 8 cycles. Each
+register stage added on the ``xs_`` wires between slices lengthens the loop by
+one cycle.
+
+
+8. APB registers
+================
+
+The APB port is an APB3 slave on ``pclk`` with a 12-bit byte address and
+32-bit registers. ID and the table staging registers (``TBL_ADDR``,
+``TBL_DATA0``, ``TBL_DATA1``) are in the ``pclk`` domain and answer without
+wait states. ``SLICE``, ``TIME``, ``STATUS``, the three counters and
+``TBL_LOAD`` are core-domain and take the handshake of section 3.7, with wait
+states. A write to ``TBL_LOAD`` loads the staged word into the addressed table
+and completes once the tile has written it. Counters saturate, and counters and
+sticky bits clear only on a core reset. The register map, the field layouts and
+the outcome of every conflict are given in the interface specification,
+sections 5 and 6.
+
+
+9. Resets
+=========
+
+``rst_n`` (core) and ``presetn`` (APB) are active low. Each is synchronized
+inside the top by two flops in its own clock domain and is applied and removed
+synchronously. The shortest legal pulse of either is 4 cycles of its own clock,
+which lets the synchronizer capture it and every register, including those
+behind clock gates, see at least 3 cycles of reset. Each clock gate's enable is
+ORed with its domain's synchronized reset for the same reason.
+
+The top drives each partition's ``rst_n`` from a flop of the core reset
+pipeline, and the partition registers it once more. The top delays its own copy
+to match, so every core register of the slice is in reset in the same cycles,
+give or take one. No port accepts a transfer while the logic behind it is in
+reset, because every ready and every valid output is low in reset.
+
+The effect of each reset applied alone is given in the following table.
+
+==================================  ===============================  =================================
+Item                                ``rst_n`` alone                  ``presetn`` alone
+==================================  ===============================  =================================
+Core logic, wheels, store, link,    return to reset (time 0, epoch   continue
+TAU                                 0, wheels and store empty)
+Core registers (``SLICE``,          return to reset                  kept
+counters, sticky status)
+SRAM table contents                 kept                             kept
+APB registers (``TBL_ADDR``,        kept                             return to reset
+``TBL_DATA0``, ``TBL_DATA1``)
+APB bridge, ``pclk`` side           continues                        returns to reset
+APB access to a core register       ends with PSLVERR                wait states until the bridge
+                                                                     leaves reset, then normal
+``xs_rx_up``                        0 until the core leaves reset    unchanged
+==================================  ===============================  =================================
+
+A core reset of any legal length is seen by the bridge, although 4 cycles of
+``clk`` (3.6 ns) are shorter than one ``pclk`` cycle. The core side keeps its
+reset indication set until the ``pclk`` side has taken it, so an access in
+progress when a core reset begins ends with PSLVERR as well. Because the
+indication crosses in both directions, the ``pclk`` side sees the core out of
+reset up to 8 ``pclk`` cycles after ``rst_n`` rises. The exact outcome of each
+case is given in the interface specification, section 6.
+
+``apb_pready`` is low while the bridge's synchronized reset is asserted, so an
+access that starts in the first ``pclk`` cycle after ``presetn`` rises is held
+in wait states until the bridge leaves reset and then completes normally. The
+core side ignores a request until it has seen the request line low once after a
+core reset, so a handshake cut off by either reset never completes twice.
+
+``SLICE`` resets to 0 and must be written again after every core reset,
+before traffic starts.
+
+
+10. Clocks and clock latency targets
+====================================
+
+The slice has two clocks, listed in the following table.
+
+=========  ===========================  ===============================  ==========
+Clock      Mode ``func``                Mode ``shift``                   Relation
+=========  ===========================  ===============================  ==========
+``clk``    889 ps (1.125 GHz)           10 ns
+``pclk``   10 ns                        10 ns                            asynchronous
+=========  ===========================  ===============================  ==========
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, each with 5% OCV,
+25 ps of setup uncertainty and 8 ps of hold uncertainty.
+
+10.1 Clock distribution
+-----------------------
+
+``clk`` enters at the south centre. A top-level trunk runs north to the die
+centre and branches to the five partition clock pins, which sit on the
+partitions' inner edges. The tiles' clock pins are at the end of their inner
+edges next to the die's horizontal midline, and the crossbar's is on its south
+edge. The longest branch runs about 84 um north and 43 um east or west to a
+tile, about 127 um in all, and the crossbar's is the shortest. The top balances
+every branch, and the tree of its own registers, to one common mean arrival. SRAM clock pins (``clk``, ``rclk``,
+``wclk``) hang on the register tree of their level, never on a separate macro
+tree.
+
+The latency budget of the slice at SS is given in the following table.
+
+================================================  ================  ============
+Item                                              Target            Limit
+================================================  ================  ============
+Trunk, ``clk`` port to a partition clock pin      180 ps
+Partition insertion, clock pin to every flop      300 ps, window
+and SRAM clock pin                                plus or minus 40
+Branch balance, each partition's mean             480 ps, plus or
+                                                  minus 10
+Flat insertion, port to every sink                480 to 530 ps     540 budget,
+                                                                    595 cap
+Skew inside a partition                           80 ps             80 ps
+Flat skew                                         100 ps            100 ps
+Port registers against their level's mean         20 ps
+================================================  ================  ============
+
+The numbers follow from the limits. The 80 ps partition skew limit gives each
+partition a window of plus or minus 40 ps around its own mean. A flat skew of
+100 ps then leaves plus or minus 10 ps for the balance of the partition means.
+With a partition target of 300 ps and a trunk of 180 ps, every sink lies in
+480 plus or minus 50 ps. The worst sink at 530 ps is 10 ps inside the 540 ps
+budget and 65 ps under the 595 ps cap, and a 5% late derate on it (27 ps)
+still leaves 38 ps. The partition latency target is therefore 300 ps and the
+trunk target 180 ps, and the slice's latency target for the integrator is
+480 ps, with 540 ps as its budget.
+
+10.2 Port budgets
+-----------------
+
+Port budgets count from the mean clock arrival at the port registers, because
+the evaluators and the link are clocked from the same chip tree, balanced to
+this slice's insertion. The budgets at the top ports are given in the
+following table, as outside delay against the clock period.
+
+=========================  ============  ========  ================
+Ports                      Input delay   Output    Share of period
+                                         delay
+=========================  ============  ========  ================
+``evK_*``                  356 ps        356 ps    40%
+``time_now``                             356 ps    40%
+``xs_*``                   445 ps        445 ps    50%
+``apb_*``                  4 ns          4 ns      40% of 10 ns
+Other ports, and all       40%           40%       40%
+ports in mode ``shift``
+=========================  ============  ========  ================
+
+Every partition port is a flop, and every crossing between a partition and the
+top is one register-to-register path. Of the 889 ps period, 25 ps go to
+uncertainty, leaving 864 ps. The kit's SS Liberty gives a light-loaded
+``DFFHQNx1`` about 55 to 85 ps from clock to output and about 10 to 35 ps of
+setup, so a crossing needs little more than its wire. Each partition port is
+given 40% of the period outside the partition, as the following table shows.
+
+==============================  ===============  ===============  ==============
+Partition ports                 Outside delay    Inside budget    Note
+==============================  ===============  ===============  ==============
+Tile ``evL_*``                  356 ps in and    508 ps           meet the top's
+                                out                               evaluator ports
+All other tile ports            356 ps in and    508 ps           stations,
+                                out                               reports, time,
+                                                                  table load
+All crossbar ports              356 ps in and    508 ps           stations, link,
+                                out                               store
+==============================  ===============  ===============  ==============
+
+The inside budget is 864 - 356 = 508 ps. It covers the port register's clock to
+output and its wire to the pin, or the wire from the pin to the port register
+and its setup. Where a tile's evaluator ports meet the top's ports, the top adds
+only the wire from the die edge to the tile pin, so the tile takes the top's
+356 ps unchanged. At the top, the 356 ps outside share covers the channel wire
+(at most 12 um) and the station's setup. The residual difference between the
+partition and top mean arrivals (at most 20 ps each way) comes out of the
+slack on both sides. The numbers that the flow uses are in the constraints of
+each level and mode.
+
+10.3 Hold
+---------
+
+Hold on the tile to station and station to crossbar paths is checked at FF with
+8 ps of uncertainty and fixed with buffers on the top's station inputs. The
+fakeram inputs need about 50 ps of hold at every corner. Hold buffers stay
+under 8% of the cell area at each level.
+
+
+11. Scan
+========
+
+Scan is full scan with muxed-D flops. ASAP7's scan flop ``SDFHx1`` has only a
+QN output, so every stage inverts and a bit leaves a chain inverted when the
+chain has an odd number of flops. Resets are synchronous, since no scan flop
+has an asynchronous reset. Clock gates are integrated gates whose test enable
+is ``scan_en``, and each gate's enable is ORed with its domain's synchronized
+reset.
+
+Chains never cross a partition or a clock domain, and none ends on the first
+stage of a synchronizer. The 25 chains are assigned as the following table
+shows.
+
+===========  =========================  ========
+Chains       Owner                      Clock
+===========  =========================  ========
+0 to 15      tile t: chains 4t to 4t+3  ``clk``
+16 to 19     crossbar                   ``clk``
+20 to 23     top                        ``clk``
+24           top                        ``pclk``
+===========  =========================  ========
+
+Every partition has ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` in its
+RTL, with ``scan_out`` tied to 0 until the flow stitches the chains. The top
+brings all 25 chains to ``scan_in[24:0]`` and ``scan_out[24:0]``. In mode
+``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1.
+
+
+12. Floorplan
+=============
+
+The die is a rectangle of about 2:1. Tiles sit in pairs on the west and east,
+the crossbar is the centre column, the overflow store SRAMs, the TAU and the
+link interface sit north of it, and the APB bridge and the clock entry south
+of it. The tiles are placed as ``u_tile0`` north-west in R0, ``u_tile1``
+south-west in MX, ``u_tile2`` north-east in MY and ``u_tile3`` south-east in
+R180. Channels between partitions are at most 12 um wide and hold the
+stations.
+
+12.1 Outline
+------------
+
+Partition outlines are multiples of the M2 to M7 track pitches and of two
+rows, so that mirrored copies keep their pins on the top's tracks. Widths are
+multiples of 0.576 um (the M3, M5 and M7 pitches of 0.036, 0.048 and
+0.064 um). Heights are multiples of 8.64 um (the M2, M4 and M6 pitches of
+0.036, 0.048 and 0.064 um and two 0.27 um rows). Every level keeps a core
+inset of 1.08 um inside its outline. The resulting sizes are given in the
+following table.
+
+=====================  ==================  ======================================
+Region                 Size (um)           Derivation
+=====================  ==================  ======================================
+Tile                   127.872 x 77.76     222 x 0.576 by 9 x 8.64
+Crossbar               63.936 x 86.40      111 x 0.576 by 10 x 8.64
+North top region       63.936 x about 50   store SRAMs, TAU, link
+South top region       63.936 x about 30   APB bridge, table-load sequencer,
+                                           clock entry
+Die                    343.872 x 168.48    tiles, crossbar, two 11.016 um
+                                           channels and the 1.08 um inset
+                                           across, two tile rows, a 10.8 um
+                                           channel and the inset up
+=====================  ==================  ======================================
+
+Across, 2 x 1.08 + 2 x 127.872 + 63.936 + 2 x 11.016 = 343.872 um, and up,
+2 x 1.08 + 2 x 77.76 + 10.8 = 168.48 um, so both channels stay under 12 um.
+The centre column holds 86.40 um of crossbar in the 166.32 um core height,
+which leaves 79.92 um for the north and south regions. The die area is about
+57,900 um2.
+
+12.2 Tile
+---------
+
+Each tile holds eight macros, whose sizes from the kit's LEF are listed in the
+following table.
+
+========================  ====  =============  ==========  ===========
+Macro                     Per   Size (um)      Area (um2)  Total (um2)
+                          tile
+========================  ====  =============  ==========  ===========
+``fakeram7_256x34``       2     8.93 x 42.0    375.06      750.12
+``fakeram_256x64``        2     16.72 x 42.0   702.24      1,404.48
+``fakeregfile_128x64``    4     8.36 x 33.6    280.90      1,123.58
+Total                     8                                3,278.18
+========================  ====  =============  ==========  ===========
+
+Utilization counts cells, taps and macros over the core area, as the sign-off
+does. The tile's core is 125.712 x 75.60 = 9,504 um2, so 52% is 4,942 um2, of
+which the macros take 3,278 um2. That leaves 1,664 um2 for standard cells and
+taps, about 0.08 um2 for each of the 20,000 cells. The synthesized cell area
+decides the figure, and it is given in the README with the run that measured
+it.
+
+The macros stand upright in one row along the die edge (north for
+``u_tile0``). Every fakeram has all its pins on one edge in M4, so the macros
+form four pairs of one macro in MY and one in R0 whose pin edges face a shared
+channel, and the backs of neighbouring pairs face each other. From west to
+east the pairs are lane 0's tables, lane 0's wheel, lane 1's wheel and lane
+1's tables. The table channels are 6.0 um and the wheel channels 8.0 um wide,
+with 2.16 um between backs. The row is then
+84.74 + 2 x 6.0 + 2 x 8.0 + 3 x 2.16 = 119.2 um wide, of the 125.7 um core
+width. The logic fills the pin channels and the band of
+75.60 - 42.0 = 33.6 um between the row and the midline side of the tile.
+
+The tile's pins are placed as the following table shows (for ``u_tile0`` in
+R0).
+
+=======================  ============================================  =====
+Edge                     Pins                                          Count
+=======================  ============================================  =====
+Die side (west), level   ``ev0_*``, ``ev1_*``                          266
+with the logic band
+Inner (east), from the   ``clk``, ``rst_n``, crossbar in and out,      about
+end next to the die's    spill, reports, time, slice id, table load,   480
+midline                  scan
+=======================  ============================================  =====
+
+At two M4 tracks (0.096 um) per pin, the inner-edge pins span about 46 um from
+the tile's south end, and the evaluator pins about 26 um.
+
+12.3 Crossbar and top regions
+-----------------------------
+
+The crossbar's core is 61.776 x 84.24 = 5,204 um2. It is wire bound, so it is
+placed at 50% utilization, which gives 2,602 um2 of standard cells, about
+0.14 um2 for each of its 19,000 cells. Tiles 0 and 1 connect on its west edge
+and tiles 2 and 3 on its east edge (528 pins each), those of the north tiles
+above its middle and those of the south tiles below it. The link and store
+ports and the busy report are on its north edge (265 pins), and the clock,
+reset and scan pins on its south edge, nearest the clock entry.
+
+The north region holds the two store SRAMs with their pin edges facing each
+other across the region, with the TAU, the link interface and the store control
+between them. The south region holds the APB bridge, the table-load sequencer,
+the reset synchronizers and the clock entry.
+
+The top's pins are placed as the following table shows.
+
+==================  ============================================  ======
+Edge                Pins                                          Count
+==================  ============================================  ======
+West, beside each   ``ev0_*`` to ``ev3_*``                        532
+tile
+East, beside each   ``ev4_*`` to ``ev7_*``                        532
+tile
+North, centre       ``xs_*``, ``time_now``                        198
+South, centre       ``apb_*``, ``pclk``, ``presetn``, ``clk``,    136
+                    ``rst_n``, ``scan_*``
+==================  ============================================  ======
+
+12.4 Routing layers
+-------------------
+
+Partitions route M1 to M6 and keep a third of their M6 tracks free, as blocked
+bands in their own routing, for the top's buses and clock trunk passing
+overhead. The bands are 2.88 um high, one centred in every 8.64 um of height,
+so mirrored copies offer the same bands. M6 runs horizontally at a 0.064 um
+pitch, so a tile keeps 405 of its 1,215 M6 tracks free and the crossbar 450 of
+its 1,350. The top routes M1 to M7, and M8 and M9 carry power.
+
+
+13. Power grid and IR drop
+==========================
+
+The slice has one supply, VDD and VSS. Partitions have M1 and M2 followpins, M5
+and M6 straps, and their supply pins on M6. The top has followpins in its own
+rows, M5 and M6 straps in its regions, M7 only as via landings, and an M8 and
+M9 mesh fed at the bump sites.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. The split is given in the following table, with millivolts at
+the 0.70 V typical supply.
+
+=========  =====  =====
+Level      Share  mV
+=========  =====  =====
+Partition  1.0%   7
+Top        2.0%   14
+Total      3.0%   21
+=========  =====  =====
+
+Macro power is taken as 2.0 mW per ``fakeram_256x64``, 1.2 mW per
+``fakeram7_256x34`` and 1.5 mW per ``fakeregfile_128x64``. A tile's macros
+thus draw 2 x 1.2 + 2 x 2.0 + 4 x 1.5 = 12.4 mW, the top's 4.0 mW and the slice's
+53.6 mW. The kit's SRAMs are abstract models, so these powers and the drop
+computed from them are estimates.
+
+
+14. Throughput and wheel capacity
+=================================
+
+Each wheel accepts one flit per cycle. Over eight busy lanes with uniformly
+random destination wheels, the crossbar's head-of-line limit gives about 4.9
+flits per cycle, above the required 4. This is the fabric rate while events are
+being expanded, and it is what the throughput figure measures.
+
+Over many time steps the rate is lower, because a step releases at most 8
+events per wheel from its slot. The shortest step is counted in the following
+table, for a step in which every wheel releases a full slot and has no far
+events.
+
+======================================================  ========
+Part of a step                                          Cycles
+======================================================  ========
+Last ``evK_idle`` rise to the new ``time_now``          7
+``time_now`` to the tile's adopted time                 2
+Phase F, credit to the store and marker back            about 10
+Phase S, slot read into the release queue               about 3
+Release of 8 events, one per cycle                      8
+======================================================  ========
+
+By this count a step takes about 30 cycles, and it never takes fewer than
+about 25. Eight wheels that release 64 events every 25 to 30 cycles give a
+per-step capacity of about 2 to 3 events per cycle (2.1 to 2.6) over a long
+multi-step run. With time held, the 2,048 wheel entries and 512 store entries
+fill in about 520 cycles at the full fabric rate.
