@@ -1,0 +1,72 @@
+// ============================================================================
+// evf_store_free.sv
+// Free-entry bitmaps and entry count of the store
+// ============================================================================
+module evf_store_free (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [3:0]      take,
+  input  logic            release_valid,
+  input  logic [8:0]      release_addr,
+  output logic [3:0]      cand_valid,
+  output logic [3:0][6:0] cand_index,
+  output logic [9:0]      used,
+  output logic            full
+);
+
+  // The 512 entries form four quarters of 128 (quarter = address [8:7]), each
+  // with its own bitmap and one allocation candidate.
+  logic [3:0][127:0] free_map;
+  logic [2:0]        take_count;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    evf_store_quarter u_quarter (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .take          (take[q]),
+      .release_valid (release_valid && release_addr[8:7] == 2'(q)),
+      .release_index (release_addr[6:0]),
+      .cand_valid    (cand_valid[q]),
+      .cand_index    (cand_index[q]),
+      .free_map      (free_map[q])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entry count
+  // ---------------------------------------------------------------------------
+  assign take_count = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+    end else begin
+      used <= used + 10'(take_count) - 10'(release_valid);
+    end
+  end
+
+  assign full = used[9];
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  logic [511:0] free_all;
+  logic [9:0]   free_count;
+
+  assign free_all = free_map;
+
+  always_comb begin
+    free_count = '0;
+    for (int i = 0; i < 512; i++) begin
+      free_count = free_count + 10'(free_all[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (11'(used) + 11'(free_count) == 11'd512);
+      assert (used <= 10'd512);
+    end
+  end
+
+endmodule

@@ -1,0 +1,87 @@
+// ============================================================================
+// evf_store_quarter.sv
+// Free bitmap and allocation candidate of 128 entries
+// ============================================================================
+module evf_store_quarter (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         take,
+  input  logic         release_valid,
+  input  logic [6:0]   release_index,
+  output logic         cand_valid,
+  output logic [6:0]   cand_index,
+  output logic [127:0] free_map
+);
+
+  // A new candidate is searched in the bitmap minus the current candidate,
+  // so the search never waits for the grant of the same cycle. An entry
+  // released in a cycle becomes a candidate one cycle later.
+
+  localparam int ENTRIES = 128;
+
+  function automatic logic [7:0] find_first(input logic [ENTRIES-1:0] bits);
+    logic [ENTRIES-1:0]      valid;
+    logic [ENTRIES-1:0][6:0] index;
+    valid = bits;
+    index = '0;
+    for (int level = 0; level < 7; level++) begin
+      for (int i = 0; i < (ENTRIES >> (level + 1)); i++) begin
+        index[i] = valid[2*i] ? index[2*i] : (index[2*i+1] | 7'(1 << level));
+        valid[i] = valid[2*i] | valid[2*i+1];
+      end
+    end
+    return {valid[0], index[0]};
+  endfunction
+
+  logic [ENTRIES-1:0] cand_mask;
+  logic [ENTRIES-1:0] taken_mask;
+  logic [ENTRIES-1:0] released_mask;
+  logic [7:0]         search;
+  logic               replace;
+
+  // ---------------------------------------------------------------------------
+  // Candidate search
+  // ---------------------------------------------------------------------------
+  assign cand_mask     = ENTRIES'(cand_valid) << cand_index;
+  assign taken_mask    = take ? cand_mask : '0;
+  assign released_mask = ENTRIES'(release_valid) << release_index;
+  assign search        = find_first(free_map & ~cand_mask);
+  assign replace       = take | ~cand_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_valid <= 1'b0;
+    end else if (replace) begin
+      cand_valid <= search[7];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replace) begin
+      cand_index <= search[6:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bitmap
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+    end else begin
+      free_map <= (free_map & ~taken_mask) | released_mask;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!take || (cand_valid && (free_map & cand_mask) != '0));
+      assert (!cand_valid || (free_map & cand_mask) != '0);
+      assert (!release_valid || (free_map & released_mask) == '0);
+    end
+  end
+
+endmodule
