@@ -1,0 +1,110 @@
+// ============================================================================
+// evf_input_fifo.sv
+// Four-entry evaluator input FIFO with registered ready
+// ============================================================================
+module evf_input_fifo #(
+  parameter int W = 43
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ready_rst_n,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [W-1:0] in_data,
+  output logic         out_valid,
+  input  logic         out_pop,
+  output logic [W-1:0] out_data,
+  output logic         busy
+);
+
+  localparam int DEPTH = 4;
+
+  logic [DEPTH-1:0][W-1:0] entry_data;
+  logic [DEPTH-1:0]        entry_clock;
+  logic [1:0]              write_pointer;
+  logic [1:0]              read_pointer;
+  logic [2:0]              count;
+  logic [2:0]              count_next;
+  logic                    ready_q;
+  logic                    push;
+  logic                    pop;
+
+  assign push = in_valid & ready_q;
+  assign pop  = out_pop & out_valid;
+
+  // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [W-1:0] data_q;
+
+    evf_clock_gate u_gate (
+      .clk     (clk),
+      .en      (push & (write_pointer == 2'(e))),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .gclk    (entry_clock[e])
+    );
+
+    always_ff @(posedge entry_clock[e]) begin
+      data_q <= in_data;
+    end
+
+    assign entry_data[e] = data_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pointers and count
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 3'd1;
+    end else if (pop && !push) begin
+      count_next = count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count_next;
+    end
+  end
+
+  // Ready takes the reset one cycle ahead of the entries, so it is already
+  // low in the first cycle that the FIFO spends in reset. A pop always
+  // leaves room, so it enters last.
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= pop | ((count + 3'(push)) != 3'(DEPTH));
+    end
+  end
+
+  assign in_ready  = ready_q;
+  assign out_valid = (count != 3'd0);
+  assign out_data  = entry_data[read_pointer];
+  assign busy      = out_valid;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && count == 3'(DEPTH)));
+    end
+  end
+
+endmodule
