@@ -1,0 +1,79 @@
+# ============================================================================
+# Makefile
+# Build, check and sign off the Estampie-EVF slice
+# ============================================================================
+
+SHELL     := /bin/bash
+THREADS   ?= 4
+LEVELS    := evf_tile evf_xbar evf_top
+PARTS     := evf_tile evf_xbar
+FLOW      := $(MAKE) -f flow/flow.mk THREADS=$(THREADS)
+SIGNOFF   := signoff run -j $(THREADS)
+
+RTL_COMMON := rtl/common/evf_pkg.sv $(filter-out rtl/common/evf_pkg.sv,$(wildcard rtl/common/*.sv))
+RTL_TILE   := $(wildcard rtl/tile/*.sv)
+RTL_XBAR   := $(wildcard rtl/xbar/*.sv)
+RTL_TOP    := $(wildcard rtl/top/*.sv)
+RTL_ALL    := $(RTL_COMMON) $(RTL_TILE) $(RTL_XBAR) $(RTL_TOP)
+MODELS     := $(wildcard tb/models/*.v)
+
+.PHONY: all lint model bench mutants coverage ci early synth place route final views signoff clean \
+        $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Source checks
+# ----------------------------------------------------------------------------
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module evf_top $(RTL_ALL) $(MODELS)
+
+model:
+	$(MAKE) -C model
+
+bench:
+	$(SIGNOFF) signoff/evf_top.toml --only lock,design,bench --out build/signoff/evf_top.bench
+
+mutants:
+	$(SIGNOFF) signoff/evf_top.toml --only mutants --out build/signoff/evf_top.mutants
+
+coverage:
+	$(SIGNOFF) signoff/evf_top.toml --only coverage --out build/signoff/evf_top.coverage
+
+# ----------------------------------------------------------------------------
+# Implementation, one level at a time
+# ----------------------------------------------------------------------------
+synth-%:
+	$(FLOW) LEVEL=$* synth
+
+place-%:
+	$(FLOW) LEVEL=$* place
+
+views-%:
+	$(FLOW) LEVEL=$* views
+
+check-floorplan-%:
+	$(FLOW) LEVEL=$* check
+
+synth: $(addprefix synth-,$(LEVELS))
+
+place: $(addprefix place-,$(LEVELS))
+
+evf_top_views: $(addprefix views-,$(PARTS))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+early:
+	$(SIGNOFF) signoff/evf_tile.toml --early build/evf_tile/3_place.odb --out build/signoff/evf_tile.early
+	$(SIGNOFF) signoff/evf_xbar.toml --early build/evf_xbar/1_synth.v --out build/signoff/evf_xbar.early
+	$(SIGNOFF) signoff/evf_top.toml --early build/evf_top/1_synth.v --out build/signoff/evf_top.early
+
+signoff-%:
+	$(SIGNOFF) signoff/$*.toml --out build/signoff/$*
+
+clean:
+	rm -rf build/*
+
+ci:
+	THREADS=8 scripts/ci.sh

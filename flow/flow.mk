@@ -1,0 +1,106 @@
+# ============================================================================
+# flow.mk
+# Stage rules of the implementation flow for one level
+# ============================================================================
+
+# Called from the project's root: make -f flow/flow.mk LEVEL=evf_tile place
+SHELL     := /bin/bash
+LEVEL     ?= evf_tile
+THREADS   ?= 4
+BUILD     ?= build/$(LEVEL)
+LOGS      := $(BUILD)/logs
+YOSYS     ?= yosys
+OPENROAD  ?= openroad
+TIME      := /usr/bin/time -f "stage %C: %e s, %M kB"
+
+export LEVEL THREADS
+export BUILD_DIR := $(BUILD)
+
+.PHONY: synth floorplan pdn place views check clean FORCE
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+RTL_COMMON := rtl/common/evf_pkg.sv $(filter-out rtl/common/evf_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_evf_tile := $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv))
+RTL_evf_xbar := $(RTL_COMMON) $(sort $(wildcard rtl/xbar/*.sv))
+RTL_evf_top  := $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv rtl/xbar/*.sv rtl/top/*.sv))
+export RTL_FILES := $(RTL_$(LEVEL))
+
+SDC         := constraints/$(LEVEL).sdc
+SESSION     := flow/platform.tcl flow/levels.tcl flow/session.tcl
+PARTITIONS  := evf_tile evf_xbar
+
+# The top reads the placed partitions' abstracts and timing models
+VIEWS_evf_top := $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef \
+                   $(foreach corner,slow typical fast,build/$(part)/views/$(part)_$(corner).lib))
+VIEWS := $(VIEWS_$(LEVEL))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of one of its inputs changes. Each stamp
+# holds the hashes of the stage's inputs and is rewritten only when they
+# differ, so its date moves only with the content.
+define stamp
+$(BUILD)/stamps/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D) $(LOGS) $(BUILD)/reports
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/levels.tcl))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC) $(SESSION) flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/scan.tcl $(VIEWS)))
+$(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(SESSION) flow/pdn.tcl))
+$(eval $(call stamp,place,$(BUILD)/2_2_pdn.odb $(SDC) $(SESSION) flow/place.tcl flow/scan.tcl))
+$(eval $(call stamp,views,$(BUILD)/3_place.odb $(SDC) $(SESSION) flow/views.tcl))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+place: $(BUILD)/3_place.odb
+views: $(BUILD)/views/$(LEVEL).lef
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
+	$(TIME) $(YOSYS) -c flow/synth.tcl -l $(LOGS)/1_synth.log > /dev/null
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/floorplan.sha
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
+
+$(BUILD)/2_2_pdn.odb: $(BUILD)/stamps/pdn.sha
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/2_2_pdn.log flow/pdn.tcl > /dev/null
+
+$(BUILD)/3_place.odb: $(BUILD)/stamps/place.sha
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/3_place.log flow/place.tcl > /dev/null
+
+# Each corner's timing model is written in a session of its own, so that a
+# fast view never takes the slow clock-to-output
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views.sha
+	@mkdir -p $(@D)
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    -log $(LOGS)/4_views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
+
+# The top needs each partition placed and abstracted first
+ifeq ($(LEVEL),evf_top)
+$(VIEWS): partition-views
+	@true
+
+partition-views: FORCE
+	for part in $(PARTITIONS); do $(MAKE) -f flow/flow.mk LEVEL=$$part views || exit 1; done
+endif
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of the placed design
+# ----------------------------------------------------------------------------
+check: $(BUILD)/3_place.odb
+	$(OPENROAD) -exit -no_init -threads 1 -log $(LOGS)/check.log scripts/floorplan_check.tcl
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,73 @@
+# ============================================================================
+# pdn.tcl
+# Power grid of a partition or of the top
+# ============================================================================
+
+source flow/session.tcl
+
+read_db $build_dir/2_1_floorplan.odb
+
+# ---------------------------------------------------------------------------
+# Supplies
+# ---------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$level in $partitions} {
+    # -----------------------------------------------------------------------
+    # Partition grid
+    # -----------------------------------------------------------------------
+    # The M6 straps run in pairs between the reserved bands (2.88 to 5.76 um
+    # in every 8.64) and are the partition's supply pins.
+    define_pdn_grid -name core -voltage_domains CORE -pins M6
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.200 -pitch 8.64 -offset 6.420
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+
+    # SRAM rails on M4 meet the M5 straps above them
+    set srams [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
+    }]]
+    if {[llength $srams] > 0} {
+        define_pdn_grid -name srams -voltage_domains CORE -macro -cells $srams -halo {1.08 1.08 1.08 1.08}
+        add_pdn_connect -grid srams -layers {M4 M5}
+    }
+} else {
+    # -----------------------------------------------------------------------
+    # Top grid
+    # -----------------------------------------------------------------------
+    # The top's rows get followpins and M5 and M6 straps. M8 and M9 form the
+    # mesh, and M9 lands on the M6 straps and partition pins below through
+    # M7 and M8 vias only. The cut pitches keep V6 and V8 at the deck's
+    # spacing, which pdngen's default arrays break.
+    define_pdn_grid -name core -voltage_domains CORE -pins M9
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.200 -pitch 8.64  -offset 6.420
+    add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+    add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+    add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+    # Partition supply pins on M6 take the M9 straps passing over them
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions
+    add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.078 0.078}
+
+    # SRAM rails on M4 meet the M5 straps above them
+    define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.08 1.08 1.08 1.08}
+    add_pdn_connect -grid srams -layers {M4 M5}
+}
+
+pdngen
+
+write_stage 2_2_pdn

@@ -1,0 +1,57 @@
+# ============================================================================
+# place.tcl
+# Timing-driven placement, scan stitching and repair
+# ============================================================================
+
+source flow/session.tcl
+source flow/scan.tcl
+
+load_stage $build_dir/2_2_pdn.odb slow
+set reports $build_dir/reports
+
+# ---------------------------------------------------------------------------
+# Global placement
+# ---------------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -skip_io -density 0.62 -pad_left 1 -pad_right 1
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+# Partitions: chains 0 to 3 on clk. Top: its own chains 20 to 23 on clk and
+# 24 on pclk, beside the 20 chains that pass through the partitions.
+if {$level in $partitions} {
+    stitch_chains clk {0 1 2 3}
+} else {
+    stitch_chains clk {20 21 22 23}
+    stitch_chains pclk {24}
+}
+
+# ---------------------------------------------------------------------------
+# Repair and legalization
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 4
+detailed_placement
+optimize_mirroring
+
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 2
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+tee -file $reports/3_place_timing.txt          {report_worst_slack -max}
+tee -file $reports/3_place_timing.txt -append  {report_tns}
+report_checks -path_delay max -format summary -group_path_count 40 >> $reports/3_place_timing.txt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1    >> $reports/3_place_timing.txt
+tee -file $reports/3_place_area.txt {report_design_area}
+
+write_stage 3_place
+write_verilog $build_dir/3_place.v

@@ -1,0 +1,140 @@
+# ============================================================================
+# scan.tcl
+# Scan flop swap and chain stitching by location
+# ============================================================================
+
+# ---------------------------------------------------------------------------
+# Flop swap
+# ---------------------------------------------------------------------------
+# DFFHQNxN becomes SDFHxN of the same flavour, with its scan enable on the
+# scan_en port. The pins differ, so each flop is rebuilt under its own name.
+proc swap_scan_flops {} {
+    set block  [ord::get_db_block]
+    set db     [ord::get_db]
+    set enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
+        set scan_master [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set flop [odb::dbInst_create $block $scan_master $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
+        }
+        [$flop findITerm SE] connect $enable
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped to SDFH"
+    if {$swapped == 0} { error "scan: no flop to swap" }
+}
+
+# ---------------------------------------------------------------------------
+# Chain stitching
+# ---------------------------------------------------------------------------
+# The scan flops of each clock domain are split into chains by location: the
+# placed flops are sorted in a serpentine over horizontal bands, and cut into
+# equal runs. scan_in[k] feeds the first flop of run k and the last flop's QN
+# drives scan_out[k] alone, in place of the RTL's tie. A chain never ends on
+# the first stage of a synchronizer, whose output is still settling.
+proc scan_flops_of_domain {clock_net} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[clock_root [[$inst findITerm CLK] getNet]] eq $clock_net} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# Follows a clock net back through clock gates and buffers to its port
+proc clock_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return [$net getName] }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return [$net getName]
+        }
+    }
+}
+
+proc serpentine_order {flops band} {
+    set keyed {}
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set row [expr {int($y / $band)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $flop]
+    }
+    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+proc first_sync_stage {flop} {
+    string match *stage1* [$flop getName]
+}
+
+proc stitch_chains {clock_net chains} {
+    set block [ord::get_db_block]
+    set band  [expr {int(10.0 * [$block getDbUnitsPerMicron])}]
+    set flops [serpentine_order [scan_flops_of_domain $clock_net] $band]
+    set count [llength $flops]
+    if {$count < [llength $chains]} { error "scan: $count flops on $clock_net for [llength $chains] chains" }
+
+    set first 0
+    set index 0
+    foreach chain $chains {
+        incr index
+        set last [expr {$index == [llength $chains] ? $count - 1 : $first + $count / [llength $chains] - 1}]
+        while {[first_sync_stage [lindex $flops $last]] && $last > $first} {
+            # Swap the synchronizer stage one place back into the chain
+            set flops [lreplace $flops $last-1 $last [lindex $flops $last] [lindex $flops $last-1]]
+        }
+        set run [lrange $flops $first $last]
+        link_chain $chain $run
+        puts "scan: chain $chain on $clock_net, [llength $run] flops"
+        set first [expr {$last + 1}]
+    }
+}
+
+proc link_chain {chain run} {
+    set block [ord::get_db_block]
+    set input  [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+
+    # Scan input port to the first flop, then QN to SI along the run
+    set previous $input
+    foreach flop $run {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$flop getName]_scan]
+            [$flop findITerm QN] connect $previous
+        }
+    }
+
+    # The RTL ties the scan output low: cut the port from its tie, and remove
+    # the tie once nothing else hangs on it
+    set old_net [$output getNet]
+    $output disconnect
+    if {[llength [$old_net getBTerms]] == 0} {
+        set loads [lmap iterm [$old_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+        if {[llength $loads] == 0} {
+            foreach iterm [$old_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+            odb::dbNet_destroy $old_net
+        }
+    }
+    $output connect $previous
+}
