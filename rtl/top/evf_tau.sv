@@ -1,0 +1,237 @@
+// ============================================================================
+// evf_tau.sv
+// Time-advance unit: snapshot, minimum and time broadcast
+// ============================================================================
+module evf_tau (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic [7:0]      lane_busy,
+  input  logic [7:0]      lane_idle,
+  input  logic [7:0]      lane_epoch,
+  input  logic [7:0]      lane_next_valid,
+  input  logic [7:0][4:0] lane_next_offset,
+  input  logic [3:0]      fabric_busy,
+  input  logic            store_busy,
+  input  logic            store_epoch,
+  input  logic            store_earliest_valid,
+  input  logic [31:0]     store_earliest_offset,
+  input  logic            store_overflow,
+  input  logic [31:0]     safe_time,
+  output logic [31:0]     time_now,
+  output logic            time_epoch,
+  output logic            quiet
+);
+
+  // Snapshot
+  logic [31:0]     safe_difference;
+  logic [7:0]      snap_lane_busy;
+  logic [7:0]      snap_lane_idle;
+  logic [7:0]      snap_lane_epoch;
+  logic [7:0]      snap_lane_valid;
+  logic [7:0][4:0] snap_lane_offset;
+  logic [3:0]      snap_fabric_busy;
+  logic            snap_store_busy;
+  logic            snap_store_epoch;
+  logic            snap_store_valid;
+  logic [31:0]     snap_store_offset;
+  logic            snap_overflow;
+  logic [31:0]     snap_safe_offset;
+
+  // First minimum stage
+  logic            quiet_now;
+  logic [3:0][5:0] lane_pairs;
+  logic [1:0][5:0] lane_quads;
+  logic [5:0]      lane_nearest;
+  logic            first_quiet;
+  logic            first_lane_valid;
+  logic [4:0]      first_lane_offset;
+  logic            first_store_valid;
+  logic [31:0]     first_store_offset;
+  logic [31:0]     first_safe_offset;
+  logic            first_lane_within_store;
+  logic            first_lane_within_safe;
+  logic            first_store_within_safe;
+  logic            first_store_nonzero;
+  logic            first_safe_nonzero;
+
+  // Second minimum stage
+  logic            take_lane;
+  logic            take_store;
+  logic [31:0]     step_next;
+  logic            step_nonzero;
+  logic            advance_next;
+  logic            advance;
+  logic [31:0]     step;
+
+  // Broadcast
+  logic            time_clock;
+
+  // ---------------------------------------------------------------------------
+  // Snapshot
+  // ---------------------------------------------------------------------------
+  // Every input arrives two flops after the state it reports, so this register
+  // holds one consistent cycle of the whole slice. The safe time is stored as
+  // an offset from the time in force at capture. A snapshot taken before a
+  // broadcast has settled fails the epoch test, so the offset it holds is
+  // never used against a later time. A safe offset behind now is not clamped
+  // here. It counts as 0 in the compares below, which never take it as a step.
+  assign safe_difference = safe_time - time_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_lane_busy   <= '1;
+      snap_lane_idle   <= '0;
+      snap_lane_epoch  <= '0;
+      snap_lane_valid  <= '0;
+      snap_fabric_busy <= '1;
+      snap_store_busy  <= 1'b1;
+      snap_store_epoch <= 1'b0;
+      snap_store_valid <= 1'b0;
+      snap_overflow    <= 1'b0;
+    end else begin
+      snap_lane_busy   <= lane_busy;
+      snap_lane_idle   <= lane_idle;
+      snap_lane_epoch  <= lane_epoch;
+      snap_lane_valid  <= lane_next_valid;
+      snap_fabric_busy <= fabric_busy;
+      snap_store_busy  <= store_busy;
+      snap_store_epoch <= store_epoch;
+      snap_store_valid <= store_earliest_valid;
+      snap_overflow    <= store_overflow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    snap_lane_offset  <= lane_next_offset;
+    snap_store_offset <= store_earliest_offset;
+    snap_safe_offset  <= safe_difference;
+  end
+
+  // ---------------------------------------------------------------------------
+  // First minimum stage
+  // ---------------------------------------------------------------------------
+  function automatic logic [5:0] nearer(input logic [5:0] a, input logic [5:0] b);
+    if (!b[5]) begin
+      return a;
+    end
+    if (!a[5]) begin
+      return b;
+    end
+    if (b[4:0] < a[4:0]) begin
+      return b;
+    end
+    return a;
+  endfunction
+
+  for (genvar i = 0; i < 4; i++) begin : g_pair
+    assign lane_pairs[i] = nearer({snap_lane_valid[2*i],   snap_lane_offset[2*i]},
+                                  {snap_lane_valid[2*i+1], snap_lane_offset[2*i+1]});
+  end
+
+  assign lane_quads[0] = nearer(lane_pairs[0], lane_pairs[1]);
+  assign lane_quads[1] = nearer(lane_pairs[2], lane_pairs[3]);
+  assign lane_nearest  = nearer(lane_quads[0], lane_quads[1]);
+
+  // A report whose epoch is not the current one belongs to a time that has been
+  // left, so it never counts as quiet.
+  assign quiet_now = ~|snap_lane_busy
+                   & ~|snap_fabric_busy
+                   & ~snap_store_busy
+                   & (&snap_lane_idle)
+                   & (snap_lane_epoch == {8{time_epoch}})
+                   & (snap_store_epoch == time_epoch)
+                   & ~snap_overflow;
+
+  // The decision already in the second stage is broadcast at this edge, so the
+  // one behind it, taken on the same old time, is dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_quiet       <= 1'b0;
+      first_lane_valid  <= 1'b0;
+      first_store_valid <= 1'b0;
+      quiet             <= 1'b0;
+    end else begin
+      first_quiet       <= quiet_now & ~advance;
+      first_lane_valid  <= lane_nearest[5];
+      first_store_valid <= snap_store_valid;
+      quiet             <= quiet_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_lane_offset       <= lane_nearest[4:0];
+    first_store_offset      <= snap_store_offset;
+    first_safe_offset       <= snap_safe_offset;
+    first_lane_within_store <= (snap_store_offset[31:5] != '0)
+                             | (lane_nearest[4:0] <= snap_store_offset[4:0]);
+    first_lane_within_safe  <= ~snap_safe_offset[31]
+                             & ((snap_safe_offset[30:5] != '0)
+                             | (lane_nearest[4:0] <= snap_safe_offset[4:0]));
+    first_store_within_safe <= ~snap_safe_offset[31] & (snap_store_offset <= snap_safe_offset);
+    first_store_nonzero     <= snap_store_offset != '0;
+    first_safe_nonzero      <= ~snap_safe_offset[31] & (snap_safe_offset != '0);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Second minimum stage
+  // ---------------------------------------------------------------------------
+  assign take_lane  = first_lane_valid
+                    & (~first_store_valid | first_lane_within_store)
+                    & first_lane_within_safe;
+  assign take_store = first_store_valid
+                    & (~first_lane_valid | ~first_lane_within_store)
+                    & first_store_within_safe;
+
+  always_comb begin
+    if (take_lane) begin
+      step_next    = {27'd0, first_lane_offset};
+      step_nonzero = first_lane_offset != '0;
+    end else if (take_store) begin
+      step_next    = first_store_offset;
+      step_nonzero = first_store_nonzero;
+    end else begin
+      step_next    = first_safe_offset;
+      step_nonzero = first_safe_nonzero;
+    end
+  end
+
+  assign advance_next = first_quiet
+                      & (first_lane_valid | first_store_valid)
+                      & step_nonzero
+                      & ~advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= advance_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step <= step_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Broadcast
+  // ---------------------------------------------------------------------------
+  evf_clock_gate u_time_gate (
+    .clk     (clk),
+    .en      (advance),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (time_clock)
+  );
+
+  always_ff @(posedge time_clock) begin
+    if (!rst_n) begin
+      time_now   <= '0;
+      time_epoch <= 1'b0;
+    end else begin
+      time_now   <= time_now + step;
+      time_epoch <= ~time_epoch;
+    end
+  end
+
+endmodule
