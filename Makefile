@@ -17,7 +17,7 @@ RTL_TOP    := $(wildcard rtl/top/*.sv)
 RTL_ALL    := $(RTL_COMMON) $(RTL_TILE) $(RTL_XBAR) $(RTL_TOP)
 MODELS     := $(wildcard tb/models/*.v)
 
-.PHONY: all lint model bench mutants coverage ci early synth place route final views signoff clean \
+.PHONY: all lint model xcheck bench mutants coverage ci early synth place route final views signoff clean \
         $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 
 all: place
@@ -30,6 +30,10 @@ lint:
 
 model:
 	$(MAKE) -C model
+
+xcheck:
+	scripts/xcheck.sh
+	scripts/xcheck.sh --bad
 
 bench:
 	$(SIGNOFF) signoff/evf_top.toml --only lock,design,bench --out build/signoff/evf_top.bench

@@ -36,6 +36,9 @@ step lock_tile       signoff run -j "$THREADS" signoff/evf_tile.toml --only lock
 step lock_xbar       signoff run -j "$THREADS" signoff/evf_xbar.toml --only lock,design       --out build/signoff/ci.evf_xbar.design
 step mutants         signoff run -j "$THREADS" signoff/evf_top.toml  --only mutants           --out build/signoff/ci.evf_top.mutants
 
+# Four-state run after reset, and its planted fault
+step xcheck          make xcheck
+
 # Main partition through global placement
 step place_tile      make THREADS="$THREADS" place-evf_tile
 step floorplan_tile  make THREADS="$THREADS" check-floorplan-evf_tile
