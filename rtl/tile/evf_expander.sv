@@ -72,28 +72,28 @@ module evf_expander
   logic [1:0][HIGH_W-1:0]        index_next_high;
   logic [1:0][LOW_W-1:0]         index_offset_low;
   logic [1:0][FLAG_W-1:0]        index_offset_flags;
+  logic [1:0]                    index_count_zero;
+  logic [1:0]                    index_count_one;
   logic [1:0]                    index_tag_clock;
   logic [1:0]                    index_word_clock;
   logic [INDEX_WORD_W-1:0]       index_rdata;
 
   assign index_used    = index_valid | index_pending;
   assign index_landing = |index_pending;
-  assign index_issue   = event_valid & !load_index & (!(&index_used) | index_leave);
   assign event_pop     = index_issue;
 
-  // Offset from now and the carry cases of the delay add, computed for the
-  // entry whose read data lands
-  logic [TIME_W-1:0] land_time;
-  logic [TIME_W-1:0] land_offset;
-  logic [HIGH_W-1:0] land_next_high;
-  logic [FLAG_W-1:0] land_flags;
+  // Fanout count of the landing net, flagged straight from the read data.
+  // This half select and compare are the only logic behind the macro
+  // output. They let the FIFO pop depend on flops alone.
+  logic [NI_COUNT_W-1:0] land_count;
+  logic                  land_count_zero;
+  logic                  land_count_one;
 
-  assign land_time      = index_time[index_land_pointer];
-  assign land_offset    = land_time - time_now;
-  assign land_next_high = land_time[TIME_W-1:LOW_W] + HIGH_W'(1);
-  assign land_flags     = {land_offset[TIME_W-1],
-                           land_offset[TIME_W-2:LOW_W] != '0,
-                           &land_offset[TIME_W-2:LOW_W]};
+  assign land_count      = index_half[index_land_pointer]
+                         ? index_rdata[NI_ENTRY_W + NI_COUNT_LSB +: NI_COUNT_W]
+                         : index_rdata[NI_COUNT_LSB +: NI_COUNT_W];
+  assign land_count_zero = (land_count == '0);
+  assign land_count_one  = (land_count == NI_COUNT_W'(1));
 
   for (genvar e = 0; e < 2; e++) begin : g_index_entry
     logic [TIME_W-1:0]       time_q;
@@ -103,6 +103,11 @@ module evf_expander
     logic [HIGH_W-1:0]       next_high_q;
     logic [LOW_W-1:0]        offset_low_q;
     logic [FLAG_W-1:0]       offset_flags_q;
+    logic                    count_zero_q;
+    logic                    count_one_q;
+    logic [TIME_W-1:0]       offset;
+    logic [HIGH_W-1:0]       next_high;
+    logic [FLAG_W-1:0]       offset_flags;
 
     evf_clock_gate u_tag_gate (
       .clk     (clk),
@@ -126,11 +131,22 @@ module evf_expander
       half_q  <= event_net[0];
     end
 
+    // Offset from now and the carry cases of the delay add, taken with the
+    // read data. Each entry works on its own time, so no select by the
+    // landing pointer comes first.
+    assign offset       = time_q - time_now;
+    assign next_high    = time_q[TIME_W-1:LOW_W] + HIGH_W'(1);
+    assign offset_flags = {offset[TIME_W-1],
+                           offset[TIME_W-2:LOW_W] != '0,
+                           &offset[TIME_W-2:LOW_W]};
+
     always_ff @(posedge index_word_clock[e]) begin
       word_q         <= index_rdata;
-      next_high_q    <= land_next_high;
-      offset_low_q   <= land_offset[LOW_W-1:0];
-      offset_flags_q <= land_flags;
+      next_high_q    <= next_high;
+      offset_low_q   <= offset[LOW_W-1:0];
+      offset_flags_q <= offset_flags;
+      count_zero_q   <= land_count_zero;
+      count_one_q    <= land_count_one;
     end
 
     assign index_time[e]         = time_q;
@@ -140,6 +156,8 @@ module evf_expander
     assign index_next_high[e]    = next_high_q;
     assign index_offset_low[e]   = offset_low_q;
     assign index_offset_flags[e] = offset_flags_q;
+    assign index_count_zero[e]   = count_zero_q;
+    assign index_count_one[e]    = count_one_q;
   end
 
   always_ff @(posedge clk) begin
@@ -176,8 +194,13 @@ module evf_expander
   logic [NI_COUNT_W-1:0]         head_count;
   logic [NI_COUNT_W-1:0]         fanout_index;
   logic [NI_COUNT_W-1:0]         fanout_index_next;
+  logic [NI_COUNT_W-1:0]         fanout_index_after;
   logic [NI_BASE_W-1:0]          fanout_pointer;
+  logic                          head_zero;
+  logic                          head_zero_next;
   logic                          fanout_last;
+  logic                          next_head;
+  logic                          next_head_landing;
   logic                          fanout_issue;
   logic                          fanout_room;
 
@@ -188,15 +211,20 @@ module evf_expander
   assign head_base  = head_entry[NI_BASE_LSB +: NI_BASE_W];
   assign head_count = head_entry[NI_COUNT_LSB +: NI_COUNT_W];
 
-  assign fanout_last    = (fanout_index_next == head_count);
   assign fanout_pointer = head_base + NI_BASE_W'(fanout_index);
 
-  // A net with no fanout leaves without a read
-  assign fanout_issue = head_valid & (head_count != '0) & !load_fanout & fanout_room;
-  assign index_leave  = head_valid & ((head_count == '0) | (fanout_last & !load_fanout & fanout_room));
+  // A net with no fanout leaves without a read. With both index entries
+  // taken the older one is the head and valid, so the issue of the next
+  // index read skips the head select.
+  assign fanout_issue = head_valid & !head_zero & !load_fanout & fanout_room;
+  assign index_leave  = head_valid & (head_zero | (fanout_last & !load_fanout & fanout_room));
+  assign index_issue  = event_valid & !load_index
+                      & (!(&index_used) | head_zero | (fanout_last & !load_fanout & fanout_room));
 
-  // The index and its successor are both held, so the last-read compare
-  // needs no incrementer.
+  // The index and its successor are both held. The successor's increment
+  // also gives the compare for the next last-read flag.
+  assign fanout_index_after = fanout_index_next + NI_COUNT_W'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fanout_index      <= '0;
@@ -206,7 +234,31 @@ module evf_expander
       fanout_index_next <= NI_COUNT_W'(1);
     end else if (fanout_issue) begin
       fanout_index      <= fanout_index_next;
-      fanout_index_next <= fanout_index_next + NI_COUNT_W'(1);
+      fanout_index_next <= fanout_index_after;
+    end
+  end
+
+  // Head flags, registered one cycle ahead so that the pop needs no count
+  // compare. A new head starts at its first read, so its last-read flag is
+  // its count-one flag, taken from the read data when it lands in the same
+  // cycle.
+  assign next_head         = index_leave ? !index_read_pointer : index_read_pointer;
+  assign next_head_landing = index_landing & (index_land_pointer == next_head);
+  assign head_zero_next    = next_head_landing ? land_count_zero : index_count_zero[next_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_zero   <= 1'b0;
+      fanout_last <= 1'b0;
+    end else begin
+      head_zero <= head_zero_next;
+      if (next_head_landing) begin
+        fanout_last <= land_count_one;
+      end else if (index_leave) begin
+        fanout_last <= index_count_one[next_head];
+      end else if (fanout_issue) begin
+        fanout_last <= (fanout_index_after == head_count);
+      end
     end
   end
 
@@ -236,7 +288,10 @@ module evf_expander
   assign fanout_used    = fanout_valid | fanout_pending;
   assign fanout_landing = |fanout_pending;
   assign fanout_leave   = fanout_valid[fanout_read_pointer] & egress_ready;
-  assign fanout_room    = !(&fanout_used) | fanout_leave;
+
+  // With both entries taken the older one is valid, so room skips the
+  // read pointer.
+  assign fanout_room    = !(&fanout_used) | egress_ready;
 
   for (genvar e = 0; e < 2; e++) begin : g_fanout_entry
     logic [TIME_W-1:0]        time_q;
@@ -419,6 +474,11 @@ module evf_expander
       assert (!(fanout_landing && fanout_valid[fanout_land_pointer]));
       assert (!(index_issue && index_used[index_write_pointer] && !index_leave));
       assert (!(fanout_issue && fanout_used[fanout_write_pointer] && !fanout_leave));
+      assert (!(head_valid && fanout_last != (fanout_index_next == head_count)));
+      assert (!(head_valid && head_zero != (head_count == '0)));
+      assert (head_valid || fanout_index_next == NI_COUNT_W'(1));
+      assert (!(&index_used) || head_valid);
+      assert (!(&fanout_used) || fanout_valid[fanout_read_pointer]);
     end
   end
 

@@ -56,6 +56,13 @@ module evf_wheel
   logic              time_clock;
   logic              adopt;
 
+  // The current slot is also held one-hot and as the mask of the slots
+  // above it, loaded with the time. Compares against the slot then become
+  // selects, and the time flops keep a light load.
+  logic [WHEEL_SLOTS-1:0] current_onehot;
+  logic [WHEEL_SLOTS-1:0] above_mask;
+  logic [WHEEL_SLOTS-1:0] below_mask;
+
   assign adopt = (epoch_in != lane_epoch);
 
   evf_clock_gate u_time_gate (
@@ -68,13 +75,21 @@ module evf_wheel
 
   always_ff @(posedge time_clock) begin
     if (!rst_n) begin
-      lane_time <= '0;
-      next_turn <= TURN_W'(1);
+      lane_time      <= '0;
+      next_turn      <= TURN_W'(1);
+      current_onehot <= WHEEL_SLOTS'(1);
+      above_mask     <= ~WHEEL_SLOTS'(1);
     end else begin
       lane_time <= time_in;
       next_turn <= time_in[TIME_W-1:SLOT_W] + TURN_W'(1);
+      for (int s = 0; s < WHEEL_SLOTS; s++) begin
+        current_onehot[s] <= (time_in[SLOT_W-1:0] == SLOT_W'(s));
+        above_mask[s]     <= (time_in[SLOT_W-1:0] < SLOT_W'(s));
+      end
     end
   end
+
+  assign below_mask = ~(above_mask | current_onehot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,6 +139,9 @@ module evf_wheel
   // the slot count update. The subtractor only separates late flits from
   // spilled ones.
   logic [WHEEL_SLOTS-1:0][COUNT_W-1:0] slot_count;
+  logic [WHEEL_SLOTS-1:0]              slot_full;
+  logic [WHEEL_SLOTS-1:0]              slot_hit;
+  logic [WHEEL_SLOTS-1:0]              slot_take;
   logic [SLOT_W-1:0]                   current_slot;
   logic [TIME_W-1:0]                   in_time;
   logic [TURN_W-1:0]                   in_turn;
@@ -133,6 +151,8 @@ module evf_wheel
   logic                                in_reinj;
   logic                                in_mark;
   logic                                in_ahead;
+  logic                                in_room;
+  logic                                in_candidate;
   logic                                in_fits;
   logic                                in_behind;
   logic                                take_release;
@@ -153,15 +173,32 @@ module evf_wheel
                           in_flit[FL_GATE_LSB +: GATE_W],
                           in_flit[FL_PIN_LSB +: PIN_W]};
 
-  assign in_ahead  = ((in_turn == lane_time[TIME_W-1:SLOT_W]) & (in_slot > current_slot))
-                   | ((in_turn == next_turn) & (in_slot < current_slot));
-  assign in_fits   = in_ahead & (in_slot_count != COUNT_W'(SLOT_EVENTS));
+  assign in_ahead  = ((in_turn == lane_time[TIME_W-1:SLOT_W]) & above_mask[in_slot])
+                   | ((in_turn == next_turn) & below_mask[in_slot]);
   assign in_behind = offset_behind(in_time - lane_time);
+
+  // The slot count update is prepared from the slot bits and the counts
+  // alone, and the time compare joins it last. A count never passes 8, so
+  // its top bit marks a full slot.
+  assign in_candidate = in_valid & !in_reinj;
+  assign in_room      = !in_slot_count[INDEX_W];
+  assign in_fits      = in_room & in_ahead;
+
+  for (genvar s = 0; s < WHEEL_SLOTS; s++) begin : g_slot_full
+    assign slot_full[s] = slot_count[s][INDEX_W];
+  end
+
+  always_comb begin
+    for (int s = 0; s < WHEEL_SLOTS; s++) begin
+      slot_hit[s]  = in_candidate & (in_slot == SLOT_W'(s)) & !slot_full[s];
+      slot_take[s] = slot_hit[s] & in_ahead;
+    end
+  end
 
   assign take_release = in_valid & in_reinj & !in_mark;
   assign take_marker  = in_valid & in_reinj & in_mark;
-  assign take_slot    = in_valid & !in_reinj & in_fits;
-  assign take_other   = in_valid & !in_reinj & !in_fits;
+  assign take_slot    = in_candidate & in_fits;
+  assign take_other   = in_candidate & !in_fits;
   assign take_late    = take_other & in_behind;
   assign take_spill   = take_other & !in_behind;
 
@@ -182,8 +219,10 @@ module evf_wheel
     end
   end
 
+  // The address and data are taken for every ingress flit, and only the
+  // valid bit waits for the time compare.
   always_ff @(posedge clk) begin
-    if (take_slot) begin
+    if (in_candidate) begin
       write_bank   <= in_slot[SLOT_W-1];
       write_addr   <= {in_slot[SLOT_W-2:0], in_slot_count[INDEX_W-1:0]};
       write_fields <= in_fields;
@@ -200,61 +239,101 @@ module evf_wheel
   // ---------------------------------------------------------------------------
   // Release phases
   // ---------------------------------------------------------------------------
-  logic [1:0]              phase;
-  logic [COUNT_W-1:0]      current_count;
-  logic [COUNT_W-1:0]      read_index;
-  logic                    read_done;
-  logic                    read_issue;
-  logic                    read_inflight;
-  logic                    read_bank;
-  logic                    slot_clear;
-  logic [QUEUE_CNT_W-1:0]  queue_count;
-  logic [QUEUE_CNT_W-1:0]  outstanding;
-  logic [QUEUE_CNT_W:0]    committed;
-  logic                    room;
+  logic [1:0]                   phase;
+  logic [1:0]                   phase_next;
+  logic [COUNT_W-1:0]           current_count;
+  logic [COUNT_W-1:0]           read_index;
+  logic [COUNT_W-1:0]           read_index_next;
+  logic                         read_done;
+  logic                         read_issue;
+  logic                         read_issue_next;
+  logic [1:0]                   read_enable;
+  logic [SLOT_W+INDEX_W-2:0]    read_addr;
+  logic                         read_inflight;
+  logic                         read_bank;
+  logic                         slot_clear;
+  logic [QUEUE_CNT_W-1:0]       queue_count;
+  logic [QUEUE_CNT_W-1:0]       queue_count_next;
+  logic [QUEUE_CNT_W-1:0]       outstanding;
+  logic [QUEUE_CNT_W-1:0]       outstanding_next;
+  logic [QUEUE_CNT_W:0]         committed;
+  logic [QUEUE_CNT_W:0]         committed_next;
+  logic                         room;
 
-  assign current_count = slot_count[current_slot];
-  assign read_done     = (read_index == current_count);
+  always_comb begin
+    current_count = '0;
+    for (int s = 0; s < WHEEL_SLOTS; s++) begin
+      current_count = current_count | (slot_count[s] & {COUNT_W{current_onehot[s]}});
+    end
+  end
+
+  assign read_done = (read_index == current_count);
 
   // Queue entries already promised: held, granted as credits, or being read
   assign committed = (QUEUE_CNT_W+1)'(queue_count) + (QUEUE_CNT_W+1)'(outstanding)
                    + (QUEUE_CNT_W+1)'(read_inflight);
-  assign room      = (committed < (QUEUE_CNT_W+1)'(QUEUE_DEPTH));
 
-  assign read_issue = (phase == PHASE_SLOT) & !read_done & room;
-  assign slot_clear = (phase == PHASE_SLOT) & read_done;
+  always_comb begin
+    phase_next      = phase;
+    read_index_next = read_index;
+    if (adopt) begin
+      phase_next      = PHASE_FAR;
+      read_index_next = '0;
+    end else begin
+      if (phase == PHASE_FAR && take_marker) begin
+        phase_next = PHASE_SLOT;
+      end
+      if (slot_clear) begin
+        phase_next      = PHASE_BACK;
+        read_index_next = '0;
+      end else if (read_issue) begin
+        read_index_next = read_index + COUNT_W'(1);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase      <= PHASE_BACK;
       read_index <= '0;
-    end else if (adopt) begin
-      phase      <= PHASE_FAR;
-      read_index <= '0;
     end else begin
-      if (phase == PHASE_FAR && take_marker) begin
-        phase <= PHASE_SLOT;
-      end
-      if (slot_clear) begin
-        phase      <= PHASE_BACK;
-        read_index <= '0;
-      end else if (read_issue) begin
-        read_index <= read_index + COUNT_W'(1);
-      end
+      phase      <= phase_next;
+      read_index <= read_index_next;
     end
   end
 
+  // Slot reads are decided one cycle ahead from the next state, so that the
+  // macro's read enable and address come straight from flops. The current
+  // slot and its count hold for the whole slot phase, because ingress
+  // never writes the current slot and the time changes only at an epoch.
+  assign committed_next  = (QUEUE_CNT_W+1)'(queue_count_next) + (QUEUE_CNT_W+1)'(outstanding_next)
+                         + (QUEUE_CNT_W+1)'(read_issue);
+  assign read_issue_next = (phase_next == PHASE_SLOT) & (read_index_next != current_count)
+                         & (committed_next < (QUEUE_CNT_W+1)'(QUEUE_DEPTH));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_enable   <= '0;
+      slot_clear    <= 1'b0;
+      room          <= 1'b1;
       read_inflight <= 1'b0;
     end else begin
+      read_enable   <= {2{read_issue_next}} & {current_slot[SLOT_W-1], !current_slot[SLOT_W-1]};
+      slot_clear    <= (phase_next == PHASE_SLOT) & (read_index_next == current_count);
+      room          <= (committed_next < (QUEUE_CNT_W+1)'(QUEUE_DEPTH));
       read_inflight <= read_issue;
     end
   end
 
   always_ff @(posedge clk) begin
+    read_addr <= {current_slot[SLOT_W-2:0], read_index_next[INDEX_W-1:0]};
+  end
+
+  assign read_issue = |read_enable;
+
+  always_ff @(posedge clk) begin
     if (read_issue) begin
-      read_bank <= current_slot[SLOT_W-1];
+      read_bank <= read_enable[1];
     end
   end
 
@@ -268,9 +347,9 @@ module evf_wheel
       slot_count <= '0;
     end else begin
       for (int s = 0; s < WHEEL_SLOTS; s++) begin
-        if (slot_clear && current_slot == SLOT_W'(s)) begin
+        if (slot_clear && current_onehot[s]) begin
           slot_count[s] <= '0;
-        end else if (take_slot && in_slot == SLOT_W'(s)) begin
+        end else if (slot_take[s]) begin
           slot_count[s] <= slot_count[s] + COUNT_W'(1);
         end
       end
@@ -290,8 +369,8 @@ module evf_wheel
   for (genvar b = 0; b < 2; b++) begin : g_bank
     evf_rf_128x64 u_slots (
       .clk   (clk),
-      .ren   (read_issue & (current_slot[SLOT_W-1] == 1'(b))),
-      .raddr ({current_slot[SLOT_W-2:0], read_index[INDEX_W-1:0]}),
+      .ren   (read_enable[b]),
+      .raddr (read_addr),
       .rdata (read_word[b]),
       .wen   (write_valid & (write_bank == 1'(b))),
       .waddr (write_addr),
@@ -321,6 +400,15 @@ module evf_wheel
   assign queue_push = take_release | read_inflight;
   assign queue_in   = read_inflight ? read_fields : in_fields;
   assign queue_pop  = (queue_count != '0) & out_ready;
+
+  always_comb begin
+    queue_count_next = queue_count;
+    if (queue_push && !queue_pop) begin
+      queue_count_next = queue_count + QUEUE_CNT_W'(1);
+    end else if (queue_pop && !queue_push) begin
+      queue_count_next = queue_count - QUEUE_CNT_W'(1);
+    end
+  end
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue_entry
     logic [RELEASE_W-1:0] data_q;
@@ -352,11 +440,7 @@ module evf_wheel
       if (queue_pop) begin
         queue_read_pointer <= queue_read_pointer + QUEUE_PTR_W'(1);
       end
-      if (queue_push && !queue_pop) begin
-        queue_count <= queue_count + QUEUE_CNT_W'(1);
-      end else if (queue_pop && !queue_push) begin
-        queue_count <= queue_count - QUEUE_CNT_W'(1);
-      end
+      queue_count <= queue_count_next;
     end
   end
 
@@ -399,15 +483,22 @@ module evf_wheel
   assign credit_grant = ((phase == PHASE_FAR) | (phase == PHASE_BACK)) & room & !adopt & !take_marker;
   assign credit_used  = take_release | take_marker;
 
+  always_comb begin
+    outstanding_next = outstanding;
+    if (adopt || take_marker) begin
+      outstanding_next = '0;
+    end else if (credit_grant && !credit_used) begin
+      outstanding_next = outstanding + QUEUE_CNT_W'(1);
+    end else if (credit_used && !credit_grant) begin
+      outstanding_next = outstanding - QUEUE_CNT_W'(1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
-    end else if (adopt || take_marker) begin
-      outstanding <= '0;
-    end else if (credit_grant && !credit_used) begin
-      outstanding <= outstanding + QUEUE_CNT_W'(1);
-    end else if (credit_used && !credit_grant) begin
-      outstanding <= outstanding - QUEUE_CNT_W'(1);
+    end else begin
+      outstanding <= outstanding_next;
     end
   end
 
@@ -420,12 +511,14 @@ module evf_wheel
   logic                   spill_read_pointer;
   logic [1:0]             spill_count;
   logic [1:0]             spill_count_next;
-  logic [1:0]             spill_bound;
+  logic [1:0]             spill_base;
+  logic                   ready_if_spill;
+  logic                   ready_if_kept;
   logic                   spill_leave;
 
-  // Every flit that is neither queued for release nor written to a slot is
-  // copied into the free spill entry, and counted only if it is not late.
-  // The copy and ready then do not wait for the subtractor.
+  // Every ingress flit is copied into the free spill entry, and counted
+  // only if it spills. The copy then waits for neither the compare nor the
+  // subtractor.
   assign spill_leave = spill_pop & spill_valid;
 
   for (genvar e = 0; e < 2; e++) begin : g_spill_entry
@@ -433,7 +526,7 @@ module evf_wheel
 
     evf_clock_gate u_gate (
       .clk     (clk),
-      .en      (take_other & (spill_write_pointer == 1'(e))),
+      .en      (in_valid & (spill_write_pointer == 1'(e))),
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .gclk    (spill_clock[e])
@@ -455,8 +548,11 @@ module evf_wheel
     end
   end
 
-  // Occupancy if every copied flit were counted
-  assign spill_bound = spill_count + 2'(take_other) - 2'(spill_leave);
+  // Ready for the occupancy bound with and without the ingress flit, the
+  // flit's class choosing between them last
+  assign spill_base     = spill_count - 2'(spill_leave);
+  assign ready_if_kept  = (spill_base == 2'd0) | ((spill_base == 2'd1) & !ready_q);
+  assign ready_if_spill = (spill_base == 2'd0) & !ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -482,7 +578,7 @@ module evf_wheel
     if (!ready_rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (spill_bound == 2'd0) | ((spill_bound == 2'd1) & !ready_q);
+      ready_q <= take_other ? ready_if_spill : ready_if_kept;
     end
   end
 
@@ -552,8 +648,8 @@ module evf_wheel
   always_comb begin
     for (int s = 0; s < WHEEL_SLOTS; s++) begin
       slot_occupied[s] = (slot_count[s] != '0);
-      slot_above[s]    = slot_occupied[s] & (SLOT_W'(s) > current_slot);
-      slot_below[s]    = slot_occupied[s] & (SLOT_W'(s) < current_slot);
+      slot_above[s]    = slot_occupied[s] & above_mask[s];
+      slot_below[s]    = slot_occupied[s] & below_mask[s];
     end
   end
 
@@ -595,9 +691,16 @@ module evf_wheel
       assert (!(credit_used && outstanding == '0));
       assert (!(take_marker && phase != PHASE_FAR));
       assert (!(take_release && read_inflight));
-      assert (!(take_other && spill_count == 2'd2 && !spill_leave));
-      assert (!(read_issue && write_valid && write_bank == current_slot[SLOT_W-1]
-                && write_addr == {current_slot[SLOT_W-2:0], read_index[INDEX_W-1:0]}));
+      assert (!(in_valid && spill_count == 2'd2 && !spill_leave));
+      assert (!(take_slot && in_slot == current_slot));
+      assert (!(in_valid && in_slot_count > COUNT_W'(SLOT_EVENTS)));
+      assert (room == (committed < (QUEUE_CNT_W+1)'(QUEUE_DEPTH)));
+      assert (read_issue == ((phase == PHASE_SLOT) & !read_done & room));
+      assert (slot_clear == ((phase == PHASE_SLOT) & read_done));
+      assert (current_onehot == (WHEEL_SLOTS'(1) << current_slot));
+      assert (!(read_issue && read_addr != {current_slot[SLOT_W-2:0], read_index[INDEX_W-1:0]}));
+      assert (!(read_issue && read_enable[1] != current_slot[SLOT_W-1]));
+      assert (!(read_issue && write_valid && write_bank == read_enable[1] && write_addr == read_addr));
     end
   end
 
