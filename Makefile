@@ -30,6 +30,7 @@ lint:
 
 model:
 	$(MAKE) -C model
+	$(MAKE) -C model bug
 
 xcheck:
 	scripts/xcheck.sh
