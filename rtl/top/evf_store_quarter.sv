@@ -56,8 +56,11 @@ module evf_store_quarter (
     end
   end
 
+  // Reset so that the candidate mask is known while no candidate is held
   always_ff @(posedge clk) begin
-    if (replace) begin
+    if (!rst_n) begin
+      cand_index <= '0;
+    end else if (replace) begin
       cand_index <= search[6:0];
     end
   end
