@@ -116,6 +116,10 @@ module evf_top (
   logic [7:0]       egress_busy;
   logic [7:0]       ingress_busy;
   logic [3:0]       spill_busy;
+  logic             far_valid;
+  logic             far_ready;
+  logic [63:0]      far_data;
+  logic             far_busy;
 
   // Lane reports
   logic [7:0]       lane_busy;
@@ -506,6 +510,22 @@ module evf_top (
     );
   end
 
+  // The store's ready is not a flop, so a station keeps it off the crossbar's port
+  evf_station #(
+    .W (64)
+  ) u_far (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (xbar_out_valid[9]),
+    .in_ready  (xbar_out_ready[9]),
+    .in_data   (xbar_out_data[9]),
+    .out_valid (far_valid),
+    .out_ready (far_ready),
+    .out_data  (far_data),
+    .busy      (far_busy)
+  );
+
   // ---------------------------------------------------------------------------
   // Crossbar
   // ---------------------------------------------------------------------------
@@ -532,9 +552,9 @@ module evf_top (
     .rst_n           (core_rst_n),
     .time_now        (time_now),
     .time_epoch      (time_epoch),
-    .far_valid       (xbar_out_valid[9]),
-    .far_ready       (xbar_out_ready[9]),
-    .far_data        (xbar_out_data[9]),
+    .far_valid       (far_valid),
+    .far_ready       (far_ready),
+    .far_data        (far_data),
     .spill_valid     (store_spill_valid),
     .spill_ready     (store_spill_ready),
     .spill_data      (store_spill_data),
@@ -589,7 +609,8 @@ module evf_top (
   // Every source reaches the snapshot three edges after the state it reports.
   // Tile, crossbar and store reports leave their own flop, so one stage here.
   // Station and table-load busy are decoded from state, so two stages here.
-  assign station_busy = |egress_busy | |ingress_busy | |spill_busy;
+  // The link delays its own busy and safe time.
+  assign station_busy = |egress_busy | |ingress_busy | |spill_busy | far_busy;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
