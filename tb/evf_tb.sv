@@ -228,6 +228,16 @@ module evf_tb;
   int          hop_steps;
   int          think_steps;
 
+  // Flits in flight: the edge that took each event or link flit, and the
+  // earliest edge after which the slice can have stopped holding its flits
+  typedef struct {
+    int accept;
+    int bound;
+    int source;
+  } flight_t;
+  flight_t     flights[$];
+  int          lane_emit [8];
+
   // Link peer
   bit          peer_up;
   int          peer_down_until;
@@ -278,6 +288,7 @@ module evf_tb;
   bit [31:0]   staged_data1;
   realtime     last_pclk_rise;
   int          apb_loads;
+  int          apb_waits;
 
   // ---------------------------------------------------------------------------
   // Failure and completion
@@ -322,9 +333,10 @@ module evf_tb;
     out_ready    = next_out_ready;
     idle         = next_idle;
     for (int k = 0; k < 8; k++) in_data[k] = next_in_data[k];
-    xs_tx_credit = next_tx_credit;
+    // A peer in reset drives no credit and no flit
+    xs_tx_credit = next_tx_credit && peer_up;
     xs_tx_up     = peer_up;
-    xs_rx_valid  = next_rx_valid;
+    xs_rx_valid  = next_rx_valid && peer_up;
     xs_rx_data   = next_rx_data;
     xs_safe_time = next_safe_time;
   end
@@ -423,6 +435,7 @@ module evf_tb;
         return;
       end
     end
+    apb_waits = waits;
     rdata = apb_prdata;
     error = apb_pslverr;
     if ($isunknown(apb_pslverr)) fail("apb_pslverr is unknown at PREADY");
@@ -530,14 +543,15 @@ module evf_tb;
   endfunction
 
   // Events emitted without a release, while the slice is drained
-  function automatic void inject(int lane, int net, int value, int offset = 0, int copies = 1);
+  function automatic void inject(int lane, int net, int value, int offset = 0, int copies = 1,
+                                 int hold = 3);
     bit [63:0] data;
     for (int c = 0; c < copies; c++) begin
       data = make_event(model.now + 32'(offset), 2'(value), 30'(net));
       data[29:9] = 21'(rng.next());
       emit_queue[lane].push_back(data);
     end
-    emit_hold_until[lane] = cycle + 3;
+    emit_hold_until[lane] = cycle + hold;
   endfunction
 
   // Evaluators drop the events they have not emitted yet
@@ -557,8 +571,10 @@ module evf_tb;
   task automatic edge_work();
     cycle++;
     if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: run not finished after %0d cycles; %0d events pending:%s",
-                     watchdog_cycles, model.total_pending(), model.summary(6)));
+      fail($sformatf("watchdog: run not finished after %0d cycles; %0d events pending:%s; %0d link flits of the slice not seen, first %016h; peer holds %0d flits, %0d to send",
+                     watchdog_cycles, model.total_pending(), model.summary(6), model.link_pending.size(),
+                     model.link_pending.size() > 0 ? model.link_pending[0] : 64'd0, peer_rx_count,
+                     peer_script.size()));
       return;
     end
     reset_monitor();
@@ -590,6 +606,8 @@ module evf_tb;
       model_cleared = 1;
       clear_edge    = cycle;
       model.core_reset();
+      flights.delete();
+      for (int k = 0; k < 8; k++) lane_emit[k] = 0;
       burst_open = 0;
       step_kind  = KIND_PLAIN;
       if (verbose) $display("bench: edge %0d core in reset", cycle);
@@ -641,6 +659,7 @@ module evf_tb;
       fail(error);
       return;
     end
+    check_flights(change_edge);
     for (int k = 0; k < 8; k++) begin
       if (last_low_edge[k] > change_edge - 6)
         fail($sformatf("time moved at edge %0d, %0d edges after ev%0d_idle was low", change_edge,
@@ -678,6 +697,50 @@ module evf_tb;
     time_changes++;
   endtask
 
+  // Earliest edges at which an event's flits can leave the slice's registers.
+  // The expander emits one flit per cycle from edge 5 after the event is
+  // taken. A flit for a wheel slot is held until its write at edge 13, and
+  // any other flit at least until edge 10, after the crossbar's output
+  // register.
+  function automatic void note_expansion(int lane, bit [63:0] data);
+    bit [16:0] field;
+    bit [8:0]  index;
+    bit [31:0] fan;
+    bit [31:0] offset;
+    int        emit;
+    int        last;
+    field = model.net_field(lane, data[8:0]);
+    last  = -1;
+    for (int i = 0; i < int'(field[7:0]); i++) begin
+      index  = field[16:8] + 9'(i);
+      fan    = model.entry(lane, index);
+      offset = data[63:32] + 32'(fan[31:24]) - model.now;
+      emit   = cycle + 5 + i;
+      if (emit <= lane_emit[lane]) emit = lane_emit[lane] + 1;
+      lane_emit[lane] = emit;
+      if (fan[23:20] == model.slice_id && offset >= 1 && offset <= 31) emit += 8;
+      else emit += 5;
+      if (emit > last) last = emit;
+    end
+    if (last >= 0) flights.push_back('{cycle, last, lane});
+  endfunction
+
+  // Time may change at edge E only if the slice held no flit after edge E-6.
+  // Events and link flits taken after edge E-6 are not covered.
+  task automatic check_flights(int change_edge);
+    flight_t kept[$];
+    foreach (flights[i]) begin
+      if (flights[i].accept <= change_edge - 6 && flights[i].bound > change_edge - 6) begin
+        fail($sformatf("time moved at edge %0d while a flit taken from %s at edge %0d could be held until edge %0d",
+                       change_edge, flights[i].source == LINK_SOURCE ? "xs_rx" :
+                       $sformatf("ev%0d_in", flights[i].source), flights[i].accept, flights[i].bound));
+        return;
+      end
+      if (flights[i].bound > change_edge - 6) kept.push_back(flights[i]);
+    end
+    flights = kept;
+  endtask
+
   // Released events, checked against the model
   task automatic release_monitor();
     string error;
@@ -707,6 +770,7 @@ module evf_tb;
 
       // Acceptance on evK_in
       if (in_valid[k] === 1'b1 && in_ready[k] === 1'b1) begin
+        if (!reset_taking_hold()) note_expansion(k, in_data[k]);
         flits = reset_taking_hold() ? 0 : model.expand(k, in_data[k]);
         if (verbose) $display("bench: edge %0d ev%0d accept %016h, %0d flits", cycle, k, in_data[k], flits);
         accepted_events++;
@@ -754,6 +818,9 @@ module evf_tb;
     peer_item_t item;
 
     dut_up = xs_rx_up === 1'b1;
+    if (verbose && (peer_up != link_was_up || xs_rx_credit === 1'b1 || xs_tx_credit === 1'b1))
+      $display("bench: edge %0d peer up %0b, slice up %0b, credit to peer %0b, to slice %0b, peer holds %0d, owes %0d",
+               cycle, peer_up, dut_up, xs_rx_credit, xs_tx_credit, peer_tx_credit, peer_owe);
     if (!peer_up) begin
       peer_down_edges++;
       last_peer_down_edge = cycle;
@@ -764,6 +831,8 @@ module evf_tb;
     // Flits from the slice
     if (xs_tx_valid === 1'b1) begin
       dut_flits_seen++;
+      if (verbose) $display("bench: edge %0d slice sends %016h, peer up %0b", cycle, xs_tx_data, peer_up);
+      if (peer_up && dut_credit <= 0) fail("xs_tx sent a flit beyond the credits that the peer returned");
       if (!peer_up) begin
         lost_flits++;
         model.link_lost(xs_tx_data);
@@ -787,7 +856,10 @@ module evf_tb;
 
     // Flit taken by the slice at this edge
     if (xs_rx_valid === 1'b1) begin
-      if (!reset_taking_hold()) model.receive_link(xs_rx_data);
+      if (!reset_taking_hold()) begin
+        flights.push_back('{cycle, cycle + 1, LINK_SOURCE});
+        model.receive_link(xs_rx_data);
+      end
       peer_flits_sent++;
     end
     if (xs_tx_credit === 1'b1) dut_credit++;
@@ -1059,6 +1131,7 @@ module evf_tb;
       low_mask[k]        = 0;
       last_low_edge[k]   = 0;
       releases[k]        = 0;
+      lane_emit[k]       = 0;
       out_waiting_data[k] = 0;
       fan_used[k]        = 0;
       net_used[k]        = 0;
@@ -1226,8 +1299,9 @@ module evf_tb;
   // latency: single-fanout hops and idle-ended steps, without contention
   // ---------------------------------------------------------------------------
   task automatic test_latency();
-    int hop;
-    int think;
+    int        hop;
+    int        think;
+    bit [31:0] entries[$];
     watchdog_cycles = 60000;
     start_run();
     hop   = new_command();
@@ -1241,12 +1315,20 @@ module evf_tb;
     for (int lane = 0; lane < 8; lane++) begin
       void'(add_net(lane, '{entry(1 + lane % 3, (lane + 1) % 8, command_gate(think), lane % 4)}, 0));
       void'(add_net(lane, '{entry(1, (lane + 2) % 8, command_gate(hop), 3 - lane % 4)}, 1));
+      void'(add_net(lane, '{entry(1, (lane + 5) % 8, 15'(new_gate()), lane % 4)}, 2));
+      void'(add_net(lane, '{entry(4, (lane + 3) % 8, 15'(new_gate()), 1)}, 3));
+      void'(add_net(lane, '{entry(33 + lane, (lane + 6) % 8, 15'(new_gate()), 2)}, 4));
     end
+    entries.delete();
+    for (int i = 0; i < 40; i++) entries.push_back(entry(2 + i / 8, i % 8, 15'(new_gate()), i % 4));
+    void'(add_net(3, entries, 5));
     load_tables();
 
     evaluators_on = 8'hFF;
     step_kind     = KIND_HOP;
     inject(0, 0, 1);
+    wait_drained();
+    quiet_probes();
     finish_run();
     if (hop_steps < 20 || think_steps < 20)
       fail($sformatf("only %0d hop and %0d idle-ended steps measured", hop_steps, think_steps));
@@ -1254,12 +1336,58 @@ module evf_tb;
     $display("FIGURE time_advance_cycles %0d", worst_time_advance);
   endtask
 
+  // The last flit of a step moves alone through the slice while an event
+  // four steps ahead waits in a wheel, so a busy report that misses the
+  // flit's place lets the time pass it. Lane nets: 2 one flit for now+1,
+  // 3 the waiting event, 4 one far flit; lane 3 net 5 a 40-flit expansion.
+  task automatic quiet_probes();
+    int anchor;
+
+    // One lone flit per lane, through every queue entry on the way
+    for (int round = 0; round < 6; round++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        anchor = (lane + 1 + round % 2) % 8;
+        inject(anchor, 3, round % 4, 0, 1, 2);
+        inject(lane, (round == 5) ? 4 : 2, lane % 4, 0, 1, 18);
+        wait_drained(8);
+      end
+    end
+
+    // Evaluator 3 sends a burst and raises idle at once; the burst waits in
+    // its input queue behind a long expansion
+    for (int gap = 0; gap < 4; gap++) begin
+      inject(0, 3, 2, 0, 1, 2);
+      inject(3, 5, 1, 0, 1, 18);
+      for (int i = 0; i <= gap; i++) emit_queue[3].push_back(make_event(model.now, 2'(i), 30'd2));
+      wait_drained(8);
+    end
+
+    // Evaluator 3's event meets a table load on its net-index memory
+    for (int offset = 14; offset < 62; offset++) begin
+      fork
+        table_load(3, 1'b0, 8'd255, {30'd0, net_image[3][255]});
+        begin
+          inject(1, 3, 0, 0, 1, 2);
+          inject(3, 2, 3, 0, 1, offset);
+        end
+      join
+      wait_drained(8);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // spill: mass spills below 512 entries, then store overflow
   // ---------------------------------------------------------------------------
   task automatic test_spill();
     bit [31:0] entries[$];
+    bit [31:0] start;
+    bit [31:0] status;
+    int        slice;
+    bit [11:0] read_only[] = '{REG_TIME, REG_STATUS, REG_LATE, REG_DROP, REG_MISROUTE, 12'h005, 12'h006};
+    int        read_only_waits;
+    bit [11:0] read_only_address;
     watchdog_cycles = 90000;
+    read_only_waits = 0;
     start_run();
     set_ready(80);
     for (int lane = 0; lane < 8; lane++) begin
@@ -1288,12 +1416,70 @@ module evf_tb;
     wait_drained();
     check_counters(0, 0, 0, 4'b0011, 4'b0000);
 
+    // Late and misrouted link flits, so that every counter differs
+    start = seen_time;
+    for (int i = 0; i < 3; i++)
+      peer_flit(peer_event(start - 1 - 32'(i), 1, 0, i, 15'(new_gate()), 0), 0, 0, 5, SAFE_FAR, 0);
+    for (int i = 0; i < 2; i++)
+      peer_flit(peer_event(start + 3, 1, 7, i, 15'(new_gate()), 1), 0, 0, 5, SAFE_FAR, 0);
+    wait_drained();
+    check_counters(3, 0, 2, 4'b0011, 4'b0000);
+
     // Overflow: 760 spills for one wheel at one time meet 512 entries
     model.discard = 1;
     for (int lane = 0; lane < 8; lane++) inject(lane, 2, lane % 4, 0, 12);
     poll_register(REG_DROP, 32'd248, 200, "DROP_COUNT");
     wait_cycles(600);
-    check_counters(0, 248, 0, 4'b0001, 4'b0001);
+    check_counters(3, 248, 2, 4'b0001, 4'b0001);
+
+    // Every core register reads its own value while SLICE holds another,
+    // with time stopped by the overflow
+    apb_read(REG_STATUS, status);
+    if (status[2:0] != 3'b101) fail($sformatf("STATUS reads %0h after the overflow", status));
+    slice = 10;
+    while (slice == 13 || 32'(slice) == seen_time || 32'(slice) == status) slice++;
+    apb_write(REG_SLICE, 32'(slice));
+    model.slice_id = 4'(slice);
+    apb_expect(REG_SLICE, 32'(slice), "SLICE");
+    apb_expect(REG_TIME, seen_time, "TIME");
+    apb_expect(REG_STATUS, status, "STATUS");
+    apb_expect(REG_LATE, 32'd3, "LATE_COUNT");
+    apb_expect(REG_DROP, 32'd248, "DROP_COUNT");
+    apb_expect(REG_MISROUTE, 32'd2, "MISROUTE_COUNT");
+    apb_expect(REG_SLICE, 32'(slice), "SLICE");
+
+    // Unlisted and misaligned addresses read 0 without wait states, and
+    // writes to read-only registers change nothing
+    for (int address = 0; address < 12'h040; address++) begin
+      bit [31:0] rdata;
+      bit [31:0] expected;
+      bit        pclk_side;
+      if (address inside {REG_SLICE, REG_TIME, REG_STATUS, REG_LATE, REG_DROP, REG_MISROUTE}) continue;
+      expected  = 32'd0;
+      pclk_side = 1;
+      if (address == REG_ID) expected = ID_VALUE;
+      if (address == REG_TBL_ADDR) expected = staged_valid ? staged_addr : 32'd0;
+      if (address == REG_TBL_DATA0) expected = staged_valid ? staged_data0 : 32'd0;
+      if (address == REG_TBL_DATA1) expected = staged_valid ? staged_data1 : 32'd0;
+      if (address inside {REG_TBL_ADDR, REG_TBL_DATA0, REG_TBL_DATA1} && !staged_valid) continue;
+      apb_read(12'(address), rdata);
+      if (rdata !== expected)
+        fail($sformatf("read of %03h reads %0h, expected %0h, with SLICE %0d", address, rdata, expected, slice));
+      if (apb_waits != 0) fail($sformatf("read of %03h takes %0d wait states", address, apb_waits));
+    end
+    foreach (read_only[i]) begin
+      apb_write(read_only[i], 32'hFFFF_FFFF);
+      if (apb_waits > read_only_waits) begin
+        read_only_waits   = apb_waits;
+        read_only_address = read_only[i];
+      end
+    end
+    apb_expect(REG_TIME, seen_time, "TIME after a write");
+    apb_expect(REG_LATE, 32'd3, "LATE_COUNT after a write");
+    apb_expect(REG_DROP, 32'd248, "DROP_COUNT after a write");
+    apb_expect(REG_MISROUTE, 32'd2, "MISROUTE_COUNT after a write");
+    apb_expect(REG_STATUS, status, "STATUS after a write");
+    apb_expect(REG_SLICE, 32'(slice), "SLICE after a misaligned write");
 
     // Core reset clears the overflow and time moves again
     core_reset(20);
@@ -1302,6 +1488,11 @@ module evf_tb;
     for (int lane = 0; lane < 8; lane++) inject(lane, 1, 2);
     inject(3, 0, 1, 0, 2);
     finish_run();
+
+    // Checked last, so that the checks above still run if it fails
+    if (read_only_waits != 0)
+      fail($sformatf("write of read-only register %03h takes %0d wait states", read_only_address,
+                     read_only_waits));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1366,9 +1557,13 @@ module evf_tb;
     inject(4, 1, 0);
     wait_drained();
 
+    // Evaluator 3 holds its ready low from the adoption of the full slot's time
+    start = seen_time;
     ready_percent[3] = 100;
     inject(0, 0, 0);
     for (int i = 0; i < 8; i++) inject(0, 1, i % 4);
+    wait_time_reached(start + 2, 2000);
+    stall_until[3] = cycle + 80;
     wait_drained();
     ready_percent[3] = 70;
 
@@ -1484,6 +1679,11 @@ module evf_tb;
       for (int i = 0; i < 4; i++) entries.push_back(random_entry(1, 31));
       void'(add_net(lane, entries, 1));
       void'(add_net(lane, '{entry(20, (lane + 3) % 8, 15'(new_gate()), 1)}, 2));
+      if (lane < 4) begin
+        entries.delete();
+        for (int i = 0; i < 30; i++) entries.push_back(entry(i % 30 + 1, 5, 15'(new_gate()), i % 4));
+        void'(add_net(lane, entries, 3));
+      end
     end
     load_tables();
     evaluators_on = 8'hFF;
@@ -1520,6 +1720,36 @@ module evf_tb;
     peer_hold = 0;
     check_credits_regained();
 
+    // Peer reset alone while the link is idle: the slice returns all 8 credits
+    peer_reset(4);
+    wait_cycles(20);
+    check_credits_regained();
+
+    // A link burst into crossbar input 8 while four lanes flood the same
+    // wheel, so that the receive buffer holds several flits at once
+    peer_send_percent  = 100;
+    peer_drain_percent = 100;
+    start = seen_time;
+    for (int lane = 0; lane < 4; lane++) inject(lane, 3, lane % 4);
+    wait_cycles(8);
+    for (int i = 0; i < 24; i++)
+      peer_flit(peer_event(start + 32'(rng.range(1, 31)), rng.range(0, 3), 9, 5, 15'(new_gate()),
+                           rng.range(0, 3)), 0, 0, 0, SAFE_MIN, 0);
+    safe_mode = SAFE_MIN;
+    wait_drained();
+
+    // A peer flit for now+1, then the peer resets; an event 20 ahead waits
+    start = seen_time;
+    safe_value = start;
+    safe_mode  = SAFE_VALUE;
+    inject(0, 2, 1);
+    peer_flit(peer_event(start + 1, 2, 9, 2, 15'(new_gate()), 0), 1, start, 10, SAFE_FAR, 0);
+    for (int i = 0; i < 400 && peer_script.size() > 0; i++) next_cycle();
+    if (peer_script.size() > 0) fail("peer flit for now+1 never sent");
+    peer_reset(4);
+    wait_drained();
+    check_credits_regained();
+
     // Late and misrouted link flits
     start = seen_time;
     peer_flit(peer_event(start - 1, 1, 9, 2, 15'(new_gate()), 0), 0, 0, 10, SAFE_FAR, 0);
@@ -1547,6 +1777,25 @@ module evf_tb;
     wait_cycles(200);
     if (seen_time != start) fail("time moved while the peer held flits of the slice");
     peer_hold = 0;
+    finish_run(2, 0, 1, 4'b1111, 4'b1110);
+
+    // Peer reset pulsed twice at the shortest length while credits and
+    // flits are in flight both ways
+    peer_drain_percent = 50;
+    peer_send_percent  = 100;
+    for (int lane = 4; lane < 8; lane++) inject(lane, 0, 2);
+    for (int lane = 0; lane < 4; lane++) inject(lane, 3, 1);
+    wait_cycles(8);
+    peer_traffic(16, 2);
+    wait_cycles(14);
+    peer_reset(4);
+    wait_cycles(5);
+    peer_reset(4);
+    for (int i = 0; i < 3000 && model.link_pending.size() > 0; i++) next_cycle();
+    if (model.link_pending.size() > 0)
+      fail($sformatf("%0d flits for slice 2 never sent on xs_tx after two short peer resets, first %016h",
+                     model.link_pending.size(), model.link_pending[0]));
+    check_credits_regained();
     finish_run(2, 0, 1, 4'b1111, 4'b1110);
   endtask
 

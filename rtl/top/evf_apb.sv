@@ -99,6 +99,7 @@ module evf_apb (
   // ---------------------------------------------------------------------------
   // Address decode
   // ---------------------------------------------------------------------------
+  // A write to a read-only core register is answered at once and has no effect.
   // An access starts in its setup phase and is answered from a register, so
   // pclk-domain registers take no wait state. An access whose setup phase fell
   // in the last cycles of the APB reset starts from its access phase instead,
@@ -118,23 +119,23 @@ module evf_apb (
         decode_op   = OP_SLICE;
       end
       ADDR_TIME: begin
-        decode_core = 1'b1;
+        decode_core = ~apb_pwrite;
         decode_op   = OP_TIME;
       end
       ADDR_STATUS: begin
-        decode_core = 1'b1;
+        decode_core = ~apb_pwrite;
         decode_op   = OP_STATUS;
       end
       ADDR_LATE: begin
-        decode_core = 1'b1;
+        decode_core = ~apb_pwrite;
         decode_op   = OP_LATE;
       end
       ADDR_DROP: begin
-        decode_core = 1'b1;
+        decode_core = ~apb_pwrite;
         decode_op   = OP_DROP;
       end
       ADDR_MISROUTE: begin
-        decode_core = 1'b1;
+        decode_core = ~apb_pwrite;
         decode_op   = OP_MISROUTE;
       end
       ADDR_TBL_ADDR: begin

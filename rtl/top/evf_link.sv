@@ -43,6 +43,9 @@ module evf_link
 
   // Transmit
   logic             send;
+  logic             resend;
+  logic             tx_pending;
+  logic             tx_pending_next;
   logic [3:0]       tx_credit;
   logic [3:0]       tx_credit_next;
   logic             tx_clock;
@@ -103,30 +106,34 @@ module evf_link
   // ---------------------------------------------------------------------------
   // Transmit
   // ---------------------------------------------------------------------------
-  assign send = send_valid & send_ready;
+  assign send   = send_valid & send_ready;
+  assign resend = tx_pending & peer_up & (tx_credit != '0);
 
   always_comb begin
     if (!peer_up) begin
       tx_credit_next = '0;
     end else begin
-      tx_credit_next = tx_credit + {3'd0, credit_in} - {3'd0, send};
+      tx_credit_next = tx_credit + {3'd0, credit_in} - {3'd0, send | resend};
     end
   end
 
-  // A flit taken in the cycle the peer goes down is not sent and counts as lost
+  // A flit taken in the cycle the peer goes down is held in the transmit
+  // register, and sent once the peer is back and has returned a credit.
+  assign tx_pending_next = (tx_pending & ~resend) | (send & ~peer_up);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_credit   <= '0;
+      tx_pending  <= 1'b0;
       send_ready  <= 1'b0;
       xs_tx_valid <= 1'b0;
       lost        <= 1'b0;
     end else begin
       tx_credit   <= tx_credit_next;
-      send_ready  <= peer_up & (tx_credit_next != '0);
-      xs_tx_valid <= send & peer_up;
-      lost        <= lost
-                   | (peer_up_seen & ~peer_up & (tx_credit != 4'(LINK_CREDITS)))
-                   | (send & ~peer_up);
+      tx_pending  <= tx_pending_next;
+      send_ready  <= peer_up & (tx_credit_next != '0) & ~tx_pending_next;
+      xs_tx_valid <= (send & peer_up) | resend;
+      lost        <= lost | (peer_up_seen & ~peer_up & (tx_credit != 4'(LINK_CREDITS)));
     end
   end
 
@@ -266,6 +273,7 @@ module evf_link
                   | (count != '0)
                   | recv_valid
                   | xs_tx_valid
+                  | tx_pending
                   | (peer_up & (tx_credit != 4'(LINK_CREDITS)));
 
   always_ff @(posedge clk) begin
