@@ -7,9 +7,11 @@ writing it and who were given only the requirements and the plan. They worked
 concrete cases through it step by step, recomputed its area, pin, timing,
 clock and power budgets, and reported only faults that they could show with a
 failing case. The plan was fixed and reviewed again in the same way, which
-added cases S1 to S5. The following table lists every finding with the test or
-run that covers it. Runs of the top-level testbench are named by their
-``test=`` plusarg, and the protocol models are run by ``make model``.
+added cases S1 to S5. Later work that changed the architecture added L1 and
+L2, each with the run that showed it. The following table lists every finding
+with the test or run that covers it. Runs of the top-level testbench are named
+by their ``test=`` plusarg and the step within the run. The protocol models
+and their planted faults are run by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +139,8 @@ run that covers it. Runs of the top-level testbench are named by their
        620 um2 of the about 750 um2 of time-advance, link and store control,
        and the crossbar came to 58 to 66% utilization in 48 by 86 um.
      - high
-     - The centre column is 64 um wide and the die about 344 by 168 um.
+     - The centre column was widened to 64 um and the die to about 344 by
+       168 um. L2 later widened the column to 86.40 um.
      - Floorplan check script, placement of every level
    * - S1
      - Slices A and B are running and only A's core is reset. A's transmitter
@@ -150,7 +153,8 @@ run that covers it. Runs of the top-level testbench are named by their
      - A receiver returns no credit while its peer is down. At link-up it
        returns one credit per free entry, then one per occupied entry as it
        drains.
-     - make model (model/evf_messages.m), test=link, test=reset
+     - make model, fault ``BUG_RESET_CREDITS``. test=link, peer reset alone
+       with the credits regained
    * - S2
      - Slices A and B are at time 100. A net in A changes twice at 100 and
        drives a pin in B with a delay of 32. The first flit reaches B at 100,
@@ -161,7 +165,8 @@ run that covers it. Runs of the top-level testbench are named by their
      - Events stored because they were 32 or more ahead form a far class that
        the store re-injects first, ending with a marker. The wheel then
        releases its slot, and after it the full-slot and current-time events.
-     - make model (model/evf_wheel.m), test=link, test=order
+     - make model, fault ``BUG_NO_MARKER``. test=order, link pair for one
+       pin and time
    * - S3
      - At time 50 a wheel grants credits that the store does not use. Slot 51
        holds 8 events and a ninth for the same pin is stored. The store sees
@@ -172,7 +177,8 @@ run that covers it. Runs of the top-level testbench are named by their
      - Unused credits lapse at every new time. The store counts only credits
        whose epoch is the current one, and the wheel restarts its count at
        the same point.
-     - make model (model/evf_wheel.m), test=stall
+     - make model, fault ``BUG_STALE_CREDITS``. test=order, unused credits
+       followed by a full slot
    * - S4
      - The slice is quiet at 100 with its next wheel event at 120 and a safe
        time of 101. A flit for 101 enters the receive buffer, and in the next
@@ -182,7 +188,8 @@ run that covers it. Runs of the top-level testbench are named by their
      - high
      - ``xs_safe_time`` is captured at the same edge as the receive flits and
        delayed by the same 3 edges as every busy report.
-     - make model (model/evf_messages.m), test=link
+     - make model, fault ``BUG_FRESH_SAFE``. test=link, safe time rising
+       after a flit
    * - S5
      - Flits sent on the link but not yet received were in no busy report, and
        the safe time had no stated meaning. A sends B a flit for 101, becomes
@@ -193,7 +200,30 @@ run that covers it. Runs of the top-level testbench are named by their
      - The link transmitter is busy until all its credits have returned or
        the peer is down. ``xs_safe_time`` is defined as the earliest time that
        a flit not yet received can carry.
-     - make model (model/evf_messages.m), test=link
+     - make model, fault ``BUG_TX_NOT_BUSY``. test=link, time holds while
+       the peer keeps the slice's flits
+   * - L1
+     - The peer is reset twice at the shortest legal pulse while flits and
+       credits are in flight both ways. A flit that the transmitter took from
+       crossbar output 8 in the cycle in which the peer went down was
+       discarded, although it had never left the slice, and its event was
+       lost. The top-level testbench showed it.
+     - high
+     - The link holds such a flit in its transmit register and sends it once
+       the peer is back and has returned a credit.
+     - test=link, two short peer resets
+   * - L2
+     - Measured area against the plan's outline. At the first placement the
+       top's movable cells filled 78.6% of its free area in the 343.872 by
+       168.48 um die and global placement stalled, and the crossbar at
+       ``QDEPTH`` 4 came to 68% utilization in 63.936 by 86.40 um against its
+       50% target. The top's own logic is about 31,600 cells against the
+       13,000 planned.
+     - high
+     - The floorplan is resized from the placed areas: the tile to 133.632 by
+       86.40 um at 52%, the crossbar to 86.40 by 86.40 um at 50%, and the die
+       to 381.312 by 190.08 um, with channels of 11.52 and 9.432 um.
+     - Floorplan check script, placement of every level
 
 Two budgets had no failing case. One is the hold buffering of the 2,112
 station crossings and of the SRAM inputs, which need about 50 ps of hold,

@@ -2,8 +2,8 @@
 Estampie-EVF integration notes
 ==============================
 
-The Estampie-EVF slice is delivered as a hard block of about 344 by 168 um
-(343.872 by 168.48 um) in ASAP7, with its own clock tree, power grid and scan
+The Estampie-EVF slice is delivered as a hard block of about 381 by 190 um
+(381.312 by 190.08 um) in ASAP7, with its own clock tree, power grid and scan
 chains. A chip holds sixteen slices, linked in pairs. These notes give what
 the chip must provide around one slice. The ports and registers are specified
 in the Estampie-EVF slice interface specification, and the design in the
@@ -93,10 +93,17 @@ Slice A output         Slice B input
 =====================  =====================
 
 Register stages may be added on the link wires. All signals that travel in one
-direction must then pass through the same number of stages. The link keeps one
-flit per cycle while the credit loop, from a flit leaving one slice to its
-credit being counted there again, is at most 8 cycles. Each stage added on the
-flit wires or on the credit wires lengthens the loop by one cycle.
+direction (flit, credit and up) must then pass through the same number of
+stages. The link keeps one flit per cycle while the credit loop, from a flit
+leaving one slice to its credit being counted there again, is at most 8
+cycles. Each stage added on the flit wires or on the credit wires lengthens
+the loop by one cycle.
+
+A slice's ``xs_rx_up`` is low for as long as its ``rst_n`` pulse, and it must
+stay low for longer than the link round trip, which is 2 cycles plus one for
+each register stage in either direction. Without stages every legal pulse
+meets this. With stages, the chip must lengthen the ``rst_n`` pulse of both
+slices of the pair to match.
 
 A slice sends a flit on the link when the flit's slice field differs from its
 own ``SLICE``, and the receiver discards a flit whose slice field is not its
@@ -124,16 +131,19 @@ any number of register stages.
 This bound holds because a slice cannot advance its time while any of its link
 flits is still unacknowledged or still inside it. A flit that the peer has not
 yet delivered was therefore emitted while the peer was at its current time, and
-carries at least that time plus d. A delayed copy of the peer's time is older and so gives a
-lower, still safe, bound. The bound requires that evaluators stamp their events
-with the current ``time_now`` of their slice or a later time.
+carries at least that time plus d. A delayed copy of the peer's time is older
+and so gives a lower, still safe, bound. The bound requires that evaluators
+stamp their events with the current ``time_now`` of their slice.
 
 A larger d lets the two slices advance in larger steps. With d = 1 they still
 make progress, one step at a time, whenever both are quiet.
 
-For a slice without a peer, and for a slice whose peer is down
-(``xs_tx_up`` low), ``xs_safe_time`` is driven as ``time_now`` + 0x7FFFFFFF of
-the slice itself, which never limits its time.
+The slice uses ``xs_safe_time`` at all times. For a slice without a peer, and
+for a slice that has seen ``xs_tx_up`` low, ``xs_safe_time`` must be driven
+as ``time_now`` + 0x7FFFFFFF of the slice itself, which never limits its time.
+Once ``xs_tx_up`` has been low the times of the pair are unrelated, so this
+drive holds from the first cycle with ``xs_tx_up`` low until both slices have
+been reset together.
 
 
 6. Resets
@@ -142,7 +152,8 @@ the slice itself, which never limits its time.
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 active low, synchronized inside the slice, and may be applied and released in
 any order. The shortest pulse of each is 4 cycles of its own clock (3.6 ns for
-``rst_n``, 40 ns for ``presetn``).
+``rst_n``, 40 ns for ``presetn``). A slice with register stages on its link
+needs a longer ``rst_n`` pulse (section 4).
 
 After power-up, both resets are applied together. Once they are released,
 software writes ``SLICE``, loads the tables (section 7) and only then lets the
@@ -155,15 +166,17 @@ reset. The table SRAMs keep their contents and the APB staging registers keep
 their values, so the tables need not be loaded again. ``SLICE`` resets to 0 and
 must be written again after every core reset, before traffic starts. While the
 core is in reset, APB accesses to core-domain registers end with PSLVERR, and
-for up to 8 ``pclk`` cycles after ``rst_n`` rises they may still do so.
+for up to 5 ``clk`` cycles plus 3 ``pclk`` cycles after ``rst_n`` rises they
+may still do so.
 
 An APB reset alone returns the APB registers and the bridge to reset while the
 core continues. An access that starts in the first ``pclk`` cycle after
 ``presetn`` rises is held in wait states until the bridge is out of reset and
 then completes.
 
-A core reset of one slice sets the link-lost status of its peer, whose flits in
-flight are lost, and restarts its own time at 0. A simulation that is running
+A core reset of one slice restarts its own time at 0. Its peer's flits in
+flight are lost, and the peer's link-lost status is set if it held fewer than
+8 credits. A simulation that is running
 across the pair is restarted by resetting the cores of both slices and writing
 ``SLICE`` again.
 

@@ -164,8 +164,7 @@ The slice takes an event from evaluator K at each edge at which
 depend on ``evK_in_valid`` in the same cycle, and it is low while the core
 domain is in reset. The slice places no rule on how valid and data change
 between transfers. An evaluator stamps each event with the current value of
-``time_now`` or a later time, and the link's safe time (section 4.4) rests on
-this.
+``time_now``, and the link's safe time (section 4.4) rests on this.
 
 The events of one evaluator are expanded in the order they were taken. Each
 flit for this slice is classified by its offset from the current time, as the
@@ -231,8 +230,9 @@ The link joins two slices in both directions. ``xs_tx_valid`` and
 ``xs_tx_data`` drive the peer's ``xs_rx_valid`` and ``xs_rx_data``.
 ``xs_rx_credit`` drives the peer's ``xs_tx_credit``, and ``xs_rx_up`` drives
 the peer's ``xs_tx_up``. Register stages may be added on the wires. Every
-signal in one direction must then have the same number of stages, so that no
-credit arrives after the up signal that it belongs to has fallen.
+signal in one direction (``xs_tx_*``, ``xs_rx_credit`` and ``xs_rx_up``) must
+then have the same number of stages, so that no flit or credit arrives after
+the up signal that it belongs to has fallen.
 
 4.2 Flits and credits
 ---------------------
@@ -247,12 +247,19 @@ is 0. It gains one credit for each edge with ``xs_tx_credit`` high while
 ``xs_tx_up`` is high, and loses one for each flit sent. The transmitter sends
 only while it holds a credit and ``xs_tx_up`` is high.
 
-The receiver returns no credit while its core is in reset or while
-``xs_tx_up`` is 0. At link-up, the first cycle with ``xs_tx_up`` high after the
-receiver's own reset or after ``xs_tx_up`` was low, it returns one credit for
-each free buffer entry. After that it returns one credit for each entry that
-drains while ``xs_tx_up`` is high. It returns at most one credit per cycle and
-remembers the rest.
+The register that passes a received flit on into the slice is not one of the
+8 buffer entries, and a credit becomes owed when a flit leaves the buffer for
+that register. The receiver returns no
+credit while its core is in reset or while ``xs_tx_up`` is 0. At link-up, the
+first cycle with ``xs_tx_up`` high after the receiver's own reset or after
+``xs_tx_up`` was low, it owes 8 credits minus the flits in its buffer. After
+that it owes one credit for each flit that leaves the buffer while
+``xs_tx_up`` is high. It returns at most one credit per cycle and remembers
+the rest.
+
+A flit that the slice takes for the link in the cycle in which ``xs_tx_up``
+falls is held and sent once ``xs_tx_up`` is high again and a credit has
+returned. It is not lost.
 
 A received flit whose slice field differs from ``SLICE`` is discarded, counted
 in ``MISROUTE_COUNT``, and its credit is returned as if it had drained. Every
@@ -261,9 +268,17 @@ other received flit is classified as section 3.1 gives.
 4.3 Up signals
 --------------
 
-``xs_rx_up`` is 0 while this slice's core is in reset and 1 after. When
-``xs_tx_up`` falls while the transmitter holds fewer than 8 credits, flits in
-flight may have been lost, and ``STATUS`` bit 1 (link lost) is set.
+``xs_rx_up`` is 0 while this slice's core is in reset and 1 after, so it is
+low for as many cycles as the ``rst_n`` pulse. When ``xs_tx_up`` falls while
+the transmitter holds fewer than 8 credits, flits in flight may have been
+lost, and ``STATUS`` bit 1 (link lost) is set.
+
+``xs_rx_up`` must stay low for longer than the link round trip, so that the
+peer sees it fall and every flit and credit that the peer sent before has
+arrived. The round trip is 2 cycles plus one for each register stage on the
+link wires in either direction. Every legal ``rst_n`` pulse of 4 cycles or
+more covers a link without register stages. With stages, the ``rst_n`` pulse
+of each slice of the pair must be longer than the round trip.
 
 4.4 Safe time
 -------------
@@ -279,22 +294,32 @@ the time.
 The transmitter keeps the slice from advancing while any of its credits are
 outstanding and ``xs_tx_up`` is high. Every flit that a slice has not yet
 delivered therefore carries a time later than that slice's ``time_now``
-(section 3.1). The
-integration notes give the derivation of ``xs_safe_time`` from the peer's
-``time_now``.
+(section 3.1). The integration notes give the derivation of ``xs_safe_time``
+from the peer's ``time_now``.
+
+The slice never ignores ``xs_safe_time``. From the first cycle in which
+``xs_tx_up`` is low until both slices of the pair have been reset together,
+their times are unrelated, and ``xs_safe_time`` must be driven as this
+slice's own ``time_now`` + 0x7FFFFFFF.
 
 
 5. APB registers
 ================
 
 The APB port is an APB3 slave. Registers are 32 bits wide at word-aligned
-addresses, and an address whose bits [1:0] are not 0 is unlisted. Registers in the ``pclk`` domain answer
-without wait states. An access to a core-domain register crosses to ``clk``
-through a request and acknowledge handshake and has several wait states. An
-unlisted address reads 0 and ignores writes, without wait states or error.
-Unlisted bits read 0. A write to a read-only register and a read of
-``TBL_LOAD`` complete without wait states, have no effect and never give
-PSLVERR.
+addresses, and an address whose bits [1:0] are not 0 is unlisted. The slice
+decodes an access in its setup phase and answers from registers, so the
+following complete in the first access cycle, without wait states or error:
+
+* every access to a ``pclk``-domain register;
+* an access to an unlisted address, which reads 0 and ignores writes;
+* a write to a read-only register, which has no effect;
+* a read of ``TBL_LOAD``, which returns 0.
+
+Every other access is a core-domain access: a read or write of ``SLICE``, a
+read of ``TIME``, ``STATUS`` or a counter, or a write of ``TBL_LOAD``. It
+crosses to ``clk`` through a request and acknowledge handshake and has several
+wait states. Unlisted bits read 0.
 
 The register map is given in the following table.
 
@@ -396,18 +421,23 @@ following table gives the outcome of each, or states that the order is free.
        credits again once its peer's buffer is empty. Flits in flight towards
        the side that entered reset are lost and set the sender's link lost
        bit. Flits already buffered in the side that stayed up are delivered.
-   * - APB access to a core-domain register while ``rst_n`` has been low for
-       3 or more ``pclk`` cycles
+   * - Core-domain access that starts while ``rst_n`` has been low for 5
+       ``clk`` cycles plus 3 ``pclk`` cycles or more
      - Ends with PSLVERR in its first access cycle and has no effect.
-   * - APB access to a core-domain register in progress when ``rst_n`` falls
+   * - Core-domain access in progress when ``rst_n`` falls, or starting less
+       than 5 ``clk`` cycles plus 3 ``pclk`` cycles after the fall
      - Ends with PSLVERR, or normally if the core side had already completed
        it. A ``SLICE`` write is cleared by the reset in either case. A
        ``TBL_LOAD`` may or may not have written the whole word, and it never
        writes part of one.
-   * - APB access to a core-domain register that starts within 8 ``pclk``
-       cycles after ``rst_n`` rises
+   * - Core-domain access that starts less than 5 ``clk`` cycles plus 3
+       ``pclk`` cycles after ``rst_n`` rises
      - Either ends with PSLVERR and has no effect, or completes normally.
        Later accesses complete normally.
+   * - Write to a read-only register, or read of ``TBL_LOAD``, while the core
+       is in reset
+     - Completes in its first access cycle without error, as at any other
+       time.
    * - APB access to a ``pclk``-domain register while the core is in reset
      - Completes normally.
    * - APB access in progress when ``presetn`` falls
@@ -436,6 +466,9 @@ following table gives the outcome of each, or states that the order is free.
        entry is free.
    * - ``evK_in`` transfer attempted while the core is in reset
      - Not taken, because ``evK_in_ready`` is low.
+   * - A flit taken for the link in the cycle in which ``xs_tx_up`` falls
+     - Held, and sent once ``xs_tx_up`` is high again and a credit has
+       returned.
    * - A flit on ``xs_rx`` while this slice's core is in reset
      - Discarded without a credit. The sender sees ``xs_tx_up`` low and sets
        its link lost bit if it held fewer than 8 credits.

@@ -33,22 +33,27 @@ event, bounded by the time that the inter-slice link declares safe, and
 broadcasts it on ``time_now``. Tables are loaded over APB.
 
 The design has three levels. The tile is hardened once and placed four times,
-the crossbar once, as the following table shows.
+the crossbar once. The following table gives the planned size of each level
+and the count from the flow's synthesis.
 
-================  ============  ======================  ============  ======
-Level             Module        Instances               Cells         Macros
-================  ============  ======================  ============  ======
-Tile partition    ``evf_tile``  ``u_tile0`` to          20,000        8
-                                ``u_tile3``
-Crossbar          ``evf_xbar``  ``u_xbar``              19,000        0
+================  ============  ==============  =======  ===========  ======
+Level             Module        Instances       Planned  Synthesized  Macros
+                                                cells    cells
+================  ============  ==============  =======  ===========  ======
+Tile partition    ``evf_tile``  ``u_tile0`` to  20,000   about        8
+                                ``u_tile3``              15,000
+Crossbar          ``evf_xbar``  ``u_xbar``      19,000   20,482       0
 partition
-Top               ``evf_top``                           13,000 own    2
-================  ============  ======================  ============  ======
+Top, own logic    ``evf_top``                   13,000   about        2
+                                                         31,600
+================  ============  ==============  =======  ===========  ======
 
-The slice therefore places 4 x 20,000 + 19,000 + 13,000 = 112,000 cells, of
-which 52,000 are unique, and 4 x 8 + 2 = 34 SRAM macros. Evaluator k is served
-by tile k/2, lane k%2, and enters crossbar port k. Crossbar port 8 is the
-inter-slice link and port 9 the overflow store.
+The plan gives 4 x 20,000 + 19,000 + 13,000 = 112,000 cells, of which 52,000
+are unique, and 4 x 8 + 2 = 34 SRAM macros. The top's own logic is 2.4 times
+its plan, mainly because of the overflow store (section 6.3), and the
+floorplan of section 12 is sized from the measured areas. Evaluator k is
+served by tile k/2, lane k%2, and enters crossbar port k. Crossbar port 8 is
+the inter-slice link and port 9 the overflow store.
 
 
 2. Event formats
@@ -133,6 +138,11 @@ has a register to land in, so a stall from the crossbar never loses a read. A
 table load takes the SRAM port in its cycle and delays the expander's read by
 one cycle.
 
+SRAM read data is registered before any logic, with one exception. The
+net-index read data passes through the half select and a compare of the count
+with 0 and 1 into the head flags, so that the input FIFO's pop depends on flops
+alone. This path had 382 ps of slack at placement.
+
 **Wheel ingress.** The wheel takes one flit per cycle, and its ingress never
 waits on the release side. Each flit is classified by its offset from the
 lane's current time, in this order:
@@ -146,8 +156,10 @@ lane's current time, in this order:
 4. Any other flit is written into slot time[4:0] at the slot's count, and the
    count increments. Back-to-back flits to one slot are both written.
 
-The ingress ready (``xiL_ready``) is low in reset and whenever the spill queue
-could not take a flit.
+The ingress ready (``xiL_ready``) is a flop that counts the spill-queue entries
+plus the flit in the ingress register. That flit is counted as spilling until
+it is classified, so a flit taken while ``xiL_ready`` is high always finds a
+spill entry. ``xiL_ready`` is low in reset.
 
 **Release sequence.** The wheel adopts a new time when the epoch bit from the
 TAU toggles. For the new time T it then runs three phases.
@@ -165,17 +177,29 @@ TAU toggles. For the new time T it then runs three phases.
 
 Far-class events were at least 32 steps ahead when they arrived, so they were
 emitted before any slot event of the same time for the same pin from the same
-source. Spill-class events were emitted after the slot filled. The order F, S, B therefore keeps
-the events of one time for one pin in the order in which they were emitted.
+source. Spill-class events were emitted after the slot filled. The order F, S,
+B therefore keeps the events of one time for one pin in the order in which
+they were emitted.
+
+After a core reset every lane is in phase B of time 0 with no marker owed, and
+the store holds every wheel's marker for the current epoch as sent. The first
+broadcast then starts the sequence above.
 
 The release queue sends one event per cycle to the output register, which
-drives ``evK_out``. The wheel grants at most one credit per cycle, and only
-while the free entries of the release queue exceed the outstanding credits
-plus the slot reads in flight. A credit is outstanding from its grant until a
-re-injected flit or marker uses it. At a new epoch the outstanding count
-restarts at 0, and the store drops its unused credits as well. At the marker,
-the outstanding phase F credits are abandoned, and the store ignores further
-phase F credits of that epoch.
+drives ``evK_out``. Credits and slot reads follow these rules:
+
+* The wheel grants at most one credit per edge, in phases F and B only. Phase
+  S grants none, and no credit is granted in the cycle of the marker.
+* A credit is granted, and a slot entry is read, only while the free entries
+  of the release queue exceed the outstanding credits plus the slot reads in
+  flight. A credit is outstanding from its grant until a re-injected flit or
+  marker uses it.
+* In phase S the wheel reads one entry per edge under this rule and clears
+  the slot's count after the last read data has landed in the release queue.
+* A new epoch and the marker each set the outstanding count to 0. The store
+  drops unused credits at a new epoch and ignores phase F credits after it has
+  sent the marker. Its per-wheel credit counters count to 8, the depth of the
+  release queue.
 
 **Lane report.** Every report bit is computed from the lane's state after edge
 e and registered at edge e+1 in the tile. The fields are listed in the
@@ -203,36 +227,59 @@ release queue or output register not empty, and the two cycles after each
 ``evK_idle`` high for one cycle after it takes an event.
 
 **Spill channel.** The two lanes' spill queues are arbitrated round robin into
-one tile spill register with valid and ready towards the store. Flits pass
-unchanged.
+the tile's spill register, a two-entry station with valid and ready towards
+the store. Flits pass unchanged.
 
 3.2 Crossbar
 ------------
 
-The crossbar has one input queue per port, a round-robin arbiter per output and
-a registered output per port. The queue depth is the parameter ``QDEPTH`` (2 to
-4, default 3), which is the main area variable. The depth used and the cell
-count it gives are stated in the README with the synthesis run that chose them.
-Each queue entry stores its output as a one-hot vector computed from the port
-field at enqueue, so arbitration, grant and dequeue fit in one cycle. An output
-takes a new flit when its register is empty or drains in the same cycle.
-``in_ready`` is a flop that counts the entry being written, and ``busy`` is a
-flop that is high while any queue entry or output register is valid.
+The crossbar has one input queue per port, a round-robin arbiter per output,
+a grant register and an output stage per port. Each queue entry stores its
+output as a one-hot vector computed from the port field at enqueue, so
+arbitration, grant and dequeue fit in one cycle (edge 8). The grant is
+registered on the dequeue edge, and the flit crosses the switch in the next
+cycle into the output register (edge 9). ``in_ready`` is a flop that counts
+the entry being written.
 
-An input requests only the output of its head flit. With uniformly random
-destinations this head-of-line limit gives about 0.62 flits per input per
-cycle, or about 4.9 per cycle over eight busy lanes.
+Each output stage is its output register plus a two-entry skid. An arbiter
+grants only while its stage could take the flit with ``out_ready`` low on the
+grant's edge and on the next, so a grant made one edge before it lands always
+has room, and ``out_ready``, which arrives late from the port, never reaches
+the arbiter. ``busy`` is a flop that is high while any queue entry, registered
+grant, output register or skid entry is valid.
+
+The queue depth ``QDEPTH`` (2 to 4) is the main area variable. It was set at
+the first synthesis to the depth that came nearest the planned 19,000 cells,
+which is 4, the default in the RTL. The counts for each depth tried are given
+in the following table. The first mapping is Yosys with ``abc -D 889``,
+without scan flops or a don't-use list. The flow's synthesis is the one that
+feeds placement. Saturation throughput was measured by a unit testbench with
+all eight tile inputs busy and uniformly random destination wheels.
+
+======  =============  ==============  ===================
+QDEPTH  First mapping  Flow synthesis  Saturation
+        (cells)        (cells)         (flits per cycle)
+======  =============  ==============  ===================
+2       12,436         not run         4.956
+3       13,552         14,599          4.944
+4       15,738         20,482          4.947
+======  =============  ==============  ===================
+
+An input requests only the output of its head flit, so the throughput is set
+by this head-of-line limit, about 0.62 flits per input per cycle, and not by
+the depth. At every depth it is above the required 4 flits per cycle.
 
 3.3 Stations
 ------------
 
 A station is a two-entry elastic buffer whose ready and valid are flops. It
 takes one flit per cycle with one cycle of latency. The top places one station
-each way on every tile-to-crossbar port and one on every tile's spill channel,
-which gives 8 + 8 + 4 = 20 stations. Their data flops number
-20 x 2 x 64 = 2,560, of which 16 x 2 x 64 = 2,048 are on the crossbar paths and
-512 on the spill channels. Each tile-to-crossbar port has 64 data wires plus
-valid and ready, so 16 x 66 = 1,056 wires cross two partition boundaries
+each way on every tile-to-crossbar port, one on every tile's spill channel,
+and one between crossbar output 9 and the store's far writer, whose ready is
+not a flop. This gives 8 + 8 + 4 + 1 = 21 stations and 21 x 2 x 64 = 2,688
+data flops, of which 2,048 are on the tile-to-crossbar paths, 512 on the spill
+channels and 128 on the far path. Each tile-to-crossbar port has 64 data wires
+plus valid and ready, so 16 x 66 = 1,056 wires cross two partition boundaries
 through one station each, or 2,112 boundary crossings in all.
 
 Plain pipeline flops carry the time broadcast to the tiles (33 bits per tile),
@@ -265,9 +312,8 @@ acknowledge handshake with two-flop synchronizers in both directions. A table
 word is staged whole in APB registers and written in one SRAM write, so no
 read-modify-write is needed. The load travels on a ``clk`` bus through
 pipeline flops to the tile, where it takes the SRAM port for one cycle and the
-tile acknowledges it once the write is done. While the core domain is in reset,
-a core-domain access ends at once with PSLVERR. The register map is in the
-interface specification, section 5.
+tile acknowledges it once the write is done. Section 8 gives the access
+rules, and the register map is in the interface specification, section 5.
 
 
 4. Pipeline and latency
@@ -335,13 +381,15 @@ are listed in the following table.
 Source                                  Path to the snapshot
 ======================================  ==============================================
 Lanes (all units of section 3.1)        tile report flop, top flop, snapshot
-Crossbar queues, grant and output       crossbar ``busy`` flop, top flop, snapshot
-registers
+Crossbar queues, registered grants,     crossbar ``busy`` flop, top flop, snapshot
+output registers and skids
 Stations                                busy computed in the top, two delay flops,
                                         snapshot
 Overflow store (pending write, offset   store report, two delay flops, snapshot
 0 entry, marker unsent, re-injection)
-Link rx buffer and link tx (credits     link report, two delay flops, snapshot
+Link receive path (input flops,         link report, two delay flops, snapshot
+buffer, output register) and
+transmitter (held flit, or credits
 outstanding while the peer is up)
 Table-load bus                          two delay flops, snapshot
 ``evK_idle``                            tile input flop, then as a lane report
@@ -359,11 +407,6 @@ one flop per lane report bit (8 x 12 = 96), one for the crossbar's busy, two
 for each busy source that the top computes, and 3 x 32 = 96 for
 ``xs_safe_time``.
 
-Each lane and the store report the epoch bit of the time that they have
-adopted. The epoch toggles with each broadcast, and the TAU ignores any report
-whose epoch is not the current one, so a report from before the last broadcast
-can never start another step.
-
 The TAU decides that the slice is quiet when every snapshot source is not busy,
 every lane's idle is 1, every lane's epoch and the store's epoch equal the
 current epoch, and the store has not overflowed. Its candidates are the lanes'
@@ -376,40 +419,100 @@ min(m, s). If the new offset is greater than 0, it broadcasts
 time stays. After a broadcast the TAU takes no further decision until every
 epoch matches again.
 
+Each lane and the store report the epoch bit of the time that they have
+adopted. The epoch toggles with each broadcast, and the TAU ignores any report
+whose epoch is not the current one, so a report from before the last broadcast
+can never start another step. A lane's report and its credit pulses leave
+through the same two flops (the tile's report flop and the top's), so a credit
+granted under an old epoch always reaches the store before the TAU can see the
+lane's new epoch. This is why one epoch bit is enough.
+
+The tiles take ``time_now`` and the epoch one flop later than the store and the
+link, so the epoch reaches a lane 2 edges after the broadcast. The link
+receiver chooses a flit's port against ``time_now`` as the flit enters its
+buffer, and the flit then needs longer than 2 edges (the buffer, the crossbar
+and a station) to reach its wheel's classification. The wheel has therefore
+adopted the time that the routing used. This ordering is reasoned from the
+pipeline and not model-checked.
+
+Evaluators stamp each event with the current ``time_now``. Release order is
+kept among the events of one source (an evaluator of this slice or the link
+peer) for one wheel, pin and time, and is free between sources.
+
 ``xs_safe_time`` is the earliest time that a flit not yet received on ``xs_rx``
 can carry. The link transmitter reports busy until every credit has returned,
-so a slice never advances while its own link flits are on the way, and a peer
-can take this slice's ``time_now`` plus the least link delay as its safe time.
-The integration notes give the derivation.
+so a slice never advances while its own link flits are on the way. The peer's
+``time_now`` plus the least delay of any fanout entry from the peer to this
+slice (1 if unknown) is therefore a safe value, as the integration notes
+derive.
+
+The TAU never ignores ``xs_safe_time``. Once a slice has seen ``xs_tx_up``
+low, the times of the two slices are unrelated, so from then until both cores
+of the pair are reset together the chip must drive ``xs_safe_time`` as the
+slice's own ``time_now`` + 0x7FFFFFFF, which never limits its time.
 
 
 6. Overflow store
 =================
 
+6.1 Writers and lists
+---------------------
+
 The store holds 512 events in two ``fakeram_256x64`` macros. It has five
-writers, each with valid and ready: the far writer (crossbar output 9) and the
-four tile spill channels (through their stations). Far writes are stored as
-far class and spill writes as spill class.
+writers, each with valid and ready: the far writer, fed from crossbar output 9
+through a station, and the four tile spill channels through their stations.
+Far writes are stored as far class and spill writes as spill class.
 
-The store performs up to two writes per cycle, one per macro, ahead of its own
-reads. It stalls a writer for bandwidth only, never for occupancy, and a write
-waits on nothing downstream. Arbitration among the writers is free, but each
-writer's own order is kept. With unit delays the slot at now+1 fills, and all
-five writers can offer an event in one cycle. The store then holds the writers
-to two writes a cycle, and the back-pressure reaches the spill queues and the
-crossbar, but no event is discarded while an entry is free.
+Each wheel owns a singly linked list of its entries in write order. The tail
+entry of each list is held in flops and is written into the SRAM only when the
+next entry is appended behind it. Only this slice's events reach the store, so
+the slice field is not stored, and re-injected flits carry slice 0, which the
+wheel ignores. The port, reinj and mark fields are not stored either. A stored
+word has the layout of the following table.
 
-The store keeps the events of each wheel in write order. Once an event is
-stored, its slice (4 bits), port (4), reinj (1) and mark (1) fields are no
-longer needed, so 10 bits are free for the class bit and a 9-bit link to the
-next of 512 entries. Whether the store uses per-wheel lists in these bits is the
-store's own design.
+=======  =====================================================
+Bits     Content of a stored word
+=======  =====================================================
+[63:32]  Time
+[31:30]  Value
+[29]     Class, 1 for far and 0 for spill
+[28:26]  0
+[25:23]  Next pointer, bits [8:6]
+[22:8]   Gate
+[7:6]    Pin
+[5:0]    Next pointer, bits [5:0]
+=======  =====================================================
 
-At each new time T the store serves every wheel's phase F and phase B as
-section 3.1 gives. It counts per-wheel credits for each phase, only from credit
-pulses whose epoch is the current one, clears all counters at a new epoch, and
-ignores phase F credits after it has sent the wheel's marker. Re-injected flits
-carry reinj = 1, mark = 0 and port = wheel.
+Free entries are tracked in a 512-entry bitmap in four quarters of 128, each
+with its own allocation candidate, so two entries can be taken in one cycle. A
+new entry is placed in the bank opposite to the one that its list writes in
+that cycle, so two streams settle into alternate banks.
+
+The store makes up to two writes per cycle, one per macro, ahead of its own
+reads. The far writer goes first, then the spill channels in round-robin
+order. Two writes share a cycle only for different wheels whose old tail words
+lie in different banks. A writer is stalled for bandwidth only, never for
+occupancy, and each writer's own order is kept. With all five writers busy,
+the measured rate is 1.7 to 1.87 writes a cycle. The back-pressure then
+reaches the spill queues and the crossbar, but no event is discarded while an
+entry is free.
+
+6.2 Re-injection
+----------------
+
+One walk engine serves the lists, one wheel at a time, and reads one entry per
+cycle, with the next pointer of the read data going straight to the SRAM
+address. At each new time T it serves every wheel's phase F and phase B as
+section 3.1 gives. A far pass visits the whole list, re-injects the far-class
+entries of time T, relinks the entries that it keeps, folds the earliest time
+and then sends the marker. A back pass re-injects the spill-class entries of
+time T, including those written during the step. A step with about 430 stored
+entries takes about 800 cycles.
+
+The store counts per-wheel credits for each phase, only from credit pulses
+whose epoch is the current one, clears all counters at a new epoch, and
+ignores phase F credits after it has sent the wheel's marker. Re-injected
+flits carry reinj = 1, mark = 0 and port = wheel.
 
 The store reports busy while it holds an entry of offset 0, any wheel's marker
 for the current epoch is unsent, a write is pending or a re-injection is in
@@ -422,6 +525,19 @@ until a core reset. An event is never discarded while an entry is free. For
 scale, three lanes that expand a 255-fanout net to one wheel at one delay
 produce 3 x 255 - 8 = 757 spills against 512 entries.
 
+6.3 Size
+--------
+
+The store came to about 12,500 cells in a first mapping and to 17,439 in the
+flow's synthesis, more than the 13,000 cells planned for the whole top. With
+the 21 stations, the link, the TAU, the APB bridge and the counters, the top's
+own logic is about 31,600 cells. This is a measured deviation from the plan.
+Its cause is the store's own state and logic, which the plan's estimate did
+not foresee: eight tail words and list pointers in flops, the 512-bit free
+bitmap with a search in each quarter, the five-writer arbitration and the walk
+engine. The 2,688 data flops of the stations add to it. The floorplan of
+section 12 gives the top the area that this logic needs.
+
 
 7. Inter-slice link
 ===================
@@ -431,29 +547,46 @@ The link joins this slice to one peer slice in both directions. Flits move on
 side drives ``xs_rx_up``, a flop that is 0 while its core is in reset and 1
 after, and reads the peer's as ``xs_tx_up``.
 
-**Transmitter.** The transmitter takes flits from crossbar output 8. Its credit
-count runs from 0 to 8, resets to 0, is cleared while ``xs_tx_up`` is 0, gains
-one for every cycle with ``xs_tx_credit`` = 1 while ``xs_tx_up`` is 1, and
-loses one for every flit sent. It sends only while the count is above 0 and
-``xs_tx_up`` is 1. It reports busy while ``xs_tx_up`` is 1 and the count is
-below 8. When ``xs_tx_up`` falls while the count is below 8, flits in flight
-may have been lost, and the sticky link-lost status is set.
+**Transmitter.** The transmitter takes flits from crossbar output 8 into its
+transmit register, which drives ``xs_tx_data``. Its credit count runs from 0
+to 8, resets to 0, is cleared while ``xs_tx_up`` is 0, gains one for every
+cycle with ``xs_tx_credit`` = 1 while ``xs_tx_up`` is 1, and loses one for
+every flit sent. It sends only while the count is above 0 and ``xs_tx_up`` is
+high. A flit taken from output 8 in the cycle in which the peer goes down is
+held in the transmit register and sent once the peer is back and has returned
+a credit, so it is not lost. The transmitter reports busy while it holds such a
+flit, and while ``xs_tx_up`` is 1 and the count is below 8. When ``xs_tx_up``
+falls while fewer than 8 credits are held, flits in flight may have been lost,
+and the sticky link-lost status is set.
 
-**Receiver.** Received flits are captured by input flops into an 8-entry
-buffer. A flit whose slice field differs from ``SLICE`` is discarded and
-counted in ``MISROUTE_COUNT``, and its credit is returned as if it had drained.
-Every other flit is injected on crossbar input 8 with its port rewritten as
-section 2 gives and reinj and mark cleared. The receiver reports busy while its
-buffer holds a flit.
+**Receiver.** Received flits are captured by input flops, get their port as
+section 2 gives, with reinj and mark cleared, and are written into an 8-entry
+buffer. Each buffer entry stands behind one credit. The output register that
+feeds crossbar input 8 is not one of them, and a credit goes back when a flit
+leaves the buffer for that register. A flit whose slice field differs from
+``SLICE`` is discarded and counted in ``MISROUTE_COUNT``, and its credit is
+owed back at once, because it never takes an entry. The receiver reports busy
+while its input flops, buffer or output register hold a flit.
 
 **Reset handshake.** The receiver returns no credit while its own core is in
-reset or while ``xs_tx_up`` is 0. At link-up (the first cycle with ``xs_tx_up``
-= 1 after its reset or after ``xs_tx_up`` was 0), it returns one credit per
-free buffer entry, then one for each entry that drains while ``xs_tx_up`` is 1,
-at most one per cycle. The peer's transmitter thus regains exactly 8 credits
-after a reset of either side, and flits that were already buffered are
-delivered and credited normally. Flits in flight towards a slice that enters
-reset are lost, and the sending side's link-lost status says so.
+reset or while ``xs_tx_up`` is 0. At link-up, the first cycle with
+``xs_tx_up`` high after its reset or after ``xs_tx_up`` was low, it owes the
+peer 8 credits minus the flits in its buffer. After that it owes one for each flit that
+leaves the buffer while ``xs_tx_up`` is 1, and it returns at most one per
+cycle. The peer's transmitter thus regains exactly 8 credits after a reset of
+either side, and flits that were already buffered are delivered and credited
+normally. Flits in flight towards a slice that enters reset are lost, and the
+sending side's link-lost status says so.
+
+The handshake holds only under two rules, which the message model required.
+``xs_rx_up`` must stay low for longer than the link round trip, so that the
+peer sees it fall and every flit and credit that the peer sent before has
+arrived. Since ``xs_rx_up`` is low for as long as the core reset, this sets
+the shortest ``rst_n`` pulse of a linked slice, as the interface
+specification, section 4.3, counts. The ``xs_tx_*``, ``xs_rx_credit`` and
+``xs_rx_up`` signals must have equal latency in each direction, so that no
+credit or flit overtakes the up level that it belongs to. After ``xs_tx_up``
+has been seen low, the safe time follows section 5.
 
 The link keeps one flit per cycle while the credit loop, from a flit leaving
 ``xs_tx_data`` to its credit being counted again, is at most 8 cycles. Each
@@ -465,15 +598,28 @@ one cycle.
 ================
 
 The APB port is an APB3 slave on ``pclk`` with a 12-bit byte address and
-32-bit registers. ID and the table staging registers (``TBL_ADDR``,
-``TBL_DATA0``, ``TBL_DATA1``) are in the ``pclk`` domain and answer without
-wait states. ``SLICE``, ``TIME``, ``STATUS``, the three counters and
-``TBL_LOAD`` are core-domain and take the handshake of section 3.7, with wait
-states. A write to ``TBL_LOAD`` loads the staged word into the addressed table
-and completes once the tile has written it. Counters saturate, and counters and
-sticky bits clear only on a core reset. The register map, the field layouts and
-the outcome of every conflict are given in the interface specification,
-sections 5 and 6.
+32-bit registers. The bridge decodes the address in the setup phase and answers
+from registers, so ID, the table staging registers (``TBL_ADDR``,
+``TBL_DATA0``, ``TBL_DATA1``), unlisted addresses (unaligned ones included), a
+write to a read-only core register and a read of ``TBL_LOAD`` all complete
+without wait states. A write to a read-only register has no effect and gives
+no error.
+
+Every other access is a core-domain access (a read or write of ``SLICE``, a
+read of ``TIME``, ``STATUS`` or a counter, or a write of ``TBL_LOAD``) and
+takes the handshake of section 3.7, with wait states. A write to ``TBL_LOAD`` loads the
+staged word into the addressed table and completes once the tile has written
+it. Counters saturate, and counters and sticky bits clear only on a core
+reset. ``TBL_*`` registers reset to 0 on an APB reset.
+
+The bridge sees the core in reset through the same handshake. A core-domain
+access ends with PSLVERR, and has no effect, while the bridge sees the core
+domain in reset. That view lags the raw ``rst_n`` by the reset synchronizer and
+pipeline (5 ``clk`` cycles) and a two-flop synchronizer into ``pclk`` (2 to 3
+``pclk`` cycles). An access that starts within that bound after ``rst_n``
+rises therefore ends either with PSLVERR or normally, and the testbench
+accepts either outcome. The register map, the field layouts and the outcome of
+every conflict are given in the interface specification, sections 5 and 6.
 
 
 9. Resets
@@ -484,13 +630,19 @@ inside the top by two flops in its own clock domain and is applied and removed
 synchronously. The shortest legal pulse of either is 4 cycles of its own clock,
 which lets the synchronizer capture it and every register, including those
 behind clock gates, see at least 3 cycles of reset. Each clock gate's enable is
-ORed with its domain's synchronized reset for the same reason.
+ORed with its domain's synchronized reset for the same reason. A slice with a
+link peer also needs the ``rst_n`` pulse of section 7.
 
-The top drives each partition's ``rst_n`` from a flop of the core reset
-pipeline, and the partition registers it once more. The top delays its own copy
-to match, so every core register of the slice is in reset in the same cycles,
-give or take one. No port accepts a transfer while the logic behind it is in
-reset, because every ready and every valid output is low in reset.
+The top drives each partition's ``rst_n`` port from a flop of the core reset
+pipeline, and each partition registers its port once more. The crossbar uses
+that flop for all its logic. The tile uses it for the flops of its ready
+outputs (``evL_in_ready`` and ``xiL_ready``) and a second flop for the rest,
+because a synchronously reset ready falls one edge after its reset arrives.
+No ready of a tile is then high in the first cycle that the logic behind it
+spends in reset. The top delays its own copy by the same two stages as the
+partitions, so every core register of the slice is in reset in the same
+cycles, give or take one. No port accepts a transfer while the logic behind it
+is in reset, because every ready and every valid output is low in reset.
 
 The effect of each reset applied alone is given in the following table.
 
@@ -498,12 +650,15 @@ The effect of each reset applied alone is given in the following table.
 Item                                ``rst_n`` alone                  ``presetn`` alone
 ==================================  ===============================  =================================
 Core logic, wheels, store, link,    return to reset (time 0, epoch   continue
-TAU                                 0, wheels and store empty)
+TAU                                 0, wheels and store empty,
+                                    lanes in phase B)
 Core registers (``SLICE``,          return to reset                  kept
 counters, sticky status)
 SRAM table contents                 kept                             kept
-APB registers (``TBL_ADDR``,        kept                             return to reset
+APB registers (``TBL_ADDR``,        kept                             return to reset (0)
 ``TBL_DATA0``, ``TBL_DATA1``)
+Operation staging registers of      kept                             kept (no reset)
+the handshake
 APB bridge, ``pclk`` side           continues                        returns to reset
 APB access to a core register       ends with PSLVERR                wait states until the bridge
                                                                      leaves reset, then normal
@@ -512,20 +667,20 @@ APB access to a core register       ends with PSLVERR                wait states
 
 A core reset of any legal length is seen by the bridge, although 4 cycles of
 ``clk`` (3.6 ns) are shorter than one ``pclk`` cycle. The core side keeps its
-reset indication set until the ``pclk`` side has taken it, so an access in
-progress when a core reset begins ends with PSLVERR as well. Because the
-indication crosses in both directions, the ``pclk`` side sees the core out of
-reset up to 8 ``pclk`` cycles after ``rst_n`` rises. The exact outcome of each
-case is given in the interface specification, section 6.
+reset indication set until it has seen the request line low once after the
+reset, so an access in progress when a core reset begins ends with PSLVERR as
+well, and a handshake cut off by either reset never completes twice. The
+operation staging registers (the register code, the write bit and the write
+data) have no reset, so an APB reset alone cannot change them under a request
+that the core is still serving.
 
 ``apb_pready`` is low while the bridge's synchronized reset is asserted, so an
 access that starts in the first ``pclk`` cycle after ``presetn`` rises is held
-in wait states until the bridge leaves reset and then completes normally. The
-core side ignores a request until it has seen the request line low once after a
-core reset, so a handshake cut off by either reset never completes twice.
+in wait states until the bridge leaves reset and then completes normally.
 
 ``SLICE`` resets to 0 and must be written again after every core reset,
-before traffic starts.
+before traffic starts. The exact outcome of each case is given in the
+interface specification, section 6.
 
 
 10. Clocks and clock latency targets
@@ -550,8 +705,8 @@ Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, each with 5% OCV,
 centre and branches to the five partition clock pins, which sit on the
 partitions' inner edges. The tiles' clock pins are at the end of their inner
 edges next to the die's horizontal midline, and the crossbar's is on its south
-edge. The longest branch runs about 84 um north and 43 um east or west to a
-tile, about 127 um in all, and the crossbar's is the shortest. The top balances
+edge. The longest branch runs about 101 um north and 55 um east or west to a
+north tile, about 156 um in all, and the crossbar's is the shortest. The top balances
 every branch, and the tree of its own registers, to one common mean arrival. SRAM clock pins (``clk``, ``rclk``,
 ``wclk``) hang on the register tree of their level, never on a separate macro
 tree.
@@ -689,28 +844,37 @@ rows, so that mirrored copies keep their pins on the top's tracks. Widths are
 multiples of 0.576 um (the M3, M5 and M7 pitches of 0.036, 0.048 and
 0.064 um). Heights are multiples of 8.64 um (the M2, M4 and M6 pitches of
 0.036, 0.048 and 0.064 um and two 0.27 um rows). Every level keeps a core
-inset of 1.08 um inside its outline. The resulting sizes are given in the
+inset of 1.08 um inside its outline. The partitions are sized from their
+placed cell area at 889 ps and their utilization targets, 52% for the tile and
+50% for the wire-bound crossbar. The resulting sizes are given in the
 following table.
 
 =====================  ==================  ======================================
 Region                 Size (um)           Derivation
 =====================  ==================  ======================================
-Tile                   127.872 x 77.76     222 x 0.576 by 9 x 8.64
-Crossbar               63.936 x 86.40      111 x 0.576 by 10 x 8.64
-North top region       63.936 x about 50   store SRAMs, TAU, link
-South top region       63.936 x about 30   APB bridge, table-load sequencer,
-                                           clock entry
-Die                    343.872 x 168.48    tiles, crossbar, two 11.016 um
-                                           channels and the 1.08 um inset
-                                           across, two tile rows, a 10.8 um
-                                           channel and the inset up
+Tile                   133.632 x 86.40     232 x 0.576 by 10 x 8.64
+Crossbar               86.40 x 86.40       150 x 0.576 by 10 x 8.64
+North top region       86.40 x 81.0        core above the crossbar: store SRAMs,
+                                           store logic, TAU, link
+South top region       86.40 x 20.52       core below the crossbar: APB bridge,
+                                           reset synchronizers, clock entry
+Die                    381.312 x 190.08    662 x 0.576 by 22 x 8.64
 =====================  ==================  ======================================
 
-Across, 2 x 1.08 + 2 x 127.872 + 63.936 + 2 x 11.016 = 343.872 um, and up,
-2 x 1.08 + 2 x 77.76 + 10.8 = 168.48 um, so both channels stay under 12 um.
-The centre column holds 86.40 um of crossbar in the 166.32 um core height,
-which leaves 79.92 um for the north and south regions. The die area is about
-57,900 um2.
+Across, 2 x 2.304 + 2 x 133.632 + 2 x 11.52 + 86.40 = 381.312 um, with a
+2.304 um margin at each die edge and an 11.52 um channel on each side of the
+crossbar. Up, 3.528 + 86.40 + 9.432 + 86.40 + 4.32 = 190.08 um, with a
+9.432 um channel between the tile rows. Both channels stay under 12 um, and
+the die is 2.01:1 with an area of about 72,500 um2. The partitions' y
+positions put their M6 supply pins halfway between the top's M6 straps. The
+crossbar sits 20.52 um above the core's south edge, which sets the two top
+regions. Around the partitions and SRAMs the top keeps about 16,100 um2, of
+which its own cells take about 6,000 um2, or 37%.
+
+The outline was enlarged from 343.872 x 168.48 um after the first placement.
+The top's movable cells filled 78.6% of its free area and global placement
+stalled, and the crossbar at ``QDEPTH`` 4 was at 68% utilization in
+63.936 x 86.40 um.
 
 12.2 Tile
 ---------
@@ -729,11 +893,9 @@ Total                     8                                3,278.18
 ========================  ====  =============  ==========  ===========
 
 Utilization counts cells, taps and macros over the core area, as the sign-off
-does. The tile's core is 125.712 x 75.60 = 9,504 um2, so 52% is 4,942 um2, of
-which the macros take 3,278 um2. That leaves 1,664 um2 for standard cells and
-taps, about 0.08 um2 for each of the 20,000 cells. The synthesized cell area
-decides the figure, and it is given in the README with the run that measured
-it.
+does. The placed tile holds 3,278 um2 of macros and about 2,470 um2 of cells
+and taps, so 52% needs a core of 5,750 / 0.52 = 11,060 um2. The outline gives
+a core of 131.472 x 84.24 = 11,075 um2.
 
 The macros stand upright in one row along the die edge (north for
 ``u_tile0``). Every fakeram has all its pins on one edge in M4, so the macros
@@ -742,9 +904,9 @@ channel, and the backs of neighbouring pairs face each other. From west to
 east the pairs are lane 0's tables, lane 0's wheel, lane 1's wheel and lane
 1's tables. The table channels are 6.0 um and the wheel channels 8.0 um wide,
 with 2.16 um between backs. The row is then
-84.74 + 2 x 6.0 + 2 x 8.0 + 3 x 2.16 = 119.2 um wide, of the 125.7 um core
+84.74 + 2 x 6.0 + 2 x 8.0 + 3 x 2.16 = 119.2 um wide, of the 131.5 um core
 width. The logic fills the pin channels and the band of
-75.60 - 42.0 = 33.6 um between the row and the midline side of the tile.
+84.24 - 42.0 = 42.24 um between the row and the midline side of the tile.
 
 The tile's pins are placed as the following table shows (for ``u_tile0`` in
 R0).
@@ -760,32 +922,33 @@ midline                  scan
 =======================  ============================================  =====
 
 At two M4 tracks (0.096 um) per pin, the inner-edge pins span about 46 um from
-the tile's south end, and the evaluator pins about 26 um.
+the tile's south end, and the evaluator pins lie within 30 um of it.
 
 12.3 Crossbar and top regions
 -----------------------------
 
-The crossbar's core is 61.776 x 84.24 = 5,204 um2. It is wire bound, so it is
-placed at 50% utilization, which gives 2,602 um2 of standard cells, about
-0.14 um2 for each of its 19,000 cells. Tiles 0 and 1 connect on its west edge
-and tiles 2 and 3 on its east edge (528 pins each), those of the north tiles
-above its middle and those of the south tiles below it. The link and store
-ports and the busy report are on its north edge (265 pins), and the clock,
-reset and scan pins on its south edge, nearest the clock entry.
+The crossbar's core is 84.24 x 84.24 = 7,096 um2. It is wire bound, so it is
+placed at 50% utilization. At ``QDEPTH`` 4 it holds about 3,550 um2 of cells
+and taps, which needs a core of 7,100 um2. Tiles 0 and 1 connect on its west
+edge and tiles 2 and 3 on its east edge (528 pins each, spanning 50.7 um of
+the 86.4 um edge), those of the north tiles above its middle and those of the
+south tiles below it. The link and store ports and the busy report are on its
+north edge (265 pins, four tracks apart, 50.9 um), and the clock, reset and
+scan pins on its south edge, nearest the clock entry.
 
 The north region holds the two store SRAMs with their pin edges facing each
-other across the region, with the TAU, the link interface and the store control
-between them. The south region holds the APB bridge, the table-load sequencer,
-the reset synchronizers and the clock entry.
+other across a 10 um channel, at the die's north edge, with the store logic,
+the TAU and the link interface around them. The south region holds the APB
+bridge, the reset synchronizers and the clock entry.
 
 The top's pins are placed as the following table shows.
 
 ==================  ============================================  ======
 Edge                Pins                                          Count
 ==================  ============================================  ======
-West, beside each   ``ev0_*`` to ``ev3_*``                        532
-tile
-East, beside each   ``ev4_*`` to ``ev7_*``                        532
+West, beside each   ``ev0_*`` to ``ev3_*``, each facing the tile  532
+tile                pin that it feeds
+East, beside each   ``ev4_*`` to ``ev7_*``, likewise              532
 tile
 North, centre       ``xs_*``, ``time_now``                        198
 South, centre       ``apb_*``, ``pclk``, ``presetn``, ``clk``,    136
@@ -799,8 +962,8 @@ Partitions route M1 to M6 and keep a third of their M6 tracks free, as blocked
 bands in their own routing, for the top's buses and clock trunk passing
 overhead. The bands are 2.88 um high, one centred in every 8.64 um of height,
 so mirrored copies offer the same bands. M6 runs horizontally at a 0.064 um
-pitch, so a tile keeps 405 of its 1,215 M6 tracks free and the crossbar 450 of
-its 1,350. The top routes M1 to M7, and M8 and M9 carry power.
+pitch, so the tile and the crossbar, both 86.40 um high, each keep 450 of
+their 1,350 M6 tracks free. The top routes M1 to M7, and M8 and M9 carry power.
 
 
 13. Power grid and IR drop
@@ -835,8 +998,9 @@ computed from them are estimates.
 
 Each wheel accepts one flit per cycle. Over eight busy lanes with uniformly
 random destination wheels, the crossbar's head-of-line limit gives about 4.9
-flits per cycle, above the required 4. This is the fabric rate while events are
-being expanded, and it is what the throughput figure measures.
+flits per cycle (4.947 measured at ``QDEPTH`` 4, section 3.2), above the
+required 4. This is the fabric rate while events are being expanded, and it is
+what the throughput figure measures.
 
 Over many time steps the rate is lower, because a step releases at most 8
 events per wheel from its slot. The shortest step is counted in the following
@@ -856,5 +1020,87 @@ Release of 8 events, one per cycle                      8
 By this count a step takes about 30 cycles, and it never takes fewer than
 about 25. Eight wheels that release 64 events every 25 to 30 cycles give a
 per-step capacity of about 2 to 3 events per cycle (2.1 to 2.6) over a long
-multi-step run. With time held, the 2,048 wheel entries and 512 store entries
-fill in about 520 cycles at the full fabric rate.
+multi-step run. A step in which the store holds entries takes longer, because
+its walk visits the lists (section 6.2). With time held, the 2,048 wheel
+entries and 512 store entries fill in about 520 cycles at the full fabric
+rate.
+
+
+15. Protocol models
+===================
+
+The time-advance, re-injection and link credit protocols and the wheel
+pipeline are model-checked with rumur, in two Murphi models that ``make model``
+runs.
+
+* The message model (``evf_messages``) follows one slice's TAU, two wheels with
+  their evaluators, the store and the link receiver, and a peer slice reduced
+  to its transmitter, its time and its reset. Every rule is one atomic step,
+  so every interleaving of the units is tried. A message that a state does not
+  expect is an error. It checks loss, duplication, release time, release order
+  per source, wheel, pin and time, link credit conservation and deadlock.
+* The wheel model (``evf_wheel``) follows one lane edge by edge: the ingress
+  register, the slot counts with their read-modify-write, the SRAM write
+  request, the slot read in flight, the release queue, the spill queue, the
+  credit counters and the phases, with the credit flops to the store and the
+  TAU's snapshot, minimum stages and broadcast. It checks the credit bound of
+  the release queue, the busy report and the slot counts.
+
+The runs on 4 threads are given in the following table.
+
+================  ============  ============  ==================================
+Model             States        Run time      Result
+================  ============  ============  ==================================
+``evf_messages``  11,360,134    82 s          No error and no deadlock
+``evf_wheel``     138,130       11 to 13 s    No error and no deadlock
+================  ============  ============  ==================================
+
+``make model`` then builds each model with one planted fault and requires a
+counterexample. Each of the seven faults is rejected, as the following table
+shows. The five faults of the message model reproduce the second-review cases
+of the design review.
+
+=====================  ================  ==================================  ===============================
+Fault                  Model             Change                              Counterexample
+=====================  ================  ==================================  ===============================
+``BUG_RESET_CREDITS``  ``evf_messages``  The receiver returns credits while  Link credits not conserved
+                                         the peer is down and 8 at its own
+                                         reset
+``BUG_NO_MARKER``      ``evf_messages``  No phase F or marker, the store     Release order differs from
+                                         sends both classes after the slot   emission order
+``BUG_STALE_CREDITS``  ``evf_messages``  The store counts credits of any     Store credit count overflow
+                                         epoch and keeps them
+``BUG_FRESH_SAFE``     ``evf_messages``  The safe time is read at the        Flit behind now reached a
+                                         broadcast, not at the snapshot      wheel
+``BUG_TX_NOT_BUSY``    ``evf_messages``  The peer advances while its link    Flit behind now reached a
+                                         flits are in flight                 wheel
+``BUG_NO_READ_COUNT``  ``evf_wheel``     Credits ignore the slot read in     Credits exceed the release
+                                         flight                              queue
+``BUG_SHORT_BUSY``     ``evf_wheel``     Busy omits the slot write request   Flit held while not busy
+=====================  ================  ==================================  ===============================
+
+The models are cut to the smallest size at which requests collide, so that
+each run ends within five minutes. They leave out the following.
+
+* The message model has two events, one pin, a one-entry release queue and
+  slot, and one reset of either slice. A case that needs a third event to move
+  the time while two others collide is not covered.
+* The store never fills, so overflow is not covered.
+* Only the peer-to-slice direction of the link is modelled, because both ends
+  follow the same rules.
+* No new events are emitted after a reset, so a restarted time is not
+  covered.
+* Deadlock is checked by a rule that marks a finished run, instead of rumur's
+  liveness check.
+* The wheel model runs at time modulo 4, with 2 slots of 2 entries, a release
+  queue of 2 and a spill queue of 2. Slot entries carry no event data, so
+  release order is left to the message model.
+* Both models start the lanes after reset with the normal release sequence
+  for time 0, while the RTL starts them in phase B with no marker owed.
+* The message model's TAU ignores ``xs_safe_time`` once the peer's
+  ``xs_rx_up`` has fallen, while the RTL uses it always and relies on the drive
+  that section 5 requires.
+
+The decisions that the models required are stated where they apply: the
+credit rules of the wheel (section 3.1), the epoch and safe-time rules
+(section 5) and the link's reset rules (section 7).
