@@ -92,6 +92,21 @@ for {set chain 0} {$chain < 25} {incr chain} {
 }
 
 # ---------------------------------------------------------------------------
+# Constant event bits
+# ---------------------------------------------------------------------------
+# A released event carries zeros in bits 29 to 23 and 5 to 0, which the
+# tiles drive from tie cells. The tiles' timing models have no arc to these
+# pins, so they are held at their constant here, where the timer would
+# otherwise report them as unconstrained endpoints.
+set constant_bits {}
+for {set evaluator 0} {$evaluator < 8} {incr evaluator} {
+    foreach bit {0 1 2 3 4 5 23 24 25 26 27 28 29} {
+        lappend constant_bits "ev${evaluator}_out_data\[$bit\]"
+    }
+}
+set_case_analysis 0 [get_ports $constant_bits]
+
+# ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
 # In shift mode every port takes 40% of its 10 ns clock. In functional mode

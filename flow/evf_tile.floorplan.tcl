@@ -3,6 +3,15 @@
 # Tile SRAM row and pins by side
 # ============================================================================
 
+# ---------------------------------------------------------------------------
+# Size
+# ---------------------------------------------------------------------------
+# Placed at 889 ps, the tile holds 3,278 um2 of macros and about 2,470 um2
+# of cells and taps, so 52% needs a core of 5,750 / 0.52 = 11,060 um2. The
+# outline of 133.632 x 86.40 um (232 x 0.576 by 10 x 8.64) gives a core of
+# 131.472 x 84.24 = 11,075 um2. The SRAM row (119.2 um) fits the core width,
+# and the logic band under it is 84.24 - 42.0 = 42.24 um high.
+
 # The tile is drawn as the north-west copy: the die edge is west and north,
 # the crossbar east and the die's horizontal midline south.
 

@@ -4,14 +4,36 @@
 # ============================================================================
 
 # ---------------------------------------------------------------------------
+# Size
+# ---------------------------------------------------------------------------
+# Across: a 2.304 um margin, a tile, an 11.52 um channel, the 86.40 um centre
+# column, a channel, a tile and a margin, 2 x 2.304 + 2 x 133.632 + 2 x 11.52
+# + 86.40 = 381.312 um (662 x 0.576). Up: a 3.528 um margin, two tile rows
+# with a 9.432 um channel between them, and a 4.32 um margin, 190.08 um
+# (22 x 8.64, 696 rows in the core). The die is 2.01:1.
+#
+# The crossbar sits 20.52 um above the core's south edge, which leaves the
+# south region 86.40 x 20.52 um for the APB bridge, the reset synchronizers
+# and the clock entry, and the north region 86.40 x 81.0 um for the store
+# SRAMs (1,404 um2), the store logic, the TAU and the link. The top's own
+# cells take about 6,000 um2 of the 16,100 um2 left around the partitions
+# and SRAMs, or 37%.
+
+# ---------------------------------------------------------------------------
 # Partitions
 # ---------------------------------------------------------------------------
 # Tiles in pairs at the west and east edges, the crossbar in the centre
-# column, with channels of 10.08 um between them. A tile's pins are on M4
-# tracks of its own, so a copy mirrored about the x axis (MX, R180) sits
-# 0.024 um off the 0.048 um grid to put them on the top's tracks.
-set edge_margin  2.016
-set channel      10.080
+# column. A tile's pins are on M4 tracks of its own, so a copy mirrored
+# about the x axis (MX, R180) sits 0.024 um off the 0.048 um grid to put
+# them on the top's tracks.
+#
+# A partition's M6 supply pins repeat every 8.64 um like the top's M6
+# straps, and pdngen drops a top strap that ends beside a pin of the other
+# net (PDN-0179). Each partition is therefore placed with its pins halfway
+# between the top's straps: y = 4.32 um modulo 8.64 in R0 and MY, and
+# 3.528 um in MX and R180.
+set edge_margin  2.304
+set channel      11.520
 set tile_width   [level_setting evf_tile width]
 set tile_height  [level_setting evf_tile height]
 set xbar_width   [level_setting evf_xbar width]
@@ -19,10 +41,10 @@ set xbar_height  [level_setting evf_xbar height]
 
 set west_x   $edge_margin
 set east_x   [expr {$die_width - $edge_margin - $tile_width}]
-set north_y  [expr {$die_height - 2.160 - $tile_height}]
-set south_y  2.184
+set north_y  99.360
+set south_y  3.528
 set xbar_x   [expr {$west_x + $tile_width + $channel}]
-set xbar_y   30.240
+set xbar_y   21.600
 
 #   instance  x        y        orientation
 set partition_places [list \

@@ -3,6 +3,15 @@
 # Crossbar pins by port and side
 # ============================================================================
 
+# ---------------------------------------------------------------------------
+# Size
+# ---------------------------------------------------------------------------
+# Placed at 889 ps with QDEPTH 4, the crossbar holds about 3,550 um2 of cells
+# and taps, so 50% needs a core of 7,100 um2. The outline of 86.40 x 86.40 um
+# (150 x 0.576 by 10 x 8.64) gives a core of 84.24 x 84.24 = 7,096 um2. The
+# 528 pins of each side span 50.7 um of the 86.4 um edge, and the 265 north
+# pins, four tracks apart, 50.9 um.
+
 # Port i: its input handshake and flit, then its output handshake and flit.
 # Bit b of port i is bit 64 i + b of the flattened bus.
 proc crossbar_port {port} {

@@ -63,7 +63,7 @@ $(eval $(call stamp,views,$(BUILD)/3_place.odb $(SDC) $(SESSION) flow/views.tcl)
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
-place: $(BUILD)/3_place.odb
+place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place_check.txt
 views: $(BUILD)/views/$(LEVEL).lef
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
@@ -77,6 +77,20 @@ $(BUILD)/2_2_pdn.odb: $(BUILD)/stamps/pdn.sha
 
 $(BUILD)/3_place.odb: $(BUILD)/stamps/place.sha
 	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/3_place.log flow/place.tcl > /dev/null
+
+# The placed level is checked in each mode: constraints that match nothing,
+# unconstrained endpoints, illegal cells and macros, and unconnected supplies.
+# A failed check fails the place target and keeps the database for study.
+$(BUILD)/reports/3_place_check.txt: $(BUILD)/3_place.odb flow/place_check.tcl $(SDC)
+	status=0; \
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    -log $(LOGS)/3_place_check_$$mode.log flow/place_check.tcl > /dev/null || status=1; \
+	  grep -E "^(PASS|FAIL) |^  " $(LOGS)/3_place_check_$$mode.log; \
+	done > $@.new; \
+	cat $@.new; \
+	if [ $$status -ne 0 ]; then echo "place check failed: $(LOGS)/3_place_check_*.log"; exit 1; fi; \
+	mv $@.new $@
 
 # Each corner's timing model is written in a session of its own, so that a
 # fast view never takes the slow clock-to-output

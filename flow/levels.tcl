@@ -8,9 +8,9 @@
 # the top's tracks. Utilization counts cells, taps and macros over the core.
 #   level      width    height   core inset  utilization  tolerance  chains  top layer
 set level_table {
-    evf_tile   127.872   77.760   1.080       52           6          4       M6
-    evf_xbar    63.936   86.400   1.080       50           6          4       M6
-    evf_top    343.872  168.480   1.080       {}           {}         5       M7
+    evf_tile   133.632   86.400   1.080       52           6          4       M6
+    evf_xbar    86.400   86.400   1.080       50           6          4       M6
+    evf_top    381.312  190.080   1.080       {}           {}         5       M7
 }
 
 foreach {name width height inset utilization tolerance chains top_layer} $level_table {

@@ -51,7 +51,10 @@ if {$level in $partitions} {
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.200 -pitch 8.64  -offset 6.420
-    add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+    # The M8 offset keeps the M6 to M9 via stacks clear of the M8 straps in
+    # the channel between the tile rows. Offsets from 1.6 to 9.7 um and from
+    # 14.6 to 15.1 um leave it unconnected there (PDN-0179).
+    add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 19.440
     add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}

@@ -31,14 +31,27 @@ if {$level in $partitions} {
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 4
+
+# The top's store holds paths far beyond one period, on which a full repair
+# of every endpoint runs for tens of minutes without closing them. The top
+# gets two passes on the worst path of each endpoint, which bound the stage.
+if {$level in $partitions} {
+    repair_timing -setup -repair_tns 100 -max_passes 4
+} else {
+    repair_timing -setup -repair_tns 0 -max_passes 2
+}
 detailed_placement
 optimize_mirroring
 
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 2
-detailed_placement
+if {$level in $partitions} {
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 100 -max_passes 2
+    detailed_placement
+}
 check_placement -verbose
+
+# Repair buffers join the supplies
+global_connect
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -52,6 +65,21 @@ tee -file $reports/3_place_timing.txt -append  {report_tns}
 report_checks -path_delay max -format summary -group_path_count 40 >> $reports/3_place_timing.txt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1    >> $reports/3_place_timing.txt
 tee -file $reports/3_place_area.txt {report_design_area}
+
+# Share of each threshold flavour among the logic cells, taps left out
+set flavour_cells {L 0 R 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $tap_cell} continue
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} { dict incr flavour_cells $flavour }
+}
+set logic_cells [tcl::mathop::+ {*}[dict values $flavour_cells]]
+set flavour_report [open $reports/3_place_vt.txt w]
+dict for {flavour count} $flavour_cells {
+    puts $flavour_report [format "%-4s %8d  %5.1f%%" ${flavour}VT $count [expr {100.0 * $count / $logic_cells}]]
+}
+puts $flavour_report [format "%-4s %8d" all $logic_cells]
+close $flavour_report
 
 write_stage 3_place
 write_verilog $build_dir/3_place.v

@@ -13,6 +13,10 @@ set lef_dir  $kit_dir/lef
 # LVT comes first: it gives the flops, ties and clock buffers
 set vt_flavours {L R SL}
 
+# Synthesis maps to LVT alone. SLVT is limited to 28% of the cells, so it is
+# left to timing repair, which swaps a cell to SLVT only where slack needs it.
+set map_flavours {L}
+
 # ---------------------------------------------------------------------------
 # Liberty by corner
 # ---------------------------------------------------------------------------
@@ -21,10 +25,11 @@ set lib_groups  {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
                  OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
                  SEQ_%sVT_%s_nldm_220123.lib}
 
-proc cell_libs {corner} {
+proc cell_libs {corner {flavours {}}} {
+    if {$flavours eq ""} { set flavours $::vt_flavours }
     set tag [dict get $::corner_tag $corner]
     set files {}
-    foreach vt $::vt_flavours {
+    foreach vt $flavours {
         foreach group $::lib_groups {
             lappend files $::lib_dir/asap7sc7p5t_[format $group $vt $tag]
         }

@@ -14,7 +14,7 @@ set rtl_files $::env(RTL_FILES)
 # ---------------------------------------------------------------------------
 # Libraries
 # ---------------------------------------------------------------------------
-set slow_libs [cell_libs slow]
+set slow_libs [cell_libs slow $map_flavours]
 set lib_args  [concat {*}[lmap lib $slow_libs { list -liberty $lib }]]
 set dont_use  [concat {*}[lmap cell $dont_use_cells { list -dont_use $cell }]]
 

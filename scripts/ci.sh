@@ -44,10 +44,10 @@ step place_tile      make THREADS="$THREADS" place-evf_tile
 step floorplan_tile  make THREADS="$THREADS" check-floorplan-evf_tile
 
 # Constraints of every level
-step synth_xbar      make THREADS="$THREADS" synth-evf_xbar
+step place_xbar      make THREADS="$THREADS" place-evf_xbar
 step synth_top       make THREADS="$THREADS" synth-evf_top
 step early_tile      signoff run -j "$THREADS" signoff/evf_tile.toml --early build/evf_tile/3_place.odb --out build/signoff/ci.evf_tile.early
-step early_xbar      signoff run -j "$THREADS" signoff/evf_xbar.toml --early build/evf_xbar/1_synth.v   --out build/signoff/ci.evf_xbar.early
+step early_xbar      signoff run -j "$THREADS" signoff/evf_xbar.toml --early build/evf_xbar/3_place.odb --out build/signoff/ci.evf_xbar.early
 step early_top       signoff run -j "$THREADS" signoff/evf_top.toml  --early build/evf_top/1_synth.v    --out build/signoff/ci.evf_top.early
 
 echo "ci: failed steps:${failures:- none}"

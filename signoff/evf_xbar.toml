@@ -10,6 +10,18 @@ synth = "build/evf_xbar/1_synth.v"
 odb   = "build/evf_xbar/6_final.odb"
 gds   = "build/evf_xbar/6_final.gds"
 
+# ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+# Every port is a flop on both sides of the boundary; each side gets 40% of
+# the period, as derived in the specification's port budget section.
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/evf_xbar.sdc"]
