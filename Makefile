@@ -82,3 +82,14 @@ clean:
 
 ci:
 	THREADS=8 scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Layout picture of the placed tile, for the README
+# ----------------------------------------------------------------------------
+doc/images/evf_tile_place.png: build/evf_tile/3_place.odb scripts/layout_picture.py
+	mkdir -p build/pictures $(@D)
+	echo "read_db $<; write_def build/pictures/evf_tile.def; exit" > build/pictures/def.tcl
+	openroad -exit -no_init build/pictures/def.tcl > build/pictures/def.log
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/evf_tile.def $@ 640
+
+picture: doc/images/evf_tile_place.png

@@ -1,0 +1,27 @@
+====================
+Estampie-EVF run log
+====================
+
+Each row is one implementation run that decided something. Timing is the
+flow's own estimate at the SS corner with ideal clocks after global and
+detailed placement (889 ps, 25 ps setup uncertainty, 5% derates); hold,
+routing overflow and DRC are not measured before routing, so those columns say
+"not run". Area is the placed cell area with macros, as the placer reports it.
+
+=====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
+Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overflow  DRC    Area (um2)  Record
+=====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
+1a     4193baf     evf_tile  placement   -177.6     -47,323      not run  not run   n/a    n/a         01_synthesis_mapping.rst
+1b     4193baf     evf_tile  placement   -41.5      -109         not run  not run   n/a    n/a         01_synthesis_mapping.rst
+1c     4193baf     evf_tile  placement   -0.75      -1.2         not run  not run   n/a    5,672       01_synthesis_mapping.rst
+1d     4193baf     evf_xbar  placement   +39.2      0            not run  not run   n/a    3,545       01_synthesis_mapping.rst
+1e     4193baf     evf_top   global pl.  stalled    n/a          not run  not run   n/a    n/a         03_floorplan_resize.rst
+2      9063958     evf_tile  placement   +146.5     0            not run  not run   n/a    5,747       02_tile_timing.rst
+3a     916b445     evf_tile  placement   +146.5     0            not run  not run   n/a    5,747       03_floorplan_resize.rst
+3b     916b445     evf_xbar  placement   +1.1       0            not run  not run   n/a    3,550       03_floorplan_resize.rst
+3c     916b445     evf_top   placement   -943.2     -1,310,023   not run  not run   n/a    60,032      03_floorplan_resize.rst
+=====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
+
+The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
+were made in scratch folders on the same RTL as 1c, with only the synthesis
+mapping changed.
