@@ -17,8 +17,8 @@ RTL_TOP    := $(wildcard rtl/top/*.sv)
 RTL_ALL    := $(RTL_COMMON) $(RTL_TILE) $(RTL_XBAR) $(RTL_TOP)
 MODELS     := $(wildcard tb/models/*.v)
 
-.PHONY: all lint model xcheck bench mutants coverage ci early synth place route final views signoff clean \
-        $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
+# Pattern targets stay out of .PHONY, because make applies no pattern rule to a phony target
+.PHONY: all lint model xcheck bench mutants coverage ci early synth place views signoff clean picture
 
 all: place
 
@@ -71,7 +71,7 @@ evf_top_views: $(addprefix views-,$(PARTS))
 # ----------------------------------------------------------------------------
 early:
 	$(SIGNOFF) signoff/evf_tile.toml --early build/evf_tile/3_place.odb --out build/signoff/evf_tile.early
-	$(SIGNOFF) signoff/evf_xbar.toml --early build/evf_xbar/1_synth.v --out build/signoff/evf_xbar.early
+	$(SIGNOFF) signoff/evf_xbar.toml --early build/evf_xbar/3_place.odb --out build/signoff/evf_xbar.early
 	$(SIGNOFF) signoff/evf_top.toml --early build/evf_top/1_synth.v --out build/signoff/evf_top.early
 
 signoff-%:
