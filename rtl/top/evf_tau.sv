@@ -40,9 +40,14 @@ module evf_tau (
 
   // First minimum stage
   logic            quiet_now;
-  logic [3:0][5:0] lane_pairs;
-  logic [1:0][5:0] lane_quads;
-  logic [5:0]      lane_nearest;
+  logic [7:0][7:0] lane_beats;
+  logic [7:0]      lane_wins;
+  logic [7:0][4:0] lane_picked;
+  logic [4:0]      lane_nearest;
+  logic [7:0]      lane_under_store;
+  logic [7:0]      lane_under_safe;
+  logic            store_near;
+  logic            safe_near;
   logic            first_quiet;
   logic            first_lane_valid;
   logic [4:0]      first_lane_offset;
@@ -111,27 +116,42 @@ module evf_tau (
   // ---------------------------------------------------------------------------
   // First minimum stage
   // ---------------------------------------------------------------------------
-  function automatic logic [5:0] nearer(input logic [5:0] a, input logic [5:0] b);
-    if (!b[5]) begin
-      return a;
+  // Lane minimum
+  // Every lane is compared with every other at once, so the nearest is found
+  // by one compare and one select instead of a three-level tree. A tie goes to
+  // the lower lane, so exactly one valid lane wins.
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    for (genvar j = 0; j < 8; j++) begin : g_rival
+      if (j == i) begin : g_self
+        assign lane_beats[i][j] = snap_lane_valid[i];
+      end else if (j > i) begin : g_above
+        assign lane_beats[i][j] = snap_lane_valid[i]
+                                & (~snap_lane_valid[j] | (snap_lane_offset[i] <= snap_lane_offset[j]));
+      end else begin : g_below
+        assign lane_beats[i][j] = snap_lane_valid[i]
+                                & (~snap_lane_valid[j] | (snap_lane_offset[i] < snap_lane_offset[j]));
+      end
     end
-    if (!a[5]) begin
-      return b;
-    end
-    if (b[4:0] < a[4:0]) begin
-      return b;
-    end
-    return a;
-  endfunction
 
-  for (genvar i = 0; i < 4; i++) begin : g_pair
-    assign lane_pairs[i] = nearer({snap_lane_valid[2*i],   snap_lane_offset[2*i]},
-                                  {snap_lane_valid[2*i+1], snap_lane_offset[2*i+1]});
+    assign lane_wins[i]   = &lane_beats[i];
+    assign lane_picked[i] = snap_lane_offset[i] & {5{lane_wins[i]}};
+
+    // The nearest lane is within a bound exactly when some valid lane is, so
+    // every lane is compared with the bounds alongside the minimum.
+    assign lane_under_store[i] = snap_lane_valid[i] & (snap_lane_offset[i] <= snap_store_offset[4:0]);
+    assign lane_under_safe[i]  = snap_lane_valid[i] & (snap_lane_offset[i] <= snap_safe_offset[4:0]);
   end
 
-  assign lane_quads[0] = nearer(lane_pairs[0], lane_pairs[1]);
-  assign lane_quads[1] = nearer(lane_pairs[2], lane_pairs[3]);
-  assign lane_nearest  = nearer(lane_quads[0], lane_quads[1]);
+  always_comb begin
+    lane_nearest = '0;
+    for (int i = 0; i < 8; i++) begin
+      lane_nearest = lane_nearest | lane_picked[i];
+    end
+  end
+
+  // Offsets under 32
+  assign store_near = snap_store_offset[31:5] == '0;
+  assign safe_near  = snap_safe_offset[31:5] == '0;
 
   // A report whose epoch is not the current one belongs to a time that has been
   // left, so it never counts as quiet.
@@ -153,21 +173,18 @@ module evf_tau (
       quiet             <= 1'b0;
     end else begin
       first_quiet       <= quiet_now & ~advance;
-      first_lane_valid  <= lane_nearest[5];
+      first_lane_valid  <= |snap_lane_valid;
       first_store_valid <= snap_store_valid;
       quiet             <= quiet_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    first_lane_offset       <= lane_nearest[4:0];
+    first_lane_offset       <= lane_nearest;
     first_store_offset      <= snap_store_offset;
     first_safe_offset       <= snap_safe_offset;
-    first_lane_within_store <= (snap_store_offset[31:5] != '0)
-                             | (lane_nearest[4:0] <= snap_store_offset[4:0]);
-    first_lane_within_safe  <= ~snap_safe_offset[31]
-                             & ((snap_safe_offset[30:5] != '0)
-                             | (lane_nearest[4:0] <= snap_safe_offset[4:0]));
+    first_lane_within_store <= ~store_near | (|lane_under_store);
+    first_lane_within_safe  <= ~snap_safe_offset[31] & (~safe_near | (|lane_under_safe));
     first_store_within_safe <= ~snap_safe_offset[31] & (snap_store_offset <= snap_safe_offset);
     first_store_nonzero     <= snap_store_offset != '0;
     first_safe_nonzero      <= ~snap_safe_offset[31] & (snap_safe_offset != '0);
