@@ -1403,6 +1403,12 @@ module evf_tb;
       entries.delete();
       for (int i = 0; i < 8; i++) entries.push_back(entry(1, 0, 15'(new_gate()), i % 4));
       void'(add_net(lane, entries, 2));
+      entries.delete();
+      for (int i = 0; i < 20; i++) begin
+        if (i % 5 == 4) entries.push_back(entry(40 + i, (lane + i) % 8, 15'(new_gate()), i % 4));
+        else entries.push_back(entry(1, (lane + i - i / 5) % 8, 15'(new_gate()), i % 4));
+      end
+      void'(add_net(lane, entries, 3));
     end
     load_tables();
     evaluators_on = 8'hFF;
@@ -1412,6 +1418,15 @@ module evf_tb;
       inject(lane, 0, 0);
       inject(lane, 1, 1);
       for (int i = 1; i < 6; i++) inject(lane, 0, i % 4);
+    end
+    wait_drained();
+    check_counters(0, 0, 0, 4'b0011, 4'b0000);
+
+    // Rotated flood: the lanes feed eight different wheels at a time, so
+    // that every wheel spills at once and the store falls behind. The store
+    // holds up to 416 entries, 320 spilled and 96 far.
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int i = 0; i < 3; i++) inject(lane, 3, i);
     end
     wait_drained();
     check_counters(0, 0, 0, 4'b0011, 4'b0000);
