@@ -47,6 +47,10 @@ module evf_store
     return {body[51:18], body[17], 3'b000, next[8:6], body[16:0], next[5:0]};
   endfunction
 
+  function automatic logic [7:0] wheel_select(input logic [2:0] wheel);
+    return 8'(1) << wheel;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
@@ -54,17 +58,23 @@ module evf_store
   logic [WRITERS-1:0]              writer_valid;
   logic [WRITERS-1:0][63:0]        writer_data;
   logic [WRITERS-1:0][2:0]         writer_wheel;
-  logic [WRITERS-1:0]              writer_append;
-  logic [WRITERS-1:0]              writer_bank;
-  logic [WRITERS-1:0][ADDR_W-1:0]  writer_tail;
   logic [WRITERS-1:0][BODY_W-1:0]  writer_body;
-  logic [3:0]                      spill_taken;
   logic [WRITERS-1:0][9:0]         unused_fields;
+
+  // Input queues
+  logic [WRITERS-1:0]              writer_ready;
+  logic [WRITERS-1:0]              accept;
+  logic [WRITERS-1:0]              head_valid;
+  logic [WRITERS-1:0][BODY_W-1:0]  head_body;
+  logic [WRITERS-1:0][7:0]         head_select;
+  logic [WRITERS-1:0][7:0]         queued_wheels;
+  logic [WRITERS-1:0]              dequeue;
 
   // Lists
   logic [7:0][ADDR_W-1:0]          head;
   logic [7:0][ADDR_W-1:0]          tail_addr;
   logic [7:0][BODY_W-1:0]          tail_body;
+  logic [7:0]                      tail_bank;
   logic [7:0]                      listed;
   logic [7:0][9:0]                 far_count;
 
@@ -76,29 +86,40 @@ module evf_store
   logic                            full;
   logic [2:0]                      cand_count;
 
-  // Write grants, slot A then slot B
+  // Arbitration, slot A then slot B
+  logic [WRITERS-1:0]              first_a;
+  logic [WRITERS-1:0]              first_b;
+  logic [WRITERS-1:0]              select_a;
+  logic [WRITERS-1:0]              select_b;
+  logic [WRITERS-1:0]              select_drop;
   logic                            grant_a;
   logic                            grant_b;
-  logic [2:0]                      pick_a;
-  logic [2:0]                      pick_b;
   logic                            drop_grant;
-  logic [2:0]                      drop_pick;
+  logic                            room_one;
+  logic                            room_two;
   logic [1:0]                      spill_turn;
-  logic [1:0]                      quarter_a;
-  logic [1:0]                      quarter_b;
-  logic [ADDR_W-1:0]               new_addr_a;
-  logic [ADDR_W-1:0]               new_addr_b;
-  logic [2:0]                      wheel_a;
-  logic [2:0]                      wheel_b;
-  logic [ADDR_W-1:0]               old_tail_a;
-  logic [ADDR_W-1:0]               old_tail_b;
-  logic [BODY_W-1:0]               old_body_a;
-  logic [BODY_W-1:0]               old_body_b;
-  logic                            bank_a;
-  logic                            bank_b;
-  logic                            write_a;
-  logic                            write_b;
+
+  // Write stage, slot A then slot B
+  logic [1:0]                      stage_valid;
+  logic [1:0][BODY_W-1:0]          stage_body;
+  logic [1:0][7:0]                 stage_select;
+  logic [7:0]                      wheel_of_a;
+  logic [7:0]                      wheel_of_b;
+  logic [1:0]                      stage_bank;
+  logic [1:0]                      stage_append;
+  logic [1:0]                      stage_old_bank;
+  logic [1:0]                      fallback;
+  logic [1:0]                      execute;
+  logic                            stage_free;
+  logic [1:0]                      stage_count;
+  logic [1:0][1:0]                 quarter;
+  logic [1:0][ADDR_W-1:0]          new_addr;
+  logic [1:0][ADDR_W-1:0]          old_tail;
+  logic [1:0][BODY_W-1:0]          old_body;
+  logic [1:0]                      old_bank;
+  logic [1:0]                      write;
   logic [1:0]                      writer_write;
+  logic [1:0]                      writer_claim;
 
   // Walk step
   logic              walk_pass;
@@ -127,7 +148,19 @@ module evf_store
   logic [2:0]        unused_spare;
   logic [ADDR_W-1:0] fetch_addr;
   logic              fetch;
-  logic              wheel_writer;
+  logic [7:0]        wheel_pending;
+  logic [7:0]        walk_select;
+  logic              held_now;
+  logic [7:0]        tail_now;
+  logic [7:0]        tail_class;
+  logic [7:0]        tail_at_cursor;
+  logic [7:0]        far_credit_any;
+  logic [7:0]        back_credit_any;
+  logic              walk_class;
+  logic [ADDR_W-1:0] walk_tail_addr;
+  logic              release_valid;
+  logic [ADDR_W-1:0] release_addr;
+  logic              full_now;
   logic [1:0]        bank_taken;
   logic              link_bank;
 
@@ -150,6 +183,13 @@ module evf_store
   logic                            prev_stale;
   logic [BODY_W-1:0]               prev_body;
   logic [ADDR_W-1:0]               prev_addr;
+
+  // Re-injection output
+  logic              rj_push;
+  logic              rj_take;
+  logic              rj_skid_valid;
+  logic [63:0]       rj_skid_data;
+  logic [63:0]       rj_push_data;
 
   // Epoch progress per wheel
   logic [7:0]                      marker_done;
@@ -177,6 +217,7 @@ module evf_store
 
   logic                            current_epoch;
   logic                            adopt;
+  logic [31:0]                     now;
 
   assign adopt = (time_epoch != current_epoch);
 
@@ -186,6 +227,13 @@ module evf_store
     end else begin
       current_epoch <= time_epoch;
     end
+  end
+
+  // The walk compares against a copy of the time one cycle late. It is idle
+  // in the cycle of a new time and in the cycle after, so it never sees the
+  // old copy.
+  always_ff @(posedge clk) begin
+    now <= time_now;
   end
 
   // ---------------------------------------------------------------------------
@@ -200,106 +248,270 @@ module evf_store
     assign writer_body[i]   = {writer_data[i][63:FL_VALUE_LSB], 1'(i == 0),
                                writer_data[i][FL_GATE_LSB+GATE_W-1:FL_PIN_LSB]};
     assign unused_fields[i] = {writer_data[i][FL_SLICE_LSB +: SLICE_W], writer_data[i][FL_PIN_LSB-1:0]};
-    assign writer_append[i] = listed[writer_wheel[i]];
-    assign writer_tail[i]   = tail_addr[writer_wheel[i]];
-    assign writer_bank[i]   = writer_tail[i][8];
   end
 
-  assign cand_count = 3'(cand_valid[0]) + 3'(cand_valid[1]) + 3'(cand_valid[2]) + 3'(cand_valid[3]);
+  // ---------------------------------------------------------------------------
+  // Input queues
+  // ---------------------------------------------------------------------------
+  // Each writer lands in a two-entry queue behind a registered ready, so
+  // that arbitration starts from flops while a writer still moves one flit
+  // a cycle. Entries are written and read through pointers, which keeps the
+  // grant off the data registers. Each entry keeps its wheel as a one-hot
+  // vector.
+  assign accept = writer_valid & writer_ready;
+
+  for (genvar i = 0; i < WRITERS; i++) begin : g_input
+    logic [1:0][BODY_W-1:0] entry_body;
+    logic [1:0][7:0]        entry_select;
+    logic [1:0]             count;
+    logic [1:0]             count_next;
+    logic                   write_pointer;
+    logic                   read_pointer;
+
+    assign count_next       = count + 2'(accept[i]) - 2'(dequeue[i]);
+    assign head_valid[i]    = (count != 2'd0);
+    assign head_body[i]     = read_pointer ? entry_body[1] : entry_body[0];
+    assign head_select[i]   = read_pointer ? entry_select[1] : entry_select[0];
+    assign queued_wheels[i] = (head_valid[i] ? head_select[i] : 8'd0)
+                            | ((count == 2'd2) ? (read_pointer ? entry_select[0] : entry_select[1]) : 8'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count           <= '0;
+        write_pointer   <= 1'b0;
+        read_pointer    <= 1'b0;
+        writer_ready[i] <= 1'b0;
+      end else begin
+        count           <= count_next;
+        write_pointer   <= write_pointer ^ accept[i];
+        read_pointer    <= read_pointer ^ dequeue[i];
+        writer_ready[i] <= (count_next != 2'd2);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (accept[i] && !write_pointer) begin
+        entry_body[0]   <= writer_body[i];
+        entry_select[0] <= wheel_select(writer_wheel[i]);
+      end
+      if (accept[i] && write_pointer) begin
+        entry_body[1]   <= writer_body[i];
+        entry_select[1] <= wheel_select(writer_wheel[i]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!dequeue[i] || head_valid[i]);
+        assert (!accept[i] || count != 2'd2);
+      end
+    end
+  end
+
+  assign far_ready   = writer_ready[0];
+  assign spill_ready = writer_ready[4:1];
 
   // ---------------------------------------------------------------------------
   // Write arbitration
   // ---------------------------------------------------------------------------
   // The far writer goes first, then the spill channels in round-robin order.
   // Two writes share a cycle only for different wheels, and only if the old
-  // tail words that they push into the SRAM lie in different banks. A full
-  // store takes one writer a cycle and discards its event.
-  logic [WRITERS-1:0][2:0] order;
-  logic                    pair_ok;
+  // tail words that they push into the SRAM lie in different banks. A wheel
+  // that the write stage appends to in this cycle is seen with the bank that
+  // its new tail asks for, and the write stage checks the pair again.
+  // A full store takes one writer a cycle and discards its event.
+  logic [WRITERS-1:0][2:0]         rank;
+  logic [WRITERS*WRITERS-1:0]      outranks;
+  logic [WRITERS-1:0]              head_append;
+  logic [WRITERS-1:0]              head_bank;
+  logic [WRITERS*WRITERS-1:0]      pair_ok;
+  logic [WRITERS-1:0]              pair_a;
+  logic [WRITERS-1:0]              eligible_b;
+  logic [WRITERS-1:0]              match_a;
+  logic [WRITERS-1:0]              match_b;
 
   always_comb begin
-    order[0] = 3'd0;
-    for (int k = 0; k < 4; k++) begin
-      order[k+1] = 3'd1 + 3'(2'(spill_turn + 2'(k)));
+    rank[0] = 3'd0;
+    for (int i = 1; i < WRITERS; i++) begin
+      rank[i] = 3'd1 + 3'(2'(2'(i - 1) - spill_turn));
     end
+    for (int i = 0; i < WRITERS; i++) begin
+      for (int j = 0; j < WRITERS; j++) begin
+        outranks[i*WRITERS+j] = (rank[i] < rank[j]);
+      end
+    end
+  end
 
-    grant_a    = 1'b0;
-    grant_b    = 1'b0;
-    pick_a     = 3'd0;
-    pick_b     = 3'd0;
-    drop_grant = 1'b0;
-    drop_pick  = 3'd0;
-    pair_ok    = 1'b0;
+  always_comb begin
+    for (int i = 0; i < WRITERS; i++) begin
+      match_a[i]     = stage_valid[0] & (|(head_select[i] & stage_select[0]));
+      match_b[i]     = stage_valid[1] & (|(head_select[i] & stage_select[1]));
+      head_append[i] = match_a[i] | match_b[i] | (|(head_select[i] & listed));
+      if (match_a[i]) begin
+        head_bank[i] = stage_bank[0];
+      end else if (match_b[i]) begin
+        head_bank[i] = stage_bank[1];
+      end else begin
+        head_bank[i] = |(head_select[i] & tail_bank);
+      end
+    end
+    for (int i = 0; i < WRITERS; i++) begin
+      for (int j = 0; j < WRITERS; j++) begin
+        pair_ok[i*WRITERS+j] = !(|(head_select[i] & head_select[j]))
+                             & !(head_append[i] & head_append[j] & (head_bank[i] == head_bank[j]));
+      end
+    end
+  end
 
-    for (int k = 0; k < WRITERS; k++) begin
-      pair_ok = (writer_wheel[order[k]] != writer_wheel[pick_a])
-              & !(writer_append[order[k]] & writer_append[pick_a]
-                  & (writer_bank[order[k]] == writer_bank[pick_a]));
-      if (full) begin
-        if (!drop_grant && writer_valid[order[k]]) begin
-          drop_grant = 1'b1;
-          drop_pick  = order[k];
+  always_comb begin
+    for (int j = 0; j < WRITERS; j++) begin
+      first_a[j] = head_valid[j];
+      for (int i = 0; i < WRITERS; i++) begin
+        if (outranks[i*WRITERS+j] && head_valid[i]) begin
+          first_a[j] = 1'b0;
         end
-      end else if (!grant_a) begin
-        if (writer_valid[order[k]] && cand_count != 3'd0) begin
-          grant_a = 1'b1;
-          pick_a  = order[k];
-        end
-      end else if (!grant_b) begin
-        if (writer_valid[order[k]] && pair_ok && cand_count >= 3'd2) begin
-          grant_b = 1'b1;
-          pick_b  = order[k];
+      end
+    end
+    for (int j = 0; j < WRITERS; j++) begin
+      pair_a[j] = 1'b0;
+      for (int i = 0; i < WRITERS; i++) begin
+        pair_a[j] = pair_a[j] | (first_a[i] & pair_ok[i*WRITERS+j]);
+      end
+      eligible_b[j] = head_valid[j] & !first_a[j] & pair_a[j];
+    end
+    for (int j = 0; j < WRITERS; j++) begin
+      first_b[j] = eligible_b[j];
+      for (int i = 0; i < WRITERS; i++) begin
+        if (outranks[i*WRITERS+j] && eligible_b[i]) begin
+          first_b[j] = 1'b0;
         end
       end
     end
   end
 
-  assign wheel_a     = writer_wheel[pick_a];
-  assign wheel_b     = writer_wheel[pick_b];
-  assign old_tail_a  = tail_addr[wheel_a];
-  assign old_tail_b  = tail_addr[wheel_b];
-  assign old_body_a  = tail_body[wheel_a];
-  assign old_body_b  = tail_body[wheel_b];
-  assign bank_a      = old_tail_a[8];
-  assign bank_b      = old_tail_b[8];
-  assign write_a = grant_a & writer_append[pick_a];
-  assign write_b = grant_b & writer_append[pick_b];
+  // Entries that the write stage takes in this cycle are already counted as
+  // reserved, so a grant never lacks an entry one cycle later.
+  assign stage_count = 2'(stage_valid[0]) + 2'(stage_valid[1]);
+  assign room_one    = (11'(used) + 11'(stage_count)) <= 11'd511;
+  assign room_two    = (11'(used) + 11'(stage_count)) <= 11'd510;
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      spill_taken[j] = (grant_a & (pick_a == 3'(j + 1))) | (grant_b & (pick_b == 3'(j + 1)))
-                     | (drop_grant & (drop_pick == 3'(j + 1)));
-    end
-  end
-
-  assign far_ready   = full | (cand_count != 3'd0);
-  assign spill_ready = spill_taken;
+  // An entry released in the previous cycle is still counted, so a full
+  // count with a release pending makes the writer wait instead of dropping.
+  assign full_now    = full & !release_valid;
+  assign select_a    = first_a & {WRITERS{stage_free & room_one}};
+  assign select_b    = first_b & {WRITERS{stage_free & room_two}};
+  assign select_drop = first_a & {WRITERS{full_now}};
+  assign grant_a     = |select_a;
+  assign grant_b     = |select_b;
+  assign drop_grant  = |select_drop;
+  assign dequeue     = select_a | select_b | select_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_turn <= '0;
-    end else if (grant_b && pick_b != 3'd0) begin
-      spill_turn <= 2'(pick_b);
-    end else if (grant_a && pick_a != 3'd0) begin
-      spill_turn <= 2'(pick_a);
-    end else if (drop_grant && drop_pick != 3'd0) begin
-      spill_turn <= 2'(drop_pick);
+    end else begin
+      for (int i = 1; i < WRITERS; i++) begin
+        if (select_b[i] || (select_a[i] && !(|select_b[4:1])) || select_drop[i]) begin
+          spill_turn <= 2'(i);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write stage
+  // ---------------------------------------------------------------------------
+  // A granted event waits here one cycle while the candidates of the free
+  // map serve it. A new tail is placed in the bank opposite to the one its
+  // list writes now, so that two streams settle into alternate banks, or in
+  // the other bank when its own has no candidate. Slot B goes one cycle
+  // after slot A when only one candidate is left or when that fallback put
+  // both old tails in one bank, and arbitration waits for both.
+  // The old tail bank of a grant is known exactly one cycle later: a wheel
+  // that the write stage served in the grant's cycle took the bank it asked
+  // for unless that write fell back to the other bank.
+  logic [1:0] bank_wanted;
+  logic [1:0] grant_append;
+  logic [1:0] grant_bank;
+  logic [1:0] grant_old_bank;
+
+  always_comb begin
+    grant_append   = '0;
+    grant_bank     = '0;
+    grant_old_bank = '0;
+    for (int i = 0; i < WRITERS; i++) begin
+      grant_append[0]   = grant_append[0]   | (first_a[i] & head_append[i]);
+      grant_bank[0]     = grant_bank[0]     | (first_a[i] & head_bank[i]);
+      grant_append[1]   = grant_append[1]   | (first_b[i] & head_append[i]);
+      grant_bank[1]     = grant_bank[1]     | (first_b[i] & head_bank[i]);
+      grant_old_bank[0] = grant_old_bank[0]
+                        | (first_a[i] & (head_bank[i] ^ (match_a[i] & fallback[0]) ^ (match_b[i] & fallback[1])));
+      grant_old_bank[1] = grant_old_bank[1]
+                        | (first_b[i] & (head_bank[i] ^ (match_a[i] & fallback[0]) ^ (match_b[i] & fallback[1])));
+    end
+    bank_wanted[0] = grant_append[0] ? ~grant_bank[0] : 1'b0;
+    bank_wanted[1] = grant_append[1] ? ~grant_bank[1] : 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else if (stage_free) begin
+      stage_valid <= {grant_b, grant_a};
+    end else begin
+      stage_valid <= stage_valid & ~execute;
+    end
+  end
+
+  logic [1:0][BODY_W-1:0] grant_body;
+  logic [1:0][7:0]        grant_select;
+
+  always_comb begin
+    grant_body   = '0;
+    grant_select = '0;
+    for (int i = 0; i < WRITERS; i++) begin
+      grant_body[0]   = grant_body[0]   | ({BODY_W{first_a[i]}} & head_body[i]);
+      grant_select[0] = grant_select[0] | ({8{first_a[i]}} & head_select[i]);
+      grant_body[1]   = grant_body[1]   | ({BODY_W{first_b[i]}} & head_body[i]);
+      grant_select[1] = grant_select[1] | ({8{first_b[i]}} & head_select[i]);
+    end
+  end
+
+  // Slot data loads whenever the slot is not held, so that only the valid
+  // bits wait for the grant
+  logic [1:0] stage_open;
+
+  assign stage_open[0] = !(stage_valid[0] & !execute[0]);
+  assign stage_open[1] = !(stage_valid[1] & !execute[1]);
+
+  always_ff @(posedge clk) begin
+    if (stage_open[0]) begin
+      stage_append[0]   <= grant_append[0];
+      stage_old_bank[0] <= grant_old_bank[0];
+      stage_bank[0]   <= bank_wanted[0];
+      stage_body[0]   <= grant_body[0];
+      stage_select[0] <= grant_select[0];
+    end
+    if (stage_open[1]) begin
+      stage_append[1]   <= grant_append[1];
+      stage_old_bank[1] <= grant_old_bank[1];
+      stage_bank[1]   <= bank_wanted[1];
+      stage_body[1]   <= grant_body[1];
+      stage_select[1] <= grant_select[1];
     end
   end
 
   // ---------------------------------------------------------------------------
   // Allocation
   // ---------------------------------------------------------------------------
-  // A new tail is placed in the bank opposite to the one its list writes
-  // now, so that two streams settle into alternate banks.
   function automatic logic [1:0] pick_quarter(input logic [3:0] valid, input logic bank);
-    logic [3:0][1:0] rank;
+    logic [3:0][1:0] order;
     logic [1:0]      result;
-    rank   = {{~bank, 1'b1}, {~bank, 1'b0}, {bank, 1'b1}, {bank, 1'b0}};
+    order  = {{~bank, 1'b1}, {~bank, 1'b0}, {bank, 1'b1}, {bank, 1'b0}};
     result = 2'b00;
     for (int k = 3; k >= 0; k--) begin
-      if (valid[rank[k]]) begin
-        result = rank[k];
+      if (valid[order[k]]) begin
+        result = order[k];
       end
     end
     return result;
@@ -307,22 +519,68 @@ module evf_store
 
   logic [3:0] left_after_a;
 
+  assign cand_count = 3'(cand_valid[0]) + 3'(cand_valid[1]) + 3'(cand_valid[2]) + 3'(cand_valid[3]);
+
+  logic       bank_clash;
+
+  assign bank_clash = stage_valid[0] & stage_append[0] & stage_append[1] & (old_bank[0] == old_bank[1]);
+
   always_comb begin
-    quarter_a    = pick_quarter(cand_valid, writer_append[pick_a] ? ~writer_bank[pick_a] : 1'b0);
-    left_after_a = cand_valid & ~(4'(grant_a) << quarter_a);
-    quarter_b    = pick_quarter(left_after_a, writer_append[pick_b] ? ~writer_bank[pick_b] : 1'b1);
-    take         = (4'(grant_a) << quarter_a) | (4'(grant_b) << quarter_b);
+    execute[0]   = stage_valid[0] & (cand_count != 3'd0);
+    execute[1]   = stage_valid[1] & !bank_clash
+                 & (stage_valid[0] ? (cand_count >= 3'd2) : (cand_count != 3'd0));
+    stage_free   = !(stage_valid[0] & !execute[0]) & !(stage_valid[1] & !execute[1]);
+    quarter[0]   = pick_quarter(cand_valid, stage_bank[0]);
+    left_after_a = cand_valid & ~(4'(execute[0]) << quarter[0]);
+    quarter[1]   = pick_quarter(left_after_a, stage_bank[1]);
+    take         = (4'(execute[0]) << quarter[0]) | (4'(execute[1]) << quarter[1]);
   end
 
-  assign new_addr_a = {quarter_a, cand_index[quarter_a]};
-  assign new_addr_b = {quarter_b, cand_index[quarter_b]};
+  assign wheel_of_a = stage_select[0];
+  assign wheel_of_b = stage_select[1];
+
+  always_comb begin
+    old_tail = '0;
+    old_body = '0;
+    for (int w = 0; w < 8; w++) begin
+      old_tail[0] = old_tail[0] | ({ADDR_W{wheel_of_a[w]}} & tail_addr[w]);
+      old_body[0] = old_body[0] | ({BODY_W{wheel_of_a[w]}} & tail_body[w]);
+      old_tail[1] = old_tail[1] | ({ADDR_W{wheel_of_b[w]}} & tail_addr[w]);
+      old_body[1] = old_body[1] | ({BODY_W{wheel_of_b[w]}} & tail_body[w]);
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    assign new_addr[s] = {quarter[s], cand_index[quarter[s]]};
+    assign old_bank[s] = stage_old_bank[s];
+    assign write[s]    = execute[s] & stage_append[s];
+    assign fallback[s] = execute[s] & (quarter[s][1] != stage_bank[s]);
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_tail_bank
+    assign tail_bank[w] = tail_addr[w][8];
+  end
+
+  // Entries sent by the walk return to the free map one cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= walk_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_addr <= walk_addr;
+  end
 
   evf_store_free u_free (
     .clk           (clk),
     .rst_n         (rst_n),
     .take          (take),
-    .release_valid (walk_send),
-    .release_addr  (walk_addr),
+    .take_count    (2'(execute[0]) + 2'(execute[1])),
+    .release_valid (release_valid),
+    .release_addr  (release_addr),
     .cand_valid    (cand_valid),
     .cand_index    (cand_index),
     .used          (used),
@@ -336,33 +594,91 @@ module evf_store
   // entry read from the SRAM, and the next pointer in the read data goes
   // straight to the SRAM address so that the walk reads one entry a cycle.
   // The tail is never in the SRAM; the walk takes it from the tail register
-  // and leaves it to any writer that is about to append to the same wheel.
+  // and leaves it to any event of the same wheel that waits in an input
+  // queue or in the write stage.
 
   assign walk_pass = (walk_state == WALK_PASS);
-  assign out_free  = !rj_valid | rj_ready;
+  assign out_free  = !rj_skid_valid;
+
+  // The wheels with a waiting event are registered from the cycle before,
+  // arrivals included, so the mask covers every event in an input queue or
+  // in the write stage and may hold one cycle too long.
+  logic [7:0] pending_next;
 
   always_comb begin
-    wheel_writer = 1'b0;
+    pending_next = '0;
     for (int i = 0; i < WRITERS; i++) begin
-      wheel_writer = wheel_writer | (writer_valid[i] & (writer_wheel[i] == walk_wheel));
+      pending_next = pending_next | queued_wheels[i] | ({8{accept[i]}} & wheel_select(writer_wheel[i]));
+    end
+    for (int s = 0; s < 2; s++) begin
+      pending_next = pending_next | ({8{stage_valid[s]}} & stage_select[s]);
     end
   end
 
-  assign walk_tail_turn = walk_pass & !held_valid & !read_inflight & !wheel_writer
-                        & (cursor == tail_addr[walk_wheel]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wheel_pending <= '0;
+    end else begin
+      wheel_pending <= pending_next;
+    end
+  end
+
+  // Per-wheel flags are formed in parallel and then picked by the one-hot
+  // walk wheel, which keeps the wide tail multiplexers off the walk's step.
+  // Whether each tail lies at the current time is kept in flops, updated
+  // with every change of a tail and recomputed every cycle otherwise.
+  logic [1:0] stage_now;
+  logic       prev_now;
+
+  assign stage_now[0] = (stage_body[0][51:20] == now);
+  assign stage_now[1] = (stage_body[1][51:20] == now);
+  assign prev_now     = (prev_body[51:20] == now);
+
+  logic [7:0] tail_at_now;
+
+  for (genvar w = 0; w < 8; w++) begin : g_tail_flags
+    assign tail_at_now[w]     = (tail_body[w][51:20] == now);
+    assign tail_class[w]      = tail_body[w][17];
+    assign tail_at_cursor[w]  = (tail_addr[w] == cursor);
+    assign far_credit_any[w]  = (far_credits[w] != '0);
+    assign back_credit_any[w] = (back_credits[w] != '0);
+
+    always_ff @(posedge clk) begin
+      if (execute[0] && wheel_of_a[w]) begin
+        tail_now[w] <= stage_now[0];
+      end else if (execute[1] && wheel_of_b[w]) begin
+        tail_now[w] <= stage_now[1];
+      end else if (walk_send && walk_tail_turn && prev_valid && walk_select[w]) begin
+        tail_now[w] <= prev_now;
+      end else begin
+        tail_now[w] <= tail_at_now[w];
+      end
+    end
+  end
+
+  assign walk_tail_turn = walk_pass & !held_valid & !read_inflight
+                        & (|(walk_select & ~wheel_pending & tail_at_cursor));
   assign walk_valid     = (walk_pass & held_valid) | walk_tail_turn;
   assign walk_body      = held_valid ? held_body : tail_body[walk_wheel];
-  assign walk_addr      = held_valid ? held_addr : tail_addr[walk_wheel];
+  assign walk_addr      = held_valid ? held_addr : walk_tail_addr;
 
-  assign walk_now    = (walk_body[51:20] == time_now);
-  assign walk_match  = walk_now & (!walk_far | walk_body[17]);
-  assign walk_credit = walk_far ? (far_credits[walk_wheel] != '0) : (back_credits[walk_wheel] != '0);
+  always_comb begin
+    walk_tail_addr = '0;
+    for (int w = 0; w < 8; w++) begin
+      walk_tail_addr = walk_tail_addr | ({ADDR_W{walk_select[w]}} & tail_addr[w]);
+    end
+  end
+
+  assign walk_now    = held_valid ? held_now : (|(walk_select & tail_now));
+  assign walk_class  = held_valid ? held_body[17] : (|(walk_select & tail_class));
+  assign walk_match  = walk_now & (!walk_far | walk_class);
+  assign walk_credit = |(walk_select & (walk_far ? far_credit_any : back_credit_any));
   assign link_bank   = prev_addr[8];
 
   // A kept entry after removed ones rewrites the previous kept word, whose
   // bank must then be free of writer writes.
   assign walk_send = walk_valid & walk_match & walk_credit & out_free;
-  assign walk_keep = walk_valid & !walk_match & (!prev_stale | !writer_write[link_bank]);
+  assign walk_keep = walk_valid & !walk_match & (!prev_stale | !writer_claim[link_bank]);
   assign walk_link = walk_keep & prev_stale;
   assign walk_end  = walk_tail_turn & (walk_send | walk_keep);
 
@@ -372,7 +688,7 @@ module evf_store
   // one; entries appended later are revisited anyway.
   assign back_skip = walk_far & !back_seen & !(walk_keep & walk_now);
 
-  assign walk_marker = (walk_state == WALK_MARK) & (far_credits[walk_wheel] != '0) & out_free;
+  assign walk_marker = (walk_state == WALK_MARK) & (|(walk_select & far_credit_any)) & out_free;
 
   // Fetch of the next entry
   assign held_free    = !held_valid | (walk_send | walk_keep);
@@ -382,7 +698,7 @@ module evf_store
   assign read_next    = {read_word[25:23], read_word[5:0]};
   assign unused_spare = read_word[28:26];
   assign fetch_addr   = capture ? read_next : cursor;
-  assign fetch        = walk_pass & held_free & !walk_end & (fetch_addr != tail_addr[walk_wheel])
+  assign fetch        = walk_pass & held_free & !walk_end & (fetch_addr != walk_tail_addr)
                       & !bank_taken[fetch_addr[8]];
 
   // Job choice
@@ -430,6 +746,7 @@ module evf_store
       walk_state      <= WALK_IDLE;
       walk_far        <= 1'b0;
       walk_wheel      <= 3'd0;
+      walk_select     <= 8'd1;
       held_valid      <= 1'b0;
       read_inflight   <= 1'b0;
       prev_valid      <= 1'b0;
@@ -487,7 +804,8 @@ module evf_store
       end
 
       if (walk_state == WALK_IDLE) begin
-        walk_wheel <= job_wheel;
+        walk_wheel  <= job_wheel;
+        walk_select <= wheel_select(job_wheel);
         prev_valid <= 1'b0;
         prev_stale <= 1'b0;
         back_seen  <= 1'b0;
@@ -523,6 +841,7 @@ module evf_store
       cursor <= read_next;
     end
     if (capture) begin
+      held_now  <= (read_body[51:20] == now);
       held_body <= read_body;
       held_next <= read_next;
       held_addr <= cursor;
@@ -541,11 +860,12 @@ module evf_store
     end
   end
 
+
   // ---------------------------------------------------------------------------
   // Lists
   // ---------------------------------------------------------------------------
-  // The walk never removes a tail while a writer of the same wheel is valid,
-  // so the walk and an append never change the same tail in one cycle.
+  // The walk never removes a tail while an event of the same wheel waits, so
+  // the walk and an append never change the same tail in one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       listed    <= '0;
@@ -557,15 +877,17 @@ module evf_store
           listed[walk_wheel] <= 1'b0;
         end
       end
-      if (grant_a) begin
-        listed[wheel_a]    <= 1'b1;
-        far_count[wheel_a] <= far_count[wheel_a] + 10'(pick_a == 3'd0)
-                            - 10'(walk_send && walk_body[17] && walk_wheel == wheel_a);
-      end
-      if (grant_b) begin
-        listed[wheel_b]    <= 1'b1;
-        far_count[wheel_b] <= far_count[wheel_b] + 10'(pick_b == 3'd0)
-                            - 10'(walk_send && walk_body[17] && walk_wheel == wheel_b);
+      for (int w = 0; w < 8; w++) begin
+        if (execute[0] && wheel_of_a[w]) begin
+          listed[w]    <= 1'b1;
+          far_count[w] <= far_count[w] + 10'(stage_body[0][17])
+                        - 10'(walk_send && walk_body[17] && walk_select[w]);
+        end
+        if (execute[1] && wheel_of_b[w]) begin
+          listed[w]    <= 1'b1;
+          far_count[w] <= far_count[w] + 10'(stage_body[1][17])
+                        - 10'(walk_send && walk_body[17] && walk_select[w]);
+        end
       end
     end
   end
@@ -578,18 +900,20 @@ module evf_store
       tail_body[walk_wheel] <= prev_body;
       tail_addr[walk_wheel] <= prev_addr;
     end
-    if (grant_a) begin
-      tail_body[wheel_a] <= writer_body[pick_a];
-      tail_addr[wheel_a] <= new_addr_a;
-      if (!listed[wheel_a]) begin
-        head[wheel_a] <= new_addr_a;
+    for (int w = 0; w < 8; w++) begin
+      if (execute[0] && wheel_of_a[w]) begin
+        tail_body[w] <= stage_body[0];
+        tail_addr[w] <= new_addr[0];
+        if (!stage_append[0]) begin
+          head[w] <= new_addr[0];
+        end
       end
-    end
-    if (grant_b) begin
-      tail_body[wheel_b] <= writer_body[pick_b];
-      tail_addr[wheel_b] <= new_addr_b;
-      if (!listed[wheel_b]) begin
-        head[wheel_b] <= new_addr_b;
+      if (execute[1] && wheel_of_b[w]) begin
+        tail_body[w] <= stage_body[1];
+        tail_addr[w] <= new_addr[1];
+        if (!stage_append[1]) begin
+          head[w] <= new_addr[1];
+        end
       end
     end
   end
@@ -597,19 +921,23 @@ module evf_store
   // ---------------------------------------------------------------------------
   // SRAM banks
   // ---------------------------------------------------------------------------
-  // Writer writes come first, then the walk's relink write, then its read.
+  // Writes of the write stage come first, then the walk's relink write, then
+  // its read. The walk yields a bank to every waiting append, even one that
+  // is held back in this cycle, so that it never waits for the free map.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      writer_write[b] = (write_a & (bank_a == 1'(b))) | (write_b & (bank_b == 1'(b)));
-      bank_taken[b]   = writer_write[b] | (walk_link & (link_bank == 1'(b)));
-      bank_we[b]      = bank_taken[b];
-      bank_ce[b]      = bank_taken[b] | (fetch & (fetch_addr[8] == 1'(b)));
-      if (write_a && bank_a == 1'(b)) begin
-        bank_addr[b]  = old_tail_a[7:0];
-        bank_wdata[b] = entry_word(old_body_a, new_addr_a);
-      end else if (write_b && bank_b == 1'(b)) begin
-        bank_addr[b]  = old_tail_b[7:0];
-        bank_wdata[b] = entry_word(old_body_b, new_addr_b);
+      writer_claim[b] = (stage_valid[0] & stage_append[0] & (old_bank[0] == 1'(b)))
+                      | (stage_valid[1] & stage_append[1] & (old_bank[1] == 1'(b)));
+      writer_write[b] = (write[0] & (old_bank[0] == 1'(b))) | (write[1] & (old_bank[1] == 1'(b)));
+      bank_taken[b]   = writer_claim[b] | (walk_link & (link_bank == 1'(b)));
+      bank_we[b]      = writer_write[b] | (walk_link & (link_bank == 1'(b)));
+      bank_ce[b]      = bank_we[b] | (fetch & (fetch_addr[8] == 1'(b)));
+      if (write[0] && old_bank[0] == 1'(b)) begin
+        bank_addr[b]  = old_tail[0][7:0];
+        bank_wdata[b] = entry_word(old_body[0], new_addr[0]);
+      end else if (write[1] && old_bank[1] == 1'(b)) begin
+        bank_addr[b]  = old_tail[1][7:0];
+        bank_wdata[b] = entry_word(old_body[1], new_addr[1]);
       end else if (walk_link && link_bank == 1'(b)) begin
         bank_addr[b]  = prev_addr[7:0];
         bank_wdata[b] = entry_word(prev_body, walk_addr);
@@ -652,8 +980,8 @@ module evf_store
     for (int w = 0; w < 8; w++) begin
       far_up[w]    = credit[w] & (credit_epoch[w] == time_epoch) & !credit_phase[w];
       back_up[w]   = credit[w] & (credit_epoch[w] == time_epoch) & credit_phase[w];
-      far_down[w]  = walk_send & walk_far & (walk_wheel == 3'(w));
-      back_down[w] = walk_send & !walk_far & (walk_wheel == 3'(w));
+      far_down[w]  = walk_send & walk_far & walk_select[w];
+      back_down[w] = walk_send & !walk_far & walk_select[w];
     end
   end
 
@@ -668,7 +996,7 @@ module evf_store
       end
     end else begin
       for (int w = 0; w < 8; w++) begin
-        if (marker_done[w] || (walk_marker && walk_wheel == 3'(w))) begin
+        if (marker_done[w] || (walk_marker && walk_select[w])) begin
           far_credits[w] <= '0;
         end else begin
           far_credits[w] <= far_credits[w] + CREDIT_W'(far_up[w]) - CREDIT_W'(far_down[w]);
@@ -681,19 +1009,39 @@ module evf_store
   // ---------------------------------------------------------------------------
   // Re-injection output
   // ---------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rj_valid <= 1'b0;
+  // A skid behind the output register lets the walk run from its own flops
+  // instead of the crossbar's ready.
+  assign rj_push = walk_send | walk_marker;
+  assign rj_take = !rj_valid | rj_ready;
+
+  always_comb begin
+    if (walk_send) begin
+      rj_push_data = {walk_body[51:18], 4'b0000, walk_wheel, walk_body[16:0], 1'b0, walk_wheel, 2'b10};
     end else begin
-      rj_valid <= walk_send | walk_marker | (rj_valid & !rj_ready);
+      rj_push_data = {38'd0, walk_wheel, 17'd0, 1'b0, walk_wheel, 2'b11};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_send) begin
-      rj_data <= {walk_body[51:18], 4'b0000, walk_wheel, walk_body[16:0], 1'b0, walk_wheel, 2'b10};
-    end else if (walk_marker) begin
-      rj_data <= {38'd0, walk_wheel, 17'd0, 1'b0, walk_wheel, 2'b11};
+    if (!rst_n) begin
+      rj_valid      <= 1'b0;
+      rj_skid_valid <= 1'b0;
+    end else if (rj_take) begin
+      rj_valid      <= rj_skid_valid | rj_push;
+      rj_skid_valid <= 1'b0;
+    end else if (rj_push) begin
+      rj_skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rj_take && rj_skid_valid) begin
+      rj_data <= rj_skid_data;
+    end else if (rj_take && rj_push) begin
+      rj_data <= rj_push_data;
+    end
+    if (!rj_take && rj_push) begin
+      rj_skid_data <= rj_push_data;
     end
   end
 
@@ -734,7 +1082,8 @@ module evf_store
   logic busy_next;
 
   assign busy_next = adopt | !(&marker_done) | !(&back_done) | (walk_state != WALK_IDLE)
-                   | (|revisit) | rj_valid | fold_valid | (|writer_valid);
+                   | (|revisit) | rj_valid | rj_skid_valid | fold_valid | (|writer_valid)
+                   | (|head_valid) | (|stage_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -753,7 +1102,7 @@ module evf_store
   end
 
   always_ff @(posedge clk) begin
-    earliest_offset <= least_time - time_now;
+    earliest_offset <= least_time - now;
   end
 
   // ---------------------------------------------------------------------------
@@ -768,7 +1117,8 @@ module evf_store
     end else begin
       for (int w = 0; w < 8; w++) begin
         list_length[w] <= list_length[w]
-                        + 10'(grant_a && wheel_a == 3'(w)) + 10'(grant_b && wheel_b == 3'(w))
+                        + 10'(execute[0] && stage_select[0][w])
+                        + 10'(execute[1] && stage_select[1][w])
                         - 10'(walk_send && walk_wheel == 3'(w));
       end
     end
@@ -783,22 +1133,44 @@ module evf_store
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (length_sum == 13'(used));
+      assert (length_sum + 13'(release_valid) == 13'(used));
+      assert (11'(used) + 11'(stage_count) <= 11'd512);
+      assert (walk_select == wheel_select(walk_wheel));
+      assert (!held_valid || held_now == (held_body[51:20] == time_now));
+      for (int w = 0; w < 8; w++) begin
+        assert (!(walk_tail_turn && walk_select[w]) || tail_now[w] == tail_at_now[w]);
+      end
       for (int w = 0; w < 8; w++) begin
         assert (listed[w] == (list_length[w] != '0));
         assert (far_count[w] <= list_length[w]);
         assert (!listed[w] || list_length[w] != 10'd1 || head[w] == tail_addr[w]);
         assert (far_credits[w] != '1 && back_credits[w] != '1);
       end
-      assert (!(grant_a && grant_b && wheel_a == wheel_b));
-      assert (!(grant_a && grant_b && new_addr_a == new_addr_b));
-      assert (!(write_a && write_b && bank_a == bank_b));
+      for (int i = 0; i < WRITERS; i++) begin
+        assert (!head_valid[i] || $onehot(head_select[i]));
+      end
+      for (int s = 0; s < 2; s++) begin
+        assert (!stage_valid[s] || $onehot(stage_select[s]));
+        assert (!stage_valid[s] || stage_append[s] == |(listed & stage_select[s]));
+        assert (!stage_valid[s] || !stage_append[s] || stage_old_bank[s] == |(tail_bank & stage_select[s]));
+      end
+      assert (!(stage_valid[0] && stage_valid[1] && (stage_select[0] & stage_select[1]) != '0));
+      assert (!(execute[0] && execute[1] && new_addr[0] == new_addr[1]));
+      assert (!(write[0] && write[1] && old_bank[0] == old_bank[1]));
       assert (!(grant_b && !grant_a));
-      assert (!(drop_grant && (grant_a || grant_b)));
-      assert (!(walk_send && walk_tail_turn && (grant_a && wheel_a == walk_wheel)));
-      assert (!(walk_send && walk_tail_turn && (grant_b && wheel_b == walk_wheel)));
+      assert (!(drop_grant && (grant_a || grant_b || stage_valid != '0)));
+      for (int s = 0; s < 2; s++) begin
+        assert (!(walk_send && walk_tail_turn && execute[s] && (stage_select[s] & walk_select) != '0));
+      end
       assert (!(read_inflight && walk_pass && !held_valid && cursor == tail_addr[walk_wheel]));
-      assert (!(adopt && (walk_state != WALK_IDLE || rj_valid || held_valid || read_inflight)));
+      assert (!(adopt && (walk_state != WALK_IDLE || rj_valid || rj_skid_valid || held_valid || read_inflight)));
+      assert (!(rj_push && rj_skid_valid));
+      for (int i = 0; i < WRITERS; i++) begin
+        assert (!head_valid[i] || (head_select[i] & ~wheel_pending) == '0);
+      end
+      for (int s = 0; s < 2; s++) begin
+        assert (!stage_valid[s] || (stage_select[s] & ~wheel_pending) == '0);
+      end
       assert (!(walk_pass && !listed[walk_wheel]));
     end
   end

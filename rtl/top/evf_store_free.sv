@@ -6,6 +6,7 @@ module evf_store_free (
   input  logic            clk,
   input  logic            rst_n,
   input  logic [3:0]      take,
+  input  logic [1:0]      take_count,
   input  logic            release_valid,
   input  logic [8:0]      release_addr,
   output logic [3:0]      cand_valid,
@@ -17,7 +18,6 @@ module evf_store_free (
   // The 512 entries form four quarters of 128 (quarter = address [8:7]), each
   // with its own bitmap and one allocation candidate.
   logic [3:0][127:0] free_map;
-  logic [2:0]        take_count;
 
   for (genvar q = 0; q < 4; q++) begin : g_quarter
     evf_store_quarter u_quarter (
@@ -35,8 +35,6 @@ module evf_store_free (
   // ---------------------------------------------------------------------------
   // Entry count
   // ---------------------------------------------------------------------------
-  assign take_count = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used <= '0;
@@ -52,6 +50,16 @@ module evf_store_free (
   // ---------------------------------------------------------------------------
   logic [511:0] free_all;
   logic [9:0]   free_count;
+  logic [2:0]   taken_count;
+
+  // Entries taken in the previous cycle are still in the bitmaps
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_count <= '0;
+    end else begin
+      taken_count <= 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
+    end
+  end
 
   assign free_all = free_map;
 
@@ -64,8 +72,9 @@ module evf_store_free (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (11'(used) + 11'(free_count) == 11'd512);
+      assert (11'(used) + 11'(free_count) == 11'd512 + 11'(taken_count));
       assert (used <= 10'd512);
+      assert (take_count == 2'(take[0]) + 2'(take[1]) + 2'(take[2]) + 2'(take[3]));
     end
   end
 

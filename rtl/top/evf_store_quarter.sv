@@ -14,7 +14,9 @@ module evf_store_quarter (
 );
 
   // A new candidate is searched in the bitmap minus the current candidate,
-  // so the search never waits for the grant of the same cycle. An entry
+  // so the search never waits for the grant of the same cycle. A taken
+  // entry leaves the bitmap one cycle later, to keep the take off the
+  // 128-bit update, and the search skips it in that cycle. An entry
   // released in a cycle becomes a candidate one cycle later.
 
   localparam int ENTRIES = 128;
@@ -35,6 +37,8 @@ module evf_store_quarter (
 
   logic [ENTRIES-1:0] cand_mask;
   logic [ENTRIES-1:0] taken_mask;
+  logic               taken_valid;
+  logic [6:0]         taken_index;
   logic [ENTRIES-1:0] released_mask;
   logic [7:0]         search;
   logic               replace;
@@ -43,9 +47,9 @@ module evf_store_quarter (
   // Candidate search
   // ---------------------------------------------------------------------------
   assign cand_mask     = ENTRIES'(cand_valid) << cand_index;
-  assign taken_mask    = take ? cand_mask : '0;
+  assign taken_mask    = ENTRIES'(taken_valid) << taken_index;
   assign released_mask = ENTRIES'(release_valid) << release_index;
-  assign search        = find_first(free_map & ~cand_mask);
+  assign search        = find_first(free_map & ~cand_mask & ~taken_mask);
   assign replace       = take | ~cand_valid;
 
   always_ff @(posedge clk) begin
@@ -70,6 +74,16 @@ module evf_store_quarter (
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      taken_valid <= 1'b0;
+      taken_index <= '0;
+    end else begin
+      taken_valid <= take;
+      taken_index <= cand_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       free_map <= '1;
     end else begin
       free_map <= (free_map & ~taken_mask) | released_mask;
@@ -81,9 +95,10 @@ module evf_store_quarter (
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!take || (cand_valid && (free_map & cand_mask) != '0));
-      assert (!cand_valid || (free_map & cand_mask) != '0);
+      assert (!take || (cand_valid && (free_map & cand_mask & ~taken_mask) != '0));
+      assert (!cand_valid || (free_map & cand_mask & ~taken_mask) != '0);
       assert (!release_valid || (free_map & released_mask) == '0);
+      assert (!release_valid || !taken_valid || release_index != taken_index);
     end
   end
 
