@@ -74,6 +74,12 @@ package evf_pkg;
   localparam int NI_COUNT_W   = 8;
 
   // ---------------------------------------------------------------------------
+  // Assertion arming
+  // ---------------------------------------------------------------------------
+  // Pattern that only a reset writes into an assertion's arming register
+  localparam logic [15:0] CHECK_ARMED = 16'hA5C3;
+
+  // ---------------------------------------------------------------------------
   // Time offsets
   // ---------------------------------------------------------------------------
   // An offset of 2^31 or more from the current time lies behind it.

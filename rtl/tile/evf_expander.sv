@@ -25,6 +25,16 @@ module evf_expander
   output logic               busy
 );
 
+  // Gate-level runs start from random state before the reset has acted, so
+  // the assertions wait for a pattern that only the reset writes.
+  logic [15:0] check_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= CHECK_ARMED;
+    end
+  end
+
   localparam int INDEX_WORD_W  = 2 * NI_ENTRY_W;
   localparam int FANOUT_WORD_W = 2 * FO_ENTRY_W;
 
@@ -469,7 +479,7 @@ module evf_expander
   // Checks
   // ---------------------------------------------------------------------------
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == CHECK_ARMED) begin
       assert (!(index_landing && index_valid[index_land_pointer]));
       assert (!(fanout_landing && fanout_valid[fanout_land_pointer]));
       assert (!(index_issue && index_used[index_write_pointer] && !index_leave));

@@ -18,6 +18,16 @@ module evf_input_fifo #(
   output logic         busy
 );
 
+  // Gate-level runs start from random state before the reset has acted, so
+  // the assertions wait for a pattern that only the reset writes.
+  logic [15:0] check_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= evf_pkg::CHECK_ARMED;
+    end
+  end
+
   localparam int DEPTH = 4;
 
   logic [DEPTH-1:0][W-1:0] entry_data;
@@ -102,7 +112,7 @@ module evf_input_fifo #(
   // Checks
   // ---------------------------------------------------------------------------
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == evf_pkg::CHECK_ARMED) begin
       assert (!(push && count == 3'(DEPTH)));
     end
   end

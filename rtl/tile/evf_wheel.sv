@@ -33,6 +33,16 @@ module evf_wheel
   output logic              rep_late
 );
 
+  // Gate-level runs start from random state before the reset has acted, so
+  // the assertions wait for a pattern that only the reset writes.
+  logic [15:0] check_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= CHECK_ARMED;
+    end
+  end
+
   localparam int SLOT_W      = $clog2(WHEEL_SLOTS);
   localparam int TURN_W      = TIME_W - SLOT_W;
   localparam int INDEX_W     = $clog2(SLOT_EVENTS);
@@ -685,7 +695,7 @@ module evf_wheel
   // Checks
   // ---------------------------------------------------------------------------
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == CHECK_ARMED) begin
       assert (committed <= (QUEUE_CNT_W+1)'(QUEUE_DEPTH));
       assert (!(queue_push && queue_count == QUEUE_CNT_W'(QUEUE_DEPTH) && !queue_pop));
       assert (!(credit_used && outstanding == '0));

@@ -34,6 +34,16 @@ module evf_apb (
   output logic        tl_busy
 );
 
+  // Gate-level runs start from random state before the reset has acted, so
+  // the assertions wait for a pattern that only the reset writes.
+  logic [15:0] check_armed;
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      check_armed <= evf_pkg::CHECK_ARMED;
+    end
+  end
+
   localparam logic [11:0] ADDR_ID        = 12'h000;
   localparam logic [11:0] ADDR_SLICE     = 12'h004;
   localparam logic [11:0] ADDR_TIME      = 12'h008;
@@ -409,7 +419,7 @@ module evf_apb (
   // Assertions
   // ---------------------------------------------------------------------------
   always @(posedge pclk) begin
-    if (presetn) begin
+    if (presetn && check_armed == evf_pkg::CHECK_ARMED) begin
       access_held : assert (!active || (apb_psel && apb_penable));
     end
   end

@@ -32,6 +32,16 @@ module evf_link
   output logic        misroute
 );
 
+  // Gate-level runs start from random state before the reset has acted, so
+  // the assertions wait for a pattern that only the reset writes.
+  logic [15:0] check_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= CHECK_ARMED;
+    end
+  end
+
   // Port capture
   logic             peer_up_seen;
   logic             credit_in;
@@ -295,7 +305,7 @@ module evf_link
   // Assertions
   // ---------------------------------------------------------------------------
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == CHECK_ARMED) begin
       tx_credit_range : assert (tx_credit <= 4'(LINK_CREDITS));
       rx_no_overflow  : assert (!(write && (count == 4'(LINK_CREDITS))));
       rx_credit_range : assert (({1'b0, owed} + {1'b0, count}) <= 5'(LINK_CREDITS));

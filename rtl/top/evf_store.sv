@@ -29,6 +29,16 @@ module evf_store
   output logic             drop
 );
 
+  // Gate-level runs start from random state before the reset has acted, so
+  // the assertions wait for a pattern that only the reset writes.
+  logic [15:0] check_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= CHECK_ARMED;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Entry format
   // ---------------------------------------------------------------------------
@@ -301,7 +311,7 @@ module evf_store
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && check_armed == CHECK_ARMED) begin
         assert (!dequeue[i] || head_valid[i]);
         assert (!accept[i] || count != 2'd2);
       end
@@ -1132,7 +1142,7 @@ module evf_store
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == CHECK_ARMED) begin
       assert (length_sum + 13'(release_valid) == 13'(used));
       assert (11'(used) + 11'(stage_count) <= 11'd512);
       assert (walk_select == wheel_select(walk_wheel));

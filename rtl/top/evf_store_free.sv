@@ -15,6 +15,16 @@ module evf_store_free (
   output logic            full
 );
 
+  // Gate-level runs start from random state before the reset has acted, so
+  // the assertions wait for a pattern that only the reset writes.
+  logic [15:0] check_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= evf_pkg::CHECK_ARMED;
+    end
+  end
+
   // The 512 entries form four quarters of 128 (quarter = address [8:7]), each
   // with its own bitmap and one allocation candidate.
   logic [3:0][127:0] free_map;
@@ -71,7 +81,7 @@ module evf_store_free (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == evf_pkg::CHECK_ARMED) begin
       assert (11'(used) + 11'(free_count) == 11'd512 + 11'(taken_count));
       assert (used <= 10'd512);
       assert (take_count == 2'(take[0]) + 2'(take[1]) + 2'(take[2]) + 2'(take[3]));

@@ -13,6 +13,16 @@ module evf_store_quarter (
   output logic [127:0] free_map
 );
 
+  // Gate-level runs start from random state before the reset has acted, so
+  // the assertions wait for a pattern that only the reset writes.
+  logic [15:0] check_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= evf_pkg::CHECK_ARMED;
+    end
+  end
+
   // A new candidate is searched in the bitmap minus the current candidate,
   // so the search never waits for the grant of the same cycle. A taken
   // entry leaves the bitmap one cycle later, to keep the take off the
@@ -94,7 +104,7 @@ module evf_store_quarter (
   // Assertions
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == evf_pkg::CHECK_ARMED) begin
       assert (!take || (cand_valid && (free_map & cand_mask & ~taken_mask) != '0));
       assert (!cand_valid || (free_map & cand_mask & ~taken_mask) != '0);
       assert (!release_valid || (free_map & released_mask) == '0);
