@@ -217,7 +217,7 @@ and their planted faults are run by ``make model``.
        top's movable cells filled 78.6% of its free area in the 343.872 by
        168.48 um die and global placement stalled, and the crossbar at
        ``QDEPTH`` 4 came to 68% utilization in 63.936 by 86.40 um against its
-       50% target. The top's own logic is about 31,600 cells against the
+       50% target. The top's own logic is about 37,000 cells against the
        13,000 planned.
      - high
      - The floorplan is resized from the placed areas: the tile to 133.632 by

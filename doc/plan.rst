@@ -40,16 +40,16 @@ and the count from the flow's synthesis.
 Level             Module        Instances       Planned  Synthesized  Macros
                                                 cells    cells
 ================  ============  ==============  =======  ===========  ======
-Tile partition    ``evf_tile``  ``u_tile0`` to  20,000   about        8
-                                ``u_tile3``              15,000
-Crossbar          ``evf_xbar``  ``u_xbar``      19,000   20,482       0
+Tile partition    ``evf_tile``  ``u_tile0`` to  20,000   14,950       8
+                                ``u_tile3``
+Crossbar          ``evf_xbar``  ``u_xbar``      19,000   20,470       0
 partition
 Top, own logic    ``evf_top``                   13,000   about        2
-                                                         31,600
+                                                         37,000
 ================  ============  ==============  =======  ===========  ======
 
 The plan gives 4 x 20,000 + 19,000 + 13,000 = 112,000 cells, of which 52,000
-are unique, and 4 x 8 + 2 = 34 SRAM macros. The top's own logic is 2.4 times
+are unique, and 4 x 8 + 2 = 34 SRAM macros. The top's own logic is 2.8 times
 its plan, mainly because of the overflow store (section 6.3), and the
 floorplan of section 12 is sized from the measured areas. Evaluator k is
 served by tile k/2, lane k%2, and enters crossbar port k. Crossbar port 8 is
@@ -488,21 +488,27 @@ with its own allocation candidate, so two entries can be taken in one cycle. A
 new entry is placed in the bank opposite to the one that its list writes in
 that cycle, so two streams settle into alternate banks.
 
-The store makes up to two writes per cycle, one per macro, ahead of its own
-reads. The far writer goes first, then the spill channels in round-robin
-order. Two writes share a cycle only for different wheels whose old tail words
-lie in different banks. A writer is stalled for bandwidth only, never for
-occupancy, and each writer's own order is kept. With all five writers busy,
-the measured rate is 1.7 to 1.87 writes a cycle. The back-pressure then
-reaches the spill queues and the crossbar, but no event is discarded while an
-entry is free.
+Each writer lands first in a two-entry input queue of the store, whose ready
+is a flop, so that the five writers' arbitration starts from flops. The store
+makes up to two writes per cycle, one per macro, ahead of its own reads. The
+far writer goes first, then the spill channels in round-robin order. Two writes
+share a cycle only for different wheels. A grant is carried out one cycle later
+in a write stage, which chooses the free entry, writes the old tail word and
+updates the entry count, so a write lands two cycles after its handshake. The
+grants in the write stage are reserved against the 512 entries: a writer that
+the reservation refuses waits, and an event is discarded only when the
+registered count says that all 512 entries are used. A writer is stalled for
+bandwidth only, never for occupancy, and each writer's own order is kept. With
+all five writers busy the store's own unit bench measured about 2.0 writes a
+cycle.
 
 6.2 Re-injection
 ----------------
 
 One walk engine serves the lists, one wheel at a time, and reads one entry per
 cycle, with the next pointer of the read data going straight to the SRAM
-address. At each new time T it serves every wheel's phase F and phase B as
+address. A one-entry skid on its output to crossbar input 9 lets the walk run
+from its own flops. At each new time T it serves every wheel's phase F and phase B as
 section 3.1 gives. A far pass visits the whole list, re-injects the far-class
 entries of time T, relinks the entries that it keeps, folds the earliest time
 and then sends the marker. A back pass re-injects the spill-class entries of
@@ -515,8 +521,8 @@ ignores phase F credits after it has sent the wheel's marker. Re-injected
 flits carry reinj = 1, mark = 0 and port = wheel.
 
 The store reports busy while it holds an entry of offset 0, any wheel's marker
-for the current epoch is unsent, a write is pending or a re-injection is in
-flight. Whenever it reports quiet, its earliest offset is the exact minimum
+for the current epoch is unsent, an input queue, the write stage or the output
+skid holds an event, or a re-injection is in flight. Whenever it reports quiet, its earliest offset is the exact minimum
 over all entries.
 
 When all 512 entries are full, an arriving event is discarded and counted in
@@ -528,15 +534,18 @@ produce 3 x 255 - 8 = 757 spills against 512 entries.
 6.3 Size
 --------
 
-The store came to about 12,500 cells in a first mapping and to 17,439 in the
-flow's synthesis, more than the 13,000 cells planned for the whole top. With
-the 21 stations, the link, the TAU, the APB bridge and the counters, the top's
-own logic is about 31,600 cells. This is a measured deviation from the plan.
-Its cause is the store's own state and logic, which the plan's estimate did
-not foresee: eight tail words and list pointers in flops, the 512-bit free
-bitmap with a search in each quarter, the five-writer arbitration and the walk
-engine. The 2,688 data flops of the stations add to it. The floorplan of
-section 12 gives the top the area that this logic needs.
+The store came to about 12,500 cells in a first mapping and to 17,928 in the
+flow's synthesis of the first version; the input queues and write stage that
+its timing needed bring it to 22,983. Both are more than the 13,000 cells
+planned for the whole top. With the 21 stations, the link, the TAU, the APB
+bridge and the counters, the top's own logic is about 37,000 cells, within the
+size check's bar of 1.5 times the locked 26,000. This is a measured deviation
+from the plan. Its cause is the store's own state and logic, which the plan's
+estimate did not foresee: eight tail words and list pointers in flops, the
+512-bit free bitmap with a search in each quarter, the five-writer arbitration
+with its queues and the walk engine. The 2,688 data flops of the stations add
+to it. The floorplan of section 12 gives the top the area that this logic
+needs.
 
 
 7. Inter-slice link
