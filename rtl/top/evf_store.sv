@@ -29,12 +29,20 @@ module evf_store
   output logic             drop
 );
 
+  // The store leaves reset one cycle after the core, from a local flop that
+  // keeps the core reset net off its synchronous resets.
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Gate-level runs start from random state before the reset has acted, so
   // the assertions wait for a pattern that only the reset writes.
   logic [15:0] check_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       check_armed <= CHECK_ARMED;
     end
   end
@@ -75,7 +83,8 @@ module evf_store
   logic [WRITERS-1:0]              writer_ready;
   logic [WRITERS-1:0]              accept;
   logic [WRITERS-1:0]              head_valid;
-  logic [WRITERS-1:0][BODY_W-1:0]  head_body;
+  logic [WRITERS-1:0][1:0][BODY_W-1:0] queue_body;
+  logic [WRITERS-1:0]              queue_pointer;
   logic [WRITERS-1:0][7:0]         head_select;
   logic [WRITERS-1:0][7:0]         queued_wheels;
   logic [WRITERS-1:0]              dequeue;
@@ -112,6 +121,10 @@ module evf_store
   // Write stage, slot A then slot B
   logic [1:0]                      stage_valid;
   logic [1:0][BODY_W-1:0]          stage_body;
+  logic [1:0][BODY_W-1:0]          stage_kept;
+  logic [1:0][WRITERS-1:0]         stage_writer;
+  logic [1:0][WRITERS-1:0]         stage_pointer;
+  logic [1:0]                      stage_fresh;
   logic [1:0][7:0]                 stage_select;
   logic [7:0]                      wheel_of_a;
   logic [7:0]                      wheel_of_b;
@@ -163,7 +176,11 @@ module evf_store
   logic              held_now;
   logic [7:0]        tail_now;
   logic [7:0]        tail_class;
-  logic [7:0]        tail_at_cursor;
+  logic              cursor_at_tail;
+  logic              read_at_tail;
+  logic              walk_append;
+  logic [7:0]        head_at_tail;
+  logic [7:0]        visit_at_tail;
   logic [7:0]        far_credit_any;
   logic [7:0]        back_credit_any;
   logic              walk_class;
@@ -171,7 +188,6 @@ module evf_store
   logic              release_valid;
   logic [ADDR_W-1:0] release_addr;
   logic              full_now;
-  logic [1:0]        bank_taken;
   logic              link_bank;
 
   // Walk engine
@@ -232,7 +248,7 @@ module evf_store
   assign adopt = (time_epoch != current_epoch);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       current_epoch <= 1'b0;
     end else begin
       current_epoch <= time_epoch;
@@ -271,7 +287,6 @@ module evf_store
   assign accept = writer_valid & writer_ready;
 
   for (genvar i = 0; i < WRITERS; i++) begin : g_input
-    logic [1:0][BODY_W-1:0] entry_body;
     logic [1:0][7:0]        entry_select;
     logic [1:0]             count;
     logic [1:0]             count_next;
@@ -280,13 +295,13 @@ module evf_store
 
     assign count_next       = count + 2'(accept[i]) - 2'(dequeue[i]);
     assign head_valid[i]    = (count != 2'd0);
-    assign head_body[i]     = read_pointer ? entry_body[1] : entry_body[0];
+    assign queue_pointer[i] = read_pointer;
     assign head_select[i]   = read_pointer ? entry_select[1] : entry_select[0];
     assign queued_wheels[i] = (head_valid[i] ? head_select[i] : 8'd0)
                             | ((count == 2'd2) ? (read_pointer ? entry_select[0] : entry_select[1]) : 8'd0);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         count           <= '0;
         write_pointer   <= 1'b0;
         read_pointer    <= 1'b0;
@@ -295,23 +310,23 @@ module evf_store
         count           <= count_next;
         write_pointer   <= write_pointer ^ accept[i];
         read_pointer    <= read_pointer ^ dequeue[i];
-        writer_ready[i] <= (count_next != 2'd2);
+        writer_ready[i] <= dequeue[i] | !((count == 2'd2) | ((count == 2'd1) & accept[i]));
       end
     end
 
     always_ff @(posedge clk) begin
       if (accept[i] && !write_pointer) begin
-        entry_body[0]   <= writer_body[i];
+        queue_body[i][0] <= writer_body[i];
         entry_select[0] <= wheel_select(writer_wheel[i]);
       end
       if (accept[i] && write_pointer) begin
-        entry_body[1]   <= writer_body[i];
+        queue_body[i][1] <= writer_body[i];
         entry_select[1] <= wheel_select(writer_wheel[i]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && check_armed == CHECK_ARMED) begin
+      if (local_rst_n && check_armed == CHECK_ARMED) begin
         assert (!dequeue[i] || head_valid[i]);
         assert (!accept[i] || count != 2'd2);
       end
@@ -416,15 +431,27 @@ module evf_store
   assign drop_grant  = |select_drop;
   assign dequeue     = select_a | select_b | select_drop;
 
+  // The round-robin turn passes to the last spill channel served. The channel
+  // numbers are encoded from the first choices ahead of the grant.
+  logic [1:0] turn_a;
+  logic [1:0] turn_b;
+
+  always_comb begin
+    turn_a = '0;
+    turn_b = '0;
+    for (int i = 1; i < WRITERS; i++) begin
+      turn_a = turn_a | ({2{first_a[i]}} & 2'(i));
+      turn_b = turn_b | ({2{first_b[i]}} & 2'(i));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       spill_turn <= '0;
-    end else begin
-      for (int i = 1; i < WRITERS; i++) begin
-        if (select_b[i] || (select_a[i] && !(|select_b[4:1])) || select_drop[i]) begin
-          spill_turn <= 2'(i);
-        end
-      end
+    end else if (|select_b[4:1]) begin
+      spill_turn <= turn_b;
+    end else if (|(select_a[4:1] | select_drop[4:1])) begin
+      spill_turn <= turn_a;
     end
   end
 
@@ -464,7 +491,7 @@ module evf_store
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       stage_valid <= '0;
     end else if (stage_free) begin
       stage_valid <= {grant_b, grant_a};
@@ -473,16 +500,12 @@ module evf_store
     end
   end
 
-  logic [1:0][BODY_W-1:0] grant_body;
-  logic [1:0][7:0]        grant_select;
+  logic [1:0][7:0] grant_select;
 
   always_comb begin
-    grant_body   = '0;
     grant_select = '0;
     for (int i = 0; i < WRITERS; i++) begin
-      grant_body[0]   = grant_body[0]   | ({BODY_W{first_a[i]}} & head_body[i]);
       grant_select[0] = grant_select[0] | ({8{first_a[i]}} & head_select[i]);
-      grant_body[1]   = grant_body[1]   | ({BODY_W{first_b[i]}} & head_body[i]);
       grant_select[1] = grant_select[1] | ({8{first_b[i]}} & head_select[i]);
     end
   end
@@ -498,17 +521,42 @@ module evf_store
     if (stage_open[0]) begin
       stage_append[0]   <= grant_append[0];
       stage_old_bank[0] <= grant_old_bank[0];
-      stage_bank[0]   <= bank_wanted[0];
-      stage_body[0]   <= grant_body[0];
-      stage_select[0] <= grant_select[0];
+      stage_bank[0]     <= bank_wanted[0];
+      stage_select[0]   <= grant_select[0];
+      stage_writer[0]   <= first_a;
+      stage_pointer[0]  <= queue_pointer;
     end
     if (stage_open[1]) begin
       stage_append[1]   <= grant_append[1];
       stage_old_bank[1] <= grant_old_bank[1];
-      stage_bank[1]   <= bank_wanted[1];
-      stage_body[1]   <= grant_body[1];
-      stage_select[1] <= grant_select[1];
+      stage_bank[1]     <= bank_wanted[1];
+      stage_select[1]   <= grant_select[1];
+      stage_writer[1]   <= first_b;
+      stage_pointer[1]  <= queue_pointer;
     end
+  end
+
+  // The body of a granted event is read from its queue entry in the first
+  // cycle of the write stage and kept from then on, so that the late grant
+  // only selects a writer. A dequeued entry can be written again at the end
+  // of that first cycle at the earliest.
+  always_ff @(posedge clk) begin
+    stage_fresh <= stage_open;
+    for (int s = 0; s < 2; s++) begin
+      if (stage_fresh[s]) begin
+        stage_kept[s] <= stage_body[s];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_stage_body
+    logic [WRITERS-1:0][BODY_W-1:0] entry;
+
+    for (genvar i = 0; i < WRITERS; i++) begin : g_entry
+      assign entry[i] = {BODY_W{stage_writer[s][i]}} & queue_body[i][stage_pointer[s][i]];
+    end
+
+    assign stage_body[s] = stage_fresh[s] ? (entry[0] | entry[1] | entry[2] | entry[3] | entry[4]) : stage_kept[s];
   end
 
   // ---------------------------------------------------------------------------
@@ -527,6 +575,8 @@ module evf_store
     return result;
   endfunction
 
+  // Slot B executes with a valid slot A only if slot A executes too, so its
+  // quarter is chosen from the slot A valid bit instead of the execute.
   logic [3:0] left_after_a;
 
   assign cand_count = 3'(cand_valid[0]) + 3'(cand_valid[1]) + 3'(cand_valid[2]) + 3'(cand_valid[3]);
@@ -541,7 +591,7 @@ module evf_store
                  & (stage_valid[0] ? (cand_count >= 3'd2) : (cand_count != 3'd0));
     stage_free   = !(stage_valid[0] & !execute[0]) & !(stage_valid[1] & !execute[1]);
     quarter[0]   = pick_quarter(cand_valid, stage_bank[0]);
-    left_after_a = cand_valid & ~(4'(execute[0]) << quarter[0]);
+    left_after_a = cand_valid & ~(4'(stage_valid[0]) << quarter[0]);
     quarter[1]   = pick_quarter(left_after_a, stage_bank[1]);
     take         = (4'(execute[0]) << quarter[0]) | (4'(execute[1]) << quarter[1]);
   end
@@ -573,7 +623,7 @@ module evf_store
 
   // Entries sent by the walk return to the free map one cycle later
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       release_valid <= 1'b0;
     end else begin
       release_valid <= walk_send;
@@ -586,7 +636,7 @@ module evf_store
 
   evf_store_free u_free (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (local_rst_n),
     .take          (take),
     .take_count    (2'(execute[0]) + 2'(execute[1])),
     .release_valid (release_valid),
@@ -626,7 +676,7 @@ module evf_store
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       wheel_pending <= '0;
     end else begin
       wheel_pending <= pending_next;
@@ -649,7 +699,8 @@ module evf_store
   for (genvar w = 0; w < 8; w++) begin : g_tail_flags
     assign tail_at_now[w]     = (tail_body[w][51:20] == now);
     assign tail_class[w]      = tail_body[w][17];
-    assign tail_at_cursor[w]  = (tail_addr[w] == cursor);
+    assign head_at_tail[w]    = (head[w] == tail_addr[w]);
+    assign visit_at_tail[w]   = (visit_addr[w] == tail_addr[w]);
     assign far_credit_any[w]  = (far_credits[w] != '0);
     assign back_credit_any[w] = (back_credits[w] != '0);
 
@@ -666,8 +717,8 @@ module evf_store
     end
   end
 
-  assign walk_tail_turn = walk_pass & !held_valid & !read_inflight
-                        & (|(walk_select & ~wheel_pending & tail_at_cursor));
+  assign walk_tail_turn = walk_pass & !held_valid & !read_inflight & cursor_at_tail
+                        & !(|(walk_select & wheel_pending));
   assign walk_valid     = (walk_pass & held_valid) | walk_tail_turn;
   assign walk_body      = held_valid ? held_body : tail_body[walk_wheel];
   assign walk_addr      = held_valid ? held_addr : walk_tail_addr;
@@ -700,16 +751,41 @@ module evf_store
 
   assign walk_marker = (walk_state == WALK_MARK) & (|(walk_select & far_credit_any)) & out_free;
 
-  // Fetch of the next entry
-  assign held_free    = !held_valid | (walk_send | walk_keep);
+  // Fetch of the next entry. The held entry alone decides whether the held
+  // register frees up, because the tail is visited only with it empty, and
+  // the walk's relink can then only come from the held entry.
+  logic held_match;
+  logic held_link;
+
+  assign held_match   = held_now & (!walk_far | held_body[17]);
+  assign held_link    = walk_pass & held_valid & !held_match & prev_stale & !writer_claim[link_bank];
+  assign held_free    = !held_valid
+                      | (walk_pass & (held_match ? (walk_credit & out_free) : (!prev_stale | !writer_claim[link_bank])));
   assign capture      = read_inflight & held_free;
   assign read_word    = read_bank ? bank_rdata[1] : bank_rdata[0];
   assign read_body    = {read_word[63:30], read_word[29], read_word[22:6]};
   assign read_next    = {read_word[25:23], read_word[5:0]};
   assign unused_spare = read_word[28:26];
-  assign fetch_addr   = capture ? read_next : cursor;
-  assign fetch        = walk_pass & held_free & !walk_end & (fetch_addr != walk_tail_addr)
-                      & !bank_taken[fetch_addr[8]];
+  assign read_at_tail = (read_next == walk_tail_addr);
+
+  // The fetch is formed for both sources and gated by the held register
+  // last, to keep the wide capture enable off its path. The address needs
+  // no capture, as it only counts with a fetch.
+  logic fetch_read;
+  logic fetch_cursor;
+
+  assign fetch_addr   = read_inflight ? read_next : cursor;
+  assign fetch_read   = !read_at_tail & !writer_claim[read_next[8]]
+                      & !(held_link & (link_bank == read_next[8]));
+  assign fetch_cursor = !cursor_at_tail & !writer_claim[cursor[8]]
+                      & !(held_link & (link_bank == cursor[8]));
+  assign fetch        = walk_pass & held_free & (read_inflight ? fetch_read : fetch_cursor);
+
+  // Whether the cursor is at the tail is kept in a flop, to keep the tail
+  // compare off the fetch. An append moves the tail to a new entry, which
+  // is never the cursor.
+  assign walk_append = (execute[0] & (|(stage_select[0] & walk_select)))
+                     | (execute[1] & (|(stage_select[1] & walk_select)));
 
   // Job choice
   logic [7:0] todo_marker;
@@ -724,7 +800,7 @@ module evf_store
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      revisit[w] = back_done[w] & listed[w] & (!visit_valid[w] | (visit_addr[w] != tail_addr[w]));
+      revisit[w] = back_done[w] & listed[w] & (!visit_valid[w] | !visit_at_tail[w]);
     end
     todo_marker = ~marker_done;
     todo_back   = ~back_done;
@@ -752,7 +828,7 @@ module evf_store
 
   // Walk state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       walk_state      <= WALK_IDLE;
       walk_far        <= 1'b0;
       walk_wheel      <= 3'd0;
@@ -844,11 +920,24 @@ module evf_store
     end
   end
 
+  logic job_append;
+
+  assign job_append = (execute[0] & stage_select[0][job_wheel]) | (execute[1] & stage_select[1][job_wheel]);
+
   always_ff @(posedge clk) begin
     if (walk_state == WALK_IDLE) begin
-      cursor <= (job_kind != JOB_MARKER && visit_valid[job_wheel]) ? visit_addr[job_wheel] : head[job_wheel];
+      if (job_kind != JOB_MARKER && visit_valid[job_wheel]) begin
+        cursor         <= visit_addr[job_wheel];
+        cursor_at_tail <= visit_at_tail[job_wheel] & !job_append;
+      end else begin
+        cursor         <= head[job_wheel];
+        cursor_at_tail <= head_at_tail[job_wheel] & !job_append;
+      end
     end else if (capture) begin
-      cursor <= read_next;
+      cursor         <= read_next;
+      cursor_at_tail <= read_at_tail & !walk_append;
+    end else if (walk_append) begin
+      cursor_at_tail <= 1'b0;
     end
     if (capture) begin
       held_now  <= (read_body[51:20] == now);
@@ -877,7 +966,7 @@ module evf_store
   // The walk never removes a tail while an event of the same wheel waits, so
   // the walk and an append never change the same tail in one cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       listed    <= '0;
       far_count <= '0;
     end else begin
@@ -939,7 +1028,6 @@ module evf_store
       writer_claim[b] = (stage_valid[0] & stage_append[0] & (old_bank[0] == 1'(b)))
                       | (stage_valid[1] & stage_append[1] & (old_bank[1] == 1'(b)));
       writer_write[b] = (write[0] & (old_bank[0] == 1'(b))) | (write[1] & (old_bank[1] == 1'(b)));
-      bank_taken[b]   = writer_claim[b] | (walk_link & (link_bank == 1'(b)));
       bank_we[b]      = writer_write[b] | (walk_link & (link_bank == 1'(b)));
       bank_ce[b]      = bank_we[b] | (fetch & (fetch_addr[8] == 1'(b)));
       if (write[0] && old_bank[0] == 1'(b)) begin
@@ -996,7 +1084,7 @@ module evf_store
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       far_credits  <= '0;
       back_credits <= '0;
     end else if (adopt) begin
@@ -1033,7 +1121,7 @@ module evf_store
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       rj_valid      <= 1'b0;
       rj_skid_valid <= 1'b0;
     end else if (rj_take) begin
@@ -1063,7 +1151,7 @@ module evf_store
   assign {fold_earlier, unused_difference} = fold_time - least_time;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       fold_valid  <= 1'b0;
       least_valid <= 1'b0;
     end else if (adopt) begin
@@ -1096,7 +1184,7 @@ module evf_store
                    | (|head_valid) | (|stage_valid);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       busy           <= 1'b1;
       epoch          <= 1'b0;
       earliest_valid <= 1'b0;
@@ -1122,7 +1210,7 @@ module evf_store
   logic [12:0]     length_sum;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       list_length <= '0;
     end else begin
       for (int w = 0; w < 8; w++) begin
@@ -1142,7 +1230,7 @@ module evf_store
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && check_armed == CHECK_ARMED) begin
+    if (local_rst_n && check_armed == CHECK_ARMED) begin
       assert (length_sum + 13'(release_valid) == 13'(used));
       assert (11'(used) + 11'(stage_count) <= 11'd512);
       assert (walk_select == wheel_select(walk_wheel));
@@ -1173,6 +1261,9 @@ module evf_store
         assert (!(walk_send && walk_tail_turn && execute[s] && (stage_select[s] & walk_select) != '0));
       end
       assert (!(read_inflight && walk_pass && !held_valid && cursor == tail_addr[walk_wheel]));
+      assert (!walk_pass || cursor_at_tail == (cursor == walk_tail_addr));
+      assert (held_free == (!held_valid || walk_send || walk_keep));
+      assert (!(fetch && (walk_end || (walk_link && link_bank == fetch_addr[8]))));
       assert (!(adopt && (walk_state != WALK_IDLE || rj_valid || rj_skid_valid || held_valid || read_inflight)));
       assert (!(rj_push && rj_skid_valid));
       for (int i = 0; i < WRITERS; i++) begin
