@@ -520,7 +520,9 @@ whose epoch is the current one, clears all counters at a new epoch, and
 ignores phase F credits after it has sent the wheel's marker. Re-injected
 flits carry reinj = 1, mark = 0 and port = wheel.
 
-The store reports busy while it holds an entry of offset 0, any wheel's marker
+The store registers the core reset once more and leaves reset one cycle after
+the rest of the core; its ready outputs are reset flops, so they are low while
+it is in reset. The store reports busy while it holds an entry of offset 0, any wheel's marker
 for the current epoch is unsent, an input queue, the write stage or the output
 skid holds an event, or a re-injection is in flight. Whenever it reports quiet, its earliest offset is the exact minimum
 over all entries.
@@ -536,7 +538,7 @@ produce 3 x 255 - 8 = 757 spills against 512 entries.
 
 The store came to about 12,500 cells in a first mapping and to 17,928 in the
 flow's synthesis of the first version; the input queues and write stage that
-its timing needed bring it to 22,983. Both are more than the 13,000 cells
+its timing needed bring it to 23,441. Both are more than the 13,000 cells
 planned for the whole top. With the 21 stations, the link, the TAU, the APB
 bridge and the counters, the top's own logic is about 37,000 cells, within the
 size check's bar of 1.5 times the locked 26,000. This is a measured deviation

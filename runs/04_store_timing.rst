@@ -42,3 +42,28 @@ the spill, order, stall and link runs, and the four-state check passed on this
 RTL.
 
 Not run: clock tree, routing and hold of the top.
+
+Second round
+------------
+
+A flop now records whether the walk's cursor is at its wheel's tail, so the
+tail compare left the walk step and the SRAM chip-enable path; the fetch was
+split by source with the free test ANDed last; the write stage reads the event
+from the queue entry instead of muxing it at the grant; the slot-B quarter
+choice uses slot A's valid bit; and the store has its own reset flop.
+
+============================  ============  ============
+Top placement, SS             Run 4         Run 4b
+============================  ============  ============
+WNS (ps)                      -191.3        -77.0
+TNS (ps)                      -63,136       -2,505
+Failing endpoints             943           128
+Store cells (flow synthesis)  22,983        23,441
+============================  ============  ============
+
+Run 4b was made in a scratch build folder on the store of commit d5dd653. Its remaining failures
+are the write stage's grant (-77 ps), the earliest-offset subtract from the
+current time (-64 ps), a quarter's candidate index (-51 ps), the walk step into
+the tail registers (-43 ps) and four link paths from the TAU's time_now into
+the link's routing register (-49.6 ps), which were not failing before and
+follow the changed placement.

@@ -21,6 +21,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 3b     916b445     evf_xbar  placement   +1.1       0            not run  not run   n/a    3,550       03_floorplan_resize.rst
 3c     916b445     evf_top   placement   -943.2     -1,310,023   not run  not run   n/a    60,032      03_floorplan_resize.rst
 4      aff0d1a     evf_top   placement   -191.3     -63,136      not run  not run   n/a    60,891      04_store_timing.rst
+4b     d5dd653     evf_top   placement   -77.0      -2,505       not run  not run   n/a    n/a         04_store_timing.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
