@@ -54,6 +54,15 @@ synth-%:
 place-%:
 	$(FLOW) LEVEL=$* place
 
+cts-%:
+	$(FLOW) LEVEL=$* cts
+
+route-%:
+	$(FLOW) LEVEL=$* route
+
+final-%:
+	$(FLOW) LEVEL=$* final
+
 views-%:
 	$(FLOW) LEVEL=$* views
 

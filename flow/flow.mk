@@ -16,7 +16,7 @@ TIME      := /usr/bin/time -f "stage %C: %e s, %M kB"
 export LEVEL THREADS
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth floorplan pdn place views check clean FORCE
+.PHONY: synth floorplan pdn place cts route final views check clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -31,6 +31,7 @@ export RTL_FILES := $(RTL_$(LEVEL))
 
 SDC         := constraints/$(LEVEL).sdc
 SESSION     := flow/platform.tcl flow/levels.tcl flow/session.tcl
+LATE        := flow/corners.tcl flow/stage_report.tcl
 PARTITIONS  := evf_tile evf_xbar
 
 # The top reads the placed partitions' abstracts and timing models
@@ -55,7 +56,14 @@ $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/lev
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC) $(SESSION) flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/scan.tcl $(VIEWS)))
 $(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(SESSION) flow/pdn.tcl))
 $(eval $(call stamp,place,$(BUILD)/2_2_pdn.odb $(SDC) $(SESSION) flow/place.tcl flow/scan.tcl))
-$(eval $(call stamp,views,$(BUILD)/3_place.odb $(SDC) $(SESSION) flow/views.tcl))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(SESSION) $(LATE) flow/cts.tcl))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) flow/route.tcl))
+$(eval $(call stamp,final,$(BUILD)/5_route.odb $(SDC) $(SESSION) $(LATE) flow/final.tcl))
+
+# The views come from the final database once the level is routed
+VIEW_SOURCE := $(if $(wildcard $(BUILD)/6_final.odb),6_final,3_place)
+export VIEW_SOURCE
+$(eval $(call stamp,views,$(BUILD)/$(VIEW_SOURCE).odb $(wildcard $(BUILD)/$(VIEW_SOURCE).spef) $(SDC) $(SESSION) flow/views.tcl))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -64,6 +72,9 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place_check.txt
+cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_timing.txt
+route: cts $(BUILD)/5_route.odb $(BUILD)/reports/5_route_timing.txt
+final: route $(BUILD)/6_final.odb $(BUILD)/reports/6_final_timing.txt
 views: $(BUILD)/views/$(LEVEL).lef
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
@@ -91,6 +102,40 @@ $(BUILD)/reports/3_place_check.txt: $(BUILD)/3_place.odb flow/place_check.tcl $(
 	cat $@.new; \
 	if [ $$status -ne 0 ]; then echo "place check failed: $(LOGS)/3_place_check_*.log"; exit 1; fi; \
 	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final stages
+# ----------------------------------------------------------------------------
+# After each stage, every mode and corner is timed in a session of its own,
+# all four at once on one thread each. The summary lines are gathered into
+# reports/<stage>_timing.txt in a fixed order. A failed report keeps the
+# stage's database for study.
+define report_stage
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    THREADS=1 REPORT_STAGE=$(1) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	      $(OPENROAD) -exit -no_init -threads 1 -log $(LOGS)/$(1)_report_$${mode}_$$corner.log \
+	      flow/stage_report.tcl > /dev/null & \
+	  done; \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(BUILD)/reports/$(1)_summary_{func,shift}_{slow,fast}.txt > $(BUILD)/reports/$(1)_timing.txt; \
+	cat $(BUILD)/reports/$(1)_timing.txt; \
+	exit $$status
+endef
+
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sha
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/4_cts.log flow/cts.tcl > /dev/null
+
+$(BUILD)/5_route.odb: $(BUILD)/stamps/route.sha
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_route.log flow/route.tcl > /dev/null
+
+# The GDS, netlist and SPEF are written by the same session
+$(BUILD)/6_final.odb: $(BUILD)/stamps/final.sha
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/6_final.log flow/final.tcl > /dev/null
+
+$(BUILD)/reports/%_timing.txt: $(BUILD)/%.odb $(LATE) $(SDC)
+	@$(call report_stage,$*)
 
 # Each corner's timing model is written in a session of its own, so that a
 # fast view never takes the slow clock-to-output

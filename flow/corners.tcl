@@ -1,0 +1,128 @@
+# ============================================================================
+# corners.tcl
+# Two-corner timing and stage reports after placement
+# ============================================================================
+
+# ---------------------------------------------------------------------------
+# Sessions with the slow and fast corners
+# ---------------------------------------------------------------------------
+# Setup binds at SS and hold at FF, so the stages from the clock tree on
+# repair with both corners loaded. The caller reads the SDC once the wires
+# are estimated, so that the port budgets find the mean arrival on them.
+proc load_corners {odb} {
+    read_db $odb
+    define_corners slow fast
+    source $::kit_dir/liberty_suppressions.tcl
+    foreach corner {slow fast} {
+        foreach lib [concat [cell_libs $corner] [sram_libs]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    source $::kit_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_dont_use $::dont_use_cells
+}
+
+# The SDC holds scan_en by case analysis in each mode. Repair leaves it free
+# instead, so that repair_design buffers its net, the shift paths get hold
+# repair in the same session, and the clock gates, whose test enable would
+# pass no edge at 1, stay timed. Its setup is left out: scan_en is static in
+# operation and timed at the shift period in its own mode.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# ---------------------------------------------------------------------------
+# Parasitics from the router
+# ---------------------------------------------------------------------------
+# One extraction serves both corners. Each corner reads the SPEF itself,
+# since a single read leaves the fast corner on the slow wires.
+proc extract_corners {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Clock sinks
+# ---------------------------------------------------------------------------
+# Flop and SRAM clock pins; clock gates are part of the tree, not sinks
+proc clock_sinks {} {
+    set sinks {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend sinks $pin }
+    }
+    foreach name {clk rclk wclk} {
+        foreach pin [get_pins -quiet -hierarchical */$name] {
+            if {[get_property [get_cells -of_objects $pin] ref_name] in $::sram_masters} { lappend sinks $pin }
+        }
+    }
+    return $sinks
+}
+
+# Latency of the rising clock edge at a pin in ps for one corner, midway
+# between early and late, as the port budgets count it
+proc sink_latency {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set times [dict get [::clock_arrival::at_vertex $vertex rise 1] clk]
+    if {![dict exists $times $corner] && [dict size $times] == 1} { set corner [lindex [dict keys $times] 0] }
+    expr {[dict get $times $corner] * 1e12}
+}
+
+# {pin latency} of every sink at one corner
+proc sink_latencies {{corner slow}} {
+    sta::worst_slack_cmd max
+    lmap pin [clock_sinks] { list [get_full_name $pin] [sink_latency $pin $corner] }
+}
+
+proc latency_summary {latencies} {
+    set values [lmap item $latencies { lindex $item 1 }]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    dict create sinks [llength $values] mean $mean min $low max $high skew [expr {$high - $low}]
+}
+
+# ---------------------------------------------------------------------------
+# Cell mix
+# ---------------------------------------------------------------------------
+# Hold buffers against the logic cell area (taps, fill and macros left out),
+# and the share of each threshold flavour among the logic cells
+proc cell_mix {} {
+    set block [ord::get_db_block]
+    set dbu2  [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+    set mix [dict create cells 0 area 0.0 hold_cells 0 hold_area 0.0 L 0 R 0 SL 0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name   [$master getName]
+        if {[$master isBlock] || $name eq $::tap_cell || [regexp {^(FILLER|DECAP)} $name]} continue
+        set area [expr {[$master getWidth] * [$master getHeight] / $dbu2}]
+        dict incr mix cells
+        dict set mix area [expr {[dict get $mix area] + $area}]
+        if {[regexp {^hold\d+} [$inst getName]]} {
+            dict incr mix hold_cells
+            dict set mix hold_area [expr {[dict get $mix hold_area] + $area}]
+        }
+        if {[regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} { dict incr mix $flavour }
+    }
+    return $mix
+}
+
+proc write_cell_mix {file} {
+    set mix [cell_mix]
+    set channel [open $file w]
+    puts $channel [format "%-22s %10d" "logic cells" [dict get $mix cells]]
+    puts $channel [format "%-22s %10.1f um2" "logic cell area" [dict get $mix area]]
+    puts $channel [format "%-22s %10d" "hold buffers" [dict get $mix hold_cells]]
+    puts $channel [format "%-22s %10.1f um2  %5.2f%% of cell area" "hold buffer area" \
+        [dict get $mix hold_area] [expr {100.0 * [dict get $mix hold_area] / [dict get $mix area]}]]
+    foreach flavour {L R SL} {
+        puts $channel [format "%-22s %10d  %5.1f%% of cells" "${flavour}VT cells" [dict get $mix $flavour] \
+            [expr {100.0 * [dict get $mix $flavour] / [dict get $mix cells]}]]
+    }
+    close $channel
+}
