@@ -6,7 +6,9 @@ Each row is one implementation run that decided something. Timing is the
 flow's own estimate at the SS corner with ideal clocks after global and
 detailed placement (889 ps, 25 ps setup uncertainty, 5% derates); hold,
 routing overflow and DRC are not measured before routing, so those columns say
-"not run". Area is the placed cell area with macros, as the placer reports it.
+"not run". Area is the placed cell area with macros, as the placer reports it,
+except in run 5a, whose figures are sign-off's (cell area without macros,
+hold at FF, DRC from KLayout).
 
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overflow  DRC    Area (um2)  Record
@@ -22,6 +24,8 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 3c     916b445     evf_top   placement   -943.2     -1,310,023   not run  not run   n/a    60,032      03_floorplan_resize.rst
 4      aff0d1a     evf_top   placement   -191.3     -63,136      not run  not run   n/a    60,891      04_store_timing.rst
 4b     d5dd653     evf_top   placement   -77.0      -2,505       not run  not run   n/a    n/a         04_store_timing.rst
+5a     556e809     evf_tile  GDS         +63.8      0            -3.3     0         0      2,766       05_tile_signoff.rst
+5b     556e809     evf_xbar  global rt.  +0.75      0            +2.7     0         n/a    n/a         05_tile_signoff.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
