@@ -83,8 +83,11 @@ early:
 	$(SIGNOFF) signoff/evf_xbar.toml --early build/evf_xbar/3_place.odb --out build/signoff/evf_xbar.early
 	$(SIGNOFF) signoff/evf_top.toml --early build/evf_top/1_synth.v --out build/signoff/evf_top.early
 
-signoff-%:
+signoff-%: final-%
 	$(SIGNOFF) signoff/$*.toml --out build/signoff/$*
+
+# Every level to GDS, each signed off, then the project's own checks
+signoff: signoff-evf_tile signoff-evf_xbar views-evf_tile views-evf_xbar signoff-evf_top xcheck
 
 clean:
 	rm -rf build/*
