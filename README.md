@@ -19,10 +19,12 @@ integration notes in doc/integration.rst.
 
 ## Status
 
-The slice is not signed off. No level has a clock tree, routing or GDS yet,
-so no full `signoff run` has been made. The figures below come from commit
-5e33c11 for the bench and from the placement runs of commit 916b445 (runs 3a to
-3c in runs/runs.rst); the picture above is the placed tile of run 3a, drawn by
+The slice is not signed off. The tile has been taken to GDS and run through
+the full sign-off command, which passed 24 of its checks (DRC, LVS, gate
+simulation and equivalence among them) and misses hold by 3.3 ps, two scan
+port buffers and IR drop. The crossbar has its clock tree; the top is placed
+only. Figures below are from commit b9131ec and the runs named in
+runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
 `make picture` (scripts/layout_picture.py).
 
 | Item | State |
@@ -31,52 +33,71 @@ so no full `signoff run` has been made. The figures below come from commit
 | Protocol models (`make model`) | Pass: 11.4 million and 138,130 states; all seven planted faults rejected |
 | RTL of every level, at full size | Complete; QDEPTH 4 |
 | Bench: ten runs in sign-off's bench check | Pass |
-| Mutants (sign-off) | Pass; four survivors have no killing test yet (see Open items) |
-| Coverage (sign-off) | 99.8% of lines, 98.9% of branches |
+| Mutants (sign-off) | Pass: 28 of 30 and 19 of 20 in control logic; three survivors (Open items) |
+| Coverage (sign-off) | 100% of lines and branches at the tile level, 99.8% and 98.9% at the top |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Tile and crossbar placed at 889 ps | Pass at SS, at their utilization targets |
-| Top placed at 889 ps | Open: WNS -943 ps in the overflow store's write arbitration and -274 ps in the time-advance unit's minimum; both are being pipelined |
-| Clock trees, routing, GDS, full sign-off, flat timing, hold, IR drop | Not started |
+| Top placed at 889 ps | Open: WNS -77.0 ps, in the store's write stage and walk and four link paths (run 4b) |
+| Tile clock tree, routing, GDS, sign-off | Done; sign-off FAIL on hold (-3.3 ps), two port buffers, IR drop and record (run 5a) |
+| Crossbar clock tree and routing | Tree done; global route clean; hold buffers projected over 8% (run 5b) |
+| Top clock tree, routing, GDS; flat timing; scan flush | Not started |
 
 ### Open items
 
-- The top misses placement timing by 943 ps (store) and 274 ps (TAU); run 3c.
+Each miss of a sign-off check stands in signoff/pending with its figure.
+
+- The top misses placement timing by 77.0 ps (run 4b): the store's write
+  stage, its earliest-offset subtract and walk step, and four link paths from
+  `time_now`.
+- The tile misses hold by 3.3 ps at FF on four input ports (a hold repair on
+  extracted wires after routing is not yet in the flow), lacks port buffers on
+  `scan_out[2]` and `scan_out[3]` (fixed in the clock-tree stage, not yet run
+  to GDS), and misses IR drop with 1.41% against its 1.0% share. Sign-off
+  computes that drop at 49.7 mW of macro power, the kit models' own 37.3 mW
+  plus the specification's 12.4 mW, which the locked limits add per instance.
+- The crossbar's hold repair needs about 9% of its area in buffers, because
+  each input bit fans out to four clock-gated queue entries with a minimum
+  input delay of 0.
 - Mutant survivors without a killing test: the APB SLICE read-case match
-  stuck at 1 (no read returns a wrong value; it changes `apb_prdata` outside
-  reads, where the interface defines no value), tile 1 lane 1's FIFO busy
-  stuck at 0 in the lane report and the store's writer-valid term of its busy
-  report (in every scenario tried another busy report covered the gap; not
-  proved redundant), and a wheel ready term (`evf_wheel.sv:554`).
-- The top's own logic is 32,411 cells against the planned 13,000 (the store
-  alone is 18,064); the size check's bar of 1.5 times the locked 26,000 is met.
+  stuck at 1 (it changes `apb_prdata` only at the end of write transfers,
+  which the interface leaves undefined), tile 1 lane 1's FIFO busy term and
+  the store's writer-valid busy term (in every case reasoned or simulated,
+  another busy report covers the same state in the same snapshot; not proved).
+- The top's own logic is about 37,000 cells against the planned 13,000; the
+  store alone is 23,441. The size check's bar of 1.5 times the locked 26,000
+  is met.
 - The protocol models start the lanes after reset with a far phase for time 0,
   while the RTL starts them in the back phase with no marker owed.
 - Partition timing views are written in functional mode only.
 
 ## Targets against measured results
 
+The following table holds each target of the specification against the
+latest measurement and the run that made it.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 889 ps, tile | WNS >= 0 | +146.5 ps (placement estimate) | run 3a |
-| Setup at SS, 889 ps, crossbar | WNS >= 0 | +1.1 ps (placement estimate) | run 3b |
-| Setup at SS, 889 ps, top | WNS >= 0 | -943.2 ps (placement estimate) | run 3c |
-| Hold at FF | >= 0 | not run | |
+| Setup at SS, 889 ps, tile | WNS >= 0 | +63.8 ps (sign-off, extracted) | run 5a |
+| Hold at FF, tile | >= 0 | -3.3 ps (sign-off, 4 endpoints) | run 5a |
+| Setup at SS, 889 ps, crossbar | WNS >= 0 | +0.75 ps (global-route estimate) | run 5b |
+| Setup at SS, 889 ps, top | WNS >= 0 | -77.0 ps (placement estimate) | run 4b |
 | First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency |
 | New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency |
 | Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
 | Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate |
-| Clock insertion, port to every sink | <= 595 ps | not run (no tree) | |
-| Skew inside a partition / flat | <= 80 / 100 ps | not run | |
-| Hold buffers, share of cell area | < 8% per level | not run | |
-| SLVT share of cells | <= 28% | tile 0.2%, crossbar 0.1%, top 3.1% | runs 3a to 3c |
-| Static IR drop | <= 1.0% partition, 2.0% top | not run | |
-| Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% | runs 3a, 3b |
+| Clock insertion, partition (plan 300 +/- 40 ps) | flat <= 595 ps | tile 279.7 ps mean at SS; crossbar 297.2 ps (estimate) | runs 5a, 5b |
+| Skew inside a partition / flat | <= 80 / 100 ps | tile 42.9 ps; crossbar 22.2 ps; flat not run | runs 5a, 5b |
+| Hold buffers, share of cell area | < 8% per level | tile 6.17%; crossbar about 9% projected | runs 5a, 5b |
+| SLVT share of cells | <= 28% | tile 0.3%, crossbar 0.1%, top 3.1% | runs 5a, 3b, 3c |
+| Static IR drop | <= 1.0% partition, 2.0% top | tile 1.41% VDD, 1.27% VSS | run 5a |
+| Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed | runs 3a, 3b |
 | Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
 | Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
-| Cells after synthesis: tile, crossbar, top's own | plan 20,000, 19,000, 13,000 | 14,958, 20,470, 32,411 | runs 3a to 3c |
+| Cells after synthesis: tile, crossbar, top's own | plan 20,000, 19,000, 13,000 | 14,950, 20,470, about 37,000 | sign-off run 5a, runs 3b, 4b |
 
-Bench figures are from sign-off's bench check on commit 5e33c11; the placement
-figures are the flow's estimates with ideal clocks, not sign-off results.
+The bench figures are from sign-off's bench check on commit b9131ec's RTL
+(the same in the tile's sign-off run); placement and global-route figures are
+the flow's estimates, not sign-off results.
 
 ## Building and testing
 
@@ -95,6 +116,8 @@ synthesis of the crossbar and the top, and `signoff run --early` at every level.
 | `make place-evf_tile` (and `evf_xbar`, `evf_top`) | Synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make views-evf_tile` | Abstract and timing views of a placed partition |
 | `make check-floorplan-evf_tile` | Holds a placed level to the floorplan and scan targets |
+| `make final-evf_tile` | Clock tree, routing, fill and GDS of one level |
+| `make signoff` | Every level to GDS and through the sign-off command, then the own checks (not yet run through for the crossbar and the top) |
 
 Tools: the `signoff` command, Yosys with read_slang, OpenROAD, OpenSTA,
 Verilator, Icarus Verilog, KLayout and the ASAP7 platform under `$FLOW_HOME`,
