@@ -33,7 +33,7 @@ runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
 | Protocol models (`make model`) | Pass: 11.4 million and 138,130 states; all seven planted faults rejected |
 | RTL of every level, at full size | Complete; QDEPTH 4 |
 | Bench: ten runs in sign-off's bench check | Pass |
-| Mutants (sign-off) | Pass: 28 of 30 and 19 of 20 in control logic; three survivors (Open items) |
+| Mutants (sign-off) | Pass, six survivors in the current draw (Open items) |
 | Coverage (sign-off) | 100% of lines and branches at the tile level, 99.8% and 98.9% at the top |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Tile and crossbar placed at 889 ps | Pass at SS, at their utilization targets |
@@ -58,11 +58,17 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
 - The crossbar's hold repair needs about 9% of its area in buffers, because
   each input bit fans out to four clock-gated queue entries with a minimum
   input delay of 0.
-- Mutant survivors without a killing test: the APB SLICE read-case match
-  stuck at 1 (it changes `apb_prdata` only at the end of write transfers,
-  which the interface leaves undefined), tile 1 lane 1's FIFO busy term and
-  the store's writer-valid busy term (in every case reasoned or simulated,
-  another busy report covers the same state in the same snapshot; not proved).
+- Mutant survivors without a killing test, from the mutants check on the
+  current store (the draw changed with it; both checks passed their bars):
+  the APB SLICE read-case match stuck at 1 (it changes `apb_prdata` only at
+  the end of write transfers, which the interface leaves undefined); tile 1
+  lane 1's FIFO busy term (another busy report covers the same state in the
+  same snapshot in every case reasoned or simulated; not proved); a store
+  phase-F credit bit inverted in its any-credit test (`evf_store.sv:704`); a
+  wheel's slot-clear compare bit (`evf_wheel.sv:332`); a free-map quarter's
+  candidate replacement forced on (`evf_store_quarter.sv:63`); and the store's
+  output-free term of its walk (`evf_store.sv:763`). The last four are not yet
+  analysed.
 - The top's own logic is about 37,000 cells against the planned 13,000; the
   store alone is 23,441. The size check's bar of 1.5 times the locked 26,000
   is met.
