@@ -33,7 +33,7 @@ runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
 | Protocol models (`make model`) | Pass: 11.4 million and 138,130 states; all seven planted faults rejected |
 | RTL of every level, at full size | Complete; QDEPTH 4 |
 | Bench: ten runs in sign-off's bench check | Pass |
-| Mutants (sign-off) | Pass, six survivors in the current draw (Open items) |
+| Mutants (sign-off) | Pass: 26 of 30 (bar 85%) and 18 of 20 in control logic; six survivors (Open items) |
 | Coverage (sign-off) | 100% of lines and branches at the tile level, 99.8% and 98.9% at the top |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Tile and crossbar placed at 889 ps | Pass at SS, at their utilization targets |
