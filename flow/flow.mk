@@ -34,9 +34,19 @@ SESSION     := flow/platform.tcl flow/levels.tcl flow/session.tcl
 LATE        := flow/corners.tcl flow/stage_report.tcl
 PARTITIONS  := evf_tile evf_xbar
 
+# A level may replace a late stage's script with flow/<level>.<stage>.tcl
+stage_script = $(firstword $(wildcard flow/$(LEVEL).$(1).tcl) flow/$(1).tcl)
+CTS_TCL   := $(call stage_script,cts)
+ROUTE_TCL := $(call stage_script,route)
+FINAL_TCL := $(call stage_script,final)
+
+# The top reads each partition's views from PARTITION_ROOT/<partition>/views
+PARTITION_ROOT ?= build
+export PARTITION_ROOT
+
 # The top reads the placed partitions' abstracts and timing models
-VIEWS_evf_top := $(foreach part,$(PARTITIONS),build/$(part)/views/$(part).lef \
-                   $(foreach corner,slow typical fast,build/$(part)/views/$(part)_$(corner).lib))
+VIEWS_evf_top := $(foreach part,$(PARTITIONS),$(PARTITION_ROOT)/$(part)/views/$(part).lef \
+                   $(foreach corner,slow typical fast,$(PARTITION_ROOT)/$(part)/views/$(part)_$(corner).lib))
 VIEWS := $(VIEWS_$(LEVEL))
 
 # ----------------------------------------------------------------------------
@@ -56,9 +66,9 @@ $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/lev
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC) $(SESSION) flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/scan.tcl $(VIEWS)))
 $(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(SESSION) flow/pdn.tcl))
 $(eval $(call stamp,place,$(BUILD)/2_2_pdn.odb $(SDC) $(SESSION) flow/place.tcl flow/scan.tcl))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(SESSION) $(LATE) flow/cts.tcl))
-$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) flow/route.tcl))
-$(eval $(call stamp,final,$(BUILD)/5_route.odb $(SDC) $(SESSION) $(LATE) flow/final.tcl))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(SESSION) $(LATE) $(CTS_TCL)))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) $(ROUTE_TCL)))
+$(eval $(call stamp,final,$(BUILD)/5_route.odb $(SDC) $(SESSION) $(LATE) $(FINAL_TCL)))
 
 # The views come from the final database once the level is routed
 VIEW_SOURCE := $(if $(wildcard $(BUILD)/6_final.odb),6_final,3_place)
@@ -125,14 +135,14 @@ define report_stage
 endef
 
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/4_cts.log flow/cts.tcl > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/4_cts.log $(CTS_TCL) > /dev/null
 
 $(BUILD)/5_route.odb: $(BUILD)/stamps/route.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_route.log flow/route.tcl > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_route.log $(ROUTE_TCL) > /dev/null
 
 # The GDS, netlist and SPEF are written by the same session
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/6_final.log flow/final.tcl > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/6_final.log $(FINAL_TCL) > /dev/null
 
 $(BUILD)/reports/%_timing.txt: $(BUILD)/%.odb $(LATE) $(SDC)
 	@$(call report_stage,$*)
@@ -147,12 +157,14 @@ $(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views.sha
 	done
 
 # The top needs each partition placed and abstracted first
-ifeq ($(LEVEL),evf_top)
+# BUILD_PARTITIONS=0 takes the views under PARTITION_ROOT as they stand
+BUILD_PARTITIONS ?= 1
+ifeq ($(LEVEL)$(BUILD_PARTITIONS),evf_top1)
 $(VIEWS): partition-views
 	@true
 
 partition-views: FORCE
-	for part in $(PARTITIONS); do $(MAKE) -f flow/flow.mk LEVEL=$$part views || exit 1; done
+	for part in $(PARTITIONS); do $(MAKE) -f flow/flow.mk LEVEL=$$part BUILD=$(PARTITION_ROOT)/$$part views || exit 1; done
 endif
 
 # ----------------------------------------------------------------------------

@@ -9,6 +9,7 @@ source flow/levels.tcl
 set level     $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set sdc_file  constraints/$level.sdc
+set partition_root [expr {[info exists ::env(PARTITION_ROOT)] ? $::env(PARTITION_ROOT) : "build"}]
 
 set_thread_count $::env(THREADS)
 
@@ -23,7 +24,7 @@ proc read_physical_views {} {
     }
     if {$::level eq "evf_top"} {
         foreach partition $::partitions {
-            read_lef build/$partition/views/$partition.lef
+            read_lef $::partition_root/$partition/views/$partition.lef
         }
     }
 }
@@ -35,7 +36,7 @@ proc read_timing_views {corner} {
     }
     if {$::level eq "evf_top"} {
         foreach partition $::partitions {
-            read_liberty build/$partition/views/${partition}_$corner.lib
+            read_liberty $::partition_root/$partition/views/${partition}_$corner.lib
         }
     }
 }
