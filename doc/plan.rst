@@ -524,7 +524,10 @@ The store registers the core reset once more and leaves reset one cycle after
 the rest of the core; its ready outputs are reset flops, so they are low while
 it is in reset. The store reports busy while it holds an entry of offset 0, any wheel's marker
 for the current epoch is unsent, an input queue, the write stage or the output
-skid holds an event, or a re-injection is in flight. Whenever it reports quiet, its earliest offset is the exact minimum
+skid holds an event, a re-injection is in flight, or its earliest offset is
+settling. The offset is formed from the least time in two 16-bit steps, so the
+store stays busy for one cycle after its least time or the current time
+changes. Whenever it reports quiet, its earliest offset is the exact minimum
 over all entries.
 
 When all 512 entries are full, an arriving event is discarded and counted in
@@ -572,7 +575,10 @@ and the sticky link-lost status is set.
 
 **Receiver.** Received flits are captured by input flops, get their port as
 section 2 gives, with reinj and mark cleared, and are written into an 8-entry
-buffer. Each buffer entry stands behind one credit. The output register that
+buffer. The port is chosen against the link's own copy of ``time_now``, which
+the TAU's step advances at the same edge as the broadcast register, so the two
+are equal in every cycle (an assertion checks it) and the subtract starts from
+flops beside the link. Each buffer entry stands behind one credit. The output register that
 feeds crossbar input 8 is not one of them, and a credit goes back when a flit
 leaves the buffer for that register. A flit whose slice field differs from
 ``SLICE`` is discarded and counted in ``MISROUTE_COUNT``, and its credit is

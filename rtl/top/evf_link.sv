@@ -10,6 +10,8 @@ module evf_link
   input  logic        scan_en,
   input  logic [3:0]  slice_id,
   input  logic [31:0] time_now,
+  input  logic        time_advance,
+  input  logic [31:0] time_step,
   input  logic        send_valid,
   output logic        send_ready,
   input  logic [63:0] send_data,
@@ -61,6 +63,8 @@ module evf_link
   logic             tx_clock;
 
   // Receive
+  logic [31:0]      route_now;
+  logic             route_clock;
   logic [31:0]      arrive_offset;
   logic [3:0]       arrive_port;
   logic             arrive_misroute;
@@ -164,7 +168,27 @@ module evf_link
   // ---------------------------------------------------------------------------
   // The port is chosen on entry to the buffer. Time cannot pass the flit's own
   // time while it is held here, so the choice stays valid until injection.
-  assign arrive_offset   = arrive_data[FL_TIME_LSB +: TIME_W] - time_now;
+  //
+  // The choice is made against a local copy of the time, advanced by the
+  // same step at the same edge as the broadcast register, so that the
+  // subtract starts from local flops instead of the long broadcast wire.
+  evf_clock_gate u_route_gate (
+    .clk     (clk),
+    .en      (time_advance),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .gclk    (route_clock)
+  );
+
+  always_ff @(posedge route_clock) begin
+    if (!rst_n) begin
+      route_now <= '0;
+    end else begin
+      route_now <= route_now + time_step;
+    end
+  end
+
+  assign arrive_offset   = arrive_data[FL_TIME_LSB +: TIME_W] - route_now;
   assign arrive_port     = offset_far(arrive_offset) ? 4'(PORT_STORE)
                                                       : {1'b0, arrive_data[FL_WHEEL_LSB +: WHEEL_W]};
   assign arrive_misroute = arrive_valid & (arrive_data[FL_SLICE_LSB +: SLICE_W] != slice_id);
@@ -309,6 +333,12 @@ module evf_link
       tx_credit_range : assert (tx_credit <= 4'(LINK_CREDITS));
       rx_no_overflow  : assert (!(write && (count == 4'(LINK_CREDITS))));
       rx_credit_range : assert (({1'b0, owed} + {1'b0, count}) <= 5'(LINK_CREDITS));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && check_armed == CHECK_ARMED) begin
+      route_time : assert (route_now == time_now);
     end
   end
 

@@ -93,6 +93,10 @@ module evf_store
   logic [7:0][ADDR_W-1:0]          head;
   logic [7:0][ADDR_W-1:0]          tail_addr;
   logic [7:0][BODY_W-1:0]          tail_body;
+  logic [7:0][BODY_W-1:0]          current_body;
+  logic [7:0]                      body_from_a;
+  logic [7:0]                      body_from_b;
+  logic [7:0]                      body_from_prev;
   logic [7:0]                      tail_bank;
   logic [7:0]                      listed;
   logic [7:0][9:0]                 far_count;
@@ -103,7 +107,6 @@ module evf_store
   logic [3:0]                      take;
   logic [9:0]                      used;
   logic                            full;
-  logic [2:0]                      cand_count;
 
   // Arbitration, slot A then slot B
   logic [WRITERS-1:0]              first_a;
@@ -175,7 +178,7 @@ module evf_store
   logic [7:0]        walk_select;
   logic              held_now;
   logic [7:0]        tail_now;
-  logic [7:0]        tail_class;
+  logic [BODY_W-1:0] walk_tail;
   logic              cursor_at_tail;
   logic              read_at_tail;
   logic              walk_append;
@@ -233,6 +236,10 @@ module evf_store
   logic [31:0]                     least_time;
   logic                            fold_earlier;
   logic [30:0]                     unused_difference;
+  logic                            offset_settling;
+  logic [16:0]                     offset_low;
+  logic [15:0]                     least_high;
+  logic [15:0]                     now_high;
 
   // SRAM banks
   logic [1:0]                      bank_ce;
@@ -281,24 +288,26 @@ module evf_store
   // ---------------------------------------------------------------------------
   // Each writer lands in a two-entry queue behind a registered ready, so
   // that arbitration starts from flops while a writer still moves one flit
-  // a cycle. Entries are written and read through pointers, which keeps the
-  // grant off the data registers. Each entry keeps its wheel as a one-hot
-  // vector.
+  // a cycle. Bodies are written and read through pointers, which keeps the
+  // grant off the data registers. The wheels of the head and the second
+  // entry are kept as one-hot vectors in their own flops, so that the
+  // arbitration starts without the pointer multiplexer.
   assign accept = writer_valid & writer_ready;
 
   for (genvar i = 0; i < WRITERS; i++) begin : g_input
-    logic [1:0][7:0]        entry_select;
+    logic [7:0]             arriving;
+    logic [7:0]             second_select;
     logic [1:0]             count;
     logic [1:0]             count_next;
     logic                   write_pointer;
     logic                   read_pointer;
 
+    assign arriving         = wheel_select(writer_wheel[i]);
     assign count_next       = count + 2'(accept[i]) - 2'(dequeue[i]);
     assign head_valid[i]    = (count != 2'd0);
     assign queue_pointer[i] = read_pointer;
-    assign head_select[i]   = read_pointer ? entry_select[1] : entry_select[0];
     assign queued_wheels[i] = (head_valid[i] ? head_select[i] : 8'd0)
-                            | ((count == 2'd2) ? (read_pointer ? entry_select[0] : entry_select[1]) : 8'd0);
+                            | ((count == 2'd2) ? second_select : 8'd0);
 
     always_ff @(posedge clk) begin
       if (!local_rst_n) begin
@@ -317,11 +326,21 @@ module evf_store
     always_ff @(posedge clk) begin
       if (accept[i] && !write_pointer) begin
         queue_body[i][0] <= writer_body[i];
-        entry_select[0] <= wheel_select(writer_wheel[i]);
       end
       if (accept[i] && write_pointer) begin
         queue_body[i][1] <= writer_body[i];
-        entry_select[1] <= wheel_select(writer_wheel[i]);
+      end
+    end
+
+    // Head and second wheel
+    always_ff @(posedge clk) begin
+      if (dequeue[i] && count == 2'd2) begin
+        head_select[i] <= second_select;
+      end else if (accept[i] && (count == 2'd0 || dequeue[i])) begin
+        head_select[i] <= arriving;
+      end
+      if (accept[i] && count == 2'd1 && !dequeue[i]) begin
+        second_select <= arriving;
       end
     end
 
@@ -562,38 +581,70 @@ module evf_store
   // ---------------------------------------------------------------------------
   // Allocation
   // ---------------------------------------------------------------------------
-  function automatic logic [1:0] pick_quarter(input logic [3:0] valid, input logic bank);
-    logic [3:0][1:0] order;
-    logic [1:0]      result;
-    order  = {{~bank, 1'b1}, {~bank, 1'b0}, {bank, 1'b1}, {bank, 1'b0}};
-    result = 2'b00;
-    for (int k = 3; k >= 0; k--) begin
-      if (valid[order[k]]) begin
-        result = order[k];
-      end
+  // A slot prefers the lower and then the upper quarter of its wanted bank,
+  // then those of the other bank. The first and second choices are formed
+  // as one-hot vectors straight from the candidate bits.
+  function automatic logic [3:0] first_quarter(input logic [3:0] valid, input logic bank);
+    logic low_free;
+    logic high_free;
+    low_free  = !bank | !(valid[2] | valid[3]);
+    high_free = bank | !(valid[0] | valid[1]);
+    return {valid[3] & !valid[2] & high_free, valid[2] & high_free,
+            valid[1] & !valid[0] & low_free, valid[0] & low_free};
+  endfunction
+
+  function automatic logic [3:0] second_quarter(input logic [3:0] valid, input logic bank);
+    logic [3:0] result;
+    if (bank) begin
+      result[3] = valid[3] & valid[2];
+      result[2] = 1'b0;
+      result[1] = valid[1] & ((valid[0] & !valid[2] & !valid[3])
+                            | (!valid[0] & (valid[2] ^ valid[3])));
+      result[0] = valid[0] & (valid[2] ^ valid[3]);
+    end else begin
+      result[3] = valid[3] & ((valid[2] & !valid[0] & !valid[1])
+                            | (!valid[2] & (valid[0] ^ valid[1])));
+      result[2] = valid[2] & (valid[0] ^ valid[1]);
+      result[1] = valid[1] & valid[0];
+      result[0] = 1'b0;
     end
     return result;
   endfunction
 
-  // Slot B executes with a valid slot A only if slot A executes too, so its
-  // quarter is chosen from the slot A valid bit instead of the execute.
-  logic [3:0] left_after_a;
-
-  assign cand_count = 3'(cand_valid[0]) + 3'(cand_valid[1]) + 3'(cand_valid[2]) + 3'(cand_valid[3]);
-
-  logic       bank_clash;
+  // Slot B takes its first choice, or its second when slot A takes the same
+  // quarter, so that its choice does not wait for slot A's. Slot B executes
+  // with a valid slot A only if slot A executes too, so the clash is judged
+  // on slot A's valid bit instead of its execute.
+  logic [1:0][3:0] quarter_hot;
+  logic [3:0]      choice_first;
+  logic [3:0]      choice_second;
+  logic            cand_one;
+  logic            cand_two;
+  logic            bank_clash;
 
   assign bank_clash = stage_valid[0] & stage_append[0] & stage_append[1] & (old_bank[0] == old_bank[1]);
+  assign cand_one   = cand_valid != '0;
+  assign cand_two   = (cand_valid[0] & (cand_valid[1] | cand_valid[2] | cand_valid[3]))
+                    | (cand_valid[1] & (cand_valid[2] | cand_valid[3]))
+                    | (cand_valid[2] & cand_valid[3]);
 
   always_comb begin
-    execute[0]   = stage_valid[0] & (cand_count != 3'd0);
-    execute[1]   = stage_valid[1] & !bank_clash
-                 & (stage_valid[0] ? (cand_count >= 3'd2) : (cand_count != 3'd0));
-    stage_free   = !(stage_valid[0] & !execute[0]) & !(stage_valid[1] & !execute[1]);
-    quarter[0]   = pick_quarter(cand_valid, stage_bank[0]);
-    left_after_a = cand_valid & ~(4'(stage_valid[0]) << quarter[0]);
-    quarter[1]   = pick_quarter(left_after_a, stage_bank[1]);
-    take         = (4'(execute[0]) << quarter[0]) | (4'(execute[1]) << quarter[1]);
+    quarter_hot[0] = first_quarter(cand_valid, stage_bank[0]);
+    choice_first   = first_quarter(cand_valid, stage_bank[1]);
+    choice_second  = second_quarter(cand_valid, stage_bank[1]);
+    if (stage_valid[0] && (quarter_hot[0] & choice_first) != '0) begin
+      quarter_hot[1] = choice_second;
+    end else begin
+      quarter_hot[1] = choice_first;
+    end
+    execute[0] = stage_valid[0] & cand_one;
+    execute[1] = stage_valid[1] & !bank_clash & (stage_valid[0] ? cand_two : cand_one);
+    stage_free = !(stage_valid[0] & !execute[0]) & !(stage_valid[1] & !execute[1]);
+    take       = ({4{execute[0]}} & quarter_hot[0]) | ({4{execute[1]}} & quarter_hot[1]);
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_quarter
+    assign quarter[s] = {quarter_hot[s][3] | quarter_hot[s][2], quarter_hot[s][3] | quarter_hot[s][1]};
   end
 
   assign wheel_of_a = stage_select[0];
@@ -604,14 +655,20 @@ module evf_store
     old_body = '0;
     for (int w = 0; w < 8; w++) begin
       old_tail[0] = old_tail[0] | ({ADDR_W{wheel_of_a[w]}} & tail_addr[w]);
-      old_body[0] = old_body[0] | ({BODY_W{wheel_of_a[w]}} & tail_body[w]);
+      old_body[0] = old_body[0] | ({BODY_W{wheel_of_a[w]}} & current_body[w]);
       old_tail[1] = old_tail[1] | ({ADDR_W{wheel_of_b[w]}} & tail_addr[w]);
-      old_body[1] = old_body[1] | ({BODY_W{wheel_of_b[w]}} & tail_body[w]);
+      old_body[1] = old_body[1] | ({BODY_W{wheel_of_b[w]}} & current_body[w]);
     end
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    assign new_addr[s] = {quarter[s], cand_index[quarter[s]]};
+    always_comb begin
+      new_addr[s] = {quarter[s], 7'd0};
+      for (int q = 0; q < 4; q++) begin
+        new_addr[s][6:0] = new_addr[s][6:0] | ({7{quarter_hot[s][q]}} & cand_index[q]);
+      end
+    end
+
     assign old_bank[s] = stage_old_bank[s];
     assign write[s]    = execute[s] & stage_append[s];
     assign fallback[s] = execute[s] & (quarter[s][1] != stage_bank[s]);
@@ -685,42 +742,27 @@ module evf_store
 
   // Per-wheel flags are formed in parallel and then picked by the one-hot
   // walk wheel, which keeps the wide tail multiplexers off the walk's step.
-  // Whether each tail lies at the current time is kept in flops, updated
-  // with every change of a tail and recomputed every cycle otherwise.
-  logic [1:0] stage_now;
-  logic       prev_now;
-
-  assign stage_now[0] = (stage_body[0][51:20] == now);
-  assign stage_now[1] = (stage_body[1][51:20] == now);
-  assign prev_now     = (prev_body[51:20] == now);
-
+  // Whether each tail lies at the current time is kept in flops, recomputed
+  // every cycle from the current body. A flag is one cycle late after its
+  // tail changes, in the cycle in which the walk cannot reach that tail.
   logic [7:0] tail_at_now;
 
   for (genvar w = 0; w < 8; w++) begin : g_tail_flags
-    assign tail_at_now[w]     = (tail_body[w][51:20] == now);
-    assign tail_class[w]      = tail_body[w][17];
+    assign tail_at_now[w]     = (current_body[w][51:20] == now);
     assign head_at_tail[w]    = (head[w] == tail_addr[w]);
     assign visit_at_tail[w]   = (visit_addr[w] == tail_addr[w]);
     assign far_credit_any[w]  = (far_credits[w] != '0);
     assign back_credit_any[w] = (back_credits[w] != '0);
 
     always_ff @(posedge clk) begin
-      if (execute[0] && wheel_of_a[w]) begin
-        tail_now[w] <= stage_now[0];
-      end else if (execute[1] && wheel_of_b[w]) begin
-        tail_now[w] <= stage_now[1];
-      end else if (walk_send && walk_tail_turn && prev_valid && walk_select[w]) begin
-        tail_now[w] <= prev_now;
-      end else begin
-        tail_now[w] <= tail_at_now[w];
-      end
+      tail_now[w] <= tail_at_now[w];
     end
   end
 
   assign walk_tail_turn = walk_pass & !held_valid & !read_inflight & cursor_at_tail
                         & !(|(walk_select & wheel_pending));
   assign walk_valid     = (walk_pass & held_valid) | walk_tail_turn;
-  assign walk_body      = held_valid ? held_body : tail_body[walk_wheel];
+  assign walk_body      = held_valid ? held_body : walk_tail;
   assign walk_addr      = held_valid ? held_addr : walk_tail_addr;
 
   always_comb begin
@@ -731,7 +773,7 @@ module evf_store
   end
 
   assign walk_now    = held_valid ? held_now : (|(walk_select & tail_now));
-  assign walk_class  = held_valid ? held_body[17] : (|(walk_select & tail_class));
+  assign walk_class  = held_valid ? held_body[17] : walk_tail[17];
   assign walk_match  = walk_now & (!walk_far | walk_class);
   assign walk_credit = |(walk_select & (walk_far ? far_credit_any : back_credit_any));
   assign link_bank   = prev_addr[8];
@@ -823,6 +865,17 @@ module evf_store
         job_kind  = JOB_MARKER;
         job_wheel = 3'(w);
       end
+    end
+  end
+
+  // The tail of the walk's wheel is copied into its own register, which
+  // follows the current body one cycle late like the tail registers, so
+  // that the walk step reads no wide multiplexer.
+  always_ff @(posedge clk) begin
+    if (walk_state == WALK_IDLE) begin
+      walk_tail <= current_body[job_wheel];
+    end else begin
+      walk_tail <= current_body[walk_wheel];
     end
   end
 
@@ -996,24 +1049,57 @@ module evf_store
       head[walk_wheel] <= held_next;
     end
     if (walk_send && walk_tail_turn && prev_valid) begin
-      tail_body[walk_wheel] <= prev_body;
       tail_addr[walk_wheel] <= prev_addr;
     end
     for (int w = 0; w < 8; w++) begin
       if (execute[0] && wheel_of_a[w]) begin
-        tail_body[w] <= stage_body[0];
         tail_addr[w] <= new_addr[0];
         if (!stage_append[0]) begin
           head[w] <= new_addr[0];
         end
       end
       if (execute[1] && wheel_of_b[w]) begin
-        tail_body[w] <= stage_body[1];
         tail_addr[w] <= new_addr[1];
         if (!stage_append[1]) begin
           head[w] <= new_addr[1];
         end
       end
+    end
+  end
+
+  // A tail body is loaded one cycle after its change, from registers that
+  // still hold it then, to keep the execute and the walk step off the wide
+  // enables. The old tail word of the next append reads the current body
+  // through the bypass. The walk never reaches a tail in the cycle after it
+  // changes, because the wheel of an append is still pending then and the
+  // walk's own change ends its pass.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      body_from_a    <= '0;
+      body_from_b    <= '0;
+      body_from_prev <= '0;
+    end else begin
+      body_from_a    <= {8{execute[0]}} & wheel_of_a;
+      body_from_b    <= {8{execute[1]}} & wheel_of_b;
+      body_from_prev <= {8{walk_send & walk_tail_turn & prev_valid}} & walk_select;
+    end
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_tail_body
+    always_comb begin
+      if (body_from_a[w]) begin
+        current_body[w] = stage_kept[0];
+      end else if (body_from_b[w]) begin
+        current_body[w] = stage_kept[1];
+      end else if (body_from_prev[w]) begin
+        current_body[w] = prev_body;
+      end else begin
+        current_body[w] = tail_body[w];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tail_body[w] <= current_body[w];
     end
   end
 
@@ -1166,6 +1252,14 @@ module evf_store
   end
 
   always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      offset_settling <= 1'b1;
+    end else begin
+      offset_settling <= (fold_valid & (!least_valid | fold_earlier)) | adopt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (walk_keep) begin
       fold_time <= walk_body[51:20];
     end
@@ -1180,8 +1274,8 @@ module evf_store
   logic busy_next;
 
   assign busy_next = adopt | !(&marker_done) | !(&back_done) | (walk_state != WALK_IDLE)
-                   | (|revisit) | rj_valid | rj_skid_valid | fold_valid | (|writer_valid)
-                   | (|head_valid) | (|stage_valid);
+                   | (|revisit) | rj_valid | rj_skid_valid | fold_valid | offset_settling
+                   | (|writer_valid) | (|head_valid) | (|stage_valid);
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
@@ -1199,8 +1293,14 @@ module evf_store
     end
   end
 
+  // The offset is formed in two steps of 16 bits. The busy report covers
+  // the cycle in which a new least time or a new current time is still on
+  // its way through, so the offset is exact whenever the store is quiet.
   always_ff @(posedge clk) begin
-    earliest_offset <= least_time - now;
+    offset_low      <= {1'b0, least_time[15:0]} - {1'b0, now[15:0]};
+    least_high      <= least_time[31:16];
+    now_high        <= now[31:16];
+    earliest_offset <= {least_high - now_high - 16'(offset_low[16]), offset_low[15:0]};
   end
 
   // ---------------------------------------------------------------------------
@@ -1273,6 +1373,9 @@ module evf_store
         assert (!stage_valid[s] || (stage_select[s] & ~wheel_pending) == '0);
       end
       assert (!(walk_pass && !listed[walk_wheel]));
+      assert (!(walk_tail_turn && (walk_select & (body_from_a | body_from_b | body_from_prev)) != '0));
+      assert (!walk_tail_turn || walk_tail == tail_body[walk_wheel]);
+      assert ((body_from_a & body_from_b) == '0 && (body_from_a & body_from_prev) == '0 && (body_from_b & body_from_prev) == '0);
     end
   end
 

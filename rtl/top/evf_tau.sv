@@ -20,6 +20,8 @@ module evf_tau (
   input  logic [31:0]     safe_time,
   output logic [31:0]     time_now,
   output logic            time_epoch,
+  output logic            advance,
+  output logic [31:0]     step,
   output logic            quiet
 );
 
@@ -66,8 +68,6 @@ module evf_tau (
   logic [31:0]     step_next;
   logic            step_nonzero;
   logic            advance_next;
-  logic            advance;
-  logic [31:0]     step;
 
   // Broadcast
   logic            time_clock;

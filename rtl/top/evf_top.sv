@@ -163,6 +163,8 @@ module evf_top (
 
   // Time broadcast
   logic             time_epoch;
+  logic             time_advance;
+  logic [31:0]      time_step;
   logic             core_quiet;
   logic [3:0][31:0] tile_time_now;
   logic [3:0]       tile_time_epoch;
@@ -581,6 +583,8 @@ module evf_top (
     .scan_en          (scan_en),
     .slice_id         (slice_id),
     .time_now         (time_now),
+    .time_advance     (time_advance),
+    .time_step        (time_step),
     .send_valid       (xbar_out_valid[8]),
     .send_ready       (xbar_out_ready[8]),
     .send_data        (xbar_out_data[8]),
@@ -674,6 +678,8 @@ module evf_top (
     .safe_time             (report_safe_time),
     .time_now              (time_now),
     .time_epoch            (time_epoch),
+    .advance               (time_advance),
+    .step                  (time_step),
     .quiet                 (core_quiet)
   );
 
