@@ -26,8 +26,14 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 4b     d5dd653     evf_top   placement   -77.0      -2,505       not run  not run   n/a    n/a         04_store_timing.rst
 5a     556e809     evf_tile  GDS         +63.8      0            -3.3     0         0      2,766       05_tile_signoff.rst
 5b     556e809     evf_xbar  global rt.  +0.75      0            +2.7     0         n/a    n/a         05_tile_signoff.rst
+6a     scratch     evf_top   placement   -243.4     -101,722     not run  not run   n/a    60,926      06_top_timing.rst
+6b     scratch     evf_top   placement   -400.4     -11,391      not run  not run   n/a    60,962      06_top_timing.rst
+6c     2e28abb     evf_top   placement   -14.9      -51          not run  not run   n/a    61,047      06_top_timing.rst
+6d     scratch     evf_top   placement   -19.0      -364         not run  not run   n/a    61,019      06_top_timing.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
 were made in scratch folders on the same RTL as 1c, with only the synthesis
-mapping changed.
+mapping changed. Runs 6a, 6b and 6d placed intermediate or alternative RTL
+that was not committed; run 6d is run 6c with the link's time copy one cycle
+late.

@@ -37,7 +37,7 @@ runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
 | Coverage (sign-off) | 100% of lines and branches at the tile level, 99.8% and 98.9% at the top |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Tile and crossbar placed at 889 ps | Pass at SS, at their utilization targets |
-| Top placed at 889 ps | Open: WNS -77.0 ps, in the store's write stage and walk and four link paths (run 4b) |
+| Top placed at 889 ps | WNS -14.9 ps, within the 45 ps allowed at placement; ten endpoints in the free-map quarters and two spill input queues (run 6c) |
 | Tile clock tree, routing, GDS, sign-off | Done; sign-off FAIL on hold (-3.3 ps), two port buffers, IR drop and record (run 5a) |
 | Crossbar clock tree and routing | Tree done; global route clean; hold buffers projected over 8% (run 5b) |
 | Top clock tree, routing, GDS; flat timing; scan flush | Not started |
@@ -46,9 +46,8 @@ runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top misses placement timing by 77.0 ps (run 4b): the store's write
-  stage, its earliest-offset subtract and walk step, and four link paths from
-  `time_now`.
+- The top places at -14.9 ps (run 6c, commit 2e28abb), inside the 45 ps
+  that placement may miss by, but has no clock tree or routing yet.
 - The tile misses hold by 3.3 ps at FF on four input ports (a hold repair on
   extracted wires after routing is not yet in the flow), lacks port buffers on
   `scan_out[2]` and `scan_out[3]` (fixed in the clock-tree stage, not yet run
@@ -64,10 +63,10 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   the end of write transfers, which the interface leaves undefined); tile 1
   lane 1's FIFO busy term (another busy report covers the same state in the
   same snapshot in every case reasoned or simulated; not proved); a store
-  phase-F credit bit inverted in its any-credit test (`evf_store.sv:704`); a
+  phase-F credit bit inverted in its any-credit test (`evf_store.sv:754`); a
   wheel's slot-clear compare bit (`evf_wheel.sv:332`); a free-map quarter's
   candidate replacement forced on (`evf_store_quarter.sv:63`); and the store's
-  output-free term of its walk (`evf_store.sv:763`). The last four are not yet
+  output-free term of its walk (`evf_store.sv:805`). The last four are not yet
   analysed.
 - The top's own logic is about 37,000 cells against the planned 13,000; the
   store alone is 23,441. The size check's bar of 1.5 times the locked 26,000
@@ -86,7 +85,7 @@ latest measurement and the run that made it.
 | Setup at SS, 889 ps, tile | WNS >= 0 | +63.8 ps (sign-off, extracted) | run 5a |
 | Hold at FF, tile | >= 0 | -3.3 ps (sign-off, 4 endpoints) | run 5a |
 | Setup at SS, 889 ps, crossbar | WNS >= 0 | +0.75 ps (global-route estimate) | run 5b |
-| Setup at SS, 889 ps, top | WNS >= 0 | -77.0 ps (placement estimate) | run 4b |
+| Setup at SS, 889 ps, top | WNS >= 0 | -14.9 ps (placement estimate) | run 6c |
 | First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency |
 | New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency |
 | Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
@@ -99,7 +98,7 @@ latest measurement and the run that made it.
 | Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed | runs 3a, 3b |
 | Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
 | Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
-| Cells after synthesis: tile, crossbar, top's own | plan 20,000, 19,000, 13,000 | 14,950, 20,470, about 37,000 | sign-off run 5a, runs 3b, 4b |
+| Cells after synthesis: tile, crossbar, top's own | plan 20,000, 19,000, 13,000 | 14,950, 20,470, about 37,000 | sign-off run 5a, runs 3b, 6c |
 
 The bench figures are from sign-off's bench check on commit b9131ec's RTL
 (the same in the tile's sign-off run); placement and global-route figures are
