@@ -30,10 +30,16 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 6b     scratch     evf_top   placement   -400.4     -11,391      not run  not run   n/a    60,962      06_top_timing.rst
 6c     2e28abb     evf_top   placement   -14.9      -51          not run  not run   n/a    61,047      06_top_timing.rst
 6d     scratch     evf_top   placement   -19.0      -364         not run  not run   n/a    61,019      06_top_timing.rst
+9a     scratch     evf_top   placement   -89.0      -554         not run  not run   n/a    60,834      09_top_timing_margin.rst
+9b     scratch     evf_top   placement   -71.0      -2,947       not run  not run   n/a    61,017      09_top_timing_margin.rst
+9c     scratch     evf_top   placement   -362.7     -53,824      not run  not run   n/a    61,049      09_top_timing_margin.rst
+9d     scratch     evf_top   placement   -113.8     -9,568       not run  not run   n/a    61,011      09_top_timing_margin.rst
+9e     scratch     evf_top   placement   -104.1     -8,331       not run  not run   n/a    60,828      09_top_timing_margin.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
 were made in scratch folders on the same RTL as 1c, with only the synthesis
 mapping changed. Runs 6a, 6b and 6d placed intermediate or alternative RTL
 that was not committed; run 6d is run 6c with the link's time copy one cycle
-late.
+late. Runs 9a to 9e placed restructured versions of the store that were
+not kept.

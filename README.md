@@ -47,7 +47,12 @@ runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
 - The top places at -14.9 ps (run 6c, commit 2e28abb), inside the 45 ps
-  that placement may miss by, but has no clock tree or routing yet.
+  that placement may miss by, but has no clock tree or routing yet. Its
+  north region cannot hold the whole store: 2,600 to 4,300 store cells land
+  in the channels in every placement, and five restructured stores placed
+  worse (runs 9a to 9e). A positive margin needs the store's cells held
+  together, by a larger north region, a region of their own or a smaller
+  store.
 - The tile misses hold by 3.3 ps at FF on four input ports (a hold repair on
   extracted wires after routing is not yet in the flow), lacks port buffers on
   `scan_out[2]` and `scan_out[3]` (fixed in the clock-tree stage, not yet run
