@@ -89,6 +89,37 @@ signoff-%: final-%
 # Every level to GDS, each signed off, then the project's own checks
 signoff: signoff-evf_tile signoff-evf_xbar views-evf_tile views-evf_xbar signoff-evf_top xcheck
 
+# ----------------------------------------------------------------------------
+# Own checks of the final results
+# ----------------------------------------------------------------------------
+# Flat timing and the clock report read every level's sign-off output; the
+# scan flush reads each level's final netlist there, the physical checks its
+# final database. test-checks runs each script on its good and bad cases.
+SIGNOFF_ROOT ?= build/signoff
+CHECKS       := build/checks
+
+.PHONY: own-checks flat-timing scan-flush physical-checks test-checks
+
+own-checks: flat-timing scan-flush physical-checks
+
+flat-timing:
+	SIGNOFF_ROOT=$(SIGNOFF_ROOT) OUT=$(CHECKS)/flat_timing scripts/flat_timing.sh evf_top
+
+scan-flush-%:
+	SIGNOFF_ROOT=$(SIGNOFF_ROOT) OUT=$(CHECKS)/scan_flush/$* scripts/scan_flush.sh $*
+
+scan-flush: $(addprefix scan-flush-,$(LEVELS))
+
+physical-checks-%:
+	@mkdir -p $(CHECKS)
+	LEVEL=$* ODB=build/$*/6_final.odb openroad -exit -no_init -threads 1 -log $(CHECKS)/physical_$*.log \
+	  scripts/physical_checks.tcl > /dev/null; status=$$?; grep -E "^(PASS|FAIL) " $(CHECKS)/physical_$*.log; exit $$status
+
+physical-checks: $(addprefix physical-checks-,$(LEVELS))
+
+test-checks:
+	tests/checks/run_checks.sh build/test_checks
+
 clean:
 	rm -rf build/*
 

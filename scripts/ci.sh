@@ -36,8 +36,16 @@ step lock_tile       signoff run -j "$THREADS" signoff/evf_tile.toml --only lock
 step lock_xbar       signoff run -j "$THREADS" signoff/evf_xbar.toml --only lock,design       --out build/signoff/ci.evf_xbar.design
 step mutants         signoff run -j "$THREADS" signoff/evf_top.toml  --only mutants           --out build/signoff/ci.evf_top.mutants
 
+# Line and branch coverage of every level's bench configuration
+step coverage_tile   signoff run -j "$THREADS" signoff/evf_tile.toml --only coverage          --out build/signoff/ci.evf_tile.coverage
+step coverage_xbar   signoff run -j "$THREADS" signoff/evf_xbar.toml --only coverage          --out build/signoff/ci.evf_xbar.coverage
+step coverage_top    signoff run -j "$THREADS" signoff/evf_top.toml  --only coverage          --out build/signoff/ci.evf_top.coverage
+
 # Four-state run after reset, and its planted fault
 step xcheck          make xcheck
+
+# Own sign-off scripts on their good and bad cases
+step test_checks     make test-checks
 
 # Main partition through global placement
 step place_tile      make THREADS="$THREADS" place-evf_tile

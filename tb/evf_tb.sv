@@ -190,6 +190,7 @@ module evf_tb;
   int          think_left [8];
   int          stall_until [8];
   int          ready_percent [8];
+  int          ready_period [8];
   int          late_idle_percent;
   int          gap_percent;
   bit [2:0]    low_mask [8];
@@ -801,6 +802,7 @@ module evf_tb;
       low_mask[k] = low_mask[k] >> 1;
 
       if (cycle < stall_until[k]) next_out_ready[k] = 1'b0;
+      else if (ready_period[k] > 0) next_out_ready[k] = (cycle % ready_period[k]) == 0;
       else next_out_ready[k] = rng.chance(ready_percent[k]);
     end
   endtask
@@ -1128,6 +1130,7 @@ module evf_tb;
       think_left[k]      = 0;
       stall_until[k]     = 0;
       ready_percent[k]   = 100;
+      ready_period[k]    = 0;
       low_mask[k]        = 0;
       last_low_edge[k]   = 0;
       releases[k]        = 0;
@@ -1604,6 +1607,7 @@ module evf_tb;
   task automatic test_stall();
     int        stall_one;
     int        stall_all;
+    int        fill;
     bit [31:0] entries[$];
     watchdog_cycles = 80000;
     start_run();
@@ -1642,12 +1646,35 @@ module evf_tb;
     entries.delete();
     for (int w = 0; w < 8; w++) entries.push_back(entry(1, w, command_gate(stall_all), 0));
     void'(add_net(0, entries, 4));
+
+    // Ten far events of one time for each wheel, then five or seven slot
+    // events of that time, emitted 20 ahead of it
+    fill = new_command();
+    commands[fill].per_lane = 1;
+    commands[fill].events.push_back(command_event(6, 2));
+    for (int lane = 0; lane < 8; lane++) begin
+      entries.delete();
+      for (int i = 0; i < 10; i++) entries.push_back(entry(40, lane, 15'(new_gate()), i % 4));
+      entries.push_back(entry(20, lane, command_gate(fill), 1));
+      void'(add_net(lane, entries, 5));
+      entries.delete();
+      for (int i = 0; i < 5 + 2 * (lane % 2); i++) entries.push_back(entry(20, lane, 15'(new_gate()), i % 4));
+      void'(add_net(lane, entries, 6));
+    end
     load_tables();
     evaluators_on = 8'hFF;
 
     inject(0, 0, 1);
     wait_drained();
     inject(0, 4, 2);
+    wait_drained();
+
+    // Every evaluator takes one release in eight cycles, so the far events
+    // keep the release queue full and the slot is read one entry per release
+    for (int lane = 0; lane < 8; lane++) ready_period[lane] = 8;
+    for (int lane = 0; lane < 8; lane++) inject(lane, 5, lane % 4);
+    wait_drained();
+    for (int lane = 0; lane < 8; lane++) ready_period[lane] = 0;
     finish_run();
   endtask
 

@@ -1,0 +1,196 @@
+# ============================================================================
+# flat_timing.tcl
+# Flat timing and clock report of one mode and corner
+# ============================================================================
+
+# Run in sta by scripts/flat_timing.sh, once per mode and corner. Inputs come
+# from the environment: FLAT_TOP, FLAT_NETLISTS, FLAT_SPEF (joined by
+# scripts/spef_flatten.py), FLAT_COPIES (instance and partition pairs),
+# FLAT_SDC, FLAT_MODE, FLAT_CORNER and FLAT_OUT. The exit status is 1 when a
+# limit is missed or the session cannot run.
+set failures 0
+
+proc verdict {item passed detail} {
+    puts [format "%-4s %-6s %-5s %-34s %s" [expr {$passed ? "PASS" : "FAIL"}] $::mode $::corner $item $detail]
+    if {!$passed} { incr ::failures }
+}
+
+proc finish {} {
+    exit [expr {$::failures > 0}]
+}
+
+set mode   [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "?"}]
+set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "?"}]
+
+proc run_session {} {
+uplevel #0 {
+source flow/platform.tcl
+set top     $::env(FLAT_TOP)
+set out     $::env(FLAT_OUT)
+set copies  $::env(FLAT_COPIES)
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+# The kit's message filters use an OpenROAD command that sta lacks, so a
+# failure to source them is ignored
+define_corners $corner
+catch {source $kit_dir/liberty_suppressions.tcl}
+foreach lib [concat [cell_libs $corner] [sram_libs]] {
+    read_liberty -corner $corner $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+if {![link_design $top]} { error "cannot link $top" }
+read_spef -corner $corner $::env(FLAT_SPEF)
+
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The partitions' SRAMs have a typical view only and take twice the cell
+# derate, as in their own constraints; the top's SDC names only its own.
+set sram_cells [get_lib_cells -quiet [lmap master $sram_masters { string cat */$master }]]
+if {[llength $sram_cells] > 0} {
+    set_timing_derate -early 0.90 -cell_delay $sram_cells
+    set_timing_derate -late  1.10 -cell_delay $sram_cells
+}
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, which would leave every gated register untimed in shift mode.
+# The scan enable is held at the flops' SE pins instead.
+if {$mode eq "shift" && [get_ports -quiet scan_en] ne ""} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"]
+    if {[llength $scan_flops] > 0} {
+        set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+# A driver without parasitics counts only where its net has a load: unread
+# inputs and unused SRAM outputs have none.
+set annotation $out/annotation_${mode}_$corner.txt
+report_parasitic_annotation -report_unannotated > $annotation
+set missing {}
+set channel [open $annotation]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+        set object [get_pins -quiet $name]
+        if {$object eq ""} { set object [get_ports -quiet $name] }
+        if {$object eq ""} { lappend missing $name; continue }
+        set net [expr {[get_pins -quiet $name] ne "" ? [get_nets -of_objects $object] : [get_nets -quiet $name]}]
+        set loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} { incr loads }
+        }
+        if {$loads > 0} { lappend missing $name }
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+        lappend missing $name
+    }
+}
+close $channel
+verdict parasitics [expr {[llength $missing] == 0}] \
+    "[llength $missing] loaded pins without extracted wires [lrange $missing 0 3]"
+
+# ---------------------------------------------------------------------------
+# Setup and hold
+# ---------------------------------------------------------------------------
+proc in_ps {seconds} {
+    format %.1f [sta::time_sta_ui $seconds]
+}
+set setup_wns [in_ps [sta::worst_slack_cmd max]]
+set setup_tns [in_ps [sta::total_negative_slack_cmd max]]
+set hold_wns  [in_ps [sta::worst_slack_cmd min]]
+set hold_tns  [in_ps [sta::total_negative_slack_cmd min]]
+verdict setup [expr {$setup_wns >= 0}] "WNS $setup_wns ps, TNS $setup_tns ps"
+verdict hold  [expr {$hold_wns >= 0}]  "WNS $hold_wns ps, TNS $hold_tns ps"
+puts [format "FLAT %-6s %-5s setup WNS %8s TNS %10s   hold WNS %8s TNS %10s ps" \
+    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+
+set paths $out/paths_${mode}_$corner.txt
+report_checks -path_delay max -format summary -group_path_count 20 >  $paths
+report_checks -path_delay min -format summary -group_path_count 20 >> $paths
+report_checks -path_delay max -fields {slew cap fanout} -digits 1  >> $paths
+report_checks -path_delay min -fields {slew cap fanout} -digits 1  >> $paths
+
+# ---------------------------------------------------------------------------
+# Clock insertion and skew
+# ---------------------------------------------------------------------------
+# Latency from the clk port to each flop and SRAM clock pin that clk
+# reaches, midway between early and late as the port budgets count it.
+# Groups: each partition copy, each SRAM macro, the top's own flops and the
+# whole design.
+if {$mode eq "func"} {
+    set groups [dict create]
+    foreach cell [get_cells -hierarchical *] {
+        set master [get_property $cell ref_name]
+        if {[regexp {^(SDFH|DFF)} $master]} {
+            set pins [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        } elseif {$master in $sram_masters} {
+            set pins [get_pins -quiet -of_objects $cell -filter "name =~ *clk"]
+        } else {
+            continue
+        }
+        set name [get_full_name $cell]
+        set group $top
+        foreach {instance partition} $copies {
+            if {[string first $instance/ $name] == 0} { set group $instance }
+        }
+        foreach pin $pins {
+            if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+            set early [get_property $pin arrival_min_rise]
+            set late  [get_property $pin arrival_max_rise]
+            if {$early eq "" || $late eq ""} { error "no clock arrival at [get_full_name $pin]" }
+            set latency [expr {($early + $late) / 2.0}]
+            dict lappend groups $group $latency
+            dict lappend groups all $latency
+            if {$master in $sram_masters} { dict lappend groups "$name ($master)" $latency }
+        }
+    }
+    if {![dict exists $groups all]} { error "no clock sinks" }
+
+    set report $out/clock_$corner.txt
+    set channel [open $report w]
+    puts $channel [format "%-60s %-5s %6s %8s %8s %8s %8s" group corner sinks mean min max skew]
+    dict for {group values} $groups {
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set summary $group [list $low $high]
+        puts $channel [format "%-60s %-5s %6d %8.1f %8.1f %8.1f %8.1f" \
+            $group $corner [llength $values] $mean $low $high [expr {$high - $low}]]
+    }
+    close $channel
+    puts [exec cat $report]
+
+    # Limits of the specification: one window under the insertion cap at SS,
+    # flat skew, and skew inside each partition
+    lassign [dict get $summary all] low high
+    if {$corner eq "slow"} {
+        verdict insertion [expr {$high <= 595.0}] [format "%.1f ps at most, limit 595" $high]
+    }
+    set flat_limit [expr {[llength $copies] == 0 && $top ne "evf_top" ? 80.0 : 100.0}]
+    verdict skew [expr {$high - $low <= $flat_limit}] \
+        [format "%.1f ps over every sink, limit %.0f" [expr {$high - $low}] $flat_limit]
+    foreach {instance partition} $copies {
+        if {![dict exists $summary $instance]} {
+            verdict "skew $instance" 0 "no clock sinks"
+            continue
+        }
+        lassign [dict get $summary $instance] low high
+        verdict "skew $instance" [expr {$high - $low <= 80.0}] \
+            [format "%.1f ps inside the partition, limit 80" [expr {$high - $low}]]
+    }
+}
+}
+}
+
+if {[catch run_session message]} {
+    verdict session 0 [lindex [split $message \n] 0]
+}
+finish

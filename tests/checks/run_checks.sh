@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_checks.sh
+# Own sign-off scripts on their good and bad test cases
+# ============================================================================
+# Usage: tests/checks/run_checks.sh [OUT]
+# Each good case must pass and each bad case must fail. A script that
+# cannot run on a case fails it, so a missing tool shows as a broken
+# expectation on the good cases.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+out=${1:-build/test_checks}
+cases=tests/cases
+mkdir -p "$out"
+broken=0
+
+expect() {
+  local want=$1
+  local name=$2
+  shift 2
+  local log=$out/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  local got=$([ $status -eq 0 ] && echo pass || echo fail)
+  if [ "$got" = "$want" ]; then
+    printf "ok      %-30s %s as expected\n" "$name" "$got"
+  else
+    printf "BROKEN  %-30s %s, expected %s (see %s)\n" "$name" "$got" "$want" "$log"
+    broken=$((broken + 1))
+  fi
+  grep -h "^\(FAIL\|SCAN FAIL\|FLAT FAIL\|SCAN chain\|SCAN .*MISMATCH\)" "$log" | head -n 4 | sed 's/^/        /'
+}
+
+# ---------------------------------------------------------------------------
+# Scan flush
+# ---------------------------------------------------------------------------
+for netlist in scan_case scan_case_broken scan_case_cut; do
+  want=$([ $netlist = scan_case ] && echo pass || echo fail)
+  expect $want scan_flush_$netlist \
+    env OUT="$out/scan_flush/$netlist" scripts/scan_flush.sh scan_case "$cases/scan_flush/$netlist.v"
+done
+
+# ---------------------------------------------------------------------------
+# Flat timing and clock report
+# ---------------------------------------------------------------------------
+flat() {
+  env SIGNOFF_ROOT="$1" PARTITIONS=case_part SDC="$cases/flat_timing/$2.sdc" OUT="$out/flat_timing/$3" \
+    scripts/flat_timing.sh "$2"
+}
+expect pass flat_timing_case_top flat "$cases/flat_timing" case_top case_top
+expect fail flat_timing_case_skew flat "$cases/flat_timing" case_skew case_skew
+
+# A partition copy without its parasitics
+rm -rf "$out/no_spef"
+mkdir -p "$out/no_spef"
+cp -r "$cases/flat_timing/case_top" "$out/no_spef/"
+mkdir -p "$out/no_spef/case_part/layout"
+cp "$cases/flat_timing/case_part/layout/final.v" "$out/no_spef/case_part/layout/"
+expect fail flat_timing_no_spef flat "$out/no_spef" case_top no_spef
+
+# ---------------------------------------------------------------------------
+# Physical checks
+# ---------------------------------------------------------------------------
+expect fail physical_checks_bad_def \
+  env LEVEL=evf_tile DEF="$cases/physical_checks/evf_tile_bad.def" \
+  openroad -exit -no_init -threads 1 scripts/physical_checks.tcl
+expect fail physical_checks_no_database \
+  env LEVEL=evf_tile ODB="$out/no_such.odb" openroad -exit -no_init -threads 1 scripts/physical_checks.tcl
+
+echo "run_checks: $broken broken"
+[ $broken -eq 0 ]
