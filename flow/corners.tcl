@@ -1,6 +1,6 @@
 # ============================================================================
 # corners.tcl
-# Two-corner timing and stage reports after placement
+# Corner sessions, routing layers and stage reports
 # ============================================================================
 
 # ---------------------------------------------------------------------------
@@ -31,6 +31,39 @@ proc load_corners {odb} {
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
+}
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+# A partition routes up to M6, whose reserved bands are blockages of the
+# floorplan. The clock stays on M4 and above, as its wires were estimated.
+# Each layer keeps part of its capacity back for the detailed router. On
+# the crossbar, the densest wiring of the slice, M2 and M3 carry the pin
+# access and most of the router's violations, so its global route is
+# pushed up to M4 to M6: this took 38% of the demand off M2 for 5% more
+# wire. The tile's M5 straps at half pitch left M5 overflow at the tops of
+# its table channels with an even 0.25, which M3 and M5 at 0.15 and 0.10
+# clear.
+proc route_layers {} {
+    set top_layer [level_setting $::level top_layer]
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+    #   layer  evf_tile  evf_xbar  evf_top
+    set adjustments {
+        M2     0.25      0.60      0.25
+        M3     0.15      0.50      0.25
+        M4     0.25      0.30      0.25
+        M5     0.10      0.10      0.25
+        M6     0.25      0.20      0.25
+        M7     0.25      0.25      0.25
+    }
+    set column [lsearch {evf_tile evf_xbar evf_top} $::level]
+    set tech [[ord::get_db] getTech]
+    foreach {layer tile crossbar top} $adjustments {
+        if {[$tech findLayer $layer] eq "NULL"} continue
+        set_global_routing_layer_adjustment $layer [lindex [list $tile $crossbar $top] $column]
+    }
 }
 
 # ---------------------------------------------------------------------------

@@ -16,7 +16,7 @@ TIME      := /usr/bin/time -f "stage %C: %e s, %M kB"
 export LEVEL THREADS
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth floorplan pdn place cts route final views check clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final views check clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -38,6 +38,7 @@ PARTITIONS  := evf_tile evf_xbar
 stage_script = $(firstword $(wildcard flow/$(LEVEL).$(1).tcl) flow/$(1).tcl)
 CTS_TCL   := $(call stage_script,cts)
 ROUTE_TCL := $(call stage_script,route)
+ECO_TCL   := $(call stage_script,eco)
 FINAL_TCL := $(call stage_script,final)
 
 # The top reads each partition's views from PARTITION_ROOT/<partition>/views
@@ -68,7 +69,8 @@ $(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(SESSION) flow/pdn.tcl))
 $(eval $(call stamp,place,$(BUILD)/2_2_pdn.odb $(SDC) $(SESSION) flow/place.tcl flow/scan.tcl))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(SESSION) $(LATE) $(CTS_TCL)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) $(ROUTE_TCL)))
-$(eval $(call stamp,final,$(BUILD)/5_route.odb $(SDC) $(SESSION) $(LATE) $(FINAL_TCL)))
+$(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESSION) $(LATE) $(ECO_TCL)))
+$(eval $(call stamp,final,$(BUILD)/5_1_eco.odb $(SDC) $(SESSION) $(LATE) $(FINAL_TCL)))
 
 # The views come from the final database once the level is routed
 VIEW_SOURCE := $(if $(wildcard $(BUILD)/6_final.odb),6_final,3_place)
@@ -84,7 +86,8 @@ pdn: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place_check.txt
 cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_timing.txt
 route: cts $(BUILD)/5_route.odb $(BUILD)/reports/5_route_timing.txt
-final: route $(BUILD)/6_final.odb $(BUILD)/reports/6_final_timing.txt
+eco: route $(BUILD)/5_1_eco.odb $(BUILD)/reports/5_1_eco_timing.txt
+final: eco $(BUILD)/6_final.odb $(BUILD)/reports/6_final_timing.txt
 views: $(BUILD)/views/$(LEVEL).lef
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
@@ -139,6 +142,14 @@ $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sha
 
 $(BUILD)/5_route.odb: $(BUILD)/stamps/route.sha
 	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_route.log $(ROUTE_TCL) > /dev/null
+
+# The route session writes the extracted parasitics beside its database
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb
+
+# The ECO repairs what is left on the extracted wires and reroutes only
+# the nets that it touched
+$(BUILD)/5_1_eco.odb: $(BUILD)/stamps/eco.sha
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco.log $(ECO_TCL) > /dev/null
 
 # The GDS, netlist and SPEF are written by the same session
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.sha

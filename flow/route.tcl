@@ -15,25 +15,7 @@ set reports $build_dir/reports
 # ---------------------------------------------------------------------------
 # Layers
 # ---------------------------------------------------------------------------
-# A partition routes up to M6, whose reserved bands are blockages of the
-# floorplan. The clock stays on M4 and above, as its wires were estimated.
-set top_layer [level_setting $level top_layer]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-
-# Capacity kept back from each layer for the detailed router
-#   layer  adjustment
-set layer_adjustments {
-    M2     0.25
-    M3     0.25
-    M4     0.25
-    M5     0.25
-    M6     0.25
-    M7     0.25
-}
-foreach {layer adjustment} $layer_adjustments {
-    if {[[[ord::get_db] getTech] findLayer $layer] eq "NULL"} continue
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+route_layers
 
 # ---------------------------------------------------------------------------
 # Global route
@@ -71,11 +53,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# The hold margin is wider here than after the tree: on the extracted
-# wires, port paths came out up to 8 ps shorter than on the global routes.
+# Hold is only roughed in here. The global routes read port paths up to
+# 8 ps longer than their extracted wires, and the crossbar's inputs and
+# scan paths sit near the bound in their thousands, so a full margin on
+# these estimates doubled its hold buffers. The ECO stage repairs hold on
+# the extracted wires.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+repair_timing -hold -hold_margin 0 -max_buffer_percent 25
 
 global_route -start_incremental
 detailed_placement

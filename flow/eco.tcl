@@ -1,0 +1,238 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on extracted wires and incremental reroute
+# ============================================================================
+
+source flow/session.tcl
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+set reports $build_dir/reports
+
+# ---------------------------------------------------------------------------
+# Routed database and its parasitics
+# ---------------------------------------------------------------------------
+# New and changed nets take the placement estimate. Every routed net keeps
+# the route's extraction, read into each corner, since one read leaves the
+# fast corner on the slow wires.
+load_corners $build_dir/5_route.odb
+if {$level eq "evf_top"} {
+    foreach partition $partitions {
+        foreach corner {slow fast} {
+            read_liberty -corner $corner $partition_root/$partition/views/${partition}_$corner.lib
+        }
+    }
+}
+set block [ord::get_db_block]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+read_sdc $sdc_file
+free_scan_enable
+
+# ---------------------------------------------------------------------------
+# Netlist before repair
+# ---------------------------------------------------------------------------
+# Master and placement of every instance, and the pins of every net, so
+# that the nets whose pins changed or moved can be found afterwards. A
+# master is kept without its threshold flavour, since a swap between
+# flavours keeps the footprint and the wires.
+proc flavour_free {master} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master {}
+}
+
+proc instance_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [flavour_free [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+
+set instances_before [instance_state]
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+proc slack_line {} {
+    format "setup WNS %.1f TNS %.1f  hold WNS %.1f TNS %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+}
+set before [slack_line]
+puts "eco: before repair, $before"
+
+# ---------------------------------------------------------------------------
+# Slew, capacitance and setup
+# ---------------------------------------------------------------------------
+route_layers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_passes 4
+
+# ---------------------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------------------
+# A logic cell's RVT twin has its footprint and pins, so the swap keeps
+# every wire. Cells on paths that miss hold are swapped first, where their
+# setup slack pays for it, and only what is left takes delay buffers. The
+# hold margin covers the few ps that flat timing finds worse than the
+# partition alone.
+set hold_margin   5.0
+set setup_reserve 40.0
+
+# A cell is swapped when a path through its output misses hold and every
+# path through it keeps the setup reserve. Clock cells are left alone.
+proc drives_clock {cell} {
+    if {[regexp {(^|/)(clkbuf|clock_delay)} [get_full_name $cell]]} { return 1 }
+    foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+proc swap_for_hold {} {
+    set swapped 0
+    foreach cell [get_cells -hierarchical *] {
+        if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [get_property $cell ref_name] -> base]} continue
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|TAP|FILLER|DECAP)} $base] || [drives_clock $cell]} continue
+        set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_R] 0]
+        if {$twin eq ""} continue
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set hold  [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$hold eq "INF" || $hold >= $::hold_margin || $setup < $::setup_reserve} continue
+            replace_cell $cell $twin
+            incr swapped
+            break
+        }
+    }
+    return $swapped
+}
+
+set swaps 0
+for {set round 0} {$round < 4} {incr round} {
+    set count [swap_for_hold]
+    incr swaps $count
+    if {$count == 0} break
+}
+puts "eco: $swaps cells swapped to RVT for hold, [slack_line]"
+
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+# Only new and resized cells may move: the rest are locked around the
+# legalizer, so that their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $instances_before $name]} continue
+    if {[lindex [dict get $instances_before $name] 0] ne [flavour_free [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------------------
+# Touched nets
+# ---------------------------------------------------------------------------
+# A net is rerouted when one of its pins is new, changed or moved. Its old
+# wires go, and the incremental global route gives it new guides.
+set changed_instances 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [flavour_free [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq $state} continue
+    incr changed_instances
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+puts "eco: $changed_instances new, resized or moved instances, [dict size $touched] nets to reroute"
+
+# ---------------------------------------------------------------------------
+# Reroute
+# ---------------------------------------------------------------------------
+# With nothing touched the routed database stands as it is.
+set violations 0
+set antenna_nets 0
+if {[dict size $touched] > 0} {
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -verbose -congestion_report_file $reports/5_1_eco_congestion.rpt
+
+    # The router can stop on a pin without an access point (DRT-1231) of a
+    # net that was not touched. That net loses its wires too, and the route
+    # is run again.
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {
+            detailed_route \
+                -output_drc      $reports/5_1_eco_drc.rpt \
+                -droute_end_iter 64 \
+                -verbose         1
+        } message]
+        if {!$failed} break
+        if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} { error $message }
+        set net [[$block findITerm $pin] getNet]
+        puts "eco: no access point at $pin, [$net getName] rerouted"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    if {[file exists $reports/5_1_eco_drc.rpt]} {
+        set drc [open $reports/5_1_eco_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+        close $drc
+    }
+    set antenna_nets [check_antennas -report_file $reports/5_1_eco_antenna.txt]
+} else {
+    global_route -end_incremental
+}
+
+set channel [open $reports/5_1_eco_drc.txt w]
+puts $channel [format "%-30s %d" "changed instances" $changed_instances]
+puts $channel [format "%-30s %d" "rerouted nets" [dict size $touched]]
+puts $channel [format "%-30s %d" "router violations" $violations]
+puts $channel [format "%-30s %d" "nets breaking antenna rules" $antenna_nets]
+close $channel
+if {$violations > 0} { error "eco: $violations router violations, see $reports/5_1_eco_drc.rpt" }
+if {$antenna_nets > 0} { error "eco: $antenna_nets nets break antenna rules" }
+
+# ---------------------------------------------------------------------------
+# Database, parasitics and reports
+# ---------------------------------------------------------------------------
+write_stage 5_1_eco
+extract_corners $build_dir/5_1_eco.spef
+read_sdc $sdc_file
+free_scan_enable
+set channel [open $reports/5_1_eco_summary.txt w]
+puts $channel "before repair  $before"
+puts $channel "after reroute  [slack_line]"
+close $channel
+write_cell_mix $reports/5_1_eco_cells.txt
