@@ -12,7 +12,11 @@ set reports $build_dir/reports
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven -skip_io -density 0.62 -pad_left 1 -pad_right 1
+# The top's logic gathers by function into regions between the partitions,
+# the store in the north region around its SRAMs. At the partitions' density
+# the store does not fit there and spreads into the channels.
+set density [expr {$level in $partitions ? 0.62 : 0.80}]
+global_placement -timing_driven -routability_driven -skip_io -density $density -pad_left 1 -pad_right 1
 
 # ---------------------------------------------------------------------------
 # Scan chains
@@ -32,22 +36,13 @@ if {$level in $partitions} {
 estimate_parasitics -placement
 repair_design
 
-# The top's store holds paths far beyond one period, on which a full repair
-# of every endpoint runs for tens of minutes without closing them. The top
-# gets two passes on the worst path of each endpoint, which bound the stage.
-if {$level in $partitions} {
-    repair_timing -setup -repair_tns 100 -max_passes 4
-} else {
-    repair_timing -setup -repair_tns 0 -max_passes 2
-}
+repair_timing -setup -repair_tns 100 -max_passes 4
 detailed_placement
 optimize_mirroring
 
-if {$level in $partitions} {
-    estimate_parasitics -placement
-    repair_timing -setup -repair_tns 100 -max_passes 2
-    detailed_placement
-}
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 2
+detailed_placement
 check_placement -verbose
 
 # Repair buffers join the supplies

@@ -1,0 +1,594 @@
+# ============================================================================
+# evf_top.cts.tcl
+# Slice clock tree with partition branches and repair
+# ============================================================================
+
+source flow/session.tcl
+source flow/corners.tcl
+
+# The partitions are timed by their own views at each corner
+load_corners $build_dir/3_place.odb
+foreach partition $partitions {
+    foreach corner {slow fast} {
+        read_liberty -corner $corner $partition_root/$partition/views/${partition}_$corner.lib
+    }
+}
+read_sdc $sdc_file
+set reports $build_dir/reports
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Partition insertion
+# ---------------------------------------------------------------------------
+# Insertion at SS from each partition's clock pin to its sinks, in ps, as
+# its own final clock report gives it. The view's arcs carry the same
+# delay. Without a report the last measured figures stand.
+#   partition  mean    min     max
+set partition_clock {
+    evf_tile   279.7   266.1   309.0
+    evf_xbar   297.2   286.3   308.5
+}
+
+set insertion {}
+foreach {partition mean low high} $partition_clock {
+    dict set insertion $partition [list $mean $low $high]
+    set report $partition_root/$partition/reports/6_final_clock.txt
+    if {![file exists $report]} {
+        puts "cts: no $report, $partition taken at $mean ps"
+        continue
+    }
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[lindex $line 0] eq $partition && [lindex $line 1] eq "slow"} {
+            dict set insertion $partition [lrange $line 3 5]
+        }
+    }
+    close $channel
+    puts "cts: $partition insertion [dict get $insertion $partition] ps from $report"
+}
+
+# ---------------------------------------------------------------------------
+# Partition and SRAM clock pins off the clock
+# ---------------------------------------------------------------------------
+# The tree builder would balance the partitions' clock pins as plain sinks
+# and give the SRAMs a macro tree of their own. Both are cut from the clock
+# here. The register tree is built alone, the SRAMs are hung on it, and the
+# partitions get branches of their own, early by their insertion.
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+set partition_pins {}
+set sram_pins      {}
+foreach iterm [$clock_net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master in $partitions} {
+        lappend partition_pins $iterm
+    } elseif {$master in $sram_masters} {
+        lappend sram_pins $iterm
+    } else {
+        continue
+    }
+    $iterm disconnect
+}
+puts "cts: [llength $partition_pins] partition and [llength $sram_pins] SRAM clock pins taken off the clock"
+
+# ---------------------------------------------------------------------------
+# Register tree
+# ---------------------------------------------------------------------------
+# The same builder settings as the partitions, so that the top's registers
+# see the same kind of tree
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis \
+    -root_buf               $clock_buffer \
+    -buf_list               $clock_buffer \
+    -sink_clustering_enable \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+# The builder moves each clock gate to the middle of its registers, at
+# times onto a partition, so the tree is made legal before it is measured
+detailed_placement
+
+# What the port drives now is the root of the register tree
+set register_roots [lmap iterm [$clock_net getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+}]
+puts "cts: register tree roots $register_roots"
+
+# ---------------------------------------------------------------------------
+# Placed clock buffers
+# ---------------------------------------------------------------------------
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# A buffer at x y (um) whose input joins the net and whose output drives a
+# net of its own, which it returns
+proc clock_buffer_at {master name x y input_net} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ---------------------------------------------------------------------------
+# Each SRAM gets a clock buffer beside its pin edge, driven from the net
+# that feeds the nearest leaf buffer of the ungated tree, so that it sits
+# at the depth of the flops around it.
+proc ungated_leaf {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_buffer} continue
+    set flops 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr flops }
+    }
+    if {$flops > 0 && [ungated_leaf $inst]} { lappend leaves $inst }
+}
+puts "cts: [llength $leaves] ungated leaf buffers"
+
+set sram_nets {}
+foreach iterm $sram_pins {
+    set sram [$iterm getInst]
+    if {![dict exists $sram_nets [$sram getName]]} {
+        lassign [pin_center $iterm] x y
+        set box [$sram getBBox]
+        set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set x [expr {$x > $middle ? $x + 2.0 : $x - 3.0}]
+
+        set nearest ""
+        set best 0
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x / double($dbu) - $x) + abs($leaf_y / double($dbu) - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $leaf
+                set best    $distance
+            }
+        }
+        set name clkbuf_sram_[dict size $sram_nets]
+        dict set sram_nets [$sram getName] [clock_buffer_at $clock_buffer $name $x $y [[$nearest findITerm A] getNet]]
+        puts [format "cts: %s clocked by %s beside %s" [$sram getName] $name [$nearest getName]]
+    }
+    $iterm connect [dict get $sram_nets [$sram getName]]
+}
+
+# ---------------------------------------------------------------------------
+# Latencies
+# ---------------------------------------------------------------------------
+# Port budgets now count from the mean arrival at the registers
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $sdc_file
+
+# Sinks of clk alone: the pclk registers of the APB bridge have a tree of
+# their own
+proc core_latencies {} {
+    sta::worst_slack_cmd max
+    set latencies {}
+    foreach pin [clock_sinks] {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $times clk]} { lappend latencies [list [get_full_name $pin] [sink_latency $pin slow]] }
+    }
+    return $latencies
+}
+
+proc register_mean {} {
+    dict get [latency_summary [core_latencies]] mean
+}
+
+proc pin_latency {iterm} {
+    sta::worst_slack_cmd max
+    sink_latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow
+}
+
+# Arrival wanted at a partition's clock pin: the top's mean less the
+# partition's own insertion
+proc branch_target {iterm top_mean} {
+    set partition [[[$iterm getInst] getMaster] getName]
+    expr {$top_mean - [lindex [dict get $::insertion $partition] 0]}
+}
+
+# ---------------------------------------------------------------------------
+# Skew balance
+# ---------------------------------------------------------------------------
+# The builder balances the clock gates as one coarse group of macro sinks,
+# which left the gated registers spread over about 120 ps, and the ungated
+# tree ends late at the APB bridge and early at the far stations. Each
+# clock gate, and each leaf of the ungated tree, is therefore set so that
+# its registers lie in a window of 60 ps about the middle of the ungated
+# range. A gate is centred in it. An early group gets delay buffers on its
+# clock pin, and a late one first moves to an earlier net of the ungated
+# tree within 50 um.
+set delay_cell     BUFx4_ASAP7_75t_L
+set delay_step     25.0
+set balance_reach  50.0
+set balance_window 30.0
+set gate_tolerance 12.0
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# The first clock gate above a clock net, or "" when only buffers lie
+# between the net and a port
+proc gate_above {net} {
+    while {[set driver [driver_of $net]] ne ""} {
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return $driver }
+        if {![string match BUF* $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc slow_arrival {pin_name} {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+    if {![dict exists $times clk]} { return "" }
+    expr {[dict get $times clk slow] * 1e12}
+}
+
+# Registers by the pin that sets their clock: a gate's clock pin, or the
+# input of the ungated leaf buffer that drives them
+proc balance_groups {} {
+    sta::worst_slack_cmd max
+    set groups {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set latency [slow_arrival [$inst getName]/CLK]
+        if {$latency eq ""} continue
+        set net  [[$inst findITerm CLK] getNet]
+        set gate [gate_above $net]
+        if {$gate ne ""} {
+            dict lappend groups "[$gate getName]/CLK" $latency
+        } else {
+            dict lappend groups "[[driver_of $net] getName]/A" $latency
+        }
+    }
+    return $groups
+}
+
+proc group_range {latencies} {
+    list [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]
+}
+
+set groups [balance_groups]
+set ungated {}
+dict for {pin latencies} $groups {
+    if {![string match ICG* [[[$block findInst [file dirname $pin]] getMaster] getName]]} { lappend ungated {*}$latencies }
+}
+lassign [group_range $ungated] low high
+set balance_middle [expr {($low + $high) / 2.0}]
+puts [format "cts: ungated registers %.1f to %.1f ps, window %.1f +/- %.1f ps" $low $high $balance_middle $balance_window]
+
+# Ungated tree nets that a late group may move to, with their arrival
+set tree_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_buffer || [string match clkbuf_sram* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {[gate_above $net] ne "" || ![ungated_leaf $inst]} continue
+    set arrival [slow_arrival [$inst getName]/Y]
+    if {$arrival ne ""} { lappend tree_nets [list $net $arrival {*}[$inst getLocation]] }
+}
+
+# Shift of each group: a gate to the middle, a leaf only back into the window
+set moved  0
+set padded 0
+dict for {pin latencies} $groups {
+    set inst [$block findInst [file dirname $pin]]
+    lassign [group_range $latencies] low high
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set shift [expr {$balance_middle - ($low + $high) / 2.0}]
+        if {abs($shift) < $gate_tolerance} continue
+    } elseif {$high > $balance_middle + $balance_window} {
+        set shift [expr {$balance_middle + $balance_window - $high}]
+    } elseif {$low < $balance_middle - $balance_window} {
+        set shift [expr {min($balance_middle - $balance_window - $low, $balance_middle + $balance_window - $high)}]
+    } else {
+        continue
+    }
+
+    set clock  [slow_arrival $pin]
+    set wanted [expr {$clock + $shift}]
+    lassign [$inst getLocation] x y
+    if {$shift < 0} {
+        set best ""
+        foreach candidate $tree_nets {
+            lassign $candidate net arrival net_x net_y
+            set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+            if {$distance > $balance_reach || $arrival > $wanted || $net eq [[$inst findITerm [file tail $pin]] getNet]} continue
+            if {$best eq "" || $arrival > [lindex $best 1]} { set best $candidate }
+        }
+        if {$best eq ""} {
+            puts [format "cts: %s late by %.1f ps, no earlier net within reach" $pin [expr {-$shift}]]
+            continue
+        }
+        set iterm [$inst findITerm [file tail $pin]]
+        $iterm disconnect
+        $iterm connect [lindex $best 0]
+        set clock [lindex $best 1]
+        incr moved
+    }
+
+    set steps [expr {int(round(($wanted - $clock) / $delay_step))}]
+    for {set k 1} {$k <= $steps} {incr k} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27 * $k}]] \
+            -buffer_name clock_balance_delay
+        incr padded
+    }
+}
+estimate_parasitics -placement
+
+set all {}
+dict for {pin latencies} [balance_groups] { lappend all {*}$latencies }
+lassign [group_range $all] low high
+puts [format "cts: %d groups moved, %d delay buffers, registers %.1f to %.1f ps" $moved $padded $low $high]
+
+# ---------------------------------------------------------------------------
+# Partition branches
+# ---------------------------------------------------------------------------
+# Clock pins on one partition edge at one place share a trunk. The west
+# and east trunks run from the clock port along the south region to the
+# channel beside the tile pair and up the channel, the crossbar's straight
+# north to its south edge. A buffer stands every 75 um, and each pin gets
+# a buffer of its own 2 um outside it, where its delay is trimmed.
+set trunk_step 75.0
+set pin_clear  2.0
+lassign [pin_center $clock_port] port_x port_y
+set tap_y [expr {$port_y + 4.0}]
+
+set groups {}
+foreach iterm $partition_pins {
+    lassign [pin_center $iterm] x y
+    set box   [[$iterm getInst] getBBox]
+    set edges [list \
+        west  [expr {abs($x - [$box xMin] / double($dbu))}] \
+        east  [expr {abs($x - [$box xMax] / double($dbu))}] \
+        south [expr {abs($y - [$box yMin] / double($dbu))}] \
+        north [expr {abs($y - [$box yMax] / double($dbu))}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+    set along [expr {$edge in {west east} ? round($x) : round($y)}]
+    dict lappend groups "$edge $along" $iterm
+}
+
+set pin_buffers {}
+set branch 0
+dict for {key iterms} $groups {
+    lassign $key edge along
+    set points [lmap iterm $iterms { pin_center $iterm }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set end_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set end_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    switch $edge {
+        west  { set end_x [expr {$end_x - $pin_clear - 1.0}] }
+        east  { set end_x [expr {$end_x + $pin_clear + 1.0}] }
+        south { set end_y [expr {$end_y - $pin_clear - 1.0}] }
+        north { set end_y [expr {$end_y + $pin_clear + 1.0}] }
+    }
+
+    # Trunk buffers evenly along the path, across first and then up
+    set across [expr {$end_x - $port_x}]
+    set up     [expr {$end_y - $tap_y}]
+    set length [expr {abs($across) + abs($up)}]
+    set count  [expr {max(1, int(ceil($length / $trunk_step)))}]
+    set net $clock_net
+    for {set k 0} {$k < $count} {incr k} {
+        set distance [expr {$length * $k / $count}]
+        if {$distance <= abs($across)} {
+            set x [expr {$port_x + ($across < 0 ? -$distance : $distance)}]
+            set y $tap_y
+        } else {
+            set x $end_x
+            set y [expr {$tap_y + ($up < 0 ? -1 : 1) * ($distance - abs($across))}]
+        }
+        set net [clock_buffer_at $clock_buffer clock_trunk_${branch}_$k $x $y $net]
+    }
+
+    foreach iterm $iterms {
+        lassign [pin_center $iterm] x y
+        switch $edge {
+            west  { set x [expr {$x - $pin_clear}] }
+            east  { set x [expr {$x + $pin_clear}] }
+            south { set y [expr {$y - $pin_clear}] }
+            north { set y [expr {$y + $pin_clear}] }
+        }
+        set name clock_[[$iterm getInst] getName]
+        $iterm connect [clock_buffer_at $clock_buffer $name $x $y $net]
+        dict set pin_buffers [[$iterm getInst] getName] [list $name $x $y $edge]
+    }
+    puts [format "cts: trunk %d, %d buffers over %.1f um to %s" $branch $count $length \
+        [join [lmap iterm $iterms { [$iterm getInst] getName }] ", "]]
+    incr branch
+}
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Branch delay
+# ---------------------------------------------------------------------------
+# A branch that lands late even without trimming holds the whole register
+# tree back by delay buffers at its root. Every branch is then trimmed up
+# to its target at its pin buffer.
+set trim_tolerance 12.0
+
+set steps 0
+while {$steps < 20} {
+    set top_mean [register_mean]
+    set late 0.0
+    foreach iterm $partition_pins {
+        set late [expr {max($late, [pin_latency $iterm] - [branch_target $iterm $top_mean])}]
+    }
+    if {$late <= $trim_tolerance} break
+    incr steps
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $register_roots] \
+        -location [list [expr {$port_x + 1.0 * $steps}] [expr {$port_y + 2.0}]] \
+        -buffer_name clock_register_delay_$steps
+    estimate_parasitics -placement
+    puts [format "cts: register delay step %d, latest branch %.1f ps over its target" $steps $late]
+}
+set register_steps $steps
+
+# Trim buffers step away from the partition's edge. Whole steps stop short
+# of the target, and the last one takes whichever size lands nearest: a
+# step adds 13 ps (BUFx6f) to 25 ps (BUFx4) at SS.
+set outward      {west {-1 0} east {1 0} south {0 -1} north {0 1}}
+set trim_masters {BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set least_step   13.0
+foreach iterm $partition_pins {
+    set instance [[$iterm getInst] getName]
+    lassign [dict get $pin_buffers $instance] name x y edge
+    lassign [dict get $outward $edge] step_x step_y
+    set target [branch_target $iterm $top_mean]
+    set steps 0
+    while {$steps < 20} {
+        set gap [expr {$target - [pin_latency $iterm]}]
+        if {$gap < $least_step / 2} break
+        incr steps
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] \
+            -location [list [expr {$x + $step_x * $steps}] [expr {$y + $step_y * $steps}]] \
+            -buffer_name ${name}_delay_$steps
+        estimate_parasitics -placement
+        if {$gap > $delay_step} continue
+
+        set buffer [driver_of [[[$block findInst $name] findITerm A] getNet]]
+        set best   ""
+        foreach master $trim_masters {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set error [expr {abs([pin_latency $iterm] - $target)}]
+            if {$best eq "" || $error < [lindex $best 1]} { set best [list $master $error] }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        estimate_parasitics -placement
+        break
+    }
+    puts [format "cts: %s pin at %.1f ps, target %.1f ps, %d delay steps" $instance \
+        [pin_latency $iterm] $target $steps]
+}
+
+# ---------------------------------------------------------------------------
+# Common delay
+# ---------------------------------------------------------------------------
+# The slice's latency target for the chip's tree is 480 ps. Delay that the
+# port adds ahead of every branch is common to all sinks, so it costs no
+# skew and no hold margin.
+set latency_target 480.0
+set mean [register_mean]
+set step 20.0
+set steps 0
+while {$mean < $latency_target - $step / 2 && $steps < 20} {
+    incr steps
+    insert_buffer -buffer_cell $clock_buffer -net [$clock_net getName] \
+        -location [list [expr {$port_x - 1.5 * $steps}] [expr {$port_y + 1.0}]] \
+        -buffer_name clock_common_delay_$steps
+    estimate_parasitics -placement
+    set step [expr {[register_mean] - $mean}]
+    set mean [expr {$mean + $step}]
+}
+puts [format "cts: %d common delay steps, register mean %.1f ps" $steps $mean]
+set common_steps $steps
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, except the evaluator
+# ports, which run straight to a tile pin 2.3 um inside the die edge. The
+# tile buffers them itself, and their 960 buffers filled that strip and
+# sent most of the global route's overflow across the tiles. The top's
+# store holds paths beyond one period, so setup gets two bounded passes on
+# the worst path: on the built tree the last-gasp moves ran for over ten
+# minutes on one store path without improving it.
+set partition_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    set inside 1
+    foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] getName] ni $partitions} { set inside 0 }
+    }
+    if {$inside} { lappend partition_nets [$net getName] }
+}
+puts "cts: [llength $partition_nets] ports run straight to a partition pin"
+
+free_scan_enable
+set_dont_touch [get_nets $partition_nets]
+buffer_ports -inputs -outputs
+unset_dont_touch [get_nets $partition_nets]
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 0 -max_passes 2 -max_iterations 20 -skip_last_gasp
+
+# Hold binds at FF on the crossings between the partitions and the top's
+# stations, whose clocks part at the port.
+repair_timing -hold -hold_margin 6 -max_buffer_percent 25
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+# The flat window adds each partition's own insertion to its pin's arrival
+estimate_parasitics -placement
+set latencies [core_latencies]
+set flops     [latency_summary [lmap item $latencies { expr {[string match */CLK [lindex $item 0]] ? $item : [continue]} }]]
+set all       [latency_summary $latencies]
+set low       [dict get $all min]
+set high      [dict get $all max]
+
+set channel [open $reports/4_cts_clock.txt w]
+puts $channel [format "%-34s %8s %8s %8s %8s %8s" "sinks at SS (ps)" count mean min max skew]
+puts $channel [format "%-34s %8d %8.1f %8.1f %8.1f %8.1f" "top flops" [dict get $flops sinks] \
+    [dict get $flops mean] [dict get $flops min] [dict get $flops max] [dict get $flops skew]]
+puts $channel [format "%-34s %8d %8.1f %8.1f %8.1f %8.1f" "top flops and SRAMs" [dict get $all sinks] \
+    [dict get $all mean] $low $high [dict get $all skew]]
+foreach item $latencies {
+    lassign $item pin latency
+    if {![string match */CLK $pin]} { puts $channel [format "%-34s %8d %8.1f" $pin 1 $latency] }
+}
+puts $channel ""
+puts $channel [format "%-34s %8s %8s %8s %8s %8s" "partition clock pins (ps)" pin inside "flat mean" "flat min" "flat max"]
+foreach iterm $partition_pins {
+    set partition [[[$iterm getInst] getMaster] getName]
+    lassign [dict get $insertion $partition] mean inside_low inside_high
+    set arrival [pin_latency $iterm]
+    set low  [expr {min($low, $arrival + $inside_low)}]
+    set high [expr {max($high, $arrival + $inside_high)}]
+    puts $channel [format "%-34s %8.1f %8.1f %8.1f %8.1f %8.1f" [[$iterm getInst] getName]/clk $arrival $mean \
+        [expr {$arrival + $mean}] [expr {$arrival + $inside_low}] [expr {$arrival + $inside_high}]]
+}
+puts $channel ""
+puts $channel [format "%-34s %8.1f %8.1f   skew %.1f ps" "flat window" $low $high [expr {$high - $low}]]
+puts $channel [format "%-34s %8d %8d" "register and common delay steps" $register_steps $common_steps]
+close $channel
+write_cell_mix $reports/4_cts_cells.txt
+
+write_stage 4_cts

@@ -1,0 +1,132 @@
+# ============================================================================
+# evf_top.route.tcl
+# Slice global route, repair and detailed route
+# ============================================================================
+
+source flow/session.tcl
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+load_corners $build_dir/4_cts.odb
+foreach partition $partitions {
+    foreach corner {slow fast} {
+        read_liberty -corner $corner $partition_root/$partition/views/${partition}_$corner.lib
+    }
+}
+estimate_parasitics -placement
+read_sdc $sdc_file
+set reports $build_dir/reports
+
+# ---------------------------------------------------------------------------
+# Layers
+# ---------------------------------------------------------------------------
+# Signals on M2 to M7, the clock on M4 to M7 as its wires were estimated.
+# Over the partitions only M7 and the M6 bands that their abstracts leave
+# open are free. The top keeps an even 0.25 of each layer back: with M2 and
+# M3 held back to 0.50 and 0.40 its global route did not converge in an
+# hour, and at 0.25 the denser placement routed clean in about ten minutes.
+route_layers
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Overflow is read from the router's own summary. The stage stops there
+# when any remains, and keeps the database for study.
+proc routed_overflow {script} {
+    utl::redirectStringBegin
+    set failed [catch {uplevel 1 $script} message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {$failed} { error $message }
+    set overflow 0
+    foreach line [split $output "\n"] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> most_horizontal most_vertical total]} {
+            set overflow $total
+        }
+    }
+    return $overflow
+}
+
+set overflow [routed_overflow {
+    global_route -congestion_iterations 50 -allow_congestion -verbose \
+        -congestion_report_file $reports/5_route_congestion.rpt
+}]
+puts "route: global route overflow $overflow"
+
+# ---------------------------------------------------------------------------
+# Repair on the global routes
+# ---------------------------------------------------------------------------
+# The top's crossings into the partitions start and end on clocks that part
+# at the port, so their hold binds at FF. Setup gets the same bounded
+# passes as after the tree.
+free_scan_enable
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 0 -max_passes 2 -max_iterations 20 -skip_last_gasp
+repair_timing -hold -hold_margin 5 -max_buffer_percent 25
+
+global_route -start_incremental
+detailed_placement
+set overflow [routed_overflow {
+    global_route -end_incremental -verbose -congestion_report_file $reports/5_route_congestion.rpt
+}]
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+set channel [open $reports/5_route_global.txt w]
+puts $channel "overflow $overflow"
+close $channel
+tee -file $reports/5_route_global.txt -append {report_worst_slack -max}
+tee -file $reports/5_route_global.txt -append {report_worst_slack -min}
+tee -file $reports/5_route_global.txt -append {report_tns -max}
+tee -file $reports/5_route_global.txt -append {report_tns -min}
+report_checks -path_delay max -format summary -group_path_count 20 >> $reports/5_route_global.txt
+report_checks -path_delay min -format summary -group_path_count 20 >> $reports/5_route_global.txt
+
+if {$overflow > 0} {
+    write_db $build_dir/5_route_global.odb
+    error "route: $overflow overflow after global route, see $reports/5_route_congestion.rpt"
+}
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+detailed_route \
+    -output_drc      $reports/5_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1
+
+set violations 0
+if {[file exists $reports/5_route_drc.rpt]} {
+    set drc [open $reports/5_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+}
+puts "route: $violations violations after detailed route"
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+# The kit's technology LEF states no antenna rules and it has no diode
+# cell, so the check stands alone and a finding fails the stage.
+set antenna_nets [check_antennas -report_file $reports/5_route_antenna.txt]
+
+set channel [open $reports/5_route_drc.txt w]
+puts $channel [format "%-30s %d" "router violations" $violations]
+puts $channel [format "%-30s %d" "nets breaking antenna rules" $antenna_nets]
+puts $channel [format "%-30s %d" "global route overflow" $overflow]
+close $channel
+if {$antenna_nets > 0} { error "route: $antenna_nets nets break antenna rules" }
+
+# ---------------------------------------------------------------------------
+# Parasitics and reports
+# ---------------------------------------------------------------------------
+write_stage 5_route
+extract_corners $build_dir/5_route.spef
+write_cell_mix $reports/5_route_cells.txt
