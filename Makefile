@@ -63,8 +63,13 @@ route-%:
 final-%:
 	$(FLOW) LEVEL=$* final
 
+# Hand-off views: abstract and timing model per corner from the flow, with
+# the final GDS, netlist, extracted parasitics and constraints beside them
 views-%:
 	$(FLOW) LEVEL=$* views
+	cp build/$*/6_final.gds build/$*/6_final.v build/$*/6_final.spef constraints/$*.sdc build/$*/views/
+
+views: $(addprefix views-,$(LEVELS))
 
 check-floorplan-%:
 	$(FLOW) LEVEL=$* check
@@ -87,7 +92,7 @@ signoff-%: final-%
 	$(SIGNOFF) signoff/$*.toml --out build/signoff/$*
 
 # Every level to GDS, each signed off, then the project's own checks
-signoff: signoff-evf_tile signoff-evf_xbar views-evf_tile views-evf_xbar signoff-evf_top xcheck
+signoff: signoff-evf_tile signoff-evf_xbar views-evf_tile views-evf_xbar signoff-evf_top xcheck own-checks
 
 # ----------------------------------------------------------------------------
 # Own checks of the final results

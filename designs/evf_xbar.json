@@ -67,7 +67,11 @@
   },
   "spec": "doc/plan.rst",
   "model": "tb/evf_ref_pkg.sv",
-  "macros": [],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",

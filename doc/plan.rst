@@ -44,12 +44,11 @@ Tile partition    ``evf_tile``  ``u_tile0`` to  20,000   14,950       8
                                 ``u_tile3``
 Crossbar          ``evf_xbar``  ``u_xbar``      19,000   20,470       0
 partition
-Top, own logic    ``evf_top``                   13,000   about        2
-                                                         37,000
+Top, own logic    ``evf_top``                   13,000   38,445       2
 ================  ============  ==============  =======  ===========  ======
 
 The plan gives 4 x 20,000 + 19,000 + 13,000 = 112,000 cells, of which 52,000
-are unique, and 4 x 8 + 2 = 34 SRAM macros. The top's own logic is 2.8 times
+are unique, and 4 x 8 + 2 = 34 SRAM macros. The top's own logic is 3.0 times
 its plan, mainly because of the overflow store (section 6.3), and the
 floorplan of section 12 is sized from the measured areas. Evaluator k is
 served by tile k/2, lane k%2, and enters crossbar port k. Crossbar port 8 is
@@ -1121,3 +1120,26 @@ each run ends within five minutes. They leave out the following.
 The decisions that the models required are stated where they apply: the
 credit rules of the wheel (section 3.1), the epoch and safe-time rules
 (section 5) and the link's reset rules (section 7).
+
+16. RTL freeze
+==============
+
+The RTL is frozen at commit 2e28abb, once every level had been placed at
+889 ps, the top had been taken through its clock tree and global route, and
+line and branch coverage reached 90% at every level. A later change to the
+RTL needs a reason from a timing or sign-off report, a review finding or a
+failing test, which its commit message names.
+
+The following table gives the measured size of each level at the freeze.
+Logic cell area counts standard cells without taps, fill and macros, after
+routing for the partitions (run 7) and after the clock tree for the top
+(run 10).
+
+==========  ===========  ============  ===============  ==================
+Level       Synthesized  Cells after   Logic cell area  Coverage, lines /
+            cells        the flow      (um2)            branches (%)
+==========  ===========  ============  ===============  ==================
+evf_tile    14,950       18,975        2,745.7          100 / 100
+evf_xbar    20,470       26,524        4,084.7          100 / 100
+evf_top     38,445       43,914        6,371.5          99.3 / 97.7
+==========  ===========  ============  ===============  ==================
