@@ -178,3 +178,34 @@ were not reached, so the new grid's drop has not been measured by sign-off and t
 fast view's clock-to-output was not checked. The crossbar's ECO was run only
 up to legalization, in a scratch folder, and its final stage, views and
 sign-off were not run. Neither partition has a row in ``runs/signoff.csv``.
+
+Crossbar sign-off without the ECO (run 7c)
+------------------------------------------
+
+The crossbar's routed database was taken through the final stage without
+its ECO, with views written one corner per session, and run through the
+full sign-off command. DRC, LVS, routing, IR drop, clocks, constraints,
+exceptions, crossings, equivalence, power, coverage and bench pass. It
+fails on these:
+
+.. code-block:: text
+
+   FAIL  slack        23 of 30 items passed
+         fail setup/func/SS: -0.004967 ns, u_switch/grant_q[14] to g_queue[1].u_queue/in_ready; 1 of 10614 endpoints
+         fail hold/func/FF: -0.009319 ns, in_data[71] to g_queue[1].u_queue/entry_data[199]; 174 of 10614 endpoints
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 28 pins over; worst output1995/A 0.4577 ns (at most 0.32)
+   FAIL  gatesim      10 of 20 items passed
+         fail final/test=workload: fails from seed2: evf_wheel.sv:702: Assertion failed in evf_tb.dut.u_tile0.u_lane0.u_wheel
+
+Its design check also failed, because the configuration named the bench's
+memory models while the design file listed none; the design file now lists
+them. The gate simulation passes the synthesis netlist at every start state
+and the final netlist at seeds 1 and 3 and with all ones. At seed 2 the
+assertion fires 4 ns into every test. The tile's reset pipeline (two flops)
+can start as 1 and then 0, which gives the lane one reset cycle, arming its
+checks, and then one cycle out of reset with a random state before the
+reset arrives. This was reasoned from the RTL and the log and not proved.
+The slack and slew misses are what the ECO stage repairs, which was not run
+on the crossbar.
+

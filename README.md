@@ -19,11 +19,13 @@ integration notes in doc/integration.rst.
 
 ## Status
 
-The slice is not signed off. The tile has been taken to GDS and run through
-the full sign-off command, which passed 24 of its checks (DRC, LVS, gate
-simulation and equivalence among them) and misses hold by 3.3 ps, two scan
-port buffers and IR drop. The crossbar has its clock tree; the top is placed
-only. Figures below are from commit b9131ec and the runs named in
+The slice is not signed off. The RTL is frozen (specification, section 16).
+Every level has been placed at 889 ps, and the top's clock tree meets its
+window. The crossbar has been routed to GDS and run through the full
+sign-off command, which it fails on slack, port slew and the gate simulation
+of one random start state. The tile has been routed again with a denser grid
+and is in its ECO stage. The top has a clock tree and a clean global route,
+but no detailed route. Figures below are from the commits and runs named in
 runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
 `make picture` (scripts/layout_picture.py).
 
@@ -31,50 +33,61 @@ runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
 |---|---|
 | Specification, interface, review table, integration notes | Written; updated to the design as built |
 | Protocol models (`make model`) | Pass: 11.4 million and 138,130 states; all seven planted faults rejected |
-| RTL of every level, at full size | Complete; QDEPTH 4 |
+| RTL of every level, at full size | Frozen at commit 2e28abb; QDEPTH 4 |
 | Bench: ten runs in sign-off's bench check | Pass |
-| Mutants (sign-off) | Pass: 26 of 30 (bar 85%) and 18 of 20 in control logic; six survivors (Open items) |
-| Coverage (sign-off) | 100% of lines and branches at the tile level, 99.8% and 98.9% at the top |
+| Mutants (sign-off) | Pass: 27 of 30 (bar 85%) and 18 of 20 in control logic; five survivors analysed (Open items) |
+| Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
-| Tile and crossbar placed at 889 ps | Pass at SS, at their utilization targets |
-| Top placed at 889 ps | WNS -14.9 ps, within the 45 ps allowed at placement; ten endpoints in the free-map quarters and two spill input queues (run 6c) |
-| Tile clock tree, routing, GDS, sign-off | Done; sign-off FAIL on hold (-3.3 ps), two port buffers, IR drop and record (run 5a) |
-| Crossbar clock tree and routing | Tree done; global route clean; hold buffers projected over 8% (run 5b) |
-| Top clock tree, routing, GDS; flat timing; scan flush | Not started |
+| Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); run on the tile, not yet on the whole slice |
+| Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.3 ps (runs 7, 10) |
+| Tile to GDS and sign-off | Routed with 0 violations; ECO, GDS and sign-off of the new layout in progress (runs 5a, 7a) |
+| Crossbar to GDS and sign-off | GDS; sign-off FAIL on slack, electrical, gate simulation (run 7c) |
+| Top clock tree, routing, GDS, sign-off | Tree and global route done (run 10); detailed route, GDS and sign-off not run |
 
 ### Open items
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top places at -14.9 ps (run 6c, commit 2e28abb), inside the 45 ps
-  that placement may miss by, but has no clock tree or routing yet. Its
-  north region cannot hold the whole store: 2,600 to 4,300 store cells land
-  in the channels in every placement, and five restructured stores placed
-  worse (runs 9a to 9e). A positive margin needs the store's cells held
-  together, by a larger north region, a region of their own or a smaller
-  store.
-- The tile misses hold by 3.3 ps at FF on four input ports (a hold repair on
-  extracted wires after routing is not yet in the flow), lacks port buffers on
-  `scan_out[2]` and `scan_out[3]` (fixed in the clock-tree stage, not yet run
-  to GDS), and misses IR drop with 1.41% against its 1.0% share. Sign-off
-  computes that drop at 49.7 mW of macro power, the kit models' own 37.3 mW
-  plus the specification's 12.4 mW, which the locked limits add per instance.
-- The crossbar's hold repair needs about 9% of its area in buffers, because
-  each input bit fans out to four clock-gated queue entries with a minimum
-  input delay of 0.
-- Mutant survivors without a killing test, from the mutants check on the
-  current store (the draw changed with it; both checks passed their bars):
-  the APB SLICE read-case match stuck at 1 (it changes `apb_prdata` only at
-  the end of write transfers, which the interface leaves undefined); tile 1
-  lane 1's FIFO busy term (another busy report covers the same state in the
-  same snapshot in every case reasoned or simulated; not proved); a store
-  phase-F credit bit inverted in its any-credit test (`evf_store.sv:754`); a
-  wheel's slot-clear compare bit (`evf_wheel.sv:332`); a free-map quarter's
-  candidate replacement forced on (`evf_store_quarter.sv:63`); and the store's
-  output-free term of its walk (`evf_store.sv:805`). The last four are not yet
-  analysed.
-- The top's own logic is about 37,000 cells against the planned 13,000; the
-  store alone is 23,441. The size check's bar of 1.5 times the locked 26,000
+- The top has no detailed route. After its clean global route, the route
+  stage's repair on global-route parasitics did not finish its first
+  iteration in 35 minutes (run 10). Its sign-off, the flat timing and the
+  scan flush of the final slice wait for it.
+- The crossbar's routed database misses setup by 5.0 ps (one endpoint) and
+  hold by 9.3 ps at FF (174 endpoints), and 28 pins exceed the slew limit at
+  SS, most at output port buffers (run 7c). The ECO stage repairs them in a
+  scratch run (5.68% hold buffers) but needs about two hours of rerouting,
+  which was not run.
+- Gate simulation of the crossbar's final netlist fails at one of three
+  random start states (seed 2) on a wheel assertion 4 ns into the run. The
+  tile's two-flop reset pipeline can start as 1 then 0, which gives the
+  lanes one cycle of reset, arming every assertion, followed by one cycle out
+  of reset with a random state. This was reasoned from the RTL and the log,
+  not proved. Arming the checks only after two reset cycles would remove it,
+  and is an RTL change that this failing test justifies.
+- The tile's sign-off of run 5a failed on hold (-3.3 ps), two port buffers,
+  IR drop (1.41%) and record. The flow now buffers every port, repairs hold
+  on extracted wires in an ECO stage, and gives the tile M5 straps at
+  2.7 um, whose grid solves to 0.60% and 0.52% on run 5a's layout (run 7,
+  the flow's own solver). Sign-off has not yet been run on the new layout.
+  Sign-off counts 49.7 mW of SRAM power in the tile, the kit models' own
+  37.3 mW plus the specification's 12.4 mW, which the locked limits add per
+  instance.
+- Mutant survivors (27 of 30 killed): the APB SLICE read-case match stuck at
+  1 changes `apb_prdata` only when a table-load write completes, which the
+  interface leaves undefined; tile 1 lane 1's FIFO busy term is covered in the
+  same snapshot by another report in every case reasoned from the RTL (not
+  proved); the store's far-credit bit (`evf_store.sv:754`), a free-map
+  quarter's take forced on (`evf_store_quarter.sv:63`) and the walk's
+  output-free term (`evf_store.sv:805`) only change timing. The last three
+  were applied by hand to every instance and all ten bench runs passed, the
+  first two with identical traces.
+- Flat timing reads one SPEF joined from every level's
+  (scripts/spef_flatten.py), because in this OpenSTA each `read_spef -path`
+  replaced the previous one in a test case.
+- The top's stage timing report stops on the clock line, because the shared
+  latency procedure finds no clk arrival at the pclk flops.
+- The top's own logic is 38,445 cells against the planned 13,000; the store
+  alone is about 23,000. The size check's bar of 1.5 times the locked 26,000
   is met.
 - The protocol models start the lanes after reset with a far phase for time 0,
   while the RTL starts them in the back phase with no marker owed.
@@ -87,34 +100,38 @@ latest measurement and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 889 ps, tile | WNS >= 0 | +63.8 ps (sign-off, extracted) | run 5a |
-| Hold at FF, tile | >= 0 | -3.3 ps (sign-off, 4 endpoints) | run 5a |
-| Setup at SS, 889 ps, crossbar | WNS >= 0 | +0.75 ps (global-route estimate) | run 5b |
-| Setup at SS, 889 ps, top | WNS >= 0 | -14.9 ps (placement estimate) | run 6c |
+| Setup at SS, 889 ps, tile | WNS >= 0 | +63.8 ps (sign-off, run 5a layout); -371.7 ps routed before the ECO, +13.5 ps after its repair (estimate) | runs 5a, 7a |
+| Hold at FF, tile | >= 0 | -3.3 ps (sign-off, run 5a layout); -2.5 ps routed before the ECO | runs 5a, 7a |
+| Setup at SS, 889 ps, crossbar | WNS >= 0 | -5.0 ps (sign-off, 1 endpoint) | run 7c |
+| Hold at FF, crossbar | >= 0 | -9.3 ps (sign-off, 174 endpoints) | run 7c |
+| Setup at SS, 889 ps, top | WNS >= 0 | +3.3 ps (clock-tree estimate) | run 10 |
+| Hold at FF, top | >= 0 | +5.1 ps (clock-tree estimate) | run 10 |
 | First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency |
 | New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency |
 | Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
 | Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate |
-| Clock insertion, partition (plan 300 +/- 40 ps) | flat <= 595 ps | tile 279.7 ps mean at SS; crossbar 297.2 ps (estimate) | runs 5a, 5b |
-| Skew inside a partition / flat | <= 80 / 100 ps | tile 42.9 ps; crossbar 22.2 ps; flat not run | runs 5a, 5b |
-| Hold buffers, share of cell area | < 8% per level | tile 6.17%; crossbar about 9% projected | runs 5a, 5b |
-| SLVT share of cells | <= 28% | tile 0.3%, crossbar 0.1%, top 3.1% | runs 5a, 3b, 3c |
-| Static IR drop | <= 1.0% partition, 2.0% top | tile 1.41% VDD, 1.27% VSS | run 5a |
+| Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 454.9 to 512.9 ps (estimate, partitions' own insertion added) | run 10 |
+| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 58.0; tile 62.7 routed, crossbar 45.4 routed; 49.0 | runs 10, 7a, 7b |
+| Hold buffers, share of cell area | < 8% per level | tile 3.60%, crossbar 4.68% (routed); top 2.81% (tree) | runs 7a, 7b, 10 |
+| SLVT share of cells | <= 28% | tile 0.5%, crossbar 0.2% (routed), top 1.3% (tree) | runs 7a, 7b, 10 |
+| Static IR drop | <= 1.0% partition, 2.0% top | crossbar passes (sign-off); tile 0.60% VDD, 0.52% VSS (flow's solver on run 5a's layout with the new grid) | runs 7c, 7 |
 | Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed | runs 3a, 3b |
 | Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
 | Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
-| Cells after synthesis: tile, crossbar, top's own | plan 20,000, 19,000, 13,000 | 14,950, 20,470, about 37,000 | sign-off run 5a, runs 3b, 6c |
+| Cells after synthesis: tile, crossbar, top's own | plan 20,000, 19,000, 13,000 | 14,950, 20,470, 38,445 | sign-off run 5a, runs 3b, 10 |
 
-The bench figures are from sign-off's bench check on commit b9131ec's RTL
-(the same in the tile's sign-off run); placement and global-route figures are
+The bench, mutant and coverage figures are from sign-off's checks on commit
+487e1e9's RTL and bench; placement, clock-tree and global-route figures are
 the flow's estimates, not sign-off results.
 
 ## Building and testing
 
 The test command is `make ci` (also run by `.ci/run`). It runs the sign-off
-command's lock, design, bench and mutant checks, the four-state reset check,
-the tile partition through global placement with the floorplan check, the
-synthesis of the crossbar and the top, and `signoff run --early` at every level.
+command's lock, design, bench, mutant and coverage checks at every level, the
+four-state reset check, the project's own checks on their good and bad test
+cases, the tile partition through global placement with the floorplan check,
+the synthesis of the crossbar and the top, and `signoff run --early` at every
+level.
 
 | Target | What it does |
 |---|---|
@@ -127,7 +144,10 @@ synthesis of the crossbar and the top, and `signoff run --early` at every level.
 | `make views-evf_tile` | Abstract and timing views of a placed partition |
 | `make check-floorplan-evf_tile` | Holds a placed level to the floorplan and scan targets |
 | `make final-evf_tile` | Clock tree, routing, fill and GDS of one level |
-| `make signoff` | Every level to GDS and through the sign-off command, then the own checks (not yet run through for the crossbar and the top) |
+| `make signoff` | Every level to GDS and through the sign-off command, then the own checks (not yet run through for the top) |
+| `make views` | Hand-off views of every level: LEF, Liberty per corner, GDS, netlist, SPEF and SDC |
+| `make own-checks` | Flat timing and clock report, scan flush and physical checks on the signed-off results |
+| `make test-checks` | The own checks on their good and bad test cases |
 
 Tools: the `signoff` command, Yosys with read_slang, OpenROAD, OpenSTA,
 Verilator, Icarus Verilog, KLayout and the ASAP7 platform under `$FLOW_HOME`,
@@ -142,12 +162,12 @@ when the content of its inputs changes.
 | rtl/common | Field package, SRAM, clock-gate and synchronizer wrappers, station |
 | rtl/tile, rtl/xbar, rtl/top | The three levels |
 | tb | Top-level bench, reference model, macro simulation models |
-| tests | Four-state check bench; test inputs written by the project (tests/cases) |
+| tests | Four-state check bench, scan flush bench, the own checks' test runner and their test inputs (tests/cases) |
 | model | Murphi models of the message protocols and the wheel pipeline |
 | constraints | SDC per level, both modes |
 | flow | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | signoff | Locked limits and the sign-off configuration of each level |
 | designs | design.json of each level |
-| scripts | CI steps, floorplan check, four-state check, layout picture |
+| scripts | CI steps, floorplan and physical checks, flat timing, scan flush, four-state check, layout picture |
 | runs | Run table and run records |
 | doc | Specification, interface, design review, integration notes |
