@@ -1128,7 +1128,11 @@ The RTL is frozen at commit 2e28abb, once every level had been placed at
 889 ps, the top had been taken through its clock tree and global route, and
 line and branch coverage reached 90% at every level. A later change to the
 RTL needs a reason from a timing or sign-off report, a review finding or a
-failing test, which its commit message names.
+failing test, which its commit message names. One such change followed:
+the assertions arm only after 16 reset cycles in a row, because a failing
+gate simulation (run 7c) showed them armed during the one-cycle release that
+a randomly started reset pipeline gives. Synthesis drops the arming
+registers, but the tile's mapping moved from 14,969 to 14,996 cells.
 
 The following table gives the measured size of each level at the freeze.
 Logic cell area counts standard cells without taps, fill and macros, after

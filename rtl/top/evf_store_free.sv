@@ -15,13 +15,21 @@ module evf_store_free (
   output logic            full
 );
 
-  // Gate-level runs start from random state before the reset has acted, so
-  // the assertions wait for a pattern that only the reset writes.
+  // Gate-level runs start from random state before the reset has acted, and
+  // a reset pipeline that starts as 1 then 0 gives one cycle of reset and
+  // then one out of it. The assertions therefore arm only after 16 reset
+  // cycles in a row, with a pattern that only the reset writes.
+  logic [15:0] check_run;
   logic [15:0] check_armed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check_armed <= evf_pkg::CHECK_ARMED;
+      check_run <= {check_run[14:0], 1'b1};
+      if (&check_run) begin
+        check_armed <= evf_pkg::CHECK_ARMED;
+      end
+    end else begin
+      check_run <= '0;
     end
   end
 

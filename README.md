@@ -22,8 +22,8 @@ integration notes in doc/integration.rst.
 The slice is not signed off. The RTL is frozen (specification, section 16).
 Every level has been placed at 889 ps, and the top's clock tree meets its
 window. The crossbar has been routed to GDS and run through the full
-sign-off command, which it fails on slack, port slew and the gate simulation
-of one random start state. The tile has been routed again with a denser grid
+sign-off command, which it fails on slack and port slew; its gate simulation
+failed at one random start state until the assertions' arming was fixed. The tile has been routed again with a denser grid
 and is in its ECO stage. The top has a clock tree and a clean global route,
 but no detailed route. Figures below are from the commits and runs named in
 runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
@@ -33,7 +33,7 @@ runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
 |---|---|
 | Specification, interface, review table, integration notes | Written; updated to the design as built |
 | Protocol models (`make model`) | Pass: 11.4 million and 138,130 states; all seven planted faults rejected |
-| RTL of every level, at full size | Frozen at commit 2e28abb; QDEPTH 4 |
+| RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for; QDEPTH 4 |
 | Bench: ten runs in sign-off's bench check | Pass |
 | Mutants (sign-off) | Pass: 27 of 30 (bar 85%) and 18 of 20 in control logic; five survivors analysed (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
@@ -41,7 +41,7 @@ runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
 | Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); run on the tile, not yet on the whole slice |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.3 ps (runs 7, 10) |
 | Tile to GDS and sign-off | Routed with 0 violations; ECO, GDS and sign-off of the new layout in progress (runs 5a, 7a) |
-| Crossbar to GDS and sign-off | GDS; sign-off FAIL on slack, electrical, gate simulation (run 7c) |
+| Crossbar to GDS and sign-off | GDS; sign-off FAIL on slack and electrical (run 7c); gate simulation passes since the arming fix |
 | Top clock tree, routing, GDS, sign-off | Tree and global route done (run 10); detailed route, GDS and sign-off not run |
 
 ### Open items
@@ -57,13 +57,15 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   SS, most at output port buffers (run 7c). The ECO stage repairs them in a
   scratch run (5.68% hold buffers) but needs about two hours of rerouting,
   which was not run.
-- Gate simulation of the crossbar's final netlist fails at one of three
-  random start states (seed 2) on a wheel assertion 4 ns into the run. The
-  tile's two-flop reset pipeline can start as 1 then 0, which gives the
-  lanes one cycle of reset, arming every assertion, followed by one cycle out
-  of reset with a random state. This was reasoned from the RTL and the log,
-  not proved. Arming the checks only after two reset cycles would remove it,
-  and is an RTL change that this failing test justifies.
+- Gate simulation of the crossbar's final netlist failed at one of three
+  random start states (run 7c): the tile's two-flop reset pipeline can start
+  as 1 then 0, which armed the lanes' assertions in one reset cycle and then
+  checked a random state for one cycle out of reset. The assertions now arm
+  only after 16 reset cycles in a row; sign-off's gate simulation of the same
+  netlist then passes all 20 runs. Synthesis drops the arming registers,
+  but the tile's synthesized netlist still moved from 14,969 to 14,996 cells
+  in the mapping, so the tile's layout of run 7 was built from the earlier,
+  functionally equal netlist. The crossbar's RTL has no such registers.
 - The tile's sign-off of run 5a failed on hold (-3.3 ps), two port buffers,
   IR drop (1.41%) and record. The flow now buffers every port, repairs hold
   on extracted wires in an ECO stage, and gives the tile M5 straps at
@@ -76,9 +78,9 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   1 changes `apb_prdata` only when a table-load write completes, which the
   interface leaves undefined; tile 1 lane 1's FIFO busy term is covered in the
   same snapshot by another report in every case reasoned from the RTL (not
-  proved); the store's far-credit bit (`evf_store.sv:754`), a free-map
-  quarter's take forced on (`evf_store_quarter.sv:63`) and the walk's
-  output-free term (`evf_store.sv:805`) only change timing. The last three
+  proved); the store's far-credit bit (`evf_store.sv:762`), a free-map
+  quarter's take forced on (`evf_store_quarter.sv:71`) and the walk's
+  output-free term (`evf_store.sv:813`) only change timing. The last three
   were applied by hand to every instance and all ten bench runs passed, the
   first two with identical traces.
 - Flat timing reads one SPEF joined from every level's
