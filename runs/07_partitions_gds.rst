@@ -184,9 +184,14 @@ Crossbar sign-off without the ECO (run 7c)
 
 The crossbar's routed database was taken through the final stage without
 its ECO, with views written one corner per session, and run through the
-full sign-off command. DRC, LVS, routing, IR drop, clocks, constraints,
-exceptions, crossings, equivalence, power, coverage and bench pass. It
-fails on these:
+full sign-off command, which ended with:
+
+.. code-block:: text
+
+   SIGNOFF FAIL evf_xbar (not signed off): 22 passed; failed: design, gatesim, slack, electrical, record
+
+DRC, LVS, routing, IR drop, clocks, constraints, exceptions, crossings,
+equivalence, power, coverage, bench and mutants pass. The failures read:
 
 .. code-block:: text
 
