@@ -106,10 +106,17 @@ proc sink_latency {pin corner} {
     expr {[dict get $times $corner] * 1e12}
 }
 
-# {pin latency} of every sink at one corner
+# {pin latency} of every clk sink at one corner. The top's pclk flops have
+# no clk arrival and are left out.
 proc sink_latencies {{corner slow}} {
     sta::worst_slack_cmd max
-    lmap pin [clock_sinks] { list [get_full_name $pin] [sink_latency $pin $corner] }
+    set latencies {}
+    foreach pin [clock_sinks] {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $times clk]} continue
+        lappend latencies [list [get_full_name $pin] [sink_latency $pin $corner]]
+    }
+    return $latencies
 }
 
 proc latency_summary {latencies} {

@@ -89,9 +89,11 @@ Not run
 -------
 
 The stage's own timing report stopped on the clock line at the top,
-because the shared latency procedure finds no clk arrival at the pclk
+because the shared latency procedure found no clk arrival at the pclk
 flops. The figures above come from its four summary files, which were
-written first. After the clean global route, the route stage's
+written first. The procedure now leaves those flops out, and a rerun of the
+report on this database gives the same summary with its clock line (7,339
+sinks, mean 478.0 ps, skew 49.0 ps). After the clean global route, the route stage's
 repair_design on global-route parasitics had not finished its first
 iteration over 46,851 nets after 35 minutes and was stopped, so the top has
 no detailed route, GDS, extracted timing or sign-off run. Why the repair

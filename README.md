@@ -86,8 +86,6 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
 - Flat timing reads one SPEF joined from every level's
   (scripts/spef_flatten.py), because in this OpenSTA each `read_spef -path`
   replaced the previous one in a test case.
-- The top's stage timing report stops on the clock line, because the shared
-  latency procedure finds no clk arrival at the pclk flops.
 - The top's own logic is 38,445 cells against the planned 13,000; the store
   alone is about 23,000. The size check's bar of 1.5 times the locked 26,000
   is met.
