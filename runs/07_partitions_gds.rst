@@ -172,8 +172,19 @@ area, with 1,285 nets to reroute.
 Not run or not finished
 -----------------------
 
-The tile's ECO stopped on DRT-1231 after 45 min, and the changed stage
-has not been run. The tile's final stage, its views and its sign-off run
+The tile's ECO stopped on DRT-1231 after 45 min. The changed stage, which
+keeps every net's guides and retries the router after destroying the wires
+of the net named in the error, was run once more and stopped on the same
+pin in the router's second iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_lane1/u_expander/u_egress/skid_data\[31\]$_DFF_P_/SI does not have access point
+   Error: eco.tcl, 216 DRT-1231
+
+The error that reaches Tcl carries only the message number, so the retry
+found no pin name and gave up. The net is a scan link that the ECO did not
+touch. The tile's final stage, its views and its sign-off run
 were not reached, so the new grid's drop has not been measured by sign-off and the
 fast view's clock-to-output was not checked. The crossbar's ECO was run only
 up to legalization, in a scratch folder, and its final stage, views and
@@ -215,4 +226,25 @@ assertions armed only after 16 reset cycles in a row, sign-off's gate
 simulation of the same final netlist passed all 20 runs, seed 2 included.
 The slack and slew misses are what the ECO stage repairs, which was not run
 on the crossbar.
+
+Tile sign-off without the ECO (run 7d)
+--------------------------------------
+
+With the ECO stopped, the tile's routed database was taken through the
+final stage and the full sign-off command in the same way:
+
+.. code-block:: text
+
+   SIGNOFF FAIL evf_tile (not signed off): 24 passed; failed: ir; open: slack, electrical, record
+   fail setup/func/SS: -0.37167 ns, load_data[38] to u_lane1/u_expander/u_fanout_table/u_macro/wd_in[38]; 31 of 7093 endpoints
+   fail hold/func/FF: -0.002534 ns, ...g_spill_entry[1].data_q[20]/QN to ...g_queue_entry[7].data_q[5]/SI; 2 of 7093 endpoints
+   fail slew/func/SS: 34 pins over; worst hold1853/A 0.4853 ns (at most 0.32)
+
+The IR drop is 0.60% on VDD and 0.52% on VSS, the same as the flow's own
+solver gave, so the denser M5 straps meet the partition's 1.0%. The ir
+check failed only because the pending list still held the old IR row,
+which is now removed. DRC, LVS, gate simulation, equivalence, clocks (mean
+insertion 288.3 ps, skew 40.5 ps), bench, coverage and mutants pass. The
+setup miss is the table-load path of run 7a, which the ECO repairs, and
+the port buffers of run 5a's miss are in place.
 

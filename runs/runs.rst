@@ -33,6 +33,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 7a     b15a9dd     evf_tile  det. route  -371.7     -1,947       -2.5     0         0      2,746       07_partitions_gds.rst
 7b     b15a9dd     evf_xbar  det. route  -5.0       -5.0         -9.3     0         0      4,085       07_partitions_gds.rst
 7c     b15a9dd     evf_xbar  GDS         -5.0       -5.0         -9.3     0         0      4,085       07_partitions_gds.rst
+7d     b15a9dd     evf_tile  GDS         -371.7     -1,947       -2.5     0         0      2,746       07_partitions_gds.rst
 8      scratch     evf_top   CTS         -86.9      -4,230       +3.3     289       n/a    n/a         08_top_gds.rst
 9a     scratch     evf_top   placement   -89.0      -554         not run  not run   n/a    60,834      09_top_timing_margin.rst
 9b     scratch     evf_top   placement   -71.0      -2,947       not run  not run   n/a    61,017      09_top_timing_margin.rst
@@ -47,8 +48,8 @@ were made in scratch folders on the same RTL as 1c, with only the synthesis
 mapping changed. Runs 6a, 6b and 6d placed intermediate or alternative RTL
 that was not committed; run 6d is run 6c with the link's time copy one cycle
 late. Runs 9a to 9e placed restructured versions of the store that were
-not kept. Run 7c is sign-off's own run of the crossbar's routed database
-without the ECO stage (setup at SS, hold at FF, DRC from KLayout). Run 8
+not kept. Runs 7c and 7d are sign-off's own runs of the crossbar's and the
+tile's routed databases without the ECO stage (setup at SS, hold at FF, DRC from KLayout). Run 8
 was made on the RTL before commit 2e28abb; its overflow is from a global
 route stopped after ten passes. Run 10's timing is the clock-tree stage's
 estimate and its overflow that of its global route, whose repair did not

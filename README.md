@@ -21,13 +21,13 @@ integration notes in doc/integration.rst.
 
 The slice is not signed off. The RTL is frozen (specification, section 16).
 Every level has been placed at 889 ps, and the top's clock tree meets its
-window. The crossbar has been routed to GDS and run through the full
-sign-off command, which it fails on slack and port slew; its gate simulation
-failed at one random start state until the assertions' arming was fixed. The tile has been routed again with a denser grid
-and is in its ECO stage. The top has a clock tree and a clean global route,
-but no detailed route. Figures below are from the commits and runs named in
-runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
-`make picture` (scripts/layout_picture.py).
+window. Both partitions have been routed to GDS and run through the full sign-
+off command. Each passes DRC, LVS, IR drop, clocks, gate simulation and
+equivalence, and misses on slack and slew, which the ECO stage, not yet run
+through on either, is meant to repair. The top has a clock tree and a clean
+global route, but no detailed route. Figures below are from the commits and
+runs named in runs/runs.rst; the picture above is the placed tile of run 3a,
+drawn by `make picture` (scripts/layout_picture.py).
 
 | Item | State |
 |---|---|
@@ -38,9 +38,9 @@ runs/runs.rst; the picture above is the placed tile of run 3a, drawn by
 | Mutants (sign-off) | Pass: 27 of 30 (bar 85%) and 18 of 20 in control logic; five survivors analysed (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
-| Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); run on the tile, not yet on the whole slice |
+| Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); physical checks on both partitions' final layouts (the crossbar fails utilization, Open items); flat timing and the top's final scan flush not run |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.3 ps (runs 7, 10) |
-| Tile to GDS and sign-off | Routed with 0 violations; ECO, GDS and sign-off of the new layout in progress (runs 5a, 7a) |
+| Tile to GDS and sign-off | GDS of the routed layout without the ECO; sign-off 24 checks pass (IR 0.60%), open on slack (-371.7 ps setup on table-load nets), slew and record (run 7d); the ECO stopped on DRT-1231 |
 | Crossbar to GDS and sign-off | GDS; sign-off FAIL on slack and electrical (run 7c); gate simulation passes since the arming fix |
 | Top clock tree, routing, GDS, sign-off | Tree and global route done (run 10); detailed route, GDS and sign-off not run |
 
@@ -66,14 +66,16 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   but the tile's synthesized netlist still moved from 14,969 to 14,996 cells
   in the mapping, so the tile's layout of run 7 was built from the earlier,
   functionally equal netlist. The crossbar's RTL has no such registers.
-- The tile's sign-off of run 5a failed on hold (-3.3 ps), two port buffers,
-  IR drop (1.41%) and record. The flow now buffers every port, repairs hold
-  on extracted wires in an ECO stage, and gives the tile M5 straps at
-  2.7 um, whose grid solves to 0.60% and 0.52% on run 5a's layout (run 7,
-  the flow's own solver). Sign-off has not yet been run on the new layout.
-  Sign-off counts 49.7 mW of SRAM power in the tile, the kit models' own
-  37.3 mW plus the specification's 12.4 mW, which the locked limits add per
-  instance.
+- The tile's routed layout of run 7 misses setup by 371.7 ps at SS on the
+  table-load nets into the fanout-table SRAMs, which detour at the tops of
+  the table channels after detailed routing, and hold by 2.5 ps at FF; 34
+  pins exceed the slew limit (run 7d). The ECO stage repairs the setup to
+  +13.5 ps on estimates, but its reroute stopped twice on DRT-1231 at an
+  untouched scan link, and its retry does not get the pin's name from the
+  error. The tile's IR drop now passes sign-off at 0.60% (VDD) and 0.52%
+  (VSS), with its M5 straps at 2.7 um. Sign-off counts 49.7 mW of SRAM power
+  in the tile, the kit models' own 37.3 mW plus the specification's 12.4 mW,
+  which the locked limits add per instance.
 - Mutant survivors (27 of 30 killed): the APB SLICE read-case match stuck at
   1 changes `apb_prdata` only when a table-load write completes, which the
   interface leaves undefined; tile 1 lane 1's FIFO busy term is covered in the
@@ -83,6 +85,10 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   output-free term (`evf_store.sv:813`) only change timing. The last three
   were applied by hand to every instance and all ten bench runs passed, the
   first two with identical traces.
+- The physical checks pass both partitions' final layouts on hold-buffer
+  share, SLVT share and the M6 reservation, but the crossbar's utilization is
+  58.0% of its core against 50% within 6 points (placed at 50.0%); the clock
+  tree, repair and hold buffers added the rest. The tile is at 55.0%.
 - Flat timing reads one SPEF joined from every level's
   (scripts/spef_flatten.py), because in this OpenSTA each `read_spef -path`
   replaced the previous one in a test case.
@@ -100,8 +106,8 @@ latest measurement and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 889 ps, tile | WNS >= 0 | +63.8 ps (sign-off, run 5a layout); -371.7 ps routed before the ECO, +13.5 ps after its repair (estimate) | runs 5a, 7a |
-| Hold at FF, tile | >= 0 | -3.3 ps (sign-off, run 5a layout); -2.5 ps routed before the ECO | runs 5a, 7a |
+| Setup at SS, 889 ps, tile | WNS >= 0 | -371.7 ps (sign-off, routed without the ECO); +13.5 ps after the ECO's repair (estimate) | runs 7d, 7a |
+| Hold at FF, tile | >= 0 | -2.5 ps (sign-off, 2 endpoints) | run 7d |
 | Setup at SS, 889 ps, crossbar | WNS >= 0 | -5.0 ps (sign-off, 1 endpoint) | run 7c |
 | Hold at FF, crossbar | >= 0 | -9.3 ps (sign-off, 174 endpoints) | run 7c |
 | Setup at SS, 889 ps, top | WNS >= 0 | +3.3 ps (clock-tree estimate) | run 10 |
@@ -111,10 +117,10 @@ latest measurement and the run that made it.
 | Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
 | Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate |
 | Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 454.9 to 512.9 ps (estimate, partitions' own insertion added) | run 10 |
-| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 58.0; tile 62.7 routed, crossbar 45.4 routed; 49.0 | runs 10, 7a, 7b |
+| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 58.0 (estimate); tile 40.5 (sign-off, mean insertion 288.3 ps), crossbar 45.4 routed; 49.0 (estimate) | runs 10, 7d, 7b |
 | Hold buffers, share of cell area | < 8% per level | tile 3.60%, crossbar 4.68% (routed); top 2.81% (tree) | runs 7a, 7b, 10 |
 | SLVT share of cells | <= 28% | tile 0.5%, crossbar 0.2% (routed), top 1.3% (tree) | runs 7a, 7b, 10 |
-| Static IR drop | <= 1.0% partition, 2.0% top | crossbar passes (sign-off); tile 0.60% VDD, 0.52% VSS (flow's solver on run 5a's layout with the new grid) | runs 7c, 7 |
+| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS (sign-off); crossbar passes (sign-off); top not run | runs 7d, 7c |
 | Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed | runs 3a, 3b |
 | Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
 | Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
