@@ -21,8 +21,8 @@ integration notes in doc/integration.rst.
 
 The slice is not signed off. The RTL is frozen (specification, section 16).
 Every level has been placed at 889 ps, and the top's clock tree meets its
-window. Both partitions have been routed to GDS and run through the full sign-
-off command. Each passes DRC, LVS, IR drop, clocks, gate simulation and
+window. Both partitions have been routed to GDS and run through the full
+sign-off command. Each passes DRC, LVS, IR drop, clocks, gate simulation and
 equivalence, and misses on slack and slew, which the ECO stage, not yet run
 through on either, is meant to repair. The top has a clock tree and a clean
 global route, but no detailed route. Figures below are from the commits and
