@@ -13,6 +13,8 @@ four copies of `evf_tile` (8 SRAMs each), one `evf_xbar` and the top `evf_top`
 
 ![Placed tile partition, run 3a: macros grey, LVT cells green, RVT blue, SLVT red, M6 reservation bands lilac](doc/images/evf_tile_place.png)
 
+![Placed top, run 10: the four tiles and the crossbar as outlined macros, the store SRAMs grey, the top's own cells green (LVT), blue (RVT) and red (SLVT)](doc/images/evf_top_place.png)
+
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review findings in doc/design_review.rst and the
 integration notes in doc/integration.rst.
@@ -26,8 +28,9 @@ sign-off command. Each passes DRC, LVS, IR drop, clocks, gate simulation and
 equivalence, and misses on slack and slew, which the ECO stage, not yet run
 through on either, is meant to repair. The top has a clock tree and a clean
 global route, but no detailed route. Figures below are from the commits and
-runs named in runs/runs.rst; the picture above is the placed tile of run 3a,
-drawn by `make picture` (scripts/layout_picture.py).
+runs named in runs/runs.rst; the pictures above are the placed tile of run 3a,
+drawn by `make picture`, and the placed top of run 10, drawn by the same
+script (scripts/layout_picture.py) from that run's DEF.
 
 | Item | State |
 |---|---|
