@@ -72,9 +72,14 @@ puts "eco: before repair, $before"
 # ---------------------------------------------------------------------------
 # Slew, capacitance and setup
 # ---------------------------------------------------------------------------
+# The hold margin covers the few ps that flat timing finds worse than the
+# partition alone.
+set hold_margin 5.0
+
 route_layers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
 repair_timing -setup -repair_tns 100 -max_passes 4
 
 # ---------------------------------------------------------------------------
@@ -82,10 +87,7 @@ repair_timing -setup -repair_tns 100 -max_passes 4
 # ---------------------------------------------------------------------------
 # A logic cell's RVT twin has its footprint and pins, so the swap keeps
 # every wire. Cells on paths that miss hold are swapped first, where their
-# setup slack pays for it, and only what is left takes delay buffers. The
-# hold margin covers the few ps that flat timing finds worse than the
-# partition alone.
-set hold_margin   5.0
+# setup slack pays for it, and only what is left takes delay buffers.
 set setup_reserve 40.0
 
 # A cell is swapped when a path through its output misses hold and every
@@ -128,6 +130,8 @@ puts "eco: $swaps cells swapped to RVT for hold, [slack_line]"
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
+puts "eco: after hold repair, [slack_line]"
+
 # ---------------------------------------------------------------------------
 # Legalization
 # ---------------------------------------------------------------------------
@@ -152,8 +156,8 @@ global_connect
 # ---------------------------------------------------------------------------
 # Touched nets
 # ---------------------------------------------------------------------------
-# A net is rerouted when one of its pins is new, changed or moved. Its old
-# wires go, and the incremental global route gives it new guides.
+# A net is touched when one of its pins is new, changed or moved; the
+# incremental global route gives it new guides.
 set changed_instances 0
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -173,38 +177,31 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
-puts "eco: $changed_instances new, resized or moved instances, [dict size $touched] nets to reroute"
+puts "eco: $changed_instances new, resized or moved instances, [dict size $touched] nets touched"
 
 # ---------------------------------------------------------------------------
 # Reroute
 # ---------------------------------------------------------------------------
-# With nothing touched the routed database stands as it is.
+# With nothing touched the routed database stands as it is. Otherwise the
+# incremental global route gives the touched nets new guides, and every
+# signal net is detailed-routed again from its guides. With the untouched
+# wires kept in place the tile's reroute stopped twice on DRT-1231, no
+# access point at the scan input of a flop that the ECO had not touched,
+# and its pin-access summary had counted no pin without one. Pin access
+# on an empty layout is what the route stage gets, and it held there.
 set violations 0
 set antenna_nets 0
 if {[dict size $touched] > 0} {
-    dict for {name net} $touched {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental -verbose -congestion_report_file $reports/5_1_eco_congestion.rpt
-
-    # The router can stop on a pin without an access point (DRT-1231) of a
-    # net that was not touched. That net loses its wires too, and the route
-    # is run again.
-    for {set attempt 1} {1} {incr attempt} {
-        set failed [catch {
-            detailed_route \
-                -output_drc      $reports/5_1_eco_drc.rpt \
-                -droute_end_iter 64 \
-                -verbose         1
-        } message]
-        if {!$failed} break
-        if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} { error $message }
-        set net [[$block findITerm $pin] getNet]
-        puts "eco: no access point at $pin, [$net getName] rerouted"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    detailed_route \
+        -output_drc      $reports/5_1_eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose         1
     if {[file exists $reports/5_1_eco_drc.rpt]} {
         set drc [open $reports/5_1_eco_drc.rpt]
         set violations [regexp -all -line {^\s*violation type:} [read $drc]]
@@ -217,7 +214,7 @@ if {[dict size $touched] > 0} {
 
 set channel [open $reports/5_1_eco_drc.txt w]
 puts $channel [format "%-30s %d" "changed instances" $changed_instances]
-puts $channel [format "%-30s %d" "rerouted nets" [dict size $touched]]
+puts $channel [format "%-30s %d" "nets with new guides" [dict size $touched]]
 puts $channel [format "%-30s %d" "router violations" $violations]
 puts $channel [format "%-30s %d" "nets breaking antenna rules" $antenna_nets]
 close $channel

@@ -54,27 +54,20 @@ set overflow [routed_overflow {
 puts "route: global route overflow $overflow"
 
 # ---------------------------------------------------------------------------
-# Repair on the global routes
+# Timing on the global routes
 # ---------------------------------------------------------------------------
-# The top's crossings into the partitions start and end on clocks that part
-# at the port, so their hold binds at FF. Setup gets the same bounded
-# passes as after the tree.
+# The top takes no repair here. Its repair_design on global-route
+# parasitics had not finished its first iteration over 46,851 nets after
+# 35 minutes (run 10), while the clock-tree stage has already repaired
+# slew, setup and hold on placement estimates. The figures on the global
+# routes are written for the record, and what the extracted wires still
+# miss is left to the ECO stage.
 free_scan_enable
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+puts [format "route: on global routes, setup WNS %.1f TNS %.1f  hold WNS %.1f TNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 0 -max_passes 2 -max_iterations 20 -skip_last_gasp
-repair_timing -hold -hold_margin 5 -max_buffer_percent 25
-
-global_route -start_incremental
-detailed_placement
-set overflow [routed_overflow {
-    global_route -end_incremental -verbose -congestion_report_file $reports/5_route_congestion.rpt
-}]
 check_placement -verbose
 global_connect
 
