@@ -80,6 +80,19 @@ route_layers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
+# Shift mode has port budgets of its own, counted from a register that its
+# SDC chooses in the same way as the functional one, so its hold is
+# repaired in that mode. Its 10 ns period guards no functional setup, so
+# this comes first, and the functional setup repair below sees its buffers.
+set ::env(SIGNOFF_MODE) shift
+read_sdc $sdc_file
+free_scan_enable
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set ::env(SIGNOFF_MODE) func
+read_sdc $sdc_file
+free_scan_enable
+puts "eco: after hold repair in shift mode, [slack_line]"
+
 repair_timing -setup -repair_tns 100 -max_passes 4
 
 # ---------------------------------------------------------------------------

@@ -537,6 +537,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: [llength $partition_nets] ports run straight to a partition pin"
 
+# The port budgets count from a register chosen as the one nearest the mean
+# arrival when the SDC is read. Read before the branches were trimmed and
+# balanced, that register sat about 6 ps off the mean of the finished tree,
+# and the ports' hold, repaired here to +6 ps at FF, read -0.1 ps in a
+# report session of its own (run 11). The SDC is read again on the finished
+# tree.
+read_sdc $sdc_file
 free_scan_enable
 set_dont_touch [get_nets $partition_nets]
 buffer_ports -inputs -outputs
