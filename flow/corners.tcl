@@ -44,7 +44,13 @@ proc free_scan_enable {} {
 # pushed up to M4 to M6: this took 38% of the demand off M2 for 5% more
 # wire. The tile's M5 straps at half pitch left M5 overflow at the tops of
 # its table channels with an even 0.25, which M3 and M5 at 0.15 and 0.10
-# clear.
+# clear. Over a routed partition's abstract the top finds M1 to M5 closed,
+# so its vertical wires cross the partitions on M7 alone, between the M9
+# via stacks, and pass the partitions' sides in the 11.52 um channels on M3
+# and M5. With 0.25 held back on every layer the top's global route ended
+# with 3,701 overflows after five passes, all but 203 vertical and most of
+# them beside the crossbar and the tiles' inner edges; with M7 open and M3,
+# M5 and M6 at 0.10 it ended with 64 after ten (run 11).
 proc route_layers {} {
     set top_layer [level_setting $::level top_layer]
     set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -52,11 +58,11 @@ proc route_layers {} {
     #   layer  evf_tile  evf_xbar  evf_top
     set adjustments {
         M2     0.25      0.60      0.25
-        M3     0.15      0.50      0.25
-        M4     0.25      0.30      0.25
-        M5     0.10      0.10      0.25
-        M6     0.25      0.20      0.25
-        M7     0.25      0.25      0.25
+        M3     0.15      0.50      0.10
+        M4     0.25      0.30      0.20
+        M5     0.10      0.10      0.10
+        M6     0.25      0.20      0.10
+        M7     0.25      0.25      0.00
     }
     set column [lsearch {evf_tile evf_xbar evf_top} $::level]
     set tech [[ord::get_db] getTech]
