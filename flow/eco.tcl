@@ -9,13 +9,18 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 set reports $build_dir/reports
 
+# A round reads one routed stage and writes the next, so that a second
+# round repairs what the first one's reroute left
+set input  [expr {[info exists ::env(ECO_INPUT)]  ? $::env(ECO_INPUT)  : "5_route"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_1_eco"}]
+
 # ---------------------------------------------------------------------------
 # Routed database and its parasitics
 # ---------------------------------------------------------------------------
 # New and changed nets take the placement estimate. Every routed net keeps
 # the route's extraction, read into each corner, since one read leaves the
 # fast corner on the slow wires.
-load_corners $build_dir/5_route.odb
+load_corners $build_dir/$input.odb
 if {$level eq "evf_top"} {
     foreach partition $partitions {
         foreach corner {slow fast} {
@@ -26,7 +31,7 @@ if {$level eq "evf_top"} {
 set block [ord::get_db_block]
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_route.spef
+    read_spef -corner $corner $build_dir/$input.spef
 }
 read_sdc $sdc_file
 free_scan_enable
@@ -210,39 +215,39 @@ if {[dict size $touched] > 0} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental -verbose -congestion_report_file $reports/5_1_eco_congestion.rpt
+    global_route -end_incremental -verbose -congestion_report_file $reports/${output}_congestion.rpt
     detailed_route \
-        -output_drc      $reports/5_1_eco_drc.rpt \
+        -output_drc      $reports/${output}_drc.rpt \
         -droute_end_iter 64 \
         -verbose         1
-    if {[file exists $reports/5_1_eco_drc.rpt]} {
-        set drc [open $reports/5_1_eco_drc.rpt]
+    if {[file exists $reports/${output}_drc.rpt]} {
+        set drc [open $reports/${output}_drc.rpt]
         set violations [regexp -all -line {^\s*violation type:} [read $drc]]
         close $drc
     }
-    set antenna_nets [check_antennas -report_file $reports/5_1_eco_antenna.txt]
+    set antenna_nets [check_antennas -report_file $reports/${output}_antenna.txt]
 } else {
     global_route -end_incremental
 }
 
-set channel [open $reports/5_1_eco_drc.txt w]
+set channel [open $reports/${output}_drc.txt w]
 puts $channel [format "%-30s %d" "changed instances" $changed_instances]
 puts $channel [format "%-30s %d" "nets with new guides" [dict size $touched]]
 puts $channel [format "%-30s %d" "router violations" $violations]
 puts $channel [format "%-30s %d" "nets breaking antenna rules" $antenna_nets]
 close $channel
-if {$violations > 0} { error "eco: $violations router violations, see $reports/5_1_eco_drc.rpt" }
+if {$violations > 0} { error "eco: $violations router violations, see $reports/${output}_drc.rpt" }
 if {$antenna_nets > 0} { error "eco: $antenna_nets nets break antenna rules" }
 
 # ---------------------------------------------------------------------------
 # Database, parasitics and reports
 # ---------------------------------------------------------------------------
-write_stage 5_1_eco
-extract_corners $build_dir/5_1_eco.spef
+write_stage $output
+extract_corners $build_dir/$output.spef
 read_sdc $sdc_file
 free_scan_enable
-set channel [open $reports/5_1_eco_summary.txt w]
+set channel [open $reports/${output}_summary.txt w]
 puts $channel "before repair  $before"
 puts $channel "after reroute  [slack_line]"
 close $channel
-write_cell_mix $reports/5_1_eco_cells.txt
+write_cell_mix $reports/${output}_cells.txt

@@ -146,10 +146,15 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route.sha
 # The route session writes the extracted parasitics beside its database
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb
 
-# The ECO repairs what is left on the extracted wires and reroutes only
-# the nets that it touched
+# The ECO repairs what is left on the extracted wires and routes again.
+# A second round repairs on the first round's extraction, since the
+# tile's table-load nets came out of the first reroute 160 ps slower than
+# their estimate.
 $(BUILD)/5_1_eco.odb: $(BUILD)/stamps/eco.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco.log $(ECO_TCL) > /dev/null
+	ECO_INPUT=5_route ECO_OUTPUT=5_1_eco_first \
+	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco_first.log $(ECO_TCL) > /dev/null
+	ECO_INPUT=5_1_eco_first ECO_OUTPUT=5_1_eco \
+	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco.log $(ECO_TCL) > /dev/null
 
 # The GDS, netlist and SPEF are written by the same session
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.sha
