@@ -44,16 +44,28 @@ proc free_scan_enable {} {
 # pushed up to M4 to M6: this took 38% of the demand off M2 for 5% more
 # wire. The tile's M5 straps at half pitch left M5 overflow at the tops of
 # its table channels with an even 0.25, which M3 and M5 at 0.15 and 0.10
-# clear. Over a routed partition's abstract the top finds M1 to M5 closed,
-# so its vertical wires cross the partitions on M7 alone, between the M9
-# via stacks, and pass the partitions' sides in the 11.52 um channels on M3
-# and M5. With 0.25 held back on every layer the top's global route ended
-# with 3,701 overflows after five passes, all but 203 vertical and most of
-# them beside the crossbar and the tiles' inner edges; with M7 open and M3,
-# M5 and M6 at 0.10 it ended with 64 after ten (run 11).
+# clear.
+#
+# Over a routed partition's abstract the top finds M1 to M5 closed, so its
+# vertical wires cross the partitions on M7 and pass their sides in the
+# 11.52 um channels on M3 and M5. With M7 as the global router's top layer,
+# every gcell row that a partition's M6 obstruction touches got no M7
+# capacity, so no vertical wire could cross a partition, and the register
+# tree's nets ran round the crossbar (run 11). M8 in the global range, with
+# all of its own capacity held back, restores M7 over the partitions; the
+# detailed router stops at M7. With 0.25 held back on every layer the
+# top's global route also ended with 3,701 overflows after five passes,
+# most of them beside the crossbar and the tiles' inner edges; M7 open and
+# M3, M5 and M6 at 0.10 cleared them.
 proc route_layers {} {
     set top_layer [level_setting $::level top_layer]
-    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    set ::detailed_top_layer $top_layer
+    set global_top_layer $top_layer
+    if {$::level eq "evf_top"} { set global_top_layer M8 }
+    set_routing_layers -signal M2-$global_top_layer -clock M4-$global_top_layer
+    if {$global_top_layer ne $top_layer} {
+        set_global_routing_layer_adjustment $global_top_layer 1.0
+    }
 
     #   layer  evf_tile  evf_xbar  evf_top
     set adjustments {

@@ -217,9 +217,10 @@ if {[dict size $touched] > 0} {
     }
     global_route -end_incremental -verbose -congestion_report_file $reports/${output}_congestion.rpt
     detailed_route \
-        -output_drc      $reports/${output}_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose         1
+        -top_routing_layer $::detailed_top_layer \
+        -output_drc        $reports/${output}_drc.rpt \
+        -droute_end_iter   64 \
+        -verbose           1
     if {[file exists $reports/${output}_drc.rpt]} {
         set drc [open $reports/${output}_drc.rpt]
         set violations [regexp -all -line {^\s*violation type:} [read $drc]]

@@ -90,9 +90,10 @@ if {$overflow > 0} {
 # Detailed route
 # ---------------------------------------------------------------------------
 detailed_route \
-    -output_drc      $reports/5_route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose         1
+    -top_routing_layer $::detailed_top_layer \
+    -output_drc        $reports/5_route_drc.rpt \
+    -droute_end_iter   64 \
+    -verbose           1
 
 set violations 0
 if {[file exists $reports/5_route_drc.rpt]} {
