@@ -52,14 +52,19 @@ proc free_scan_enable {} {
 # every gcell row that a partition's M6 obstruction touches got no M7
 # capacity, so no vertical wire could cross a partition, and the register
 # tree's nets ran round the crossbar (run 11). M8 in the global range, with
-# all of its own capacity held back, restores M7 over the partitions; the
-# detailed router stops at M7. With 0.25 held back on every layer the
+# all of its own capacity held back, restores M7 over the partitions. The
+# detailed router takes its layers from the same setting, so it is set back
+# to M7 once the guides exist. With 0.25 held back on every layer the
 # top's global route also ended with 3,701 overflows after five passes,
 # most of them beside the crossbar and the tiles' inner edges; M7 open and
 # M3, M5 and M6 at 0.10 cleared them.
+proc detailed_layers {} {
+    set top_layer [level_setting $::level top_layer]
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}
+
 proc route_layers {} {
     set top_layer [level_setting $::level top_layer]
-    set ::detailed_top_layer $top_layer
     set global_top_layer $top_layer
     if {$::level eq "evf_top"} { set global_top_layer M8 }
     set_routing_layers -signal M2-$global_top_layer -clock M4-$global_top_layer

@@ -90,11 +90,11 @@ if {$overflow > 0} {
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
+detailed_layers
 detailed_route \
-    -top_routing_layer $::detailed_top_layer \
-    -output_drc        $reports/5_route_drc.rpt \
-    -droute_end_iter   64 \
-    -verbose           1
+    -output_drc      $reports/5_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1
 
 set violations 0
 if {[file exists $reports/5_route_drc.rpt]} {
