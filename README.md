@@ -22,14 +22,16 @@ integration notes in doc/integration.rst.
 ## Status
 
 The slice is not signed off. The RTL is frozen (specification, section 16).
-Every level has been placed at 889 ps, and the top's clock tree meets its
-window. Both partitions have been routed to GDS and run through the full
-sign-off command. Each passes DRC, LVS, IR drop, clocks, gate simulation and
-equivalence, and misses on slack and slew, which the ECO stage, not yet run
-through on either, is meant to repair. The top has a clock tree and a clean
-global route, but no detailed route. Figures below are from the commits and
-runs named in runs/runs.rst; the pictures above are the placed tile of run 3a,
-drawn by `make picture`, and the placed top of run 10, drawn by the same
+Both partitions are routed to GDS after the ECO stage and run through the
+full sign-off command (runs 12a to 12c). The crossbar now meets timing at
+every corner and misses the slew limit on one pin; the tile passes hold
+everywhere and misses setup by 72.1 ps on its table-load nets and slew on
+14 pins. The top has been placed, given its clock tree and routed globally
+without overflow against the partitions' final views (run 11); its
+detailed route was running at this commit, so it has no GDS, sign-off run,
+flat timing or final scan flush yet. Figures below are from the commits and
+runs named in runs/runs.rst; the pictures above are the placed tile of run
+3a, drawn by `make picture`, and the placed top of run 10, drawn by the same
 script (scripts/layout_picture.py) from that run's DEF.
 
 | Item | State |
@@ -41,25 +43,32 @@ script (scripts/layout_picture.py) from that run's DEF.
 | Mutants (sign-off) | Pass: 27 of 30 (bar 85%) and 18 of 20 in control logic; five survivors analysed (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
-| Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); physical checks on both partitions' final layouts (the crossbar fails utilization, Open items); flat timing and the top's final scan flush not run |
-| Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.3 ps (runs 7, 10) |
-| Tile to GDS and sign-off | GDS of the routed layout without the ECO; sign-off 24 checks pass (IR 0.60%), open on slack (-371.7 ps setup on table-load nets), slew and record (run 7d); the ECO stopped on DRT-1231 |
-| Crossbar to GDS and sign-off | GDS; sign-off FAIL on slack and electrical (run 7c); gate simulation passes since the arming fix |
-| Top clock tree, routing, GDS, sign-off | Tree and global route done (run 10); detailed route, GDS and sign-off not run |
+| Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); physical checks on both partitions' final layouts of runs 12b and 12c (the crossbar fails utilization, Open items); flat timing and the top's final scan flush not run |
+| Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11) |
+| Tile to GDS and sign-off | GDS after two ECO rounds; sign-off 25 checks pass, open on slack (-72.1 ps setup at SS, 3 endpoints), slew (14 pins) and record (run 12c) |
+| Crossbar to GDS and sign-off | GDS after one ECO round; sign-off 24 checks pass, slack met at every corner, open on slew (1 pin, 0.3275 ns) and record (run 12b) |
+| Top clock tree, routing, GDS, sign-off | Tree and global route without overflow against the partitions' final views (run 11); detailed route running at this commit; GDS and sign-off not run |
 
 ### Open items
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top has no detailed route. After its clean global route, the route
-  stage's repair on global-route parasitics did not finish its first
-  iteration in 35 minutes (run 10). Its sign-off, the flat timing and the
+- The top has no detailed route yet. Against the routed partitions'
+  abstracts its global route first overflowed, and then ran the register
+  tree's nets round the crossbar, because the global router gave M7 no
+  capacity in any gcell row under a partition's M6 obstruction. With M8 in
+  the global range (no capacity of its own) the route is clean, and the
+  global-route estimate reads -98.8 ps setup on the synchronous reset's
+  nets into the link and -19.2 ps hold on the link's receive ports (run
+  11). The route stage takes no repair on global-route parasitics at the
+  top, since run 10's did not finish, so these are left to the ECO stage.
+  The top's detailed route had 20,332 violations after its first pass and
+  was still running at this commit. Its sign-off, the flat timing and the
   scan flush of the final slice wait for it.
-- The crossbar's routed database misses setup by 5.0 ps (one endpoint) and
-  hold by 9.3 ps at FF (174 endpoints), and 28 pins exceed the slew limit at
-  SS, most at output port buffers (run 7c). The ECO stage repairs them in a
-  scratch run (5.68% hold buffers) but needs about two hours of rerouting,
-  which was not run.
+- The crossbar's layout after one ECO round meets setup and hold at every
+  corner and misses slew on one output port buffer's input, 0.3275 ns
+  against 0.32 ns (run 12b). A second round had not finished at this
+  commit.
 - Gate simulation of the crossbar's final netlist failed at one of three
   random start states (run 7c): the tile's two-flop reset pipeline can start
   as 1 then 0, which armed the lanes' assertions in one reset cycle and then
@@ -69,16 +78,21 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   but the tile's synthesized netlist still moved from 14,969 to 14,996 cells
   in the mapping, so the tile's layout of run 7 was built from the earlier,
   functionally equal netlist. The crossbar's RTL has no such registers.
-- The tile's routed layout of run 7 misses setup by 371.7 ps at SS on the
-  table-load nets into the fanout-table SRAMs, which detour at the tops of
-  the table channels after detailed routing, and hold by 2.5 ps at FF; 34
-  pins exceed the slew limit (run 7d). The ECO stage repairs the setup to
-  +13.5 ps on estimates, but its reroute stopped twice on DRT-1231 at an
-  untouched scan link, and its retry does not get the pin's name from the
-  error. The tile's IR drop now passes sign-off at 0.60% (VDD) and 0.52%
-  (VSS), with its M5 straps at 2.7 um. Sign-off counts 49.7 mW of SRAM power
-  in the tile, the kit models' own 37.3 mW plus the specification's 12.4 mW,
-  which the locked limits add per instance.
+- The tile misses setup by 72.1 ps at SS on 3 endpoints and slew on 14
+  pins after two ECO rounds (run 12c; run 7d was -371.7 ps and 34 pins).
+  The paths run from the table-load registers through chains of BUFx2 hold
+  buffers to the fanout-table SRAMs' write-data pins, and their wires come
+  out of each reroute about 100 ps slower than the repair's estimate. Each
+  ECO round so far has rerouted every signal net; the stage now keeps the
+  untouched wires and reroutes a net again when the router finds no access
+  point at one of its pins (DRT-1231), which is what stopped run 7's ECO.
+  That version had not yet run to completion at this commit. The tile's IR
+  drop passes sign-off at 0.60% (VDD) and 0.52% (VSS). Sign-off counts
+  49.7 mW of SRAM power in the tile, the kit models' own 37.3 mW plus the
+  specification's 12.4 mW, which the locked limits add per instance.
+- Both ECO rounds of the tile and the crossbar's first round ended with exit
+  status 1 after writing every output, with no error in their logs; the
+  cause was not found, and `make` would stop there.
 - Mutant survivors (27 of 30 killed): the APB SLICE read-case match stuck at
   1 changes `apb_prdata` only when a table-load write completes, which the
   interface leaves undefined; tile 1 lane 1's FIFO busy term is covered in the
@@ -90,8 +104,8 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   first two with identical traces.
 - The physical checks pass both partitions' final layouts on hold-buffer
   share, SLVT share and the M6 reservation, but the crossbar's utilization is
-  58.0% of its core against 50% within 6 points (placed at 50.0%); the clock
-  tree, repair and hold buffers added the rest. The tile is at 55.0%.
+  58.7% of its core against 50% within 6 points (placed at 50.0%); the clock
+  tree, repair and hold buffers added the rest. The tile is at 55.1%.
 - Flat timing reads one SPEF joined from every level's
   (scripts/spef_flatten.py), because in this OpenSTA each `read_spef -path`
   replaced the previous one in a test case.
@@ -109,29 +123,29 @@ latest measurement and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 889 ps, tile | WNS >= 0 | -371.7 ps (sign-off, routed without the ECO); +13.5 ps after the ECO's repair (estimate) | runs 7d, 7a |
-| Hold at FF, tile | >= 0 | -2.5 ps (sign-off, 2 endpoints) | run 7d |
-| Setup at SS, 889 ps, crossbar | WNS >= 0 | -5.0 ps (sign-off, 1 endpoint) | run 7c |
-| Hold at FF, crossbar | >= 0 | -9.3 ps (sign-off, 174 endpoints) | run 7c |
-| Setup at SS, 889 ps, top | WNS >= 0 | +3.3 ps (clock-tree estimate) | run 10 |
-| Hold at FF, top | >= 0 | +5.1 ps (clock-tree estimate) | run 10 |
+| Setup at SS, 889 ps, tile | WNS >= 0 | -72.1 ps (sign-off, 3 endpoints) | run 12c |
+| Hold at FF, tile | >= 0 | +4.9 ps (sign-off) | run 12c |
+| Setup at SS, 889 ps, crossbar | WNS >= 0 | +3.8 ps (sign-off) | run 12b |
+| Hold at FF, crossbar | >= 0 | +3.1 ps (sign-off) | run 12b |
+| Setup at SS, 889 ps, top | WNS >= 0 | -98.8 ps (global-route estimate, both corners loaded) | run 11 |
+| Hold, top | >= 0 | -19.2 ps (global-route estimate, both corners loaded) | run 11 |
 | First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency |
 | New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency |
 | Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
 | Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate |
-| Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 454.9 to 512.9 ps (estimate, partitions' own insertion added) | run 10 |
-| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 58.0 (estimate); tile 40.5 (sign-off, mean insertion 288.3 ps), crossbar 45.4 routed; 49.0 (estimate) | runs 10, 7d, 7b |
-| Hold buffers, share of cell area | < 8% per level | tile 3.60%, crossbar 4.68% (routed); top 2.81% (tree) | runs 7a, 7b, 10 |
-| SLVT share of cells | <= 28% | tile 0.5%, crossbar 0.2% (routed), top 1.3% (tree) | runs 7a, 7b, 10 |
-| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS (sign-off); crossbar passes (sign-off); top not run | runs 7d, 7c |
-| Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed | runs 3a, 3b |
+| Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | top's sinks 463.6 to 518.8 ps (clock-tree estimate); flat figure not measured on this tree | run 11 |
+| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | flat not measured; tile 40.3, crossbar 42.1 (sign-off); top 55.2 (clock-tree estimate) | runs 12c, 12b, 11 |
+| Hold buffers, share of cell area | < 8% per level | tile 3.73%, crossbar 5.68% (final); top 2.73% (tree) | runs 12c, 12b, 11 |
+| SLVT share of cells | <= 28% | tile 0.6%, crossbar 0.2% (final), top 1.1% (tree) | runs 12c, 12b, 11 |
+| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.29% VDD, 0.35% VSS (sign-off); top not run | runs 12c, 12b |
+| Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed; 55.1% / 58.7% final | runs 3a, 3b, 12c, 12b |
 | Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
 | Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
 | Cells after synthesis: tile, crossbar, top's own | plan 20,000, 19,000, 13,000 | 14,950, 20,470, 38,445 | sign-off run 5a, runs 3b, 10 |
 
 The bench, mutant and coverage figures are from sign-off's checks on commit
-487e1e9's RTL and bench; placement, clock-tree and global-route figures are
-the flow's estimates, not sign-off results.
+487e1e9's RTL and bench, and again in runs 12a to 12c; placement, clock-tree
+and global-route figures are the flow's estimates, not sign-off results.
 
 ## Building and testing
 
