@@ -174,7 +174,8 @@ them on M2 and M3, after 50 minutes on 8 threads:
    Short                0   1590     94   1040     23    297     26    291      0     10      0     60
    eolKeepOut           0   5250      0   1216      0    928      0    211      0     11      0      9
 
-Its repair passes were still running when this record was written, so
+The first repair pass left 4,953 after another 58 minutes. The later
+passes were still running when this record was written, so
 the top has no GDS, sign-off run, flat timing, flat clock report or final
 scan flush yet.
 
@@ -182,6 +183,16 @@ Not run
 -------
 
 The top's ECO, final stage and sign-off, and the project's flat timing,
-flat clock report and scan flush of the final slice. The crossbar's second
-ECO round was still running. The tile's third round, which would keep the
-untouched wires, was not run.
+flat clock report and scan flush of the final slice. Two ECO rounds with
+the incremental reroute were still running when this record was written.
+The crossbar's second round had touched 450 nets; its router stopped once
+on DRT-1231 after about 80 minutes, the stage rerouted the net of the pin
+that it named, and the route started again:
+
+.. code-block:: text
+
+   eco: 226 new, resized or moved instances, 450 nets touched
+   eco: no access point at u_switch/g_output\[1\].u_output/out_data\[36\]$_DFF_P_/SI, u_switch/g_output\[1\].u_output/_163_ routed again
+
+The tile's third round resized three cells on the table-load paths (+20.5
+ps on estimates) and touched 10 nets.

@@ -63,12 +63,16 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   11). The route stage takes no repair on global-route parasitics at the
   top, since run 10's did not finish, so these are left to the ECO stage.
   The top's detailed route had 20,332 violations after its first pass and
-  was still running at this commit. Its sign-off, the flat timing and the
+  4,953 after its first repair pass (108 minutes on 8 threads), and was
+  still running at this commit. Its sign-off, the flat timing and the
   scan flush of the final slice wait for it.
 - The crossbar's layout after one ECO round meets setup and hold at every
   corner and misses slew on one output port buffer's input, 0.3275 ns
-  against 0.32 ns (run 12b). A second round had not finished at this
-  commit.
+  against 0.32 ns (run 12b). Its second round is the first run of the
+  incremental reroute: 226 instances changed and 450 nets touched, the
+  router stopped once on DRT-1231 after about 80 minutes at the scan input
+  of u_switch/g_output[1].u_output/out_data[36], and the stage rerouted that
+  net and started again. It had not finished at this commit.
 - Gate simulation of the crossbar's final netlist failed at one of three
   random start states (run 7c): the tile's two-flop reset pipeline can start
   as 1 then 0, which armed the lanes' assertions in one reset cycle and then
@@ -86,7 +90,8 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   ECO round so far has rerouted every signal net; the stage now keeps the
   untouched wires and reroutes a net again when the router finds no access
   point at one of its pins (DRT-1231), which is what stopped run 7's ECO.
-  That version had not yet run to completion at this commit. The tile's IR
+  A third round with that version repaired the three paths on estimates
+  (+20.5 ps, 10 nets touched) and was rerouting at this commit. The tile's IR
   drop passes sign-off at 0.60% (VDD) and 0.52% (VSS). Sign-off counts
   49.7 mW of SRAM power in the tile, the kit models' own 37.3 mW plus the
   specification's 12.4 mW, which the locked limits add per instance.
