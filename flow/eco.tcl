@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Timing repair on extracted wires and incremental reroute
+# Timing repair on extracted wires and reroute
 # ============================================================================
 
 source flow/session.tcl
@@ -200,64 +200,28 @@ puts "eco: $changed_instances new, resized or moved instances, [dict size $touch
 # ---------------------------------------------------------------------------
 # Reroute
 # ---------------------------------------------------------------------------
-# The touched nets lose their wires and get new guides from the
-# incremental global route; the detailed router keeps every other wire.
-# It can stop on DRT-1231, no access point at a pin of a net that was not
-# touched (the tile's scan input skid_data[31]/SI in run 7), when a worker
-# tears that net up. That net then loses its wires too and the route runs
-# again. After three such stops every signal net is routed afresh, as in
-# the route stage.
-proc reroute {drc_file} {
-    utl::redirectStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc      $drc_file \
-            -droute_end_iter 64 \
-            -verbose         1
-    } message]
-    set output [utl::redirectStringEnd]
-    puts $output
-    if {!$failed} { return "" }
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} { error $message }
-    return $pin
-}
-
-proc pin_net {pin} {
-    set block [ord::get_db_block]
-    set split [string last / $pin]
-    set instance [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $instance]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $instance]] }
-    if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
-    [$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet
-}
-
-proc destroy_wires {nets} {
-    foreach net $nets {
+# With nothing touched the routed database stands as it is. Otherwise the
+# touched nets get new guides from the incremental global route, and every
+# signal net is routed again from its guides. With the untouched wires
+# kept, the router stopped on DRT-1231, no access point at the scan input
+# of a flop that the ECO had not touched (run 7, and twice in run 12d),
+# and after those nets were rerouted too it stayed at 787 spacing
+# violations on M1 and M2 for 64 passes (run 12d). A full reroute ended
+# clean in each of three rounds.
+set violations 0
+set antenna_nets 0
+if {[dict size $touched] > 0} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-}
-
-set violations 0
-set antenna_nets 0
-set retries 0
-if {[dict size $touched] > 0} {
-    destroy_wires [dict values $touched]
     global_route -end_incremental -verbose -congestion_report_file $reports/${output}_congestion.rpt
     detailed_layers
-    while {[set pin [reroute $reports/${output}_drc.rpt]] ne ""} {
-        incr retries
-        if {$retries > 3} {
-            puts "eco: no access point at $pin, every signal net routed again"
-            destroy_wires [lmap net [$block getNets] { expr {[$net isSpecial] ? [continue] : $net} }]
-            if {[reroute $reports/${output}_drc.rpt] ne ""} { error "eco: DRT-1231 on a full reroute" }
-            break
-        }
-        set net [pin_net $pin]
-        puts "eco: no access point at $pin, [$net getName] routed again"
-        destroy_wires [list $net]
-    }
+    detailed_route \
+        -output_drc      $reports/${output}_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose         1
     if {[file exists $reports/${output}_drc.rpt]} {
         set drc [open $reports/${output}_drc.rpt]
         set violations [regexp -all -line {^\s*violation type:} [read $drc]]
@@ -271,7 +235,6 @@ if {[dict size $touched] > 0} {
 set channel [open $reports/${output}_drc.txt w]
 puts $channel [format "%-30s %d" "changed instances" $changed_instances]
 puts $channel [format "%-30s %d" "nets with new guides" [dict size $touched]]
-puts $channel [format "%-30s %d" "reroutes after DRT-1231" $retries]
 puts $channel [format "%-30s %d" "router violations" $violations]
 puts $channel [format "%-30s %d" "nets breaking antenna rules" $antenna_nets]
 close $channel
