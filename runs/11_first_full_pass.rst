@@ -174,25 +174,148 @@ them on M2 and M3, after 50 minutes on 8 threads:
    Short                0   1590     94   1040     23    297     26    291      0     10      0     60
    eolKeepOut           0   5250      0   1216      0    928      0    211      0     11      0      9
 
-The first repair pass left 4,953 after another 58 minutes. The later
-passes were still running when this record was written, so
-the top has no GDS, sign-off run, flat timing, flat clock report or final
-scan flush yet.
+The first repair pass left 4,953 after another 58 minutes, and the route
+ended with no violation and no antenna finding after 162 minutes in all.
+The final stage merged the partitions' GDS of runs 12b and 12c.
+
+.. code-block:: text
+
+   func   slow  extracted  setup WNS   -110.7 TNS    -2658.2   hold WNS     -8.2 TNS      -81.6 ps
+   func   slow  extracted  clock sinks 7339  mean 466.5  min 427.4  max 506.8  skew 79.3 ps
+   func   fast  extracted  setup WNS    147.4 TNS        0.0   hold WNS    -21.5 TNS    -3237.1 ps
+   shift  slow  extracted  setup WNS   3826.3 TNS        0.0   hold WNS    -29.3 TNS    -2074.7 ps
+   shift  fast  extracted  setup WNS   4536.4 TNS        0.0   hold WNS    -23.9 TNS    -7524.6 ps
+
+On the extracted wires the top's own clock tree spreads wider than its
+estimate, 79.3 ps at SS (55.2 estimated) and 74.8 ps at FF (47.3), so
+register-to-register hold now misses too, for instance -21.5 ps from the
+store's re-injection data to the far skid at FF, with the capture clock
+95 ps after the launch. The setup miss is still the synchronous reset's
+three long buffered wires from the south region to the link. The ECO
+stage was not run at the top.
+
+Sign-off of the top
+-------------------
+
+Sign-off's full run on the top's final layout (run 11) reads:
+
+.. code-block:: text
+
+   OPEN  slack        29 of 36 items passed
+         fail setup/func/SS: -0.11074 ns, u_reset/core_rst_n$_DFF_P_/QN to u_link/send_ready$_SDFF_PN0_/D; 135 of 17168 endpoints miss
+         fail hold/func/FF: -0.021517 ns, u_store/rj_data[51]$_DFFE_PP_/QN to u_far/skid_data[1]$_DFF_P_/SI; 457 of 17092 endpoints miss
+   FAIL  electrical   6 of 13 items passed
+         fail slew/func/SS: 172 pins over; worst u_tau/snap_lane_offset[30]$_DFF_P_/D 0.6318 ns (at most 0.32)
+         fail port_buffers: 969 ports meet logic with no buffer or pad between: ev0_idle, ev0_in_data[0], ...
+   FAIL  lvs          1 of 3 items passed
+         fail gds/cells: 1 cells differ between the GDS and the database: evf_tile is not drawn as in its library
+   FAIL  macros       13 of 15 items passed
+         fail lef/evf_tile: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 4.6066 % (at most 2), 32.2 mV at u_tile1 (69.102, 46.38)
+         fail drop/VSS: 4.9129 % (at most 2), 34.4 mV at u_tile3 (312.21, 43.548)
+   PASS  clocks       16 of 16 items passed
+
+The run ends with 21 checks passed, and fails on macros, LVS, DRC, IR
+drop, electrical and record, with slack and levels open. Its routing check
+failed only on the pending row that run 10 had left, now removed. The DRC
+deck, run on 156 of the die's 780 windows, also finds:
+
+.. code-block:: text
+
+   fail rule/M6.AUX.3: 10 of 'M6 may not bend' at (81.93, 184.48) in evf_top, ...
+   fail rule/M7.W.2: 160 of 'Max. horizontal width of M7 : 640nm' at (199.48, 137.10) in evf_top, ...
+   fail rule/V8.S.1-2: 25919 of 'Min. spacing between V8 : 57.nm' at (202.29, 138.63) in evf_top, ...
+        (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+
+The M7 and V8 markers lie in the power grid's via stacks from the M6
+straps and partition pins up to the M9 straps, whose M7 landings take the
+1.6 um width of the M9 strap; the M6 bends lie at the die's north edge.
+These rules were not reached by the partitions, which stop at M6.
+
+The misses fall into six classes:
+
+- Timing: setup on the reset's wires into the link and hold at every
+  corner, from the top's tree spreading on its routed wires, on the link's
+  receive ports and on scan links. The ECO stage is meant for both.
+- Slew: 172 pins at SS on the same long wires and on the spill stations.
+- Port buffers: the 969 evaluator and idle ports run straight to a tile
+  pin by design (the clock-tree stage keeps them unbuffered, since their
+  buffers had filled the strip at the die edge), and sign-off wants a
+  buffer at every switching port.
+- Views: the top was placed and routed against the partitions' run-7
+  abstracts, and both partitions were rerouted by the ECO afterwards. Their
+  new abstracts differ in the obstructions, so the macros check and LVS at
+  the top fail until the top is rebuilt against them.
+- IR drop: 4.6% and 4.9% against 2%, worst in the south tiles, with the
+  supplies entering on 22 M9 pin shapes each.
+- DRC: the top's power grid above M6 (V8 spacing, M7 width) and ten M6
+  bends at the north edge.
+
+Own checks on the final slice
+-----------------------------
+
+Flat timing read the three levels' sign-off netlists and extractions, with
+one SPEF joined across the partition pins (4,140 of 4,308 pins joined; the
+other 168 were not examined). It agrees with sign-off on setup. Its
+worst hold at SS, -20.7 ps, runs from an evaluator port into a tile's
+input FIFO (ev5_in_data[51] to u_tile2/u_lane1/u_fifo/entry_data[30]),
+which the top's timing sees only through the tile's view, and whose flops
+in the east tiles sit about 15 ps later in the flat tree than in the west
+ones. The flat figures are given in the following table.
+
+============  =========  =========  ==========  ==========
+Flat timing   Setup WNS  Setup TNS  Hold WNS    Hold TNS
+============  =========  =========  ==========  ==========
+func SS       -110.7     -3,128.8   -20.7       -1,903.3
+func FF       +147.4     0          -21.5       -7,241.1
+shift SS      +2,432.4   0          -29.6       -4,826.7
+shift FF      +3,522.6   0          -22.0       -16,185.2
+============  =========  =========  ==========  ==========
+
+The flat clock report puts every flop and SRAM clock pin of the slice
+between 427.4 and 529.1 ps at SS, a skew of 101.7 ps against 100 (the
+latency limit of 595 ps is met). Inside each tile the skew is 62.7 ps and
+inside the crossbar 42.1 ps (limit 80); the top's own flops span 79.3 ps
+(limit 80). The physical checks pass at the top: hold buffers 2.73% of the
+cell area, 1.1% SLVT cells, and channels of 9.43 to 11.52 um.
+
+The scan flush simulated the three levels' final netlists together in
+Icarus (about 50 minutes) and shifted a pattern through every chain, each
+partition copy's four and the top's five:
+
+.. code-block:: text
+
+   SCAN SHIFT OK: 25 chains
+   SCAN evf_tile   chains 0-3      3331 flops on the chains,   3331 in the module
+   SCAN evf_xbar   chains 16-19    5272 flops on the chains,   5272 in the module
+   SCAN evf_top    chains 20-24    7467 flops on the chains,   7467 in the module
+   SCAN PASS: evf_top, 25 chains
+
+Incremental reroute
+-------------------
+
+Two more rounds tried an ECO reroute that kept every untouched wire and,
+on DRT-1231, rerouted the net of the pin that the router named and ran
+again. The tile's third round (run 12d) resized three cells on the
+table-load paths (+20.5 ps on estimates) and touched 10 nets. The router
+stopped twice on DRT-1231, the first time at the same scan input as in run
+7, and its third attempt stayed at 787 violations, 785 of them metal
+spacing on M1 and M2 beside kept clock wires, for all 64 passes. The
+crossbar's second round touched 450 nets, stopped twice on DRT-1231 in
+about two hours, and was then stopped.
+
+.. code-block:: text
+
+   eco: 5 new, resized or moved instances, 10 nets touched
+   eco: no access point at u_lane1/u_expander/u_egress/skid_data\[31\]$_DFF_P_/SI, net2967 routed again
+   eco: no access point at u_lane0/u_wheel/ev_out_data\[62\]$_SDFF_PN0_/SI, u_lane0/u_wheel/_3134_ routed again
+   Error: eco.tcl, 278 eco: 787 router violations, see build/evf_tile/reports/5_1_eco_third_drc.rpt
+
+The stage therefore routes every signal net again, as in rounds 12a to
+12c, which ended clean each time.
 
 Not run
 -------
 
-The top's ECO, final stage and sign-off, and the project's flat timing,
-flat clock report and scan flush of the final slice. Two ECO rounds with
-the incremental reroute were still running when this record was written.
-The crossbar's second round had touched 450 nets; its router stopped once
-on DRT-1231 after about 80 minutes, the stage rerouted the net of the pin
-that it named, and the route started again:
-
-.. code-block:: text
-
-   eco: 226 new, resized or moved instances, 450 nets touched
-   eco: no access point at u_switch/g_output\[1\].u_output/out_data\[36\]$_DFF_P_/SI, u_switch/g_output\[1\].u_output/_163_ routed again
-
-The tile's third round resized three cells on the table-load paths (+20.5
-ps on estimates) and touched 10 nets.
+The top's ECO stage, and a third round at the tile with the full reroute.

@@ -41,10 +41,11 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 9d     scratch     evf_top   placement   -113.8     -9,568       not run  not run   n/a    61,011      09_top_timing_margin.rst
 9e     scratch     evf_top   placement   -104.1     -8,331       not run  not run   n/a    60,828      09_top_timing_margin.rst
 10     ec437ea     evf_top   CTS         +3.3       0            +5.1     0         n/a    61,017      10_top_density.rst
-11     7c07569     evf_top   global rt.  -98.8      -1,387       -19.2    0         n/a    61,008      11_first_full_pass.rst
+11     7c07569     evf_top   GDS         -110.7     -2,658       -21.5    0         26089  6,368       11_first_full_pass.rst
 12a    506eb10     evf_tile  GDS         -146.7     -473         +3.8     0         0      2,751       11_first_full_pass.rst
 12b    506eb10     evf_xbar  GDS         +3.8       0            +3.1     0         0      4,136       11_first_full_pass.rst
 12c    564e960     evf_tile  GDS         -72.1      -118         +4.9     0         0      2,751       11_first_full_pass.rst
+12d    e17ccbb     evf_tile  ECO         +20.5      0            +5.1     0         787    n/a         11_first_full_pass.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -59,9 +60,11 @@ route stopped after ten passes. Run 10's timing is the clock-tree stage's
 estimate and its overflow that of its global route, whose repair did not
 finish.
 
-Run 11's timing is read on the global routes of its route stage, with
-clocks propagated and both corners loaded; its placement and clock tree used
-commit d41183c's flow. Runs 12a to 12c are sign-off's own runs of the
+Run 11 is sign-off's own run of the top's routed layout without an ECO
+(setup at SS, hold at FF, DRC from KLayout, area of the top's own cells);
+its placement and clock tree used commit d41183c's flow. Runs 12a to 12c are sign-off's own runs of the
 partitions' layouts after the ECO stage (setup at SS, hold at FF, DRC from
 KLayout): 12a and 12b after one round of it on the layouts of runs 7a and
-7b, 12c after a second round on the tile.
+7b, 12c after a second round on the tile. Run 12d is a third round at the
+tile that kept the untouched wires; its timing is the repair's estimate
+and its DRC the router's violations, after which it stopped.

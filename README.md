@@ -13,7 +13,7 @@ four copies of `evf_tile` (8 SRAMs each), one `evf_xbar` and the top `evf_top`
 
 ![Placed tile partition, run 3a: macros grey, LVT cells green, RVT blue, SLVT red, M6 reservation bands lilac](doc/images/evf_tile_place.png)
 
-![Placed top, run 10: the four tiles and the crossbar as outlined macros, the store SRAMs grey, the top's own cells green (LVT), blue (RVT) and red (SLVT)](doc/images/evf_top_place.png)
+![Routed top, run 11: the four tiles and the crossbar as outlined macros under the top's M5 and M6 wiring, the store SRAMs grey, the top's own cells green (LVT), blue (RVT) and red (SLVT)](doc/images/evf_top_route.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review findings in doc/design_review.rst and the
@@ -22,17 +22,20 @@ integration notes in doc/integration.rst.
 ## Status
 
 The slice is not signed off. The RTL is frozen (specification, section 16).
-Both partitions are routed to GDS after the ECO stage and run through the
-full sign-off command (runs 12a to 12c). The crossbar now meets timing at
-every corner and misses the slew limit on one pin; the tile passes hold
+Every level is routed to GDS and has been run through the full sign-off
+command (runs 11 and 12). The crossbar meets timing at every corner after
+its ECO and misses the slew limit on one pin; the tile meets hold
 everywhere and misses setup by 72.1 ps on its table-load nets and slew on
-14 pins. The top has been placed, given its clock tree and routed globally
-without overflow against the partitions' final views (run 11); its
-detailed route was running at this commit, so it has no GDS, sign-off run,
-flat timing or final scan flush yet. Figures below are from the commits and
-runs named in runs/runs.rst; the pictures above are the placed tile of run
-3a, drawn by `make picture`, and the placed top of run 10, drawn by the same
-script (scripts/layout_picture.py) from that run's DEF.
+14 pins. The top, routed without an ECO, misses setup by 110.7 ps on the
+synchronous reset's wires and hold by up to 21.5 ps, misses slew, port
+buffers and IR drop (4.6% and 4.9% against 2%), fails DRC in its power
+grid above M6, and fails LVS and the macro check because the partitions
+were rerouted after it was built. Flat
+timing, the flat clock report, the scan flush and the physical checks have
+run on the final slice. Figures below are from the commits and runs named
+in runs/runs.rst; the pictures above are the placed tile of run 3a, drawn
+by `make picture`, and the routed top of run 11, drawn by the same script
+(scripts/layout_picture.py) from that run's DEF.
 
 | Item | State |
 |---|---|
@@ -43,55 +46,56 @@ script (scripts/layout_picture.py) from that run's DEF.
 | Mutants (sign-off) | Pass: 27 of 30 (bar 85%) and 18 of 20 in control logic; five survivors analysed (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
-| Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); physical checks on both partitions' final layouts of runs 12b and 12c (the crossbar fails utilization, Open items); flat timing and the top's final scan flush not run |
+| Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; physical checks pass at the tile and the top and fail utilization at the crossbar |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11) |
 | Tile to GDS and sign-off | GDS after two ECO rounds; sign-off 25 checks pass, open on slack (-72.1 ps setup at SS, 3 endpoints), slew (14 pins) and record (run 12c) |
 | Crossbar to GDS and sign-off | GDS after one ECO round; sign-off 24 checks pass, slack met at every corner, open on slew (1 pin, 0.3275 ns) and record (run 12b) |
-| Top clock tree, routing, GDS, sign-off | Tree and global route without overflow against the partitions' final views (run 11); detailed route running at this commit; GDS and sign-off not run |
-
+| Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks including clocks, bench, mutants, coverage, gate simulation and equivalence, and misses slack, electrical, LVS, DRC, macros and IR drop (Open items) |
 ### Open items
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top has no detailed route yet. Against the routed partitions'
-  abstracts its global route first overflowed, and then ran the register
-  tree's nets round the crossbar, because the global router gave M7 no
-  capacity in any gcell row under a partition's M6 obstruction. With M8 in
-  the global range (no capacity of its own) the route is clean, and the
-  global-route estimate reads -98.8 ps setup on the synchronous reset's
-  nets into the link and -19.2 ps hold on the link's receive ports (run
-  11). The route stage takes no repair on global-route parasitics at the
-  top, since run 10's did not finish, so these are left to the ECO stage.
-  The top's detailed route had 20,332 violations after its first pass and
-  4,953 after its first repair pass (108 minutes on 8 threads), and was
-  still running at this commit. Its sign-off, the flat timing and the
-  scan flush of the final slice wait for it.
+- The top misses setup by 110.7 ps at SS on 135 endpoints, the synchronous
+  reset's three long buffered wires from the south region into the link,
+  and hold at every corner (worst -21.5 ps at FF on 457 endpoints), since
+  its own tree spreads to 79.3 ps at SS on the routed wires against 55.2 ps
+  estimated (run 11). The route stage takes no repair on global-route
+  parasitics at the top, since run 10's did not finish, and the ECO stage
+  was not run there: its detailed route alone took 162 minutes on 8
+  threads, with 20,332 violations after the first pass.
+- The top's global route first overflowed and then ran the register
+  tree's nets round the crossbar, because with M7 as its top layer the
+  global router gave M7 no capacity in any gcell row under a partition's M6
+  obstruction. With M8 in the global range (no capacity of its own) the
+  route is clean.
+- Sign-off at the top also fails slew (172 pins at SS), port buffers (969
+  evaluator and idle ports run straight to a tile pin, which the clock-tree
+  stage chose because their buffers had filled the strip at the die edge),
+  IR drop (4.61% VDD and 4.91% VSS against 2%, worst in the south tiles,
+  each supply entering on 22 M9 pin shapes), and LVS and the macro check:
+  the top was built against the partitions' run-7 abstracts, and both
+  partitions were rerouted by their ECO afterwards. DRC, on 156 of the
+  die's 780 windows, finds 25,919 V8 spacing and 160 M7 width markers in
+  the power grid's via stacks from M6 to M9, and 10 M6 bends at the north
+  edge.
+- Flat timing of the final slice (run 11) finds hold at SS worst on the
+  evaluator ports into the tiles' input FIFOs (-20.7 ps), which the top's
+  own timing sees only through the tile's view, and a flat skew of
+  101.7 ps at SS against 100 (insertion 427.4 to 529.1 ps against 595).
 - The crossbar's layout after one ECO round meets setup and hold at every
   corner and misses slew on one output port buffer's input, 0.3275 ns
-  against 0.32 ns (run 12b). Its second round is the first run of the
-  incremental reroute: 226 instances changed and 450 nets touched, the
-  router stopped once on DRT-1231 after about 80 minutes at the scan input
-  of u_switch/g_output[1].u_output/out_data[36], and the stage rerouted that
-  net and started again. It had not finished at this commit.
-- Gate simulation of the crossbar's final netlist failed at one of three
-  random start states (run 7c): the tile's two-flop reset pipeline can start
-  as 1 then 0, which armed the lanes' assertions in one reset cycle and then
-  checked a random state for one cycle out of reset. The assertions now arm
-  only after 16 reset cycles in a row; sign-off's gate simulation of the same
-  netlist then passes all 20 runs. Synthesis drops the arming registers,
-  but the tile's synthesized netlist still moved from 14,969 to 14,996 cells
-  in the mapping, so the tile's layout of run 7 was built from the earlier,
-  functionally equal netlist. The crossbar's RTL has no such registers.
+  against 0.32 ns (run 12b).
 - The tile misses setup by 72.1 ps at SS on 3 endpoints and slew on 14
   pins after two ECO rounds (run 12c; run 7d was -371.7 ps and 34 pins).
   The paths run from the table-load registers through chains of BUFx2 hold
   buffers to the fanout-table SRAMs' write-data pins, and their wires come
   out of each reroute about 100 ps slower than the repair's estimate. Each
-  ECO round so far has rerouted every signal net; the stage now keeps the
-  untouched wires and reroutes a net again when the router finds no access
-  point at one of its pins (DRT-1231), which is what stopped run 7's ECO.
-  A third round with that version repaired the three paths on estimates
-  (+20.5 ps, 10 nets touched) and was rerouting at this commit. The tile's IR
+  ECO round reroutes every signal net. A third round that kept the
+  untouched wires (run 12d) stopped twice on DRT-1231 and then stayed at
+  787 spacing violations beside the kept clock wires, and the crossbar's
+  second round of the same kind stopped twice on DRT-1231 in two hours, so
+  the stage keeps the full reroute, which ended clean in all three rounds
+  that used it. The tile's IR
   drop passes sign-off at 0.60% (VDD) and 0.52% (VSS). Sign-off counts
   49.7 mW of SRAM power in the tile, the kit models' own 37.3 mW plus the
   specification's 12.4 mW, which the locked limits add per instance.
@@ -132,17 +136,17 @@ latest measurement and the run that made it.
 | Hold at FF, tile | >= 0 | +4.9 ps (sign-off) | run 12c |
 | Setup at SS, 889 ps, crossbar | WNS >= 0 | +3.8 ps (sign-off) | run 12b |
 | Hold at FF, crossbar | >= 0 | +3.1 ps (sign-off) | run 12b |
-| Setup at SS, 889 ps, top | WNS >= 0 | -98.8 ps (global-route estimate, both corners loaded) | run 11 |
-| Hold, top | >= 0 | -19.2 ps (global-route estimate, both corners loaded) | run 11 |
+| Setup at SS, 889 ps, top | WNS >= 0 | -110.7 ps (sign-off, 135 endpoints); flat -110.7 ps | run 11 |
+| Hold, top | >= 0 | -21.5 ps at FF (sign-off, 457 endpoints); flat -29.6 ps (shift, SS) | run 11 |
 | First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency |
 | New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency |
 | Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
 | Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate |
-| Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | top's sinks 463.6 to 518.8 ps (clock-tree estimate); flat figure not measured on this tree | run 11 |
-| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | flat not measured; tile 40.3, crossbar 42.1 (sign-off); top 55.2 (clock-tree estimate) | runs 12c, 12b, 11 |
-| Hold buffers, share of cell area | < 8% per level | tile 3.73%, crossbar 5.68% (final); top 2.73% (tree) | runs 12c, 12b, 11 |
-| SLVT share of cells | <= 28% | tile 0.6%, crossbar 0.2% (final), top 1.1% (tree) | runs 12c, 12b, 11 |
-| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.29% VDD, 0.35% VSS (sign-off); top not run | runs 12c, 12b |
+| Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 427.4 to 529.1 ps (flat clock report, extracted) | run 11 |
+| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 101.7 flat; tile 62.7 and crossbar 42.1 in the flat tree (40.3 and 42.1 in their own sign-off); top 79.3 | runs 11, 12c, 12b |
+| Hold buffers, share of cell area | < 8% per level | tile 3.73%, crossbar 5.68%, top 2.73% (final) | runs 12c, 12b, 11 |
+| SLVT share of cells | <= 28% | tile 0.6%, crossbar 0.2%, top 1.1% (final) | runs 12c, 12b, 11 |
+| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.29% VDD, 0.35% VSS; top 4.61% VDD, 4.91% VSS (sign-off) | runs 12c, 12b, 11 |
 | Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed; 55.1% / 58.7% final | runs 3a, 3b, 12c, 12b |
 | Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
 | Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
