@@ -6,8 +6,8 @@ The partitions' routed layouts of run 7 went through the ECO stage, the
 final stage and a full sign-off run. The top was rebuilt from synthesis
 against the partitions' final views and routed for the first time. Its
 placement and clock tree used the flow of commit d41183c; its route used
-commit 7c07569, whose changes this record explains. Every run used a fixed
-thread count (8 for the top, 4 for the tile, 3 for the crossbar).
+commit e17ccbb, whose changes this record explains. The top's stages ran
+on 8 threads, the partitions' on 3 or 4.
 
 ECO reroute
 -----------
@@ -59,19 +59,20 @@ table-load registers through chains of hold buffers to the fanout-table
 SRAMs' write-data pins. The hold buffers are BUFx2 cells driving 20 to
 29 fF each, and the wires between them come out of every reroute about
 100 ps slower than their estimate. Each round closes the estimate and the
-next route opens part of it again:
+next route opens part of it again. The path after the first round, condensed
+from the stage report:
 
 .. code-block:: text
 
    load_data[32]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)       81.4  383.5
-   hold3378/Y ... hold1971/Y (seven BUFx2_ASAP7_75t_R)  813.5 1197.0
+   hold3378/Y ... hold1971/Y (7 BUFx2_R, 1 INVx2_SL)     813.5 1197.0
    u_lane1/u_expander/u_fanout_table/u_macro/wd_in[32]  85.4 1282.4
    slack (VIOLATED)                                           -146.7
 
-Both rounds ran each as a session of its own and both ended with exit
+Each round ran as a session of its own, and all three ended with exit
 status 1 after writing every output (database, SPEF and reports), with no
-error in the log; the cause was not found. The crossbar took one round,
-since a second would have cost another two hours of rerouting at the time.
+error in the log; the cause was not found. The crossbar took one round of
+this kind, since a second would have cost another two hours of rerouting.
 
 The following table compares the partitions' sign-off results.
 
@@ -228,17 +229,20 @@ deck, run on 156 of the die's 780 windows, also finds:
    fail rule/V8.S.1-2: 25919 of 'Min. spacing between V8 : 57.nm' at (202.29, 138.63) in evf_top, ...
         (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
 
-The M7 and V8 markers lie in the power grid's via stacks from the M6
-straps and partition pins up to the M9 straps, whose M7 landings take the
-1.6 um width of the M9 strap; the M6 bends lie at the die's north edge.
-These rules were not reached by the partitions, which stop at M6.
+The V8 markers lie in the grid's via arrays, as sign-off notes. The M7
+width markers are most likely the M7 landings of the via stacks from the
+M6 straps and partition pins up to the M9 straps, which take the 1.6 um
+width of an M9 strap; they were not checked marker by marker. The M6
+bends lie near the die's north edge. The partitions, which stop at M6,
+never met these rules.
 
 The misses fall into six classes:
 
 - Timing: setup on the reset's wires into the link and hold at every
   corner, from the top's tree spreading on its routed wires, on the link's
   receive ports and on scan links. The ECO stage is meant for both.
-- Slew: 172 pins at SS on the same long wires and on the spill stations.
+- Slew: 172 pins at SS, worst at a TAU snapshot register and at a spill
+  station.
 - Port buffers: the 969 evaluator and idle ports run straight to a tile
   pin by design (the clock-tree stage keeps them unbuffered, since their
   buffers had filled the strip at the die edge), and sign-off wants a
@@ -300,8 +304,9 @@ on DRT-1231, rerouted the net of the pin that the router named and ran
 again. The tile's third round (run 12d) resized three cells on the
 table-load paths (+20.5 ps on estimates) and touched 10 nets. The router
 stopped twice on DRT-1231, the first time at the same scan input as in run
-7, and its third attempt stayed at 787 violations, 785 of them metal
-spacing on M1 and M2 beside kept clock wires, for all 64 passes. The
+7, and its third attempt stayed at 787 violations for all 64 passes, 785
+of them metal spacing on M1 and M2 (the markers that were read all touch
+a clock net). The
 crossbar's second round touched 450 nets, stopped twice on DRT-1231 in
 about two hours, and was then stopped.
 

@@ -41,7 +41,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 9d     scratch     evf_top   placement   -113.8     -9,568       not run  not run   n/a    61,011      09_top_timing_margin.rst
 9e     scratch     evf_top   placement   -104.1     -8,331       not run  not run   n/a    60,828      09_top_timing_margin.rst
 10     ec437ea     evf_top   CTS         +3.3       0            +5.1     0         n/a    61,017      10_top_density.rst
-11     7c07569     evf_top   GDS         -110.7     -2,658       -21.5    0         26089  6,368       11_first_full_pass.rst
+11     e17ccbb     evf_top   GDS         -110.7     -2,658       -21.5    0         26089  6,368       11_first_full_pass.rst
 12a    506eb10     evf_tile  GDS         -146.7     -473         +3.8     0         0      2,751       11_first_full_pass.rst
 12b    506eb10     evf_xbar  GDS         +3.8       0            +3.1     0         0      4,136       11_first_full_pass.rst
 12c    564e960     evf_tile  GDS         -72.1      -118         +4.9     0         0      2,751       11_first_full_pass.rst

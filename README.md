@@ -30,11 +30,11 @@ everywhere and misses setup by 72.1 ps on its table-load nets and slew on
 synchronous reset's wires and hold by up to 21.5 ps, misses slew, port
 buffers and IR drop (4.6% and 4.9% against 2%), fails DRC in its power
 grid above M6, and fails LVS and the macro check because the partitions
-were rerouted after it was built. Flat
-timing, the flat clock report, the scan flush and the physical checks have
-run on the final slice. Figures below are from the commits and runs named
-in runs/runs.rst; the pictures above are the placed tile of run 3a, drawn
-by `make picture`, and the routed top of run 11, drawn by the same script
+were rerouted after it was built. Flat timing, the flat clock report, the
+scan flush and the physical checks have run on the final slice. Figures
+below are from the runs named in runs/runs.rst, each listed there with
+the commit of its flow; the pictures above are the placed tile of run 3a, drawn by `make picture`, and
+the routed top of run 11, drawn by the same script
 (scripts/layout_picture.py) from that run's DEF.
 
 | Item | State |
@@ -51,6 +51,7 @@ by `make picture`, and the routed top of run 11, drawn by the same script
 | Tile to GDS and sign-off | GDS after two ECO rounds; sign-off 25 checks pass, open on slack (-72.1 ps setup at SS, 3 endpoints), slew (14 pins) and record (run 12c) |
 | Crossbar to GDS and sign-off | GDS after one ECO round; sign-off 24 checks pass, slack met at every corner, open on slew (1 pin, 0.3275 ns) and record (run 12b) |
 | Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks including clocks, bench, mutants, coverage, gate simulation and equivalence, and misses slack, electrical, LVS, DRC, macros and IR drop (Open items) |
+
 ### Open items
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
@@ -92,13 +93,13 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   out of each reroute about 100 ps slower than the repair's estimate. Each
   ECO round reroutes every signal net. A third round that kept the
   untouched wires (run 12d) stopped twice on DRT-1231 and then stayed at
-  787 spacing violations beside the kept clock wires, and the crossbar's
+  787 spacing violations on M1 and M2, and the crossbar's
   second round of the same kind stopped twice on DRT-1231 in two hours, so
   the stage keeps the full reroute, which ended clean in all three rounds
-  that used it. The tile's IR
-  drop passes sign-off at 0.60% (VDD) and 0.52% (VSS). Sign-off counts
-  49.7 mW of SRAM power in the tile, the kit models' own 37.3 mW plus the
-  specification's 12.4 mW, which the locked limits add per instance.
+  that used it. The tile's IR drop passes sign-off at 0.60% (VDD) and
+  0.52% (VSS). Sign-off counts 49.7 mW of SRAM power in the tile, the kit
+  models' own 37.3 mW plus the specification's 12.4 mW, which the locked
+  limits add per instance.
 - Both ECO rounds of the tile and the crossbar's first round ended with exit
   status 1 after writing every output, with no error in their logs; the
   cause was not found, and `make` would stop there.
