@@ -6,11 +6,8 @@
 source flow/session.tcl
 source flow/corners.tcl
 
-# The ECO stage's database when the flow has one, else the route's
-set routed_db $build_dir/5_1_eco.odb
-if {![file exists $routed_db]} { set routed_db $build_dir/5_route.odb }
 set ::clock_tree_built 1
-load_corners $routed_db
+load_corners $build_dir/5_2_swap.odb
 foreach partition $partitions {
     foreach corner {slow fast} {
         read_liberty -corner $corner $partition_root/$partition/views/${partition}_$corner.lib

@@ -7,7 +7,7 @@ source flow/session.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-load_corners $build_dir/5_1_eco.odb
+load_corners $build_dir/5_2_swap.odb
 set reports $build_dir/reports
 
 # ---------------------------------------------------------------------------

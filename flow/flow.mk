@@ -16,7 +16,7 @@ TIME      := /usr/bin/time -f "stage %C: %e s, %M kB"
 export LEVEL THREADS
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth floorplan pdn place cts route eco final views check clean FORCE
+.PHONY: synth floorplan pdn place cts route eco swap final views check clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -69,8 +69,9 @@ $(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(SESSION) flow/pdn.tcl))
 $(eval $(call stamp,place,$(BUILD)/2_2_pdn.odb $(SDC) $(SESSION) flow/place.tcl flow/scan.tcl))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(SESSION) $(LATE) $(CTS_TCL)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) $(ROUTE_TCL)))
-$(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESSION) $(LATE) $(ECO_TCL)))
-$(eval $(call stamp,final,$(BUILD)/5_1_eco.odb $(SDC) $(SESSION) $(LATE) $(FINAL_TCL)))
+$(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESSION) $(LATE) $(ECO_TCL) $(BUILD)/stamps/eco_rounds))
+$(eval $(call stamp,swap,$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/swap.tcl))
+$(eval $(call stamp,final,$(BUILD)/5_2_swap.odb $(SDC) $(SESSION) $(LATE) $(FINAL_TCL)))
 
 # The views come from the final database once the level is routed
 VIEW_SOURCE := $(if $(wildcard $(BUILD)/6_final.odb),6_final,3_place)
@@ -87,7 +88,8 @@ place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place_check.txt
 cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_timing.txt
 route: cts $(BUILD)/5_route.odb $(BUILD)/reports/5_route_timing.txt
 eco: route $(BUILD)/5_1_eco.odb $(BUILD)/reports/5_1_eco_timing.txt
-final: eco $(BUILD)/6_final.odb $(BUILD)/reports/6_final_timing.txt
+swap: eco $(BUILD)/5_2_swap.odb $(BUILD)/reports/5_2_swap_timing.txt
+final: swap $(BUILD)/6_final.odb $(BUILD)/reports/6_final_timing.txt
 views: $(BUILD)/views/$(LEVEL).lef
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
@@ -147,14 +149,44 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route.sha
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb
 
 # The ECO repairs what is left on the extracted wires and routes again.
-# A second round repairs on the first round's extraction, since the
-# tile's table-load nets came out of the first reroute 160 ps slower than
-# their estimate.
+# The tile takes a second round on the first round's extraction, since its
+# table-load nets came out of the first reroute 160 ps slower than their
+# estimate (run 12). One round met setup and hold at the crossbar (run 12b).
+# The top passes its routed database on as it is: its detailed route takes
+# close to three hours on 8 threads (run 11), and the threshold swaps that
+# follow keep every wire.
+ECO_ROUNDS_evf_tile := 2
+ECO_ROUNDS_evf_xbar := 1
+ECO_ROUNDS_evf_top  := 0
+ECO_ROUNDS ?= $(ECO_ROUNDS_$(LEVEL))
+
+# The number of rounds is an input of the stage
+$(BUILD)/stamps/eco_rounds: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_ROUNDS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(BUILD)/5_1_eco.odb: $(BUILD)/stamps/eco.sha
+ifeq ($(ECO_ROUNDS),0)
+	cp $(BUILD)/5_route.spef $(BUILD)/5_1_eco.spef
+	cp $(BUILD)/5_route.odb $@
+else ifeq ($(ECO_ROUNDS),1)
+	ECO_INPUT=5_route ECO_OUTPUT=5_1_eco \
+	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco.log $(ECO_TCL) > /dev/null
+else ifeq ($(ECO_ROUNDS),2)
 	ECO_INPUT=5_route ECO_OUTPUT=5_1_eco_first \
 	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco_first.log $(ECO_TCL) > /dev/null
 	ECO_INPUT=5_1_eco_first ECO_OUTPUT=5_1_eco \
 	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco.log $(ECO_TCL) > /dev/null
+else
+	@echo "ECO_ROUNDS must be 0, 1 or 2, not $(ECO_ROUNDS)"; exit 1
+endif
+
+$(BUILD)/5_1_eco.spef: $(BUILD)/5_1_eco.odb
+
+# Threshold swaps keep every wire, so they come after the last reroute
+$(BUILD)/5_2_swap.odb: $(BUILD)/stamps/swap.sha
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_2_swap.log flow/swap.tcl > /dev/null
 
 # The GDS, netlist and SPEF are written by the same session
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.sha
