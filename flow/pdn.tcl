@@ -54,8 +54,14 @@ if {$level in $partitions} {
     # -----------------------------------------------------------------------
     # The top's rows get followpins and M5 and M6 straps. M8 and M9 form the
     # mesh, and M9 lands on the M6 straps and partition pins below through
-    # M7 and M8 vias only. The cut pitches keep V6 and V8 at the deck's
-    # spacing, which pdngen's default arrays break.
+    # M7 and M8 vias only. The cut pitch keeps V6 to V8 at the deck's
+    # spacing, which pdngen's default arrays break. V8 needs 0.057 um
+    # between 0.040 um cuts, so the stacks take the M8 to M9 pitch (at
+    # 0.078 um they left 25,919 V8 spacing markers in run 11).
+    #
+    # M9 is 0.6 um wide, since a stack's M7 and M8 landings take the width
+    # of the M9 strap and M7 may be at most 0.64 um wide across its
+    # direction (1.6 um straps left 160 M7 width markers in run 11).
     define_pdn_grid -name core -voltage_domains CORE -pins M9
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -65,16 +71,16 @@ if {$level in $partitions} {
     # the channel between the tile rows. Offsets from 1.6 to 9.7 um and from
     # 14.6 to 15.1 um leave it unconnected there (PDN-0179).
     add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 19.440
-    add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+    add_pdn_stripe -grid core -layer M9 -width 0.600 -spacing 2.600 -pitch 21.60 -offset 4.000
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
-    add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
     # Partition supply pins on M6 take the M9 straps passing over them
     define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions
-    add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.114 0.114}
 
     # SRAM rails on M4 meet the M5 straps above them
     define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.08 1.08 1.08 1.08}
