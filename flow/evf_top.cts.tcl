@@ -550,12 +550,19 @@ buffer_ports -inputs -outputs
 unset_dont_touch [get_nets $partition_nets]
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+
+# A net between the channels on either side of a partition crosses it on
+# the M6 bands or M7, or runs round it, so its routed wire is far longer
+# than its estimate. Such nets came out of the route up to 0.63 ns in slew
+# with no buffer (run 11), so every net is cut at 60 um.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
 repair_timing -setup -repair_tns 0 -max_passes 2 -max_iterations 20 -skip_last_gasp
 
 # Hold binds at FF on the crossings between the partitions and the top's
-# stations, whose clocks part at the port.
-repair_timing -hold -hold_margin 6 -max_buffer_percent 25
+# stations, whose clocks part at the port. The routed tree spread from
+# 55.2 to 79.3 ps at SS and hold fell by up to 21.5 ps against this
+# stage's estimate (run 11), so the margin covers that.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 25
 detailed_placement
 check_placement -verbose
 global_connect
