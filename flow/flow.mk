@@ -148,14 +148,15 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route.sha
 # The route session writes the extracted parasitics beside its database
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb
 
-# The ECO repairs what is left on the extracted wires and routes again.
-# The tile takes a second round on the first round's extraction, since its
-# table-load nets came out of the first reroute 160 ps slower than their
-# estimate (run 12). One round met setup and hold at the crossbar (run 12b).
-# The top passes its routed database on as it is: its detailed route takes
-# close to three hours on 8 threads (run 11), and the threshold swaps that
-# follow keep every wire.
-ECO_ROUNDS_evf_tile := 2
+# The ECO repairs what is left on the extracted wires and routes every
+# signal net again, which takes as long as the route itself (96 minutes for
+# the tile on 7 threads, run 13a). A level whose route leaves only a few ps
+# of hold to repair skips it, and the threshold swaps that follow close
+# that on the routed wires: the tile's route met setup at SS (+31.3 ps) and
+# slew, and missed hold at FF by 2.4 ps (run 13a). One round met setup and
+# hold at the crossbar (run 12b). The top passes its routed database on as
+# it is: its detailed route took close to three hours on 8 threads (run 11).
+ECO_ROUNDS_evf_tile := 0
 ECO_ROUNDS_evf_xbar := 1
 ECO_ROUNDS_evf_top  := 0
 ECO_ROUNDS ?= $(ECO_ROUNDS_$(LEVEL))

@@ -109,11 +109,11 @@ proc endpoint_slack {name {property slack_max}} {
     get_property $pin $property
 }
 
-# Failing paths by the names of their pins, endpoint first, since path
-# objects die with the first swap
-proc failing_paths {delay} {
+# Paths below a slack, by the names of their pins, endpoint first, since
+# path objects die with the first swap
+proc failing_paths {delay {below 0}} {
     set paths {}
-    foreach path [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 -slack_max $below] {
         lappend paths [lmap pin [[$path path] pins] { get_full_name $pin }]
     }
     return $paths
@@ -126,19 +126,21 @@ puts "swap: before, $before"
 # ---------------------------------------------------------------------------
 # Hold
 # ---------------------------------------------------------------------------
-# Along each path that misses hold, a data cell with setup to spare is
-# swapped one flavour slower
+# Along each path below the hold margin, a data cell with setup to spare
+# is swapped one flavour slower. The margin covers the few ps by which flat
+# timing reads a partition's hold worse than the partition alone; the
+# tile's route left 0.5 ps at FF after swaps to zero alone (run 13a).
 set hold_swaps 0
 for {set round 0} {$round < 4} {incr round} {
     set gained 0
-    foreach names [failing_paths min] {
+    foreach names [failing_paths min $hold_margin] {
         set endpoint [lindex $names 0]
         foreach name $names {
             set cell [get_cells -quiet -of_objects [get_pins -quiet $name]]
             if {$cell eq ""} continue
             if {[try_swap $cell [list endpoint_slack $endpoint slack_min] $slower]} {
                 incr gained
-                if {[endpoint_slack $endpoint slack_min] >= 0} break
+                if {[endpoint_slack $endpoint slack_min] >= $hold_margin} break
             }
         }
     }
