@@ -76,6 +76,17 @@ proc pin_slack {cell property} {
 proc hold_slack {cell} { pin_slack $cell slack_min }
 proc setup_slack {cell} { pin_slack $cell slack_max }
 
+# Each swap is followed by a full timing update. With only the swapped
+# cell's and the endpoint's slacks asked for, the timer's incremental
+# update read setup WNS -772 ps after the tile's 87 hold swaps, where a
+# fresh session and sign-off read +31.3 ps (run 13a); with the update
+# after every swap the same swaps read +31.3 ps in the stage too.
+proc swap_to {cell lib_cell} {
+    replace_cell $cell $lib_cell
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+}
+
 # A swap to a faster flavour that leaves hold below the margin, or one to
 # a slower flavour that leaves setup below its reserve, is taken back, and
 # so is any swap that does not improve the measure
@@ -86,7 +97,7 @@ proc try_swap {cell measure {steps ""}} {
     if {$twin eq ""} { return 0 }
     set original [get_property $cell ref_name]
     set before [uplevel 1 $measure]
-    replace_cell $cell $twin
+    swap_to $cell $twin
     if {$steps eq $::faster} {
         set guard [hold_slack $cell]
         set limit $::hold_margin
@@ -96,7 +107,7 @@ proc try_swap {cell measure {steps ""}} {
     }
     set after [uplevel 1 $measure]
     if {($guard ne "INF" && $guard < $limit) || $after <= $before} {
-        replace_cell $cell [lindex [get_lib_cells */$original] 0]
+        swap_to $cell [lindex [get_lib_cells */$original] 0]
         return 0
     }
     if {![dict exists $::swapped [get_full_name $cell]]} { dict set ::swapped [get_full_name $cell] $original }
@@ -210,14 +221,17 @@ puts "swap: $slew_swaps cells swapped for slew, [slack_line]"
 # Shift mode
 # ---------------------------------------------------------------------------
 # The shift paths' hold is checked on the same cells, and a swap that
-# breaks it goes back
+# breaks it goes back. Read after the functional constraints, shift mode's
+# setup reads -4463 ps where a fresh session reads +4424 ps, since the
+# first mode's port budgets stay; the stage reads only hold there, which
+# read +5.7 ps against +5.0 ps in a fresh session (tile, run 13a).
 read_mode shift
 set reverted 0
 dict for {name original} $swapped {
     set cell [get_cells $name]
     set hold [hold_slack $cell]
     if {$hold ne "INF" && $hold < $hold_margin} {
-        replace_cell $cell [lindex [get_lib_cells */$original] 0]
+        swap_to $cell [lindex [get_lib_cells */$original] 0]
         dict unset swapped $name
         incr reverted
     }
