@@ -46,6 +46,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 12b    506eb10     evf_xbar  GDS         +3.8       0            +3.1     0         0      4,136       11_first_full_pass.rst
 12c    564e960     evf_tile  GDS         -72.1      -118         +4.9     0         0      2,751       11_first_full_pass.rst
 12d    e17ccbb     evf_tile  ECO         +20.5      0            +5.1     0         787    n/a         11_first_full_pass.rst
+13a    93889bd     evf_tile  GDS         +31.3      0            +4.9     0         0      2,754       12_partition_swaps.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -68,3 +69,7 @@ KLayout): 12a and 12b after one round of it on the layouts of runs 7a and
 7b, 12c after a second round on the tile. Run 12d is a third round at the
 tile that kept the untouched wires; its timing is the repair's estimate
 and its DRC the router's violations, after which it stopped.
+
+Run 13a is sign-off's own run of the tile rebuilt from synthesis with the
+threshold-swap stage and no ECO round (setup at SS, hold at FF, DRC from
+KLayout); it passes sign-off.

@@ -22,20 +22,22 @@ integration notes in doc/integration.rst.
 ## Status
 
 The slice is not signed off. The RTL is frozen (specification, section 16).
-Every level is routed to GDS and has been run through the full sign-off
-command (runs 11 and 12). The crossbar meets timing at every corner after
-its ECO and misses the slew limit on one pin; the tile meets hold
-everywhere and misses setup by 72.1 ps on its table-load nets and slew on
-14 pins. The top, routed without an ECO, misses setup by 110.7 ps on the
-synchronous reset's wires and hold by up to 21.5 ps, misses slew, port
-buffers and IR drop (4.6% and 4.9% against 2%), fails DRC in its power
-grid above M6, and fails LVS and the macro check because the partitions
-were rerouted after it was built. Flat timing, the flat clock report, the
-scan flush and the physical checks have run on the final slice. Figures
-below are from the runs named in runs/runs.rst, each listed there with
-the commit of its flow; the pictures above are the placed tile of run 3a, drawn by `make picture`, and
-the routed top of run 11, drawn by the same script
-(scripts/layout_picture.py) from that run's DEF.
+The tile partition is signed off: rebuilt from synthesis with the
+threshold-swap stage, it ends with SIGNOFF PASS and its figures in
+runs/signoff.csv (run 13a, flow of commit 93889bd). The crossbar was
+rebuilt the same way in run 13b (below). The top was last routed and signed off in run 11,
+against the partitions' run-7 abstracts: it misses setup by 110.7 ps on
+the synchronous reset's wires and hold by up to 21.5 ps, misses slew,
+port buffers and IR drop (4.6% and 4.9% against 2%), fails DRC in its
+power grid above M6, and fails LVS and the macro check because the
+partitions were rerouted after it was built. The flow now holds changes
+for the top's grid and clock-tree stage that answer run 11's DRC, slew
+and hold findings; the top has not been built with them. Flat timing, the
+flat clock report, the scan flush and the physical checks ran on run 11's
+slice. Figures below are from the runs named in runs/runs.rst, each listed
+there with the commit of its flow; the pictures above are the placed tile
+of run 3a, drawn by `make picture`, and the routed top of run 11, drawn by
+the same script (scripts/layout_picture.py) from that run's DEF.
 
 | Item | State |
 |---|---|
@@ -48,7 +50,7 @@ the routed top of run 11, drawn by the same script
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; physical checks pass at the tile and the top and fail utilization at the crossbar |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11) |
-| Tile to GDS and sign-off | GDS after two ECO rounds; sign-off 25 checks pass, open on slack (-72.1 ps setup at SS, 3 endpoints), slew (14 pins) and record (run 12c) |
+| Tile to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis, routed without an ECO round, 87 threshold swaps for hold; 28 checks pass, figures recorded (run 13a) |
 | Crossbar to GDS and sign-off | GDS after one ECO round; sign-off 24 checks pass, slack met at every corner, open on slew (1 pin, 0.3275 ns) and record (run 12b) |
 | Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks including clocks, bench, mutants, coverage, gate simulation and equivalence, and misses slack, electrical, LVS, DRC, macros and IR drop (Open items) |
 
@@ -86,20 +88,15 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
 - The crossbar's layout after one ECO round meets setup and hold at every
   corner and misses slew on one output port buffer's input, 0.3275 ns
   against 0.32 ns (run 12b).
-- The tile misses setup by 72.1 ps at SS on 3 endpoints and slew on 14
-  pins after two ECO rounds (run 12c; run 7d was -371.7 ps and 34 pins).
-  The paths run from the table-load registers through chains of BUFx2 hold
-  buffers to the fanout-table SRAMs' write-data pins, and their wires come
-  out of each reroute about 100 ps slower than the repair's estimate. Each
-  ECO round reroutes every signal net. A third round that kept the
-  untouched wires (run 12d) stopped twice on DRT-1231 and then stayed at
-  787 spacing violations on M1 and M2, and the crossbar's
-  second round of the same kind stopped twice on DRT-1231 in two hours, so
-  the stage keeps the full reroute, which ended clean in all three rounds
-  that used it. The tile's IR drop passes sign-off at 0.60% (VDD) and
-  0.52% (VSS). Sign-off counts 49.7 mW of SRAM power in the tile, the kit
-  models' own 37.3 mW plus the specification's 12.4 mW, which the locked
-  limits add per instance.
+- The tile's earlier layouts (runs 7 and 12) missed setup on its
+  table-load nets after each ECO reroute, whose full detailed route of
+  every signal net came out about 100 ps slower on those nets than the
+  repair's estimate. Rebuilt from synthesis (run 13a), its first route met
+  setup and slew and missed hold by 2.4 ps at FF, so it now takes no ECO
+  round, and the swap stage closes hold on the routed wires. The ECO
+  stage keeps the full reroute: a round that kept the untouched wires
+  (run 12d) stopped twice on DRT-1231 and then stayed at 787 spacing
+  violations on M1 and M2.
 - Both ECO rounds of the tile and the crossbar's first round ended with exit
   status 1 after writing every output, with no error in their logs; the
   cause was not found, and `make` would stop there.
@@ -133,8 +130,8 @@ latest measurement and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 889 ps, tile | WNS >= 0 | -72.1 ps (sign-off, 3 endpoints) | run 12c |
-| Hold at FF, tile | >= 0 | +4.9 ps (sign-off) | run 12c |
+| Setup at SS, 889 ps, tile | WNS >= 0 | +31.3 ps (sign-off) | run 13a |
+| Hold at FF, tile | >= 0 | +4.9 ps (sign-off) | run 13a |
 | Setup at SS, 889 ps, crossbar | WNS >= 0 | +3.8 ps (sign-off) | run 12b |
 | Hold at FF, crossbar | >= 0 | +3.1 ps (sign-off) | run 12b |
 | Setup at SS, 889 ps, top | WNS >= 0 | -110.7 ps (sign-off, 135 endpoints); flat -110.7 ps | run 11 |
@@ -176,7 +173,7 @@ level.
 | `make place-evf_tile` (and `evf_xbar`, `evf_top`) | Synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make views-evf_tile` | Abstract and timing views of a placed partition |
 | `make check-floorplan-evf_tile` | Holds a placed level to the floorplan and scan targets |
-| `make final-evf_tile` | Clock tree, routing, fill and GDS of one level |
+| `make final-evf_tile` | Clock tree, routing, the level's ECO rounds (tile 0, crossbar 1, top 0; `ECO_ROUNDS=` overrides), threshold swaps on the routed wires, fill and GDS of one level |
 | `make signoff` | Every level to GDS and through the sign-off command, then the own checks (not yet run through for the top) |
 | `make views` | Hand-off views of every level: LEF, Liberty per corner, GDS, netlist, SPEF and SDC |
 | `make own-checks` | Flat timing and clock report, scan flush and physical checks on the signed-off results |
