@@ -89,3 +89,70 @@ an evaluator port into a lane's input flit register. The project's
 physical checks pass on the final database (hold buffers 3.69%, SLVT
 0.2%, utilization 55.1% against 52% within 6 points, 10 M6 bands with
 none of the tile's own signal shapes inside them).
+
+The crossbar, run 13b
+---------------------
+
+The route took 160 minutes and read the same figures as run 7b before its
+ECO round (setup -5.0 ps at SS, hold -9.4 ps at FF and -16.4 ps in shift
+mode at FF). The crossbar keeps one ECO round: its hold repair in shift
+mode and in functional mode added delay buffers, 967 instances were new,
+resized or moved, and the reroute of every signal net took another
+108 minutes and exited with status 0:
+
+.. code-block:: text
+
+   eco: before repair, setup WNS -5.0 TNS -5.0  hold WNS -9.4 TNS -302.2 ps
+   eco: after hold repair, setup WNS 12.9 TNS 0.0  hold WNS 5.0 TNS 0.0 ps
+   eco: 967 new, resized or moved instances, 1916 nets touched
+   after reroute  setup WNS 11.7 TNS 0.0  hold WNS 3.6 TNS 0.0 ps
+
+The reroute left two pins over the slew limit. The swap stage took hold
+to its margin with 33 swaps from LVT to RVT and cleared both slew pins
+by swapping one driver, an inverter in output port 2, from LVT to SLVT:
+
+.. code-block:: text
+
+   swap: before, setup WNS 11.7 TNS 0.0  hold WNS 3.6 TNS 0.0 ps  slew violations 2
+   swap: 33 cells swapped for hold, setup WNS 11.7 TNS 0.0  hold WNS 5.0 TNS 0.0 ps  slew violations 2
+   swap: 1 cells swapped for slew, setup WNS 11.7 TNS 0.0  hold WNS 5.0 TNS 0.0 ps  slew violations 0
+
+Here the stage's shift-mode reading of hold (+5.8 ps) differs from the
+final stage's fresh report session (+2.1 ps at FF, which holds the scan
+enable at the flops' SE pins rather than at the port, so that registers
+behind clock gates stay clocked) and from sign-off (+5.0 ps).
+
+Sign-off's full run passed every check but electrical and record, whose
+pending rows no longer matched a miss. With both rows removed, sign-off
+ran again with --record, which wrote the figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   14 of 14 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS evf_xbar: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+===================================  ==============
+Crossbar, run 13b (sign-off)         Figure
+===================================  ==============
+Setup at SS / TT / FF (ps)           +11.7 / +146.8 / +211.6
+Hold at SS / TT / FF (ps)            +15.6 / +9.9 / +5.0
+Shift mode hold at FF (ps)           +5.0
+Clock latency / skew (ps)            299.1 / 44.4
+Power (mW)                           1.74
+IR drop VDD / VSS                    0.29% / 0.35%
+Cells, cell area                     27,485, 4,159.4 um2
+Utilization                          59.1%
+Hold buffers                         3,539, 6.20% of cell area
+SLVT cells                           57, 0.2%
+===================================  ==============
+
+The worst setup path runs from a switch grant register to a queue's ready
+flag, the worst hold path between two queues' entry registers. The
+project's physical checks pass hold-buffer share, SLVT share and the M6
+reservation, and fail utilization: 59.1% of the core against 50% within
+6 points (placed at 50.0%), since the clock tree, repair and 3,539 hold
+buffers added the rest. The scan flush shifted a pattern through the
+crossbar's four chains (5,272 flops) and the tile's four (3,331 flops) in
+their final netlists.

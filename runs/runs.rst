@@ -47,6 +47,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 12c    564e960     evf_tile  GDS         -72.1      -118         +4.9     0         0      2,751       11_first_full_pass.rst
 12d    e17ccbb     evf_tile  ECO         +20.5      0            +5.1     0         787    n/a         11_first_full_pass.rst
 13a    93889bd     evf_tile  GDS         +31.3      0            +4.9     0         0      2,754       12_partition_swaps.rst
+13b    93889bd     evf_xbar  GDS         +11.7      0            +5.0     0         0      4,159       12_partition_swaps.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -70,6 +71,7 @@ KLayout): 12a and 12b after one round of it on the layouts of runs 7a and
 tile that kept the untouched wires; its timing is the repair's estimate
 and its DRC the router's violations, after which it stopped.
 
-Run 13a is sign-off's own run of the tile rebuilt from synthesis with the
-threshold-swap stage and no ECO round (setup at SS, hold at FF, DRC from
-KLayout); it passes sign-off.
+Runs 13a and 13b are sign-off's own runs of the tile and the crossbar
+rebuilt from synthesis with the threshold-swap stage, the tile with no ECO
+round and the crossbar with one (setup at SS, hold at FF, DRC from
+KLayout); both pass sign-off.

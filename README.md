@@ -22,10 +22,10 @@ integration notes in doc/integration.rst.
 ## Status
 
 The slice is not signed off. The RTL is frozen (specification, section 16).
-The tile partition is signed off: rebuilt from synthesis with the
-threshold-swap stage, it ends with SIGNOFF PASS and its figures in
-runs/signoff.csv (run 13a, flow of commit 93889bd). The crossbar was
-rebuilt the same way in run 13b (below). The top was last routed and signed off in run 11,
+Both partitions are signed off: rebuilt from synthesis with the
+threshold-swap stage, each ends with SIGNOFF PASS and its figures in
+runs/signoff.csv (tile run 13a with no ECO round, crossbar run 13b with
+one; flow of commit 93889bd). The top was last routed and signed off in run 11,
 against the partitions' run-7 abstracts: it misses setup by 110.7 ps on
 the synchronous reset's wires and hold by up to 21.5 ps, misses slew,
 port buffers and IR drop (4.6% and 4.9% against 2%), fails DRC in its
@@ -48,10 +48,10 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 | Mutants (sign-off) | Pass: 27 of 30 (bar 85%) and 18 of 20 in control logic; five survivors analysed (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
-| Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; physical checks pass at the tile and the top and fail utilization at the crossbar |
+| Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; physical checks pass at the tile and the top and fail utilization at the crossbar; on the rebuilt partitions (runs 13a, 13b): scan flush passes each partition's four chains, physical checks pass at the tile and fail utilization at the crossbar (59.1%) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11) |
 | Tile to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis, routed without an ECO round, 87 threshold swaps for hold; 28 checks pass, figures recorded (run 13a) |
-| Crossbar to GDS and sign-off | GDS after one ECO round; sign-off 24 checks pass, slack met at every corner, open on slew (1 pin, 0.3275 ns) and record (run 12b) |
+| Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis, one ECO round, 33 threshold swaps for hold and one for slew; figures recorded (run 13b) |
 | Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks including clocks, bench, mutants, coverage, gate simulation and equivalence, and misses slack, electrical, LVS, DRC, macros and IR drop (Open items) |
 
 ### Open items
@@ -85,9 +85,6 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   evaluator ports into the tiles' input FIFOs (-20.7 ps), which the top's
   own timing sees only through the tile's view, and a flat skew of
   101.7 ps at SS against 100 (insertion 427.4 to 529.1 ps against 595).
-- The crossbar's layout after one ECO round meets setup and hold at every
-  corner and misses slew on one output port buffer's input, 0.3275 ns
-  against 0.32 ns (run 12b).
 - The tile's earlier layouts (runs 7 and 12) missed setup on its
   table-load nets after each ECO reroute, whose full detailed route of
   every signal net came out about 100 ps slower on those nets than the
@@ -97,9 +94,10 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   stage keeps the full reroute: a round that kept the untouched wires
   (run 12d) stopped twice on DRT-1231 and then stayed at 787 spacing
   violations on M1 and M2.
-- Both ECO rounds of the tile and the crossbar's first round ended with exit
-  status 1 after writing every output, with no error in their logs; the
-  cause was not found, and `make` would stop there.
+- In runs 12a to 12c both ECO rounds of the tile and the crossbar's round
+  ended with exit status 1 after writing every output, with no error in
+  their logs; the cause was not found. The crossbar's round in run 13b,
+  run by `make`, exited with status 0.
 - Mutant survivors (27 of 30 killed): the APB SLICE read-case match stuck at
   1 changes `apb_prdata` only when a table-load write completes, which the
   interface leaves undefined; tile 1 lane 1's FIFO busy term is covered in the
@@ -111,8 +109,9 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   first two with identical traces.
 - The physical checks pass both partitions' final layouts on hold-buffer
   share, SLVT share and the M6 reservation, but the crossbar's utilization is
-  58.7% of its core against 50% within 6 points (placed at 50.0%); the clock
-  tree, repair and hold buffers added the rest. The tile is at 55.1%.
+  59.1% of its core against 50% within 6 points (placed at 50.0%; run 13b);
+  the clock tree, repair and 3,539 hold buffers added the rest. The tile is
+  at 55.1% (run 13a).
 - Flat timing reads one SPEF joined from every level's
   (scripts/spef_flatten.py), because in this OpenSTA each `read_spef -path`
   replaced the previous one in a test case.
@@ -132,8 +131,8 @@ latest measurement and the run that made it.
 |---|---|---|---|
 | Setup at SS, 889 ps, tile | WNS >= 0 | +31.3 ps (sign-off) | run 13a |
 | Hold at FF, tile | >= 0 | +4.9 ps (sign-off) | run 13a |
-| Setup at SS, 889 ps, crossbar | WNS >= 0 | +3.8 ps (sign-off) | run 12b |
-| Hold at FF, crossbar | >= 0 | +3.1 ps (sign-off) | run 12b |
+| Setup at SS, 889 ps, crossbar | WNS >= 0 | +11.7 ps (sign-off) | run 13b |
+| Hold at FF, crossbar | >= 0 | +5.0 ps (sign-off) | run 13b |
 | Setup at SS, 889 ps, top | WNS >= 0 | -110.7 ps (sign-off, 135 endpoints); flat -110.7 ps | run 11 |
 | Hold, top | >= 0 | -21.5 ps at FF (sign-off, 457 endpoints); flat -29.6 ps (shift, SS) | run 11 |
 | First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency |
@@ -141,17 +140,17 @@ latest measurement and the run that made it.
 | Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
 | Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate |
 | Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 427.4 to 529.1 ps (flat clock report, extracted) | run 11 |
-| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 101.7 flat; tile 62.7 and crossbar 42.1 in the flat tree (40.3 and 42.1 in their own sign-off); top 79.3 | runs 11, 12c, 12b |
-| Hold buffers, share of cell area | < 8% per level | tile 3.73%, crossbar 5.68%, top 2.73% (final) | runs 12c, 12b, 11 |
-| SLVT share of cells | <= 28% | tile 0.6%, crossbar 0.2%, top 1.1% (final) | runs 12c, 12b, 11 |
-| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.29% VDD, 0.35% VSS; top 4.61% VDD, 4.91% VSS (sign-off) | runs 12c, 12b, 11 |
-| Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed; 55.1% / 58.7% final | runs 3a, 3b, 12c, 12b |
+| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 101.7 flat, tile 62.7 and crossbar 42.1 in the flat tree, top 79.3 (run 11 with runs 12b and 12c); tile 46.4 and crossbar 44.4 in their own sign-off (runs 13a, 13b) | runs 11, 13a, 13b |
+| Hold buffers, share of cell area | < 8% per level | tile 3.69%, crossbar 6.20%, top 2.73% (final) | runs 13a, 13b, 11 |
+| SLVT share of cells | <= 28% | tile 0.2%, crossbar 0.2%, top 1.1% (final) | runs 13a, 13b, 11 |
+| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.29% VDD, 0.35% VSS; top 4.61% VDD, 4.91% VSS (sign-off) | runs 13a, 13b, 11 |
+| Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed; 55.1% / 59.1% final | runs 3a, 3b, 13a, 13b |
 | Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
 | Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
 | Cells after synthesis: tile, crossbar, top's own | plan 20,000, 19,000, 13,000 | 14,950, 20,470, 38,445 | sign-off run 5a, runs 3b, 10 |
 
 The bench, mutant and coverage figures are from sign-off's checks on commit
-487e1e9's RTL and bench, and again in runs 12a to 12c; placement, clock-tree
+487e1e9's RTL and bench, and again in runs 12a to 12c, 13a and 13b; placement, clock-tree
 and global-route figures are the flow's estimates, not sign-off results.
 
 ## Building and testing
