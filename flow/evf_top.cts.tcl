@@ -561,8 +561,11 @@ repair_timing -setup -repair_tns 0 -max_passes 2 -max_iterations 20 -skip_last_g
 # Hold binds at FF on the crossings between the partitions and the top's
 # stations, whose clocks part at the port. The routed tree spread from
 # 55.2 to 79.3 ps at SS and hold fell by up to 21.5 ps against this
-# stage's estimate (run 11), so the margin covers that.
-repair_timing -hold -hold_margin 20 -max_buffer_percent 25
+# stage's estimate (run 11). A 20 ps margin to cover that found 7,376
+# endpoints below it, stopped at 10,000 hold buffers, and left 17 cells
+# that the legalizer could not place (DPL-0036, run 13c), so the margin
+# stays at 6 ps and routed hold is left to the swap stage.
+repair_timing -hold -hold_margin 6 -max_buffer_percent 25
 detailed_placement
 check_placement -verbose
 global_connect
