@@ -156,3 +156,61 @@ reservation, and fail utilization: 59.1% of the core against 50% within
 buffers added the rest. The scan flush shifted a pattern through the
 crossbar's four chains (5,272 flops) and the tile's four (3,331 flops) in
 their final netlists.
+
+The top's clock tree, run 13c
+-----------------------------
+
+The top was placed again against the two partitions' final views of runs
+13a and 13b (placement -2.1 ps at SS, as in run 11) and given its clock
+tree with the stage's two changes from run 11: every net cut at 60 um of
+wire, and a hold margin of 20 ps. The wire cut found 958 long wires and
+inserted 1,625 buffers in 975 nets. With the 20 ps margin, hold repair
+found 7,376 endpoints below it, stopped at its cap of 10,000 buffers, and
+the legalizer could not place 17 cells:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 7376 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 10000 hold buffers.
+   [ERROR DPL-0036] Detailed placement failed.
+
+The margin went back to run 11's 6 ps, and the stage was run again. It
+found 2,086 endpoints and inserted 2,600 hold buffers, and on estimated
+wires reads:
+
+.. code-block:: text
+
+   func   slow  estimated  setup WNS      4.5 TNS        0.0   hold WNS      6.2 TNS        0.0 ps
+   func   slow  estimated  clock sinks 7339  mean 484.8  min 463.4  max 518.8  skew 55.4 ps
+   func   fast  estimated  setup WNS    238.6 TNS        0.0   hold WNS      3.7 TNS        0.0 ps
+   func   fast  estimated  clock sinks 7339  mean 293.2  min 273.3  max 320.6  skew 47.4 ps
+   shift  slow  estimated  setup WNS   4032.5 TNS        0.0   hold WNS      6.2 TNS        0.0 ps
+   shift  fast  estimated  setup WNS   4845.2 TNS        0.0   hold WNS     -0.6 TNS       -5.2 ps
+
+The top's own logic is then 45,458 cells (6,551.2 um2), with hold
+buffers at 2.85% of that area and 1.6% SLVT cells.
+
+A global route of that database, with the route stage's settings, in a
+session of its own and without the detailed route, ended with no overflow
+in about four minutes:
+
+.. code-block:: text
+
+   Total          5244078        733128           13.98%             0 /  0 /  0
+   route: global route overflow 0
+   route: on global routes, setup WNS -26.6 TNS -372.6  hold WNS -14.2 TNS -711.2 ps
+
+Run 11 read -98.8 ps setup and -19.2 ps hold at the same point. The
+synchronous reset's wires no longer lead: the worst setup paths now run
+inside the store, from a free-map quarter's candidate flag to the tail
+address (-26.6 ps), and the worst hold paths are scan links from a lane's
+ingress registers to a spill station's scan inputs (-14.2 ps).
+
+Not run
+-------
+
+The top's detailed route (162 minutes on 8 threads in run 11), its swap,
+final and view stages and its sign-off did not fit the time left after
+the partitions, so the top's sign-off figures are still run 11's, on the
+partitions' run-7 abstracts. The flat timing, the flat clock report and
+the scan flush of the whole slice were not run on the rebuilt partitions.

@@ -48,6 +48,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 12d    e17ccbb     evf_tile  ECO         +20.5      0            +5.1     0         787    n/a         11_first_full_pass.rst
 13a    93889bd     evf_tile  GDS         +31.3      0            +4.9     0         0      2,754       12_partition_swaps.rst
 13b    93889bd     evf_xbar  GDS         +11.7      0            +5.0     0         0      4,159       12_partition_swaps.rst
+13c    d726988     evf_top   global rt.  -26.6      -373         -14.2    0         n/a    n/a         12_partition_swaps.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -74,4 +75,6 @@ and its DRC the router's violations, after which it stopped.
 Runs 13a and 13b are sign-off's own runs of the tile and the crossbar
 rebuilt from synthesis with the threshold-swap stage, the tile with no ECO
 round and the crossbar with one (setup at SS, hold at FF, DRC from
-KLayout); both pass sign-off.
+KLayout); both pass sign-off. Run 13c is the top placed and given its
+clock tree against those partitions' views, with its global route's
+estimate in a session of its own; its detailed route was not run.

@@ -31,8 +31,12 @@ the synchronous reset's wires and hold by up to 21.5 ps, misses slew,
 port buffers and IR drop (4.6% and 4.9% against 2%), fails DRC in its
 power grid above M6, and fails LVS and the macro check because the
 partitions were rerouted after it was built. The flow now holds changes
-for the top's grid and clock-tree stage that answer run 11's DRC, slew
-and hold findings; the top has not been built with them. Flat timing, the
+for the top's grid and clock-tree stage that answer run 11's DRC and slew
+findings. With them the top was placed and given its clock tree against
+the signed-off partitions' views (run 13c, flow of commit d726988): its
+global route has no overflow and reads -26.6 ps setup and -14.2 ps hold
+(run 11: -98.8 and -19.2 ps); its detailed route, final stages and
+sign-off have not been run. Flat timing, the
 flat clock report, the scan flush and the physical checks ran on run 11's
 slice. Figures below are from the runs named in runs/runs.rst, each listed
 there with the commit of its flow; the pictures above are the placed tile
@@ -49,10 +53,10 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; physical checks pass at the tile and the top and fail utilization at the crossbar; on the rebuilt partitions (runs 13a, 13b): scan flush passes each partition's four chains, physical checks pass at the tile and fail utilization at the crossbar (59.1%) |
-| Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11) |
+| Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c) |
 | Tile to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis, routed without an ECO round, 87 threshold swaps for hold; 28 checks pass, figures recorded (run 13a) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis, one ECO round, 33 threshold swaps for hold and one for slew; figures recorded (run 13b) |
-| Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks including clocks, bench, mutants, coverage, gate simulation and equivalence, and misses slack, electrical, LVS, DRC, macros and IR drop (Open items) |
+| Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks including clocks, bench, mutants, coverage, gate simulation and equivalence, and misses slack, electrical, LVS, DRC, macros and IR drop (Open items). Rebuilt against runs 13a and 13b up to its clock tree and a trial global route (run 13c); not yet detail-routed |
 
 ### Open items
 
@@ -65,7 +69,12 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   estimated (run 11). The route stage takes no repair on global-route
   parasitics at the top, since run 10's did not finish, and the ECO stage
   was not run there: its detailed route alone took 162 minutes on 8
-  threads, with 20,332 violations after the first pass.
+  threads, with 20,332 violations after the first pass. The flow now
+  passes the top's routed database straight to the threshold-swap stage
+  for hold and setup (no ECO round), and its clock-tree stage cuts every
+  net at 60 um of wire; a hold margin of 20 ps at that stage, meant to
+  cover the tree's spread, ran into the repair's cap of 10,000 buffers and
+  left 17 cells unplaceable, so the margin stays at 6 ps (run 13c).
 - The top's global route first overflowed and then ran the register
   tree's nets round the crossbar, because with M7 as its top layer the
   global router gave M7 no capacity in any gcell row under a partition's M6
