@@ -133,6 +133,13 @@ ran again with --record, which wrote the figures to runs/signoff.csv:
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS evf_xbar: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
+A further full run on the same layout compared its figures with the
+recorded ones:
+
+.. code-block:: text
+
+   SIGNOFF PASS evf_xbar: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
 ===================================  ==============
 Crossbar, run 13b (sign-off)         Figure
 ===================================  ==============
