@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at the specification's 52% utilization: 133.632 x 86.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 11600

@@ -1,7 +1,7 @@
 # Slice top: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 26000                    # twice the planned 13,000 of the top's own logic
+cells = 78000                    # twice the corrected 39,000 of the top's own logic (planned 13,000)
 
 [limits]
 ir_drop_pct = 2.0                # the top's share of the 3% rail limit
@@ -85,3 +85,10 @@ max = 15
 [[goal]]
 figure = "bench_time_advance_cycles"
 max = 8
+
+# Outline: two tile columns and the centre column at the partitions'
+# utilization, two channels of at most 12 um, and port-buffer strips at the
+# west and east edges (381.312 x 190.08 um with 2.3 um strips)
+[[goal]]
+figure = "die_area_um2"
+max = 74000
