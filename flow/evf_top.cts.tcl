@@ -517,25 +517,12 @@ set common_steps $steps
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
-# Every switching port gets a buffer of its own, except the evaluator
-# ports, which run straight to a tile pin 2.3 um inside the die edge. The
-# tile buffers them itself, and their 960 buffers filled that strip and
-# sent most of the global route's overflow across the tiles. The top's
-# store holds paths beyond one period, so setup gets two bounded passes on
-# the worst path: on the built tree the last-gasp moves ran for over ten
-# minutes on one store path without improving it.
-set partition_nets {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] == 0} continue
-    set inside 1
-    foreach iterm $loads {
-        if {[[[$iterm getInst] getMaster] getName] ni $partitions} { set inside 0 }
-    }
-    if {$inside} { lappend partition_nets [$net getName] }
-}
-puts "cts: [llength $partition_nets] ports run straight to a partition pin"
+# Every switching port gets a buffer of its own. The ports that run only to
+# a partition pin have theirs from the floorplan, fixed in the edge strip
+# and marked don't-touch with their port nets, so buffer_ports passes them
+# over. The top's store holds paths beyond one period, so setup gets two
+# bounded passes on the worst path: on the built tree the last-gasp moves
+# ran for over ten minutes on one store path without improving it.
 
 # The port budgets count from a register chosen as the one nearest the mean
 # arrival when the SDC is read. Read before the branches were trimmed and
@@ -545,9 +532,7 @@ puts "cts: [llength $partition_nets] ports run straight to a partition pin"
 # tree.
 read_sdc $sdc_file
 free_scan_enable
-set_dont_touch [get_nets $partition_nets]
 buffer_ports -inputs -outputs
-unset_dont_touch [get_nets $partition_nets]
 detailed_placement
 estimate_parasitics -placement
 

@@ -6,11 +6,16 @@
 # ---------------------------------------------------------------------------
 # Size
 # ---------------------------------------------------------------------------
-# Across: a 2.304 um margin, a tile, an 11.52 um channel, the 86.40 um centre
-# column, a channel, a tile and a margin, 2 x 2.304 + 2 x 133.632 + 2 x 11.52
-# + 86.40 = 381.312 um (662 x 0.576). Up: a 3.528 um margin, two tile rows
-# with a 9.432 um channel between them, and a 4.32 um margin, 190.08 um
-# (22 x 8.64, 696 rows in the core). The die is 2.01:1.
+# Across: a 5.76 um edge strip, a tile, an 11.52 um channel, the 86.40 um
+# centre column, a channel, a tile and a strip, 2 x 5.76 + 2 x 133.632 +
+# 2 x 11.52 + 86.40 = 388.224 um (674 x 0.576). Up: a 3.528 um margin, two
+# tile rows with a 9.432 um channel between them, and a 4.32 um margin,
+# 190.08 um (22 x 8.64, 696 rows in the core). The die is 2.04:1 and
+# 73,794 um2.
+#
+# The edge strips hold the evaluator ports' buffers. Less the core inset
+# and the tiles' 1.08 um halo, a strip leaves 3.6 um of every row, room for
+# a dozen buffers where the densest rows have five ports.
 #
 # The crossbar sits 20.52 um above the core's south edge, which leaves the
 # south region 86.40 x 20.52 um for the APB bridge, the reset synchronizers
@@ -32,7 +37,7 @@
 # net (PDN-0179). Each partition is therefore placed with its pins halfway
 # between the top's straps: y = 4.32 um modulo 8.64 in R0 and MY, and
 # 3.528 um in MX and R180.
-set edge_margin  2.304
+set edge_margin  5.760
 set channel      11.520
 set tile_width   [level_setting evf_tile width]
 set tile_height  [level_setting evf_tile height]
@@ -115,3 +120,153 @@ place_pin_row $north_pins north [expr {$column_middle - [llength $north_pins] * 
 set south_pins [concat \
     [ports_of apb_*] presetn pclk clk rst_n scan_en [ports_of scan_in] [ports_of scan_out]]
 place_pin_row $south_pins south [expr {$column_middle - [llength $south_pins] * 0.096 / 2}] 2
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# A west or east port whose net runs only to partition pins gets a buffer
+# of its own in the edge strip, in the row of its pin, before anything else
+# is placed. The scan ports on the south edge get theirs from buffer_ports.
+# The buffers are fixed and their port nets marked don't-touch, so that
+# placement and the clock-tree stage's port buffering leave them as they
+# are. The power grid stage marks the buffers themselves once their supply
+# pins are connected, since global connection skips a don't-touch cell.
+proc partition_port_nets {} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set loads [$net getITerms]
+        if {[llength $loads] == 0} continue
+        set inside 1
+        foreach iterm $loads {
+            if {![[[$iterm getInst] getMaster] isBlock]} { set inside 0 }
+        }
+        if {$inside} { lappend nets $bterm }
+    }
+    return $nets
+}
+
+# Free spans of a row between x_low and x_high (dbu), as start and end pairs
+proc free_spans {row taken x_low x_high} {
+    set box [$row getBBox]
+    set spans {}
+    set start [expr {max($x_low, [$box xMin])}]
+    set end   [expr {min($x_high, [$box xMax])}]
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span low high
+        if {$high <= $start || $low >= $end} continue
+        if {$low > $start} { lappend spans [list $start $low] }
+        set start [expr {max($start, $high)}]
+    }
+    if {$end > $start} { lappend spans [list $start $end] }
+    return $spans
+}
+
+proc buffer_partition_ports {master_name} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    set width  [$master getWidth]
+    set site   [[lindex [$block getRows] 0] getSpacing]
+    set strip  [expr {round($::edge_margin * $dbu)}]
+    set die_x  [[$block getDieArea] xMax]
+
+    # Rows of each strip with their middles, and the cells already in them
+    set strip_rows {}
+    set taken {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box xMin] < $strip} { dict lappend strip_rows west [list $middle $row] }
+        if {[$box xMax] > $die_x - $strip} { dict lappend strip_rows east [list $middle $row] }
+        dict set taken $row {}
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMin] >= $strip && [$inst_box xMax] <= $die_x - $strip} continue
+        foreach side {west east} {
+            if {![dict exists $strip_rows $side]} continue
+            foreach entry [dict get $strip_rows $side] {
+                set row [lindex $entry 1]
+                set box [$row getBBox]
+                if {[$inst_box yMax] <= [$box yMin] || [$inst_box yMin] >= [$box yMax]} continue
+                dict lappend taken $row [list [$inst_box xMin] [$inst_box xMax]]
+            }
+        }
+    }
+
+    set placed 0
+    foreach bterm [lsort -command compare_bterms [partition_port_nets]] {
+        set name [$bterm getName]
+        set box  [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$pin_x < $strip} {
+            set side west
+        } elseif {$pin_x > $die_x - $strip} {
+            set side east
+        } else {
+            continue
+        }
+        if {![dict exists $strip_rows $side]} { error "floorplan: no rows in the $side strip" }
+
+        # Nearest row with a free span, packed from the die edge inward
+        set spot ""
+        set by_distance [lsort -real -index 0 [lmap entry [dict get $strip_rows $side] {
+            list [expr {abs([lindex $entry 0] - $pin_y)}] [lindex $entry 1]
+        }]]
+        foreach entry [lrange $by_distance 0 40] {
+            set row [lindex $entry 1]
+            set low  [expr {$side eq "west" ? 0 : $die_x - $strip}]
+            set high [expr {$side eq "west" ? $strip : $die_x}]
+            set spans [free_spans $row [dict get $taken $row] $low $high]
+            if {$side eq "east"} { set spans [lreverse $spans] }
+            foreach span $spans {
+                lassign $span start end
+                set origin [$row getOrigin]
+                set x0 [lindex $origin 0]
+                if {$side eq "west"} {
+                    set x [expr {$x0 + int(ceil(($start - $x0) / double($site))) * $site}]
+                } else {
+                    set x [expr {$x0 + int(floor(($end - $width - $x0) / double($site))) * $site}]
+                }
+                if {$x >= $start && $x + $width <= $end} {
+                    set spot [list $x [lindex $origin 1] [$row getOrient]]
+                    dict lappend taken $row [list $x [expr {$x + $width}]]
+                    break
+                }
+            }
+            if {$spot ne ""} break
+        }
+        if {$spot eq ""} { error "floorplan: no room for the buffer of $name" }
+
+        # Buffer between the port and the partition pins
+        regsub -all {[][]} $name _ base
+        set port_net [$bterm getNet]
+        set inner_net [odb::dbNet_create $block ${base}_buffered]
+        set buffer [odb::dbInst_create $block $master port_buffer_$base]
+        foreach iterm [$port_net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner_net
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $inner_net
+        } else {
+            [$buffer findITerm A] connect $inner_net
+            [$buffer findITerm Y] connect $port_net
+        }
+        lassign $spot x y orient
+        $buffer setOrient $orient
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        $port_net setDoNotTouch 1
+        incr placed
+    }
+    puts "floorplan: $placed port buffers in the edge strips"
+    if {$placed == 0} { error "floorplan: no port runs straight to a partition" }
+}
+
+proc compare_bterms {a b} { compare_ports [$a getName] [$b getName] }

@@ -134,6 +134,11 @@ tapcell \
     -halo_width_x    $macro_halo \
     -halo_width_y    $macro_halo
 
+# The top's evaluator ports are buffered in the edge strips, beside the taps
+if {$level eq "evf_top"} {
+    buffer_partition_ports BUFx2_ASAP7_75t_R
+}
+
 # ---------------------------------------------------------------------------
 # Tie cells
 # ---------------------------------------------------------------------------

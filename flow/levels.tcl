@@ -10,7 +10,7 @@
 set level_table {
     evf_tile   133.632   86.400   1.080       52           6          4       M6
     evf_xbar    86.400   86.400   1.080       50           6          4       M6
-    evf_top    381.312  190.080   1.080       {}           {}         5       M7
+    evf_top    388.224  190.080   1.080       {}           {}         5       M7
 }
 
 foreach {name width height inset utilization tolerance chains top_layer} $level_table {

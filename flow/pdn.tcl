@@ -13,6 +13,11 @@ read_db $build_dir/2_1_floorplan.odb
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+# The top's port buffers are connected now, and stay as placed from here on
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match port_buffer_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 if {$level in $partitions} {
@@ -52,10 +57,13 @@ if {$level in $partitions} {
     # -----------------------------------------------------------------------
     # Top grid
     # -----------------------------------------------------------------------
-    # The top's rows get followpins and M5 and M6 straps. M8 and M9 form the
-    # mesh, and M9 lands on the M6 straps and partition pins below through
-    # M7 and M8 vias only. The cut pitch keeps V6 to V8 at the deck's
-    # spacing, which pdngen's default arrays break. V8 needs 0.057 um
+    # The top's rows get followpins and M5 and M6 straps, and the M9 straps,
+    # which are the block's supply pins, land on the M6 straps and partition
+    # pins below through M7 and M8 vias only. M8 carries no straps: with
+    # the 5.76 um edge strips, every M8 offset tried left the M6 straps
+    # between two M8 straps unconnected (PDN-0179).
+    #
+    # The cut pitch keeps V6 to V8 at the deck's spacing, which pdngen's default arrays break. V8 needs 0.057 um
     # between 0.040 um cuts, so the stacks take the M8 to M9 pitch (at
     # 0.078 um they left 25,919 V8 spacing markers in run 11).
     #
@@ -67,16 +75,16 @@ if {$level in $partitions} {
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.200 -pitch 8.64  -offset 6.420
-    # The M8 offset keeps the M6 to M9 via stacks clear of the M8 straps in
-    # the channel between the tile rows. Offsets from 1.6 to 9.7 um and from
-    # 14.6 to 15.1 um leave it unconnected there (PDN-0179).
-    add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 19.440
-    add_pdn_stripe -grid core -layer M9 -width 0.600 -spacing 2.600 -pitch 21.60 -offset 4.000
+    add_pdn_stripe -grid core -layer M9 -width 0.600 -spacing 2.600 -pitch 21.60 -offset 7.456
+
+    # One M9 pair over each edge strip feeds its port buffers' rows, which
+    # the pitch above passes by
+    add_pdn_stripe -grid core -layer M9 -width 0.600 -spacing 2.600 -pitch 21.60 -offset 0.600   -number_of_straps 1
+    add_pdn_stripe -grid core -layer M9 -width 0.600 -spacing 2.600 -pitch 21.60 -offset 381.920 -number_of_straps 1
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
     add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
-    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
     # Partition supply pins on M6 take the M9 straps passing over them
     define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions

@@ -216,6 +216,34 @@ verdict pin_sides [expr {[llength $misplaced] == 0}] \
     "[llength [$block getBTerms]] ports, [llength $misplaced] off their side [lrange $misplaced 0 4]"
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every west and east port of the top drives, or is driven by, one buffer of
+# its own in the edge strip beside it
+if {$level eq "evf_top"} {
+    set strip [expr {round(6.0 * $dbu)}]
+    set edge_ports 0
+    set unbuffered {}
+    foreach bterm [$block getBTerms] {
+        set side [pin_side $bterm]
+        if {$side ni {west east}} continue
+        incr edge_ports
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set iterms [[$bterm getNet] getITerms]
+        set buffer [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : ""}]
+        set near 0
+        if {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+            set cell [$buffer getBBox]
+            set near [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - ([$box xMin] + [$box xMax]) / 2) <= $strip
+                            && abs(([$cell yMin] + [$cell yMax]) / 2 - ([$box yMin] + [$box yMax]) / 2) <= $strip}]
+        }
+        if {!$near} { lappend unbuffered [$bterm getName] }
+    }
+    verdict port_buffers [expr {$edge_ports > 0 && [llength $unbuffered] == 0}] \
+        "$edge_ports west and east ports, [llength $unbuffered] without a buffer within 6 um [lrange $unbuffered 0 4]"
+}
+
+# ---------------------------------------------------------------------------
 # Routing layers
 # ---------------------------------------------------------------------------
 set max_layer [$block getMaxRoutingLayer]
