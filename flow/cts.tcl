@@ -5,6 +5,7 @@
 
 source flow/session.tcl
 source flow/corners.tcl
+source flow/scan.tcl
 
 load_corners $build_dir/3_place.odb
 read_sdc $sdc_file
@@ -146,6 +147,15 @@ while {[dict get $summary mean] < $insertion_target - 8.0 && $steps < 24} {
     puts [format "cts: delay step %d, mean %.1f min %.1f max %.1f ps" $steps \
         [dict get $summary mean] [dict get $summary min] [dict get $summary max]]
 }
+
+# ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+restitch_chains clk {0 1 2 3}
+
+# The estimate is taken again at once: buffer_ports on the relinked nets
+# otherwise stops on EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Timing repair

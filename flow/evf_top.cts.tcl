@@ -5,6 +5,7 @@
 
 source flow/session.tcl
 source flow/corners.tcl
+source flow/scan.tcl
 
 # The partitions are timed by their own views at each corner
 load_corners $build_dir/3_place.odb
@@ -513,6 +514,16 @@ while {$mean < $latency_target - $step / 2 && $steps < 20} {
 }
 puts [format "cts: %d common delay steps, register mean %.1f ps" $steps $mean]
 set common_steps $steps
+
+# ---------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ---------------------------------------------------------------------------
+restitch_chains clk {20 21 22 23}
+restitch_chains pclk {24}
+
+# The estimate is taken again at once: buffer_ports on the relinked nets
+# otherwise stops on EST-0104 (inconsistent parasitics state).
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Timing repair

@@ -67,7 +67,7 @@ $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/lev
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC) $(SESSION) flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/scan.tcl $(VIEWS)))
 $(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(SESSION) flow/pdn.tcl))
 $(eval $(call stamp,place,$(BUILD)/2_2_pdn.odb $(SDC) $(SESSION) flow/place.tcl flow/scan.tcl))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(SESSION) $(LATE) $(CTS_TCL)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(SESSION) $(LATE) $(CTS_TCL) flow/scan.tcl))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) $(ROUTE_TCL)))
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESSION) $(LATE) $(ECO_TCL) $(BUILD)/stamps/eco_rounds))
 $(eval $(call stamp,swap,$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/swap.tcl))

@@ -138,3 +138,121 @@ proc link_chain {chain run} {
     }
     $output connect $previous
 }
+
+# ---------------------------------------------------------------------------
+# Restitching by clock leaf
+# ---------------------------------------------------------------------------
+# Once the tree is built, each chain is relinked so that consecutive flops
+# share a leaf net wherever they can. A link between two leaves takes their
+# skew as hold, which the hold repair pays for in buffers: 2,421 of the
+# crossbar's 3,539 hold buffers sat on scan links in run 13b. The leaves
+# are visited in the serpentine order of their middles, and the flops of
+# each leaf in the serpentine order of their places.
+proc restitch_chains {clock_net chains} {
+    set block [ord::get_db_block]
+    set band  [expr {int(10.0 * [$block getDbUnitsPerMicron])}]
+
+    # Flops by leaf net
+    set leaves {}
+    foreach flop [scan_flops_of_domain $clock_net] {
+        dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+    }
+    set keyed {}
+    dict for {net flops} $leaves {
+        set x 0
+        set y 0
+        foreach flop $flops {
+            lassign [$flop getLocation] flop_x flop_y
+            incr x $flop_x
+            incr y $flop_y
+        }
+        set count [llength $flops]
+        set row [expr {$y / $count / $band}]
+        set along [expr {$row % 2 ? -$x / $count : $x / $count}]
+        lappend keyed [list $row $along [serpentine_order $flops $band]]
+    }
+    set flops {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend flops {*}[lindex $item 2]
+    }
+
+    # Old links off, with the buffers that served them alone
+    foreach flop $flops {
+        [$flop findITerm SI] disconnect
+    }
+    foreach chain $chains {
+        [$block findBTerm "scan_out\[$chain\]"] disconnect
+    }
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            if {[$inst isDoNotTouch]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} continue
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} { odb::dbNet_destroy $output }
+            incr removed
+            set found 1
+        }
+    }
+
+    # New runs, cut as stitch_chains cuts them
+    set count [llength $flops]
+    set first 0
+    set index 0
+    foreach chain $chains {
+        incr index
+        set last [expr {$index == [llength $chains] ? $count - 1 : $first + $count / [llength $chains] - 1}]
+        while {[first_sync_stage [lindex $flops $last]] && $last > $first} {
+            set flops [lreplace $flops $last-1 $last [lindex $flops $last] [lindex $flops $last-1]]
+        }
+        set run [lrange $flops $first $last]
+        relink_chain $chain $run
+        set first [expr {$last + 1}]
+    }
+
+    set crossings 0
+    foreach chain $chains {
+        set previous ""
+        foreach flop [chain_flops $chain] {
+            set leaf [[$flop findITerm CLK] getNet]
+            if {$previous ne "" && $leaf ne $previous} { incr crossings }
+            set previous $leaf
+        }
+    }
+    puts "scan: $clock_net chains relinked over [dict size $leaves] leaves, $crossings links between leaves, $removed scan buffers removed"
+}
+
+proc relink_chain {chain run} {
+    set block [ord::get_db_block]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $run {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$flop getName]_scan]
+            [$flop findITerm QN] connect $previous
+        }
+    }
+    [$block findBTerm "scan_out\[$chain\]"] connect $previous
+}
+
+# Flops of a chain in order, from its scan input
+proc chain_flops {chain} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+        }
+        if {$next eq ""} break
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
+    }
+    return $flops
+}
