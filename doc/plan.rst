@@ -33,26 +33,34 @@ event, bounded by the time that the inter-slice link declares safe, and
 broadcasts it on ``time_now``. Tables are loaded over APB.
 
 The design has three levels. The tile is hardened once and placed four times,
-the crossbar once. The following table gives the planned size of each level
-and the count from the flow's synthesis.
+the crossbar once. The first estimates gave 112,000 cells, of which 52,000
+unique. The plan is now corrected to the measured size of the frozen RTL, as
+the flow's synthesis maps it. The following table gives both, with the run
+that measured each corrected size.
 
-================  ============  ==============  =======  ===========  ======
-Level             Module        Instances       Planned  Synthesized  Macros
-                                                cells    cells
-================  ============  ==============  =======  ===========  ======
-Tile partition    ``evf_tile``  ``u_tile0`` to  20,000   14,950       8
+================  ============  ==============  =========  =========  ==========  ======
+Level             Module        Instances       Estimate   Corrected  Run         Macros
+                                                (cells)    (cells)
+================  ============  ==============  =========  =========  ==========  ======
+Tile partition    ``evf_tile``  ``u_tile0`` to  20,000     14,996     13a         8
                                 ``u_tile3``
-Crossbar          ``evf_xbar``  ``u_xbar``      19,000   20,470       0
+Crossbar          ``evf_xbar``  ``u_xbar``      19,000     20,470     13b         0
 partition
-Top, own logic    ``evf_top``                   13,000   38,445       2
-================  ============  ==============  =======  ===========  ======
+Top, own logic    ``evf_top``                   13,000     38,575     13c         2
+Unique logic                                    52,000     74,041
+Slice                                           112,000    119,029                34
+================  ============  ==============  =========  =========  ==========  ======
 
-The plan gives 4 x 20,000 + 19,000 + 13,000 = 112,000 cells, of which 52,000
-are unique, and 4 x 8 + 2 = 34 SRAM macros. The top's own logic is 3.0 times
-its plan, mainly because of the overflow store (section 6.3), and the
-floorplan of section 12 is sized from the measured areas. Evaluator k is
-served by tile k/2, lane k%2, and enters crossbar port k. Crossbar port 8 is
-the inter-slice link and port 9 the overflow store.
+The tile and crossbar counts are sign-off's synthesized cells of runs 13a and
+13b, and the top's is the flow's synthesis that run 13c placed (38,445 in
+run 10, at the freeze of section 16). The
+slice holds 4 x 14,996 + 20,470 + 38,575 = 119,029 cells and 4 x 8 + 2 = 34
+SRAM macros. The top's own logic is 3.0 times its estimate, mainly because of
+the overflow store (section 6.3), and the crossbar at ``QDEPTH`` 4 is 8% over
+its estimate (section 3.2). The floorplan of section 12 is sized from the
+measured areas. Evaluator k is served by tile k/2, lane k%2, and enters
+crossbar port k. Crossbar port 8 is the inter-slice link and port 9 the
+overflow store.
 
 
 2. Event formats
@@ -542,10 +550,11 @@ The store came to about 12,500 cells in a first mapping and to 17,928 in the
 flow's synthesis of the first version; the input queues and write stage that
 its timing needed bring it to 23,441. Both are more than the 13,000 cells
 planned for the whole top. With the 21 stations, the link, the TAU, the APB
-bridge and the counters, the top's own logic is about 37,000 cells, within the
-size check's bar of 1.5 times the locked 26,000. This is a measured deviation
-from the plan. Its cause is the store's own state and logic, which the plan's
-estimate did not foresee: eight tail words and list pointers in flops, the
+bridge and the counters, the top's own logic is 38,575 cells (run 13c), and
+the corrected size of section 1, from which the specification's cell limit of
+the top is set, is this measured figure. The cause of the deviation from the
+first estimate is the store's own state and logic, which the estimate did not
+foresee: eight tail words and list pointers in flops, the
 512-bit free bitmap with a search in each quarter, the five-writer arbitration
 with its queues and the walk engine. The 2,688 data flops of the stations add
 to it. The floorplan of section 12 gives the top the area that this logic
@@ -874,18 +883,39 @@ North top region       86.40 x 81.0        core above the crossbar: store SRAMs,
                                            store logic, TAU, link
 South top region       86.40 x 20.52       core below the crossbar: APB bridge,
                                            reset synchronizers, clock entry
+West and east strips   2.304 wide          4 x 0.576, between the die edge and
+                                           the tile columns
 Die                    381.312 x 190.08    662 x 0.576 by 22 x 8.64
 =====================  ==================  ======================================
 
 Across, 2 x 2.304 + 2 x 133.632 + 2 x 11.52 + 86.40 = 381.312 um, with a
-2.304 um margin at each die edge and an 11.52 um channel on each side of the
-crossbar. Up, 3.528 + 86.40 + 9.432 + 86.40 + 4.32 = 190.08 um, with a
-9.432 um channel between the tile rows. Both channels stay under 12 um, and
-the die is 2.01:1 with an area of about 72,500 um2. The partitions' y
-positions put their M6 supply pins halfway between the top's M6 straps. The
-crossbar sits 20.52 um above the core's south edge, which sets the two top
-regions. Around the partitions and SRAMs the top keeps about 16,100 um2, of
-which its own cells take about 6,000 um2, or 37%.
+2.304 um strip at the west and east die edges and an 11.52 um channel on each
+side of the crossbar. Up, 3.528 + 86.40 + 9.432 + 86.40 + 4.32 = 190.08 um,
+with a 9.432 um channel between the tile rows. Both channels stay under 12 um,
+and the die is 2.01:1. The partitions' y positions put their M6 supply pins
+halfway between the top's M6 straps. The crossbar sits 20.52 um above the
+core's south edge, which sets the two top regions. Around the partitions and
+SRAMs the top keeps about 16,100 um2, of which its own cells take about
+6,000 um2, or 37%.
+
+Each outline has an area goal, which the specification's limits hold as a
+maximum of the die area. The goals and the present outlines are given in the
+following table.
+
+==========  ==================  ============  ==========
+Level       Outline (um)        Area (um2)    Goal (um2)
+==========  ==================  ============  ==========
+evf_tile    133.632 x 86.40     11,545.8      11,600
+evf_xbar    86.40 x 86.40       7,464.96      7,500
+evf_top     381.312 x 190.08    72,479.8      74,000
+==========  ==================  ============  ==========
+
+The tile's goal leaves 54.2 um2 and the crossbar's 35.0 um2, about one width
+step (0.576 by 86.40 um is 49.8 um2), so the partition outlines stay as they
+are. The top's goal leaves 1,520 um2, or 8.0 um of width at 190.08 um height.
+The west and east strips can therefore widen by up to 6 x 0.576 = 3.456 um
+each, to 5.76 um (388.224 x 190.08 um = 73,793.6 um2), to hold the buffers of
+the evaluator ports (section 12.3).
 
 The outline was enlarged from 343.872 x 168.48 um after the first placement.
 The top's movable cells filled 78.6% of its free area and global placement
@@ -970,6 +1000,12 @@ North, centre       ``xs_*``, ``time_now``                        198
 South, centre       ``apb_*``, ``pclk``, ``presetn``, ``clk``,    136
                     ``rst_n``, ``scan_*``
 ==================  ============================================  ======
+
+The evaluator ports run straight to the tile pins that they face, 2.304 um
+inside the die edge, and the tile buffers them. An earlier clock-tree stage
+gave them 960 buffers of their own, which filled the strip and sent most of the
+global route's overflow across the tiles. A port buffer at each of these ports
+needs the wider strip that the top's area goal leaves room for (section 12.1).
 
 12.4 Routing layers
 -------------------
