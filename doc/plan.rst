@@ -783,42 +783,219 @@ Other ports, and all       40%           40%       40%
 ports in mode ``shift``
 =========================  ============  ========  ================
 
+The minimum input and output delay at every top port is 0 ps: the chip may
+launch into the slice, and capture from it, at the slice's mean clock arrival.
+
 Every partition port is a flop, and every crossing between a partition and the
 top is one register-to-register path. Of the 889 ps period, 25 ps go to
-uncertainty, leaving 864 ps. The kit's SS Liberty gives a light-loaded
-``DFFHQNx1`` about 55 to 85 ps from clock to output and about 10 to 35 ps of
-setup, so a crossing needs little more than its wire. Each partition port is
-given 40% of the period outside the partition, as the following table shows.
+uncertainty, leaving 864 ps. The partitions' constraints give every port
+356 ps (40% of the period) as its maximum input and output delay and 0 ps as
+its minimum, which leaves 864 - 356 = 508 ps inside for the port register's
+clock to output and its wire, or the wire and the port register's setup. Like
+the top's, a partition's budgets count from its reference register, the
+register nearest its mean clock arrival at each corner. Section 10.3 derives
+the budgets that the top's actual launch and capture give, for the
+constraints to take in place of the uniform 40% and 0 ps.
 
-==============================  ===============  ===============  ==============
-Partition ports                 Outside delay    Inside budget    Note
-==============================  ===============  ===============  ==============
-Tile ``evL_*``                  356 ps in and    508 ps           meet the top's
-                                out                               evaluator ports
-All other tile ports            356 ps in and    508 ps           stations,
-                                out                               reports, time,
-                                                                  table load
-All crossbar ports              356 ps in and    508 ps           stations, link,
-                                out                               store
-==============================  ===============  ===============  ==============
+10.3 Partition port budgets
+---------------------------
 
-The inside budget is 864 - 356 = 508 ps. It covers the port register's clock to
-output and its wire to the pin, or the wire from the pin to the port register
-and its setup. Where a tile's evaluator ports meet the top's ports, the top adds
-only the wire from the die edge to the tile pin, so the tile takes the top's
-356 ps unchanged. At the top, the 356 ps outside share covers the channel wire
-(at most 12 um) and the station's setup. The residual difference between the
-partition and top mean arrivals (at most 20 ps each way) comes out of the
-slack on both sides. The numbers that the flow uses are in the constraints of
-each level and mode.
+A minimum input delay of 0 ps places the launch at the partition's reference
+register with no clock to output. The actual launch is a top register (a
+station, a pipeline flop or the reset pipeline) clocked by the top's register
+tree, followed by its clock to output, the inverter that every station bit
+needs because ``SDFHx1`` has only a QN output, and the channel wire. The
+earliest arrival at a partition input, counted from the partition's reference
+register as its SDC counts it, is
 
-10.3 Hold
+   D = t_cq + t_out + t_wire - E
+
+The kit's LVT Liberty at FF gives ``SDFHx1`` 31.0 ps (fall) to 32.8 ps (rise)
+from clock to QN at 1.5 fF, and ``INVx1`` 8.6 to 9.9 ps at 2 fF. The channel
+wire adds at most 1.2 ps. With the 5% early derate, a data or valid bit
+therefore reaches the partition pin 38 to 42 ps after its station's clock, and
+a ready bit, whose flop drives an ``INVx8``, about 46 ps after. E is the lead
+of the launching register's clock over the partition's reference register in
+the flat tree, with the 5% derates on both clock paths after they part at the
+common trunk. On the top's clock tree of run 13c (estimated wires, FF), E is
+9.2 ps at the worst egress station, 13.2 ps at the store's re-injection
+register, 20.8 ps at the far station's ready, 17.4 ps at the worst ingress
+station and 27.5 ps at the tiles' table-load valid.
+
+D was measured for every partition input on that database, at FF and at SS,
+against the reference registers of the partitions' sign-off databases (runs
+13a and 13b). The routed tree spreads further than its estimate: in run 11 the
+top's register tree reached 74.8 ps at FF against 47.3 ps estimated, and
+79.3 ps at SS against 55.2 ps. Half of that growth, rounded up to 5 ps, is
+taken as an allowance of 15 ps on each side of the tree. The minimum budget of
+a group is its least D at either corner less 15 ps, rounded down to 5 ps. One
+value serves both corners, because both are loaded in one session. The
+maximum budget comes from the latest arrival at SS plus 15 ps. A group keeps
+356 ps where that covers its latest arrival, and gets more only where the top
+takes longer.
+
+For an output, the minimum budget is what the top's capture register needs,
+counted in the same way: its late clock and hold time against the partition's
+reference register, less the top's logic in front of it. A negative value
+means that the partition must hold its output for that long after its
+reference. With the allowance, the data outputs into the stations need up to
+56 ps, which is more than the partitions hold them now (44.2 ps at the
+crossbar's ``out_data[0-7]``, 36.6 ps at its ``out_data[8]`` and 43.3 ps at the
+tile's ``xoL_data``, at FF in runs 13b and 13a). Their budgets are set at what
+the partitions hold, and the top's station inputs keep hold buffers for the
+rest (section 10.4). The maximum output budget is the time that the top's path
+takes from the pin to its capture register, with its setup, at SS, plus 15 ps.
+
+The following table gives the crossbar's input budgets in mode ``func``, in ps
+against the crossbar's reference register.
+
+================================  =========================  ========  ========  =======  ========  =======
+Ports                             Launched by                Earliest  Earliest  Minimum  Latest    Maximum
+                                                             at FF     at SS     budget   at SS     budget
+================================  =========================  ========  ========  =======  ========  =======
+``in_data``, ``in_valid`` [0-7]   egress stations            30.5      62.1      15       199.6     356
+``in_data``, ``in_valid`` [8]     link receive register      38.8      74.0      20       188.4     356
+``in_data``, ``in_valid`` [9]     store re-injection         26.3      56.7      10       155.3     356
+                                  register
+``out_ready`` [0-7]               ingress stations' ready    26.4      57.4      10       127.2     356
+``out_ready`` [8]                 link send ready            55.8      114.7     40       148.4     356
+``out_ready`` [9]                 far station's ready        25.5      59.1      10       99.2      356
+``rst_n``                         reset pipeline             63.1      113.3     45       160.1     356
+``scan_in``                       top ports                  -5.9      -15.2     -35      385.4     405
+                                  ``scan_in[19:16]``
+================================  =========================  ========  ========  =======  ========  =======
+
+The following table gives the crossbar's output budgets in mode ``func``.
+
+================================  =========================  ========  ========  =======  ========  =======
+Ports                             Captured by                Needed    Needed    Minimum  Latest    Maximum
+                                                             at FF     at SS     budget   at SS     budget
+================================  =========================  ========  ========  =======  ========  =======
+``out_data``, ``out_valid``       ingress stations           -40.7     -31.1     -40      259.6     356
+[0-7]
+``out_data``, ``out_valid`` [8]   link send register         -18.1     -26.3     -35      292.1     356
+``out_data``, ``out_valid`` [9]   far station                -36.3     -18.3     -55      239.2     356
+``in_ready`` [0-7]                egress stations            4.2       17.8      -15      270.8     356
+``in_ready`` [8]                  link receive register      23.0      52.8      5        389.1     405
+``in_ready`` [9]                  store re-injection skid    25.7      60.3      10       333.9     356
+``busy``                          top report flop            46.9      74.8      30       136.6     356
+``scan_out``                      top ports                  21.3      44.1      5        317.9     356
+                                  ``scan_out[19:16]``
+================================  =========================  ========  ========  =======  ========  =======
+
+The following table gives the tile's input budgets in mode ``func``, in ps
+against the tile's reference register, over the four copies.
+
+================================  =========================  ========  ========  =======  ========  =======
+Ports                             Launched by                Earliest  Earliest  Minimum  Latest    Maximum
+                                                             at FF     at SS     budget   at SS     budget
+================================  =========================  ========  ========  =======  ========  =======
+``evL_in_*``, ``evL_out_ready``,  top ports ``evK_*``        -18.1     -24.5     -40      441.6     460
+``evL_idle``                      (chip)
+``xiL_data``, ``xiL_valid``       ingress stations           24.5      56.3      5        209.1     356
+``xoL_ready``                     egress stations' ready     22.9      60.5      5        165.5     356
+``sp_ready``                      spill stations' ready      20.4      55.6      5        138.9     356
+``time_now``, ``time_epoch``      time pipeline flops        36.2      89.3      20       329.8     356
+``tl_valid``                      table-load pipeline        11.5      41.8      -5       130.9     356
+``tl_addr``, ``tl_data``,         table-load pipeline        24.8      54.5      5        161.4     356
+``tl_lane``, ``tl_table``
+``slice_id``                      ``SLICE`` register         104.5     179.9     85       294.1     356
+``rst_n``                         reset pipeline             64.7      120.8     45       270.6     356
+``scan_in``                       top ports ``scan_in``      16.4      29.7      0        533.3     550
+================================  =========================  ========  ========  =======  ========  =======
+
+The following table gives the tile's output budgets in mode ``func``.
+
+================================  =========================  ========  ========  =======  ========  =======
+Ports                             Captured by                Needed    Needed    Minimum  Latest    Maximum
+                                                             at FF     at SS     budget   at SS     budget
+================================  =========================  ========  ========  =======  ========  =======
+``evL_out_*``, ``evL_in_ready``   top ports ``evK_*``        26.2      38.3      10       319.8     356
+                                  (chip)
+``xoL_data``, ``xoL_valid``       egress stations            -31.8     -35.6     -40      298.7     356
+``xiL_ready``                     ingress stations           17.7      22.4      0        266.2     356
+``sp_data``, ``sp_valid``         spill stations             -31.0     -30.4     -50      296.0     356
+``repL_*``                        top report flops           -5.1      -21.1     -40      247.9     356
+``tl_done``                       table-load acknowledge     27.1      64.0      10       239.5     356
+``scan_out``                      top ports ``scan_out``     53.0      82.2      35       479.7     495
+================================  =========================  ========  ========  =======  ========  =======
+
+``scan_en`` is held by case analysis in both modes and has no budget. In mode
+``shift`` the minimum budgets are the same as in mode ``func``, because hold
+does not depend on the period, and the maximum budgets stay at 4,000 ps (40%
+of 10 ns), far above every latest arrival.
+
+The tile's evaluator ports are the exception among the inputs. They are
+launched by the chip, against the top's reference register, and reach the tile
+through 2.3 um of wire. The 5% derates act on the whole of both trees from the
+clock port, which share no path, so the top's 0 ps lands 18.1 ps (FF) and
+24.5 ps (SS) ahead of the tile's reference, and the top's 356 ps lands at
+441.6 ps. This is the evaluator-port hold miss of run 11's flat timing
+(-20.7 ps at SS). Closing the tile to -40 ps would take about 230 more hold
+buffers in the tile. A ``BUFx4`` port buffer at each evaluator input of the
+top adds 15 ps at FF and 28 ps at SS, early, which raises the minimum budget
+to -20 ps (about 100 more hold buffers in the tile), and is what sign-off's
+port buffer check asks for at every top port (section 12.3).
+
+These figures rest on the top's clock-tree database with estimated wires
+(run 13c). They are to be measured again on the routed top, and the budgets
+hold only while the routed top keeps every launch and capture within them,
+which the top's timing against the partitions' views checks.
+``scripts/port_budgets.tcl`` writes the crossings of a top database and the
+partitions' reference registers, and ``scripts/port_budgets.py`` turns them
+into the figures of the tables above.
+
+10.4 Hold
 ---------
 
 Hold on the tile to station and station to crossbar paths is checked at FF with
 8 ps of uncertainty and fixed with buffers on the top's station inputs. The
 fakeram inputs need about 50 ps of hold at every corner. Hold buffers stay
 under 8% of the cell area at each level.
+
+The crossbar ends at 59.1% utilization, against the 50% target with a
+tolerance of 6 points, after 3,539 hold buffers that take 6.20% of its cell
+area (run 13b). From placement, at 50.0% (3,549.8 um2 of cells and taps), to
+the final layout its cells grew by 641.4 um2, as the following table shows.
+
+=====================================  =======  ==========  ===========
+Added after placement                  Cells    Area (um2)  Utilization
+                                                            (points)
+=====================================  =======  ==========  ===========
+Hold buffers on scan paths             2,421    176.5       2.49
+Hold buffers on input-port paths       1,118    81.5        1.15
+Clock tree buffers                     707      164.5       2.32
+Port buffers                           1,331    97.2        1.37
+Repair buffers                         317      67.9        0.96
+Other logic, added and resized         434      53.8        0.76
+Total                                           641.4       9.04
+=====================================  =======  ==========  ===========
+
+Every hold buffer is a ``BUFx2`` (RVT) of 0.0729 um2. Of the 3,539, 2,421 lie
+on scan shift paths, from one flop's QN to the next flop's SI in the queues and
+the switch's output stages, and only 1,118 on paths from input ports (1,099 of
+them on ``in_data``). The port budgets cannot bring the crossbar within 56% by
+themselves: with every hold buffer on a port path removed it would still
+stand at 57.9%.
+
+The hold paths from the input ports were timed again on the crossbar's
+sign-off netlist and extraction at FF and SS (run 13b): each endpoint's worst
+hold path from a port, with its hold buffers' delay taken out, and then with
+the minimum input budgets of section 10.3. At the flow's 5 ps hold margin,
+1,350 of the 3,155 port endpoints need hold delay at 0 ps and 760 at the
+derived budgets, so 590 endpoints no longer need it. Of the 1,114 hold buffers
+on these paths, 388 serve only such endpoints, 28.3 um2 in all, which takes
+the hold buffers from 6.20% to 5.56% of the cell area and utilization from
+59.1% to 58.7%. At the measured earliest arrivals without the routing
+allowance, the figure would be 603 buffers (44.0 um2, 0.6 points). Both counts
+keep every buffer on a path that still needs some delay, so they are lower
+bounds. At the present 0 ps, 118 of the 1,114 already serve no endpoint that
+needs them on the extracted wires, since the repair before routing works on
+estimated ones. The larger share of the crossbar's hold buffers lies on the
+scan paths, which the port budgets do not touch.
+
+At the tile the same budgets free 64 of the 389 hold buffers on port paths
+(run 13a), and the evaluator ports add more, as described in section 10.3.
 
 
 11. Scan
@@ -975,7 +1152,9 @@ the tile's south end, and the evaluator pins lie within 30 um of it.
 
 The crossbar's core is 84.24 x 84.24 = 7,096 um2. It is wire bound, so it is
 placed at 50% utilization. At ``QDEPTH`` 4 it holds about 3,550 um2 of cells
-and taps, which needs a core of 7,100 um2. Tiles 0 and 1 connect on its west
+and taps, which needs a core of 7,100 um2. The clock tree, repair, port
+buffers and hold buffers take it to 59.1% in the final layout (run 13b,
+section 10.4). Tiles 0 and 1 connect on its west
 edge and tiles 2 and 3 on its east edge (528 pins each, spanning 50.7 um of
 the 86.4 um edge), those of the north tiles above its middle and those of the
 south tiles below it. The link and store ports and the busy report are on its
