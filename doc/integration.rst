@@ -28,45 +28,79 @@ South, centre               ``clk``, ``rst_n``, ``pclk``, ``presetn``,
 ==========================  ===================================================
 
 Signals route inside the block on M1 to M7. M8 and M9 carry the block's power
-mesh.
+mesh. The outline may grow to 388.224 by 190.08 um (at most 74,000 um2) if
+the west and east strips are widened to hold buffers on the evaluator ports.
 
 
-2. Clock latency target
-=======================
+2. Clocks and latency
+=====================
 
 ``clk`` enters at the south centre and is distributed inside the slice to
-every flop and SRAM clock pin. The slice's insertion, from the ``clk`` port to
-its sinks at SS, has a target of 480 ps and a budget of 480 to 540 ps. The
-hard limit is 595 ps, with a flat skew of at most 100 ps. The measured
-insertion is given in the README with the clock-tree run that produced it, and
-the chip's clock tree takes it as the slice's latency.
+every flop and SRAM clock pin. ``pclk`` is asynchronous to ``clk`` and has its
+own tree in the APB bridge. The evaluators and the peer slice are clocked from
+the same chip tree as ``clk``, balanced so that their registers see the clock
+when this slice's registers do. The chip's tree must therefore take the slice's
+insertion, from the ``clk`` port to the mean of its registers, as the slice's
+clock latency. The figures are given in the following table.
 
-The evaluators and the peer slice are clocked from the same chip tree, which
-is balanced so that their registers see the clock when this slice's port
-registers do. ``pclk`` is asynchronous to ``clk`` and has no latency target.
+=========  ========  ===============  ===============  ===============================  ================
+Clock      Period    Latency at SS    Latency at FF    Target                           Run
+=========  ========  ===============  ===============  ===============================  ================
+``clk``    889 ps    484.8 ps         293.2 ps         480 ps, budget 480 to 540 ps,    13c, estimate
+                                                       limit 595 ps
+``pclk``   10 ns     139.4 ps         81.5 ps          none (asynchronous)              13c, estimate
+=========  ========  ===============  ===============  ===============================  ================
+
+The latencies are the means over the top's own registers on the top's clock
+tree with estimated wires, and each partition's branch is balanced to the same
+mean. On those wires every flop and SRAM clock pin of the slice lies between
+463.4 and 535.5 ps at SS (run 13c, with the partitions' insertion from their
+own sign-off). On run 11's routed top they lay between 427.4 and 529.1 ps, a
+flat skew of 101.7 ps against the limit of 100 ps. Inside each partition the
+skew limit is 80 ps.
 
 
-3. Port budgets
-===============
+3. Port timing
+==============
 
-The port budgets count from the mean clock arrival at the slice's port
-registers, not from the ``clk`` port. They are given in the following table as
-the share of the period that lies outside the slice.
+The port budgets count from the mean clock arrival at the slice's registers,
+not from the clock port. A maximum input delay is the latest time after that
+mean at which an input may arrive at its pin, and a minimum input delay the
+earliest. For an output, the wire outside the slice and the setup of the
+register that captures it must fit in the maximum output delay, and the
+minimum output delay is the least delay outside the slice that the slice
+relies on for hold. Every core-domain output of the slice is driven by a
+flop, and every input is captured by a flop. The budgets and the slack that
+the slice leaves at them are given in the following table, in mode ``func``.
 
-=======================  ============  ============  ================
-Ports                    Input delay   Output delay  Clock
-=======================  ============  ============  ================
-``evK_*``                356 ps        356 ps        ``clk``, 889 ps
-``time_now``                           356 ps        ``clk``
-``xs_*``                 445 ps        445 ps        ``clk``
-``apb_*``                4 ns          4 ns          ``pclk``, 10 ns
-=======================  ============  ============  ================
+=====================================  =========  ========  ========  =======  ========  ========
+Ports                                  Direction  Clock     Maximum   Minimum  Setup     Hold
+                                                            (ps)      (ps)     slack at  slack
+                                                                               SS (ps)   (ps)
+=====================================  =========  ========  ========  =======  ========  ========
+``evK_in_data``, ``evK_in_valid``,     in         ``clk``   356       0        104.5     6.9
+``evK_out_ready``, ``evK_idle``
+``evK_out_data``, ``evK_out_valid``,   out        ``clk``   356       0        157.5     77.9
+``evK_in_ready``
+``time_now``                           out        ``clk``   356       0        180.9     105.1
+``xs_rx_valid``, ``xs_rx_data``,       in         ``clk``   445       0        161.3     7.2
+``xs_tx_credit``, ``xs_tx_up``,
+``xs_safe_time``
+``xs_tx_valid``, ``xs_tx_data``,       out        ``clk``   445       0        107.4     91.5
+``xs_rx_credit``, ``xs_rx_up``
+``rst_n``                              in         ``clk``   356       0        280.6     12.2
+``scan_in[23:0]``                      in         ``clk``   356       0        155.1     8.5
+``scan_out[23:0]``                     out        ``clk``   356       0        100.3     54.7
+``apb_*``, ``presetn``,                in         ``pclk``  4,000     0        5,570.1   8.2
+``scan_in[24]``
+``apb_*``, ``scan_out[24]``            out        ``pclk``  4,000     0        5,795.2   50.1
+=====================================  =========  ========  ========  =======  ========  ========
 
-An input must arrive at its pin no later than its input delay after the mean
-arrival of ``clk`` at the slice's port registers. For an output, the wire
-outside the slice and the setup of the register that captures it must fit in
-the output delay. Every core-domain output of the slice is driven by a flop,
-and every input is captured by a flop.
+In mode ``shift`` every port has a maximum of 4,000 ps (40% of 10 ns) and a
+minimum of 0 ps. The slack is the top's timing at run 13c, on its clock tree
+with estimated wires and the partitions by their timing views, the hold slack
+the worse of FF and SS. These are estimates, to be replaced by the routed
+top's sign-off figures.
 
 A link crossing joins the output budget of one slice to the input budget of the
 other. Each slice may use 889 - 25 - 445 = 419 ps inside, so at the full
@@ -146,28 +180,39 @@ drive holds from the first cycle with ``xs_tx_up`` low until both slices have
 been reset together.
 
 
-6. Resets
-=========
+6. Resets and clock sequence
+============================
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
-active low, synchronized inside the slice, and may be applied and released in
-any order. The shortest pulse of each is 4 cycles of its own clock (3.6 ns for
-``rst_n``, 40 ns for ``presetn``). A slice with register stages on its link
-needs a longer ``rst_n`` pulse (section 4).
+active low and synchronized inside the slice, and the registers behind them
+are reset synchronously, so each clock must run while its reset is applied.
+The sequence from power-up is given in the following table.
 
-After power-up, both resets are applied together. Once they are released,
-software writes ``SLICE``, loads the tables (section 7) and only then lets the
-evaluators send events. The two slices of a linked pair are released from
-reset together, or their link comes up when the later of the two leaves reset.
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Start ``clk`` (889 ps) and ``pclk`` (10 ns), with ``scan_en`` at 0.
+2     Hold ``rst_n`` and ``presetn`` low together for at least 4 cycles of
+      their own clock (3.6 ns for ``rst_n``, 40 ns for ``presetn``). A slice
+      with register stages on its link needs a longer ``rst_n`` pulse
+      (section 4). The two slices of a linked pair are released together.
+3     Release both, in either order. The core leaves reset about 5 ``clk``
+      cycles after ``rst_n`` rises (synchronizer and reset pipeline), and the
+      APB bridge 2 to 3 ``pclk`` cycles after ``presetn`` rises.
+4     Write ``SLICE``. A core-domain access that starts within 5 ``clk``
+      cycles plus 3 ``pclk`` cycles after ``rst_n`` rises may end with
+      PSLVERR, and is then repeated.
+5     Load the tables (section 7).
+6     Let the evaluators send events. ``evK_in_ready`` is high once the core
+      is out of reset.
+====  ==========================================================================
 
 A core reset alone returns the core logic, the wheels, the store, the link, the
 time and the core registers (``SLICE``, the counters and the sticky status) to
 reset. The table SRAMs keep their contents and the APB staging registers keep
 their values, so the tables need not be loaded again. ``SLICE`` resets to 0 and
 must be written again after every core reset, before traffic starts. While the
-core is in reset, APB accesses to core-domain registers end with PSLVERR, and
-for up to 5 ``clk`` cycles plus 3 ``pclk`` cycles after ``rst_n`` rises they
-may still do so.
+core is in reset, APB accesses to core-domain registers end with PSLVERR.
 
 An APB reset alone returns the APB registers and the bridge to reset while the
 core continues. An access that starts in the first ``pclk`` cycle after
@@ -176,9 +221,10 @@ then completes.
 
 A core reset of one slice restarts its own time at 0. Its peer's flits in
 flight are lost, and the peer's link-lost status is set if it held fewer than
-8 credits. A simulation that is running
-across the pair is restarted by resetting the cores of both slices and writing
-``SLICE`` again.
+8 credits. A simulation that is running across the pair is restarted by
+resetting the cores of both slices and writing ``SLICE`` again.
+
+In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1.
 
 
 7. Table loading
@@ -216,21 +262,165 @@ generator must account for it. The flow's scan report gives the length of each
 chain.
 
 
-9. Power
-========
+9. Power and IR drop
+====================
 
 The slice has one supply, VDD and VSS. Inside, each partition has its supply
 pins on M6, and the slice's M8 and M9 mesh joins them. The chip connects to the
 M8 and M9 mesh at the slice's bump sites.
 
-The static IR drop limit of 3% per rail is used up inside the slice, as 1.0% in
-the partitions and 2.0% in the slice's own grid, measured from the slice's
-supply pins. Any drop in the chip's grid above the slice adds to it and must be
-budgeted by the chip. The slice's power at the workload of its testbench is
-given in the README with the run that produced it.
+Power was computed by sign-off at TT on the testbench's sustained workload
+(``test=workload``, 27.2 us at 889 ps), with the activity of that run, as the
+following table shows.
+
+=======================  ======  =========  ===========  =========  ==============
+Level                    Copies  Per copy   Of it,       Total      Run
+                                 (mW)       SRAMs (mW)   (mW)
+=======================  ======  =========  ===========  =========  ==============
+``evf_tile``             4       52.0       49.7         208.0      13a, estimate
+``evf_xbar``             1       1.74       0            1.74       13b
+``evf_top``, own logic   1       not        4.0          not        11
+and store SRAMs                  recorded                recorded
+=======================  ======  =========  ===========  =========  ==============
+
+The tile's figure is that of ``u_tile0``, and the total takes the four copies
+at that figure. SRAM power is that of the kit's models plus the
+specification's 2.0 mW per ``fakeram_256x64``, 1.2 mW per ``fakeram7_256x34``
+and 1.5 mW per ``fakeregfile_128x64``. The kit's SRAMs are abstract models, so
+these figures are estimates. The top's own power was not recorded from run
+11's sign-off; the store's two SRAMs take 4.0 mW at the specification's
+figure. The slice therefore draws at least 209.7 mW plus the top's own logic.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. Each level's share, its limit in sign-off and its measured
+drop from its own supply pins with ideal supplies are given in the following
+table, with millivolts at the 0.70 V typical supply.
+
+=============  ======  =====  ====================  ====================  ====
+Level          Share   mV     VDD drop              VSS drop              Run
+=============  ======  =====  ====================  ====================  ====
+``evf_tile``   1.0%    7      0.60% (4.17 mV)       0.52% (3.62 mV)       13a
+``evf_xbar``   1.0%    7      0.29% (2.04 mV)       0.35% (2.46 mV)       13b
+``evf_top``    2.0%    14     4.61% (32.2 mV)       4.91% (34.4 mV)       11
+Slice          3.0%    21
+=============  ======  =====  ====================  ====================  ====
+
+The top's drop of run 11 is more than its share, worst in the south tiles, with
+each supply entering on 22 M9 pin shapes. The drop is measured from the
+slice's supply pins, so any drop in the chip's grid above the slice adds to it
+and must be budgeted by the chip.
 
 
-10. Hand-off views
+10. Partition budgets and clock targets
+=======================================
+
+The slice holds four copies of the tile partition (``evf_tile``) and one
+crossbar partition (``evf_xbar``), each closed on its own against port budgets
+and a clock latency target, and delivered with its own database. Their budgets
+count from the partition's reference register, the register nearest its mean
+clock arrival at each corner. A minimum input budget is the earliest arrival
+that the top produces at the port group, measured at FF and SS on the top's
+clock tree (run 13c, estimated wires) against the partitions' sign-off
+databases (runs 13a and 13b), less 15 ps for the routed tree's further spread,
+rounded down to 5 ps. A minimum output budget is the least delay that the top
+adds before its capture register needs the data, found in the same way, except
+where the partition holds its output for less than that now. The budget is
+then what the partition holds, and the top's station inputs add the rest as
+hold buffers. A maximum budget is 356 ps (40% of the period), or the latest
+arrival or capture at SS plus 15 ps where that is more. The derivation is
+given in the Estampie-EVF slice specification, section 10.3.
+
+The crossbar's budgets in mode ``func`` are given in the following table, in
+ps.
+
+================================  =====  =======  =======  ================================================
+Ports                             Dir.   Maximum  Minimum  Derivation of the minimum
+================================  =====  =======  =======  ================================================
+``in_data``, ``in_valid`` [0-7]   in     356      15       egress stations, 30.5 at FF, less 15
+``in_data``, ``in_valid`` [8]     in     356      20       link receive register, 38.8 at FF, less 15
+``in_data``, ``in_valid`` [9]     in     356      10       store re-injection register, 26.3 at FF, less 15
+``out_ready`` [0-7]               in     356      10       ingress stations' ready, 26.4 at FF, less 15
+``out_ready`` [8]                 in     356      40       link send ready, 55.8 at FF, less 15
+``out_ready`` [9]                 in     356      10       far station's ready, 25.5 at FF, less 15
+``rst_n``                         in     356      45       reset pipeline, 63.1 at FF, less 15
+``scan_in``                       in     405      -35      top ports, -15.2 at SS, less 15
+``out_data``, ``out_valid``       out    356      -40      held by the crossbar (44.2 at FF); the ingress
+[0-7]                                                      stations need -55.7
+``out_data``, ``out_valid`` [8]   out    356      -35      held by the crossbar (36.6 at FF); the link
+                                                           needs -41.3
+``out_data``, ``out_valid`` [9]   out    356      -55      far station, -36.3 at FF, less 15
+``in_ready`` [0-7]                out    356      -15      egress stations, 4.2 at FF, less 15
+``in_ready`` [8]                  out    405      5        link receive register, 23.0 at FF, less 15
+``in_ready`` [9]                  out    356      10       store re-injection skid, 25.7 at FF, less 15
+``busy``                          out    356      30       top report flop, 46.9 at FF, less 15
+``scan_out``                      out    356      5        top ports, 21.3 at FF, less 15
+================================  =====  =======  =======  ================================================
+
+The tile's budgets in mode ``func`` are given in the following table, in ps.
+
+================================  =====  =======  =======  ================================================
+Ports                             Dir.   Maximum  Minimum  Derivation of the minimum
+================================  =====  =======  =======  ================================================
+``evL_in_*``, ``evL_out_ready``,  in     460      -40      top evaluator ports, -24.5 at SS, less 15
+``evL_idle``                                               (-20 with port buffers at the top)
+``xiL_data``, ``xiL_valid``       in     356      5        ingress stations, 24.5 at FF, less 15
+``xoL_ready``                     in     356      5        egress stations' ready, 22.9 at FF, less 15
+``sp_ready``                      in     356      5        spill stations' ready, 20.4 at FF, less 15
+``time_now``, ``time_epoch``      in     356      20       time pipeline flops, 36.2 at FF, less 15
+``tl_valid``                      in     356      -5       table-load pipeline, 11.5 at FF, less 15
+``tl_addr``, ``tl_data``,         in     356      5        table-load pipeline, 24.8 at FF, less 15
+``tl_lane``, ``tl_table``
+``slice_id``                      in     356      85       ``SLICE`` register, 104.5 at FF, less 15
+``rst_n``                         in     356      45       reset pipeline, 64.7 at FF, less 15
+``scan_in``                       in     550      0        top ports, 16.4 at FF, less 15
+``evL_out_*``, ``evL_in_ready``   out    356      10       top evaluator ports, 26.2 at FF, less 15
+``xoL_data``, ``xoL_valid``       out    356      -40      held by the tile (43.3 at FF); the egress
+                                                           stations need -50.6
+``xiL_ready``                     out    356      0        ingress stations, 17.7 at FF, less 15
+``sp_data``, ``sp_valid``         out    356      -50      spill stations, -31.0 at FF, less 15
+``repL_*``                        out    356      -40      top report flops, -21.1 at SS, less 15
+``tl_done``                       out    356      10       table-load acknowledge, 27.1 at FF, less 15
+``scan_out``                      out    495      35       top ports, 53.0 at FF, less 15
+================================  =====  =======  =======  ================================================
+
+The maxima above 356 ps are the latest arrivals at SS plus 15 ps: 385.4 ps at
+the crossbar's ``scan_in``, 389.1 ps at its ``in_ready[8]``, 441.6 ps at the
+tile's evaluator inputs, 533.3 ps at its ``scan_in`` and 479.7 ps at its
+``scan_out``. ``scan_en`` is held by case analysis in both modes and has no
+budget. In mode ``shift`` every partition port has a maximum of 4,000 ps (40%
+of 10 ns) and the minimum of mode ``func``, since hold does not depend on the
+period. The constraints in force give every partition port 356 ps and 0 ps in
+mode ``func``.
+
+Each partition's clock tree is built to a latency target at SS, and the top
+delays each partition's branch so that the partition's mean lands on the top's
+own. The targets, windows and measured latencies are given in the following
+table, in ps.
+
+==========================  ======  ==============  ================  ===============  ======  =============
+Tree                        Target  Window          Mean at SS /      Sinks at SS      Skew    Run
+                                                    at FF
+==========================  ======  ==============  ================  ===============  ======  =============
+``evf_tile``, clock pin to  300     260 to 340      282.3 / 170.1     262.9 to 331.0   46.4    13a
+flops and SRAMs
+``evf_xbar``, clock pin to  300     260 to 340      299.1 / 179.1     275.5 to 319.9   44.4    13b
+flops
+Top, port to its own        480     skew at most    484.8 / 293.2     463.4 to 518.8   55.4    13c, estimate
+registers                           80
+Top, port to each           180     partition mean  188.9 to 204.5                             13c, estimate
+partition clock pin                 within 10 of
+                                    the top's
+==========================  ======  ==============  ================  ===============  ======  =============
+
+The last row's latencies are 188.9 ps at the crossbar's clock pin and 202.5 to
+204.5 ps at the tiles'. With them, the partitions' flat means are 488.0 ps for
+the crossbar and 485.0 to 487.0 ps for the tiles, against the top's 484.8 ps
+(run 13c, estimate). The tile's sinks include its SRAM clock pins, and its
+skew, like the crossbar's, is sign-off's over its flops. On run 11's routed top
+the top's own registers spread to 79.3 ps at SS (427.4 to 506.8 ps).
+
+
+11. Hand-off views
 ==================
 
 ``make views`` builds the hand-off views from the final databases, as listed
