@@ -927,15 +927,17 @@ of 10 ns), far above every latest arrival.
 
 The tile's evaluator ports are the exception among the inputs. They are
 launched by the chip, against the top's reference register, and reach the tile
-through 2.3 um of wire. The 5% derates act on the whole of both trees from the
-clock port, which share no path, so the top's 0 ps lands 18.1 ps (FF) and
-24.5 ps (SS) ahead of the tile's reference, and the top's 356 ps lands at
-441.6 ps. This is the evaluator-port hold miss of run 11's flat timing
-(-20.7 ps at SS). Closing the tile to -40 ps would take about 230 more hold
-buffers in the tile. A ``BUFx4`` port buffer at each evaluator input of the
-top adds 15 ps at FF and 28 ps at SS, early, which raises the minimum budget
-to -20 ps (about 100 more hold buffers in the tile), and is what sign-off's
-port buffer check asks for at every top port (section 12.3).
+through 2.3 um of wire. An input delay gets no common-path credit against the
+capturing clock, so the 5% derates act on the whole of both clock paths. The
+top's 0 ps therefore lands 18.1 ps (FF) and 24.5 ps (SS) ahead of the tile's
+reference, and its 356 ps at 441.6 ps. Run 11's flat timing found its worst
+hold at SS on such a path (-20.7 ps), which the tile alone did not see.
+Closing the tile to -40 ps would take about 230 more hold buffers in the tile,
+by the same re-timing as in section 10.4. A ``BUFx4`` port buffer at each
+evaluator input of the top adds at least 15 ps at FF and 28 ps at SS, early,
+which raises the minimum budget to -20 ps (about 100 more hold buffers in the
+tile). Sign-off's port buffer check asks for such a buffer at every top port
+(section 12.3).
 
 These figures rest on the top's clock-tree database with estimated wires
 (run 13c). They are to be measured again on the routed top, and the budgets
