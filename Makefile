@@ -63,11 +63,26 @@ route-%:
 final-%:
 	$(FLOW) LEVEL=$* final
 
-# Hand-off views: abstract and timing model per corner from the flow, with
-# the final GDS, netlist, extracted parasitics and constraints beside them
+# Hand-off views of a routed level, written by the flow into
+# BUILD_ROOT/<level>/views:
+#   <level>.lef                 abstract
+#   <level>.gds                 layout, the top's with its partitions merged
+#   <level>.v                   final netlist; the top's instantiates the
+#                               partitions, whose netlists are in their folders
+#   <level>_<corner>.lib        timing model of mode func, at slow, typical, fast
+#   <level>_shift_<corner>.lib  timing model of mode shift, same cell name
+#   <level>_<corner>.spef       extracted parasitics
+#   <level>_<mode>.sdc          constraints of func and shift as read, by write_sdc
+BUILD_ROOT ?= build
+HANDOFF = $(1).lef $(1).gds $(1).v $(1)_func.sdc $(1)_shift.sdc \
+          $(foreach corner,slow typical fast,$(1)_$(corner).lib $(1)_shift_$(corner).lib $(1)_$(corner).spef)
+
 views-%:
-	$(FLOW) LEVEL=$* views
-	cp build/$*/6_final.gds build/$*/6_final.v build/$*/6_final.spef constraints/$*.sdc build/$*/views/
+	@[ -s $(BUILD_ROOT)/$*/6_final.odb ] || { echo "views-$*: no $(BUILD_ROOT)/$*/6_final.odb, the level is not routed"; exit 1; }
+	$(FLOW) LEVEL=$* BUILD=$(BUILD_ROOT)/$* PARTITION_ROOT=$(BUILD_ROOT) views
+	@missing=0; for file in $(call HANDOFF,$*); do \
+	  [ -s $(BUILD_ROOT)/$*/views/$$file ] || { echo "views-$*: no $$file"; missing=1; }; \
+	done; exit $$missing
 
 views: $(addprefix views-,$(LEVELS))
 

@@ -73,10 +73,14 @@ $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESS
 $(eval $(call stamp,swap,$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/swap.tcl))
 $(eval $(call stamp,final,$(BUILD)/5_2_swap.odb $(SDC) $(SESSION) $(LATE) $(FINAL_TCL)))
 
-# The views come from the final database once the level is routed
+# The views come from the final database once the level is routed, and the
+# top's from the partitions' models of both modes
 VIEW_SOURCE := $(if $(wildcard $(BUILD)/6_final.odb),6_final,3_place)
 export VIEW_SOURCE
-$(eval $(call stamp,views,$(BUILD)/$(VIEW_SOURCE).odb $(wildcard $(BUILD)/$(VIEW_SOURCE).spef) $(SDC) $(SESSION) flow/views.tcl))
+VIEW_FINAL  := $(if $(filter 6_final,$(VIEW_SOURCE)),$(BUILD)/6_final.spef $(BUILD)/6_final.gds $(BUILD)/6_final.v)
+VIEW_MODELS_evf_top := $(VIEWS_evf_top) $(foreach part,$(PARTITIONS),$(foreach corner,slow typical fast, \
+                         $(PARTITION_ROOT)/$(part)/views/$(part)_shift_$(corner).lib))
+$(eval $(call stamp,views,$(BUILD)/$(VIEW_SOURCE).odb $(VIEW_FINAL) $(VIEW_MODELS_$(LEVEL)) $(SDC) $(SESSION) flow/views.tcl))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -196,20 +200,39 @@ $(BUILD)/6_final.odb: $(BUILD)/stamps/final.sha
 $(BUILD)/reports/%_timing.txt: $(BUILD)/%.odb $(LATE) $(SDC)
 	@$(call report_stage,$*)
 
-# Each corner's timing model is written in a session of its own, so that a
-# fast view never takes the slow clock-to-output
+# Each timing model is written in a session of its own, one mode and corner,
+# so that a fast model never takes the slow clock-to-output. A routed level
+# also gets the constraints of each mode as read, and its GDS, netlist and
+# SPEF beside them. ASAP7 has one extraction rule set, so the SPEF of every
+# corner is the final stage's one extraction.
+VIEW_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode):$(corner):0)) \
+                 $(if $(VIEW_FINAL),func:slow:1 shift:slow:1)
+
 $(BUILD)/views/$(LEVEL).lef: $(BUILD)/stamps/views.sha
 	@mkdir -p $(@D)
-	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	    -log $(LOGS)/4_views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
-	done
+	status=0; running=0; \
+	for view in $(VIEW_SESSIONS); do \
+	  IFS=: read mode corner sdc <<< "$$view"; \
+	  log=$(LOGS)/6_views_$${mode}_$$corner$$([ $$sdc = 1 ] && echo _sdc).log; \
+	  THREADS=1 VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$$sdc $(TIME) $(OPENROAD) -exit -no_init -threads 1 \
+	    -log $$log flow/views.tcl > /dev/null & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(THREADS) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	if [ $$status -ne 0 ]; then echo "views failed: $(LOGS)/6_views_*.log"; exit 1; fi
+ifneq ($(VIEW_FINAL),)
+	cp $(BUILD)/6_final.gds $(BUILD)/views/$(LEVEL).gds
+	cp $(BUILD)/6_final.v $(BUILD)/views/$(LEVEL).v
+	for corner in slow typical fast; do cp $(BUILD)/6_final.spef $(BUILD)/views/$(LEVEL)_$$corner.spef || exit 1; done
+endif
 
-# The top needs each partition placed and abstracted first
+# The top needs each partition placed and abstracted first, and its views
+# the partitions' models of both modes
 # BUILD_PARTITIONS=0 takes the views under PARTITION_ROOT as they stand
 BUILD_PARTITIONS ?= 1
 ifeq ($(LEVEL)$(BUILD_PARTITIONS),evf_top1)
-$(VIEWS): partition-views
+$(VIEW_MODELS_evf_top): partition-views
 	@true
 
 partition-views: FORCE

@@ -1,45 +1,102 @@
 # ============================================================================
 # views.tcl
-# Abstract and timing model of a partition
+# Abstract, timing models and constraints of a level
 # ============================================================================
 
 source flow/session.tcl
 
-# One corner per session, from the SDC without port drivers: a driving cell
-# on the clock port would add its delay to every arc of the model.
+# One session per view: a timing model of one mode and corner
+# (VIEW_MODE, VIEW_CORNER), or with VIEW_SDC=1 the resolved constraints of
+# one mode. With several corners loaded, every model gets the slow
+# clock-to-output.
 set corner $::env(VIEW_CORNER)
-set ::env(SDC_TIMING_MODEL) 1
+set mode   [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set write_sdc_only [expr {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC)}]
+set ::env(SIGNOFF_MODE) $mode
 set views_dir $build_dir/views
 
-# The routed partition is timed on its extracted wires with the built
-# tree, so the model's arcs carry its clock insertion. Before routing the
-# placed database stands in, with an ideal clock.
+# ---------------------------------------------------------------------------
+# Design and parasitics
+# ---------------------------------------------------------------------------
+# The routed level is timed on its extracted wires with the built tree, so
+# the model's arcs carry its clock insertion. Before routing the placed
+# database stands in, with an ideal clock. Any other stage is timed with
+# its tree, on its SPEF where it has one and on estimated wires otherwise.
 set source 3_place
 if {[info exists ::env(VIEW_SOURCE)]} { set source $::env(VIEW_SOURCE) }
-if {$source eq "6_final"} {
-    set ::clock_tree_built 1
-    read_db $build_dir/6_final.odb
-    read_timing_views $corner
-    source $kit_dir/setRC.tcl
-    read_spef $build_dir/6_final.spef
-    read_sdc $sdc_file
+read_db $build_dir/$source.odb
+if {$level eq "evf_top" && $mode ne "func"} {
+    # The top's shift views time the partitions by their shift models
+    source $kit_dir/liberty_suppressions.tcl
+    foreach lib [concat [cell_libs $corner] [sram_libs]] {
+        read_liberty $lib
+    }
+    foreach partition $partitions {
+        read_liberty $partition_root/$partition/views/${partition}_${mode}_$corner.lib
+    }
 } else {
-    load_stage $build_dir/3_place.odb $corner
+    read_timing_views $corner
+}
+source $kit_dir/setRC.tcl
+set ::clock_tree_built [expr {$source ne "3_place"}]
+if {[file exists $build_dir/$source.spef]} {
+    read_spef $build_dir/$source.spef
+} else {
     estimate_parasitics -placement
 }
+
+# ---------------------------------------------------------------------------
+# Constraints of the mode, as read
+# ---------------------------------------------------------------------------
+if {$write_sdc_only} {
+    read_sdc $sdc_file
+    write_sdc -no_timestamp -digits 4 $views_dir/${level}_$mode.sdc
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# Constraints of the model
+# ---------------------------------------------------------------------------
+# A model is written without port drivers: a driving cell on the clock port
+# would add its delay to every arc. The top's constraints set the drivers
+# whatever SDC_TIMING_MODEL says, so set_driving_cell is silenced while
+# they are read.
+set ::env(SDC_TIMING_MODEL) 1
+rename ::set_driving_cell ::views_set_driving_cell
+proc ::set_driving_cell {args} {}
+read_sdc $sdc_file
+rename ::set_driving_cell {}
+rename ::views_set_driving_cell ::set_driving_cell
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# held at 1, which would leave every gated register out of the shift
+# model. The scan enable is held at the flops' SE pins instead.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
+
+# ---------------------------------------------------------------------------
+# Timing model
+# ---------------------------------------------------------------------------
+# The shift model keeps the cell name, so that it can stand in for the
+# functional one in a session of that mode
+set model ${level}_$corner
+if {$mode ne "func"} { set model ${level}_${mode}_$corner }
+write_timing_model -library_name $model -cell_name $level $views_dir/$model.lib
 
 # ---------------------------------------------------------------------------
 # Abstract
 # ---------------------------------------------------------------------------
 # The M6 bands are free for the top, so the routing blockages that reserve
-# them inside the partition stay out of the abstract.
-if {$corner eq "slow"} {
-    set block [ord::get_db_block]
-    foreach obstruction [$block getObstructions] {
-        odb::dbObstruction_destroy $obstruction
+# them inside a partition stay out of its abstract
+if {$mode eq "func" && $corner eq "slow"} {
+    if {$level in $partitions} {
+        foreach obstruction [[ord::get_db_block] getObstructions] {
+            odb::dbObstruction_destroy $obstruction
+        }
     }
     write_abstract_lef $views_dir/$level.lef
 }
