@@ -8,6 +8,9 @@
 # SIGNOFF_ROOT/<level> (default build/signoff). The top is evf_top, with the
 # partitions evf_tile and evf_xbar, unless TOP and PARTITIONS say otherwise.
 # SDC defaults to constraints/<top>.sdc and OUT to build/flat_timing/<top>.
+# FLAT_CROSSINGS names a file of crossing groups, whose worst setup and hold
+# go to crossings_<corner>.txt, and FLAT_GROUPS=1 writes the worst setup
+# and hold into and out of each partition copy to groups_<mode>_<corner>.txt.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

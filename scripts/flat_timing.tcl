@@ -6,8 +6,9 @@
 # Run in sta by scripts/flat_timing.sh, once per mode and corner. Inputs come
 # from the environment: FLAT_TOP, FLAT_NETLISTS, FLAT_SPEF (joined by
 # scripts/spef_flatten.py), FLAT_COPIES (instance and partition pairs),
-# FLAT_SDC, FLAT_MODE, FLAT_CORNER and FLAT_OUT. The exit status is 1 when a
-# limit is missed or the session cannot run.
+# FLAT_SDC, FLAT_MODE, FLAT_CORNER, FLAT_OUT, and optionally FLAT_CROSSINGS
+# and FLAT_GROUPS. The exit status is 1 when a limit is missed or the
+# session cannot run.
 set failures 0
 
 proc verdict {item passed detail} {
@@ -123,10 +124,11 @@ report_checks -path_delay min -fields {slew cap fanout} -digits 1  >> $paths
 # ---------------------------------------------------------------------------
 # Latency from the clk port to each flop and SRAM clock pin that clk
 # reaches, midway between early and late as the port budgets count it.
-# Groups: each partition copy, each SRAM macro, the top's own flops and the
-# whole design.
+# Groups: each partition copy, the top's own sinks and its own flops alone,
+# each SRAM clock pin and the whole design. Every SRAM must be on clk.
 if {$mode eq "func"} {
     set groups [dict create]
+    set unclocked {}
     foreach cell [get_cells -hierarchical *] {
         set master [get_property $cell ref_name]
         if {[regexp {^(SDFH|DFF)} $master]} {
@@ -142,17 +144,26 @@ if {$mode eq "func"} {
             if {[string first $instance/ $name] == 0} { set group $instance }
         }
         foreach pin $pins {
-            if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+            if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+                if {$master in $sram_masters} { lappend unclocked [get_full_name $pin] }
+                continue
+            }
             set early [get_property $pin arrival_min_rise]
             set late  [get_property $pin arrival_max_rise]
             if {$early eq "" || $late eq ""} { error "no clock arrival at [get_full_name $pin]" }
             set latency [expr {($early + $late) / 2.0}]
             dict lappend groups $group $latency
             dict lappend groups all $latency
-            if {$master in $sram_masters} { dict lappend groups "$name ($master)" $latency }
+            if {$master in $sram_masters} {
+                dict lappend groups "[get_full_name $pin] ($master)" $latency
+            } elseif {$group eq $top} {
+                dict lappend groups "$top flops" $latency
+            }
         }
     }
     if {![dict exists $groups all]} { error "no clock sinks" }
+    verdict "sram clocks" [expr {[llength $unclocked] == 0}] \
+        "[llength $unclocked] SRAM clock pins without clk [lrange $unclocked 0 3]"
 
     set report $out/clock_$corner.txt
     set channel [open $report w]
@@ -186,6 +197,77 @@ if {$mode eq "func"} {
         verdict "skew $instance" [expr {$high - $low <= 80.0}] \
             [format "%.1f ps inside the partition, limit 80" [expr {$high - $low}]]
     }
+}
+
+# ---------------------------------------------------------------------------
+# Partition crossings
+# ---------------------------------------------------------------------------
+# Worst setup and hold of each group of FLAT_CROSSINGS, from the registers
+# under one set of instances to those under another. A register belongs to
+# a pattern that matches its name or an instance path above it, and every
+# pattern must match some register.
+proc path_slack {ends} {
+    if {[llength $ends] == 0} { return [list none - -] }
+    set end [lindex $ends 0]
+    set start [[[$end path] start_path] pin]
+    list [in_ps [$end slack]] [get_full_name $start] [get_full_name [$end pin]]
+}
+
+if {$mode eq "func" && [info exists ::env(FLAT_CROSSINGS)] && $::env(FLAT_CROSSINGS) ne ""} {
+    set channel [open $::env(FLAT_CROSSINGS)]
+    set rows [regsub -all -line {^\s*#.*$} [read $channel] ""]
+    close $channel
+
+    set register_names {}
+    foreach cell [all_registers -cells] {
+        lappend register_names [list [string map {\\ ""} [get_full_name $cell]] $cell]
+    }
+    proc registers_under {patterns} {
+        set found {}
+        foreach pattern $patterns {
+            set matched 0
+            foreach item $::register_names {
+                set name [lindex $item 0]
+                if {[string match $pattern $name] || [string match $pattern/* $name]} {
+                    lappend found [lindex $item 1]
+                    set matched 1
+                }
+            }
+            if {!$matched} { error "no register under $pattern" }
+        }
+        return $found
+    }
+
+    set channel [open $out/crossings_$corner.txt w]
+    foreach {group from to} $rows {
+        set launch  [registers_under $from]
+        set capture [registers_under $to]
+        set setup [path_slack [find_timing_paths -from $launch -to $capture -path_delay max -group_path_count 1]]
+        set hold  [path_slack [find_timing_paths -from $launch -to $capture -path_delay min -group_path_count 1]]
+        puts $channel [list $group $from $to [llength $launch] [llength $capture] {*}$setup {*}$hold]
+    }
+    close $channel
+}
+
+# ---------------------------------------------------------------------------
+# Path groups of the partition boundaries
+# ---------------------------------------------------------------------------
+# With FLAT_GROUPS, the worst setup and hold of the paths into and out of
+# each partition copy, for scripts/views_vs_flat.sh
+if {[info exists ::env(FLAT_GROUPS)] && $::env(FLAT_GROUPS)} {
+    foreach {instance partition} $copies {
+        group_path -name into_$instance   -through [get_pins $instance/* -filter "direction == input"]
+        group_path -name out_of_$instance -through [get_pins $instance/* -filter "direction == output"]
+    }
+    set channel [open $out/groups_${mode}_$corner.txt w]
+    foreach {instance partition} $copies {
+        foreach group [list into_$instance out_of_$instance] {
+            set setup [path_slack [find_timing_paths -path_group $group -path_delay max -group_path_count 1]]
+            set hold  [path_slack [find_timing_paths -path_group $group -path_delay min -group_path_count 1]]
+            puts $channel [list $group {*}$setup {*}$hold]
+        }
+    }
+    close $channel
 }
 }
 }

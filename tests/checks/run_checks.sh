@@ -29,7 +29,7 @@ expect() {
     printf "BROKEN  %-30s %s, expected %s (see %s)\n" "$name" "$got" "$want" "$log"
     broken=$((broken + 1))
   fi
-  grep -h "^\(FAIL\|SCAN FAIL\|FLAT FAIL\|SCAN chain\|SCAN .*MISMATCH\)" "$log" | head -n 4 | sed 's/^/        /'
+  grep -h "^\(FAIL\|SCAN FAIL\|FLAT FAIL\|VIEWS FAIL\|SCAN chain\|SCAN .*MISMATCH\)" "$log" | head -n 4 | sed 's/^/        /'
 }
 
 # ---------------------------------------------------------------------------
@@ -58,6 +58,33 @@ cp -r "$cases/flat_timing/case_top" "$out/no_spef/"
 mkdir -p "$out/no_spef/case_part/layout"
 cp "$cases/flat_timing/case_part/layout/final.v" "$out/no_spef/case_part/layout/"
 expect fail flat_timing_no_spef flat "$out/no_spef" case_top no_spef
+
+# ---------------------------------------------------------------------------
+# Partition views against flat timing
+# ---------------------------------------------------------------------------
+# The test partition's models are written as the flow writes them, one mode
+# and corner per session. A fast model that was written with the slow
+# corner loaded is the fault that the comparison must find.
+rm -rf "$out/views_vs_flat"
+good=$out/views_vs_flat/good/case_part/views
+slow=$out/views_vs_flat/slow/case_part/views
+mkdir -p "$good" "$slow"
+for mode in func shift; do
+  for corner in slow fast; do
+    VIEW_MODE=$mode VIEW_CORNER=$corner VIEW_OUT="$good" \
+      sta -no_init -exit tests/cases/views_vs_flat/case_part_views.tcl > "$good/${mode}_$corner.log" 2>&1
+  done
+done
+cp "$good"/*.lib "$slow"/
+cp "$good/case_part_slow.lib" "$slow/case_part_fast.lib"
+cp "$good/case_part_shift_slow.lib" "$slow/case_part_shift_fast.lib"
+
+views_vs_flat() {
+  env SIGNOFF_ROOT="$cases/flat_timing" VIEWS_ROOT="$out/views_vs_flat/$1" PARTITIONS=case_part \
+    SDC="$cases/flat_timing/case_top.sdc" OUT="$out/views_vs_flat/$1/out" scripts/views_vs_flat.sh case_top
+}
+expect pass views_vs_flat_case_top views_vs_flat good
+expect fail views_vs_flat_slow_model views_vs_flat slow
 
 # ---------------------------------------------------------------------------
 # Physical checks
