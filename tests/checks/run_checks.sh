@@ -29,7 +29,7 @@ expect() {
     printf "BROKEN  %-30s %s, expected %s (see %s)\n" "$name" "$got" "$want" "$log"
     broken=$((broken + 1))
   fi
-  grep -h "^\(FAIL\|SCAN FAIL\|FLAT FAIL\|VIEWS FAIL\|SCAN chain\|SCAN .*MISMATCH\)" "$log" | head -n 4 | sed 's/^/        /'
+  grep -h "^\(FAIL\|SCAN FAIL\|FLAT FAIL\|CLOCK FAIL\|VIEWS FAIL\|SCAN chain\|SCAN .*MISMATCH\)" "$log" | head -n 4 | sed 's/^/        /'
 }
 
 # ---------------------------------------------------------------------------
@@ -58,6 +58,19 @@ cp -r "$cases/flat_timing/case_top" "$out/no_spef/"
 mkdir -p "$out/no_spef/case_part/layout"
 cp "$cases/flat_timing/case_part/layout/final.v" "$out/no_spef/case_part/layout/"
 expect fail flat_timing_no_spef flat "$out/no_spef" case_top no_spef
+
+# ---------------------------------------------------------------------------
+# Clock report
+# ---------------------------------------------------------------------------
+# The late branch of case_skew spreads the flat tree beyond its limit
+clock_report() {
+  env RUN="test case $2" SIGNOFF_ROOT="$1" PARTITIONS=case_part SDC="$cases/flat_timing/$2.sdc" \
+    CROSSINGS="$cases/flat_timing/case_top.crossings" OUT="$out/clock_report/$3" \
+    REPORT="$out/clock_report/$3.rst" scripts/clock_report.sh "$2"
+}
+expect pass clock_report_case_top clock_report "$cases/flat_timing" case_top case_top
+expect fail clock_report_case_skew clock_report "$cases/flat_timing" case_skew case_skew
+expect fail clock_report_no_spef clock_report "$out/no_spef" case_top no_spef
 
 # ---------------------------------------------------------------------------
 # Partition views against flat timing
