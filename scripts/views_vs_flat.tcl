@@ -11,15 +11,18 @@
 # by more than the margin or the session cannot run.
 set failures 0
 
-# The partitions' models carry no OCV, since write_timing_model leaves the
-# derates out, and are written with ideal slews at their pins. Views and
-# flat timing therefore differ on each crossing by about 5% of the delay
-# inside the partition. On the top's clock-tree database of run 13c, with
-# estimated wires, and the partitions of runs 13a and 13b, they differed by
-# up to 25 ps on hold and 33 ps on setup at SS in mode func, and by 109 ps
-# on the shift-mode setup of the scan enable, whose tree inside a tile is
-# about 2 ns long. Setup may therefore differ by 5% of the clk period (44 ps
-# in func, 500 ps in shift) and hold by 30 ps. Fast models written with the
+# A partition's model keeps one delay per arc, taken from the late
+# analysis, so a hold path out of the partition is timed on the late delay
+# inside it. The model's setup and hold constraints carry no OCV, and its
+# pins take ideal slews. Views and flat timing therefore differ on each
+# crossing by a few per cent of the delay inside the partition. On the
+# top's clock-tree database of run 13c, with estimated wires, and the
+# partitions of runs 13a and 13b, they differed by up to 25 ps on hold and
+# 33 ps on setup at SS in mode func (a tile's clock-to-output arc reads
+# 400 ps where its early path takes 378 ps), and by 109 ps on the
+# shift-mode setup of the scan enable, whose tree inside a tile is about
+# 2 ns long. Setup may therefore differ by 5% of the clk period (44 ps in
+# func, 500 ps in shift) and hold by 30 ps. Fast models written with the
 # slow corner loaded moved the fast hold slacks by 72 to 185 ps on the same
 # database.
 set hold_margin 30.0
