@@ -76,8 +76,9 @@ expect fail clock_report_no_spef clock_report "$out/no_spef" case_top no_spef
 # Partition views against flat timing
 # ---------------------------------------------------------------------------
 # The test partition's models are written as the flow writes them, one mode
-# and corner per session. A fast model that was written with the slow
-# corner loaded is the fault that the comparison must find.
+# and corner per session. A fast model that carries the slow delays, as one
+# written with both corners loaded does, is the fault that the comparison
+# must find. It is compared with the flat timing of the good case.
 rm -rf "$out/views_vs_flat"
 good=$out/views_vs_flat/good/case_part/views
 slow=$out/views_vs_flat/slow/case_part/views
@@ -94,10 +95,11 @@ cp "$good/case_part_shift_slow.lib" "$slow/case_part_shift_fast.lib"
 
 views_vs_flat() {
   env SIGNOFF_ROOT="$cases/flat_timing" VIEWS_ROOT="$out/views_vs_flat/$1" PARTITIONS=case_part \
-    SDC="$cases/flat_timing/case_top.sdc" OUT="$out/views_vs_flat/$1/out" scripts/views_vs_flat.sh case_top
+    SDC="$cases/flat_timing/case_top.sdc" OUT="$out/views_vs_flat/$1/out" ${2:+FLAT_DIR=$2} \
+    scripts/views_vs_flat.sh case_top
 }
 expect pass views_vs_flat_case_top views_vs_flat good
-expect fail views_vs_flat_slow_model views_vs_flat slow
+expect fail views_vs_flat_slow_model views_vs_flat slow "$out/views_vs_flat/good/out/flat"
 
 # ---------------------------------------------------------------------------
 # Physical checks
