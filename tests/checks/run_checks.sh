@@ -29,7 +29,7 @@ expect() {
     printf "BROKEN  %-30s %s, expected %s (see %s)\n" "$name" "$got" "$want" "$log"
     broken=$((broken + 1))
   fi
-  grep -h "^\(FAIL\|SCAN FAIL\|FLAT FAIL\|SCAN chain\|SCAN .*MISMATCH\)" "$log" | head -n 4 | sed 's/^/        /'
+  grep -h "^\(FAIL\|SCAN FAIL\|FLAT FAIL\|CLOCK FAIL\|VIEWS FAIL\|SCAN chain\|SCAN .*MISMATCH\)" "$log" | head -n 4 | sed 's/^/        /'
 }
 
 # ---------------------------------------------------------------------------
@@ -58,6 +58,48 @@ cp -r "$cases/flat_timing/case_top" "$out/no_spef/"
 mkdir -p "$out/no_spef/case_part/layout"
 cp "$cases/flat_timing/case_part/layout/final.v" "$out/no_spef/case_part/layout/"
 expect fail flat_timing_no_spef flat "$out/no_spef" case_top no_spef
+
+# ---------------------------------------------------------------------------
+# Clock report
+# ---------------------------------------------------------------------------
+# The late branch of case_skew spreads the flat tree beyond its limit
+clock_report() {
+  env RUN="test case $2" SIGNOFF_ROOT="$1" PARTITIONS=case_part SDC="$cases/flat_timing/$2.sdc" \
+    CROSSINGS="$cases/flat_timing/case_top.crossings" OUT="$out/clock_report/$3" \
+    REPORT="$out/clock_report/$3.rst" scripts/clock_report.sh "$2"
+}
+expect pass clock_report_case_top clock_report "$cases/flat_timing" case_top case_top
+expect fail clock_report_case_skew clock_report "$cases/flat_timing" case_skew case_skew
+expect fail clock_report_no_spef clock_report "$out/no_spef" case_top no_spef
+
+# ---------------------------------------------------------------------------
+# Partition views against flat timing
+# ---------------------------------------------------------------------------
+# The test partition's models are written as the flow writes them, one mode
+# and corner per session. A fast model that carries the slow delays, as one
+# written with both corners loaded does, is the fault that the comparison
+# must find. It is compared with the flat timing of the good case.
+rm -rf "$out/views_vs_flat"
+good=$out/views_vs_flat/good/case_part/views
+slow=$out/views_vs_flat/slow/case_part/views
+mkdir -p "$good" "$slow"
+for mode in func shift; do
+  for corner in slow fast; do
+    VIEW_MODE=$mode VIEW_CORNER=$corner VIEW_OUT="$good" \
+      sta -no_init -exit tests/cases/views_vs_flat/case_part_views.tcl > "$good/${mode}_$corner.log" 2>&1
+  done
+done
+cp "$good"/*.lib "$slow"/
+cp "$good/case_part_slow.lib" "$slow/case_part_fast.lib"
+cp "$good/case_part_shift_slow.lib" "$slow/case_part_shift_fast.lib"
+
+views_vs_flat() {
+  env SIGNOFF_ROOT="$cases/flat_timing" VIEWS_ROOT="$out/views_vs_flat/$1" PARTITIONS=case_part \
+    SDC="$cases/flat_timing/case_top.sdc" OUT="$out/views_vs_flat/$1/out" ${2:+FLAT_DIR=$2} \
+    scripts/views_vs_flat.sh case_top
+}
+expect pass views_vs_flat_case_top views_vs_flat good
+expect fail views_vs_flat_slow_model views_vs_flat slow "$out/views_vs_flat/good/out/flat"
 
 # ---------------------------------------------------------------------------
 # Physical checks
