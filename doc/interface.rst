@@ -379,6 +379,26 @@ half of a fanout-list word must therefore also carry a delay of 1 or more.
 Both tables come up with unknown contents. Every net-index word of an
 evaluator that sends events must be loaded before it sends them.
 
+``apb_prdata`` comes from a register that an APB reset clears to 0. It
+changes only at the edge that starts an access, at the end of the setup
+phase, and at the edge that completes a core-domain access, so it holds its
+value between accesses. It is 0 in every wait state of a core-domain access.
+Its value while ``apb_pready`` is high is given in the following table.
+
+=================================================  ======================================
+Access                                             ``apb_prdata`` with ``apb_pready``
+=================================================  ======================================
+Read without error                                 The register's value
+Write of ``ID``, ``SLICE``, ``TBL_ADDR``,          The register's value before the write
+``TBL_DATA0`` or ``TBL_DATA1``
+Write of ``TBL_LOAD``, of a read-only core         0
+register or of an unlisted address
+Access that ends with PSLVERR                      0
+=================================================  ======================================
+
+A ``TBL_LOAD`` write therefore leaves 0 on ``apb_prdata`` until the next
+access starts.
+
 
 6. Shared resources and ordering
 ================================
@@ -443,6 +463,11 @@ following table gives the outcome of each, or states that the order is free.
    * - APB access in progress when ``presetn`` falls
      - Abandoned. A core-domain write may or may not take effect. A
        ``TBL_LOAD`` writes the whole staged word or nothing.
+   * - A read of ``SLICE`` or of another core register after a ``TBL_LOAD``
+       write, including one that an APB reset cut off
+     - The read returns its own register's value and never the load's.
+       ``apb_prdata`` holds the 0 that the load or the APB reset left until
+       the read starts.
    * - APB access that starts in the first ``pclk`` cycle after ``presetn``
        rises
      - ``apb_pready`` stays low until the bridge leaves reset, then the

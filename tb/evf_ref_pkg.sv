@@ -402,4 +402,118 @@ package evf_ref_pkg;
     endfunction
   endclass
 
+  // ---------------------------------------------------------------------------
+  // APB read data
+  // ---------------------------------------------------------------------------
+  localparam bit [11:0] APB_ID        = 12'h000;
+  localparam bit [11:0] APB_SLICE     = 12'h004;
+  localparam bit [11:0] APB_TBL_ADDR  = 12'h020;
+  localparam bit [11:0] APB_TBL_DATA0 = 12'h024;
+  localparam bit [11:0] APB_TBL_DATA1 = 12'h028;
+  localparam bit [31:0] APB_ID_VALUE  = 32'h4556_4631;
+  localparam bit [31:0] APB_ADDR_BITS = 32'h0000_17FF;
+
+  // apb_prdata at the end of each access, from the registers as earlier
+  // accesses and resets have left them. SLICE is not known while the core
+  // is in reset, and an access that a core reset edge overlaps leaves it
+  // to the reset.
+  class evf_apb_ref;
+    bit [31:0] tbl_addr;
+    bit [31:0] tbl_data0;
+    bit [31:0] tbl_data1;
+    bit [3:0]  slice;
+    bit        slice_known;
+    int        core_edges;
+    bit [31:0] last;
+    int        start_edges;
+    bit        start_known;
+    bit [3:0]  start_slice;
+
+    function new();
+      apb_reset();
+      slice       = 0;
+      slice_known = 0;
+      core_edges  = 0;
+    endfunction
+
+    function void apb_reset();
+      tbl_addr  = 0;
+      tbl_data0 = 0;
+      tbl_data1 = 0;
+      last      = 0;
+    endfunction
+
+    function void core_reset_fall();
+      slice_known = 0;
+      core_edges++;
+    endfunction
+
+    function void core_reset_rise();
+      slice       = 0;
+      slice_known = 1;
+      core_edges++;
+    endfunction
+
+    function void start();
+      start_edges = core_edges;
+      start_known = slice_known;
+      start_slice = slice;
+    endfunction
+
+    // Value of a register as an access finds it; returns 0 when the bench
+    // cannot know it (core registers other than a known SLICE)
+    function bit value(bit [11:0] address, output bit [31:0] data);
+      data = '0;
+      case (address)
+        APB_ID:        data = APB_ID_VALUE;
+        APB_TBL_ADDR:  data = tbl_addr;
+        APB_TBL_DATA0: data = tbl_data0;
+        APB_TBL_DATA1: data = tbl_data1;
+        APB_SLICE: begin
+          data = 32'(start_slice);
+          return start_known;
+        end
+        12'h008, 12'h00C, 12'h010, 12'h014, 12'h018: return 0;
+        default: data = '0;
+      endcase
+      return 1;
+    endfunction
+
+    // Checks apb_prdata at PREADY and takes the access's effect; returns an
+    // empty string when the data is as expected
+    function string finish(bit write, bit [11:0] address, bit [31:0] wdata, bit [31:0] prdata,
+                           bit error);
+      bit [31:0] expected;
+      bit        known;
+      string     kind;
+      last = prdata;
+      if (error) begin
+        expected = '0;
+        known    = 1;
+      end else if (write && !(address inside {APB_ID, APB_SLICE, APB_TBL_ADDR, APB_TBL_DATA0,
+                                                APB_TBL_DATA1})) begin
+        expected = '0;
+        known    = 1;
+      end else begin
+        known = value(address, expected);
+      end
+      if (!error && write) begin
+        case (address)
+          APB_TBL_ADDR:  tbl_addr  = wdata & APB_ADDR_BITS;
+          APB_TBL_DATA0: tbl_data0 = wdata;
+          APB_TBL_DATA1: tbl_data1 = wdata;
+          APB_SLICE:     if (core_edges == start_edges && slice_known) slice = wdata[3:0];
+          default: ;
+        endcase
+      end
+      if (write) kind = "write";
+      else kind = "read";
+      if (error) kind = {kind, " with PSLVERR"};
+      if (known && prdata !== expected)
+        return $sformatf("%s of %03h leaves %0h on apb_prdata, expected %0h", kind, address, prdata,
+                         expected);
+      return "";
+    endfunction
+  endclass
+
 endpackage

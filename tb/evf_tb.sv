@@ -35,14 +35,15 @@ module evf_tb;
   // ---------------------------------------------------------------------------
   // Run options
   // ---------------------------------------------------------------------------
-  string     test_name;
-  int        seed;
-  real       period_ns;
-  real       half_period;
-  evf_random rng;
-  evf_ref    model;
-  int        watchdog_cycles;
-  bit        verbose;
+  string      test_name;
+  int         seed;
+  real        period_ns;
+  real        half_period;
+  evf_random  rng;
+  evf_ref     model;
+  evf_apb_ref apb_view;
+  int         watchdog_cycles;
+  bit         verbose;
 
   // ---------------------------------------------------------------------------
   // Clocks, resets and ports
@@ -415,8 +416,12 @@ module evf_tb;
 
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit error);
-    int waits;
+    int    waits;
+    string problem;
     apb_align();
+    if (apb_prdata !== apb_view.last)
+      fail($sformatf("apb_prdata changed from %0h to %0h between accesses", apb_view.last, apb_prdata));
+    apb_view.start();
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -430,6 +435,8 @@ module evf_tb;
       @(posedge pclk);
       if (apb_pready === 1'b1) break;
       if (apb_pready !== 1'b0) fail("apb_pready is unknown during an access");
+      if (apb_prdata !== 32'd0)
+        fail($sformatf("apb_prdata is %0h in a wait state of an access to %03h", apb_prdata, address));
       waits++;
       if (waits > 400) begin
         fail($sformatf("APB access to %03h gets no PREADY", address));
@@ -441,6 +448,8 @@ module evf_tb;
     error = apb_pslverr;
     if ($isunknown(apb_pslverr)) fail("apb_pslverr is unknown at PREADY");
     if (!write && $isunknown(apb_prdata)) fail($sformatf("read of %03h returns unknown data", address));
+    problem = apb_view.finish(write, address, wdata, apb_prdata, apb_pslverr);
+    if (problem != "") fail(problem);
     #1;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
@@ -988,8 +997,10 @@ module evf_tb;
   task automatic core_reset(int cycles);
     next_cycle();
     rst_n = 1'b0;
+    apb_view.core_reset_fall();
     repeat (cycles) next_cycle();
     rst_n = 1'b1;
+    apb_view.core_reset_rise();
   endtask
 
   task automatic apb_reset(int cycles);
@@ -1000,6 +1011,35 @@ module evf_tb;
     #1;
     presetn      = 1'b1;
     staged_valid = 0;
+    apb_view.apb_reset();
+  endtask
+
+  // TBL_LOAD of the staged word, cut off by an APB reset that falls as its
+  // access phase begins. The master takes the reset through two flops, as
+  // the bridge does, so it drops its select three edges later.
+  task automatic apb_cut_load();
+    apb_align();
+    if (apb_prdata !== apb_view.last)
+      fail($sformatf("apb_prdata changed from %0h to %0h between accesses", apb_view.last, apb_prdata));
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = REG_TBL_LOAD;
+    apb_pwdata  = 32'd1;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    presetn     = 1'b0;
+    repeat (3) @(posedge pclk);
+    #1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    @(posedge pclk);
+    #1;
+    presetn      = 1'b1;
+    staged_valid = 0;
+    apb_view.apb_reset();
+    apb_loads++;
   endtask
 
   task automatic check_counters(int late, int drop, int misroute, bit [3:0] status_mask,
@@ -1034,11 +1074,14 @@ module evf_tb;
     apb_pwdata  = 0;
     rst_n       = 1'b0;
     presetn     = 1'b0;
+    apb_view.core_reset_fall();
     repeat (20) @(posedge pclk);
     #1;
     presetn = 1'b1;
+    apb_view.apb_reset();
     wait_cycles(3);
     rst_n = 1'b1;
+    apb_view.core_reset_rise();
     wait_cycles(12);
     apb_expect(REG_ID, ID_VALUE, "ID");
   endtask
@@ -1155,8 +1198,9 @@ module evf_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
-    rng   = new(64'(seed) * 64'h1_0000_0001 + 64'(test_name.len()));
-    model = new();
+    rng      = new(64'(seed) * 64'h1_0000_0001 + 64'(test_name.len()));
+    model    = new();
+    apb_view = new();
     watchdog_cycles = 400000;
     #0;
     case (test_name)
@@ -1906,6 +1950,15 @@ module evf_tb;
     table_load(1, 1'b1, 8'(fan_used[1] / 2 - 1), {8'd0, word[55:0]}, 1);
     inject(1, 2, 3);
     wait_drained();
+
+    // SLICE reads after a table load that completes and after one that an
+    // APB reset cuts off. Both loads rewrite the word that the table holds
+    // already, so the tables match the model whether the second one wrote.
+    table_load(0, 1'b1, 8'd0, fan_image[0][0]);
+    apb_expect(REG_SLICE, 32'd3, "SLICE after a table load");
+    apb_cut_load();
+    apb_expect(REG_ID, ID_VALUE, "ID in the first cycle after an APB reset that cut off a table load");
+    apb_expect(REG_SLICE, 32'd3, "SLICE after an APB reset that cut off a table load");
 
     // Accesses while the core domain is in reset
     fork
