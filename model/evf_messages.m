@@ -464,11 +464,12 @@ begin
   undefine store[store_count];
 end;
 
+-- A lane leaves reset in phase B of time 0, and the store owes it no marker
 procedure lane_clear(w : wheel_t);
 begin
   lane[w].now := 0;
   lane[w].epoch := false;
-  lane[w].phase := (BUG_NO_MARKER = 1 ? PHASE_S : PHASE_F);
+  lane[w].phase := PHASE_B;
   for s : slot_t do
     lane[w].slot[s].count := 0;
     undefine lane[w].slot[s].id;
@@ -495,7 +496,7 @@ begin
     lane_clear(w);
     credit_f[w] := 0;
     credit_b[w] := 0;
-    marker_sent[w] := (BUG_NO_MARKER = 1);
+    marker_sent[w] := true;
   end;
   outreg[FAR_PORT].valid := false;
   undefine outreg[FAR_PORT].flit;

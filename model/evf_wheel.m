@@ -436,12 +436,15 @@ end;
 -- Start state
 -- ---------------------------------------------------------------------------
 
+-- The lane leaves reset in phase B of time 0 with no marker owed. Time 0
+-- has no slot to read, because ingress never writes the current slot, so
+-- its read-out counts as done.
 startstate "after reset"
 begin
   now := 0;
   epoch := false;
-  phase := PHASE_F;
-  read_outs := 0;
+  phase := PHASE_B;
+  read_outs := 1;
   ing_valid := false;
   undefine ing;
   wr_valid := false;
@@ -473,7 +476,7 @@ begin
   credit_top := credit_flop;
   store_f := 0;
   store_b := 0;
-  marker_sent := false;
+  marker_sent := true;
   fabric_count := 0;
   undefine fabric;
   rest_busy := true;
