@@ -199,6 +199,8 @@ module evf_tb;
   int          last_low_edge [8];
   int          last_rise_edge;
   bit [7:0]    out_waiting;
+  bit [7:0]    release_record;
+  int          release_edges [8][$];
   logic [63:0] out_waiting_data [8];
   int          releases [8];
   int          accepted_events;
@@ -766,6 +768,7 @@ module evf_tb;
           return;
         end
         releases[k]++;
+        if (release_record[k]) release_edges[k].push_back(cycle);
         if (verbose) $display("bench: edge %0d ev%0d release %016h", cycle, k, out_data[k]);
         low_mask[k] = low_mask[k] | (rng.chance(late_idle_percent) ? 3'b010 : 3'b001);
         if (out_data[k][22] == 1'b1) run_command(k, int'(out_data[k][21:8]));
@@ -1122,6 +1125,7 @@ module evf_tb;
     evaluators_on      = 8'h00;
     last_rise_edge     = 0;
     out_waiting        = 0;
+    release_record     = 0;
     accepted_events    = 0;
     next_in_valid      = 0;
     next_out_ready     = 0;
@@ -1604,6 +1608,9 @@ module evf_tb;
     entries.push_back(entry(200, 2, 15'(new_gate()), 0));
     entries.push_back(entry(31, 6, 15'(new_gate()), 1));
     void'(add_net(1, entries, 0));
+    entries.delete();
+    for (int i = 0; i < 16; i++) entries.push_back(entry(40, 7, 15'(new_gate()), i % 4));
+    void'(add_net(1, entries, 1));
     load_tables();
     evaluators_on = 8'hFF;
 
@@ -1628,6 +1635,25 @@ module evf_tb;
     stall_until[3] = cycle + 80;
     wait_drained();
     ready_percent[3] = 70;
+
+    // A far run for wheel 7, which the walk serves last at a new time. By
+    // then the store holds the wheel's 8 credits, and the walk, the crossbar
+    // and the release queue each pass one event per edge, so the first 8
+    // events leave ev7_out on consecutive edges.
+    ready_percent[7] = 100;
+    release_edges[7].delete();
+    release_record[7] = 1;
+    inject(1, 1, 0);
+    wait_drained();
+    release_record[7] = 0;
+    ready_percent[7] = 70;
+    if (release_edges[7].size() != 16)
+      fail($sformatf("far run leaves %0d events on ev7_out, expected 16", release_edges[7].size()));
+    for (int i = 1; i < 8 && i < release_edges[7].size(); i++) begin
+      if (release_edges[7][i] != release_edges[7][0] + i)
+        fail($sformatf("event %0d of a far run leaves ev7_out %0d edges after the first, expected %0d",
+                       i, release_edges[7][i] - release_edges[7][0], i));
+    end
 
     // Two link events for one pin and time, the first 32 ahead
     start = seen_time;
