@@ -1218,6 +1218,7 @@ module evf_tb;
       "apb":        test_apb();
       "wrap":       test_wrap();
       "reset":      test_reset();
+      "apb_reset":  test_apb_reset();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     pass();
@@ -2136,6 +2137,18 @@ module evf_tb;
 
     // Tables survive the core reset
     for (int lane = 0; lane < 8; lane++) inject(lane, 2, 3);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // apb_reset: a core-domain access in the first cycle after an APB reset
+  // ---------------------------------------------------------------------------
+  task automatic test_apb_reset();
+    watchdog_cycles = 20000;
+    start_run();
+    set_slice(3);
+    apb_reset(4);
+    apb_expect(REG_SLICE, 32'd3, "SLICE in the first cycle after the APB reset");
     finish_run();
   endtask
 
