@@ -35,14 +35,15 @@ module evf_tb;
   // ---------------------------------------------------------------------------
   // Run options
   // ---------------------------------------------------------------------------
-  string     test_name;
-  int        seed;
-  real       period_ns;
-  real       half_period;
-  evf_random rng;
-  evf_ref    model;
-  int        watchdog_cycles;
-  bit        verbose;
+  string      test_name;
+  int         seed;
+  real        period_ns;
+  real        half_period;
+  evf_random  rng;
+  evf_ref     model;
+  evf_apb_ref apb_view;
+  int         watchdog_cycles;
+  bit         verbose;
 
   // ---------------------------------------------------------------------------
   // Clocks, resets and ports
@@ -198,6 +199,8 @@ module evf_tb;
   int          last_low_edge [8];
   int          last_rise_edge;
   bit [7:0]    out_waiting;
+  bit [7:0]    release_record;
+  int          release_edges [8][$];
   logic [63:0] out_waiting_data [8];
   int          releases [8];
   int          accepted_events;
@@ -415,8 +418,12 @@ module evf_tb;
 
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit error);
-    int waits;
+    int    waits;
+    string problem;
     apb_align();
+    if (apb_prdata !== apb_view.last)
+      fail($sformatf("apb_prdata changed from %0h to %0h between accesses", apb_view.last, apb_prdata));
+    apb_view.start();
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -430,6 +437,8 @@ module evf_tb;
       @(posedge pclk);
       if (apb_pready === 1'b1) break;
       if (apb_pready !== 1'b0) fail("apb_pready is unknown during an access");
+      if (apb_prdata !== 32'd0)
+        fail($sformatf("apb_prdata is %0h in a wait state of an access to %03h", apb_prdata, address));
       waits++;
       if (waits > 400) begin
         fail($sformatf("APB access to %03h gets no PREADY", address));
@@ -441,6 +450,8 @@ module evf_tb;
     error = apb_pslverr;
     if ($isunknown(apb_pslverr)) fail("apb_pslverr is unknown at PREADY");
     if (!write && $isunknown(apb_prdata)) fail($sformatf("read of %03h returns unknown data", address));
+    problem = apb_view.finish(write, address, wdata, apb_prdata, apb_pslverr);
+    if (problem != "") fail(problem);
     #1;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
@@ -757,6 +768,7 @@ module evf_tb;
           return;
         end
         releases[k]++;
+        if (release_record[k]) release_edges[k].push_back(cycle);
         if (verbose) $display("bench: edge %0d ev%0d release %016h", cycle, k, out_data[k]);
         low_mask[k] = low_mask[k] | (rng.chance(late_idle_percent) ? 3'b010 : 3'b001);
         if (out_data[k][22] == 1'b1) run_command(k, int'(out_data[k][21:8]));
@@ -988,8 +1000,10 @@ module evf_tb;
   task automatic core_reset(int cycles);
     next_cycle();
     rst_n = 1'b0;
+    apb_view.core_reset_fall();
     repeat (cycles) next_cycle();
     rst_n = 1'b1;
+    apb_view.core_reset_rise();
   endtask
 
   task automatic apb_reset(int cycles);
@@ -1000,6 +1014,35 @@ module evf_tb;
     #1;
     presetn      = 1'b1;
     staged_valid = 0;
+    apb_view.apb_reset();
+  endtask
+
+  // TBL_LOAD of the staged word, cut off by an APB reset that falls as its
+  // access phase begins. The master takes the reset through two flops, as
+  // the bridge does, so it drops its select three edges later.
+  task automatic apb_cut_load();
+    apb_align();
+    if (apb_prdata !== apb_view.last)
+      fail($sformatf("apb_prdata changed from %0h to %0h between accesses", apb_view.last, apb_prdata));
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = REG_TBL_LOAD;
+    apb_pwdata  = 32'd1;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    presetn     = 1'b0;
+    repeat (3) @(posedge pclk);
+    #1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    @(posedge pclk);
+    #1;
+    presetn      = 1'b1;
+    staged_valid = 0;
+    apb_view.apb_reset();
+    apb_loads++;
   endtask
 
   task automatic check_counters(int late, int drop, int misroute, bit [3:0] status_mask,
@@ -1034,11 +1077,14 @@ module evf_tb;
     apb_pwdata  = 0;
     rst_n       = 1'b0;
     presetn     = 1'b0;
+    apb_view.core_reset_fall();
     repeat (20) @(posedge pclk);
     #1;
     presetn = 1'b1;
+    apb_view.apb_reset();
     wait_cycles(3);
     rst_n = 1'b1;
+    apb_view.core_reset_rise();
     wait_cycles(12);
     apb_expect(REG_ID, ID_VALUE, "ID");
   endtask
@@ -1079,6 +1125,7 @@ module evf_tb;
     evaluators_on      = 8'h00;
     last_rise_edge     = 0;
     out_waiting        = 0;
+    release_record     = 0;
     accepted_events    = 0;
     next_in_valid      = 0;
     next_out_ready     = 0;
@@ -1155,8 +1202,9 @@ module evf_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
-    rng   = new(64'(seed) * 64'h1_0000_0001 + 64'(test_name.len()));
-    model = new();
+    rng      = new(64'(seed) * 64'h1_0000_0001 + 64'(test_name.len()));
+    model    = new();
+    apb_view = new();
     watchdog_cycles = 400000;
     #0;
     case (test_name)
@@ -1170,6 +1218,7 @@ module evf_tb;
       "apb":        test_apb();
       "wrap":       test_wrap();
       "reset":      test_reset();
+      "apb_reset":  test_apb_reset();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     pass();
@@ -1560,6 +1609,9 @@ module evf_tb;
     entries.push_back(entry(200, 2, 15'(new_gate()), 0));
     entries.push_back(entry(31, 6, 15'(new_gate()), 1));
     void'(add_net(1, entries, 0));
+    entries.delete();
+    for (int i = 0; i < 16; i++) entries.push_back(entry(40, 7, 15'(new_gate()), i % 4));
+    void'(add_net(1, entries, 1));
     load_tables();
     evaluators_on = 8'hFF;
 
@@ -1584,6 +1636,25 @@ module evf_tb;
     stall_until[3] = cycle + 80;
     wait_drained();
     ready_percent[3] = 70;
+
+    // A far run for wheel 7, which the walk serves last at a new time. By
+    // then the store holds the wheel's 8 credits, and the walk, the crossbar
+    // and the release queue each pass one event per edge, so the first 8
+    // events leave ev7_out on consecutive edges.
+    ready_percent[7] = 100;
+    release_edges[7].delete();
+    release_record[7] = 1;
+    inject(1, 1, 0);
+    wait_drained();
+    release_record[7] = 0;
+    ready_percent[7] = 70;
+    if (release_edges[7].size() != 16)
+      fail($sformatf("far run leaves %0d events on ev7_out, expected 16", release_edges[7].size()));
+    for (int i = 1; i < 8 && i < release_edges[7].size(); i++) begin
+      if (release_edges[7][i] != release_edges[7][0] + i)
+        fail($sformatf("event %0d of a far run leaves ev7_out %0d edges after the first, expected %0d",
+                       i, release_edges[7][i] - release_edges[7][0], i));
+    end
 
     // Two link events for one pin and time, the first 32 ahead
     start = seen_time;
@@ -1907,6 +1978,15 @@ module evf_tb;
     inject(1, 2, 3);
     wait_drained();
 
+    // SLICE reads after a table load that completes and after one that an
+    // APB reset cuts off. Both loads rewrite the word that the table holds
+    // already, so the tables match the model whether the second one wrote.
+    table_load(0, 1'b1, 8'd0, fan_image[0][0]);
+    apb_expect(REG_SLICE, 32'd3, "SLICE after a table load");
+    apb_cut_load();
+    apb_expect(REG_ID, ID_VALUE, "ID in the first cycle after an APB reset that cut off a table load");
+    apb_expect(REG_SLICE, 32'd3, "SLICE after an APB reset that cut off a table load");
+
     // Accesses while the core domain is in reset
     fork
       core_reset(700);
@@ -2057,6 +2137,18 @@ module evf_tb;
 
     // Tables survive the core reset
     for (int lane = 0; lane < 8; lane++) inject(lane, 2, 3);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // apb_reset: a core-domain access in the first cycle after an APB reset
+  // ---------------------------------------------------------------------------
+  task automatic test_apb_reset();
+    watchdog_cycles = 20000;
+    start_run();
+    set_slice(3);
+    apb_reset(4);
+    apb_expect(REG_SLICE, 32'd3, "SLICE in the first cycle after the APB reset");
     finish_run();
   endtask
 
