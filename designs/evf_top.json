@@ -73,7 +73,8 @@
       "+test=link",
       "+test=apb",
       "+test=wrap",
-      "+test=reset"
+      "+test=reset",
+      "+test=apb_reset"
     ]
   },
   "spec": "doc/plan.rst",

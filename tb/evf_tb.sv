@@ -2146,6 +2146,7 @@ module evf_tb;
   task automatic test_apb_reset();
     watchdog_cycles = 20000;
     start_run();
+    evaluators_on = 8'hFF;
     set_slice(3);
     apb_reset(4);
     apb_expect(REG_SLICE, 32'd3, "SLICE in the first cycle after the APB reset");

@@ -320,11 +320,14 @@ module evf_apb (
     .q     (acknowledge)
   );
 
+  // No APB reset: the bridge must see a ready core in the first cycle after
+  // presetn rises, so this synchronizer follows the core's level through an
+  // APB reset alone
   evf_sync #(
     .W (1)
   ) u_ready_sync (
     .clk   (pclk),
-    .rst_n (presetn),
+    .rst_n (1'b1),
     .d     (request_seen_low),
     .q     (core_ready)
   );
