@@ -14,8 +14,11 @@ set reports $build_dir/reports
 # ---------------------------------------------------------------------------
 # The top's logic gathers by function into regions between the partitions,
 # the store in the north region around its SRAMs. At the partitions' density
-# the store does not fit there and spreads into the channels.
-set density [expr {$level in $partitions ? 0.62 : 0.80}]
+# the store does not fit there and spreads into the channels (run 10). At
+# 0.80 the north region reached about 75% of its area in cells, and with
+# the wider edge strips its global route needed 37 extra passes and detours
+# of up to 413 um (run 15a); at 0.70 it needs 13 passes, as before.
+set density [expr {$level in $partitions ? 0.62 : 0.70}]
 global_placement -timing_driven -routability_driven -skip_io -density $density -pad_left 1 -pad_right 1
 
 # ---------------------------------------------------------------------------
