@@ -684,7 +684,9 @@ APB registers (``TBL_ADDR``,        kept                             return to r
 ``TBL_DATA0``, ``TBL_DATA1``)
 Operation staging registers of      kept                             kept (no reset)
 the handshake
-APB bridge, ``pclk`` side           continues                        returns to reset
+APB bridge, ``pclk`` side           continues                        returns to reset, except the
+                                                                     core-ready synchronizer, which
+                                                                     follows the core throughout
 APB access to a core register       ends with PSLVERR                wait states until the bridge
                                                                      leaves reset, then normal
 ``xs_rx_up``                        0 until the core leaves reset    unchanged
@@ -1279,14 +1281,15 @@ runs.
   TAU's snapshot, minimum stages and broadcast. It checks the credit bound of
   the release queue, the busy report and the slot counts.
 
-The runs on 4 threads are given in the following table.
+Both models start every lane in phase B of time 0 with no marker owed, as
+the RTL leaves reset. The runs are given in the following table.
 
-================  ============  ============  ==================================
-Model             States        Run time      Result
-================  ============  ============  ==================================
-``evf_messages``  11,360,134    82 s          No error and no deadlock
-``evf_wheel``     138,130       11 to 13 s    No error and no deadlock
-================  ============  ============  ==================================
+================  ============  ======================  ==================================
+Model             States        Run time                Result
+================  ============  ======================  ==================================
+``evf_messages``  5,106,419     98 s on 2 threads       No error and no deadlock
+``evf_wheel``     129,197       59 s on 1 thread        No error and no deadlock
+================  ============  ======================  ==================================
 
 ``make model`` then builds each model with one planted fault and requires a
 counterexample. Each of the seven faults is rejected, as the following table
@@ -1328,8 +1331,6 @@ each run ends within five minutes. They leave out the following.
 * The wheel model runs at time modulo 4, with 2 slots of 2 entries, a release
   queue of 2 and a spill queue of 2. Slot entries carry no event data, so
   release order is left to the message model.
-* Both models start the lanes after reset with the normal release sequence
-  for time 0, while the RTL starts them in phase B with no marker owed.
 * The message model's TAU ignores ``xs_safe_time`` once the peer's
   ``xs_rx_up`` has fallen, while the RTL uses it always and relies on the drive
   that section 5 requires.
