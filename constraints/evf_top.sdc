@@ -3,10 +3,12 @@
 # Slice top constraints, functional and shift modes
 # ============================================================================
 
-# Times in ps, loads in fF. SIGNOFF_MODE picks the mode (default func).
+# Times in ps, loads in fF. SIGNOFF_MODE picks the mode (default func), and
+# SDC_TIMING_MODEL leaves the port drivers out for write_timing_model.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {$mode ni {func shift}} { error "evf_top.sdc: unknown mode $mode" }
+set timing_model [expr {[info exists ::env(SDC_TIMING_MODEL)] && $::env(SDC_TIMING_MODEL)}]
 
 # ---------------------------------------------------------------------------
 # Clocks
@@ -65,7 +67,9 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ---------------------------------------------------------------------------
 set_load 5  [all_outputs]
 set_load 10 [get_ports xs_* -filter "direction == output"]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {!$timing_model} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # ---------------------------------------------------------------------------
 # Port groups

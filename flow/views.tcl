@@ -58,15 +58,9 @@ if {$write_sdc_only} {
 # Constraints of the model
 # ---------------------------------------------------------------------------
 # A model is written without port drivers: a driving cell on the clock port
-# would add its delay to every arc. The top's constraints set the drivers
-# whatever SDC_TIMING_MODEL says, so set_driving_cell is silenced while
-# they are read.
+# would add its delay to every arc.
 set ::env(SDC_TIMING_MODEL) 1
-rename ::set_driving_cell ::views_set_driving_cell
-proc ::set_driving_cell {args} {}
 read_sdc $sdc_file
-rename ::set_driving_cell {}
-rename ::views_set_driving_cell ::set_driving_cell
 set_clock_latency -source 0 [all_clocks]
 
 # OpenSTA passes no clock edge through a clock gate whose test enable is
