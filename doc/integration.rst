@@ -2,8 +2,8 @@
 Estampie-EVF integration notes
 ==============================
 
-The Estampie-EVF slice is delivered as a hard block of about 381 by 190 um
-(381.312 by 190.08 um) in ASAP7, with its own clock tree, power grid and scan
+The Estampie-EVF slice is delivered as a hard block of about 388 by 190 um
+(388.224 by 190.08 um) in ASAP7, with its own clock tree, power grid and scan
 chains. A chip holds sixteen slices, linked in pairs. These notes give what
 the chip must provide around one slice. The ports and registers are specified
 in the Estampie-EVF slice interface specification, and the design in the
@@ -27,9 +27,10 @@ South, centre               ``clk``, ``rst_n``, ``pclk``, ``presetn``,
                             ``apb_*``, ``scan_*``
 ==========================  ===================================================
 
-Signals route inside the block on M1 to M7. M8 and M9 carry the block's power
-mesh. The outline may grow to 388.224 by 190.08 um (at most 74,000 um2) if
-the west and east strips are widened to hold buffers on the evaluator ports.
+Signals route inside the block on M1 to M7, and M9 carries the block's power
+straps, which are its supply pins. Every evaluator port has a buffer of its
+own in the 5.76 um strip at its edge. The last signed-off top (run 11) had
+the earlier outline of 381.312 by 190.08 um, without those buffers.
 
 
 2. Clocks and latency
@@ -266,8 +267,9 @@ chain.
 ====================
 
 The slice has one supply, VDD and VSS. Inside, each partition has its supply
-pins on M6, and the slice's M8 and M9 mesh joins them. The chip connects to the
-M8 and M9 mesh at the slice's bump sites.
+pins on M6, and the slice's M9 straps join them through via stacks. The chip
+connects to the slice's M9 straps, which are its supply pins, along their
+length.
 
 Power was computed by sign-off at TT on the testbench's sustained workload
 (``test=workload``, 27.2 us at 889 ps), with the activity of that run, as the

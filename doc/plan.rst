@@ -1064,16 +1064,16 @@ North top region       86.40 x 81.0        core above the crossbar: store SRAMs,
                                            store logic, TAU, link
 South top region       86.40 x 20.52       core below the crossbar: APB bridge,
                                            reset synchronizers, clock entry
-West and east strips   2.304 wide          4 x 0.576, between the die edge and
+West and east strips   5.76 wide           10 x 0.576, between the die edge and
                                            the tile columns
-Die                    381.312 x 190.08    662 x 0.576 by 22 x 8.64
+Die                    388.224 x 190.08    674 x 0.576 by 22 x 8.64
 =====================  ==================  ======================================
 
-Across, 2 x 2.304 + 2 x 133.632 + 2 x 11.52 + 86.40 = 381.312 um, with a
-2.304 um strip at the west and east die edges and an 11.52 um channel on each
-side of the crossbar. Up, 3.528 + 86.40 + 9.432 + 86.40 + 4.32 = 190.08 um,
-with a 9.432 um channel between the tile rows. Both channels stay under 12 um,
-and the die is 2.01:1. The partitions' y positions put their M6 supply pins
+Across, 2 x 5.76 + 2 x 133.632 + 2 x 11.52 + 86.40 = 388.224 um, with a
+5.76 um strip at the west and east die edges for the evaluator ports' buffers
+and an 11.52 um channel on each side of the crossbar. Up, 3.528 + 86.40 +
+9.432 + 86.40 + 4.32 = 190.08 um, with a 9.432 um channel between the tile
+rows. Both channels stay under 12 um, and the die is 2.04:1. The partitions' y positions put their M6 supply pins
 halfway between the top's M6 straps. The crossbar sits 20.52 um above the
 core's south edge, which sets the two top regions. Around the partitions and
 SRAMs the top keeps about 16,100 um2, of which its own cells take about
@@ -1088,15 +1088,15 @@ Level       Outline (um)        Area (um2)    Goal (um2)
 ==========  ==================  ============  ==========
 evf_tile    133.632 x 86.40     11,545.8      11,600
 evf_xbar    86.40 x 86.40       7,464.96      7,500
-evf_top     381.312 x 190.08    72,479.8      74,000
+evf_top     388.224 x 190.08    73,793.6      74,000
 ==========  ==================  ============  ==========
 
 The tile's goal leaves 54.2 um2 and the crossbar's 35.0 um2, about one width
 step (0.576 by 86.40 um is 49.8 um2), so the partition outlines stay as they
-are. The top's goal leaves 1,520 um2, or 8.0 um of width at 190.08 um height.
-The west and east strips can therefore widen by up to 6 x 0.576 = 3.456 um
-each, to 5.76 um (388.224 x 190.08 um = 73,793.6 um2), to hold the buffers of
-the evaluator ports (section 12.3).
+are. At 381.312 um the top's goal left 1,520 um2, or 8.0 um of width at 190.08 um
+height. The west and east strips were therefore widened by 6 x 0.576 =
+3.456 um each, to 5.76 um, to hold the buffers of the evaluator ports
+(section 12.3).
 
 The outline was enlarged from 343.872 x 168.48 um after the first placement.
 The top's movable cells filled 78.6% of its free area and global placement
@@ -1184,11 +1184,12 @@ South, centre       ``apb_*``, ``pclk``, ``presetn``, ``clk``,    136
                     ``rst_n``, ``scan_*``
 ==================  ============================================  ======
 
-The evaluator ports run straight to the tile pins that they face, 2.304 um
-inside the die edge, and the tile buffers them. An earlier clock-tree stage
-gave them 960 buffers of their own, which filled the strip and sent most of the
-global route's overflow across the tiles. A port buffer at each of these ports
-needs the wider strip that the top's area goal leaves room for (section 12.1).
+Each evaluator port drives, or is driven by, a buffer of its own in the edge
+strip, in the row nearest its pin, before the tile pin that it faces 5.76 um
+inside the die edge. The floorplan places the 1,064 buffers and fixes them.
+In the 2.304 um strip of the first outline the tiles' halo left no room in
+the rows, and an earlier clock-tree stage's buffers filled the strip and sent
+most of the global route's overflow across the tiles.
 
 12.4 Routing layers
 -------------------
@@ -1206,8 +1207,9 @@ their 1,350 M6 tracks free. The top routes M1 to M7, and M8 and M9 carry power.
 
 The slice has one supply, VDD and VSS. Partitions have M1 and M2 followpins, M5
 and M6 straps, and their supply pins on M6. The top has followpins in its own
-rows, M5 and M6 straps in its regions, M7 only as via landings, and an M8 and
-M9 mesh fed at the bump sites.
+rows, M5 and M6 straps in its regions, M7 and M8 only as via landings, and
+M9 straps, which are the block's supply pins. The M9 straps land on the top's
+M6 straps and on the partitions' M6 pins through via stacks.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. The split is given in the following table, with millivolts at

@@ -49,6 +49,10 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 13a    93889bd     evf_tile  GDS         +31.3      0            +4.9     0         0      2,754       12_partition_swaps.rst
 13b    93889bd     evf_xbar  GDS         +11.7      0            +5.0     0         0      4,159       12_partition_swaps.rst
 13c    d726988     evf_top   global rt.  -26.6      -373         -14.2    0         n/a    n/a         12_partition_swaps.rst
+14     d726988     evf_top   det. route  not done   n/a          n/a      0         n/a    n/a         13_top_port_buffers.rst
+15a    69f7900     evf_top   global rt.  -311.5     -10,641      -67.2    0         n/a    n/a         13_top_port_buffers.rst
+15b    872caad     evf_top   global rt.  -93.7      -11,111      -48.2    0         n/a    n/a         13_top_port_buffers.rst
+15c    6014e90     evf_xbar  CTS         n/a        n/a          n/a      n/a       n/a    n/a         13_top_port_buffers.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -78,3 +82,12 @@ round and the crossbar with one (setup at SS, hold at FF, DRC from
 KLayout); both pass sign-off. Run 13c is the top placed and given its
 clock tree against those partitions' views, with its global route's
 estimate in a session of its own; its detailed route was not run.
+
+Run 14 is the detailed route of run 13c's database; it was still in its
+second pass when the table was last written. Runs 15a and 15b are the top
+with a buffer beside every evaluator port in wider edge strips, at
+placement density 0.80 and 0.70, the second with its scan chains relinked
+by clock leaf; their figures are the global route's estimate in a session
+of their own. Run 15c is the crossbar's clock-tree stage on run 13b's
+placement with the chains relinked by leaf, which inserts 678 hold
+buffers where run 13b's inserted 2,151.

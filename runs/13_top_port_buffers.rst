@@ -1,0 +1,148 @@
+=====================================================================
+Runs 14 and 15: the top's detailed route, port buffers and scan links
+=====================================================================
+
+Run 14 is the detailed route of run 13c's database, the top placed and
+given its clock tree against the signed-off partitions (flow of commit
+d726988). Runs 15a to 15c try the flow changes that the top's open items
+call for, each judged at the clock tree or the global route. The RTL of
+runs 15a to 15c is commit f84e3a1's, before the APB fix of section 4.
+
+1. Run 14, detailed route
+=========================
+
+The route stage started at 17:21 on 8 threads. Its first pass ended with
+23,341 violations (run 11: 20,332), and after 3 h 15 min the router was
+in its second pass, slowed by the runs below on the other cores. It had
+not finished when these records were written, so the top has no new
+sign-off figures. Its rows in signoff/pending are still run 11's.
+
+2. Run 15a, a buffer at every evaluator port
+============================================
+
+Sign-off's electrical check wants a buffer at every switching port, and
+run 11 left 969 evaluator and idle ports running straight to a tile pin.
+Their buffers had no room: the 2.304 um edge strip less the tiles' 1.08 um
+halo left 0.14 um of each row. The outline goal of the specification
+allows 74,000 um2, so the strips are now 5.76 um wide (die 388.224 x
+190.08 um, 73,794 um2), which leaves 3.6 um of every row beside the
+tiles.
+
+The floorplan stage places a BUFx2 for each of the 1,064 west and east
+ports, in the row nearest its pin, packed from the die edge, fixed, with
+the port net and then the buffer marked don't-touch. The clock-tree
+stage's buffer_ports passes them over and buffers the other 325 ports.
+The floorplan check counts them:
+
+.. code-block:: text
+
+   PASS   port_buffers       1064 west and east ports, 0 without a buffer within 6 um     (run 15a)
+   FAIL   port_buffers       1064 west and east ports, 1064 without a buffer within 6 um  (run 13c)
+
+The rows hold at most three buffers each (304 rows with three, 72 with two,
+8 with one).
+
+With the wider strips pdngen stopped on PDN-0179 (remaining channels on M6
+between each pair of M8 straps) for every M8 offset tried, for the old and
+the shifted M9 offset, and with or without the buffers; without the M8
+straps it completed. The M8 straps are dropped, and an M9 pair over each
+strip feeds the strip's rows. Sign-off feeds the block over its M9 pins,
+which run the length of every M9 strap, so M8 carried no current that M9
+does not carry; the effect on the drop has not been measured.
+
+At density 0.80 the placement and tree were as before, but the global
+route needed 37 extra passes (28 minutes, run 13c's database: 12 passes,
+3.5 minutes) and detoured nets far more:
+
+.. code-block:: text
+
+   detour 413.0 um  guide 437.8 um  HPWL  24.8 um  _0237_            (run 15a)
+   detour 394.4 um  guide 445.2 um  HPWL  50.8 um  tl_data[16]       (run 15a)
+   detour 241.5 um  guide 282.7 um  HPWL  41.2 um  spill_data[116]   (run 13c, worst)
+
+The densest 20 um squares, in both runs, lie in the north region between
+x = 140 and 240 um, where the store's cells take 240 to 310 um2 of each
+400 um2. The top now places at density 0.70 (run 15b).
+
+3. Runs 15b and 15c, scan links by clock leaf
+=============================================
+
+The crossbar's 3,539 hold buffers of run 13b include 2,421 on scan links,
+from one flop's QN to the next flop's SI, and the top's hold misses of
+run 13c were scan links too. The chains were cut in placement order
+before the tree existed, so consecutive flops often sit on different
+leaves and the link takes their skew as hold. After the tree is built,
+the clock-tree stage now relinks every chain leaf by leaf, the leaves in
+the serpentine order of their middles, removes the buffers that served
+only the old links, and takes the estimate again (buffer_ports stopped on
+EST-0104 without it). On the crossbar, run 13b's placement gives:
+
+==============================  ============  ============
+Crossbar clock-tree stage       Run 13b       Run 15c
+==============================  ============  ============
+Chains                          placement     605 leaves,
+                                order         604 links
+                                              between leaves
+Hold endpoints before repair    2,662         1,202
+Hold buffers inserted           2,151         678
+==============================  ============  ============
+
+The top (run 15b, density 0.70, port buffers) relinks its chains over 820
+leaves of clk and 16 of pclk and removes 323 buffers of placement-stage
+repair on the old links.
+
+==============================  ============  ============  ============
+Top                             Run 13c       Run 15a       Run 15b
+==============================  ============  ============  ============
+Placement WNS / TNS (ps)        -2.1 / -6     -2.0 / -6     -0.5 / -1
+Hold buffers at the tree        2,600         2,874         506
+Top flops' skew, SS est. (ps)   55.4          57.6          57.0
+Global route passes, time       12, 3.5 min   37, 28 min    13, 4.5 min
+GR setup WNS / TNS (ps)         -26.6 / -373  -311.5 /      -93.7 /
+                                              -10,641       -11,111
+GR hold WNS / TNS (ps)          -14.2 / -711  -67.2 /       -48.2 /
+                                              -11,439       -15,241
+GR slew violations              not counted   many, worst   1, -55 ps
+                                              1.115 ns
+==============================  ============  ============  ============
+
+Global-route figures come from a session of their own on the clock-tree
+database with both corners loaded (worst over corners), as in run 13c.
+
+Run 15b's worst setup paths run from the store's local reset flop
+(``u_store/local_rst_n``) to quarter 1's free map, a fanout of several
+hundred synchronous resets that the wider placement stretches. Its worst
+hold paths run from the tiles' and the crossbar's outputs into the lane
+stations (``u_tile2/xo1_data[48]`` to ``g_lane[5].u_egress/skid_data[48]``,
+-48.2 ps), which the tree's hold repair had left at +6.0 ps on estimated
+wires: the routed clock of those stations arrives later than its estimate.
+Neither has been fixed. A reset flop per free-map quarter, placed by the
+flow beside its loads, and a comparison of every sink's arrival between
+the tree's estimate and the routed wires are the next steps.
+
+4. APB access in the first cycle after an APB reset
+===================================================
+
+The bench's new run ``test=apb_reset`` reads SLICE in the first pclk
+cycle after ``presetn`` rises. The interface's section 6 says that such an
+access completes normally; the RTL ended it with PSLVERR:
+
+.. code-block:: text
+
+   BENCH FAIL: APB read of 004 ends with PSLVERR 1, expected 0 (test apb_reset, cycle 505, time 0)
+
+The APB reset cleared the bridge's core-ready synchronizer, which still
+read 0 at the bridge's first edge out of reset. It now has no reset and
+follows the core's level through an APB reset alone. With the run's
+evaluators turned on (it waited for the slice to drain with every
+evaluator off), sign-off's bench passes 15 of 15 runs on the fixed RTL,
+and the four-state reset check passes and still catches its planted
+fault. The top's netlist of run 14 is from the earlier RTL.
+
+5. Not run
+==========
+
+* The detailed route, final stages and sign-off of runs 15a and 15b.
+* The partitions with the relinked chains beyond the crossbar's clock
+  tree.
+* The static drop of the grid without M8 straps.

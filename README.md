@@ -21,42 +21,47 @@ integration notes in doc/integration.rst.
 
 ## Status
 
-The slice is not signed off. The RTL is frozen (specification, section 16).
-Both partitions are signed off: rebuilt from synthesis with the
-threshold-swap stage, each ends with SIGNOFF PASS and its figures in
-runs/signoff.csv (tile run 13a with no ECO round, crossbar run 13b with
-one; flow of commit 93889bd). The top was last routed and signed off in run 11,
-against the partitions' run-7 abstracts: it misses setup by 110.7 ps on
-the synchronous reset's wires and hold by up to 21.5 ps, misses slew,
-port buffers and IR drop (4.6% and 4.9% against 2%), fails DRC in its
-power grid above M6, and fails LVS and the macro check because the
-partitions were rerouted after it was built. The flow now holds changes
-for the top's grid and clock-tree stage that answer run 11's DRC and slew
-findings. With them the top was placed and given its clock tree against
-the signed-off partitions' views (run 13c, flow of commit d726988): its
-global route has no overflow and reads -26.6 ps setup and -14.2 ps hold
-(run 11: -98.8 and -19.2 ps); its detailed route, final stages and
-sign-off have not been run. Flat timing, the
-flat clock report, the scan flush and the physical checks ran on run 11's
-slice. Figures below are from the runs named in runs/runs.rst, each listed
-there with the commit of its flow; the pictures above are the placed tile
-of run 3a, drawn by `make picture`, and the routed top of run 11, drawn by
+The slice is not signed off. Both partitions are signed off: rebuilt from
+synthesis with the threshold-swap stage, each ends with SIGNOFF PASS and
+its figures in runs/signoff.csv (tile run 13a with no ECO round, crossbar
+run 13b with one; flow of commit 93889bd). The top was last routed and
+signed off in run 11, against the partitions' run-7 abstracts: it misses
+setup by 110.7 ps and hold by up to 21.5 ps, misses slew, port buffers and
+IR drop (4.6% and 4.9% against 2%), fails DRC in its power grid above M6,
+and fails LVS and the macro check because the partitions were rerouted
+after it was built. Its rebuild against the signed-off partitions (runs
+13c and 14, flow of commit d726988) was in its detailed route when this
+page was last written, so none of those figures is replaced yet.
+
+The flow has since moved on (commit cfda52d and later), judged at the
+clock tree and the global route (runs 15a to 15c): the top's outline is
+388.224 x 190.08 um with 5.76 um edge strips, and a buffer beside every
+evaluator port; every clock-tree stage relinks the scan chains leaf by
+leaf, which cut the crossbar's hold buffers at that stage from 2,151 to
+678; and the APB bridge completes a core access in the first pclk cycle
+after an APB reset, as the interface specifies. None of this is routed
+yet. The partitions' sign-off figures are from the flow before these
+changes, and `make` rebuilds every level from its clock tree onward.
+
+Figures below are from the runs named in runs/runs.rst, each listed there
+with the commit of its flow; the pictures above are the placed tile of
+run 3a, drawn by `make picture`, and the routed top of run 11, drawn by
 the same script (scripts/layout_picture.py) from that run's DEF.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, integration notes | Written; updated to the design as built |
-| Protocol models (`make model`) | Pass: 11.4 million and 138,130 states; all seven planted faults rejected |
-| RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for; QDEPTH 4 |
-| Bench: ten runs in sign-off's bench check | Pass |
-| Mutants (sign-off) | Pass: 27 of 30 (bar 85%) and 18 of 20 in control logic; five survivors analysed (Open items) |
+| Protocol models (`make model`) | Pass: 5,106,419 and 129,197 states from the RTL's reset state; all seven planted faults rejected |
+| RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for, and one to the APB bridge's core-ready synchronizer that the bench's first-cycle run called for (run 15, section 4); QDEPTH 4 |
+| Bench: eleven runs in sign-off's bench check | Pass, 15 of 15 items (commit d5a085b) |
+| Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 19 of 20 in control logic (commit 952fba9); one survivor analysed (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; physical checks pass at the tile and the top and fail utilization at the crossbar; on the rebuilt partitions (runs 13a, 13b): scan flush passes each partition's four chains, physical checks pass at the tile and fail utilization at the crossbar (59.1%) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c) |
 | Tile to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis, routed without an ECO round, 87 threshold swaps for hold; 28 checks pass, figures recorded (run 13a) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis, one ECO round, 33 threshold swaps for hold and one for slew; figures recorded (run 13b) |
-| Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks including clocks, bench, mutants, coverage, gate simulation and equivalence, and misses slack, electrical, LVS, DRC, macros and IR drop (Open items). Rebuilt against runs 13a and 13b up to its clock tree and a trial global route (run 13c); not yet detail-routed |
+| Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks including clocks, bench, mutants, coverage, gate simulation and equivalence, and misses slack, electrical, LVS, DRC, macros and IR drop (Open items). Rebuilt against runs 13a and 13b to its clock tree (run 13c); its detailed route (run 14) unfinished. With port buffers and relinked chains to its global route (runs 15a, 15b) |
 
 ### Open items
 
@@ -81,8 +86,9 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   obstruction. With M8 in the global range (no capacity of its own) the
   route is clean.
 - Sign-off at the top also fails slew (172 pins at SS), port buffers (969
-  evaluator and idle ports run straight to a tile pin, which the clock-tree
-  stage chose because their buffers had filled the strip at the die edge),
+  evaluator and idle ports run straight to a tile pin, because their
+  buffers had no room in the 2.3 um strip at the die edge; the flow now
+  places one beside each port in 5.76 um strips, run 15a),
   IR drop (4.61% VDD and 4.91% VSS against 2%, worst in the south tiles,
   each supply entering on 22 M9 pin shapes), and LVS and the macro check:
   the top was built against the partitions' run-7 abstracts, and both
@@ -107,15 +113,16 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   ended with exit status 1 after writing every output, with no error in
   their logs; the cause was not found. The crossbar's round in run 13b,
   run by `make`, exited with status 0.
-- Mutant survivors (27 of 30 killed): the APB SLICE read-case match stuck at
-  1 changes `apb_prdata` only when a table-load write completes, which the
-  interface leaves undefined; tile 1 lane 1's FIFO busy term is covered in the
-  same snapshot by another report in every case reasoned from the RTL (not
-  proved); the store's far-credit bit (`evf_store.sv:762`), a free-map
-  quarter's take forced on (`evf_store_quarter.sv:71`) and the walk's
-  output-free term (`evf_store.sv:813`) only change timing. The last three
-  were applied by hand to every instance and all ten bench runs passed, the
-  first two with identical traces.
+- Mutant survivors (29 of 30 killed, 19 of 20 in control logic; commit
+  952fba9): tile 1 lane 1's input-FIFO busy term stuck at 0 changes the
+  busy report only while an event waits in the FIFO with the expander
+  empty, and under the idle rule of the interface's section 3.3 another
+  report in the same snapshot is then always busy; a probe that breaks that
+  rule kills it, and no legal input was found that does (not proved). A
+  free-map quarter's take forced on (`evf_store_quarter.sv:71`) changes
+  which free entry is taken, and with one free entry can delay that write
+  by a cycle; the spill run's trace is identical, and no port shows the
+  store's write timing.
 - The physical checks pass both partitions' final layouts on hold-buffer
   share, SLVT share and the M6 reservation, but the crossbar's utilization is
   59.1% of its core against 50% within 6 points (placed at 50.0%; run 13b);
@@ -124,12 +131,30 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
 - Flat timing reads one SPEF joined from every level's
   (scripts/spef_flatten.py), because in this OpenSTA each `read_spef -path`
   replaced the previous one in a test case.
-- The top's own logic is 38,445 cells against the planned 13,000; the store
-  alone is about 23,000. The size check's bar of 1.5 times the locked 26,000
-  is met.
-- The protocol models start the lanes after reset with a far phase for time 0,
-  while the RTL starts them in the back phase with no marker owed.
-- Partition timing views are written in functional mode only.
+- The top's own logic is 38,575 cells (run 13c's synthesis) against the
+  first estimate of 13,000; the store alone is about 23,000. The
+  specification's cell limit of the top is now twice the corrected 39,000.
+- Run 14, the top's detailed route against the signed-off partitions, was
+  in its second pass after 3 h 15 min on 8 threads when this page was last
+  written (23,341 violations after its first); its final stages and
+  sign-off have not been run.
+- With the port buffers and the relinked chains, the top's global route
+  (run 15b) reads -93.7 ps setup, from the store's local reset flop to a
+  free-map quarter (a fanout of several hundred synchronous resets that the
+  placement at density 0.70 spreads), and -48.2 ps hold from the tiles'
+  and the crossbar's outputs into the lane stations, whose routed clock
+  arrives later than the tree's estimate. A reset flop per free-map quarter
+  and a sink-by-sink comparison of the tree's estimated and routed
+  arrivals are the next steps.
+- The top's grid has no M8 straps: with the 5.76 um edge strips, every M8
+  offset tried left pdngen's channels between M8 straps unconnected
+  (PDN-0179). Sign-off feeds the block over its M9 pins, which run the
+  length of every M9 strap; the drop of this grid has not been measured.
+- The partitions' sign-off (runs 13a, 13b) predates the relinked chains;
+  both must be rebuilt from their clock tree to take them.
+- Partition timing views are now written for both modes, but the top's
+  sign-off configuration takes one Liberty per corner and times shift mode
+  on the functional views.
 
 ## Targets against measured results
 
@@ -156,7 +181,8 @@ latest measurement and the run that made it.
 | Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed; 55.1% / 59.1% final | runs 3a, 3b, 13a, 13b |
 | Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
 | Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
-| Cells after synthesis: tile, crossbar, top's own | plan 20,000, 19,000, 13,000 | 14,950, 20,470, 38,445 | sign-off run 5a, runs 3b, 10 |
+| Cells after synthesis: tile, crossbar, top's own | estimate 20,000, 19,000, 13,000; corrected 15,000, 20,470, 39,000 | 14,996, 20,470, 38,575 | runs 13a, 13b, 13c |
+| Outline, tile / crossbar / top | <= 11,600 / 7,500 / 74,000 um2 | 11,545.8 / 7,465.0 um2 (sign-off); top 73,794 um2 in the flow (388.224 x 190.08 um) | runs 13a, 13b, 15a |
 
 The bench, mutant and coverage figures are from sign-off's checks on commit
 487e1e9's RTL and bench, and again in runs 12a to 12c, 13a and 13b; placement, clock-tree
@@ -179,7 +205,7 @@ level.
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
 | `make bench` | `signoff run --only lock,design,bench` on the top |
 | `make place-evf_tile` (and `evf_xbar`, `evf_top`) | Synthesis, floorplan, power grid, scan swap and placement of one level |
-| `make views-evf_tile` | Abstract and timing views of a placed partition |
+| `make views-evf_tile` | Hand-off views of a routed level: LEF, GDS, netlist, Liberty of both modes at SS, TT and FF, SPEF per corner, SDC per mode |
 | `make check-floorplan-evf_tile` | Holds a placed level to the floorplan and scan targets |
 | `make final-evf_tile` | Clock tree, routing, the level's ECO rounds (tile 0, crossbar 1, top 0; `ECO_ROUNDS=` overrides), threshold swaps on the routed wires, fill and GDS of one level |
 | `make signoff` | Every level to GDS and through the sign-off command, then the own checks (not yet run through for the top) |
