@@ -91,3 +91,31 @@ by clock leaf; their figures are the global route's estimate in a session
 of their own. Run 15c is the crossbar's clock-tree stage on run 13b's
 placement with the chains relinked by leaf, which inserts 678 hold
 buffers where run 13b's inserted 2,151.
+
+Stage wall times
+================
+
+A full ``make signoff`` runs the two partitions side by side and then the
+top. The following table gives each level's stage times in its latest
+build, in minutes, with the threads that each level had.
+
+=================  ===========  ===========  ===========
+Stage              Tile, 13a    Crossbar,    Top, 13c
+                   (7 threads)  13b (7)      and 14 (8)
+=================  ===========  ===========  ===========
+Synthesis          0.5          0.7          1.3
+Floorplan, grid    0.3          0.3          0.5
+Placement          1.2          1.5          5.9
+Clock tree         2.4          4.9          25.2
+Route              96.3         160.5        over 195
+ECO round          none         119.1        none
+Swaps, final       3.0          3.9          not run
+Views              2.0          2.5          not run
+Sign-off           about 21     about 21     about 90 (run 11)
+Level in all       about 127    about 315    over 320
+=================  ===========  ===========  ===========
+
+The crossbar's route and ECO round and the top's detailed route hold the
+build: one clean ``make signoff`` takes about 315 + 320 = 635 minutes or
+more on this machine against the 7 hours aimed at. The top's detailed route
+shared the cores with other runs for most of its time.
