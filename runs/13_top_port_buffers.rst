@@ -116,9 +116,35 @@ hold paths run from the tiles' and the crossbar's outputs into the lane
 stations (``u_tile2/xo1_data[48]`` to ``g_lane[5].u_egress/skid_data[48]``,
 -48.2 ps), which the tree's hold repair had left at +6.0 ps on estimated
 wires: the routed clock of those stations arrives later than its estimate.
-Neither has been fixed. A reset flop per free-map quarter, placed by the
-flow beside its loads, and a comparison of every sink's arrival between
-the tree's estimate and the routed wires are the next steps.
+Neither has been fixed on a routed database.
+
+Which sinks move. Every top sink's clock arrival was read twice on run
+15b's clock-tree database, on the placement estimate and after a global
+route, at SS and FF. Every sink arrives later on the global route, the
+store's by 22 to 36 ps at SS and the east lane stations, spill stations,
+table-load registers, APB bridge and reset synchronizers by up to 58 to
+68 ps, so the top's own skew grows from 57.0 to 84.7 ps at SS and from
+45.3 to 65.5 ps at FF:
+
+.. code-block:: text
+
+   SS, group              sinks  later by (ps)   estimate (ps)   global route (ps)
+   g_lane[5].u_egress       131  31.2 to 68.3    472.9 to 507.9  504.1 to 575.9
+   g_spill[2].u_spill       131  27.0 to 66.5    489.8 to 504.5  516.8 to 570.6
+   tile_tl_data             256  26.1 to 66.5    485.4 to 502.9  523.8 to 569.4
+   u_store/u_free           586  26.6 to 32.4    462.4 to 489.7  491.3 to 517.2
+   u_store                 2116  22.5 to 35.7    468.3 to 507.6  494.6 to 535.5
+
+The global route detours the tree's own nets: the worst leaf nets of the
+register tree take 100 to 135 um of route for 28 to 40 um of span, and one
+spill station's gated leaf 278 um for 141 um. The hold repair balances the
+estimate, so the routed tree's extra spread lands on the short paths into
+the east stations. Routing the tree first on reserved tracks, or repairing
+hold on the global route's parasitics, are the next steps.
+
+The store's reset is now taken by each free-map quarter through a flop of
+its own, one cycle after the core as before (commit 9b12887); the bench
+passes 15 of 15 on it, and its placement and global route are in run 15d.
 
 4. APB access in the first cycle after an APB reset
 ===================================================
