@@ -702,6 +702,7 @@ module evf_store
   evf_store_free u_free (
     .clk           (clk),
     .rst_n         (local_rst_n),
+    .core_rst_n    (rst_n),
     .take          (take),
     .take_count    (2'(execute[0]) + 2'(execute[1])),
     .release_valid (release_valid),

@@ -5,6 +5,7 @@
 module evf_store_free (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            core_rst_n,
   input  logic [3:0]      take,
   input  logic [1:0]      take_count,
   input  logic            release_valid,
@@ -40,7 +41,7 @@ module evf_store_free (
   for (genvar q = 0; q < 4; q++) begin : g_quarter
     evf_store_quarter u_quarter (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .core_rst_n    (core_rst_n),
       .take          (take[q]),
       .release_valid (release_valid && release_addr[8:7] == 2'(q)),
       .release_index (release_addr[6:0]),

@@ -4,7 +4,7 @@
 // ============================================================================
 module evf_store_quarter (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         core_rst_n,
   input  logic         take,
   input  logic         release_valid,
   input  logic [6:0]   release_index,
@@ -12,6 +12,15 @@ module evf_store_quarter (
   output logic [6:0]   cand_index,
   output logic [127:0] free_map
 );
+
+  // The quarter leaves reset one cycle after the core, as the rest of the
+  // store does, from a flop of its own: one flop for the whole store's
+  // synchronous resets spread over the north region and missed setup.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= core_rst_n;
+  end
 
   // Gate-level runs start from random state before the reset has acted, and
   // a reset pipeline that starts as 1 then 0 gives one cycle of reset and
