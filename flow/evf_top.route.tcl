@@ -56,17 +56,25 @@ puts "route: global route overflow $overflow"
 # ---------------------------------------------------------------------------
 # Timing on the global routes
 # ---------------------------------------------------------------------------
-# The top takes no repair here. Its repair_design on global-route
-# parasitics had not finished its first iteration over 46,851 nets after
-# 35 minutes (run 10), while the clock-tree stage has already repaired
-# slew, setup and hold on placement estimates. The figures on the global
-# routes are written for the record, and what the extracted wires still
-# miss is left to the ECO stage.
+# The top takes no repair_design here: on global-route parasitics it had
+# not finished its first iteration over 46,851 nets after 35 minutes (run
+# 10). Hold is repaired, because the global route detours the tree's leaf
+# nets and the east stations' clock arrives up to 40 ps later than the
+# tree's estimate; on run 15b's database the repair took 11 minutes and
+# moved hold from -48.2 to -7.9 ps. What the extracted wires still miss is
+# left to the swap stage.
 free_scan_enable
 estimate_parasitics -global_routing
 puts [format "route: on global routes, setup WNS %.1f TNS %.1f  hold WNS %.1f TNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+
+repair_timing -hold -hold_margin 6 -max_buffer_percent 25
+global_route -start_incremental
+detailed_placement
+set overflow [routed_overflow {
+    global_route -end_incremental -verbose -congestion_report_file $reports/5_route_congestion.rpt
+}]
 
 check_placement -verbose
 global_connect
