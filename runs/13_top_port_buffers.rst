@@ -142,9 +142,34 @@ estimate, so the routed tree's extra spread lands on the short paths into
 the east stations. Routing the tree first on reserved tracks, or repairing
 hold on the global route's parasitics, are the next steps.
 
-The store's reset is now taken by each free-map quarter through a flop of
-its own, one cycle after the core as before (commit 9b12887); the bench
-passes 15 of 15 on it, and its placement and global route are in run 15d.
+A hold repair on run 15b's global-route parasitics, in a session of its
+own, took 11 minutes and 41 buffers and moved hold from -48.2 to -7.9 ps
+(TNS -15,241 to -12.4 ps), with setup unchanged. The top's route stage now
+runs it, followed by an incremental global route (commit 86d2312); that
+stage has not been run through the detailed route.
+
+Run 15d. The store's reset is now taken by each free-map quarter through
+a flop of its own, one cycle after the core as before (commit 9b12887).
+The bench passes 15 of 15 on it, and the four-state reset check passes.
+On a new synthesis, placement and tree (density 0.70, port buffers,
+relinked chains, 497 hold buffers at the tree) its global route reads:
+
+.. code-block:: text
+
+   overflow 0 (6.2 minutes)
+   worst slack max -98.90   tns max -5141.07   (run 15b: -93.70, -11111.09)
+   worst slack min -22.20   tns min  -343.04   (run 15b: -48.18, -15240.59)
+   u_store/u_free/g_quarter[0].u_quarter/taken_index[6] -> cand_index[0]   -98.9
+   u_reset/core_rst_n -> u_link/route_now[14]                              -95.6
+   u_reset/core_rst_n -> u_tau/snap_fabric_busy[0]                         -88.7
+
+The store's reset paths are gone from the worst list and the setup TNS has
+halved, but the core reset from the south region into the link and the
+TAU (run 11's class) and a free-map quarter's own candidate search now
+lead. The tree of this run came out with 76.5 ps of skew at SS on its
+estimate (run 15b: 57.0 ps), so the hold figures of the two runs are not
+comparable path by path. A reset flop per region for the link and the TAU
+is the next step for the reset class.
 
 4. APB access in the first cycle after an APB reset
 ===================================================
@@ -168,7 +193,7 @@ fault. The top's netlist of run 14 is from the earlier RTL.
 5. Not run
 ==========
 
-* The detailed route, final stages and sign-off of runs 15a and 15b.
+* The detailed route, final stages and sign-off of runs 15a, 15b and 15d.
 * The partitions with the relinked chains beyond the crossbar's clock
   tree.
 * The static drop of the grid without M8 straps.

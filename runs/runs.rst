@@ -53,6 +53,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 15a    69f7900     evf_top   global rt.  -311.5     -10,641      -67.2    0         n/a    n/a         13_top_port_buffers.rst
 15b    872caad     evf_top   global rt.  -93.7      -11,111      -48.2    0         n/a    n/a         13_top_port_buffers.rst
 15c    6014e90     evf_xbar  CTS         n/a        n/a          n/a      n/a       n/a    n/a         13_top_port_buffers.rst
+15d    9b12887     evf_top   global rt.  -98.9      -5,141       -22.2    0         n/a    n/a         13_top_port_buffers.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -90,7 +91,9 @@ placement density 0.80 and 0.70, the second with its scan chains relinked
 by clock leaf; their figures are the global route's estimate in a session
 of their own. Run 15c is the crossbar's clock-tree stage on run 13b's
 placement with the chains relinked by leaf, which inserts 678 hold
-buffers where run 13b's inserted 2,151.
+buffers where run 13b's inserted 2,151. Run 15d is run 15b with a reset
+flop in each free-map quarter of the store, from synthesis to its global
+route.
 
 Stage wall times
 ================
