@@ -39,8 +39,11 @@ clock tree and the global route (runs 15a to 15c): the top's outline is
 evaluator port; every clock-tree stage relinks the scan chains leaf by
 leaf, which cut the crossbar's hold buffers at that stage from 2,151 to
 678; and the APB bridge completes a core access in the first pclk cycle
-after an APB reset, as the interface specifies. None of this is routed
-yet. The partitions' sign-off figures are from the flow before these
+after an APB reset, as the interface specifies. Each free-map quarter of
+the store takes its reset through a flop of its own, and the top's route
+stage repairs hold on the global routes. None of this is routed yet; the
+top's latest global route (run 15d) reads -98.9 ps setup and -22.2 ps
+hold. The partitions' sign-off figures are from the flow before these
 changes, and `make` rebuilds every level from its clock tree onward.
 
 Figures below are from the runs named in runs/runs.rst, each listed there
@@ -52,7 +55,7 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 |---|---|
 | Specification, interface, review table, integration notes | Written; updated to the design as built |
 | Protocol models (`make model`) | Pass: 5,106,419 and 129,197 states from the RTL's reset state; all seven planted faults rejected |
-| RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for, and one to the APB bridge's core-ready synchronizer that the bench's first-cycle run called for (run 15, section 4); QDEPTH 4 |
+| RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for, one to the APB bridge's core-ready synchronizer that the bench's first-cycle run called for, and a reset flop per free-map quarter of the store (runs 15, 15d); QDEPTH 4 |
 | Bench: eleven runs in sign-off's bench check | Pass, 15 of 15 items (commit d5a085b) |
 | Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 19 of 20 in control logic (commit 952fba9); one survivor analysed (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
@@ -138,14 +141,16 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   in its second pass after 3 h 15 min on 8 threads when this page was last
   written (23,341 violations after its first); its final stages and
   sign-off have not been run.
-- With the port buffers and the relinked chains, the top's global route
-  (run 15b) reads -93.7 ps setup, from the store's local reset flop to a
-  free-map quarter (a fanout of several hundred synchronous resets that the
-  placement at density 0.70 spreads), and -48.2 ps hold from the tiles'
-  and the crossbar's outputs into the lane stations, whose routed clock
-  arrives later than the tree's estimate. A reset flop per free-map quarter
-  and a sink-by-sink comparison of the tree's estimated and routed
-  arrivals are the next steps.
+- With the port buffers, the relinked chains and a reset flop per
+  free-map quarter, the top's global route (run 15d) reads -98.9 ps setup,
+  led by the core reset from the south region into the link and the TAU
+  (run 11's class) and a free-map quarter's candidate search, and -22.2 ps
+  hold on scan links between leaves. Every top sink's clock arrives 20 to
+  68 ps later on the global route than on the tree's estimate, because the
+  global route detours the tree's leaf nets, and the east stations move
+  most (run 15b). The route stage now repairs hold on the global routes,
+  which took run 15b's hold from -48.2 to -7.9 ps in a trial; a reset flop
+  per region for the link and the TAU is not yet written.
 - The top's grid has no M8 straps: with the 5.76 um edge strips, every M8
   offset tried left pdngen's channels between M8 straps unconnected
   (PDN-0179). Sign-off feeds the block over its M9 pins, which run the
