@@ -6,7 +6,7 @@ module evf_link
   import evf_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        stage_rst_n,
   input  logic        scan_en,
   input  logic [3:0]  slice_id,
   input  logic [31:0] time_now,
@@ -33,6 +33,16 @@ module evf_link
   output logic        lost,
   output logic        misroute
 );
+
+  // The last stage of the core reset pipeline is taken here, beside the
+  // unit's synchronous resets, so that the shared stage in the south region
+  // does not drive them across the die. The unit leaves reset in the same
+  // cycle as the rest of the top.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= stage_rst_n;
+  end
 
   // Gate-level runs start from random state before the reset has acted, and
   // a reset pipeline that starts as 1 then 0 gives one cycle of reset and

@@ -10,11 +10,11 @@ module evf_reset_pipe (
   output logic [3:0] tile_rst_n,
   output logic       xbar_rst_n,
   output logic       core_rst_n,
+  output logic       core_stage_n,
   output logic       apb_rst_n
 );
 
   logic core_sync_n;
-  logic core_stage_n;
 
   // ---------------------------------------------------------------------------
   // Core domain

@@ -4,7 +4,7 @@
 // ============================================================================
 module evf_tau (
   input  logic            clk,
-  input  logic            rst_n,
+  input  logic            stage_rst_n,
   input  logic            scan_en,
   input  logic [7:0]      lane_busy,
   input  logic [7:0]      lane_idle,
@@ -24,6 +24,16 @@ module evf_tau (
   output logic [31:0]     step,
   output logic            quiet
 );
+
+  // The last stage of the core reset pipeline is taken here, beside the
+  // unit's synchronous resets, so that the shared stage in the south region
+  // does not drive them across the die. The unit leaves reset in the same
+  // cycle as the rest of the top.
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= stage_rst_n;
+  end
 
   // Snapshot
   logic [31:0]     safe_difference;

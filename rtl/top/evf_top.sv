@@ -92,6 +92,7 @@ module evf_top (
   logic [3:0]       tile_rst_n;
   logic             xbar_rst_n;
   logic             core_rst_n;
+  logic             core_stage_n;
   logic             apb_rst_n;
 
   // Fabric paths
@@ -205,8 +206,9 @@ module evf_top (
     .presetn    (presetn),
     .tile_rst_n (tile_rst_n),
     .xbar_rst_n (xbar_rst_n),
-    .core_rst_n (core_rst_n),
-    .apb_rst_n  (apb_rst_n)
+    .core_rst_n   (core_rst_n),
+    .core_stage_n (core_stage_n),
+    .apb_rst_n    (apb_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -579,7 +581,7 @@ module evf_top (
   // ---------------------------------------------------------------------------
   evf_link u_link (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .stage_rst_n      (core_stage_n),
     .scan_en          (scan_en),
     .slice_id         (slice_id),
     .time_now         (time_now),
@@ -662,7 +664,7 @@ module evf_top (
   // ---------------------------------------------------------------------------
   evf_tau u_tau (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .stage_rst_n           (core_stage_n),
     .scan_en               (scan_en),
     .lane_busy             (report_lane_busy),
     .lane_idle             (report_lane_idle),
