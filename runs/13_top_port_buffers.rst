@@ -171,6 +171,30 @@ estimate (run 15b: 57.0 ps), so the hold figures of the two runs are not
 comparable path by path. A reset flop per region for the link and the TAU
 is the next step for the reset class.
 
+Run 15e. The link and the TAU now take the last stage of the core reset
+pipeline themselves, in the same cycle as before (commit 183b50a); the
+bench passes 15 of 15 and the four-state reset check passes. Its clock
+tree is the first of the top to meet every estimate (setup +1.0 ps at SS,
+hold +5.6 ps at FF in both modes, 0.45% hold buffers), but its global route
+needed 30 extra passes (17 minutes) and reads -345.6 ps setup and
+-407.5 ps hold:
+
+.. code-block:: text
+
+   xs_rx_data[15] -> u_link/arrive_data[15]                    setup  -345.6
+   u_link/rst_n -> u_link/count[1]                             setup  -122.5
+   u_tile1/sp_data[2] -> g_spill[1].u_spill/skid_data[2]       hold   -407.5
+
+The hold miss is the spill station whose gated leaf net was already the
+worst detour of run 15b (278 um of route for 141 um of span): its flops
+spread over about 140 um under one clock-gate leaf. The link's own reset
+flop still misses by 122.5 ps to the link's far flops. The global route
+of this top is not stable from run to run: the same flow gave 13 extra
+passes in run 15d and 30 here, and the detours of the tree's leaf nets set
+both the hold and the late-arriving clocks. Routing the clock tree first,
+and a clustering that keeps a gated leaf's flops together, come before any
+further reset work.
+
 4. APB access in the first cycle after an APB reset
 ===================================================
 
@@ -193,7 +217,7 @@ fault. The top's netlist of run 14 is from the earlier RTL.
 5. Not run
 ==========
 
-* The detailed route, final stages and sign-off of runs 15a, 15b and 15d.
+* The detailed route, final stages and sign-off of runs 15a, 15b, 15d and 15e.
 * The partitions with the relinked chains beyond the crossbar's clock
   tree.
 * The static drop of the grid without M8 straps.

@@ -54,6 +54,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 15b    872caad     evf_top   global rt.  -93.7      -11,111      -48.2    0         n/a    n/a         13_top_port_buffers.rst
 15c    6014e90     evf_xbar  CTS         n/a        n/a          n/a      n/a       n/a    n/a         13_top_port_buffers.rst
 15d    9b12887     evf_top   global rt.  -98.9      -5,141       -22.2    0         n/a    n/a         13_top_port_buffers.rst
+15e    183b50a     evf_top   global rt.  -345.6     -5,474       -407.5   0         n/a    n/a         13_top_port_buffers.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -93,7 +94,7 @@ of their own. Run 15c is the crossbar's clock-tree stage on run 13b's
 placement with the chains relinked by leaf, which inserts 678 hold
 buffers where run 13b's inserted 2,151. Run 15d is run 15b with a reset
 flop in each free-map quarter of the store, from synthesis to its global
-route.
+route, and run 15e adds the link's and the TAU's own last reset stage.
 
 Stage wall times
 ================

@@ -41,9 +41,11 @@ leaf, which cut the crossbar's hold buffers at that stage from 2,151 to
 678; and the APB bridge completes a core access in the first pclk cycle
 after an APB reset, as the interface specifies. Each free-map quarter of
 the store takes its reset through a flop of its own, and the top's route
-stage repairs hold on the global routes. None of this is routed yet; the
-top's latest global route (run 15d) reads -98.9 ps setup and -22.2 ps
-hold. The partitions' sign-off figures are from the flow before these
+stage repairs hold on the global routes, and the link and the TAU take
+the last reset stage themselves. None of this is routed yet; the top's
+global routes read -98.9 ps setup and -22.2 ps hold (run 15d) and, with
+the link's and TAU's reset stage, -345.6 and -407.5 ps (run 15e), which
+the detours of the tree's leaf nets set (Open items). The partitions' sign-off figures are from the flow before these
 changes, and `make` rebuilds every level from its clock tree onward.
 
 Figures below are from the runs named in runs/runs.rst, each listed there
@@ -55,7 +57,7 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 |---|---|
 | Specification, interface, review table, integration notes | Written; updated to the design as built |
 | Protocol models (`make model`) | Pass: 5,106,419 and 129,197 states from the RTL's reset state; all seven planted faults rejected |
-| RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for, one to the APB bridge's core-ready synchronizer that the bench's first-cycle run called for, and a reset flop per free-map quarter of the store (runs 15, 15d); QDEPTH 4 |
+| RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for, one to the APB bridge's core-ready synchronizer that the bench's first-cycle run called for, a reset flop per free-map quarter of the store, and the link's and TAU's own last reset stage (runs 15, 15d, 15e); QDEPTH 4 |
 | Bench: eleven runs in sign-off's bench check | Pass, 15 of 15 items (commit d5a085b) |
 | Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 19 of 20 in control logic (commit 952fba9); one survivor analysed (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
@@ -141,6 +143,12 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   in its second pass after 3 h 15 min on 8 threads when this page was last
   written (23,341 violations after its first); its final stages and
   sign-off have not been run.
+- The top's global route is not stable from run to run: with the same
+  flow and the link's and TAU's own reset stage added, run 15e needed 30
+  extra passes and read -345.6 ps setup and -407.5 ps hold, the hold on a
+  spill station whose gated clock leaf spans 140 um and was routed twice
+  that length. Routing the tree first and keeping a gated leaf's flops
+  together are the next steps.
 - With the port buffers, the relinked chains and a reset flop per
   free-map quarter, the top's global route (run 15d) reads -98.9 ps setup,
   led by the core reset from the south region into the link and the TAU
@@ -204,7 +212,7 @@ level.
 
 | Target | What it does |
 |---|---|
-| `make ci` | The continuous-integration steps above (about 20 minutes on 8 threads) |
+| `make ci` | The continuous-integration steps above (28 minutes on 8 threads on a clean clone at commit e2a1acd, beside a routing run; the aim is 20) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
