@@ -193,7 +193,9 @@ of this top is not stable from run to run: the same flow gave 13 extra
 passes in run 15d and 30 here, and the detours of the tree's leaf nets set
 both the hold and the late-arriving clocks. Routing the clock tree first,
 and a clustering that keeps a gated leaf's flops together, come before any
-further reset work.
+further reset work. Keeping the tree's nets on M5 to M8 alone, on run
+15d's database, made both worse (16 extra passes, setup -114.2 ps, hold
+-34.1 ps against -98.9 and -22.2 ps), so the clock keeps M4 to M8.
 
 4. APB access in the first cycle after an APB reset
 ===================================================
