@@ -34,19 +34,24 @@ after it was built. Its rebuild against the signed-off partitions (runs
 page was last written, so none of those figures is replaced yet.
 
 The flow has since moved on (commit cfda52d and later), judged at the
-clock tree and the global route (runs 15a to 15c): the top's outline is
-388.224 x 190.08 um with 5.76 um edge strips, and a buffer beside every
-evaluator port; every clock-tree stage relinks the scan chains leaf by
-leaf, which cut the crossbar's hold buffers at that stage from 2,151 to
-678; and the APB bridge completes a core access in the first pclk cycle
-after an APB reset, as the interface specifies. Each free-map quarter of
-the store takes its reset through a flop of its own, and the top's route
-stage repairs hold on the global routes, and the link and the TAU take
-the last reset stage themselves. None of this is routed yet; the top's
-global routes read -98.9 ps setup and -22.2 ps hold (run 15d) and, with
-the link's and TAU's reset stage, -345.6 and -407.5 ps (run 15e), which
-the detours of the tree's leaf nets set (Open items). The partitions' sign-off figures are from the flow before these
-changes, and `make` rebuilds every level from its clock tree onward.
+clock tree and the global route (runs 15a to 15e, commit 46c49c3):
+
+- The top's outline is 388.224 x 190.08 um with 5.76 um edge strips, and
+  every evaluator port has a buffer beside it.
+- Every clock-tree stage relinks the scan chains leaf by leaf, which cut
+  the crossbar's hold buffers at that stage from 2,151 to 678.
+- The APB bridge completes a core access in the first pclk cycle after an
+  APB reset, as the interface specifies.
+- Each free-map quarter of the store takes its reset through a flop of
+  its own, and the link and the TAU take the last reset stage themselves.
+- The top's route stage repairs hold on the global routes.
+
+None of this is routed yet. The top's global routes read -98.9 ps setup
+and -22.2 ps hold (run 15d) and, with the link's and TAU's reset stage,
+-345.6 and -407.5 ps (run 15e); the detours of the tree's leaf nets set
+both (Open items). The partitions' sign-off figures are from the flow
+before these changes, and `make` rebuilds every level from its clock tree
+onward.
 
 Figures below are from the runs named in runs/runs.rst, each listed there
 with the commit of its flow; the pictures above are the placed tile of
