@@ -11,10 +11,10 @@ runs 15a to 15c is commit f84e3a1's, before the APB fix of section 4.
 1. Run 14, detailed route
 =========================
 
-The route stage started at 17:21 on 8 threads. Its first pass ended with
-23,341 violations (run 11: 20,332), and after 3 h 15 min the router was
-in its second pass, slowed by the runs below on the other cores. It had
-not finished when these records were written, so the top has no new
+The route stage started at 17:21 on 8 threads. Its passes ended with
+23,341, 6,371 and 5,649 violations (run 11's first: 20,332), the third
+about 5 h after the start, slowed by the runs below on the other cores.
+It had not finished when the session ended, so the top has no new
 sign-off figures. Its rows in signoff/pending are still run 11's.
 
 2. Run 15a, a buffer at every evaluator port

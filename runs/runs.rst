@@ -85,8 +85,8 @@ KLayout); both pass sign-off. Run 13c is the top placed and given its
 clock tree against those partitions' views, with its global route's
 estimate in a session of its own; its detailed route was not run.
 
-Run 14 is the detailed route of run 13c's database; it was still in its
-second pass when the table was last written. Runs 15a and 15b are the top
+Run 14 is the detailed route of run 13c's database; after about 5 hours
+its third pass had ended with 5,649 violations, and it did not finish. Runs 15a and 15b are the top
 with a buffer beside every evaluator port in wider edge strips, at
 placement density 0.80 and 0.70, the second with its scan chains relinked
 by clock leaf; their figures are the global route's estimate in a session
@@ -111,15 +111,15 @@ Synthesis          0.5          0.7          1.3
 Floorplan, grid    0.3          0.3          0.5
 Placement          1.2          1.5          5.9
 Clock tree         2.4          4.9          25.2
-Route              96.3         160.5        over 195
+Route              96.3         160.5        over 300
 ECO round          none         119.1        none
 Swaps, final       3.0          3.9          not run
 Views              2.0          2.5          not run
 Sign-off           about 21     about 21     about 90 (run 11)
-Level in all       about 127    about 315    over 320
+Level in all       about 127    about 315    over 425
 =================  ===========  ===========  ===========
 
 The crossbar's route and ECO round and the top's detailed route hold the
-build: one clean ``make signoff`` takes about 315 + 320 = 635 minutes or
+build: one clean ``make signoff`` takes about 315 + 425 = 740 minutes or
 more on this machine against the 7 hours aimed at. The top's detailed route
 shared the cores with other runs for most of its time.

@@ -30,8 +30,8 @@ setup by 110.7 ps and hold by up to 21.5 ps, misses slew, port buffers and
 IR drop (4.6% and 4.9% against 2%), fails DRC in its power grid above M6,
 and fails LVS and the macro check because the partitions were rerouted
 after it was built. Its rebuild against the signed-off partitions (runs
-13c and 14, flow of commit d726988) was in its detailed route when this
-page was last written, so none of those figures is replaced yet.
+13c and 14, flow of commit d726988) did not finish its detailed route in
+the session, so none of those figures is replaced yet.
 
 The flow has since moved on (commit cfda52d and later), judged at the
 clock tree and the global route (runs 15a to 15e, commit 46c49c3):
@@ -144,10 +144,10 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
 - The top's own logic is 38,575 cells (run 13c's synthesis) against the
   first estimate of 13,000; the store alone is about 23,000. The
   specification's cell limit of the top is now twice the corrected 39,000.
-- Run 14, the top's detailed route against the signed-off partitions, was
-  in its second pass after 3 h 15 min on 8 threads when this page was last
-  written (23,341 violations after its first); its final stages and
-  sign-off have not been run.
+- Run 14, the top's detailed route against the signed-off partitions, did
+  not finish: after about 5 hours on 8 threads, beside other runs, its
+  third pass ended with 5,649 violations (23,341 after its first). Its
+  final stages and sign-off have not been run.
 - The top's global route is not stable from run to run: with the same
   flow and the link's and TAU's own reset stage added, run 15e needed 30
   extra passes and read -345.6 ps setup and -407.5 ps hold, the hold on a
