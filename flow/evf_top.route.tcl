@@ -58,17 +58,20 @@ puts "route: global route overflow $overflow"
 # ---------------------------------------------------------------------------
 # The top takes no repair_design here: on global-route parasitics it had
 # not finished its first iteration over 46,851 nets after 35 minutes (run
-# 10). Hold is repaired, because the global route detours the tree's leaf
-# nets and the east stations' clock arrives up to 40 ps later than the
-# tree's estimate; on run 15b's database the repair took 11 minutes and
-# moved hold from -48.2 to -7.9 ps. What the extracted wires still miss is
-# left to the swap stage.
+# 10). Setup gets four bounded passes without the last-gasp moves, which
+# took run 16a's global route from -37.1 ps (the store's stage-valid
+# fanout) to +0.6 ps in under half a minute. Hold is repaired, because the
+# global route detours the tree's leaf nets and the east stations' clock
+# arrives up to 40 ps later than the tree's estimate; on run 15b's
+# database the repair took 11 minutes and moved hold from -48.2 to
+# -7.9 ps. What the extracted wires still miss is left to the swap stage.
 free_scan_enable
 estimate_parasitics -global_routing
 puts [format "route: on global routes, setup WNS %.1f TNS %.1f  hold WNS %.1f TNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 
+repair_timing -setup -repair_tns 100 -max_passes 4 -skip_last_gasp
 repair_timing -hold -hold_margin 6 -max_buffer_percent 25
 global_route -start_incremental
 detailed_placement
