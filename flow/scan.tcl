@@ -180,8 +180,16 @@ proc restitch_chains {clock_net chains} {
     foreach flop $flops {
         [$flop findITerm SI] disconnect
     }
+    # A port's old net keeps its functional loads. Left under the port's
+    # name it is written to the netlist as the port itself, which then has
+    # two drivers (the tile's scan_out[0] against u_lane0's wheel logic).
     foreach chain $chains {
-        [$block findBTerm "scan_out\[$chain\]"] disconnect
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set net  [$port getNet]
+        $port disconnect
+        if {$net ne "NULL" && [$net getName] eq [$port getName]} {
+            $net rename scan_link_$chain
+        }
     }
     set removed 0
     set found 1
@@ -224,6 +232,18 @@ proc restitch_chains {clock_net chains} {
         }
     }
     puts "scan: $clock_net chains relinked over [dict size $leaves] leaves, $crossings links between leaves, $removed scan buffers removed"
+    check_port_nets
+}
+
+# Every net named as a port must be that port's net
+proc check_port_nets {} {
+    set block [ord::get_db_block]
+    foreach port [$block getBTerms] {
+        set net [$block findNet [$port getName]]
+        if {$net ne "NULL" && $net ne [$port getNet]} {
+            error "scan: net [$net getName] is not the net of the port of that name"
+        }
+    }
 }
 
 proc relink_chain {chain run} {
