@@ -74,7 +74,8 @@
       "+test=apb",
       "+test=wrap",
       "+test=reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=full_store"
     ]
   },
   "spec": "doc/plan.rst",

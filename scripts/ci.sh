@@ -44,6 +44,9 @@ step coverage_top    signoff run -j "$THREADS" signoff/evf_top.toml  --only cove
 # Four-state run after reset, and its planted fault
 step xcheck          make xcheck
 
+# Busy-report proof of the surviving mutant, and its unconstrained case
+step proof           make proof
+
 # Own sign-off scripts on their good and bad cases
 step test_checks     make test-checks
 

@@ -241,6 +241,7 @@ module evf_tb;
   } flight_t;
   flight_t     flights[$];
   int          lane_emit [8];
+  int          accept_edge [8];
 
   // Link peer
   bit          peer_up;
@@ -787,6 +788,7 @@ module evf_tb;
         flits = reset_taking_hold() ? 0 : model.expand(k, in_data[k]);
         if (verbose) $display("bench: edge %0d ev%0d accept %016h, %0d flits", cycle, k, in_data[k], flits);
         accepted_events++;
+        accept_edge[k] = cycle;
         if (emit_queue[k].size() > 0) void'(emit_queue[k].pop_front());
         if (step_kind == KIND_HOP) step_accept_edge = cycle;
         if (burst_open) begin
@@ -1182,6 +1184,7 @@ module evf_tb;
       last_low_edge[k]   = 0;
       releases[k]        = 0;
       lane_emit[k]       = 0;
+      accept_edge[k]     = -1;
       out_waiting_data[k] = 0;
       fan_used[k]        = 0;
       net_used[k]        = 0;
@@ -1219,6 +1222,7 @@ module evf_tb;
       "wrap":       test_wrap();
       "reset":      test_reset();
       "apb_reset":  test_apb_reset();
+      "full_store": test_full_store();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     pass();
@@ -2150,6 +2154,77 @@ module evf_tb;
     set_slice(3);
     apb_reset(4);
     apb_expect(REG_SLICE, 32'd3, "SLICE in the first cycle after the APB reset");
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // full_store: a lone far flit into the store's last free entry
+  // ---------------------------------------------------------------------------
+  // Edges from the probe event's transfer to the time step that releases its
+  // far flit, which is the only pending event before the fill
+  task automatic far_probe(int lane, int hold, output int latency);
+    int changes;
+    int waited;
+    inject(lane, 0, rng.range(0, 3), 0, 1, hold);
+    changes = time_changes;
+    waited  = 0;
+    while (time_changes == changes && !finished) begin
+      next_cycle();
+      waited++;
+      if (waited > hold + 2000) begin
+        fail($sformatf("far probe from ev%0d not released", lane));
+        return;
+      end
+    end
+    latency = last_change_edge - accept_edge[lane];
+  endtask
+
+  // A writer is stalled only for bandwidth, never because the store is
+  // nearly full, so every probe must keep the latency that it has on the
+  // empty store. Each probe is held for SETTLE cycles first, which outlasts
+  // the store's walk of the fill's list after a time step.
+  task automatic test_full_store();
+    localparam int FILL_LANE   = 5;
+    localparam int FILL_WHEEL  = 2;
+    localparam int PROBE_LANE  = 1;
+    localparam int PROBE_WHEEL = 6;
+    localparam int SETTLE      = 1200;
+    bit [31:0] entries[$];
+    int        reference;
+    int        latency;
+    watchdog_cycles = 40000;
+    start_run();
+    void'(add_net(PROBE_LANE, '{entry(32, PROBE_WHEEL, 15'(new_gate()), 0)}, 0));
+    void'(add_net(FILL_LANE, '{entry(32, FILL_WHEEL, 15'(new_gate()), 1)}, 0));
+    for (int i = 0; i < 255; i++) entries.push_back(entry(255, FILL_WHEEL, 15'(new_gate()), i % 4));
+    void'(add_net(FILL_LANE, entries, 1));
+    void'(add_net(FILL_LANE, '{entry(255, FILL_WHEEL, 15'(new_gate()), 2)}, 2));
+    load_tables();
+    evaluators_on = 8'hFF;
+
+    // Reference latency on the empty store, at both parities of the hold
+    far_probe(PROBE_LANE, SETTLE, reference);
+    far_probe(PROBE_LANE, SETTLE + 1, latency);
+    if (latency != reference)
+      fail($sformatf("far probe latency %0d and %0d on the empty store", reference, latency));
+    $display("bench: far probe latency %0d edges on the empty store", reference);
+
+    // The fill's first flit goes 32 ahead, the other 511 to 255 ahead. Its
+    // release at the next step leaves one entry free.
+    inject(FILL_LANE, 0, 1, 0, 1, 1);
+    inject(FILL_LANE, 1, 2, 0, 2, 1);
+    inject(FILL_LANE, 2, 3, 0, 1, 1);
+    while (emit_queue[FILL_LANE].size() != 0 && !finished) next_cycle();
+    wait_time_reached(seen_time + 32, SETTLE + 2000);
+
+    // Each probe is injected as the time moves, so that the evaluator's idle
+    // holds the time until the probe. Six steps of 32 stay short of the fill.
+    for (int k = 0; k < 6; k++) begin
+      far_probe(PROBE_LANE, SETTLE + k, latency);
+      if (latency != reference)
+        fail($sformatf("far probe %0d into the last free entry takes %0d edges, %0d on the empty store",
+                       k, latency, reference));
+    end
     finish_run();
   endtask
 

@@ -210,10 +210,10 @@ and global-route figures are the flow's estimates, not sign-off results.
 
 The test command is `make ci` (also run by `.ci/run`). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks at every level, the
-four-state reset check, the project's own checks on their good and bad test
-cases, the tile partition through global placement with the floorplan check,
-the synthesis of the crossbar and the top, and `signoff run --early` at every
-level.
+four-state reset check, the busy-report proof, the project's own checks on
+their good and bad test cases, the tile partition through global placement
+with the floorplan check, the synthesis of the crossbar and the top, and
+`signoff run --early` at every level.
 
 | Target | What it does |
 |---|---|
@@ -221,6 +221,7 @@ level.
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
+| `make proof` | SymbiYosys proof that evaluator 3's input-FIFO busy term never decides a quiet snapshot, its cover witnesses, and its unconstrained case, which must fail |
 | `make bench` | `signoff run --only lock,design,bench` on the top |
 | `make place-evf_tile` (and `evf_xbar`, `evf_top`) | Synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make views-evf_tile` | Hand-off views of a routed level: LEF, GDS, netlist, Liberty of both modes at SS, TT and FF, SPEF per corner, SDC per mode |
@@ -231,9 +232,10 @@ level.
 | `make own-checks` | Flat timing and clock report, scan flush and physical checks on the signed-off results |
 | `make test-checks` | The own checks on their good and bad test cases |
 
-Tools: the `signoff` command, Yosys with read_slang, OpenROAD, OpenSTA,
-Verilator, Icarus Verilog, KLayout and the ASAP7 platform under `$FLOW_HOME`,
-all as installed on the build machine; rumur (Debian package) for `make model`.
+Tools: the `signoff` command, Yosys with read_slang, SymbiYosys with ABC and
+Yices, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7
+platform under `$FLOW_HOME`, all as installed on the build machine; rumur
+(Debian package) for `make model`.
 The build folder `build/` may be a link to a scratch disk; every stage is redone
 when the content of its inputs changes.
 
@@ -244,7 +246,7 @@ when the content of its inputs changes.
 | rtl/common | Field package, SRAM, clock-gate and synchronizer wrappers, station |
 | rtl/tile, rtl/xbar, rtl/top | The three levels |
 | tb | Top-level bench, reference model, macro simulation models |
-| tests | Four-state check bench, scan flush bench, the own checks' test runner and their test inputs (tests/cases) |
+| tests | Four-state check bench, scan flush bench, busy-report proof harness (tests/formal), the own checks' test runner and their test inputs (tests/cases) |
 | model | Murphi models of the message protocols and the wheel pipeline |
 | constraints | SDC per level, both modes |
 | flow | Yosys and OpenROAD scripts, one per stage, and their make rules |
