@@ -63,8 +63,8 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 | Specification, interface, review table, integration notes | Written; updated to the design as built |
 | Protocol models (`make model`) | Pass: 5,106,419 and 129,197 states from the RTL's reset state; all seven planted faults rejected |
 | RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for, one to the APB bridge's core-ready synchronizer that the bench's first-cycle run called for, a reset flop per free-map quarter of the store, and the link's and TAU's own last reset stage (runs 15, 15d, 15e); QDEPTH 4 |
-| Bench: eleven runs in sign-off's bench check | Pass, 15 of 15 items (commit d5a085b) |
-| Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 19 of 20 in control logic (commit 952fba9); one survivor analysed (Open items) |
+| Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commit 5cb95b7) |
+| Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 20 of 20 in control logic (commit 5cb95b7); the one survivor cannot be killed by legal input, as `make proof` shows (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; physical checks pass at the tile and the top and fail utilization at the crossbar; on the rebuilt partitions (runs 13a, 13b): scan flush passes each partition's four chains, physical checks pass at the tile and fail utilization at the crossbar (59.1%) |
@@ -123,16 +123,25 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   ended with exit status 1 after writing every output, with no error in
   their logs; the cause was not found. The crossbar's round in run 13b,
   run by `make`, exited with status 0.
-- Mutant survivors (29 of 30 killed, 19 of 20 in control logic; commit
-  952fba9): tile 1 lane 1's input-FIFO busy term stuck at 0 changes the
-  busy report only while an event waits in the FIFO with the expander
-  empty, and under the idle rule of the interface's section 3.3 another
-  report in the same snapshot is then always busy; a probe that breaks that
-  rule kills it, and no legal input was found that does (not proved). A
-  free-map quarter's take forced on (`evf_store_quarter.sv:71`) changes
-  which free entry is taken, and with one free entry can delay that write
-  by a cycle; the spill run's trace is identical, and no port shows the
-  store's write timing.
+- Mutant survivor (29 of 30 killed and 20 of 20 in control logic, sign-off's
+  mutants check on commit 5cb95b7): tile 1 lane 1's input-FIFO busy term
+  stuck at 0 cannot be killed by any legal input. It changes the busy report
+  only while an event waits in the FIFO with the expander empty. `make proof`
+  proves with SymbiYosys (ABC's PDR) that whenever that term alone could
+  change evaluator 3's bit of the time-advance snapshot, the same snapshot
+  holds evaluator 3 not idle or a table load busy, so the snapshot is not
+  quiet either way and no output changes. The proof assumes the idle rule of
+  the interface specification, section 3.3, the shortest core reset pulse of
+  4 cycles and a reset at the start, and leaves both clocks, every other
+  input, the SRAM outputs, the crossbar, the store, the link and the counters
+  free. Two cover witnesses show that the case is reached, once with
+  evaluator 3 idle and a table load busy, and without the idle rule the proof
+  finds a counterexample. The free-map quarter's take forced on
+  (`evf_store_quarter.sv:80`), which delayed a write into the store's last
+  free entry by a cycle, is now killed by the run test=full_store. That run
+  fills the store's 512 entries, frees one, and requires each lone far flit
+  into that entry to keep its empty-store latency of 23 edges, because a
+  writer is stalled only for bandwidth.
 - The physical checks pass both partitions' final layouts on hold-buffer
   share, SLVT share and the M6 reservation, but the crossbar's utilization is
   59.1% of its core against 50% within 6 points (placed at 50.0%; run 13b);
