@@ -18,7 +18,7 @@ RTL_ALL    := $(RTL_COMMON) $(RTL_TILE) $(RTL_XBAR) $(RTL_TOP)
 MODELS     := $(wildcard tb/models/*.v)
 
 # Pattern targets stay out of .PHONY, because make applies no pattern rule to a phony target
-.PHONY: all lint model xcheck proof bench mutants coverage ci early synth place views signoff clean picture
+.PHONY: all lint model xcheck proof reset-proof bench mutants coverage ci early synth place views signoff clean picture
 
 all: place
 
@@ -39,6 +39,11 @@ xcheck:
 proof:
 	scripts/busy_proof.sh
 	scripts/busy_proof.sh --bad
+
+# Outside CI: about 14 minutes, and its task release fails (signoff/pending)
+reset-proof:
+	scripts/reset_proof.sh --bad
+	scripts/reset_proof.sh
 
 bench:
 	$(SIGNOFF) signoff/evf_top.toml --only lock,design,bench --out build/signoff/evf_top.bench

@@ -67,6 +67,7 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 | Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 20 of 20 in control logic (commit 5cb95b7); the one survivor cannot be killed by legal input, as `make proof` shows (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
+| Outputs around resets (`make reset-proof`) | Fails, listed in signoff/pending: an `evK_out_valid` can be high in the first cycle with `xs_rx_up` low. Every other claim holds to 96 steps, and fails on its planted fault |
 | Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; physical checks pass at the tile and the top and fail utilization at the crossbar; on the rebuilt partitions (runs 13a, 13b): scan flush passes each partition's four chains, physical checks pass at the tile and fail utilization at the crossbar (59.1%) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c) |
 | Tile to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis, routed without an ECO round, 87 threshold swaps for hold; 28 checks pass, figures recorded (run 13a) |
@@ -177,6 +178,23 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   offset tried left pdngen's channels between M8 straps unconnected
   (PDN-0179). Sign-off feeds the block over its M9 pins, which run the
   length of every M9 strap; the drop of this grid has not been measured.
+- An `evK_out_valid` can stay high for one cycle after `xs_rx_up` falls.
+  The tile's ready flops take the tile's first reset flop, so every
+  `evK_in_ready` falls with `xs_rx_up`, but the release register takes the
+  second one and falls a cycle later. The TAU has cleared `time_now` by
+  then, so a waiting event is offered with its old time against a
+  `time_now` of 0. This breaks the specification's rule that every valid
+  output is low in reset (section 9) and the interface specification's rule
+  that an event of time T is offered only while `time_now` equals T
+  (section 3.2). `make reset-proof` finds it with a legal core reset (BMC
+  task release, step 35 of 96) and on the uncut RTL (its bench, a 4-cycle
+  reset, an event of time 5 against 0). Its other claims hold to 96 steps
+  with a legal pulse of either reset, alone or together: `xs_rx_up` is low
+  for exactly the `rst_n` pulse, five edges later, and while it is low
+  every `evK_in_ready`, `xs_tx_valid` and `xs_rx_credit` is low and
+  `time_now` is 0. In the first cycle after the reset `time_now` is 0 and no
+  valid output is high, and `apb_pready` is low after the third `pclk` edge
+  that samples `presetn` low until the bridge leaves reset.
 - The partitions' sign-off (runs 13a, 13b) predates the relinked chains;
   both must be rebuilt from their clock tree to take them.
 - Partition timing views are now written for both modes, but the top's
@@ -231,6 +249,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
 | `make proof` | SymbiYosys proof that evaluator 3's input-FIFO busy term never decides a quiet snapshot, its cover witnesses, and its unconstrained case, which must fail |
+| `make reset-proof` | Bounded SymbiYosys check of every valid, ready and credit output, `xs_rx_up`, `time_now` and `apb_pready` around legal resets, its planted fault, and a bench that resets the core while an event waits (outside CI, about 14 minutes, fails at present) |
 | `make bench` | `signoff run --only lock,design,bench` on the top |
 | `make place-evf_tile` (and `evf_xbar`, `evf_top`) | Synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make views-evf_tile` | Hand-off views of a routed level: LEF, GDS, netlist, Liberty of both modes at SS, TT and FF, SPEF per corner, SDC per mode |
@@ -255,7 +274,7 @@ when the content of its inputs changes.
 | rtl/common | Field package, SRAM, clock-gate and synchronizer wrappers, station |
 | rtl/tile, rtl/xbar, rtl/top | The three levels |
 | tb | Top-level bench, reference model, macro simulation models |
-| tests | Four-state check bench, scan flush bench, busy-report proof harness (tests/formal), the own checks' test runner and their test inputs (tests/cases) |
+| tests | Four-state check bench, scan flush bench, busy-report and reset proof harnesses (tests/formal), the reset bench (tests/reset_probe), the own checks' test runner and their test inputs (tests/cases) |
 | model | Murphi models of the message protocols and the wheel pipeline |
 | constraints | SDC per level, both modes |
 | flow | Yosys and OpenROAD scripts, one per stage, and their make rules |
