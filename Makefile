@@ -40,7 +40,7 @@ proof:
 	scripts/busy_proof.sh
 	scripts/busy_proof.sh --bad
 
-# Outside CI: about 14 minutes, and its task release fails (signoff/pending)
+# Outside CI: about 14 minutes
 reset-proof:
 	scripts/reset_proof.sh --bad
 	scripts/reset_proof.sh

@@ -14,12 +14,12 @@
 # so a pass holds for the real units, while a failure may need the bench to
 # show that it can happen.
 #
-# Task held must pass. Task release must pass too, and fails at present: an
-# evK_out_valid can be high in the first cycle with xs_rx_up low. Task
-# witness must fail, because its trace offers an event in reset with a time
-# other than time_now. The bench then applies a 4-cycle core reset to the
-# uncut RTL while evaluator 3 holds a released event, and must see no valid
-# output high while xs_rx_up is low.
+# Tasks held and release must pass. Task witness must fail, because its
+# trace offers evaluator 3 an event of a time after 0 in the last cycle
+# before xs_rx_up falls, which shows that task release covers the cycle in
+# which the core enters reset. The bench then applies a 4-cycle core reset
+# to the uncut RTL while evaluator 3 holds a released event, and must see no
+# valid output high while xs_rx_up is low.
 #
 # --bad gives the tile's ready flops the later tile reset in a copy of the
 # RTL, and passes only if task held then fails.
@@ -136,7 +136,7 @@ if [ "$result" = FAIL ]; then
   show_trace witness rst_n dut.u_tau.rst_n dut.u_tile1.core_rst_n xs_rx_up time_now \
     'out_valid[3]' 'out_ready[3]' dut.u_tile1.u_lane1.u_wheel.lane_time || status=1
 else
-  echo "RESET PROOF FAIL: task witness reached no event offered in reset with a stale time"
+  echo "RESET PROOF FAIL: task witness reached no event offered just before the core reset"
   status=1
 fi
 

@@ -466,12 +466,14 @@ module evf_wheel
   // Evaluator output register
   // ---------------------------------------------------------------------------
   // ev_out_ready only steers this buffer's own hold logic. The queue pops
-  // on the buffer's registered ready.
+  // on the buffer's registered ready. The buffer takes the ready flops'
+  // earlier reset, so that no event is offered in the lane's first reset
+  // cycle, when the slice's time has already returned to 0.
   evf_station #(
     .W (RELEASE_W)
   ) u_release (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (ready_rst_n),
     .scan_en   (scan_en),
     .in_valid  (queue_count != '0),
     .in_ready  (out_ready),

@@ -194,10 +194,12 @@ module evf_reset_proof (
   logic [4:0] core_history = '0;
   logic [2:0] apb_history  = '0;
   logic       up_before    = 1'b0;
+  logic       offer_before = 1'b0;
 
   always_ff @(posedge clk) begin
     core_history <= {core_history[3:0], rst_n};
     up_before    <= xs_rx_up;
+    offer_before <= out_valid[3] && out_data[3][63:32] != '0;
   end
 
   always_ff @(posedge pclk) begin
@@ -238,9 +240,10 @@ module evf_reset_proof (
       assert (!core_down || out_valid == '0);
 `endif
 `ifdef WITNESS
-      // This claim must fail. Its trace offers evaluator 3 an event in reset
-      // whose time is not time_now, which needs a time step before the reset.
-      assert (!(core_down && out_valid[3] && out_data[3][63:32] != time_now));
+      // This claim must fail. Its trace offers evaluator 3 an event of a
+      // time after 0 in the last cycle before xs_rx_up falls, so that task
+      // release covers the cycle in which the core enters reset.
+      assert (!(core_down && up_before && offer_before));
 `endif
     end
   end
