@@ -55,6 +55,13 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 15c    6014e90     evf_xbar  CTS         n/a        n/a          n/a      n/a       n/a    n/a         13_top_port_buffers.rst
 15d    9b12887     evf_top   global rt.  -98.9      -5,141       -22.2    0         n/a    n/a         13_top_port_buffers.rst
 15e    183b50a     evf_top   global rt.  -345.6     -5,474       -407.5   0         n/a    n/a         13_top_port_buffers.rst
+16a    d2e726e     evf_top   global rt.  -37.1      -1,687       -2.7     0         n/a    n/a         14_clean_rebuild.rst
+16b    d2e726e     evf_top   det. route  n/a        n/a          n/a      0         4299   n/a         14_clean_rebuild.rst
+17a    d2e726e     evf_tile  GDS         +27.6      0            +4.2     0         0      2,706       14_clean_rebuild.rst
+17b    d2e726e     evf_xbar  det. route  -16.9      -39.1        -5.5     0         0      n/a         14_clean_rebuild.rst
+18a    bbc5574     evf_tile  GDS         +27.6      0            +4.2     0         0      2,706       14_clean_rebuild.rst
+18b    bbc5574     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       14_clean_rebuild.rst
+19     67c16dc     evf_top   global rt.  -141.8     -2,447       -231.5   0         n/a    n/a         14_clean_rebuild.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -101,25 +108,42 @@ Stage wall times
 
 A full ``make signoff`` runs the two partitions side by side and then the
 top. The following table gives each level's stage times in its latest
-build, in minutes, with the threads that each level had.
+build, in minutes, with the threads that each level had. Runs 18a, 18b and
+19 were made on a faster machine than runs 13 and 14.
 
-=================  ===========  ===========  ===========
-Stage              Tile, 13a    Crossbar,    Top, 13c
-                   (7 threads)  13b (7)      and 14 (8)
-=================  ===========  ===========  ===========
-Synthesis          0.5          0.7          1.3
-Floorplan, grid    0.3          0.3          0.5
-Placement          1.2          1.5          5.9
-Clock tree         2.4          4.9          25.2
-Route              96.3         160.5        over 300
-ECO round          none         119.1        none
-Swaps, final       3.0          3.9          not run
-Views              2.0          2.5          not run
-Sign-off           about 21     about 21     about 90 (run 11)
-Level in all       about 127    about 315    over 425
-=================  ===========  ===========  ===========
+=================  ===========  ===========  ===========  ===========
+Stage              Tile, 18a    Crossbar,    Top, 19      Top, 13c
+                   (4 threads)  18b (7)      (8)          and 14 (8)
+=================  ===========  ===========  ===========  ===========
+Synthesis          0.2          0.3          0.6          1.3
+Floorplan, grid    0.1          0.1          0.5          0.5
+Placement          0.3          0.4          1.6          5.9
+Clock tree         0.9          1.3          4.4          25.2
+Route              40.9         50.7         not done     over 300
+ECO round          none         47.1         none         none
+Swaps, final       1.5          1.7          not run      not run
+Views              1.0          1.5          not run      not run
+Sign-off           about 11     about 10     not run      about 90 (run 11)
+Level in all       about 56     about 113    not known    over 425
+=================  ===========  ===========  ===========  ===========
 
-The crossbar's route and ECO round and the top's detailed route hold the
-build: one clean ``make signoff`` takes about 315 + 425 = 740 minutes or
-more on this machine against the 7 hours aimed at. The top's detailed route
-shared the cores with other runs for most of its time.
+The crossbar's route and ECO round hold the partitions at about 113
+minutes (run 18b). The top's route has not been measured end to end on the
+faster machine: run 16b's first two detailed-route passes took about an
+hour on 3 threads beside the partitions' routes, and run 14's route on the
+slower machine had not finished after about 5 hours. Whether one clean
+``make signoff`` fits the 7 hours aimed at turns on the top's detailed
+route.
+
+Runs 16 to 19 were made on an empty build folder. Run 16a is the top to
+its global route against views written from the partitions' clock-tree
+databases (run 17's), with the global route's estimate after the setup
+and hold repair in a session of its own; run 16b is the first two passes
+of its detailed route, with the router's violation count. Run 17a is
+sign-off's own run of the tile, which failed equivalence on a net that
+the scan relinking left under a port's name; run 17b is the crossbar's
+route of the same build, timed by the flow. Runs 18a and 18b are sign-off's
+own runs of both partitions rebuilt from their clock tree with that fixed
+(setup at SS, hold at FF, DRC from KLayout); both pass. Run 19 is the top
+against them to its clock tree, with its global route's estimate before
+any repair in a session of its own.

@@ -19,15 +19,15 @@ evf_xbar,bench_events_per_cycle,4.612
 evf_xbar,bench_first_fanout_cycles,13
 evf_xbar,bench_time_advance_cycles,7
 evf_xbar,bench_wheel_rate,1
-evf_xbar,cell_area_um2,4159.37
+evf_xbar,cell_area_um2,3980.75
 evf_xbar,core_area_um2,7096.38
 evf_xbar,die_area_um2,7464.96
 evf_xbar,excepted_endpoints,0
 evf_xbar,exceptions,2
-evf_xbar,hold_slack_ns,0.005002
+evf_xbar,hold_slack_ns,0.005054
 evf_xbar,period_ns,0.889
-evf_xbar,power_mw,1.74132
-evf_xbar,setup_slack_ns,0.01166
+evf_xbar,power_mw,1.73931
+evf_xbar,setup_slack_ns,0.000915
 evf_xbar,synth_cells,20470
 evf_xbar,timed_endpoints,22558
-evf_xbar,wire_length_um,261690
+evf_xbar,wire_length_um,265032

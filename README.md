@@ -21,37 +21,31 @@ integration notes in doc/integration.rst.
 
 ## Status
 
-The slice is not signed off. Both partitions are signed off: rebuilt from
-synthesis with the threshold-swap stage, each ends with SIGNOFF PASS and
-its figures in runs/signoff.csv (tile run 13a with no ECO round, crossbar
-run 13b with one; flow of commit 93889bd). The top was last routed and
-signed off in run 11, against the partitions' run-7 abstracts: it misses
-setup by 110.7 ps and hold by up to 21.5 ps, misses slew, port buffers and
-IR drop (4.6% and 4.9% against 2%), fails DRC in its power grid above M6,
-and fails LVS and the macro check because the partitions were rerouted
-after it was built. Its rebuild against the signed-off partitions (runs
-13c and 14, flow of commit d726988) did not finish its detailed route in
-the session, so none of those figures is replaced yet.
+The slice is not signed off. On an empty build folder both partitions were
+rebuilt from synthesis with the flow of commit bbc5574, and both pass
+sign-off with their figures in runs/signoff.csv: the tile (run 18a) with no
+ECO round, setup +27.6 ps at SS and hold +4.2 ps at FF, and the crossbar
+(run 18b) with one, setup +0.9 ps and hold +5.1 ps. Their scan chains are
+relinked clock leaf by clock leaf, which took the crossbar's hold buffers
+from 3,539 to 1,048. The first tile of this build (run 17a) failed
+sign-off's equivalence, RTL and driver checks, because the relinking left a
+functional net under a scan output's name; that is fixed in the flow and
+checked after every relinking.
 
-The flow has since moved on (commit cfda52d and later), judged at the
-clock tree and the global route (runs 15a to 15e, commit 46c49c3):
+After those runs, an RTL change in the tile's release buffer (commit
+6575683, see Open items) closed a reset fault that a new check found, so
+the signed-off tile predates the tile's current RTL and must be rebuilt
+(signoff/pending, evf_tile:rtl). The crossbar's RTL is unchanged.
 
-- The top's outline is 388.224 x 190.08 um with 5.76 um edge strips, and
-  every evaluator port has a buffer beside it.
-- Every clock-tree stage relinks the scan chains leaf by leaf, which cut
-  the crossbar's hold buffers at that stage from 2,151 to 678.
-- The APB bridge completes a core access in the first pclk cycle after an
-  APB reset, as the interface specifies.
-- Each free-map quarter of the store takes its reset through a flop of
-  its own, and the link and the TAU take the last reset stage themselves.
-- The top's route stage repairs hold on the global routes.
-
-None of this is routed yet. The top's global routes read -98.9 ps setup
-and -22.2 ps hold (run 15d) and, with the link's and TAU's reset stage,
--345.6 and -407.5 ps (run 15e); the detours of the tree's leaf nets set
-both (Open items). The partitions' sign-off figures are from the flow
-before these changes, and `make` rebuilds every level from its clock tree
-onward.
+The top has not been routed in this build. Its global route against the
+signed-off partitions (run 19) detoured the clock nets in the channel
+west of the crossbar: a spill station's registers are clocked up to
+340 ps late and tiles 0 and 1 about 45 ps late, and hold reads -231.5 ps
+(TNS -54,428 ps), so the route stage was stopped in its hold repair. The
+same flow against the partitions' clock-tree views (run 16a) routed the
+tree within 18 ps of its estimate, and its detailed route trial (run 16b)
+went from 20,217 to 4,299 violations in two passes. The top's sign-off
+figures in signoff/pending are still run 11's.
 
 Figures below are from the runs named in runs/runs.rst, each listed there
 with the commit of its flow; the pictures above are the placed tile of
@@ -62,68 +56,89 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 |---|---|
 | Specification, interface, review table, integration notes | Written; updated to the design as built |
 | Protocol models (`make model`) | Pass: 5,106,419 and 129,197 states from the RTL's reset state; all seven planted faults rejected |
-| RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for, one to the APB bridge's core-ready synchronizer that the bench's first-cycle run called for, a reset flop per free-map quarter of the store, and the link's and TAU's own last reset stage (runs 15, 15d, 15e); QDEPTH 4 |
+| RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for, one to the APB bridge's core-ready synchronizer that the bench's first-cycle run called for, a reset flop per free-map quarter of the store, the link's and TAU's own last reset stage (runs 15, 15d, 15e), and the tile's release buffer on the ready flops' earlier reset, which `make reset-proof` called for; QDEPTH 4 |
 | Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commit 5cb95b7) |
 | Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 20 of 20 in control logic (commit 5cb95b7); the one survivor cannot be killed by legal input, as `make proof` shows (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
-| Outputs around resets (`make reset-proof`) | Fails, listed in signoff/pending: an `evK_out_valid` can be high in the first cycle with `xs_rx_up` low. Every other claim holds to 96 steps, and fails on its planted fault |
-| Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; physical checks pass at the tile and the top and fail utilization at the crossbar; on the rebuilt partitions (runs 13a, 13b): scan flush passes each partition's four chains, physical checks pass at the tile and fail utilization at the crossbar (59.1%) |
-| Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c) |
-| Tile to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis, routed without an ECO round, 87 threshold swaps for hold; 28 checks pass, figures recorded (run 13a) |
-| Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis, one ECO round, 33 threshold swaps for hold and one for slew; figures recorded (run 13b) |
-| Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks including clocks, bench, mutants, coverage, gate simulation and equivalence, and misses slack, electrical, LVS, DRC, macros and IR drop (Open items). Rebuilt against runs 13a and 13b to its clock tree (run 13c); its detailed route (run 14) unfinished. With port buffers and relinked chains to its global route (runs 15a, 15b) |
+| Outputs around resets (`make reset-proof`) | Passes on the changed tile RTL to 96 steps, and fails on its planted fault; it found the release buffer's late reset (Open items) |
+| Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
+| Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
+| Tile to GDS and sign-off | SIGNOFF PASS on the RTL before commit 6575683: rebuilt from synthesis with relinked chains, routed without an ECO round (41 minutes on 4 threads), 59 threshold swaps for hold; 29 checks pass, figures within the record (run 18a) |
+| Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
+| Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks and misses slack, electrical, LVS, DRC, macros and IR drop (Open items). Rebuilt against runs 18a and 18b to its clock tree (run 19); its global route detours the tree in the west channel and was stopped (Open items) |
 
 ### Open items
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top misses setup by 110.7 ps at SS on 135 endpoints, the synchronous
-  reset's three long buffered wires from the south region into the link,
-  and hold at every corner (worst -21.5 ps at FF on 457 endpoints), since
-  its own tree spreads to 79.3 ps at SS on the routed wires against 55.2 ps
-  estimated (run 11). The route stage takes no repair on global-route
-  parasitics at the top, since run 10's did not finish, and the ECO stage
-  was not run there: its detailed route alone took 162 minutes on 8
-  threads, with 20,332 violations after the first pass. The flow now
-  passes the top's routed database straight to the threshold-swap stage
-  for hold and setup (no ECO round), and its clock-tree stage cuts every
-  net at 60 um of wire; a hold margin of 20 ps at that stage, meant to
-  cover the tree's spread, ran into the repair's cap of 10,000 buffers and
-  left 17 cells unplaceable, so the margin stays at 6 ps (run 13c).
-- The top's global route first overflowed and then ran the register
-  tree's nets round the crossbar, because with M7 as its top layer the
-  global router gave M7 no capacity in any gcell row under a partition's M6
-  obstruction. With M8 in the global range (no capacity of its own) the
-  route is clean.
-- Sign-off at the top also fails slew (172 pins at SS), port buffers (969
-  evaluator and idle ports run straight to a tile pin, because their
-  buffers had no room in the 2.3 um strip at the die edge; the flow now
-  places one beside each port in 5.76 um strips, run 15a),
-  IR drop (4.61% VDD and 4.91% VSS against 2%, worst in the south tiles,
-  each supply entering on 22 M9 pin shapes), and LVS and the macro check:
-  the top was built against the partitions' run-7 abstracts, and both
-  partitions were rerouted by their ECO afterwards. DRC, on 156 of the
-  die's 780 windows, finds 25,919 V8 spacing and 160 M7 width markers in
-  the power grid's via stacks from M6 to M9, and 10 M6 bends at the north
-  edge.
+- The top has not been routed against the current partitions. In run 19
+  (flow of commit 67c16dc, against runs 18a and 18b) its clock tree met
+  every estimate (setup +0.9 ps at SS, hold +5.6 ps at FF, flat window
+  82.7 ps), but its global route needed 25 extra passes and detoured the
+  tree's nets in the 11.52 um channel west of the crossbar, where 15,260
+  of the top's cells (2,163 um2, half the area of both channels) sit: one
+  leaf net of 46.8 um span was routed 237.7 um, the west tiles' trunk
+  158.5 um for 78.1 um, and spill station 1's registers are clocked up to
+  340 ps late. Hold on the global routes read -231.5 ps (TNS -54,428 ps),
+  and the route stage's hold repair, which reroutes every net it buffers,
+  was stopped after 35 minutes. Run 16a, the same flow against the
+  partitions' clock-tree views, routed the tree within 18.3 ps of its
+  estimate with 5 extra passes. The global router's other modes did not
+  help on run 19's database: CUGR (`-use_cugr`) moved the sinks 107.9 ps
+  on average and `-critical_nets_percentage 30` left the 340 ps detour.
+  The cause to remove is the channels' congestion, not the router.
+- The top's detailed route, on run 16a's database (run 16b, 3 threads),
+  went from 20,217 violations after its first pass to 4,299 after its
+  second, in about an hour; the rest gather between the store's two SRAMs,
+  whose pins face a 10 um channel, and beside the crossbar. Run 14's second
+  pass had ended with 6,371.
+- The top's last sign-off figures are run 11's: setup -110.7 ps at SS on
+  the synchronous reset wires into the link, hold -21.5 ps at FF, 172 slew
+  misses, 969 ports without a buffer (the flow now places one beside each
+  of the 1,064 evaluator ports), IR drop 4.61% VDD and 4.91% VSS against
+  2%, DRC markers in the grid's M6 to M9 stacks (since redrawn at the V8
+  cut pitch), and LVS and macro checks against abstracts that no longer
+  exist. Each stands in signoff/pending until the top is signed off again.
 - Flat timing of the final slice (run 11) finds hold at SS worst on the
-  evaluator ports into the tiles' input FIFOs (-20.7 ps), which the top's
-  own timing sees only through the tile's view, and a flat skew of
-  101.7 ps at SS against 100 (insertion 427.4 to 529.1 ps against 595).
-- The tile's earlier layouts (runs 7 and 12) missed setup on its
-  table-load nets after each ECO reroute, whose full detailed route of
-  every signal net came out about 100 ps slower on those nets than the
-  repair's estimate. Rebuilt from synthesis (run 13a), its first route met
-  setup and slew and missed hold by 2.4 ps at FF, so it now takes no ECO
-  round, and the swap stage closes hold on the routed wires. The ECO
-  stage keeps the full reroute: a round that kept the untouched wires
-  (run 12d) stopped twice on DRT-1231 and then stayed at 787 spacing
-  violations on M1 and M2.
-- In runs 12a to 12c both ECO rounds of the tile and the crossbar's round
-  ended with exit status 1 after writing every output, with no error in
-  their logs; the cause was not found. The crossbar's round in run 13b,
-  run by `make`, exited with status 0.
+  evaluator ports into the tiles' input FIFOs (-20.7 ps), and a flat skew
+  of 101.7 ps at SS against 100 (insertion 427.4 to 529.1 ps against 595).
+- The top's grid has no M8 straps: with the 5.76 um edge strips, every M8
+  offset tried left pdngen's channels between M8 straps unconnected
+  (PDN-0179). Sign-off feeds the block over its M9 pins, which run the
+  length of every M9 strap; the drop of this grid has not been measured.
+- The crossbar's utilization is 56.5% of its core against the project's
+  50% within 6 points (run 18b; 59.1% in run 13b). The relinked chains
+  took its hold buffers from 3,539 to 1,048 (1.92% of cell area); the
+  rest of the growth is the tree and the timing repair of a block that
+  meets setup by 0.9 ps. The tile is at 54.6% (run 18a).
+- The crossbar's route repairs hold without margin on its global routes,
+  and its shift paths then miss by 5.5 ps at FF (TNS -223.8 ps) on the
+  extracted wires, so it keeps its ECO round (47 minutes, run 18b).
+- `make reset-proof` (outside CI, about 14 minutes) found that an
+  `evK_out_valid` stayed high in the first cycle with `xs_rx_up` low: the
+  tile's ready flops took the first of its two reset flops and each
+  wheel's release buffer the second, and the TAU had already cleared
+  `time_now`, so a waiting event was offered with its old time against 0.
+  That broke the specification's rule that every valid output is low in
+  reset and the interface specification's rule that an event of time T is
+  offered only while `time_now` equals T. The release buffer now takes the
+  ready flops' reset. On the changed RTL the proof's claims hold to 96
+  steps with a legal pulse of either reset, alone or together: `xs_rx_up`
+  is low for exactly the `rst_n` pulse, five edges later, and while it is
+  low every `evK_in_ready`, `evK_out_valid`, `xs_tx_valid` and
+  `xs_rx_credit` is low and `time_now` is 0; in the first cycle after the
+  reset `time_now` is 0 and no valid output is high; and `apb_pready` is
+  low after the third `pclk` edge that samples `presetn` low until the
+  bridge leaves reset. Its witness reaches an event of a time after 0
+  offered in the last cycle before the core enters reset, its bench passes
+  on the uncut RTL, and its planted fault fails. Read against each unit's
+  own reset net rather than `xs_rx_up`, `xs_tx_valid`, `xs_rx_credit`,
+  `xs_rx_up` and `apb_pready` are still high in their unit's first reset
+  cycle; at the ports each follows `xs_rx_up` or the bridge's reset as
+  above, so this is not counted as a miss.
+- The tile of run 18a predates the release buffer's reset change, so the
+  tile and then the top must be rebuilt from the tile's synthesis.
 - Mutant survivor (29 of 30 killed and 20 of 20 in control logic, sign-off's
   mutants check on commit 5cb95b7): tile 1 lane 1's input-FIFO busy term
   stuck at 0 cannot be killed by any legal input. It changes the busy report
@@ -143,63 +158,24 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   fills the store's 512 entries, frees one, and requires each lone far flit
   into that entry to keep its empty-store latency of 23 edges, because a
   writer is stalled only for bandwidth.
-- The physical checks pass both partitions' final layouts on hold-buffer
-  share, SLVT share and the M6 reservation, but the crossbar's utilization is
-  59.1% of its core against 50% within 6 points (placed at 50.0%; run 13b);
-  the clock tree, repair and 3,539 hold buffers added the rest. The tile is
-  at 55.1% (run 13a).
+- In runs 12a to 12c both ECO rounds of the tile and the crossbar's round
+  ended with exit status 1 after writing every output, with no error in
+  their logs; the cause was not found. Later rounds, run by `make`, exited
+  with status 0 (runs 13b, 18b).
 - Flat timing reads one SPEF joined from every level's
   (scripts/spef_flatten.py), because in this OpenSTA each `read_spef -path`
   replaced the previous one in a test case.
 - The top's own logic is 38,575 cells (run 13c's synthesis) against the
   first estimate of 13,000; the store alone is about 23,000. The
   specification's cell limit of the top is now twice the corrected 39,000.
-- Run 14, the top's detailed route against the signed-off partitions, did
-  not finish: after about 5 hours on 8 threads, beside other runs, its
-  third pass ended with 5,649 violations (23,341 after its first). Its
-  final stages and sign-off have not been run.
-- The top's global route is not stable from run to run: with the same
-  flow and the link's and TAU's own reset stage added, run 15e needed 30
-  extra passes and read -345.6 ps setup and -407.5 ps hold, the hold on a
-  spill station whose gated clock leaf spans 140 um and was routed twice
-  that length. Routing the tree first and keeping a gated leaf's flops
-  together are the next steps.
-- With the port buffers, the relinked chains and a reset flop per
-  free-map quarter, the top's global route (run 15d) reads -98.9 ps setup,
-  led by the core reset from the south region into the link and the TAU
-  (run 11's class) and a free-map quarter's candidate search, and -22.2 ps
-  hold on scan links between leaves. Every top sink's clock arrives 20 to
-  68 ps later on the global route than on the tree's estimate, because the
-  global route detours the tree's leaf nets, and the east stations move
-  most (run 15b). The route stage now repairs hold on the global routes,
-  which took run 15b's hold from -48.2 to -7.9 ps in a trial; a reset flop
-  per region for the link and the TAU is not yet written.
-- The top's grid has no M8 straps: with the 5.76 um edge strips, every M8
-  offset tried left pdngen's channels between M8 straps unconnected
-  (PDN-0179). Sign-off feeds the block over its M9 pins, which run the
-  length of every M9 strap; the drop of this grid has not been measured.
-- An `evK_out_valid` can stay high for one cycle after `xs_rx_up` falls.
-  The tile's ready flops take the tile's first reset flop, so every
-  `evK_in_ready` falls with `xs_rx_up`, but the release register takes the
-  second one and falls a cycle later. The TAU has cleared `time_now` by
-  then, so a waiting event is offered with its old time against a
-  `time_now` of 0. This breaks the specification's rule that every valid
-  output is low in reset (section 9) and the interface specification's rule
-  that an event of time T is offered only while `time_now` equals T
-  (section 3.2). `make reset-proof` finds it with a legal core reset (BMC
-  task release, step 35 of 96) and on the uncut RTL (its bench, a 4-cycle
-  reset, an event of time 5 against 0). Its other claims hold to 96 steps
-  with a legal pulse of either reset, alone or together: `xs_rx_up` is low
-  for exactly the `rst_n` pulse, five edges later, and while it is low
-  every `evK_in_ready`, `xs_tx_valid` and `xs_rx_credit` is low and
-  `time_now` is 0. In the first cycle after the reset `time_now` is 0 and no
-  valid output is high, and `apb_pready` is low after the third `pclk` edge
-  that samples `presetn` low until the bridge leaves reset.
-- The partitions' sign-off (runs 13a, 13b) predates the relinked chains;
-  both must be rebuilt from their clock tree to take them.
-- Partition timing views are now written for both modes, but the top's
+- Partition timing views are written for both modes, but the top's
   sign-off configuration takes one Liberty per corner and times shift mode
   on the functional views.
+- Turnaround: on this machine the partitions build to sign-off in about
+  55 minutes (tile, 4 threads) and 115 minutes (crossbar, 7 threads, with
+  its ECO round), and the top to its clock tree in 7 minutes. The top's
+  route is not measured end to end; its detailed route took about an hour
+  for two passes on 3 threads beside the partitions (run 16b).
 
 ## Targets against measured results
 
@@ -208,30 +184,31 @@ latest measurement and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 889 ps, tile | WNS >= 0 | +31.3 ps (sign-off) | run 13a |
-| Hold at FF, tile | >= 0 | +4.9 ps (sign-off) | run 13a |
-| Setup at SS, 889 ps, crossbar | WNS >= 0 | +11.7 ps (sign-off) | run 13b |
-| Hold at FF, crossbar | >= 0 | +5.0 ps (sign-off) | run 13b |
-| Setup at SS, 889 ps, top | WNS >= 0 | -110.7 ps (sign-off, 135 endpoints); flat -110.7 ps | run 11 |
-| Hold, top | >= 0 | -21.5 ps at FF (sign-off, 457 endpoints); flat -29.6 ps (shift, SS) | run 11 |
+| Setup at SS, 889 ps, tile | WNS >= 0 | +27.6 ps (sign-off) | run 18a |
+| Hold at FF, tile | >= 0 | +4.2 ps (sign-off) | run 18a |
+| Setup at SS, 889 ps, crossbar | WNS >= 0 | +0.9 ps (sign-off) | run 18b |
+| Hold at FF, crossbar | >= 0 | +5.1 ps (sign-off) | run 18b |
+| Setup at SS, 889 ps, top | WNS >= 0 | -110.7 ps (sign-off, 135 endpoints); flat -110.7 ps; run 19's global route -141.8 ps | runs 11, 19 |
+| Hold, top | >= 0 | -21.5 ps at FF (sign-off, 457 endpoints); flat -29.6 ps (shift, SS); run 19's global route -231.5 ps | runs 11, 19 |
 | First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency |
 | New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency |
 | Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
 | Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate |
 | Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 427.4 to 529.1 ps (flat clock report, extracted) | run 11 |
-| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 101.7 flat, tile 62.7 and crossbar 42.1 in the flat tree, top 79.3 (run 11 with runs 12b and 12c); tile 46.4 and crossbar 44.4 in their own sign-off (runs 13a, 13b) | runs 11, 13a, 13b |
-| Hold buffers, share of cell area | < 8% per level | tile 3.69%, crossbar 6.20%, top 2.73% (final) | runs 13a, 13b, 11 |
-| SLVT share of cells | <= 28% | tile 0.2%, crossbar 0.2%, top 1.1% (final) | runs 13a, 13b, 11 |
-| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.29% VDD, 0.35% VSS; top 4.61% VDD, 4.91% VSS (sign-off) | runs 13a, 13b, 11 |
-| Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed; 55.1% / 59.1% final | runs 3a, 3b, 13a, 13b |
+| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 101.7 flat, tile 62.7 and crossbar 42.1 in the flat tree, top 79.3 (run 11 with runs 12b and 12c); tile 46.8 and crossbar 42.0 in their own sign-off (runs 18a, 18b); flat window 82.7 on the top's tree estimate (run 19) | runs 11, 18a, 18b, 19 |
+| Hold buffers, share of cell area | < 8% per level | tile 1.84%, crossbar 1.92%, top 2.73% (final) | runs 18a, 18b, 11 |
+| SLVT share of cells | <= 28% | tile 0.2%, crossbar 0.2%, top 1.1% (final) | runs 18a, 18b, 11 |
+| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.28% VDD, 0.35% VSS; top 4.61% VDD, 4.91% VSS (sign-off) | runs 18a, 18b, 11 |
+| Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed; 54.6% / 56.5% final | runs 3a, 3b, 18a, 18b |
 | Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
 | Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
 | Cells after synthesis: tile, crossbar, top's own | estimate 20,000, 19,000, 13,000; corrected 15,000, 20,470, 39,000 | 14,996, 20,470, 38,575 | runs 13a, 13b, 13c |
-| Outline, tile / crossbar / top | <= 11,600 / 7,500 / 74,000 um2 | 11,545.8 / 7,465.0 um2 (sign-off); top 73,794 um2 in the flow (388.224 x 190.08 um) | runs 13a, 13b, 15a |
+| Outline, tile / crossbar / top | <= 11,600 / 7,500 / 74,000 um2 | 11,545.8 / 7,465.0 um2 (sign-off); top 73,794 um2 in the flow (388.224 x 190.08 um) | runs 18a, 18b, 15a |
 
 The bench, mutant and coverage figures are from sign-off's checks on commit
-487e1e9's RTL and bench, and again in runs 12a to 12c, 13a and 13b; placement, clock-tree
-and global-route figures are the flow's estimates, not sign-off results.
+487e1e9's RTL and bench, and again in runs 12a to 12c, 13a, 13b, 18a and
+18b; placement, clock-tree and global-route figures are the flow's
+estimates, not sign-off results.
 
 ## Building and testing
 
@@ -249,7 +226,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
 | `make proof` | SymbiYosys proof that evaluator 3's input-FIFO busy term never decides a quiet snapshot, its cover witnesses, and its unconstrained case, which must fail |
-| `make reset-proof` | Bounded SymbiYosys check of every valid, ready and credit output, `xs_rx_up`, `time_now` and `apb_pready` around legal resets, its planted fault, and a bench that resets the core while an event waits (outside CI, about 14 minutes, fails at present) |
+| `make reset-proof` | Bounded SymbiYosys check of every valid, ready and credit output, `xs_rx_up`, `time_now` and `apb_pready` around legal resets, its planted fault, and a bench that resets the core while an event waits (outside CI, about 14 minutes) |
 | `make bench` | `signoff run --only lock,design,bench` on the top |
 | `make place-evf_tile` (and `evf_xbar`, `evf_top`) | Synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make views-evf_tile` | Hand-off views of a routed level: LEF, GDS, netlist, Liberty of both modes at SS, TT and FF, SPEF per corner, SDC per mode |
