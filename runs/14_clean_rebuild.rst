@@ -205,6 +205,16 @@ database, did not remove the detours:
      - -251.0
      - 52.1
 
+Runs 16a and 19 share one placement: their 3_place databases hold the
+same cells at the same places (in the channels beside the crossbar,
+3,406 and 4,241 cells west, 3,348 and 4,265 east, in the south and north
+halves, about half of each half's area in both runs). Their trees differ
+only in the trims that the partitions' insertion sets (279.7 and 297.2 ps
+taken in run 16a, 283.0 and 297.4 ps read in run 19), yet the global
+route needed 5 extra passes for one and 25 for the other, and only the
+second detoured the tree. The channels' routing is that close to its
+capacity, and the tree's nets lose in the router's rip-up and reroute.
+
 A partial placement blockage of 50% over both channels was also tried:
 the detailed placer then spent over ten minutes moving cells out of the
 channels, as if the blockages were full, and the run was stopped. The

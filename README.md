@@ -87,7 +87,11 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   estimate with 5 extra passes. The global router's other modes did not
   help on run 19's database: CUGR (`-use_cugr`) moved the sinks 107.9 ps
   on average and `-critical_nets_percentage 30` left the 340 ps detour.
-  The cause to remove is the channels' congestion, not the router.
+  Runs 16a and 19 share one placement, and their trees differ only in a
+  few trims, so the channels' routing is close enough to its capacity
+  that a small change decides whether the tree's nets are ripped up and
+  detoured. The next steps are to route the tree's nets before the
+  signals, or to take logic out of the channels at placement.
 - The top's detailed route, on run 16a's database (run 16b, 3 threads),
   went from 20,217 violations after its first pass to 4,299 after its
   second, in about an hour; the rest gather between the store's two SRAMs,
