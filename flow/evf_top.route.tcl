@@ -22,10 +22,19 @@ set reports $build_dir/reports
 # ---------------------------------------------------------------------------
 # Signals on M2 to M7, the clock on M4 to M7 as its wires were estimated.
 # Over the partitions only M7 and the M6 bands that their abstracts leave
-# open are free. The top keeps an even 0.25 of each layer back: with M2 and
-# M3 held back to 0.50 and 0.40 its global route did not converge in an
-# hour, and at 0.25 the denser placement routed clean in about ten minutes.
+# open are free. route_layers holds part of each layer back for the
+# detailed router; with M2 and M3 held back to 0.50 and 0.40 the top's
+# global route did not converge in an hour.
 route_layers
+
+# The tree's nets cross the channels beside the crossbar on M4 to M6. With
+# any of those layers held back, the router ripped them up and detoured
+# them by up to 220 um, which clocked a spill station 340 ps late (run 19);
+# with nothing held back there, the same database routed in 9 extra passes
+# and no clock arrival moved more than 51 ps.
+foreach layer {M4 M5 M6} {
+    set_global_routing_layer_adjustment $layer 0.0
+}
 
 # ---------------------------------------------------------------------------
 # Global route
