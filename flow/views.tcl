@@ -84,6 +84,51 @@ write_timing_model -library_name $model -cell_name $level $views_dir/$model.lib
 # ---------------------------------------------------------------------------
 # Abstract
 # ---------------------------------------------------------------------------
+# The abstract writer can keep the end of a pin's own wire inside the pin
+# as an obstruction, which left the top's router no access point on the
+# crossbar's out_data[303] (DRT-0073, run 19). Metal inside a pin's shape
+# can only be the pin's own net, so such obstructions are dropped.
+proc drop_obstructions_in_pins {lef} {
+    set channel [open $lef]
+    set lines [split [read $channel] \n]
+    close $channel
+
+    set pins {}
+    set layer ""
+    set in_obstructions 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obstructions 1 }
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
+        if {!$in_obstructions && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            dict lappend pins $layer [list $x1 $y1 $x2 $y2]
+        }
+    }
+
+    set kept {}
+    set dropped 0
+    set layer ""
+    set in_obstructions 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obstructions 1 }
+        regexp {^\s*LAYER\s+(\S+)} $line -> layer
+        if {$in_obstructions && [dict exists $pins $layer]
+            && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            set inside 0
+            foreach pin [dict get $pins $layer] {
+                lassign $pin px1 py1 px2 py2
+                if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} { set inside 1; break }
+            }
+            if {$inside} { incr dropped; continue }
+        }
+        lappend kept $line
+    }
+
+    set channel [open $lef w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+    puts "views: $dropped obstructions inside pins dropped from $lef"
+}
+
 # The M6 bands are free for the top, so the routing blockages that reserve
 # them inside a partition stay out of its abstract
 if {$mode eq "func" && $corner eq "slow"} {
@@ -93,4 +138,5 @@ if {$mode eq "func" && $corner eq "slow"} {
         }
     }
     write_abstract_lef $views_dir/$level.lef
+    drop_obstructions_in_pins $views_dir/$level.lef
 }
