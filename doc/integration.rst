@@ -279,8 +279,8 @@ following table shows.
 Level                    Copies  Per copy   Of it,       Total      Run
                                  (mW)       SRAMs (mW)   (mW)
 =======================  ======  =========  ===========  =========  ==============
-``evf_tile``             4       52.0       49.7         208.0      13a, estimate
-``evf_xbar``             1       1.74       0            1.74       13b
+``evf_tile``             4       52.0       49.7         208.0      18a, estimate
+``evf_xbar``             1       1.74       0            1.74       18b
 ``evf_top``, own logic   1       not        4.0          not        11
 and store SRAMs                  recorded                recorded
 =======================  ======  =========  ===========  =========  ==============
@@ -301,8 +301,8 @@ table, with millivolts at the 0.70 V typical supply.
 =============  ======  =====  ====================  ====================  ====
 Level          Share   mV     VDD drop              VSS drop              Run
 =============  ======  =====  ====================  ====================  ====
-``evf_tile``   1.0%    7      0.60% (4.17 mV)       0.52% (3.62 mV)       13a
-``evf_xbar``   1.0%    7      0.29% (2.04 mV)       0.35% (2.46 mV)       13b
+``evf_tile``   1.0%    7      0.60% (4.17 mV)       0.52% (3.62 mV)       18a
+``evf_xbar``   1.0%    7      0.28% (1.99 mV)       0.35% (2.42 mV)       18b
 ``evf_top``    2.0%    14     4.61% (32.2 mV)       4.91% (34.4 mV)       11
 Slice          3.0%    21
 =============  ======  =====  ====================  ====================  ====
@@ -403,13 +403,13 @@ table, in ps.
 Tree                        Target  Window          Mean at SS /      Sinks at SS      Skew    Run
                                                     at FF
 ==========================  ======  ==============  ================  ===============  ======  =============
-``evf_tile``, clock pin to  300     260 to 340      282.3 / 170.1     262.9 to 331.0   46.4    13a
+``evf_tile``, clock pin to  300     260 to 340      283.0 / 170.6     263.7 to 331.7   46.8    18a
 flops and SRAMs
-``evf_xbar``, clock pin to  300     260 to 340      299.1 / 179.1     275.5 to 319.9   44.4    13b
+``evf_xbar``, clock pin to  300     260 to 340      297.4 / 178.1     274.2 to 316.2   42.0    18b
 flops
-Top, port to its own        480     skew at most    484.8 / 293.2     463.4 to 518.8   55.4    13c, estimate
+Top, port to its own        480     skew at most    476.8 / 290.1     440.5 to 515.4   74.9    19, estimate
 registers                           80
-Top, port to each           180     partition mean  188.9 to 204.5                             13c, estimate
+Top, port to each           180     partition mean  175.6 to 191.5                             19, estimate
 partition clock pin                 within 10 of
                                     the top's
 ==========================  ======  ==============  ================  ===============  ======  =============

@@ -204,6 +204,21 @@ database, did not remove the detours:
      - -91.5
      - -251.0
      - 52.1
+   * - Clock on M2 to M7, as the signals
+     - stopped after 34 extra passes
+     - not read
+     - not read
+     - not read
+   * - Nothing held back on M4
+     - 19 extra passes
+     - -134.0
+     - -184.5
+     - not read
+   * - Nothing held back on M4 to M6
+     - 94 s, 9 extra passes
+     - -36.2
+     - -16.6 (TNS -961)
+     - 34.8 (at most 51.1)
 
 Runs 16a and 19 share one placement: their 3_place databases hold the
 same cells at the same places (in the channels beside the crossbar,
@@ -214,6 +229,14 @@ taken in run 16a, 283.0 and 297.4 ps read in run 19), yet the global
 route needed 5 extra passes for one and 25 for the other, and only the
 second detoured the tree. The channels' routing is that close to its
 capacity, and the tree's nets lose in the router's rip-up and reroute.
+
+With nothing held back on M4 to M6, no clock net is detoured as before
+(the worst, clknet_1_0_0_clk, is routed 218.3 um for 154.7 um of span),
+the west tiles' clock pins arrive 7 ps later than estimated, and the
+route stage's setup and hold repair then take 127 s to reach setup
++0.2 ps and hold +1.0 ps on the global routes. The top's route stage now
+holds nothing back on those layers (commit 2bfceca). What this does to
+the detailed route, which loses that reserve, is measured in section 6.
 
 A partial placement blockage of 50% over both channels was also tried:
 the detailed placer then spent over ten minutes moving cells out of the
@@ -237,7 +260,47 @@ its planted fault (ready flops on the later reset) still fails task held.
 Sign-off's bench passes 16 of 16 items, and the four-state check passes
 and catches its planted fault. The tile of run 18a predates the change.
 
-6. Not run
+6. Detailed route without the reserve on M4 to M6
+==================================================
+
+The detailed route of run 19's database with the reserve released and the
+stage's repair done (run 19b, 10 threads) stopped in pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_xbar/out_data[303] (evf_xbar).
+
+The crossbar's abstract of run 18b has an obstruction inside that pin,
+the end of the pin's own wire, which the abstract writer kept:
+
+.. code-block:: text
+
+   PIN out_data[303]   LAYER M4 ;  RECT  86.304 55.248 86.4 55.272 ;
+   OBS                 LAYER M4 ;  RECT  86.316 55.248 86.321 55.272 ;
+
+Ten of the crossbar's pins and twelve of the tile's have such an
+obstruction. Run 16a read the views of the partitions' clock-tree
+databases, which have no signal wires, and runs 13c and 14 read views of
+routes that happened to leave none. Metal inside a pin's shape can only
+be the pin's own net, so the views stage now drops every obstruction that
+lies inside a pin of its layer (commit 12a3f59).
+
+Run 20b is the top rebuilt by ``make`` against the crossbar's views
+written with that change, to its route stage on 8 threads. Its placement
+and tree are those of run 19. Its global route, without the reserve on
+M4 to M6, and the stage's repair read:
+
+.. code-block:: text
+
+   route: global route overflow 0
+   route: on global routes, setup WNS -60.3 TNS -2014.2  hold WNS -33.2 TNS -8351.2 ps
+   after the repair:        setup WNS  +1.67           hold WNS  -0.34 (TNS -0.34) ps
+
+Its detailed route passed pin access without DRT-0073 and was still in
+its first pass when the session's runs ended, so its violation counts and
+its time are not known.
+
+7. Not run
 ==========
 
 * The top's detailed route, final stages and sign-off against runs 18a

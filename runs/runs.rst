@@ -62,6 +62,8 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 18a    bbc5574     evf_tile  GDS         +27.6      0            +4.2     0         0      2,706       14_clean_rebuild.rst
 18b    bbc5574     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       14_clean_rebuild.rst
 19     67c16dc     evf_top   global rt.  -141.8     -2,447       -231.5   0         n/a    n/a         14_clean_rebuild.rst
+19b    2bfceca     evf_top   det. route  stopped    n/a          n/a      0         n/a    n/a         14_clean_rebuild.rst
+20b    12a3f59     evf_top   global rt.  +1.67      0            -0.34    0         n/a    n/a         14_clean_rebuild.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -146,4 +148,9 @@ route of the same build, timed by the flow. Runs 18a and 18b are sign-off's
 own runs of both partitions rebuilt from their clock tree with that fixed
 (setup at SS, hold at FF, DRC from KLayout); both pass. Run 19 is the top
 against them to its clock tree, with its global route's estimate before
-any repair in a session of its own.
+any repair in a session of its own. Run 19b is the detailed route of run
+19's database after the route stage's repair with nothing held back on
+M4 to M6, which stopped in pin access. Run 20b is the top rebuilt against
+the crossbar's views with obstructions inside pins dropped, to its
+detailed route; its figures are the route stage's after its repair on the
+global routes, and its detailed route did not finish in the session.

@@ -42,10 +42,11 @@ signed-off partitions (run 19) detoured the clock nets in the channel
 west of the crossbar: a spill station's registers are clocked up to
 340 ps late and tiles 0 and 1 about 45 ps late, and hold reads -231.5 ps
 (TNS -54,428 ps), so the route stage was stopped in its hold repair. The
-same flow against the partitions' clock-tree views (run 16a) routed the
-tree within 18 ps of its estimate, and its detailed route trial (run 16b)
-went from 20,217 to 4,299 violations in two passes. The top's sign-off
-figures in signoff/pending are still run 11's.
+route stage now holds nothing back on M4 to M6, where the tree crosses
+the channels (commit 2bfceca); on run 19's database that removed the
+detours, and the repair reached setup +0.2 ps and hold +1.0 ps on the
+global routes. The top's sign-off figures in signoff/pending are still
+run 11's.
 
 Figures below are from the runs named in runs/runs.rst, each listed there
 with the commit of its flow; the pictures above are the placed tile of
@@ -57,8 +58,8 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 | Specification, interface, review table, integration notes | Written; updated to the design as built |
 | Protocol models (`make model`) | Pass: 5,106,419 and 129,197 states from the RTL's reset state; all seven planted faults rejected |
 | RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for, one to the APB bridge's core-ready synchronizer that the bench's first-cycle run called for, a reset flop per free-map quarter of the store, the link's and TAU's own last reset stage (runs 15, 15d, 15e), and the tile's release buffer on the ready flops' earlier reset, which `make reset-proof` called for; QDEPTH 4 |
-| Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commit 5cb95b7) |
-| Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 20 of 20 in control logic (commit 5cb95b7); the one survivor cannot be killed by legal input, as `make proof` shows (Open items) |
+| Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commits 5cb95b7 and 6575683) |
+| Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 20 of 20 in control logic (commit 5cb95b7, and in CI at 52d11e3); the one survivor cannot be killed by legal input, as `make proof` shows (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Outputs around resets (`make reset-proof`) | Passes on the changed tile RTL to 96 steps, and fails on its planted fault; it found the release buffer's late reset (Open items) |
@@ -90,8 +91,18 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   Runs 16a and 19 share one placement, and their trees differ only in a
   few trims, so the channels' routing is close enough to its capacity
   that a small change decides whether the tree's nets are ripped up and
-  detoured. The next steps are to route the tree's nets before the
-  signals, or to take logic out of the channels at placement.
+  detoured. With nothing held back on M4 to M6, where the tree crosses
+  the channels, the same database routed in 9 extra passes, no clock pin
+  arrived more than 51 ps late, and the route stage's repair reached setup
+  +0.2 ps and hold +1.0 ps on the global routes in 127 s. The top's route
+  stage now does this (commit 2bfceca). Its detailed route on that
+  database stopped in pin access (DRT-0073 on `u_xbar/out_data[303]`),
+  because the crossbar's abstract kept the end of the pin's own wire as an
+  obstruction inside the pin; the views stage now drops obstructions that
+  lie inside a pin (commit 12a3f59).
+  Rebuilt so (run 20b), the top reached its detailed route with setup
+  +1.67 ps and hold -0.34 ps on the global routes, and passed pin access;
+  the route had not finished its first pass when the session's runs ended.
 - The top's detailed route, on run 16a's database (run 16b, 3 threads),
   went from 20,217 violations after its first pass to 4,299 after its
   second, in about an hour; the rest gather between the store's two SRAMs,
@@ -225,7 +236,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 
 | Target | What it does |
 |---|---|
-| `make ci` | The continuous-integration steps above (28 minutes on 8 threads on a clean clone at commit e2a1acd, beside a routing run; the aim is 20) |
+| `make ci` | The continuous-integration steps above (17 minutes on 8 threads on a clean clone with an empty HOME at commit 52d11e3, 17 of 17 steps passing; the aim is 20) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
