@@ -258,7 +258,15 @@ flops' reset. On the changed RTL the proof's tasks held and release pass to
 cycle before the core enters reset, its bench on the uncut RTL passes, and
 its planted fault (ready flops on the later reset) still fails task held.
 Sign-off's bench passes 16 of 16 items, and the four-state check passes
-and catches its planted fault. The tile of run 18a predates the change.
+and catches its planted fault. The tile rebuilt on the change (run 20a, 4
+threads, route 49 minutes beside the top's runs) passes every sign-off
+check but the record:
+
+.. code-block:: text
+
+   swap: 32 cells swapped for hold, setup WNS 12.9 TNS 0.0  hold WNS 5.0 TNS 0.0 ps
+   record setup_slack_ns | 0.012906, recorded as 0.031296 (within 0.0178)
+   record wire_length_um | 1.5466e+05, recorded as 1.5011e+05 (within 3e+03)
 
 6. Detailed route without the reserve on M4 to M6
 ==================================================

@@ -63,6 +63,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 18b    bbc5574     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       14_clean_rebuild.rst
 19     67c16dc     evf_top   global rt.  -141.8     -2,447       -231.5   0         n/a    n/a         14_clean_rebuild.rst
 19b    2bfceca     evf_top   det. route  stopped    n/a          n/a      0         n/a    n/a         14_clean_rebuild.rst
+20a    6575683     evf_tile  GDS         +12.9      0            +4.4     0         0      2,705       14_clean_rebuild.rst
 20b    12a3f59     evf_top   global rt.  +1.67      0            -0.34    0         n/a    n/a         14_clean_rebuild.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
@@ -150,7 +151,8 @@ own runs of both partitions rebuilt from their clock tree with that fixed
 against them to its clock tree, with its global route's estimate before
 any repair in a session of its own. Run 19b is the detailed route of run
 19's database after the route stage's repair with nothing held back on
-M4 to M6, which stopped in pin access. Run 20b is the top rebuilt against
+M4 to M6, which stopped in pin access. Run 20a is sign-off's own run of the tile rebuilt from synthesis on the
+release buffer's reset change; it passes every check but the record. Run 20b is the top rebuilt against
 the crossbar's views with obstructions inside pins dropped, to its
 detailed route; its figures are the route stage's after its repair on the
 global routes, and its detailed route did not finish in the session.

@@ -33,9 +33,12 @@ functional net under a scan output's name; that is fixed in the flow and
 checked after every relinking.
 
 After those runs, an RTL change in the tile's release buffer (commit
-6575683, see Open items) closed a reset fault that a new check found, so
-the signed-off tile predates the tile's current RTL and must be rebuilt
-(signoff/pending, evf_tile:rtl). The crossbar's RTL is unchanged.
+6575683, see Open items) closed a reset fault that a new check found. The
+tile rebuilt on it (run 20a: setup +12.9 ps at SS, hold +4.4 ps at FF, 32
+threshold swaps) passes every sign-off check but the record, whose setup
+slack and wire length moved beyond 2% of run 18a's and need a run with
+--record (signoff/pending, evf_tile:record). The crossbar's RTL is
+unchanged.
 
 The top has not been routed in this build. Its global route against the
 signed-off partitions (run 19) detoured the clock nets in the channel
@@ -152,8 +155,10 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   `xs_rx_up` and `apb_pready` are still high in their unit's first reset
   cycle; at the ports each follows `xs_rx_up` or the bridge's reset as
   above, so this is not counted as a miss.
-- The tile of run 18a predates the release buffer's reset change, so the
-  tile and then the top must be rebuilt from the tile's synthesis.
+- The tile rebuilt on the release buffer's reset change (run 20a) passes
+  every sign-off check but the record: setup +12.9 ps against the recorded
+  +31.3 ps and 154,660 um of wire against 150,110 um. A sign-off run with
+  --record renews the figures.
 - Mutant survivor (29 of 30 killed and 20 of 20 in control logic, sign-off's
   mutants check on commit 5cb95b7): tile 1 lane 1's input-FIFO busy term
   stuck at 0 cannot be killed by any legal input. It changes the busy report
