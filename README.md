@@ -68,7 +68,7 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 | Outputs around resets (`make reset-proof`) | Passes on the changed tile RTL to 96 steps, and fails on its planted fault; it found the release buffer's late reset (Open items) |
 | Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
-| Tile to GDS and sign-off | SIGNOFF PASS on the RTL before commit 6575683: rebuilt from synthesis with relinked chains, routed without an ECO round (41 minutes on 4 threads), 59 threshold swaps for hold; 29 checks pass, figures within the record (run 18a) |
+| Tile to GDS and sign-off | SIGNOFF PASS on the RTL before commit 6575683 (run 18a, setup +27.6 ps, hold +4.2 ps). Rebuilt on the current RTL (run 20a): every check passes but the record (setup +12.9 ps, hold +4.4 ps; a --record run is still to do) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
 | Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks and misses slack, electrical, LVS, DRC, macros and IR drop (Open items). Rebuilt against runs 18a and 18b to its clock tree (run 19); its global route detours the tree in the west channel and was stopped (Open items) |
 
