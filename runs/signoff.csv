@@ -3,18 +3,18 @@ evf_tile,bench_events_per_cycle,4.612
 evf_tile,bench_first_fanout_cycles,13
 evf_tile,bench_time_advance_cycles,7
 evf_tile,bench_wheel_rate,1
-evf_tile,cell_area_um2,2754.28
+evf_tile,cell_area_um2,2705.42
 evf_tile,core_area_um2,11072.2
 evf_tile,die_area_um2,11545.8
 evf_tile,excepted_endpoints,0
 evf_tile,exceptions,2
-evf_tile,hold_slack_ns,0.00492
+evf_tile,hold_slack_ns,0.004371
 evf_tile,period_ns,0.889
-evf_tile,power_mw,51.9981
-evf_tile,setup_slack_ns,0.031296
+evf_tile,power_mw,51.9992
+evf_tile,setup_slack_ns,0.012906
 evf_tile,synth_cells,14996
 evf_tile,timed_endpoints,14850
-evf_tile,wire_length_um,150109
+evf_tile,wire_length_um,154665
 evf_xbar,bench_events_per_cycle,4.612
 evf_xbar,bench_first_fanout_cycles,13
 evf_xbar,bench_time_advance_cycles,7
