@@ -127,9 +127,9 @@ signoff: signoff-evf_tile signoff-evf_xbar views-evf_tile views-evf_xbar signoff
 SIGNOFF_ROOT ?= build/signoff
 CHECKS       := build/checks
 
-.PHONY: own-checks flat-timing scan-flush physical-checks test-checks
+.PHONY: own-checks flat-timing scan-flush physical-checks ir-spread test-checks
 
-own-checks: flat-timing scan-flush physical-checks
+own-checks: flat-timing scan-flush physical-checks ir-spread
 
 flat-timing:
 	SIGNOFF_ROOT=$(SIGNOFF_ROOT) OUT=$(CHECKS)/flat_timing scripts/flat_timing.sh evf_top
@@ -145,6 +145,11 @@ physical-checks-%:
 	  scripts/physical_checks.tcl > /dev/null; status=$$?; grep -E "^(PASS|FAIL) " $(CHECKS)/physical_$*.log; exit $$status
 
 physical-checks: $(addprefix physical-checks-,$(LEVELS))
+
+# The top's static drop with each partition's current along its pins, which
+# sign-off's IR check puts on one node (README, open items)
+ir-spread:
+	SIGNOFF_ROOT=$(SIGNOFF_ROOT) OUT=$(CHECKS)/ir_spread scripts/ir_spread.sh evf_top
 
 test-checks:
 	tests/checks/run_checks.sh build/test_checks

@@ -34,8 +34,9 @@ SESSION     := flow/platform.tcl flow/levels.tcl flow/session.tcl
 LATE        := flow/corners.tcl flow/stage_report.tcl
 PARTITIONS  := evf_tile evf_xbar
 
-# A level may replace a late stage's script with flow/<level>.<stage>.tcl
+# A level may replace a stage's script with flow/<level>.<stage>.tcl
 stage_script = $(firstword $(wildcard flow/$(LEVEL).$(1).tcl) flow/$(1).tcl)
+PDN_TCL   := $(call stage_script,pdn)
 CTS_TCL   := $(call stage_script,cts)
 ROUTE_TCL := $(call stage_script,route)
 ECO_TCL   := $(call stage_script,eco)
@@ -65,7 +66,7 @@ endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/levels.tcl))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC) $(SESSION) flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/scan.tcl $(VIEWS)))
-$(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(SESSION) flow/pdn.tcl))
+$(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(SESSION) $(PDN_TCL)))
 $(eval $(call stamp,place,$(BUILD)/2_2_pdn.odb $(SDC) $(SESSION) flow/place.tcl flow/scan.tcl))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(SESSION) $(LATE) $(CTS_TCL) flow/scan.tcl))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) $(ROUTE_TCL)))
@@ -103,7 +104,7 @@ $(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/floorplan.sha
 	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
 
 $(BUILD)/2_2_pdn.odb: $(BUILD)/stamps/pdn.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/2_2_pdn.log flow/pdn.tcl > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/2_2_pdn.log $(PDN_TCL) > /dev/null
 
 $(BUILD)/3_place.odb: $(BUILD)/stamps/place.sha
 	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/3_place.log flow/place.tcl > /dev/null

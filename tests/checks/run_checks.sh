@@ -29,7 +29,7 @@ expect() {
     printf "BROKEN  %-30s %s, expected %s (see %s)\n" "$name" "$got" "$want" "$log"
     broken=$((broken + 1))
   fi
-  grep -h "^\(FAIL\|SCAN FAIL\|FLAT FAIL\|CLOCK FAIL\|VIEWS FAIL\|SCAN chain\|SCAN .*MISMATCH\)" "$log" | head -n 4 | sed 's/^/        /'
+  grep -h "^\(FAIL\|IR FAIL\|SCAN FAIL\|FLAT FAIL\|CLOCK FAIL\|VIEWS FAIL\|SCAN chain\|SCAN .*MISMATCH\)" "$log" | head -n 4 | sed 's/^/        /'
 }
 
 # ---------------------------------------------------------------------------
@@ -109,6 +109,16 @@ expect fail physical_checks_bad_def \
   openroad -exit -no_init -threads 1 scripts/physical_checks.tcl
 expect fail physical_checks_no_database \
   env LEVEL=evf_tile ODB="$out/no_such.odb" openroad -exit -no_init -threads 1 scripts/physical_checks.tcl
+
+# ---------------------------------------------------------------------------
+# Static drop with spread partition current
+# ---------------------------------------------------------------------------
+# The good and failing grids are measured on the top's routed databases in
+# the run records; here only the missing inputs
+expect fail ir_spread_no_database \
+  env ODB="$out/no_such.odb" OUT="$out/ir_spread" scripts/ir_spread.sh evf_top
+expect fail ir_spread_no_power \
+  env ODB=tests/cases/physical_checks/evf_tile_bad.def POWER="$out/no_such.tsv" OUT="$out/ir_spread" scripts/ir_spread.sh evf_top
 
 echo "run_checks: $broken broken"
 [ $broken -eq 0 ]
