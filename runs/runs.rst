@@ -65,6 +65,8 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 19b    2bfceca     evf_top   det. route  stopped    n/a          n/a      0         n/a    n/a         14_clean_rebuild.rst
 20a    6575683     evf_tile  GDS         +12.9      0            +4.4     0         0      2,705       14_clean_rebuild.rst
 20b    12a3f59     evf_top   global rt.  +1.67      0            -0.34    0         n/a    n/a         14_clean_rebuild.rst
+21a    819c19c     evf_top   det. route  +0.29      0            -3.66    0         1,159  n/a         15_top_route_grid.rst
+21b    3466eab     evf_top   global rt.  +0.67      0            +2.75    0         n/a    n/a         15_top_route_grid.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -111,18 +113,18 @@ Stage wall times
 
 A full ``make signoff`` runs the two partitions side by side and then the
 top. The following table gives each level's stage times in its latest
-build, in minutes, with the threads that each level had. Runs 18a, 18b and
-19 were made on a faster machine than runs 13 and 14.
+build, in minutes, with the threads that each level had. Runs 18a, 18b,
+19 and 21a were made on a faster machine than runs 13 and 14.
 
 =================  ===========  ===========  ===========  ===========
-Stage              Tile, 18a    Crossbar,    Top, 19      Top, 13c
+Stage              Tile, 18a    Crossbar,    Top, 21a     Top, 13c
                    (4 threads)  18b (7)      (8)          and 14 (8)
 =================  ===========  ===========  ===========  ===========
-Synthesis          0.2          0.3          0.6          1.3
+Synthesis          0.2          0.3          0.7          1.3
 Floorplan, grid    0.1          0.1          0.5          0.5
 Placement          0.3          0.4          1.6          5.9
-Clock tree         0.9          1.3          4.4          25.2
-Route              40.9         50.7         not done     over 300
+Clock tree         0.9          1.3          6.6          25.2
+Route              40.9         50.7         over 280     over 300
 ECO round          none         47.1         none         none
 Swaps, final       1.5          1.7          not run      not run
 Views              1.0          1.5          not run      not run
@@ -132,11 +134,11 @@ Level in all       about 56     about 113    not known    over 425
 
 The crossbar's route and ECO round hold the partitions at about 113
 minutes (run 18b). The top's route has not been measured end to end on the
-faster machine: run 16b's first two detailed-route passes took about an
-hour on 3 threads beside the partitions' routes, and run 14's route on the
-slower machine had not finished after about 5 hours. Whether one clean
-``make signoff`` fits the 7 hours aimed at turns on the top's detailed
-route.
+faster machine: run 21a's detailed route took 96 minutes for its first two
+passes on 8 threads and had 1,159 violations left after 13 passes and
+about 4.5 hours, and run 14's route on the slower machine had not finished
+after about 5 hours. Whether one clean ``make signoff`` fits the 7 hours
+aimed at turns on the top's detailed route.
 
 Runs 16 to 19 were made on an empty build folder. Run 16a is the top to
 its global route against views written from the partitions' clock-tree
@@ -156,3 +158,9 @@ release buffer's reset change; it passes every check but the record. Run 20b is 
 the crossbar's views with obstructions inside pins dropped, to its
 detailed route; its figures are the route stage's after its repair on the
 global routes, and its detailed route did not finish in the session.
+Run 21a is the top against the tile of run 20a and the crossbar of run
+18b; its timing figures are the route stage's after its repair on the
+global routes, and its DRC figure is the detailed route's violation count
+after 13 passes, when the session's runs ended. Run 21b is the same top
+on the grid with straps over the tiles' inner pin ends, to its global
+route; its detailed route was stopped for memory.

@@ -21,38 +21,34 @@ integration notes in doc/integration.rst.
 
 ## Status
 
-The slice is not signed off. On an empty build folder both partitions were
-rebuilt from synthesis with the flow of commit bbc5574, and both pass
-sign-off with their figures in runs/signoff.csv: the tile (run 18a) with no
-ECO round, setup +27.6 ps at SS and hold +4.2 ps at FF, and the crossbar
-(run 18b) with one, setup +0.9 ps and hold +5.1 ps. Their scan chains are
-relinked clock leaf by clock leaf, which took the crossbar's hold buffers
-from 3,539 to 1,048. The first tile of this build (run 17a) failed
-sign-off's equivalence, RTL and driver checks, because the relinking left a
-functional net under a scan output's name; that is fixed in the flow and
-checked after every relinking.
+The slice is not signed off. Both partitions pass sign-off with their
+figures recorded in runs/signoff.csv: the tile (run 20a, on the current
+RTL) at setup +12.9 ps at SS and hold +4.4 ps at FF, with no ECO round,
+and the crossbar (run 18b) at setup +0.9 ps and hold +5.1 ps, with one.
+The crossbar's RTL has not changed since run 18b.
 
-After those runs, an RTL change in the tile's release buffer (commit
-6575683, see Open items) closed a reset fault that a new check found. The
-tile rebuilt on it (run 20a: setup +12.9 ps at SS, hold +4.4 ps at FF, 32
-threshold swaps) passes every sign-off check but the record, whose setup
-slack and wire length moved beyond 2% of run 18a's and need a run with
---record (signoff/pending, evf_tile:record). The crossbar's RTL is
-unchanged.
+The top is not routed in this build. Rebuilt against those partitions
+(run 21a, flow of commit 819c19c, 8 threads), it met its clock-tree
+estimates and reached setup +0.29 ps and hold -3.66 ps on the global
+routes, but its detailed route converged slowly: 27,060 violations after
+the first pass, 2,229 after the eighth and 1,159 after the thirteenth,
+about four and a half hours in, when the session's runs ended. The
+violations gather in the channels beside the crossbar and between the
+store's two SRAMs. The top's sign-off figures in signoff/pending are
+still run 11's.
 
-The top has not been routed in this build. Its global route against the
-signed-off partitions (run 19) detoured the clock nets in the channel
-west of the crossbar: a spill station's registers are clocked up to
-340 ps late and tiles 0 and 1 about 45 ps late, and hold reads -231.5 ps
-(TNS -54,428 ps), so the route stage was stopped in its hold repair. The
-route stage now holds nothing back on M4 to M6, where the tree crosses
-the channels (commit 2bfceca); on run 19's database that removed the
-detours, and the repair reached setup +0.2 ps and hold +1.0 ps on the
-global routes. The top's sign-off figures in signoff/pending are still
-run 11's.
+Sign-off's IR check takes a partition's whole current on one node at its
+centre, which overstates the top's drop (signoff/pending, evf_top:ir,
+whose reason starts with "tool:"). The project's own check,
+`make ir-spread`, spreads each partition's current along its supply pins
+and stands in for it. It found the west and east tiles' inner pin ends
+20 um from the nearest stack (VDD 2.96% on a placed top with a trial
+power table), and the top's grid now has straps over them (commit
+3466eab, VDD 1.14%, VSS 0.89% on the same table). That grid has been
+built to its global route (run 21b), not yet through the detailed route.
 
 Figures below are from the runs named in runs/runs.rst, each listed there
-with the commit of its flow; the pictures above are the placed tile of
+with the commit of its flow (the latest, run 21a, on commit 819c19c's); the pictures above are the placed tile of
 run 3a, drawn by `make picture`, and the routed top of run 11, drawn by
 the same script (scripts/layout_picture.py) from that run's DEF.
 
@@ -66,51 +62,38 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Outputs around resets (`make reset-proof`) | Passes on the changed tile RTL to 96 steps, and fails on its planted fault; it found the release buffer's late reset (Open items) |
-| Own checks: flat timing, clock report, scan flush, physical checks | Written, each failing on its bad cases (`make test-checks`, in CI); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
+| Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
-| Tile to GDS and sign-off | SIGNOFF PASS on the RTL before commit 6575683 (run 18a, setup +27.6 ps, hold +4.2 ps). Rebuilt on the current RTL (run 20a): every check passes but the record (setup +12.9 ps, hold +4.4 ps; a --record run is still to do) |
+| Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
-| Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks and misses slack, electrical, LVS, DRC, macros and IR drop (Open items). Rebuilt against runs 18a and 18b to its clock tree (run 19); its global route detours the tree in the west channel and was stopped (Open items) |
+| Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks and misses slack, electrical, LVS, DRC, macros and IR drop (Open items). Rebuilt against runs 20a and 18b (run 21a): 1,159 router violations after 13 detailed-route passes, not finished (Open items) |
 
 ### Open items
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top has not been routed against the current partitions. In run 19
-  (flow of commit 67c16dc, against runs 18a and 18b) its clock tree met
-  every estimate (setup +0.9 ps at SS, hold +5.6 ps at FF, flat window
-  82.7 ps), but its global route needed 25 extra passes and detoured the
-  tree's nets in the 11.52 um channel west of the crossbar, where 15,260
-  of the top's cells (2,163 um2, half the area of both channels) sit: one
-  leaf net of 46.8 um span was routed 237.7 um, the west tiles' trunk
-  158.5 um for 78.1 um, and spill station 1's registers are clocked up to
-  340 ps late. Hold on the global routes read -231.5 ps (TNS -54,428 ps),
-  and the route stage's hold repair, which reroutes every net it buffers,
-  was stopped after 35 minutes. Run 16a, the same flow against the
-  partitions' clock-tree views, routed the tree within 18.3 ps of its
-  estimate with 5 extra passes. The global router's other modes did not
-  help on run 19's database: CUGR (`-use_cugr`) moved the sinks 107.9 ps
-  on average and `-critical_nets_percentage 30` left the 340 ps detour.
-  Runs 16a and 19 share one placement, and their trees differ only in a
-  few trims, so the channels' routing is close enough to its capacity
-  that a small change decides whether the tree's nets are ripped up and
-  detoured. With nothing held back on M4 to M6, where the tree crosses
-  the channels, the same database routed in 9 extra passes, no clock pin
-  arrived more than 51 ps late, and the route stage's repair reached setup
-  +0.2 ps and hold +1.0 ps on the global routes in 127 s. The top's route
-  stage now does this (commit 2bfceca). Its detailed route on that
-  database stopped in pin access (DRT-0073 on `u_xbar/out_data[303]`),
-  because the crossbar's abstract kept the end of the pin's own wire as an
-  obstruction inside the pin; the views stage now drops obstructions that
-  lie inside a pin (commit 12a3f59).
-  Rebuilt so (run 20b), the top reached its detailed route with setup
-  +1.67 ps and hold -0.34 ps on the global routes, and passed pin access;
-  the route had not finished its first pass when the session's runs ended.
-- The top's detailed route, on run 16a's database (run 16b, 3 threads),
-  went from 20,217 violations after its first pass to 4,299 after its
-  second, in about an hour; the rest gather between the store's two SRAMs,
-  whose pins face a 10 um channel, and beside the crossbar. Run 14's second
-  pass had ended with 6,371.
+- The top's detailed route does not converge in time. Against the
+  partitions of runs 20a and 18b (run 21a), with nothing held back on M4
+  to M6 in its global route (commit 2bfceca) and the crossbar's abstract
+  without obstructions inside its pins (commit 12a3f59), it passed pin
+  access and went from 27,060 violations after its first pass to 1,159
+  after its thirteenth, in about four and a half hours on 8 threads; from
+  the fifth pass on, each took 11 to 20 minutes with fewer than three
+  threads busy. In earlier runs on the same placement the violations lay
+  in the channels west and east of the crossbar and between and beside
+  the store's two SRAMs, whose pin edges face each other across 10 um
+  (runs/15_top_route_grid.rst). Run 11's detailed route had ended with 0
+  violations after close to three hours. The cause has not been fixed;
+  the channels hold the stations and about half of the top's cells.
+- Sign-off's IR check puts each partition's whole current on one node at
+  its centre (run 11: 4.61% and 4.91% at u_tile1's centre, against 2%),
+  which a tile draws through every stack on its nine pins. The pending
+  row evf_top:ir starts with "tool:", and `make ir-spread`
+  (scripts/ir_spread.sh), which spreads the current along the pins,
+  stands in for it. On a placed top with a trial power table it fails run
+  21a's grid (VDD 2.96% at tile 2's inner pin end) and passes the grid of
+  commit 3466eab (VDD 1.14%, VSS 0.89%); it has not run on a routed top
+  or at sign-off's power.
 - The top's last sign-off figures are run 11's: setup -110.7 ps at SS on
   the synchronous reset wires into the link, hold -21.5 ps at FF, 172 slew
   misses, 969 ports without a buffer (the flow now places one beside each
@@ -124,7 +107,8 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
 - The top's grid has no M8 straps: with the 5.76 um edge strips, every M8
   offset tried left pdngen's channels between M8 straps unconnected
   (PDN-0179). Sign-off feeds the block over its M9 pins, which run the
-  length of every M9 strap; the drop of this grid has not been measured.
+  length of every M9 strap; with the current spread along the partitions'
+  pins the drop is estimated above, and sign-off has not measured it.
 - The crossbar's utilization is 56.5% of its core against the project's
   50% within 6 points (run 18b; 59.1% in run 13b). The relinked chains
   took its hold buffers from 3,539 to 1,048 (1.92% of cell area); the
@@ -155,10 +139,6 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   `xs_rx_up` and `apb_pready` are still high in their unit's first reset
   cycle; at the ports each follows `xs_rx_up` or the bridge's reset as
   above, so this is not counted as a miss.
-- The tile rebuilt on the release buffer's reset change (run 20a) passes
-  every sign-off check but the record: setup +12.9 ps against the recorded
-  +31.3 ps and 154,660 um of wire against 150,110 um. A sign-off run with
-  --record renews the figures.
 - Mutant survivor (29 of 30 killed and 20 of 20 in control logic, sign-off's
   mutants check on commit 5cb95b7): tile 1 lane 1's input-FIFO busy term
   stuck at 0 cannot be killed by any legal input. It changes the busy report
@@ -193,9 +173,9 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   on the functional views.
 - Turnaround: on this machine the partitions build to sign-off in about
   55 minutes (tile, 4 threads) and 115 minutes (crossbar, 7 threads, with
-  its ECO round), and the top to its clock tree in 7 minutes. The top's
-  route is not measured end to end; its detailed route took about an hour
-  for two passes on 3 threads beside the partitions (run 16b).
+  its ECO round), and the top to its clock tree in 10 minutes. The top's
+  route is not measured end to end; its detailed route ran for over four
+  and a half hours on 8 threads without finishing (run 21a).
 
 ## Targets against measured results
 
@@ -204,12 +184,12 @@ latest measurement and the run that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 889 ps, tile | WNS >= 0 | +27.6 ps (sign-off) | run 18a |
-| Hold at FF, tile | >= 0 | +4.2 ps (sign-off) | run 18a |
+| Setup at SS, 889 ps, tile | WNS >= 0 | +12.9 ps (sign-off) | run 20a |
+| Hold at FF, tile | >= 0 | +4.4 ps (sign-off) | run 20a |
 | Setup at SS, 889 ps, crossbar | WNS >= 0 | +0.9 ps (sign-off) | run 18b |
 | Hold at FF, crossbar | >= 0 | +5.1 ps (sign-off) | run 18b |
-| Setup at SS, 889 ps, top | WNS >= 0 | -110.7 ps (sign-off, 135 endpoints); flat -110.7 ps; run 19's global route -141.8 ps | runs 11, 19 |
-| Hold, top | >= 0 | -21.5 ps at FF (sign-off, 457 endpoints); flat -29.6 ps (shift, SS); run 19's global route -231.5 ps | runs 11, 19 |
+| Setup at SS, 889 ps, top | WNS >= 0 | -110.7 ps (sign-off, 135 endpoints); flat -110.7 ps; +0.29 ps on run 21a's global routes after repair | runs 11, 21a |
+| Hold, top | >= 0 | -21.5 ps at FF (sign-off, 457 endpoints); flat -29.6 ps (shift, SS); -3.66 ps on run 21a's global routes after repair | runs 11, 21a |
 | First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency |
 | New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency |
 | Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
@@ -218,7 +198,7 @@ latest measurement and the run that made it.
 | Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 101.7 flat, tile 62.7 and crossbar 42.1 in the flat tree, top 79.3 (run 11 with runs 12b and 12c); tile 46.8 and crossbar 42.0 in their own sign-off (runs 18a, 18b); flat window 82.7 on the top's tree estimate (run 19) | runs 11, 18a, 18b, 19 |
 | Hold buffers, share of cell area | < 8% per level | tile 1.84%, crossbar 1.92%, top 2.73% (final) | runs 18a, 18b, 11 |
 | SLVT share of cells | <= 28% | tile 0.2%, crossbar 0.2%, top 1.1% (final) | runs 18a, 18b, 11 |
-| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.28% VDD, 0.35% VSS; top 4.61% VDD, 4.91% VSS (sign-off) | runs 18a, 18b, 11 |
+| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.28% VDD, 0.35% VSS; top 4.61% VDD, 4.91% VSS (sign-off, one node per partition); spread along the pins 1.14% VDD, 0.89% VSS on the placed top with a trial power table | runs 18a, 18b, 11, 21b |
 | Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed; 54.6% / 56.5% final | runs 3a, 3b, 18a, 18b |
 | Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
 | Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
