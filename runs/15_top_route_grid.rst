@@ -56,6 +56,9 @@ Pass       Violations   Minutes     CPU minutes
 10         1,886        16.7        24
 11         1,567        20.2        26
 12         1,159        not logged  26
+13         see text     not logged  not logged
+14         665          not logged  not logged
+15         620          not logged  not logged
 =========  ===========  ==========  ===========
 
 From pass 5 on, a pass keeps 1.3 to 2.8 of the 8 threads busy, since the
@@ -66,8 +69,9 @@ the store's two SRAMs (x 190 to 200 um, 707), beside them (x 200 to
 220 um, 766) and in the channel east of the crossbar (x 240 to 250 um,
 569), mostly end-of-line keep-out on M2 and spacing and shorts on M3. The
 channels hold the stations and about half of the top's cells, and the
-store's SRAMs face each other's pins across 10 um. After 13 passes and
-about four and a half hours the route had 1,159 violations left, and it
+store's SRAMs face each other's pins across 10 um. After 16 passes and
+about five and a half hours the route had 620 violations left (the
+thirteenth pass's count was not read from the log), and it
 had not finished when the session's runs ended, so the top has no routed
 database, sign-off or flat timing in this build. Run 11's detailed
 route had ended with 0 violations after close to three hours on 8

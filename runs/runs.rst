@@ -65,7 +65,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 19b    2bfceca     evf_top   det. route  stopped    n/a          n/a      0         n/a    n/a         14_clean_rebuild.rst
 20a    6575683     evf_tile  GDS         +12.9      0            +4.4     0         0      2,705       14_clean_rebuild.rst
 20b    12a3f59     evf_top   global rt.  +1.67      0            -0.34    0         n/a    n/a         14_clean_rebuild.rst
-21a    819c19c     evf_top   det. route  +0.29      0            -3.66    0         1,159  n/a         15_top_route_grid.rst
+21a    819c19c     evf_top   det. route  +0.29      0            -3.66    0         620    n/a         15_top_route_grid.rst
 21b    3466eab     evf_top   global rt.  +0.67      0            +2.75    0         n/a    n/a         15_top_route_grid.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
@@ -135,8 +135,8 @@ Level in all       about 56     about 113    not known    over 425
 The crossbar's route and ECO round hold the partitions at about 113
 minutes (run 18b). The top's route has not been measured end to end on the
 faster machine: run 21a's detailed route took 96 minutes for its first two
-passes on 8 threads and had 1,159 violations left after 13 passes and
-about 4.5 hours, and run 14's route on the slower machine had not finished
+passes on 8 threads and had 620 violations left after 16 passes and
+about 5.5 hours, and run 14's route on the slower machine had not finished
 after about 5 hours. Whether one clean ``make signoff`` fits the 7 hours
 aimed at turns on the top's detailed route.
 
@@ -161,6 +161,6 @@ global routes, and its detailed route did not finish in the session.
 Run 21a is the top against the tile of run 20a and the crossbar of run
 18b; its timing figures are the route stage's after its repair on the
 global routes, and its DRC figure is the detailed route's violation count
-after 13 passes, when the session's runs ended. Run 21b is the same top
+after 16 passes, when the session's runs ended. Run 21b is the same top
 on the grid with straps over the tiles' inner pin ends, to its global
 route; its detailed route was stopped for memory.

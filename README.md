@@ -31,8 +31,8 @@ The top is not routed in this build. Rebuilt against those partitions
 (run 21a, flow of commit 819c19c, 8 threads), it met its clock-tree
 estimates and reached setup +0.29 ps and hold -3.66 ps on the global
 routes, but its detailed route converged slowly: 27,060 violations after
-the first pass, 2,229 after the eighth and 1,159 after the thirteenth,
-about four and a half hours in, when the session's runs ended. The
+the first pass, 2,229 after the eighth and 620 after the sixteenth,
+about five and a half hours in, when the session's runs ended. The
 violations gather in the channels beside the crossbar and between the
 store's two SRAMs. The top's sign-off figures in signoff/pending are
 still run 11's.
@@ -66,7 +66,7 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
-| Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks and misses slack, electrical, LVS, DRC, macros and IR drop (Open items). Rebuilt against runs 20a and 18b (run 21a): 1,159 router violations after 13 detailed-route passes, not finished (Open items) |
+| Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks and misses slack, electrical, LVS, DRC, macros and IR drop (Open items). Rebuilt against runs 20a and 18b (run 21a): 620 router violations after 16 detailed-route passes, not finished (Open items) |
 
 ### Open items
 
@@ -76,8 +76,8 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   partitions of runs 20a and 18b (run 21a), with nothing held back on M4
   to M6 in its global route (commit 2bfceca) and the crossbar's abstract
   without obstructions inside its pins (commit 12a3f59), it passed pin
-  access and went from 27,060 violations after its first pass to 1,159
-  after its thirteenth, in about four and a half hours on 8 threads; from
+  access and went from 27,060 violations after its first pass to 620
+  after its sixteenth, in about five and a half hours on 8 threads; from
   the fifth pass on, each took 11 to 20 minutes with fewer than three
   threads busy. In earlier runs on the same placement the violations lay
   in the channels west and east of the crossbar and between and beside
@@ -174,7 +174,7 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
 - Turnaround: on this machine the partitions build to sign-off in about
   55 minutes (tile, 4 threads) and 115 minutes (crossbar, 7 threads, with
   its ECO round), and the top to its clock tree in 10 minutes. The top's
-  route is not measured end to end; its detailed route ran for over four
+  route is not measured end to end; its detailed route ran for over five
   and a half hours on 8 threads without finishing (run 21a).
 
 ## Targets against measured results
