@@ -67,6 +67,9 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 20b    12a3f59     evf_top   global rt.  +1.67      0            -0.34    0         n/a    n/a         14_clean_rebuild.rst
 21a    819c19c     evf_top   det. route  +0.29      0            -3.66    0         620    n/a         15_top_route_grid.rst
 21b    3466eab     evf_top   global rt.  +0.67      0            +2.75    0         n/a    n/a         15_top_route_grid.rst
+22a    scratch     evf_top   placement   stopped    n/a          n/a      not run   n/a    n/a         16_top_channels.rst
+22b    scratch     evf_top   global rt.  -654.8     -140,675     -317.4   5         n/a    n/a         16_top_channels.rst
+22c    scratch     evf_top   clock tree  -5.4       -9.9         +4.9     not run   n/a    n/a         16_top_channels.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b

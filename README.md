@@ -37,6 +37,16 @@ violations gather in the channels beside the crossbar and between the
 store's two SRAMs. The top's sign-off figures in signoff/pending are
 still run 11's.
 
+Runs 22a to 22c (runs/16_top_channels.rst, scratch worktrees, no flow
+change committed) measured those channels: 10 um bins beside the
+crossbar hold 66 to 88% of their area in cells after the tree's stage,
+while the top's free area as a whole holds 35%. A lower placement target
+(0.55, run 22b) left the hottest bin at 85%, pulled the store and link
+into the edge strips and missed setup by 654.8 ps on the global routes;
+one site of padding with the 0.70 target (run 22c, fixed cells
+exempted) lowered the hottest bin to 79%. None of these placements has
+been through the detailed route.
+
 Sign-off's IR check takes a partition's whole current on one node at its
 centre, which overstates the top's drop (signoff/pending, evf_top:ir,
 whose reason starts with "tool:"). The project's own check,
@@ -84,7 +94,13 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   the store's two SRAMs, whose pin edges face each other across 10 um
   (runs/15_top_route_grid.rst). Run 11's detailed route had ended with 0
   violations after close to three hours. The cause has not been fixed;
-  the channels hold the stations and about half of the top's cells.
+  the channels hold the stations and about half of the top's cells. Runs
+  22a to 22c (runs/16_top_channels.rst) show that a lower global
+  placement target does not empty the stations' bins and costs hundreds
+  of picoseconds; one site of padding at the 0.70 target placed and built
+  its tree (setup -5.4 ps at SS, hold +4.9 ps at FF on estimates, hottest
+  channel bin 79% against 88%), but it has not been through the detailed
+  route. Next to try: padding or partial blockages in the channels alone.
 - Sign-off's IR check puts each partition's whole current on one node at
   its centre (run 11: 4.61% and 4.91% at u_tile1's centre, against 2%),
   which a tile draws through every stack on its nine pins. The pending
