@@ -104,8 +104,10 @@ tee -file $reports/5_route_global.txt -append {report_tns -min}
 report_checks -path_delay max -format summary -group_path_count 20 >> $reports/5_route_global.txt
 report_checks -path_delay min -format summary -group_path_count 20 >> $reports/5_route_global.txt
 
+# The database on its global routes is kept for study and for a detailed
+# route started again from it
+write_db $build_dir/5_route_global.odb
 if {$overflow > 0} {
-    write_db $build_dir/5_route_global.odb
     error "route: $overflow overflow after global route, see $reports/5_route_congestion.rpt"
 }
 
@@ -113,10 +115,13 @@ if {$overflow > 0} {
 # Detailed route
 # ---------------------------------------------------------------------------
 detailed_layers
+# A marker report after every pass shows where the violations gather while
+# the route runs
 detailed_route \
-    -output_drc      $reports/5_route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose         1
+    -output_drc          $reports/5_route_drc.rpt \
+    -drc_report_iter_step 1 \
+    -droute_end_iter     64 \
+    -verbose             1
 
 set violations 0
 if {[file exists $reports/5_route_drc.rpt]} {
