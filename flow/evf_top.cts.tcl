@@ -5,12 +5,10 @@
 
 source flow/session.tcl
 source flow/corners.tcl
-source flow/evf_top.padding.tcl
 source flow/scan.tcl
 
 # The partitions are timed by their own views at each corner
 load_corners $build_dir/3_place.odb
-top_padding
 foreach partition $partitions {
     foreach corner {slow fast} {
         read_liberty -corner $corner $partition_root/$partition/views/${partition}_$corner.lib

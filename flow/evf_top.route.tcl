@@ -5,11 +5,9 @@
 
 source flow/session.tcl
 source flow/corners.tcl
-source flow/evf_top.padding.tcl
 
 set ::clock_tree_built 1
 load_corners $build_dir/4_cts.odb
-top_padding
 foreach partition $partitions {
     foreach corner {slow fast} {
         read_liberty -corner $corner $partition_root/$partition/views/${partition}_$corner.lib
