@@ -1,0 +1,119 @@
+=====================================================================
+Runs 23a to 23f: a clean rebuild, padding and layer trials at the top
+=====================================================================
+
+These runs were made on a new machine with an empty build folder. The
+partitions were rebuilt and signed off again, run 22c's placement padding
+was put into the flow and taken out again after its global route, a
+global-route layer setting was tried against the channels' crowding, and
+the top's detailed route was started twice.
+
+1. Runs 23a and 23b: the partitions rebuilt
+===========================================
+
+``make signoff-evf_tile THREADS=4`` and ``make signoff-evf_xbar THREADS=7``
+on commit 50f3f52, side by side, each followed by its views. Both
+reproduce the figures recorded from runs 20a and 18b exactly:
+
+.. code-block:: text
+
+   SIGNOFF PASS evf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     setup_slack_ns=0.012906 hold_slack_ns=0.004371 cell_area_um2=2705.4 power_mw=51.999
+   SIGNOFF PASS evf_xbar: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+     setup_slack_ns=0.000915 hold_slack_ns=0.005054 cell_area_um2=3980.7 power_mw=1.7393
+
+The tile's route stage took 44.7 minutes on 4 threads; the crossbar's took
+49.9 minutes, and its ECO round 46.2 minutes, on 7 threads. The crossbar's
+ECO round touched 533 nets and its final timing is +0.9 ps setup at SS
+and +5.1 ps hold at FF, as in run 18b.
+
+2. Run 23c: one site of padding, and its global route
+=====================================================
+
+Commit 8a97939 put run 22c's padding into the flow: a top-only placement
+script set ``set_placement_padding -global -left 1 -right 1`` (fixed cells
+none) before global placement, and the top's clock-tree and route stages
+set it again after loading. The top then placed and built its tree on 10
+threads exactly as run 22c had (setup -5.4 ps, TNS -9.9 ps at SS; hold
++12.6 ps at SS and +4.9 ps at FF; skew 79.3 ps at SS on estimates).
+
+Its global route did not converge. A scratch script ran the route
+stage's global route alone (the same layers and adjustments, without the
+SDC, 2 threads) on this tree database and on one built without padding
+(run 23d's, same views and grid):
+
+.. code-block:: text
+
+   with padding      more than 43 extra passes, over 30 minutes, stopped
+   without padding   11 extra passes, 94 s, overflow 0, demand 768,907 of 5,960,525 (12.9%)
+
+Run 22c's global route had also not ended after 24 minutes. The padding
+moves few cells between regions: counted by cell centre on the two tree
+databases, the west channel holds 7,205 cells (1,181.5 um2) with padding
+and 7,176 (1,178.4 um2) without, the east channel 6,903 and 6,915, and
+the row channels between the tiles 1,982 and 1,983 (west) and 1,428 and
+1,408 (east). Why the global route needs so many more passes with it was
+not found, since the trial was stopped before the router wrote its
+congestion report. Commit 40dcff9 takes the padding out again.
+
+3. Run 23e: M2 and M3 held back further at the top
+==================================================
+
+The detailed route's markers at the top are mostly M2 end-of-line
+keep-out and M3 spacing and shorts in the channels (runs 11, 16b). A
+scratch copy of the route stage held back 0.40 of M2 and 0.30 of M3 (the
+flow holds back 0.25 and 0.10, and nothing on M4 to M6) on run 23d's tree
+database, 6 threads. The trial's global route alone converged with 0
+overflow in 380 s, with M2's demand down from 161,271 to 138,476 and M3's
+from 241,946 to 219,634, and the total up by 5.5% (810,933). In the route
+stage, before any repair:
+
+.. code-block:: text
+
+   run 23d  route: on global routes, setup WNS -36.1 TNS -1737.8  hold WNS -17.2 TNS -309.4 ps
+   run 23e  route: on global routes, setup WNS -192.3 TNS -4286.5  hold WNS -267.8 TNS -134161.9 ps
+
+(total wirelength 532,647 um against 562,929 um). The wires pushed up
+crowd the tree's M4 to M6, and the tree's leaf nets detour, as in run 19.
+The run was stopped in its hold repair; the flow keeps 0.25 and 0.10.
+
+4. Run 23d: the top without padding, to its detailed route
+==========================================================
+
+The top's placement and tree on the flow of commit 50f3f52 (the
+placement and tree scripts are the same at 40dcff9), 3 threads in a
+scratch worktree, then the route stage of commit 6c713ce on 8 threads.
+Its figures equal run 21b's: tree setup +0.9 ps at SS and hold +5.6 ps at
+FF, skew 74.9 ps at SS on estimates; global route 0 overflow, and after
+the stage's repair setup +0.67 ps and hold +2.75 ps on the global routes.
+
+The detailed route's first pass ended with 25,513 violations after 31.3
+minutes (4 h 5 min of CPU, 18.4 GB peak), against run 21a's 27,060 after
+41.9 minutes. It was stopped in its second pass, since at run 21a's pace
+the route could not end before this session's runs would, and its
+markers' places are written only at its end.
+
+5. Run 23f: five passes from the global routes
+==============================================
+
+A scratch script loaded run 23d's global-route database (the route stage
+now writes it before every detailed route), and ran the detailed route for
+five passes on 14 threads, to write the markers' places.
+
+Its figures follow in a later commit; at this commit it was still running.
+
+6. A detailed route started again
+=================================
+
+Run 23d's route cannot be carried over from one session to the next: a
+detailed route called on a routed database routes it again from its
+first pass. On the tile's routed database (run 23a), ``detailed_route``
+began its first pass over the whole block and stopped 2.6 minutes in with
+DRT-1231 (no access point at u_spill/out_data[40]'s scan enable), the
+error that the ECO stage works round by destroying the wires (run 11).
+
+7. Not done
+===========
+
+* The top's detailed route to the end, its sign-off, views, flat timing,
+  clock report and the IR check on a routed top.
