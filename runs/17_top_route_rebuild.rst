@@ -1,5 +1,5 @@
 =====================================================================
-Runs 23a to 23f: a clean rebuild, padding and layer trials at the top
+Runs 23a to 23g: a clean rebuild, and trials at the top's channels
 =====================================================================
 
 These runs were made on a new machine with an empty build folder. The
@@ -102,7 +102,44 @@ five passes on 14 threads, to write the markers' places.
 
 Its figures follow in a later commit; at this commit it was still running.
 
-6. A detailed route started again
+6. Run 23g: partial placement blockages beside the crossbar
+============================================================
+
+A scratch copy of the floorplan stage put a partial placement blockage of
+55% maximum density over each channel beside the crossbar (x 139.392 to
+150.912 um and 237.312 to 248.832 um, y 21.6 to 108.0 um), and a scratch
+top-only placement script removed both after global placement, since the
+legalizer treats a partial blockage as a full one: with them still in
+place, detailed placement failed on 925 cells (DPL-0036). Flow of
+commit 40dcff9 otherwise, 2 threads, against run 23d:
+
+.. code-block:: text
+
+   (tree stage's database)   west channel      east channel      bins over 70%  over 60%
+   run 23d                   67.7%, worst 88%  58.3%, worst 81%  11             29
+   run 23g                   48.6%, worst 63%  40.9%, worst 56%   3             21
+
+The cells went north and south of the crossbar: the south region's share
+rose from 27.2 to 34.3%, and the north region's worst bin from 75 to 78%.
+The placement ended at -5.39 ps (run 23d -1.28 ps) and the tree at
+-18.4 ps setup at SS (TNS -230.6 ps, on the store's walk and far-count
+paths) and +5.3 ps hold at FF. The global route converged with 0 overflow
+and 573,376 um of wire (7.6% more), and the route stage's repair ended as
+follows:
+
+.. code-block:: text
+
+   route: on global routes, setup WNS -47.6 TNS -3067.1  hold WNS -42.6 TNS -18759.0 ps
+   after repair: setup WNS -0.81 TNS -1.60, hold WNS -17.94 TNS -63.00 ps (15 hold buffers)
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   worst hold: g_lane[3].u_ingress/skid_data[25]$_DFF_P_/D
+
+The run was stopped at the start of its detailed route, and its global-route
+database kept.
+
+DETAILED-PENDING
+
+7. A detailed route started again
 =================================
 
 Run 23d's route cannot be carried over from one session to the next: a
@@ -112,7 +149,7 @@ began its first pass over the whole block and stopped 2.6 minutes in with
 DRT-1231 (no access point at u_spill/out_data[40]'s scan enable), the
 error that the ECO stage works round by destroying the wires (run 11).
 
-7. Not done
+8. Not done
 ===========
 
 * The top's detailed route to the end, its sign-off, views, flat timing,

@@ -37,15 +37,21 @@ violations gather in the channels beside the crossbar and between the
 store's two SRAMs. The top's sign-off figures in signoff/pending are
 still run 11's.
 
-Runs 22a to 22c (runs/16_top_channels.rst, scratch worktrees, no flow
-change committed) measured those channels: 10 um bins beside the
-crossbar hold 66 to 88% of their area in cells after the tree's stage,
-while the top's free area as a whole holds 35%. A lower placement target
-(0.55, run 22b) left the hottest bin at 85%, pulled the store and link
-into the edge strips and missed setup by 654.8 ps on the global routes;
-one site of padding with the 0.70 target (run 22c, fixed cells
-exempted) lowered the hottest bin to 79%. None of these placements has
-been through the detailed route.
+Runs 22a to 22c (runs/16_top_channels.rst) measured the channels beside
+the crossbar: their 10 um bins hold 66 to 88% of their area in cells
+after the tree's stage, while the top's free area as a whole holds 35%.
+Runs 23a to 23g (runs/17_top_route_rebuild.rst) rebuilt everything on an
+empty build folder: both partitions repeat their recorded sign-off
+figures exactly, and the top repeats run 21b's (global route without
+overflow, setup +0.67 ps and hold +2.75 ps after repair; first detailed
+pass 25,513 violations in 31.3 minutes on 8 threads, 18.4 on 14). Three
+changes against the channels' crowding were measured and none is in the
+flow: one site of placement padding stalled the global route (over 43
+extra passes), more of M2 and M3 held back in the global route detoured
+the tree (-192.3 ps setup and -267.8 ps hold before repair), and partial
+placement blockages of 55% over the channels emptied their hottest bins
+(88% to 63%) for 7.6% more wire and hold at -17.9 ps after the route
+stage's repair.
 
 Sign-off's IR check takes a partition's whole current on one node at its
 centre, which overstates the top's drop (signoff/pending, evf_top:ir,
@@ -58,7 +64,7 @@ power table), and the top's grid now has straps over them (commit
 built to its global route (run 21b), not yet through the detailed route.
 
 Figures below are from the runs named in runs/runs.rst, each listed there
-with the commit of its flow (the latest, run 21a, on commit 819c19c's); the pictures above are the placed tile of
+with the commit of its flow (the latest at the top, run 23d, on commit 6c713ce's; run 23g's figures are from a scratch floorplan); the pictures above are the placed tile of
 run 3a, drawn by `make picture`, and the routed top of run 11, drawn by
 the same script (scripts/layout_picture.py) from that run's DEF.
 
@@ -83,24 +89,24 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
 - The top's detailed route does not converge in time. Against the
-  partitions of runs 20a and 18b (run 21a), with nothing held back on M4
-  to M6 in its global route (commit 2bfceca) and the crossbar's abstract
-  without obstructions inside its pins (commit 12a3f59), it passed pin
-  access and went from 27,060 violations after its first pass to 620
-  after its sixteenth, in about five and a half hours on 8 threads; from
-  the fifth pass on, each took 11 to 20 minutes with fewer than three
-  threads busy. In earlier runs on the same placement the violations lay
-  in the channels west and east of the crossbar and between and beside
-  the store's two SRAMs, whose pin edges face each other across 10 um
-  (runs/15_top_route_grid.rst). Run 11's detailed route had ended with 0
-  violations after close to three hours. The cause has not been fixed;
-  the channels hold the stations and about half of the top's cells. Runs
-  22a to 22c (runs/16_top_channels.rst) show that a lower global
-  placement target does not empty the stations' bins and costs hundreds
-  of picoseconds; one site of padding at the 0.70 target placed and built
-  its tree (setup -5.4 ps at SS, hold +4.9 ps at FF on estimates, hottest
-  channel bin 79% against 88%), but it has not been through the detailed
-  route. Next to try: padding or partial blockages in the channels alone.
+  partitions of runs 20a and 18b (run 21a) it went from 27,060 violations
+  after its first pass to 620 after its sixteenth, in about five and a
+  half hours on 8 threads; from the fifth pass on, each took 11 to 20
+  minutes with fewer than three threads busy. In earlier runs on the same
+  placement the violations lay in the channels west and east of the
+  crossbar and between and beside the store's two SRAMs, mostly M2
+  end-of-line keep-out and M3 spacing and shorts. Run 11's detailed route
+  had ended with 0 violations after close to three hours. A detailed route
+  cannot be carried from one session to the next: called again on a routed
+  database it routes from its first pass (runs/17_top_route_rebuild.rst,
+  section 7), so the top's route has to end within one session's runs.
+  The channels hold the stations and about half of the top's cells. Runs
+  22a to 22c and 23c to 23g tried a lower placement target, placement
+  padding, more of M2 and M3 held back, and partial blockages over the
+  channels (figures in Status); only the blockages both emptied the hot
+  bins and kept the global route, and they cost 17.9 ps of hold on the
+  global routes that the swap stage would have to take back. Whether they
+  shorten the detailed route has not been measured.
 - Sign-off's IR check puts each partition's whole current on one node at
   its centre (run 11: 4.61% and 4.91% at u_tile1's centre, against 2%),
   which a tile draws through every stack on its nine pins. The pending
@@ -189,7 +195,8 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   on the functional views.
 - Turnaround: on this machine the partitions build to sign-off in about
   55 minutes (tile, 4 threads) and 115 minutes (crossbar, 7 threads, with
-  its ECO round), and the top to its clock tree in 10 minutes. The top's
+  its ECO round; runs 23a and 23b, side by side, about 1 hour 45 minutes
+  to both views), and the top to its clock tree in 10 minutes. The top's
   route is not measured end to end; its detailed route ran for over five
   and a half hours on 8 threads without finishing (run 21a).
 
@@ -237,7 +244,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 
 | Target | What it does |
 |---|---|
-| `make ci` | The continuous-integration steps above (17 minutes on 8 threads on a clean clone with an empty HOME at commit 52d11e3, 17 of 17 steps passing; the aim is 20) |
+| `make ci` | The continuous-integration steps above (17 of 17 steps passing in 988 s of steps on 8 threads, on a clean clone with an empty HOME at commit 40dcff9, beside a detailed route; the aim is 20 minutes) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
