@@ -137,7 +137,7 @@ follows:
 The run was stopped at the start of its detailed route, and its global-route
 database kept.
 
-DETAILED-PENDING
+Its detailed route had not been run at this commit.
 
 7. A detailed route started again
 =================================

@@ -76,6 +76,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 23d    6c713ce     evf_top   det. route  +0.67      0            +2.75    0         25513  n/a         17_top_route_rebuild.rst
 23e    scratch     evf_top   global rt.  -192.3     -4,287       -267.8   0         n/a    n/a         17_top_route_rebuild.rst
 23f    scratch     evf_top   det. route  n/a        n/a          n/a      0         n/a    n/a         17_top_route_rebuild.rst
+23g    scratch     evf_top   global rt.  -0.81      -1.6         -17.94   0         n/a    n/a         17_top_route_rebuild.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -174,7 +175,7 @@ after 16 passes, when the session's runs ended. Run 21b is the same top
 on the grid with straps over the tiles' inner pin ends, to its global
 route; its detailed route was stopped for memory.
 
-Runs 23a to 23f were made on a new machine with an empty build folder.
+Runs 23a to 23g were made on a new machine with an empty build folder.
 Runs 23a and 23b are sign-off's own runs of the partitions rebuilt from
 synthesis (setup at SS, hold at FF, DRC from KLayout); they repeat runs
 20a and 18b figure for figure. Run 23c is the top with one site of
@@ -184,6 +185,8 @@ Run 23d is the top without padding, its timing the route stage's after
 its repair on the global routes and its DRC figure the detailed route's
 violations after its first pass, when it was stopped. Run 23e is run
 23d's tree database with more of M2 and M3 held back in the global
-route, its timing before any repair. Run 23f is the detailed route of
+route, its timing before any repair. Run 23g is the top with partial
+placement blockages over the channels beside the crossbar, its timing
+the route stage's after its repair on the global routes. Run 23f is the detailed route of
 run 23d's global-route database for five passes, its DRC figure the
 violations after the fifth.
