@@ -93,14 +93,49 @@ minutes (4 h 5 min of CPU, 18.4 GB peak), against run 21a's 27,060 after
 the route could not end before this session's runs would, and its
 markers' places are written only at its end.
 
-5. Run 23f: five passes from the global routes
+5. Run 23f: six passes from the global routes
 ==============================================
 
 A scratch script loaded run 23d's global-route database (the route stage
 now writes it before every detailed route), and ran the detailed route for
-five passes on 14 threads, to write the markers' places.
+a fixed number of passes on 14 threads, to write the markers' places.
 
-Its figures follow in a later commit; at this commit it was still running.
+The script's ``-droute_end_iter 5`` gave six passes (0 to 5), in 83
+minutes in all:
+
+.. code-block:: text
+
+   pass   violations   minutes   CPU minutes        (run 21a, 8 threads)
+   0      25,513       18.4      245                27,060
+   1       8,344       24.5      320                 9,359
+   2       7,406       10.9      134                 8,115
+   3       2,661       10.9       97                 3,367
+   4       2,209        8.6       42                 2,753
+   5       1,930        8.0       24                 2,445
+
+The first pass gave the same count on 8 and on 14 threads. Its markers,
+binned by scripts/marker_regions.py:
+
+.. code-block:: text
+
+   1930 markers; west channel 1696, east channel 201, over tiles 27, between SRAMs 5, north region 1
+   types: Lef58EolKeepOut/M4 256, Short/M3 251, Lef58EolKeepOut/M3 228, Lef58EolKeepOut/M5 147,
+          Metal Spacing/M3 138, Lef58EolKeepOut/M2 111, Lef58CutSpacingTable/V3 108, Short/M5 87
+   10 um bins: (140,40) 1122, (140,30) 279, (240,90) 172, (140,90) 126, (140,100) 114, (130,100) 52, ...
+
+So by the sixth pass the route's trouble is one place: 1,122 of the 1,930
+markers lie in the 10 um bin at x 140 to 150 um, y 40 to 50 um, and 279 in
+the bin below it. That bin is the hottest of the tree's database (88% of
+its area in cells). Read from the probe's database, it holds 126 scan
+flops, 64 of them the table-load register bank of tile 1
+(``tile_tl_data``, ``tile_tl_addr``; 74 of that bank's flops lie in the
+west channel between y = 30 and 60 um), 93 cells of lane 3's and 45 of
+lane 2's ingress station, 64 BUFx16f and 27 BUFx12, and it faces 77 of
+tile 1's pins and 104 of the crossbar's. The table-load bank sits beside
+tile 1's table-load pins, which face the crossbar's lane 2 and 3 pins
+across the 11.52 um channel. The bin below holds lanes 2 and 3's egress
+stations (257 cells). The east channel's bin at y = 90 um is the
+corresponding place of tile 2.
 
 6. Run 23g: partial placement blockages beside the crossbar
 ============================================================

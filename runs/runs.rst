@@ -75,7 +75,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 23c    8a97939     evf_top   clock tree  -5.4       -9.9         +4.9     stopped   n/a    n/a         17_top_route_rebuild.rst
 23d    6c713ce     evf_top   det. route  +0.67      0            +2.75    0         25513  n/a         17_top_route_rebuild.rst
 23e    scratch     evf_top   global rt.  -192.3     -4,287       -267.8   0         n/a    n/a         17_top_route_rebuild.rst
-23f    scratch     evf_top   det. route  n/a        n/a          n/a      0         n/a    n/a         17_top_route_rebuild.rst
+23f    scratch     evf_top   det. route  n/a        n/a          n/a      0         1930   n/a         17_top_route_rebuild.rst
 23g    scratch     evf_top   global rt.  -0.81      -1.6         -17.94   0         n/a    n/a         17_top_route_rebuild.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
@@ -188,5 +188,5 @@ violations after its first pass, when it was stopped. Run 23e is run
 route, its timing before any repair. Run 23g is the top with partial
 placement blockages over the channels beside the crossbar, its timing
 the route stage's after its repair on the global routes. Run 23f is the detailed route of
-run 23d's global-route database for five passes, its DRC figure the
-violations after the fifth.
+run 23d's global-route database for six passes, its DRC figure the
+violations after the sixth.

@@ -106,7 +106,15 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   channels (figures in Status); only the blockages both emptied the hot
   bins and kept the global route, and they cost 17.9 ps of hold on the
   global routes that the swap stage would have to take back. Whether they
-  shorten the detailed route has not been measured.
+  shorten the detailed route has not been measured. Six passes of run
+  23d's detailed route on 14 threads (run 23f, 83 minutes) left 1,930
+  markers, 1,122 of them in one 10 um bin of the west channel (x 140 to
+  150 um, y 40 to 50 um) and 279 in the bin below it: there tile 1's
+  table-load register bank (`tile_tl_data`, `tile_tl_addr`) sits beside
+  tile 1's table-load pins, which face the crossbar's lane 2 and 3 pins,
+  among lane 2's and 3's stations. Next: take the table-load banks of
+  tiles 1 and 2 out of those bins (a placement region for them, or a
+  partial blockage over those bins alone), then route on 14 threads.
 - Sign-off's IR check puts each partition's whole current on one node at
   its centre (run 11: 4.61% and 4.91% at u_tile1's centre, against 2%),
   which a tile draws through every stack on its nine pins. The pending
