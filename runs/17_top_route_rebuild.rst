@@ -172,7 +172,12 @@ follows:
 The run was stopped at the start of its detailed route, and its global-route
 database kept.
 
-Its detailed route had not been run at this commit.
+The same scratch script then ran its detailed route from that database
+on 9 threads: the first pass ended with 24,443 violations after 31.7
+minutes (run 23d: 25,513), and the run was stopped in its second pass at
+the end of the session's working time. A first pass's count says little
+about the tail, which in run 23f sat in the bins that these blockages
+empty; their effect on the later passes has not been measured.
 
 7. A detailed route started again
 =================================
