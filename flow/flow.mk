@@ -37,6 +37,7 @@ PARTITIONS  := evf_tile evf_xbar
 # A level may replace a stage's script with flow/<level>.<stage>.tcl
 stage_script = $(firstword $(wildcard flow/$(LEVEL).$(1).tcl) flow/$(1).tcl)
 PDN_TCL   := $(call stage_script,pdn)
+PLACE_TCL := $(call stage_script,place)
 CTS_TCL   := $(call stage_script,cts)
 ROUTE_TCL := $(call stage_script,route)
 ECO_TCL   := $(call stage_script,eco)
@@ -67,7 +68,7 @@ endef
 $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/levels.tcl))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC) $(SESSION) flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/scan.tcl $(VIEWS)))
 $(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(SESSION) $(PDN_TCL)))
-$(eval $(call stamp,place,$(BUILD)/2_2_pdn.odb $(SDC) $(SESSION) flow/place.tcl flow/scan.tcl))
+$(eval $(call stamp,place,$(BUILD)/2_2_pdn.odb $(SDC) $(SESSION) $(PLACE_TCL) $(filter-out $(PLACE_TCL),flow/place.tcl) flow/scan.tcl))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(SESSION) $(LATE) $(CTS_TCL) flow/scan.tcl))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) $(ROUTE_TCL)))
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESSION) $(LATE) $(ECO_TCL) $(BUILD)/stamps/eco_rounds))
@@ -107,7 +108,7 @@ $(BUILD)/2_2_pdn.odb: $(BUILD)/stamps/pdn.sha
 	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/2_2_pdn.log $(PDN_TCL) > /dev/null
 
 $(BUILD)/3_place.odb: $(BUILD)/stamps/place.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/3_place.log flow/place.tcl > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/3_place.log $(PLACE_TCL) > /dev/null
 
 # The placed level is checked in each mode: constraints that match nothing,
 # unconstrained endpoints, illegal cells and macros, and unconnected supplies.
