@@ -64,6 +64,25 @@ foreach {name x y orientation} $partition_places {
 }
 
 # ---------------------------------------------------------------------------
+# Channel blockages
+# ---------------------------------------------------------------------------
+# The channels beside the crossbar hold the lane stations, the tiles'
+# table-load banks and the repeaters of the table-load broadcast; at the
+# placement's 0.70 density their hottest 10 um bin reached 88% of its area
+# in cells, and the detailed route's markers gathered there (run 23f).
+# A partial blockage of 55% over each channel holds global placement below
+# that (run 23g); flow/evf_top.place.tcl removes it before legalization.
+set channel_low  [expr {$west_x + $tile_width}]
+set channel_top  [expr {$xbar_y + $xbar_height}]
+set channel_blockages [list \
+    $channel_low                      $xbar_y  $xbar_x  $channel_top  55 \
+    [expr {$xbar_x + $xbar_width}]    $xbar_y  $east_x  $channel_top  55]
+foreach {x_low y_low x_high y_high density} $channel_blockages {
+    create_blockage -region [list $x_low $y_low $x_high $y_high] -max_density $density
+    puts "floorplan: partial placement blockage $x_low $y_low $x_high $y_high at $density%"
+}
+
+# ---------------------------------------------------------------------------
 # Store SRAMs
 # ---------------------------------------------------------------------------
 # North of the crossbar, pins facing each other across a 10 um channel: the
