@@ -54,8 +54,12 @@ set channel [open $reports/6_final_gds.txt w]
 foreach partition $partitions {
     set gds $partition_root/$partition/6_final.gds
     if {[file exists $gds]} {
-        lappend layouts $gds
-        puts $channel [format "%-10s merged from %s" $partition $gds]
+        # Via cells renamed per partition, since KLayout joins cells of one
+        # name across the merged files (scripts/gds_unique.py)
+        set unique $build_dir/6_final_$partition.gds
+        exec $::env(PYTHON_EXE) scripts/gds_unique.py $gds $unique $partition >@ stdout 2>@ stderr
+        lappend layouts $unique
+        puts $channel [format "%-10s merged from %s, via cells renamed %s_VIA_*" $partition $gds $partition]
     } else {
         lappend empty $partition
         puts $channel [format "%-10s EMPTY, no %s" $partition $gds]

@@ -73,7 +73,9 @@ $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(SESSION) $(LATE) $(CTS_TCL
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) $(ROUTE_TCL)))
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESSION) $(LATE) $(ECO_TCL) $(BUILD)/stamps/eco_rounds))
 $(eval $(call stamp,swap,$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/swap.tcl))
-$(eval $(call stamp,final,$(BUILD)/5_2_swap.odb $(SDC) $(SESSION) $(LATE) $(FINAL_TCL)))
+# The top's GDS merges the partitions' own
+FINAL_INPUTS_evf_top := $(foreach part,$(PARTITIONS),$(PARTITION_ROOT)/$(part)/6_final.gds) scripts/gds_unique.py
+$(eval $(call stamp,final,$(BUILD)/5_2_swap.odb $(SDC) $(SESSION) $(LATE) $(FINAL_TCL) $(FINAL_INPUTS_$(LEVEL))))
 
 # The views come from the final database once the level is routed, and the
 # top's from the partitions' models of both modes

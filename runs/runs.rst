@@ -77,6 +77,8 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 23e    scratch     evf_top   global rt.  -192.3     -4,287       -267.8   0         n/a    n/a         17_top_route_rebuild.rst
 23f    scratch     evf_top   det. route  n/a        n/a          n/a      0         1930   n/a         17_top_route_rebuild.rst
 23g    scratch     evf_top   global rt.  -0.81      -1.6         -17.94   0         n/a    n/a         17_top_route_rebuild.rst
+24a    dcee3b3     evf_top   GDS         +0.27      0            -0.14    0         1      6,735       18_top_channel_blockages.rst
+24b    86a82ff     evf_top   det. route  +3.08      0            -3.86    0         7894   n/a         18_top_channel_blockages.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -190,3 +192,12 @@ placement blockages over the channels beside the crossbar, its timing
 the route stage's after its repair on the global routes. Run 23f is the detailed route of
 run 23d's global-route database for six passes, its DRC figure the
 violations after the sixth.
+
+Run 24a is the top with run 23g's blockages, routed to its end and
+through the swap and final stages, with sign-off's own figures (setup at
+SS, hold at FF, cell area without macros) and the router's last violation
+count in the DRC column; sign-off failed it (runs/18_top_channel_blockages.rst).
+Run 24b is the top with partial blockages over the three hot stretches
+alone, its timing the route stage's after its repair on the global
+routes and its DRC figure the detailed route's violations after its
+third pass, when it was stopped.

@@ -13,7 +13,7 @@ four copies of `evf_tile` (8 SRAMs each), one `evf_xbar` and the top `evf_top`
 
 ![Placed tile partition, run 3a: macros grey, LVT cells green, RVT blue, SLVT red, M6 reservation bands lilac](doc/images/evf_tile_place.png)
 
-![Routed top, run 11: the four tiles and the crossbar as outlined macros under the top's M5 and M6 wiring, the store SRAMs grey, the top's own cells green (LVT), blue (RVT) and red (SLVT)](doc/images/evf_top_route.png)
+![Routed top, run 24a: the four tiles and the crossbar as outlined macros under the top's wiring, the store SRAMs grey, the top's own cells green (LVT), blue (RVT) and red (SLVT)](doc/images/evf_top_route.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review findings in doc/design_review.rst and the
@@ -27,31 +27,35 @@ RTL) at setup +12.9 ps at SS and hold +4.4 ps at FF, with no ECO round,
 and the crossbar (run 18b) at setup +0.9 ps and hold +5.1 ps, with one.
 The crossbar's RTL has not changed since run 18b.
 
-The top is not routed in this build. Rebuilt against those partitions
-(run 21a, flow of commit 819c19c, 8 threads), it met its clock-tree
-estimates and reached setup +0.29 ps and hold -3.66 ps on the global
-routes, but its detailed route converged slowly: 27,060 violations after
-the first pass, 2,229 after the eighth and 620 after the sixteenth,
-about five and a half hours in, when the session's runs ended. The
-violations gather in the channels beside the crossbar and between the
-store's two SRAMs. The top's sign-off figures in signoff/pending are
-still run 11's.
+The top is routed against those partitions (run 24a, flow of commit
+dcee3b3, merged into main as 510af73). Partial placement blockages of 55%
+over the channels beside the crossbar, taken out before legalization,
+let its detailed route converge: 24,443 violations after the first pass,
+14 after the twelfth and 1 from the seventeenth pass on, in 3 hours
+13 minutes on 7 threads (runs/18_top_channel_blockages.rst). Blockages
+over the three hottest stretches alone (run 24b) did not help and were
+stopped. The swap and final stages followed, and sign-off's own run on
+that top fails (SIGNOFF FAIL; 20 checks pass):
 
-Runs 22a to 22c (runs/16_top_channels.rst) measured the channels beside
-the crossbar: their 10 um bins hold 66 to 88% of their area in cells
-after the tree's stage, while the top's free area as a whole holds 35%.
-Runs 23a to 23g (runs/17_top_route_rebuild.rst) rebuilt everything on an
-empty build folder: both partitions repeat their recorded sign-off
-figures exactly, and the top repeats run 21b's (global route without
-overflow, setup +0.67 ps and hold +2.75 ps after repair; first detailed
-pass 25,513 violations in 31.3 minutes on 8 threads, 18.4 on 14). Three
-changes against the channels' crowding were measured and none is in the
-flow: one site of placement padding stalled the global route (over 43
-extra passes), more of M2 and M3 held back in the global route detoured
-the tree (-192.3 ps setup and -267.8 ps hold before repair), and partial
-placement blockages of 55% over the channels emptied their hottest bins
-(88% to 63%) for 7.6% more wire and hold at -17.9 ps after the route
-stage's repair.
+- setup +0.27 ps at SS; hold -0.14 ps at FF on 2 of 17,103 endpoints,
+  one scan link (run 11: -110.7 and -21.5 ps);
+- 4 pins over the slew limit at SS, worst 0.362 ns (run 11: 172);
+- the router's last marker, an M5 short between a top clock wire and
+  tile 1, where the tile's abstract leaves a gap in its M5 obstruction;
+- port skew at SS 48.3 ps against 44.45 ps, as the top's tree spreads
+  from 69.3 ps on its estimate to 122.0 ps on the extracted wires;
+- LVS and DRC find evf_tile not drawn as in its library: the tile's and
+  the crossbar's GDS each have a via cell VIA_VIA56_3_2_66_58, drawn
+  differently, and the GDS merge joined them. The final stage now
+  merges copies whose via cells carry the partition's name
+  (scripts/gds_unique.py);
+- DRC: 60 "M6 may not bend" markers of the top's own M6 near the north
+  edge over tile 2; the grid's V8 and M7 markers of run 11 are gone;
+- IR drop 6.05% VDD and 6.02% VSS with each tile's current on one node
+  (the tool: row below).
+
+The macros and levels rows of run 11 went away with the rebuild against
+the partitions' current views, and are removed from signoff/pending.
 
 Sign-off's IR check takes a partition's whole current on one node at its
 centre, which overstates the top's drop (signoff/pending, evf_top:ir,
@@ -60,13 +64,15 @@ whose reason starts with "tool:"). The project's own check,
 and stands in for it. It found the west and east tiles' inner pin ends
 20 um from the nearest stack (VDD 2.96% on a placed top with a trial
 power table), and the top's grid now has straps over them (commit
-3466eab, VDD 1.14%, VSS 0.89% on the same table). That grid has been
-built to its global route (run 21b), not yet through the detailed route.
+3466eab, VDD 1.14%, VSS 0.89% on the same table). That grid is routed
+in run 24a, where sign-off's DRC no longer finds run 11's V8 spacing and
+M7 width markers in its stacks.
 
 Figures below are from the runs named in runs/runs.rst, each listed there
-with the commit of its flow (the latest at the top, run 23d, on commit 6c713ce's; run 23g's figures are from a scratch floorplan); the pictures above are the placed tile of
-run 3a, drawn by `make picture`, and the routed top of run 11, drawn by
-the same script (scripts/layout_picture.py) from that run's DEF.
+with the commit of its flow (the latest at the top, run 24a, on commit
+dcee3b3's); the pictures above are the placed tile of run 3a, drawn by
+`make picture`, and the routed top of run 24a, drawn by the same script
+(scripts/layout_picture.py) from that run's DEF.
 
 | Item | State |
 |---|---|
@@ -82,55 +88,55 @@ the same script (scripts/layout_picture.py) from that run's DEF.
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
-| Top clock tree, routing, GDS, sign-off | Routed with 0 router violations and GDS (run 11); sign-off passes 21 checks and misses slack, electrical, LVS, DRC, macros and IR drop (Open items). Rebuilt against runs 20a and 18b (run 21a): 620 router violations after 16 detailed-route passes, not finished (Open items) |
+| Top clock tree, routing, GDS, sign-off | Routed against runs 20a and 18b with one router marker left, through the swap and final stages (run 24a, 3 hours 32 minutes of route stage on 7 threads); SIGNOFF FAIL, 20 checks passing, misses in slack (hold -0.14 ps), electrical (4 slew pins), routing (the one marker), clocks (port skew), LVS and DRC (evf_tile's merged via cell; 60 M6 bends) and IR drop (tool: row) (Open items) |
 
 ### Open items
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top's detailed route does not converge in time. Against the
-  partitions of runs 20a and 18b (run 21a) it went from 27,060 violations
-  after its first pass to 620 after its sixteenth, in about five and a
-  half hours on 8 threads; from the fifth pass on, each took 11 to 20
-  minutes with fewer than three threads busy. In earlier runs on the same
-  placement the violations lay in the channels west and east of the
-  crossbar and between and beside the store's two SRAMs, mostly M2
-  end-of-line keep-out and M3 spacing and shorts. Run 11's detailed route
-  had ended with 0 violations after close to three hours. A detailed route
-  cannot be carried from one session to the next: called again on a routed
-  database it routes from its first pass (runs/17_top_route_rebuild.rst,
-  section 7), so the top's route has to end within one session's runs.
-  The channels hold the stations and about half of the top's cells. Runs
-  22a to 22c and 23c to 23g tried a lower placement target, placement
-  padding, more of M2 and M3 held back, and partial blockages over the
-  channels (figures in Status); only the blockages both emptied the hot
-  bins and kept the global route, and they cost 17.9 ps of hold on the
-  global routes that the swap stage would have to take back. Whether they
-  shorten the detailed route has not been measured. Six passes of run
-  23d's detailed route on 14 threads (run 23f, 83 minutes) left 1,930
-  markers, 1,122 of them in one 10 um bin of the west channel (x 140 to
-  150 um, y 40 to 50 um) and 279 in the bin below it: there tile 1's
-  table-load register bank (`tile_tl_data`, `tile_tl_addr`) sits beside
-  tile 1's table-load pins, which face the crossbar's lane 2 and 3 pins,
-  among lane 2's and 3's stations. Next: take the table-load banks of
-  tiles 1 and 2 out of those bins (a placement region for them, or a
-  partial blockage over those bins alone), then route on 14 threads.
+- The top's detailed route now converges, in 3 hours 13 minutes on 7
+  threads (run 24a), with partial placement blockages of 55% over the
+  channels beside the crossbar, which the top's placement script takes
+  out before legalization. The route stage as a whole takes 3 hours
+  32 minutes, so a top that has to be routed again takes most of a
+  session. One marker is left: an M5 short between the top's clock wire
+  clknet_1_0_0_clk and tile 1 at (127.5, 40.6) um. The tile's abstract
+  draws its M5 obstruction from the tile's own wires and leaves gaps over
+  the tile, and the top's router took a clock wire through one, although
+  the route stage assumes that only M7 and the M6 bands are free over a
+  partition. The fix is an abstract that covers M1 to M5 whole over each
+  partition, which rebuilds both partitions' views and the top from its
+  floorplan. A detailed route started again on the routed database to
+  reroute that one net with every other wire kept was stopped after
+  35 minutes with no pass finished (scratch), so the fix is not an ECO.
+- The top's tree spreads from 69.3 ps on its estimate to 122.0 ps at SS
+  on the extracted wires (417.4 to 539.3 ps), and sign-off's port skew
+  misses at SS (48.3 ps against 44.45 ps, 21 of 201 port registers, worst
+  u_link/arrive_data[56] early). Which sinks move, and why, is not yet
+  read from the routed database.
+- Hold at FF misses by 0.14 ps on one scan link (tile_tl_valid[2] to
+  tile_tl_data[157]'s scan input), and 4 pins miss the slew limit at SS
+  (worst hold6688/A, 0.362 ns); the top runs no ECO round, and its swap
+  stage changes thresholds only. The stage reports also show shift-mode
+  hold at -18.3 ps at FF from the evaluator data ports into the tiles,
+  which sign-off's shift mode does not find; flat timing reads the same
+  paths.
+- Sign-off's DRC finds 60 "M6 may not bend" markers of the top's own M6
+  at y = 184.48 um, x = 359 to 362 um (north edge over tile 2), up from 10
+  in run 11; not yet read.
 - Sign-off's IR check puts each partition's whole current on one node at
-  its centre (run 11: 4.61% and 4.91% at u_tile1's centre, against 2%),
+  its centre (run 24a: 6.05% and 6.02% at u_tile1's and u_tile3's
+  centres, against 2%),
   which a tile draws through every stack on its nine pins. The pending
   row evf_top:ir starts with "tool:", and `make ir-spread`
   (scripts/ir_spread.sh), which spreads the current along the pins,
   stands in for it. On a placed top with a trial power table it fails run
   21a's grid (VDD 2.96% at tile 2's inner pin end) and passes the grid of
-  commit 3466eab (VDD 1.14%, VSS 0.89%); it has not run on a routed top
-  or at sign-off's power.
-- The top's last sign-off figures are run 11's: setup -110.7 ps at SS on
-  the synchronous reset wires into the link, hold -21.5 ps at FF, 172 slew
-  misses, 969 ports without a buffer (the flow now places one beside each
-  of the 1,064 evaluator ports), IR drop 4.61% VDD and 4.91% VSS against
-  2%, DRC markers in the grid's M6 to M9 stacks (since redrawn at the V8
-  cut pitch), and LVS and macro checks against abstracts that no longer
-  exist. Each stands in signoff/pending until the top is signed off again.
+  commit 3466eab (VDD 1.14%, VSS 0.89%). On the routed top of run 24a,
+  at sign-off's own instance power (each tile at its run's 52 mW), it
+  passes at VDD 0.85% and VSS 0.71%, where sign-off's one-node figure is
+  6.05% and 6.02%, the figure that the replica gave on run 21a's placed
+  top.
 - Flat timing of the final slice (run 11) finds hold at SS worst on the
   evaluator ports into the tiles' input FIFOs (-20.7 ps), and a flat skew
   of 101.7 ps at SS against 100 (insertion 427.4 to 529.1 ps against 595).
@@ -204,9 +210,12 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
 - Turnaround: on this machine the partitions build to sign-off in about
   55 minutes (tile, 4 threads) and 115 minutes (crossbar, 7 threads, with
   its ECO round; runs 23a and 23b, side by side, about 1 hour 45 minutes
-  to both views), and the top to its clock tree in 10 minutes. The top's
-  route is not measured end to end; its detailed route ran for over five
-  and a half hours on 8 threads without finishing (run 21a).
+  to both views), and the top to its clock tree in 6 to 10 minutes. The
+  top's route stage took 3 hours 32 minutes on 7 threads (run 24a, beside
+  run 24b on 7 more), its swap stage 131 s and its final stage about
+  2 minutes on 14, and its sign-off 30 minutes on 11, so a clean build is
+  about 6 hours: the partitions' 1 hour 45 minutes, then the top's 4 hours
+  15 minutes.
 
 ## Targets against measured results
 
