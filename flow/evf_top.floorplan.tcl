@@ -64,6 +64,29 @@ foreach {name x y orientation} $partition_places {
 }
 
 # ---------------------------------------------------------------------------
+# Channel blockages
+# ---------------------------------------------------------------------------
+# The channels beside the crossbar hold the lane stations, the tiles'
+# table-load banks and the repeaters of the table-load broadcast. After six
+# detailed-route passes (run 23f), 1,401 of 1,930 markers lay in the west
+# channel between y = 30 and 50 um (tile 1's table-load bank facing lanes
+# 2 and 3), 240 in the west channel between y = 90 and 110 um, and 172 in
+# the east channel between y = 90 and 100 um. A partial blockage of 40%
+# over each of these stretches keeps global placement below that;
+# flow/evf_top.place.tcl removes them before legalization.
+set channel_low  [expr {$west_x + $tile_width}]
+set channel_top  [expr {$xbar_y + $xbar_height}]
+set east_low     [expr {$xbar_x + $xbar_width}]
+set channel_blockages [list \
+    $channel_low  27.000  $xbar_x  59.400        40 \
+    $channel_low  86.400  $xbar_x  $channel_top  40 \
+    $east_low     81.000  $east_x  $channel_top  40]
+foreach {x_low y_low x_high y_high density} $channel_blockages {
+    create_blockage -region [list $x_low $y_low $x_high $y_high] -max_density $density
+    puts "floorplan: partial placement blockage $x_low $y_low $x_high $y_high at $density%"
+}
+
+# ---------------------------------------------------------------------------
 # Store SRAMs
 # ---------------------------------------------------------------------------
 # North of the crossbar, pins facing each other across a 10 um channel: the
