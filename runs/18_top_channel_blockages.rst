@@ -229,3 +229,58 @@ Against run 11, the last signed-off top:
 * IR: the tool's row stands. Sign-off's figure on the routed top, 6.05%
   VDD and 6.02% VSS, is the replica's 6.05% of run 21a's placed top: the
   whole current of a tile on one node at its centre.
+
+7. Own checks on the routed slice
+=================================
+
+On sign-off's outputs of runs 23a, 23b and 24a (build/signoff):
+
+``make flat-timing`` (with ``FLAT_CROSSINGS=scripts/evf_top.crossings
+FLAT_GROUPS=1``), one SPEF joined from every level's:
+
+.. code-block:: text
+
+   PASS func   slow  setup       WNS 0.3 ps, TNS 0.0 ps
+   PASS func   slow  hold        WNS 1.0 ps, TNS 0.0 ps
+   PASS func   slow  insertion   539.3 ps at most, limit 595
+   FAIL func   slow  skew        122.0 ps over every sink, limit 100
+   PASS func   slow  skew u_tile0..3  62.0 ps inside the partition, limit 80; u_xbar 42.0
+   FAIL func   fast  hold        WNS -8.3 ps, TNS -1182.3 ps
+   FAIL func   fast  skew        101.3 ps over every sink, limit 100
+   FAIL shift  slow  hold        WNS -11.5 ps, TNS -336.7 ps
+   FAIL shift  fast  hold        WNS -18.2 ps, TNS -6050.8 ps
+   worst func hold at FF: ev0_in_data[60] (input port) to u_tile0/u_lane0/u_fifo/entry_data[168]
+
+Worst hold at FF by crossing group (crossings_fast.txt; worst setup
+slack at SS-equivalent first, then worst hold):
+
+.. code-block:: text
+
+   tile to station        +6.5 ps   u_tile2/u_lane1/u_expander/u_egress/out_data[45] to g_lane[5].u_egress/skid_data[45]
+   station to crossbar   +72.5 ps   g_lane[3].u_egress/out_data[17] to u_xbar/g_queue[3].u_queue/entry_data[145]
+   crossbar to station    +0.5 ps   u_xbar/u_switch/g_output[5].u_output/out_data[19] to g_lane[5].u_ingress/skid_data[19]
+   station to tile       +30.7 ps   g_lane[1].u_ingress/out_data[59] to u_tile0/u_lane1/u_wheel/in_flit[59]
+   store and link in     +33.1 ps   u_store/rj_data[13] to u_xbar/g_queue[9].u_queue/entry_data[13]
+   store and link out     -4.1 ps   u_xbar/u_switch/g_output[8].u_output/out_data[62] to u_link/xs_tx_data[62]
+
+``make physical-checks-evf_top``: PASS input, hold buffers (2,212, 2.40%
+of 6,734.7 um2), SLVT share (1,522 of 47,015 cells, 3.2%) and channels
+(9.43 to 11.52 um).
+
+``make ir-spread`` at sign-off's instance power: PASS VDD 0.85% (5.94 mV
+at clkbuf_5_30_0_clk_regs, 247.2, 186.0 um), VSS 0.71% (4.97 mV), where
+sign-off's one-node figure is 6.05% and 6.02%.
+
+8. Not done
+===========
+
+* The one router marker: an abstract that covers M1 to M5 over each
+  partition, and the top rebuilt against it.
+* The tree's spread on extracted wires (which sinks move), the port skew,
+  the evaluator ports' hold into the tiles in both modes, the crossbar to
+  link hold, the slew pins and the 0.14 ps hold miss: an ECO stage at the
+  top that keeps the routed wires.
+* The 60 M6 bends near the north edge over tiles 0 and 2 (y = 184.48 um).
+* A detailed route started again on the routed database to reroute one
+  net with every other wire kept (scratch, 4 threads) had finished no
+  pass after 35 minutes at 17.7 GB, and was stopped.

@@ -84,7 +84,7 @@ dcee3b3's); the pictures above are the placed tile of run 3a, drawn by
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Outputs around resets (`make reset-proof`) | Passes on the changed tile RTL to 96 steps, and fails on its planted fault; it found the release buffer's late reset (Open items) |
-| Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice (run 11): flat timing fails (setup -110.7 ps, hold -29.6 ps, flat skew 101.7 ps), scan flush passes through all 25 chains of the three final netlists; on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
+| Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice of run 24a: flat timing fails (func setup +0.3 ps at SS, hold -8.3 ps at FF and -18.2 ps in shift mode at FF on the evaluator ports into the tiles, flat skew 122.0 ps), physical checks pass at the top (hold buffers 2.40%, SLVT 3.2%, channels 9.43 to 11.52 um), the spread IR check passes (VDD 0.85%, VSS 0.71% at sign-off's power); on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
@@ -137,9 +137,19 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   passes at VDD 0.85% and VSS 0.71%, where sign-off's one-node figure is
   6.05% and 6.02%, the figure that the replica gave on run 21a's placed
   top.
-- Flat timing of the final slice (run 11) finds hold at SS worst on the
-  evaluator ports into the tiles' input FIFOs (-20.7 ps), and a flat skew
-  of 101.7 ps at SS against 100 (insertion 427.4 to 529.1 ps against 595).
+- Flat timing of the final slice (run 24a, `make flat-timing` on sign-off's
+  outputs of runs 23a, 23b and 24a) meets setup at SS (+0.3 ps) and hold
+  at SS (+1.0 ps) in func mode, and misses hold at FF by 8.3 ps (TNS
+  -1,182.3 ps) from the evaluator data ports into the tiles' input FIFOs,
+  and in shift mode by 11.5 ps at SS and 18.2 ps at FF on the same ports:
+  the ports' minimum input delay of 0 meets the tiles' FIFO flops about
+  490 ps into the tree. Flat skew is 122.0 ps at SS and 101.3 ps at FF
+  against 100 (insertion 417.4 to 539.3 ps against 595); inside each
+  partition it is 62.0 ps (tile) and 42.0 ps (crossbar) against 80. The
+  worst hold at FF by crossing group: tile to station +6.5 ps, station to
+  crossbar +72.5, crossbar to station +0.5, station to tile +30.7, store
+  and link into the crossbar +33.1, crossbar into the store and link -4.1
+  (u_xbar's output 8 into u_link/xs_tx_data[62]).
 - The top's grid has no M8 straps: with the 5.76 um edge strips, every M8
   offset tried left pdngen's channels between M8 straps unconnected
   (PDN-0179). Sign-off feeds the block over its M9 pins, which run the
@@ -228,17 +238,17 @@ latest measurement and the run that made it.
 | Hold at FF, tile | >= 0 | +4.4 ps (sign-off) | run 20a |
 | Setup at SS, 889 ps, crossbar | WNS >= 0 | +0.9 ps (sign-off) | run 18b |
 | Hold at FF, crossbar | >= 0 | +5.1 ps (sign-off) | run 18b |
-| Setup at SS, 889 ps, top | WNS >= 0 | -110.7 ps (sign-off, 135 endpoints); flat -110.7 ps; +0.29 ps on run 21a's global routes after repair | runs 11, 21a |
-| Hold, top | >= 0 | -21.5 ps at FF (sign-off, 457 endpoints); flat -29.6 ps (shift, SS); -3.66 ps on run 21a's global routes after repair | runs 11, 21a |
+| Setup at SS, 889 ps, top | WNS >= 0 | +0.27 ps (sign-off); flat +0.3 ps | run 24a |
+| Hold, top | >= 0 | -0.14 ps at FF (sign-off, 2 endpoints, one scan link); flat -8.3 ps (func, FF) and -18.2 ps (shift, FF) on the evaluator ports into the tiles | run 24a |
 | First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency |
 | New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency |
 | Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
 | Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate |
-| Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 427.4 to 529.1 ps (flat clock report, extracted) | run 11 |
-| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 101.7 flat, tile 62.7 and crossbar 42.1 in the flat tree, top 79.3 (run 11 with runs 12b and 12c); tile 46.8 and crossbar 42.0 in their own sign-off (runs 18a, 18b); flat window 82.7 on the top's tree estimate (run 19) | runs 11, 18a, 18b, 19 |
-| Hold buffers, share of cell area | < 8% per level | tile 1.84%, crossbar 1.92%, top 2.73% (final) | runs 18a, 18b, 11 |
-| SLVT share of cells | <= 28% | tile 0.2%, crossbar 0.2%, top 1.1% (final) | runs 18a, 18b, 11 |
-| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.28% VDD, 0.35% VSS; top 4.61% VDD, 4.91% VSS (sign-off, one node per partition); spread along the pins 1.14% VDD, 0.89% VSS on the placed top with a trial power table | runs 18a, 18b, 11, 21b |
+| Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 417.4 to 539.3 ps (flat timing, extracted) | run 24a |
+| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 122.0 flat at SS (101.3 at FF), tile 62.0 and crossbar 42.0 in the flat tree, top 122.0 (flat timing); tile 46.8 and crossbar 42.0 in their own sign-off (runs 18a, 18b) | runs 24a, 18a, 18b |
+| Hold buffers, share of cell area | < 8% per level | tile 1.84%, crossbar 1.92%, top 2.40% (final) | runs 18a, 18b, 24a |
+| SLVT share of cells | <= 28% | tile 0.2%, crossbar 0.2%, top 3.2% (final) | runs 18a, 18b, 24a |
+| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.28% VDD, 0.35% VSS; top 6.05% VDD, 6.02% VSS (sign-off, one node per partition); spread along the pins 0.85% VDD, 0.71% VSS at sign-off's power (`make ir-spread`) | runs 18a, 18b, 24a |
 | Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed; 54.6% / 56.5% final | runs 3a, 3b, 18a, 18b |
 | Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
 | Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
@@ -246,8 +256,8 @@ latest measurement and the run that made it.
 | Outline, tile / crossbar / top | <= 11,600 / 7,500 / 74,000 um2 | 11,545.8 / 7,465.0 um2 (sign-off); top 73,794 um2 in the flow (388.224 x 190.08 um) | runs 18a, 18b, 15a |
 
 The bench, mutant and coverage figures are from sign-off's checks on commit
-487e1e9's RTL and bench, and again in runs 12a to 12c, 13a, 13b, 18a and
-18b; placement, clock-tree and global-route figures are the flow's
+487e1e9's RTL and bench, and again in runs 12a to 12c, 13a, 13b, 18a, 18b
+and 24a; placement, clock-tree and global-route figures are the flow's
 estimates, not sign-off results.
 
 ## Building and testing
