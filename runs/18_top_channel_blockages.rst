@@ -251,8 +251,7 @@ FLAT_GROUPS=1``), one SPEF joined from every level's:
    FAIL shift  fast  hold        WNS -18.2 ps, TNS -6050.8 ps
    worst func hold at FF: ev0_in_data[60] (input port) to u_tile0/u_lane0/u_fifo/entry_data[168]
 
-Worst hold at FF by crossing group (crossings_fast.txt; worst setup
-slack at SS-equivalent first, then worst hold):
+Worst hold at FF by crossing group (crossings_fast.txt):
 
 .. code-block:: text
 
@@ -284,3 +283,21 @@ sign-off's one-node figure is 6.05% and 6.02%.
 * A detailed route started again on the routed database to reroute one
   net with every other wire kept (scratch, 4 threads) had finished no
   pass after 35 minutes at 17.7 GB, and was stopped.
+
+9. The GDS merge with renamed via cells
+=======================================
+
+The final stage was run again with the renamed via cells (``make
+final-evf_top``, 116 s on 8 threads; only that stage reran, its stamp
+now holding the partitions' GDS and scripts/gds_unique.py). Sign-off's
+lvs check alone (``signoff run --only lvs --out
+build/signoff/evf_top.lvs``) then passed every item but the pending row:
+
+.. code-block:: text
+
+   FAIL  lvs   7 of 8 items passed, 558 s
+         fail pending/*: nothing fails under the pending row evf_top:lvs: remove the row
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+         note: traced to their pins, and not checked inside: evf_tile, evf_xbar
+
+The row evf_top:lvs is removed.

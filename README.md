@@ -44,18 +44,20 @@ that top fails (SIGNOFF FAIL; 20 checks pass):
   tile 1, where the tile's abstract leaves a gap in its M5 obstruction;
 - port skew at SS 48.3 ps against 44.45 ps, as the top's tree spreads
   from 69.3 ps on its estimate to 122.0 ps on the extracted wires;
-- LVS and DRC find evf_tile not drawn as in its library: the tile's and
+- LVS and DRC found evf_tile not drawn as in its library: the tile's and
   the crossbar's GDS each have a via cell VIA_VIA56_3_2_66_58, drawn
   differently, and the GDS merge joined them. The final stage now
   merges copies whose via cells carry the partition's name
-  (scripts/gds_unique.py);
+  (scripts/gds_unique.py), and sign-off's lvs check passes on the
+  rebuilt final stage;
 - DRC: 60 "M6 may not bend" markers of the top's own M6 near the north
   edge over tile 2; the grid's V8 and M7 markers of run 11 are gone;
 - IR drop 6.05% VDD and 6.02% VSS with each tile's current on one node
   (the tool: row below).
 
 The macros and levels rows of run 11 went away with the rebuild against
-the partitions' current views, and are removed from signoff/pending.
+the partitions' current views, and the lvs row with the GDS merge's
+renamed via cells; all three are removed from signoff/pending.
 
 Sign-off's IR check takes a partition's whole current on one node at its
 centre, which overstates the top's drop (signoff/pending, evf_top:ir,
@@ -88,7 +90,7 @@ dcee3b3's); the pictures above are the placed tile of run 3a, drawn by
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
-| Top clock tree, routing, GDS, sign-off | Routed against runs 20a and 18b with one router marker left, through the swap and final stages (run 24a, 3 hours 32 minutes of route stage on 7 threads); SIGNOFF FAIL, 20 checks passing, misses in slack (hold -0.14 ps), electrical (4 slew pins), routing (the one marker), clocks (port skew), LVS and DRC (evf_tile's merged via cell; 60 M6 bends) and IR drop (tool: row) (Open items) |
+| Top clock tree, routing, GDS, sign-off | Routed against runs 20a and 18b with one router marker left, through the swap and final stages (run 24a, 3 hours 32 minutes of route stage on 7 threads); SIGNOFF FAIL, 20 checks passing, misses in slack (hold -0.14 ps), electrical (4 slew pins), routing (the one marker), clocks (port skew), LVS and DRC (evf_tile's merged via cell, since fixed: LVS passes on the rebuilt final stage; 60 M6 bends) and IR drop (tool: row) (Open items) |
 
 ### Open items
 
