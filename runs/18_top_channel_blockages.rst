@@ -301,3 +301,17 @@ build/signoff/evf_top.lvs``) then passed every item but the pending row:
          note: traced to their pins, and not checked inside: evf_tile, evf_xbar
 
 The row evf_top:lvs is removed.
+
+``make scan-flush-evf_top`` on the final netlists (sign-off's layout
+outputs of runs 23a, 23b and 24a):
+
+.. code-block:: text
+
+   SCAN chain 0: length 832, true           (chains 0 to 15: the four tiles, 832 or 835)
+   SCAN chain 16: length 1318, true         (chains 16 to 19: the crossbar)
+   SCAN chain 20: length 1835, inverted     (chains 20 to 24: the top; 24 on pclk, 130)
+   SCAN SHIFT OK: 25 chains
+   SCAN evf_tile   chains 0-3      3331 flops on the chains,   3331 in the module   (and 4-7, 8-11, 12-15)
+   SCAN evf_xbar   chains 16-19    5272 flops on the chains,   5272 in the module
+   SCAN evf_top    chains 20-24    7473 flops on the chains,   7473 in the module
+   SCAN PASS: evf_top, 25 chains
