@@ -50,14 +50,17 @@ that top fails (SIGNOFF FAIL; 20 checks pass):
   merges copies whose via cells carry the partition's name
   (scripts/gds_unique.py), and sign-off's lvs check passes on the
   rebuilt final stage;
-- DRC: 60 "M6 may not bend" markers of the top's own M6 near the north
-  edge over tile 2; the grid's V8 and M7 markers of run 11 are gone;
+- DRC: 60 "M6 may not bend" markers near the north edge over tiles 0
+  and 2; the grid's V8 and M7 markers of run 11 are gone. With the
+  renamed via cells, sign-off's second run on the same routed top finds
+  no DRC marker on its 156 windows and passes LVS (23 checks pass; open:
+  routing, clocks, slack, electrical, IR drop, record);
 - IR drop 6.05% VDD and 6.02% VSS with each tile's current on one node
   (the tool: row below).
 
 The macros and levels rows of run 11 went away with the rebuild against
-the partitions' current views, and the lvs row with the GDS merge's
-renamed via cells; all three are removed from signoff/pending.
+the partitions' current views, and the lvs and drc rows with the GDS
+merge's renamed via cells; all four are removed from signoff/pending.
 
 Sign-off's IR check takes a partition's whole current on one node at its
 centre, which overstates the top's drop (signoff/pending, evf_top:ir,
@@ -90,7 +93,7 @@ dcee3b3's); the pictures above are the placed tile of run 3a, drawn by
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
-| Top clock tree, routing, GDS, sign-off | Routed against runs 20a and 18b with one router marker left, through the swap and final stages (run 24a, 3 hours 32 minutes of route stage on 7 threads); SIGNOFF FAIL, 20 checks passing, misses in slack (hold -0.14 ps), electrical (4 slew pins), routing (the one marker), clocks (port skew), LVS and DRC (evf_tile's merged via cell, since fixed: LVS passes on the rebuilt final stage; 60 M6 bends) and IR drop (tool: row) (Open items) |
+| Top clock tree, routing, GDS, sign-off | Routed against runs 20a and 18b with one router marker left, through the swap and final stages (run 24a, 3 hours 32 minutes of route stage on 7 threads); SIGNOFF FAIL, 20 checks passing, misses in slack (hold -0.14 ps), electrical (4 slew pins), routing (the one marker), clocks (port skew), LVS and DRC (evf_tile's merged via cell and 60 M6 bends, both gone with the renamed via cells: the second sign-off run passes LVS and DRC, 23 checks passing) and IR drop (tool: row) (Open items) |
 
 ### Open items
 
@@ -123,9 +126,6 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   hold at -18.3 ps at FF from the evaluator data ports into the tiles,
   which sign-off's shift mode does not find; flat timing reads the same
   paths.
-- Sign-off's DRC finds 60 "M6 may not bend" markers of the top's own M6
-  at y = 184.48 um, x = 359 to 362 um (north edge over tile 2), up from 10
-  in run 11; not yet read.
 - Sign-off's IR check puts each partition's whole current on one node at
   its centre (run 24a: 6.05% and 6.02% at u_tile1's and u_tile3's
   centres, against 2%),
