@@ -333,6 +333,6 @@ deck 2,460 s of it):
    SIGNOFF FAIL evf_top (not signed off): 23 passed; failed: drc; open: routing, ir, slack,
      clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
-The 60 M6 bends went with the joined via cell, whose two drawings met in
-the tiles' M5 to M6 stacks along their north edge. The row evf_top:drc
-is removed. The open rows' figures are those of section 6.
+The GDS merge is the only change between the two runs, so the 60 M6
+bends came with the joined via cell; where its two drawings met was not
+read. The row evf_top:drc is removed. The open rows' figures are those of section 6.
