@@ -53,7 +53,9 @@ that top fails (SIGNOFF FAIL; 20 checks pass):
 - DRC: 60 "M6 may not bend" markers near the north edge over tiles 0
   and 2; the grid's V8 and M7 markers of run 11 are gone. With the
   renamed via cells, sign-off's second run on the same routed top finds
-  no DRC marker on its 156 windows and passes LVS (23 checks pass; open:
+  no DRC marker in the rules that it judges on its 156 windows (68,889
+  lie in 14 rules that stock blocks break too) and passes LVS (23 checks
+  pass; open:
   routing, clocks, slack, electrical, IR drop, record);
 - IR drop 6.05% VDD and 6.02% VSS with each tile's current on one node
   (the tool: row below).
