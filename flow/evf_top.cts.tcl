@@ -297,19 +297,61 @@ foreach inst [$block getInsts] {
     if {$arrival ne ""} { lappend tree_nets [list $net $arrival {*}[$inst getLocation]] }
 }
 
+# Registers on port paths must lie within 5% of the period of the mean
+# arrival at every corner. The extracted tree spread them further than this
+# stage's estimate: link registers read 48.3 ps early at SS against the
+# 44.45 ps limit, and others 41.5 ps late at FF, where the estimate held
+# them within the 30 ps window (run 24a). Groups that clock a top register
+# on a port path therefore keep a window of half that width.
+set port_window 15.0
+proc port_groups {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {![regexp {^(clk|pclk|rst_n|presetn|scan_en|scan_in)} [get_full_name $port]]} { lappend inputs $port }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![regexp {^scan_out} [get_full_name $port]]} { lappend outputs $port }
+    }
+    set insts [dict create]
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                         [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && $inst ne ""} { dict set insts [$inst getName] $inst }
+    }
+    set groups [dict create]
+    dict for {name inst} $insts {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net  [[$inst findITerm CLK] getNet]
+        set gate [gate_above $net]
+        if {$gate ne ""} {
+            dict incr groups "[$gate getName]/CLK"
+        } else {
+            dict incr groups "[[driver_of $net] getName]/A"
+        }
+    }
+    return $groups
+}
+set port_groups [port_groups]
+set port_registers 0
+dict for {pin count} $port_groups { incr port_registers $count }
+puts [format "cts: %d top registers on port paths in %d groups, window +/- %.1f ps" \
+    $port_registers [dict size $port_groups] $port_window]
+
 # Shift of each group: a gate to the middle, a leaf only back into the window
 set moved  0
 set padded 0
 dict for {pin latencies} $groups {
     set inst [$block findInst [file dirname $pin]]
     lassign [group_range $latencies] low high
+    set window [expr {[dict exists $port_groups $pin] ? $port_window : $balance_window}]
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set shift [expr {$balance_middle - ($low + $high) / 2.0}]
         if {abs($shift) < $gate_tolerance} continue
-    } elseif {$high > $balance_middle + $balance_window} {
-        set shift [expr {$balance_middle + $balance_window - $high}]
-    } elseif {$low < $balance_middle - $balance_window} {
-        set shift [expr {min($balance_middle - $balance_window - $low, $balance_middle + $balance_window - $high)}]
+    } elseif {$high > $balance_middle + $window} {
+        set shift [expr {$balance_middle + $window - $high}]
+    } elseif {$low < $balance_middle - $window} {
+        set shift [expr {min($balance_middle - $window - $low, $balance_middle + $window - $high)}]
     } else {
         continue
     }
@@ -337,6 +379,12 @@ dict for {pin latencies} $groups {
     }
 
     set steps [expr {int(round(($wanted - $clock) / $delay_step))}]
+    # A port group early by less than half a step takes the step, when
+    # its latest register then stays within the common window
+    if {$window == $port_window && $shift > 0 && $steps == 0
+        && $high + $delay_step <= $balance_middle + $balance_window} {
+        set steps 1
+    }
     for {set k 1} {$k <= $steps} {incr k} {
         insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27 * $k}]] \

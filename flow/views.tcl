@@ -129,6 +129,66 @@ proc drop_obstructions_in_pins {lef} {
     puts "views: $dropped obstructions inside pins dropped from $lef"
 }
 
+# The abstract writer draws obstructions from signal wires only, so a
+# partition's supply straps on M5 were left open in its abstract: the top's
+# router laid a clock wire on one over tile 1 (Short/M5 in sign-off's
+# routing check, run 24a). M1 to M5 belong to the partition, so each of
+# them is obstructed over the box that holds the core area and every
+# supply shape on that layer. The pins, 0.096 um deep at the edges, lie
+# outside it; M6 keeps the writer's obstructions, since the top routes in
+# the bands between the partition's M6 straps.
+proc cover_partition_layers {lef layers} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set boxes [dict create]
+    foreach layer $layers {
+        dict set boxes $layer [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    # A via's box stands for its metal on both of its layers
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+                    set shapes [lmap layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                        list [$layer getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+                    }]
+                } else {
+                    set shapes [list [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+                }
+                foreach shape $shapes {
+                    lassign $shape layer x1 y1 x2 y2
+                    if {![dict exists $boxes $layer]} continue
+                    lassign [dict get $boxes $layer] bx1 by1 bx2 by2
+                    dict set boxes $layer [list [expr {min($bx1, $x1)}] [expr {min($by1, $y1)}] \
+                                               [expr {max($bx2, $x2)}] [expr {max($by2, $y2)}]]
+                }
+            }
+        }
+    }
+
+    set channel [open $lef]
+    set text [read $channel]
+    close $channel
+    set end [string last "\n  END\nEND $::level" $text]
+    if {$end < 0} { error "views: no end of the obstructions in $lef" }
+    set lines {}
+    dict for {layer box} $boxes {
+        lassign $box x1 y1 x2 y2
+        lappend lines "    LAYER $layer ;" [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+            [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+        puts [format "views: %s obstructed over %.3f %.3f %.3f %.3f" $layer \
+            [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+    }
+    set text [string cat [string range $text 0 $end] [join $lines \n] \n [string range $text [expr {$end + 1}] end]]
+    set channel [open $lef w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
 # The M6 bands are free for the top, so the routing blockages that reserve
 # them inside a partition stay out of its abstract
 if {$mode eq "func" && $corner eq "slow"} {
@@ -139,4 +199,7 @@ if {$mode eq "func" && $corner eq "slow"} {
     }
     write_abstract_lef $views_dir/$level.lef
     drop_obstructions_in_pins $views_dir/$level.lef
+    if {$level in $partitions} {
+        cover_partition_layers $views_dir/$level.lef {M1 M2 M3 M4 M5}
+    }
 }
