@@ -7,7 +7,7 @@ source flow/session.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-load_corners $build_dir/5_2_swap.odb
+load_corners $build_dir/$::env(FINAL_SOURCE).odb
 foreach partition $partitions {
     foreach corner {slow fast} {
         read_liberty -corner $corner $partition_root/$partition/views/${partition}_$corner.lib

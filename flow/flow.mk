@@ -16,7 +16,7 @@ TIME      := /usr/bin/time -f "stage %C: %e s, %M kB"
 export LEVEL THREADS
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth floorplan pdn place cts route eco swap final views check clean FORCE
+.PHONY: synth floorplan pdn place cts route eco swap fix final views check clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -73,9 +73,15 @@ $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(SESSION) $(LATE) $(CTS_TCL
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) $(ROUTE_TCL)))
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESSION) $(LATE) $(ECO_TCL) $(BUILD)/stamps/eco_rounds))
 $(eval $(call stamp,swap,$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/swap.tcl))
-# The top's GDS merges the partitions' own
+$(eval $(call stamp,fix,$(BUILD)/5_2_swap.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/fix.tcl))
+# The top's final stage starts from the fix stage, which keeps the routed
+# wires (FINAL_FROM_evf_top=5_2_swap skips it), and its GDS merges the
+# partitions' own
+FINAL_SOURCE_evf_top := 5_3_fix
+FINAL_SOURCE := $(or $(FINAL_FROM_$(LEVEL)),$(FINAL_SOURCE_$(LEVEL)),5_2_swap)
+export FINAL_SOURCE
 FINAL_INPUTS_evf_top := $(foreach part,$(PARTITIONS),$(PARTITION_ROOT)/$(part)/6_final.gds) scripts/gds_unique.py
-$(eval $(call stamp,final,$(BUILD)/5_2_swap.odb $(SDC) $(SESSION) $(LATE) $(FINAL_TCL) $(FINAL_INPUTS_$(LEVEL))))
+$(eval $(call stamp,final,$(BUILD)/$(FINAL_SOURCE).odb $(SDC) $(SESSION) $(LATE) $(FINAL_TCL) $(FINAL_INPUTS_$(LEVEL))))
 
 # The views come from the final database once the level is routed, and the
 # top's from the partitions' models of both modes
@@ -97,7 +103,8 @@ cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_timing.txt
 route: cts $(BUILD)/5_route.odb $(BUILD)/reports/5_route_timing.txt
 eco: route $(BUILD)/5_1_eco.odb $(BUILD)/reports/5_1_eco_timing.txt
 swap: eco $(BUILD)/5_2_swap.odb $(BUILD)/reports/5_2_swap_timing.txt
-final: swap $(BUILD)/6_final.odb $(BUILD)/reports/6_final_timing.txt
+fix: swap $(BUILD)/5_3_fix.odb $(BUILD)/reports/5_3_fix_timing.txt
+final: $(if $(filter 5_3_fix,$(FINAL_SOURCE)),fix,swap) $(BUILD)/6_final.odb $(BUILD)/reports/6_final_timing.txt
 views: $(BUILD)/views/$(LEVEL).lef
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
@@ -196,6 +203,13 @@ $(BUILD)/5_1_eco.spef: $(BUILD)/5_1_eco.odb
 # Threshold swaps keep every wire, so they come after the last reroute
 $(BUILD)/5_2_swap.odb: $(BUILD)/stamps/swap.sha
 	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_2_swap.log flow/swap.tcl > /dev/null
+
+# New cells for the hold and slew left after the swaps, with every other
+# wire kept. With nothing left the swapped database passes on unrouted.
+$(BUILD)/5_3_fix.odb: $(BUILD)/stamps/fix.sha
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_3_fix.log flow/fix.tcl > /dev/null
+
+$(BUILD)/5_3_fix.spef: $(BUILD)/5_3_fix.odb
 
 # The GDS, netlist and SPEF are written by the same session
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.sha

@@ -1,0 +1,256 @@
+# ============================================================================
+# fix.tcl
+# Hold and slew fixes on the routed database, wires kept
+# ============================================================================
+
+source flow/session.tcl
+source flow/corners.tcl
+
+set ::clock_tree_built 1
+set reports $build_dir/reports
+set input   5_2_swap
+set output  5_3_fix
+
+# ---------------------------------------------------------------------------
+# Routed database and its parasitics
+# ---------------------------------------------------------------------------
+# The swap stage keeps every wire, so the route's extraction still holds.
+# New nets take the placement estimate.
+load_corners $build_dir/$input.odb
+if {$level eq "evf_top"} {
+    foreach partition $partitions {
+        foreach corner {slow fast} {
+            read_liberty -corner $corner $partition_root/$partition/views/${partition}_$corner.lib
+        }
+    }
+}
+set block [ord::get_db_block]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_1_eco.spef
+}
+
+# Each mode is read as sign-off reads it. With scan_en left free in shift
+# mode, the evaluator ports' hold read -18.4 ps at FF where sign-off's own
+# shift mode reads none (run 24a): the port budgets' mean arrival is taken
+# while scan_en is still held, so the gated registers are out of it.
+proc read_mode {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::sdc_file
+}
+
+proc slack_line {} {
+    format "setup WNS %.1f TNS %.1f  hold WNS %.1f TNS %.1f ps  slew violations %d" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+        [sta::max_slew_violation_count]
+}
+
+proc flavour_free {master} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master {}
+}
+
+proc instance_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [flavour_free [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+
+set instances_before [instance_state]
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# ---------------------------------------------------------------------------
+# What is left to fix
+# ---------------------------------------------------------------------------
+# The swap stage closes what threshold swaps can. Hold below this margin on
+# paths with no cell to slow, such as a direct scan link, and slew over the
+# limit on long nets take new cells here.
+set hold_margin 2.0
+# A session that reads the shift SDC after the functional one times shift
+# setup wrongly, so shift mode is read once, first, and reported only here
+set report [open $reports/${output}.txt w]
+foreach mode {shift func} {
+    read_mode $mode
+    puts $report "before, $mode mode: [slack_line]"
+}
+set hold_misses [expr {[sta::worst_slack_cmd min] < $hold_margin * 1e-12}]
+set slew_misses [sta::max_slew_violation_count]
+puts $report "hold below $hold_margin ps: [expr {$hold_misses ? "yes" : "no"}], slew violations: $slew_misses"
+
+# With nothing to fix the routed database passes on as it is
+if {$hold_misses == 0 && $slew_misses == 0} {
+    write_stage $output
+    file copy -force $build_dir/5_1_eco.spef $build_dir/$output.spef
+    close $report
+    exit
+}
+if {[info exists ::env(FIX_DRY_RUN)] && $::env(FIX_DRY_RUN)} { set dry_run 1 } else { set dry_run 0 }
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+route_layers
+global_route -start_incremental
+# A net that a partition's output pin drives is not buffered by
+# repair_design, and one of the crossbar's outputs drove 36.7 fF of wire
+# to a lane station with 0.362 ns of slew at SS (run 24a). Such a net gets
+# a buffer beside its driver.
+proc slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -verbose
+    set text [sta::redirect_string_end]
+    regexp -all -inline -line {^Pin (\S+)} $text
+}
+
+set slew_buffer BUFx6f_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set buffered [dict create]
+set pins [slew_pins]
+puts $report "slew violations at: [join [lmap {line name} $pins { set name }] {, }]"
+foreach {line name} $pins {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq "" || [dict exists $buffered [get_full_name $net]]} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $driver] != 1 || $loads eq ""} continue
+    set driver [sta::sta_to_db_pin $driver]
+    if {![[[$driver getInst] getMaster] isBlock]} continue
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell $slew_buffer -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slew_buffer
+    dict set buffered [get_full_name $net] 1
+}
+read_mode func
+puts $report "after [dict size $buffered] buffers on partition outputs: [slack_line]"
+if {[sta::max_slew_violation_count] > 0} {
+    repair_design -slew_margin 5 -cap_margin 5
+    puts $report "after slew repair: [slack_line]"
+}
+
+# Hold is repaired in functional mode, which also times the scan inputs
+if {$hold_misses > 0} {
+    read_mode func
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+    puts $report "after hold repair: [slack_line]"
+}
+
+# ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+# Unchanged cells are locked, so that only new and resized ones move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $instances_before $name]} continue
+    if {[lindex [dict get $instances_before $name] 0] ne [flavour_free [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------------------
+# Touched nets
+# ---------------------------------------------------------------------------
+set changed_instances 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [flavour_free [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq $state} continue
+    incr changed_instances
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+puts $report "$changed_instances new, resized or moved instances, [dict size $touched] nets touched"
+puts "fix: $changed_instances new, resized or moved instances, [dict size $touched] nets touched"
+if {$dry_run} {
+    puts $report "dry run, before reroute: [slack_line]"
+    close $report
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# Reroute of the touched nets
+# ---------------------------------------------------------------------------
+# Every other wire is kept. The router can stop on DRT-1231, a pin with no
+# access point, on a net next to the change; the nets of the cells that its
+# message names lose their wires too, and the route is run again.
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+set violations 0
+if {[dict size $touched] > 0} {
+    dict for {name net} $touched { destroy_wire $net }
+    global_route -end_incremental -verbose -congestion_report_file $reports/${output}_congestion.rpt
+    detailed_layers
+    set attempts 0
+    while {[catch {
+        detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 32 -verbose 1
+    } message]} {
+        incr attempts
+        if {$attempts > 2 || ![string match *DRT-1231* $message]} { error "fix: $message" }
+        set freed 0
+        foreach token [regexp -all -inline {[^\s,;:'"()]+} $message] {
+            set inst [$block findInst [file dirname $token]]
+            if {$inst eq "NULL"} { set inst [$block findInst $token] }
+            if {$inst eq "NULL"} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { destroy_wire $net; incr freed }
+            }
+        }
+        puts "fix: DRT-1231, $freed nets of the named cells rerouted too"
+        if {$freed == 0} { error "fix: $message" }
+    }
+    if {[file exists $reports/${output}_drc.rpt]} {
+        set drc [open $reports/${output}_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+        close $drc
+    }
+} else {
+    global_route -end_incremental
+}
+set antenna_nets [check_antennas -report_file $reports/${output}_antenna.txt]
+puts $report "router violations $violations, nets breaking antenna rules $antenna_nets"
+if {$violations > 0} { error "fix: $violations router violations, see $reports/${output}_drc.rpt" }
+if {$antenna_nets > 0} { error "fix: $antenna_nets nets break antenna rules" }
+
+# ---------------------------------------------------------------------------
+# Database and parasitics
+# ---------------------------------------------------------------------------
+write_stage $output
+if {[dict size $touched] > 0} {
+    extract_corners $build_dir/$output.spef
+} else {
+    file copy -force $build_dir/5_1_eco.spef $build_dir/$output.spef
+}
+read_mode func
+puts $report "after reroute: [slack_line]"
+close $report
