@@ -83,12 +83,66 @@ foreach mode {shift func} {
     read_mode $mode
     puts $report "before, $mode mode: [slack_line]"
 }
+
+# Registers on port paths must lie within 5% of the period (44.45 ps) of
+# the mean arrival at every corner. The top's tree spread them from its
+# estimate to the extracted wires, and sign-off's port skew read the link's
+# input registers 48.3 ps early at SS (run 24a). An early one gets delay
+# buffers on its clock pin until it lies within 40 ps of the mean.
+set port_skew_limit 40.0
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {![regexp {^(clk|pclk|rst_n|presetn|scan_en|scan_in)} [get_full_name $port]]} { lappend inputs $port }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![regexp {^scan_out} [get_full_name $port]]} { lappend outputs $port }
+    }
+    set registers [dict create]
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                         [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+        if {[string match SDFH* [get_property $cell ref_name]]} { dict set registers [get_full_name $cell] $cell }
+    }
+    return [dict values $registers]
+}
+
+proc clk_arrival {pin} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk]} { return "" }
+    sink_latency $pin slow
+}
+
+set early {}
+if {$level eq "evf_top"} {
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival clk slow]
+    set late {}
+    foreach register [port_registers] {
+        set pin [get_pins -of_objects $register -filter "name == CLK"]
+        set arrival [clk_arrival $pin]
+        if {$arrival eq ""} continue
+        if {$arrival > $mean + $port_skew_limit} { lappend late [format "%s %.1f" [get_full_name $pin] $arrival] }
+        if {$arrival < $mean - $port_skew_limit} { lappend early $pin }
+    }
+    puts $report [format "port registers: mean arrival %.1f ps at SS, %d early, %d late%s" \
+        $mean [llength $early] [llength $late] [expr {[llength $late] ? " ([join $late {, }])" : ""}]]
+    set fast_mean [mean_clock_arrival clk fast]
+    set fast_spread 0.0
+    foreach register [port_registers] {
+        set pin [get_pins -of_objects $register -filter "name == CLK"]
+        if {[clk_arrival $pin] eq ""} continue
+        set fast_spread [expr {max($fast_spread, abs([sink_latency $pin fast] - $fast_mean))}]
+    }
+    puts $report [format "port registers at FF: mean arrival %.1f ps, widest %.1f ps from it" $fast_mean $fast_spread]
+}
+
 set hold_misses [expr {[sta::worst_slack_cmd min] < $hold_margin * 1e-12}]
 set slew_misses [sta::max_slew_violation_count]
 puts $report "hold below $hold_margin ps: [expr {$hold_misses ? "yes" : "no"}], slew violations: $slew_misses"
 
 # With nothing to fix the routed database passes on as it is
-if {$hold_misses == 0 && $slew_misses == 0} {
+if {$hold_misses == 0 && $slew_misses == 0 && [llength $early] == 0} {
     write_stage $output
     file copy -force $build_dir/5_1_eco.spef $build_dir/$output.spef
     close $report
@@ -135,6 +189,27 @@ puts $report "after [dict size $buffered] buffers on partition outputs: [slack_l
 if {[sta::max_slew_violation_count] > 0} {
     repair_design -slew_margin 5 -cap_margin 5
     puts $report "after slew repair: [slack_line]"
+}
+
+# Early port registers
+set delay_cell BUFx2_ASAP7_75t_L
+set delayed 0
+foreach pin $early {
+    set before [clk_arrival $pin]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set arrival $before
+    for {set step 0} {$step < 3 && $arrival < $mean - $port_skew_limit} {incr step} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27 * ($step + 1)}]] \
+            -buffer_name port_clock_delay
+        incr delayed
+        sta::worst_slack_cmd max
+        set arrival [clk_arrival $pin]
+    }
+    puts $report [format "  %s %.1f to %.1f ps" [get_full_name $pin] $before $arrival]
+}
+if {$delayed > 0} {
+    puts $report "after $delayed delay buffers on early port registers: [slack_line]"
 }
 
 # Hold is repaired in functional mode, which also times the scan inputs
