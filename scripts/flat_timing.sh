@@ -5,7 +5,8 @@
 # ============================================================================
 # Usage: scripts/flat_timing.sh [TOP]
 # Reads each level's layout/final.v and parasitics/SS.spef and FF.spef from
-# SIGNOFF_ROOT/<level> (default build/signoff). The top is evf_top, with the
+# SIGNOFF_ROOT/<level> (default build/signoff), and the top's liberty folder
+# there in place of the kit's views it holds. The top is evf_top, with the
 # partitions evf_tile and evf_xbar, unless TOP and PARTITIONS say otherwise.
 # SDC defaults to constraints/<top>.sdc and OUT to build/flat_timing/<top>.
 # FLAT_CROSSINGS names a file of crossing groups, whose worst setup and hold
@@ -67,7 +68,8 @@ done
 # Sessions, two at a time
 # ---------------------------------------------------------------------------
 run_session() {
-  FLAT_TOP=$top FLAT_NETLISTS="${netlists[*]}" FLAT_COPIES="${copies[*]}" FLAT_SDC=$sdc FLAT_OUT=$out \
+  FLAT_TOP=$top FLAT_NETLISTS="${netlists[*]}" FLAT_COPIES="${copies[*]}" FLAT_LIBERTY=$root/$top/liberty \
+  FLAT_SDC=$sdc FLAT_OUT=$out \
   FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_SPEF=$out/flat_$3.spef \
     sta -no_init -exit -threads 1 scripts/flat_timing.tcl > "$out/session_$1_$2.log" 2>&1
 }

@@ -6,9 +6,9 @@
 # Run in sta by scripts/flat_timing.sh, once per mode and corner. Inputs come
 # from the environment: FLAT_TOP, FLAT_NETLISTS, FLAT_SPEF (joined by
 # scripts/spef_flatten.py), FLAT_COPIES (instance and partition pairs),
-# FLAT_SDC, FLAT_MODE, FLAT_CORNER, FLAT_OUT, and optionally FLAT_CROSSINGS
-# and FLAT_GROUPS. The exit status is 1 when a limit is missed or the
-# session cannot run.
+# FLAT_LIBERTY, FLAT_SDC, FLAT_MODE, FLAT_CORNER, FLAT_OUT, and optionally
+# FLAT_CROSSINGS and FLAT_GROUPS. The exit status is 1 when a limit is
+# missed or the session cannot run.
 set failures 0
 
 proc verdict {item passed detail} {
@@ -37,7 +37,12 @@ set copies  $::env(FLAT_COPIES)
 # failure to source them is ignored
 define_corners $corner
 catch {source $kit_dir/liberty_suppressions.tcl}
+# Sign-off reads its own copies of the sequential views, in which a clock
+# gate passes the clock whatever its test enable. With the kit's views and
+# scan_en held at 1, the SDC would take its port reference from the ungated
+# registers alone, so those copies are read wherever they exist.
 foreach lib [concat [cell_libs $corner] [sram_libs]] {
+    if {[file exists $::env(FLAT_LIBERTY)$lib]} { set lib $::env(FLAT_LIBERTY)$lib }
     read_liberty -corner $corner $lib
 }
 foreach netlist $::env(FLAT_NETLISTS) {
