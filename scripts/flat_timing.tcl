@@ -41,6 +41,7 @@ catch {source $kit_dir/liberty_suppressions.tcl}
 # gate passes the clock whatever its test enable. With the kit's views and
 # scan_en held at 1, the SDC would take its port reference from the ungated
 # registers alone, so those copies are read wherever they exist.
+if {![file isdirectory $::env(FLAT_LIBERTY)]} { error "no sign-off Liberty folder $::env(FLAT_LIBERTY)" }
 foreach lib [concat [cell_libs $corner] [sram_libs]] {
     if {[file exists $::env(FLAT_LIBERTY)$lib]} { set lib $::env(FLAT_LIBERTY)$lib }
     read_liberty -corner $corner $lib
