@@ -34,9 +34,23 @@ foreach corner {slow fast} {
 # mode, the evaluator ports' hold read -18.4 ps at FF where sign-off's own
 # shift mode reads none (run 24a): the port budgets' mean arrival is taken
 # while scan_en is still held, so the gated registers are out of it.
+#
+# A partition's timing model carries no OCV, since write_timing_model
+# leaves the derates out, and the top's port budgets take their reference
+# among the top's own registers, so flat timing read the evaluator ports'
+# hold into the tiles' FIFOs 15.4 ps worse than the top did (ev0_in_data[60]:
+# +7.1 against -8.3 ps at FF, run 24a; 10.7 ps of OCV, 3.9 ps of reference).
+# Paths into a partition are therefore held to that much more here.
+set partition_hold_margin 16.0
+set sdc_hold_uncertainty  8.0
 proc read_mode {mode} {
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $::sdc_file
+    if {$::level ne "evf_top"} return
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL"} continue
+        set_clock_uncertainty -hold [expr {$::sdc_hold_uncertainty + $::partition_hold_margin}] [get_pins [$inst getName]/clk]
+    }
 }
 
 proc slack_line {} {
@@ -74,8 +88,9 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------------------
 # The swap stage closes what threshold swaps can. Hold below this margin on
 # paths with no cell to slow, such as a direct scan link, and slew over the
-# limit on long nets take new cells here.
-set hold_margin 2.0
+# limit on long nets take new cells here. The margin covers the 3.9 ps by
+# which the top's port reference differs from the flat one.
+set hold_margin 5.0
 # A session that reads the shift SDC after the functional one times shift
 # setup wrongly, so shift mode is read once, first, and reported only here
 set report [open $reports/${output}.txt w]
@@ -214,8 +229,7 @@ if {$delayed > 0} {
 
 # Hold is repaired in functional mode, which also times the scan inputs
 if {$hold_misses > 0} {
-    read_mode func
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
     puts $report "after hold repair: [slack_line]"
 }
 
