@@ -132,43 +132,75 @@ proc drop_obstructions_in_pins {lef} {
 # The abstract writer draws obstructions from signal wires only, so a
 # partition's supply straps on M5 were left open in its abstract: the top's
 # router laid a clock wire on one over tile 1 (Short/M5 in sign-off's
-# routing check, run 24a). M1 to M5 belong to the partition, so each of
-# them is obstructed over the box that holds the core area and every
-# supply shape on that layer. The pins, 0.096 um deep at the edges, lie
-# outside it; M6 keeps the writer's obstructions, since the top routes in
-# the bands between the partition's M6 straps.
-proc cover_partition_layers {lef layers} {
-    set block [ord::get_db_block]
-    set dbu [$block getDefUnits]
-    set core [$block getCoreArea]
-    set boxes [dict create]
-    foreach layer $layers {
-        dict set boxes $layer [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-    }
-    foreach net [$block getNets] {
+# routing check, run 24a). M1 to M4 are obstructed over the box that holds
+# the core and every supply shape on them. On M5 each supply shape is added
+# as it is: with M5 closed whole the top lost the tracks between the
+# tile's straps beside its edges, and its route beside tile 1's table-load
+# bank ran 40 markers after 17 passes where run 24a's ran 1 (run 25). The
+# pins, 0.096 um deep at the edges, lie outside the boxes. M6 keeps the
+# writer's obstructions, since the top routes in the bands between the
+# partition's M6 straps.
+proc supply_shapes {layers} {
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial]} continue
         foreach swire [$net getSWires] {
             foreach sbox [$swire getWires] {
+                set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
                 if {[$sbox isVia]} {
                     # A via's box stands for its metal on both of its layers
                     set via [$sbox getTechVia]
                     if {$via eq "NULL"} { set via [$sbox getBlockVia] }
-                    set shapes [lmap layer [list [$via getBottomLayer] [$via getTopLayer]] {
-                        list [$layer getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
-                    }]
+                    set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
                 } else {
-                    set shapes [list [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+                    set names [list [[$sbox getTechLayer] getName]]
                 }
-                foreach shape $shapes {
-                    lassign $shape layer x1 y1 x2 y2
-                    if {![dict exists $boxes $layer]} continue
-                    lassign [dict get $boxes $layer] bx1 by1 bx2 by2
-                    dict set boxes $layer [list [expr {min($bx1, $x1)}] [expr {min($by1, $y1)}] \
-                                               [expr {max($bx2, $x2)}] [expr {max($by2, $y2)}]]
+                foreach name $names {
+                    if {$name in $layers} { lappend shapes [list $name {*}$box [$sbox isVia]] }
                 }
             }
         }
     }
+    return $shapes
+}
+
+proc cover_partition_layers {lef closed_layers strap_layers} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set boxes [dict create]
+    foreach layer $closed_layers {
+        dict set boxes $layer [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    }
+    set rects {}
+    set straps [dict create]
+    set shapes [supply_shapes [concat $closed_layers $strap_layers]]
+    foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2 is_via
+        if {[dict exists $boxes $layer]} {
+            lassign [dict get $boxes $layer] bx1 by1 bx2 by2
+            dict set boxes $layer [list [expr {min($bx1, $x1)}] [expr {min($by1, $y1)}] \
+                                       [expr {max($bx2, $x2)}] [expr {max($by2, $y2)}]]
+        } elseif {!$is_via} {
+            lappend rects [list $layer $x1 $y1 $x2 $y2]
+            dict lappend straps $layer [list $x1 $y1 $x2 $y2]
+        }
+    }
+    # A via's metal that lies inside a strap adds nothing
+    set vias 0
+    foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2 is_via
+        if {!$is_via || [dict exists $boxes $layer]} continue
+        set inside 0
+        if {[dict exists $straps $layer]} {
+            foreach strap [dict get $straps $layer] {
+                lassign $strap sx1 sy1 sx2 sy2
+                if {$x1 >= $sx1 && $x2 <= $sx2 && $y1 >= $sy1 && $y2 <= $sy2} { set inside 1; break }
+            }
+        }
+        if {!$inside} { lappend rects [list $layer $x1 $y1 $x2 $y2]; incr vias }
+    }
+    dict for {layer box} $boxes { lappend rects [list $layer {*}$box] }
 
     set channel [open $lef]
     set text [read $channel]
@@ -176,13 +208,19 @@ proc cover_partition_layers {lef layers} {
     set end [string last "\n  END\nEND $::level" $text]
     if {$end < 0} { error "views: no end of the obstructions in $lef" }
     set lines {}
+    set layer ""
+    foreach rect [lsort -index 0 $rects] {
+        lassign $rect name x1 y1 x2 y2
+        if {$name ne $layer} { lappend lines "    LAYER $name ;"; set layer $name }
+        lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+            [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+    }
     dict for {layer box} $boxes {
         lassign $box x1 y1 x2 y2
-        lappend lines "    LAYER $layer ;" [format "     RECT  %.3f %.3f %.3f %.3f ;" \
-            [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
         puts [format "views: %s obstructed over %.3f %.3f %.3f %.3f" $layer \
             [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
     }
+    puts "views: [expr {[llength $rects] - [dict size $boxes]}] supply shapes on $strap_layers, $vias of them vias outside a strap"
     set text [string cat [string range $text 0 $end] [join $lines \n] \n [string range $text [expr {$end + 1}] end]]
     set channel [open $lef w]
     puts -nonewline $channel $text
@@ -200,6 +238,6 @@ if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef $views_dir/$level.lef
     drop_obstructions_in_pins $views_dir/$level.lef
     if {$level in $partitions} {
-        cover_partition_layers $views_dir/$level.lef {M1 M2 M3 M4 M5}
+        cover_partition_layers $views_dir/$level.lef {M1 M2 M3 M4} {M5}
     }
 }
