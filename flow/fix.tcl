@@ -257,12 +257,14 @@ global_connect
 # Touched nets
 # ---------------------------------------------------------------------------
 set changed_instances 0
+set changed_list {}
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [list [flavour_free [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
     if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq $state} continue
     incr changed_instances
+    lappend changed_list $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -286,38 +288,59 @@ if {$dry_run} {
 # ---------------------------------------------------------------------------
 # Reroute of the touched nets
 # ---------------------------------------------------------------------------
-# Every other wire is kept. The router can stop on DRT-1231, a pin with no
-# access point, on a net next to the change; the nets of the cells that its
-# message names lose their wires too, and the route is run again.
+# Every other wire is kept. The router stops on DRT-1231, a pin with no
+# access point, on a cell beside a new one (the scan enables of
+# u_tau/advance and u_store/tail_body[137] on run 24a's database), so the
+# nets of every cell within 2 um of a new, resized or moved one lose their
+# wires too.
 proc destroy_wire {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-set violations 0
-if {[dict size $touched] > 0} {
-    dict for {name net} $touched { destroy_wire $net }
-    global_route -end_incremental -verbose -congestion_report_file $reports/${output}_congestion.rpt
-    detailed_layers
-    set attempts 0
-    while {[catch {
-        detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 32 -verbose 1
-    } message]} {
-        incr attempts
-        if {$attempts > 2 || ![string match *DRT-1231* $message]} { error "fix: $message" }
-        set freed 0
-        foreach token [regexp -all -inline {[^\s,;:'"()]+} $message] {
-            set inst [$block findInst [file dirname $token]]
-            if {$inst eq "NULL"} { set inst [$block findInst $token] }
-            if {$inst eq "NULL"} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} { destroy_wire $net; incr freed }
+proc neighbour_nets {changed reach} {
+    set block [ord::get_db_block]
+    set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+    }
+    set margin [expr {int($reach * [$block getDbUnitsPerMicron])}]
+    set nets [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $margin}]
+        set y1 [expr {[$box yMin] - $margin}]
+        set x2 [expr {[$box xMax] + $margin}]
+        set y2 [expr {[$box yMax] + $margin}]
+        for {set bx [expr {$x1 / $bin - 1}]} {$bx <= $x2 / $bin} {incr bx} {
+            for {set by [expr {$y1 / $bin - 1}]} {$by <= $y2 / $bin} {incr by} {
+                if {![dict exists $bins $bx,$by]} continue
+                foreach other [dict get $bins $bx,$by] {
+                    set obox [$other getBBox]
+                    if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} continue
+                    if {[[$other getMaster] isBlock]} continue
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+                    }
+                }
             }
         }
-        puts "fix: DRT-1231, $freed nets of the named cells rerouted too"
-        if {$freed == 0} { error "fix: $message" }
     }
+    return $nets
+}
+
+set violations 0
+if {[dict size $touched] > 0} {
+    set neighbours [neighbour_nets $changed_list 2.0]
+    set rerouted [dict merge $touched $neighbours]
+    puts $report "[dict size $rerouted] nets rerouted with the cells' neighbours"
+    dict for {name net} $rerouted { destroy_wire $net }
+    global_route -end_incremental -verbose -congestion_report_file $reports/${output}_congestion.rpt
+    detailed_layers
+    detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 32 -verbose 1
     if {[file exists $reports/${output}_drc.rpt]} {
         set drc [open $reports/${output}_drc.rpt]
         set violations [regexp -all -line {^\s*violation type:} [read $drc]]

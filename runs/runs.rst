@@ -79,6 +79,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 23g    scratch     evf_top   global rt.  -0.81      -1.6         -17.94   0         n/a    n/a         17_top_route_rebuild.rst
 24a    dcee3b3     evf_top   GDS         +0.27      0            -0.14    0         1      6,735       18_top_channel_blockages.rst
 24b    86a82ff     evf_top   det. route  +3.08      0            -3.86    0         7894   n/a         18_top_channel_blockages.rst
+25     57c97f0     evf_top   det. route  +0.45      0            -9.63    0         37     n/a         19_top_abstract_fix_stage.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -152,6 +153,11 @@ about 5.5 hours, and run 14's route on the slower machine had not finished
 after about 5 hours. Whether one clean ``make signoff`` fits the 7 hours
 aimed at turns on the top's detailed route.
 
+Run 25 took 23 s for its floorplan, 2 s for its grid, 104 s for its
+placement and 219 s for its clock tree on 11 threads, and its route
+stage was stopped after 3 hours 21 minutes, 3 hours 7 minutes of it in
+the detailed route's first 19 passes.
+
 Runs 16 to 19 were made on an empty build folder. Run 16a is the top to
 its global route against views written from the partitions' clock-tree
 databases (run 17's), with the global route's estimate after the setup
@@ -201,3 +207,10 @@ Run 24b is the top with partial blockages over the three hot stretches
 alone, its timing the route stage's after its repair on the global
 routes and its DRC figure the detailed route's violations after its
 third pass, when it was stopped.
+
+Run 25 is the top rebuilt from its floorplan with abstracts that close M1
+to M5 over the partitions' cores, port registers' clock groups held to
++/-15 ps and the new fix stage in the flow; its timing is the route
+stage's after its repair on the global routes, and its DRC figure the
+detailed route's violations after its eighteenth pass, when it was
+stopped (runs/19_top_abstract_fix_stage.rst).

@@ -101,33 +101,40 @@ dcee3b3's); the pictures above are the placed tile of run 3a, drawn by
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top's detailed route now converges, in 3 hours 13 minutes on 7
-  threads (run 24a), with partial placement blockages of 55% over the
-  channels beside the crossbar, which the top's placement script takes
-  out before legalization. The route stage as a whole takes 3 hours
-  32 minutes, so a top that has to be routed again takes most of a
-  session. One marker is left: an M5 short between the top's clock wire
-  clknet_1_0_0_clk and tile 1 at (127.5, 40.6) um. The tile's abstract
-  draws its M5 obstruction from the tile's own wires and leaves gaps over
-  the tile, and the top's router took a clock wire through one, although
-  the route stage assumes that only M7 and the M6 bands are free over a
-  partition. The fix is an abstract that covers M1 to M5 whole over each
-  partition, which rebuilds both partitions' views and the top from its
-  floorplan. A detailed route started again on the routed database to
-  reroute that one net with every other wire kept was stopped after
-  35 minutes with no pass finished (scratch), so the fix is not an ECO.
+- The top's detailed route converged in run 24a (3 hours 13 minutes on 7
+  threads) with partial placement blockages of 55% over the channels
+  beside the crossbar, which the top's placement script takes out before
+  legalization. Its one marker was an M5 short between the top's clock
+  wire clknet_1_0_0_clk and tile 1 at (127.5, 40.6) um, on one of the
+  tile's M5 supply straps: the abstract writer draws obstructions from
+  signal wires only. The partitions' abstracts now obstruct M1 to M5 over
+  the core and every supply shape (flow/views.tcl, run 25). With those
+  abstracts the top's route in run 25 ran slower in the west channel
+  beside tile 1's table-load bank (30 markers after pass 16, against 1 in
+  run 24a; runs/19_top_abstract_fix_stage.rst).
 - The top's tree spreads from 69.3 ps on its estimate to 122.0 ps at SS
-  on the extracted wires (417.4 to 539.3 ps), and sign-off's port skew
-  misses at SS (48.3 ps against 44.45 ps, 21 of 201 port registers, worst
-  u_link/arrive_data[56] early). Which sinks move, and why, is not yet
-  read from the routed database.
-- Hold at FF misses by 0.14 ps on one scan link (tile_tl_valid[2] to
-  tile_tl_data[157]'s scan input), and 4 pins miss the slew limit at SS
-  (worst hold6688/A, 0.362 ns); the top runs no ECO round, and its swap
-  stage changes thresholds only. The stage reports also show shift-mode
-  hold at -18.3 ps at FF from the evaluator data ports into the tiles,
-  which sign-off's shift mode does not find; flat timing reads the same
-  paths.
+  on the extracted wires (run 24a). Timed sink by sink, the registers
+  behind clock gates sit 9.1 ps after the mean on the estimate and 30.3 ps
+  after it on the extracted wires, and the ungated tree's registers
+  10.5 ps before it and 34.8 ps before it, so the arrivals fall into two
+  groups (about 420 to 440 ps and 490 to 520 ps at SS). Sign-off's port
+  skew (48.3 ps at SS against 44.45 ps, the link's receive registers
+  early) is the first casualty. The tree stage now holds port registers'
+  groups to +/-15 ps, and the fix stage puts a delay buffer on the clock
+  pin of each port register more than 40 ps early at SS on the routed
+  wires. Which part of each branch carries the change is not yet read,
+  and the flat skew stays open.
+- The top's fix stage (flow/fix.tcl, after the swap stage) adds cells on
+  the routed database with every other wire kept: a buffer beside each
+  partition output pin whose net breaks the slew limit (repair_design
+  leaves nets that a partition drives alone), the port registers' clock
+  delays, and hold buffers to 5 ps, and to 16 ps more on paths into a
+  partition. On run 24a's database (a dry run that stops before the
+  reroute) it cleared the 4 slew pins with 2 buffers and took func hold
+  from -0.1 to +5.0 ps at FF. Its reroute on that database stopped on
+  DRT-1231 (no access point) at the scan-enable pins of two untouched
+  cells beside new buffers, 40% into the router's first pass; the stage
+  now reroutes the nets of every cell within 2 um of a changed one too.
 - Sign-off's IR check puts each partition's whole current on one node at
   its centre (run 24a: 6.05% and 6.02% at u_tile1's and u_tile3's
   centres, against 2%),
@@ -145,15 +152,24 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   outputs of runs 23a, 23b and 24a) meets setup at SS (+0.3 ps) and hold
   at SS (+1.0 ps) in func mode, and misses hold at FF by 8.3 ps (TNS
   -1,182.3 ps) from the evaluator data ports into the tiles' input FIFOs,
-  and in shift mode by 11.5 ps at SS and 18.2 ps at FF on the same ports:
-  the ports' minimum input delay of 0 meets the tiles' FIFO flops about
-  490 ps into the tree. Flat skew is 122.0 ps at SS and 101.3 ps at FF
-  against 100 (insertion 417.4 to 539.3 ps against 595); inside each
-  partition it is 62.0 ps (tile) and 42.0 ps (crossbar) against 80. The
-  worst hold at FF by crossing group: tile to station +6.5 ps, station to
-  crossbar +72.5, crossbar to station +0.5, station to tile +30.7, store
-  and link into the crossbar +33.1, crossbar into the store and link -4.1
-  (u_xbar's output 8 into u_link/xs_tx_data[62]).
+  where the top, timed against the tiles' models, reads +7.1 ps. The
+  tiles' timing models carry no OCV, since write_timing_model leaves the
+  SDC's derates out (10.7 ps on that path), and the top takes its port
+  reference among its own registers where flat timing takes it among all
+  (3.9 ps). The fix stage therefore repairs paths into a partition to
+  16 ps more hold than the top's SDC asks. Shift mode read -18.2 ps at FF
+  because the kit's sequential views pass no clock through a clock gate
+  with scan_en held at 1, so the SDC took its port reference among the
+  ungated registers alone; flat timing now reads sign-off's copies of
+  those views (as sign-off does), and on run 24a's outputs shift mode
+  reads -8.3 ps at FF and +1.0 ps at SS, as func mode does. Flat skew is
+  122.0 ps at SS and 101.3 ps at FF against 100 (insertion 417.4 to
+  539.3 ps against 595); inside each partition it is 62.0 ps (tile) and
+  42.0 ps (crossbar) against 80. The worst hold at FF by crossing group:
+  tile to station +6.5 ps, station to crossbar +72.5, crossbar to station
+  +0.5, station to tile +30.7, store and link into the crossbar +33.1,
+  crossbar into the store and link -4.1 (u_xbar's output 8 into
+  u_link/xs_tx_data[62]).
 - The top's grid has no M8 straps: with the 5.76 um edge strips, every M8
   offset tried left pdngen's channels between M8 straps unconnected
   (PDN-0179). Sign-off feeds the block over its M9 pins, which run the
@@ -285,7 +301,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 | `make place-evf_tile` (and `evf_xbar`, `evf_top`) | Synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make views-evf_tile` | Hand-off views of a routed level: LEF, GDS, netlist, Liberty of both modes at SS, TT and FF, SPEF per corner, SDC per mode |
 | `make check-floorplan-evf_tile` | Holds a placed level to the floorplan and scan targets |
-| `make final-evf_tile` | Clock tree, routing, the level's ECO rounds (tile 0, crossbar 1, top 0; `ECO_ROUNDS=` overrides), threshold swaps on the routed wires, fill and GDS of one level |
+| `make final-evf_tile` | Clock tree, routing, the level's ECO rounds (tile 0, crossbar 1, top 0; `ECO_ROUNDS=` overrides), threshold swaps on the routed wires, at the top the fix stage on the routed wires (`FINAL_FROM_evf_top=5_2_swap` skips it), fill and GDS of one level |
 | `make signoff` | Every level to GDS and through the sign-off command, then the own checks (not yet run through for the top) |
 | `make views` | Hand-off views of every level: LEF, Liberty per corner, GDS, netlist, SPEF and SDC |
 | `make own-checks` | Flat timing and clock report, scan flush and physical checks on the signed-off results |
