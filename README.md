@@ -60,6 +60,20 @@ that top fails (SIGNOFF FAIL; 20 checks pass):
 - IR drop 6.05% VDD and 6.02% VSS with each tile's current on one node
   (the tool: row below).
 
+Since run 24a the flow has changed in three places, none of them yet
+through sign-off on a routed top (runs/19_top_abstract_fix_stage.rst):
+the partitions' abstracts close M1 to M4 over the core and hold every M5
+supply shape, which the abstract writer left out; the tree stage holds
+the clock groups of port registers to +/-15 ps; and a fix stage after
+the swap stage adds slew buffers beside partition outputs, clock delays
+for early port registers and hold buffers on the routed database with
+every other wire kept. Run 25, the top rebuilt from its floorplan on
+abstracts that closed M5 whole, stalled in its detailed route beside
+tile 1's table-load bank (37 markers after 18 passes, about 10 minutes a
+pass) and was stopped, so it has no routed database; the abstracts were
+then opened again between the M5 straps. The figures of the top below
+are therefore still run 24a's.
+
 The macros and levels rows of run 11 went away with the rebuild against
 the partitions' current views, and the lvs and drc rows with the GDS
 merge's renamed via cells; all four are removed from signoff/pending.
