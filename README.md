@@ -105,7 +105,7 @@ dcee3b3's); the pictures above are the placed tile of run 3a, drawn by
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Outputs around resets (`make reset-proof`) | Passes on the changed tile RTL to 96 steps, and fails on its planted fault; it found the release buffer's late reset (Open items) |
-| Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice of run 24a: flat timing fails (func setup +0.3 ps at SS, hold -8.3 ps at FF and -18.2 ps in shift mode at FF on the evaluator ports into the tiles, flat skew 122.0 ps), physical checks pass at the top (hold buffers 2.40%, SLVT 3.2%, channels 9.43 to 11.52 um), the spread IR check passes (VDD 0.85%, VSS 0.71% at sign-off's power), scan flush passes through all 25 chains of the three final netlists; on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
+| Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice of run 24a: flat timing fails (func setup +0.3 ps at SS, hold -8.3 ps at FF in func and shift mode on the evaluator ports into the tiles, flat skew 122.0 ps; shift mode read on sign-off's sequential views since commit 7ef1054, -18.2 ps before), physical checks pass at the top (hold buffers 2.40%, SLVT 3.2%, channels 9.43 to 11.52 um), the spread IR check passes (VDD 0.85%, VSS 0.71% at sign-off's power), scan flush passes through all 25 chains of the three final netlists; on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
@@ -273,7 +273,7 @@ latest measurement and the run that made it.
 | Setup at SS, 889 ps, crossbar | WNS >= 0 | +0.9 ps (sign-off) | run 18b |
 | Hold at FF, crossbar | >= 0 | +5.1 ps (sign-off) | run 18b |
 | Setup at SS, 889 ps, top | WNS >= 0 | +0.27 ps (sign-off); flat +0.3 ps | run 24a |
-| Hold, top | >= 0 | -0.14 ps at FF (sign-off, 2 endpoints, one scan link); flat -8.3 ps (func, FF) and -18.2 ps (shift, FF) on the evaluator ports into the tiles | run 24a |
+| Hold, top | >= 0 | -0.14 ps at FF (sign-off, 2 endpoints, one scan link); flat -8.3 ps at FF in func and shift mode (shift mode read on sign-off's sequential views, commit 7ef1054; -18.2 ps before) on the evaluator ports into the tiles | run 24a |
 | First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency |
 | New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency |
 | Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
