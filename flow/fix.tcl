@@ -246,7 +246,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
+# A new cell that abuts an untouched one can leave that cell's pin without
+# an access point (DRT-1231 at the scan enables of u_tau/advance and
+# u_store/tail_body[137] on run 24a's database), so new and resized cells
+# keep a site clear on either side
+set placed [lmap inst [$block getInsts] {
+    expr {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] ? [continue] : [get_cells -quiet [$inst getName]]}
+}]
+set_placement_padding -instances [concat {*}$placed] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [concat {*}$placed] -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

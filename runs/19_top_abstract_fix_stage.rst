@@ -144,9 +144,12 @@ markers, and the router stopped on DRT-1231:
 
 Neither cell had been touched; both sit beside new buffers. The stage's
 retry, which looked for cell names in the error, found none, since the
-error that reaches the script carries only its code. The stage now gives
-new routes to the nets of every cell within 2 um of a new, resized or
-moved one as well.
+error that reaches the script carries only its code. With the nets of
+every cell within 2 um of a changed one rerouted as well, the router
+stopped on the same two pins 30% into its first pass (2,601 markers), so
+the pins are blocked by the placement and not by wires. The stage now
+also gives new and resized cells a site of padding on either side while
+they are legalized (largest move 10.6 um).
 
 6. Flat timing against the top's view of the partitions
 =======================================================

@@ -147,8 +147,9 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   reroute) it cleared the 4 slew pins with 2 buffers and took func hold
   from -0.1 to +5.0 ps at FF. Its reroute on that database stopped on
   DRT-1231 (no access point) at the scan-enable pins of two untouched
-  cells beside new buffers, 40% into the router's first pass; the stage
-  now reroutes the nets of every cell within 2 um of a changed one too.
+  cells beside new buffers, 40% into the router's first pass, and again
+  with the nets of every cell within 2 um of a changed one rerouted; new
+  cells now keep a site of padding on either side.
 - Sign-off's IR check puts each partition's whole current on one node at
   its centre (run 24a: 6.05% and 6.02% at u_tile1's and u_tile3's
   centres, against 2%),
