@@ -74,10 +74,11 @@ $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) $(ROUTE_T
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESSION) $(LATE) $(ECO_TCL) $(BUILD)/stamps/eco_rounds))
 $(eval $(call stamp,swap,$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/swap.tcl))
 $(eval $(call stamp,fix,$(BUILD)/5_2_swap.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/fix.tcl))
-# The top's final stage starts from the fix stage, which keeps the routed
-# wires (FINAL_FROM_evf_top=5_2_swap skips it), and its GDS merges the
-# partitions' own
-FINAL_SOURCE_evf_top := 5_3_fix
+# The fix stage keeps the routed wires. Its reroute stopped on DRT-1231 at
+# two untouched scan-enable pins on run 24a's database, so the top's final
+# stage starts from the swap stage unless FINAL_FROM_evf_top=5_3_fix asks
+# for it. The top's GDS merges the partitions' own.
+FINAL_SOURCE_evf_top := 5_2_swap
 FINAL_SOURCE := $(or $(FINAL_FROM_$(LEVEL)),$(FINAL_SOURCE_$(LEVEL)),5_2_swap)
 export FINAL_SOURCE
 FINAL_INPUTS_evf_top := $(foreach part,$(PARTITIONS),$(PARTITION_ROOT)/$(part)/6_final.gds) scripts/gds_unique.py

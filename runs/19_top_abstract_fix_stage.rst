@@ -44,7 +44,8 @@ flow/fix.tcl, flow/flow.mk             A fix stage after the swap stage, on the 
                                        with every other wire kept: a buffer beside each partition output
                                        that breaks the slew limit, a delay buffer on the clock pin of
                                        each port register more than 40 ps early at SS, and hold repair
-                                       to 5 ps, and to 16 ps more on paths into a partition (section 6)
+                                       to 5 ps, and to 16 ps more on paths into a partition (section 6);
+                                       not in the default path until its reroute finishes (section 5)
 =====================================  ================================================================
 
 3. Placement, tree and global route
@@ -147,9 +148,15 @@ retry, which looked for cell names in the error, found none, since the
 error that reaches the script carries only its code. With the nets of
 every cell within 2 um of a changed one rerouted as well, the router
 stopped on the same two pins 30% into its first pass (2,601 markers), so
-the pins are blocked by the placement and not by wires. The stage now
-also gives new and resized cells a site of padding on either side while
-they are legalized (largest move 10.6 um).
+the pins are blocked by the placement and not by wires. The stage then
+also gave new and resized cells a site of padding on either side while
+they were legalized (largest move 10.6 um), and the router stopped on the
+same two pins 40% into its first pass (2,783 markers), 10 minutes in.
+Why those two pins lose their access points when the router starts from
+a routed database, and not in the full route, was not found. Until the
+stage's reroute finishes, the top's final stage starts from the swap
+stage by default, and ``FINAL_FROM_evf_top=5_3_fix`` asks for the fix
+stage.
 
 6. Flat timing against the top's view of the partitions
 =======================================================

@@ -67,7 +67,8 @@ supply shape, which the abstract writer left out; the tree stage holds
 the clock groups of port registers to +/-15 ps; and a fix stage after
 the swap stage adds slew buffers beside partition outputs, clock delays
 for early port registers and hold buffers on the routed database with
-every other wire kept. Run 25, the top rebuilt from its floorplan on
+every other wire kept, though its reroute has not yet finished and
+`make` leaves it out unless asked. Run 25, the top rebuilt from its floorplan on
 abstracts that closed M5 whole, stalled in its detailed route beside
 tile 1's table-load bank (37 markers after 18 passes, about 10 minutes a
 pass) and was stopped, so it has no routed database; the abstracts were
@@ -147,9 +148,12 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   reroute) it cleared the 4 slew pins with 2 buffers and took func hold
   from -0.1 to +5.0 ps at FF. Its reroute on that database stopped on
   DRT-1231 (no access point) at the scan-enable pins of two untouched
-  cells beside new buffers, 40% into the router's first pass, and again
-  with the nets of every cell within 2 um of a changed one rerouted; new
-  cells now keep a site of padding on either side.
+  cells beside new buffers, 40% into the router's first pass, again with
+  the nets of every cell within 2 um of a changed one rerouted, and again
+  with a site of padding on either side of every new cell. Its reroute
+  has therefore not finished, and `make` runs the top's final stage from
+  the swap stage; `FINAL_FROM_evf_top=5_3_fix` runs it through the fix
+  stage.
 - Sign-off's IR check puts each partition's whole current on one node at
   its centre (run 24a: 6.05% and 6.02% at u_tile1's and u_tile3's
   centres, against 2%),
@@ -316,7 +320,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 | `make place-evf_tile` (and `evf_xbar`, `evf_top`) | Synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make views-evf_tile` | Hand-off views of a routed level: LEF, GDS, netlist, Liberty of both modes at SS, TT and FF, SPEF per corner, SDC per mode |
 | `make check-floorplan-evf_tile` | Holds a placed level to the floorplan and scan targets |
-| `make final-evf_tile` | Clock tree, routing, the level's ECO rounds (tile 0, crossbar 1, top 0; `ECO_ROUNDS=` overrides), threshold swaps on the routed wires, at the top the fix stage on the routed wires (`FINAL_FROM_evf_top=5_2_swap` skips it), fill and GDS of one level |
+| `make final-evf_tile` | Clock tree, routing, the level's ECO rounds (tile 0, crossbar 1, top 0; `ECO_ROUNDS=` overrides), threshold swaps on the routed wires, at the top the fix stage on the routed wires when `FINAL_FROM_evf_top=5_3_fix` is given (not by default, since its reroute has not yet finished), fill and GDS of one level |
 | `make signoff` | Every level to GDS and through the sign-off command, then the own checks (not yet run through for the top) |
 | `make views` | Hand-off views of every level: LEF, Liberty per corner, GDS, netlist, SPEF and SDC |
 | `make own-checks` | Flat timing and clock report, scan flush and physical checks on the signed-off results |
