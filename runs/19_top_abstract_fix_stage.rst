@@ -32,11 +32,12 @@ partitions (runs 20a and 18b) with three changes, one for each cause.
 =====================================  ================================================================
 File                                   Change
 =====================================  ================================================================
-flow/views.tcl                         Each partition's abstract obstructs M1 to M5 over the box that
-                                       holds its core and every supply shape on that layer (tile 1.080
-                                       to 132.516 um by 1.057 to 85.343 um); M6 keeps the writer's
-                                       obstructions, since the top routes in the bands between the
-                                       partition's M6 straps
+flow/views.tcl                         In run 25, each partition's abstract obstructs M1 to M5 over the
+                                       box that holds its core and every supply shape on that layer
+                                       (tile 1.080 to 132.516 um by 1.057 to 85.343 um); M6 keeps the
+                                       writer's obstructions, since the top routes in the bands between
+                                       the partition's M6 straps. After run 25, M5 holds each supply
+                                       shape as drawn instead (section 4)
 flow/evf_top.cts.tcl                   Groups that clock a top register on a port path (315 registers
                                        in 39 groups, pclk's included) are balanced into +/-15 ps of the
                                        middle of the ungated range, the rest into +/-30 ps
