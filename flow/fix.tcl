@@ -246,16 +246,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-# A new cell that abuts an untouched one can leave that cell's pin without
-# an access point (DRT-1231 at the scan enables of u_tau/advance and
-# u_store/tail_body[137] on run 24a's database), so new and resized cells
-# keep a site clear on either side
-set placed [lmap inst [$block getInsts] {
-    expr {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] ? [continue] : [get_cells -quiet [$inst getName]]}
-}]
-set_placement_padding -instances [concat {*}$placed] -left 1 -right 1
 detailed_placement
-set_placement_padding -instances [concat {*}$placed] -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -297,59 +288,52 @@ if {$dry_run} {
 # ---------------------------------------------------------------------------
 # Reroute of the touched nets
 # ---------------------------------------------------------------------------
-# Every other wire is kept. The router stops on DRT-1231, a pin with no
-# access point, on a cell beside a new one (the scan enables of
-# u_tau/advance and u_store/tail_body[137] on run 24a's database), so the
-# nets of every cell within 2 um of a new, resized or moved one lose their
-# wires too.
+# Every other wire is kept. The router can stop on DRT-1231, a pin with no
+# access point, at a pin that the fix did not touch: on run 24a's database
+# it stopped at the scan enables of u_tau/advance and
+# u_store/tail_body[137], with no new or moved cell within 2 um of either.
+# The kept wire of the first one's net joins the pin's M2 bar at its far
+# end, about 1 um from the pin's one access point; whether that is the
+# cause is not known. The nets of the pins that the router names lose
+# their wires, and the route starts again from the database as it was,
+# up to four times.
 proc destroy_wire {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-proc neighbour_nets {changed reach} {
+proc route_touched {output report} {
     set block [ord::get_db_block]
-    set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-    set bins [dict create]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
-    }
-    set margin [expr {int($reach * [$block getDbUnitsPerMicron])}]
-    set nets [dict create]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set x1 [expr {[$box xMin] - $margin}]
-        set y1 [expr {[$box yMin] - $margin}]
-        set x2 [expr {[$box xMax] + $margin}]
-        set y2 [expr {[$box yMax] + $margin}]
-        for {set bx [expr {$x1 / $bin - 1}]} {$bx <= $x2 / $bin} {incr bx} {
-            for {set by [expr {$y1 / $bin - 1}]} {$by <= $y2 / $bin} {incr by} {
-                if {![dict exists $bins $bx,$by]} continue
-                foreach other [dict get $bins $bx,$by] {
-                    set obox [$other getBBox]
-                    if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} continue
-                    if {[[$other getMaster] isBlock]} continue
-                    foreach iterm [$other getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-                    }
-                }
-            }
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $::build_dir/reports/${output}_drc.rpt -droute_end_iter 32 -verbose 1
+        } message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {$pins eq ""} { error "fix: detailed route stopped: $message" }
+        set names {}
+        foreach {line pin} $pins {
+            regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { error "fix: DRT-1231 names $pin, which is not in the database" }
+            set net [[$inst findITerm $term_name] getNet]
+            destroy_wire $net
+            lappend names "$pin ([$net getName])"
         }
+        puts $report "route attempt $attempt stopped on DRT-1231 at [join $names {, }]; their nets lose their wires"
+        flush $report
     }
-    return $nets
+    error "fix: detailed route stopped on DRT-1231 in four attempts"
 }
 
 set violations 0
 if {[dict size $touched] > 0} {
-    set neighbours [neighbour_nets $changed_list 2.0]
-    set rerouted [dict merge $touched $neighbours]
-    puts $report "[dict size $rerouted] nets rerouted with the cells' neighbours"
-    dict for {name net} $rerouted { destroy_wire $net }
+    dict for {name net} $touched { destroy_wire $net }
     global_route -end_incremental -verbose -congestion_report_file $reports/${output}_congestion.rpt
     detailed_layers
-    detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter 32 -verbose 1
+    route_touched $output $report
     if {[file exists $reports/${output}_drc.rpt]} {
         set drc [open $reports/${output}_drc.rpt]
         set violations [regexp -all -line {^\s*violation type:} [read $drc]]
