@@ -173,7 +173,10 @@ global_route -start_incremental
 # A net that a partition's output pin drives is not buffered by
 # repair_design, and one of the crossbar's outputs drove 36.7 fF of wire
 # to a lane station with 0.362 ns of slew at SS (run 24a). Such a net gets
-# a buffer beside its driver.
+# a buffer beside its driver. So does a net into a partition's input pin:
+# in run 26 an INVx1 of lane 3's ingress station drove 57 um of wire to
+# u_tile1/xi1_data[6] with 0.390 ns of slew at SS, and repair_design left
+# one of two such nets over the limit.
 proc slew_pins {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -verbose
@@ -193,14 +196,19 @@ foreach {line name} $pins {
     set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {[llength $driver] != 1 || $loads eq ""} continue
     set driver [sta::sta_to_db_pin $driver]
-    if {![[[$driver getInst] getMaster] isBlock]} continue
+    set partition_pins [expr {[[[$driver getInst] getMaster] isBlock]}]
+    foreach load $loads {
+        set load [sta::sta_to_db_pin $load]
+        if {$load ne "NULL" && [[[$load getInst] getMaster] isBlock]} { incr partition_pins }
+    }
+    if {$partition_pins == 0} continue
     lassign [$driver getAvgXY] found x y
     insert_buffer -buffer_cell $slew_buffer -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slew_buffer
     dict set buffered [get_full_name $net] 1
 }
 read_mode func
-puts $report "after [dict size $buffered] buffers on partition outputs: [slack_line]"
+puts $report "after [dict size $buffered] buffers on nets to or from partitions: [slack_line]"
 if {[sta::max_slew_violation_count] > 0} {
     repair_design -slew_margin 5 -cap_margin 5
     puts $report "after slew repair: [slack_line]"
