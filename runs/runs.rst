@@ -80,6 +80,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 24a    dcee3b3     evf_top   GDS         +0.27      0            -0.14    0         1      6,735       18_top_channel_blockages.rst
 24b    86a82ff     evf_top   det. route  +3.08      0            -3.86    0         7894   n/a         18_top_channel_blockages.rst
 25     57c97f0     evf_top   det. route  +0.45      0            -9.63    0         37     n/a         19_top_abstract_fix_stage.rst
+26     a9963e2     evf_top   GDS         +0.11      0            -1.75    0         0      6,696       20_top_strap_abstract.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -214,3 +215,14 @@ to M5 over the partitions' cores, port registers' clock groups held to
 stage's after its repair on the global routes, and its DRC figure the
 detailed route's violations after its eighteenth pass, when it was
 stopped (runs/19_top_abstract_fix_stage.rst).
+
+Run 26 is the top rebuilt from its placement on the strap-form
+abstracts (M1 to M4 closed over each partition's core, every M5 supply
+shape as drawn), routed to its end and through the swap and final
+stages, with sign-off's own figures (setup at SS, hold at FF, cell area
+without macros) from a run in a clone of commit d56438a with run 26's
+build copied in; its detailed route ended clean after 14 passes
+(runs/20_top_strap_abstract.rst). It took 85 s for its placement, 174 s
+for its clock tree, 6,537 s for its route stage (1 hour 41 minutes of
+it in the detailed route), 119 s for its swap stage and 91 s for its
+final stage, on 11 threads.

@@ -1,0 +1,184 @@
+=====================================================================
+Run 26: the top on strap-form abstracts, and the fix stage's reroute
+=====================================================================
+
+Run 25 stalled in its detailed route on abstracts that closed M5 whole
+over the partitions' cores. This run rebuilds the top from its placement
+on the abstracts that the views stage now writes (commit 1307258): M1 to
+M4 closed over each partition's core and every M5 supply shape as drawn
+(98 straps in the tile, 32 in the crossbar), on the same partitions
+(runs 20a and 18b). The top's flow is that of commit a9963e2; the fix
+stage's reroute is changed in section 4.
+
+1. Placement, tree and global route
+===================================
+
+``make final-evf_top THREADS=11`` (the floorplan's stamp still held,
+so the run started at placement):
+
+.. code-block:: text
+
+   stage                        wall time
+   placement                    84.8 s
+   clock tree                   173.9 s
+   route (global, repair,       6,536.6 s (1 h 49 min), of it 1 h 41 min of detailed route
+     detailed, extraction)
+   swap                         119.3 s
+   final                        90.5 s
+
+   route: global route overflow 0, 573,945 um (582,526 um after the repair's reroute)
+   route: on global routes, setup WNS -46.3 TNS -2828.6  hold WNS -47.5 TNS -8081.4 ps
+   after the route stage's repair: setup +0.14 ps, hold -8.20 ps (TNS -37.8 ps)
+
+2. Detailed route
+=================
+
+Markers after each pass of the router (11 threads), against run 25 on
+the abstracts with M5 closed whole:
+
+.. code-block:: text
+
+   pass   run 26   run 25
+   0      24,606   24,989
+   1       6,876    7,438
+   2       6,348    6,420
+   3       1,125    1,446
+   4         638      844
+   5         380      632
+   6         263      490
+   7         219      384
+   8         147      315
+   9         117      218
+   10         26       80
+   11         15       54
+   12         15       46
+   13          0       37
+
+The route ended clean after 14 passes in 1 hour 41 minutes, with no net
+breaking an antenna rule. Whether the tracks between the tiles' M5
+straps, which the strap-form abstract gives back, are what let the west
+channel finish, or the route's own variation from run to run, is not
+settled by one run each.
+
+On the extracted wires, before the swap stage (route stage's report):
+
+.. code-block:: text
+
+   func   slow  extracted  setup WNS    -33.5 TNS     -702.8   hold WNS     16.8 TNS        0.0 ps
+   func   slow  extracted  clock sinks 7345  mean 469.9  min 411.9  max 529.5  skew 117.6 ps
+   func   fast  extracted  setup WNS    240.2 TNS        0.0   hold WNS     -9.5 TNS      -33.9 ps
+   shift  fast  extracted  setup WNS   4433.5 TNS        0.0   hold WNS    -13.2 TNS     -718.4 ps
+
+The setup misses at SS were the store's bank write data
+(``u_store/body_from_a[1]`` to ``u_bank1/u_macro/wd_in[44]``, -33.4 ps),
+the free map's fourth quarter and the link's receive data. The swap
+stage took them to +0.1 ps and func hold at FF to -1.8 ps
+(reports/5_2_swap.txt: before setup -33.5, hold -9.5 ps, 4 slew pins;
+after setup +0.1, hold -1.8 ps, 2 slew pins).
+
+3. Sign-off of the swapped top
+==============================
+
+Sign-off's own run (signoff 1.6d, ``signoff run -j 6``) on the final
+stage's outputs from the swap stage, in a clone of commit d56438a with
+run 26's build copied in, which has no lock folder beside it and no
+sign-off runs of the partitions in its build folder, so its lock and
+levels checks do not count here (both passed on run 24a's top in the
+checkout):
+
+.. code-block:: text
+
+   SIGNOFF FAIL evf_top (not signed off): 23 passed; failed: routing, clocks, levels;
+     open: slack, electrical, record
+   clocks   fail pending/*: nothing fails under the pending row evf_top:clocks: remove the row
+            port_skew/func/SS/clk: 0.038899 ns (at most 0.04445), u_store/rj_data[54]$_DFFE_PP_/CLK
+              at 0.431, mean 0.4699; 0 of 201 port registers over
+   routing  fail pending/*: nothing fails under the pending row evf_top:routing: remove the row
+            opens 0 of 49413 signal nets, shorts 0, rules 0 violations
+   ir       PASS: VDD 0.95%, VSS 1.06% (against 2%), over the 22 and 21 M9 pin shapes
+            note: nothing fails under the pending row evf_top:ir in signoff 1.6d
+   drc      PASS: 258 rules on 156 of 780 windows; 68,512 markers in 14 rules that stock blocks
+            break too, not judged
+   lvs      PASS
+   slack    hold/func/FF and hold/shift/FF: -0.001753 ns,
+            u_store/u_free/g_quarter[1].u_quarter/free_map[101]$_SDFF_PN1_/QN to
+            tile_tl_data[159]$_DFF_P_/SI; 1 of 17103 endpoints
+            setup/func/SS +0.000111 ns (u_link/read_pointer[0] to u_link/recv_data[33])
+   electrical  slew/func/SS and slew/shift/SS: 2 pins over, g_lane[3].u_ingress/_451_/Y 0.3899 ns
+            and g_lane[3].u_ingress/_416_/Y 0.3307 ns (at most 0.32)
+   figures: cell_area_um2=6696.1 wire_length_um=4.9433e+05 power_mw=20.747
+
+Routing, clocks (port skew 38.9 ps at SS against 44.45 ps) and IR drop
+now pass; their pending rows are removed. Sign-off 1.6d's IR check no
+longer fails on this top, so the "tool:" row goes with them. What is
+left on the swap stage's top is one scan link 1.75 ps short of hold at
+FF and two slew pins. Both slew pins are INVx1 cells of lane 3's ingress
+station, each driving about 57 um of wire to an input pin of u_tile1
+(``ingress_data[198]`` to ``u_tile1/xi1_data[6]``, ``ingress_data[233]``
+to ``xi1_data[41]``); the route stage's repair_design left both.
+
+4. The fix stage's reroute: DRT-1231
+====================================
+
+Run 25's record said that the two pins on which the fix stage's reroute
+stopped (``u_tau/advance$_SDFF_PN0_/SE`` and
+``u_store/tail_body[137]$_DFF_P_/SE`` on run 24a's database) sit beside
+new buffers. Read again on a dry run's database of the stage with
+padding, no new, resized or moved cell lies within 2 um across or one
+row up or down of either; both nets (``net4015``, 52 pins, and
+``net4076``, 48 pins) have the same pins before and after the fix, and
+the router's pin access, run alone (``pin_access``) on the unchanged and
+on the fixed database, gives each pin the same one access point on M1.
+The kept wire of ``net4015`` joins the pin's M2 bar on M2 at its far end
+(x = 171.570 um), about 1 um from that access point (x = 172.557 um).
+Whether that joint is the cause is not known.
+
+The stage now reroutes only the nets that it touched, catches DRT-1231,
+reads the named pins from the router's own messages (``utl::teeStringBegin``
+around ``detailed_route``), takes the wires off those pins' nets and
+routes again from the database as it was, up to four times; the rerouting
+of every neighbour's net and the padding are gone (commit d56438a).
+
+* On run 24a's database (4 threads beside run 26's route): attempt 1
+  stopped on the same two pins 30% into the first pass (17 minutes 50
+  seconds); attempt 2, with ``net4015`` and ``net4076`` rerouted too,
+  finished the first pass with 1,146 markers and was into the second when
+  it was stopped to free memory for run 26.
+* On run 26's database (section 5): attempt 1 stopped on
+  ``tile_tl_data[245]$_DFF_P_/SE`` (``net4151``); attempt 2 went on.
+
+5. The fix stage on run 26
+==========================
+
+``make final-evf_top THREADS=8 FINAL_FROM_evf_top=5_3_fix`` on commit
+d56438a (reports/5_3_fix.txt):
+
+.. code-block:: text
+
+   before, shift mode: setup WNS 5486.4 TNS 0.0  hold WNS -25.0 TNS -5132.5 ps  slew violations 2
+   before, func mode: setup WNS 0.1 TNS 0.0  hold WNS -9.1 TNS -144.7 ps  slew violations 2
+                      (hold with 16 ps more at the partitions' pins)
+   port registers: mean arrival 469.9 ps at SS, 0 early, 0 late
+   port registers at FF: mean arrival 293.7 ps, widest 25.1 ps from it
+   slew violations at: g_lane[3].u_ingress/_451_/Y, g_lane[3].u_ingress/_416_/Y
+   after 0 buffers on partition outputs: ... slew violations 2
+   after slew repair: setup WNS 0.1 TNS 0.0  hold WNS -9.1 TNS -144.7 ps  slew violations 1
+   after hold repair: setup WNS 0.1 TNS 0.0  hold WNS 5.0 TNS 0.0 ps  slew violations 1
+   196 new, resized or moved instances, 392 nets touched
+   route attempt 1 stopped on DRT-1231 at tile_tl_data\[245\]$_DFF_P_/SE (net4151); their nets lose their wires
+
+This version buffers a slew net only where a partition drives it, so
+repair_design left one of the two ingress nets over the limit. The stage
+now also buffers beside its driver a net that breaks the slew limit into
+a partition's input pin (commit 5116407); a dry run of that version on
+run 26's swapped database (4 threads) cleared both:
+
+.. code-block:: text
+
+   after 2 buffers on nets to or from partitions: setup WNS 0.1 TNS 0.0  hold WNS -9.1 TNS -144.7 ps  slew violations 0
+   after hold repair: setup WNS 0.1 TNS 0.0  hold WNS 5.0 TNS 0.0 ps  slew violations 0
+   197 new, resized or moved instances, 394 nets touched
+
+Its full run was started beside the first and stopped before its
+reroute, since the two together would not have left memory for either
+and it could not have reached sign-off in the session.

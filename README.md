@@ -13,7 +13,7 @@ four copies of `evf_tile` (8 SRAMs each), one `evf_xbar` and the top `evf_top`
 
 ![Placed tile partition, run 3a: macros grey, LVT cells green, RVT blue, SLVT red, M6 reservation bands lilac](doc/images/evf_tile_place.png)
 
-![Routed top, run 24a: the four tiles and the crossbar as outlined macros under the top's wiring, the store SRAMs grey, the top's own cells green (LVT), blue (RVT) and red (SLVT)](doc/images/evf_top_route.png)
+![Routed top, run 26: the four tiles and the crossbar as outlined macros under the top's wiring, the store SRAMs grey, the top's own cells green (LVT), blue (RVT) and red (SLVT)](doc/images/evf_top_route.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review findings in doc/design_review.rst and the
@@ -27,73 +27,46 @@ RTL) at setup +12.9 ps at SS and hold +4.4 ps at FF, with no ECO round,
 and the crossbar (run 18b) at setup +0.9 ps and hold +5.1 ps, with one.
 The crossbar's RTL has not changed since run 18b.
 
-The top is routed against those partitions (run 24a, flow of commit
-dcee3b3, merged into main as 510af73). Partial placement blockages of 55%
-over the channels beside the crossbar, taken out before legalization,
-let its detailed route converge: 24,443 violations after the first pass,
-14 after the twelfth and 1 from the seventeenth pass on, in 3 hours
-13 minutes on 7 threads (runs/18_top_channel_blockages.rst). Blockages
-over the three hottest stretches alone (run 24b) did not help and were
-stopped. The swap and final stages followed, and sign-off's own run on
-that top fails (SIGNOFF FAIL; 20 checks pass):
+The top is routed against those partitions (run 26, flow of commit
+a9963e2; runs/20_top_strap_abstract.rst) on abstracts that close M1 to
+M4 over each partition's core and hold every M5 supply shape as drawn,
+since the abstract writer leaves supply straps out (run 24a's one short
+lay on such a strap). Its detailed route ended clean after 14 passes in
+1 hour 41 minutes on 11 threads, and its route stage took 1 hour
+49 minutes. Sign-off's own run on the swap and final stages' outputs
+(signoff 1.6d, in a clone of commit d56438a with run 26's build copied
+in) fails (SIGNOFF FAIL):
 
-- setup +0.27 ps at SS; hold -0.14 ps at FF on 2 of 17,103 endpoints,
-  one scan link (run 11: -110.7 and -21.5 ps);
-- 4 pins over the slew limit at SS, worst 0.362 ns (run 11: 172);
-- the router's last marker, an M5 short between a top clock wire and
-  tile 1, where the tile's abstract leaves a gap in its M5 obstruction;
-- port skew at SS 48.3 ps against 44.45 ps, as the top's tree spreads
-  from 69.3 ps on its estimate to 122.0 ps on the extracted wires;
-- LVS and DRC found evf_tile not drawn as in its library: the tile's and
-  the crossbar's GDS each have a via cell VIA_VIA56_3_2_66_58, drawn
-  differently, and the GDS merge joined them. The final stage now
-  merges copies whose via cells carry the partition's name
-  (scripts/gds_unique.py), and sign-off's lvs check passes on the
-  rebuilt final stage;
-- DRC: 60 "M6 may not bend" markers near the north edge over tiles 0
-  and 2; the grid's V8 and M7 markers of run 11 are gone. With the
-  renamed via cells, sign-off's second run on the same routed top finds
-  no DRC marker in the rules that it judges on its 156 windows (68,889
-  lie in 14 rules that stock blocks break too) and passes LVS (23 checks
-  pass; open:
-  routing, clocks, slack, electrical, IR drop, record);
-- IR drop 6.05% VDD and 6.02% VSS with each tile's current on one node
-  (the tool: row below).
+- hold -1.75 ps at FF in func and shift mode on one scan link
+  (u_store/u_free/g_quarter[1].u_quarter/free_map[101] to the scan input
+  of tile_tl_data[159]); setup +0.11 ps at SS;
+- 2 pins over the slew limit at SS (0.390 and 0.331 ns against
+  0.32 ns), two INVx1 cells of lane 3's ingress station each driving
+  about 57 um of wire into an input of u_tile1;
+- routing (no open, short or rule marker), clocks (port skew 38.9 ps at
+  SS against 44.45 ps), IR drop (VDD 0.95%, VSS 1.06% against 2%), DRC
+  and LVS pass; their pending rows are removed, the IR "tool:" row with
+  them, since sign-off 1.6d's IR check passes this top;
+- that run's lock and levels checks do not count, since the clone has no
+  lock folder beside it and no sign-off runs of the partitions; both
+  passed on run 24a's top in the checkout.
 
-Since run 24a the flow has changed in three places, none of them yet
-through sign-off on a routed top (runs/19_top_abstract_fix_stage.rst):
-the partitions' abstracts close M1 to M4 over the core and hold every M5
-supply shape, which the abstract writer left out; the tree stage holds
-the clock groups of port registers to +/-15 ps; and a fix stage after
-the swap stage adds slew buffers beside partition outputs, clock delays
-for early port registers and hold buffers on the routed database with
-every other wire kept, though its reroute has not yet finished and
-`make` leaves it out unless asked. Run 25, the top rebuilt from its floorplan on
-abstracts that closed M5 whole, stalled in its detailed route beside
-tile 1's table-load bank (37 markers after 18 passes, about 10 minutes a
-pass) and was stopped, so it has no routed database; the abstracts were
-then opened again between the M5 straps. The figures of the top below
-are therefore still run 24a's.
-
-The macros and levels rows of run 11 went away with the rebuild against
-the partitions' current views, and the lvs and drc rows with the GDS
-merge's renamed via cells; all four are removed from signoff/pending.
-
-Sign-off's IR check takes a partition's whole current on one node at its
-centre, which overstates the top's drop (signoff/pending, evf_top:ir,
-whose reason starts with "tool:"). The project's own check,
-`make ir-spread`, spreads each partition's current along its supply pins
-and stands in for it. It found the west and east tiles' inner pin ends
-20 um from the nearest stack (VDD 2.96% on a placed top with a trial
-power table), and the top's grid now has straps over them (commit
-3466eab, VDD 1.14%, VSS 0.89% on the same table). That grid is routed
-in run 24a, where sign-off's DRC no longer finds run 11's V8 spacing and
-M7 width markers in its stacks.
+The fix stage (flow/fix.tcl, after the swap stage) repairs hold to 5 ps
+on the routed database, with 16 ps more into the partitions, buffers
+slew nets to and from partitions and delays early port registers, and
+reroutes only the nets that it touched. Its reroute used to stop on
+DRT-1231 (a pin with no access point) at pins that it had not touched;
+it now takes the wires off the named pins' nets and routes again, and
+on run 24a's database its second attempt passed the router's first
+pass. On run 26 it ran with the earlier slew rule (it left one of the
+two slew pins), and its result is in runs/20_top_strap_abstract.rst;
+`make` runs the top's final stage from the swap stage unless
+`FINAL_FROM_evf_top=5_3_fix` asks for the fix stage.
 
 Figures below are from the runs named in runs/runs.rst, each listed there
-with the commit of its flow (the latest at the top, run 24a, on commit
-dcee3b3's); the pictures above are the placed tile of run 3a, drawn by
-`make picture`, and the routed top of run 24a, drawn by the same script
+with the commit of its flow (the latest at the top, run 26, on commit
+a9963e2's); the pictures above are the placed tile of run 3a, drawn by
+`make picture`, and the routed top of run 26, drawn by the same script
 (scripts/layout_picture.py) from that run's DEF.
 
 | Item | State |
@@ -110,63 +83,48 @@ dcee3b3's); the pictures above are the placed tile of run 3a, drawn by
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
-| Top clock tree, routing, GDS, sign-off | Routed against runs 20a and 18b with one router marker left, through the swap and final stages (run 24a, 3 hours 32 minutes of route stage on 7 threads); SIGNOFF FAIL, 20 checks passing, misses in slack (hold -0.14 ps), electrical (4 slew pins), routing (the one marker), clocks (port skew), LVS and DRC (evf_tile's merged via cell and 60 M6 bends, both gone with the renamed via cells: the second sign-off run passes LVS and DRC, 23 checks passing) and IR drop (tool: row) (Open items) |
+| Top clock tree, routing, GDS, sign-off | Routed clean against runs 20a and 18b on the strap-form abstracts, through the swap and final stages (run 26, 1 hour 49 minutes of route stage on 11 threads); SIGNOFF FAIL, misses in slack (hold -1.75 ps on one scan link) and electrical (2 slew pins); routing, clocks (port skew 38.9 ps), IR drop (0.95% / 1.06%), DRC and LVS pass (Open items) |
 
 ### Open items
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
 - The top's detailed route converged in run 24a (3 hours 13 minutes on 7
-  threads) with partial placement blockages of 55% over the channels
-  beside the crossbar, which the top's placement script takes out before
-  legalization. Its one marker was an M5 short between the top's clock
-  wire clknet_1_0_0_clk and tile 1 at (127.5, 40.6) um, on one of the
-  tile's M5 supply straps: the abstract writer draws obstructions from
-  signal wires only. The partitions' abstracts now obstruct M1 to M5 over
-  the core and every supply shape (flow/views.tcl, run 25). With those
-  abstracts the top's route in run 25 ran slower in the west channel
-  beside tile 1's table-load bank (30 markers after pass 16, against 1 in
-  run 24a; runs/19_top_abstract_fix_stage.rst).
+  threads, one M5 short on a tile supply strap that the abstract left
+  open) and in run 26 on the strap-form abstracts (1 hour 41 minutes on
+  11 threads, clean). Run 25, on abstracts with M5 closed whole, stalled
+  in the west channel beside tile 1 and was stopped; one run each does
+  not settle whether the abstract form or the route's variation made the
+  difference.
 - The top's tree spreads from 69.3 ps on its estimate to 122.0 ps at SS
   on the extracted wires (run 24a). Timed sink by sink, the registers
   behind clock gates sit 9.1 ps after the mean on the estimate and 30.3 ps
   after it on the extracted wires, and the ungated tree's registers
   10.5 ps before it and 34.8 ps before it, so the arrivals fall into two
   groups (about 420 to 440 ps and 490 to 520 ps at SS). Sign-off's port
-  skew (48.3 ps at SS against 44.45 ps, the link's receive registers
-  early) is the first casualty. The tree stage now holds port registers'
-  groups to +/-15 ps, and the fix stage puts a delay buffer on the clock
-  pin of each port register more than 40 ps early at SS on the routed
-  wires. Which part of each branch carries the change is not yet read,
-  and the flat skew stays open.
+  skew read 48.3 ps at SS against 44.45 ps in run 24a. The tree stage
+  now holds port registers' groups to +/-15 ps, and in run 26 port skew
+  passes at 38.9 ps, though the top's registers still spread over
+  117.6 ps at SS (411.9 to 529.5 ps). Which part of each branch carries
+  the change is not yet read, and the flat skew stays open.
 - The top's fix stage (flow/fix.tcl, after the swap stage) adds cells on
-  the routed database with every other wire kept: a buffer beside each
-  partition output pin whose net breaks the slew limit (repair_design
-  leaves nets that a partition drives alone), the port registers' clock
-  delays, and hold buffers to 5 ps, and to 16 ps more on paths into a
-  partition. On run 24a's database (a dry run that stops before the
-  reroute) it cleared the 4 slew pins with 2 buffers and took func hold
-  from -0.1 to +5.0 ps at FF. Its reroute on that database stopped on
-  DRT-1231 (no access point) at the scan-enable pins of two untouched
-  cells beside new buffers, 40% into the router's first pass, again with
-  the nets of every cell within 2 um of a changed one rerouted, and again
-  with a site of padding on either side of every new cell. Its reroute
-  has therefore not finished, and `make` runs the top's final stage from
-  the swap stage; `FINAL_FROM_evf_top=5_3_fix` runs it through the fix
-  stage.
-- Sign-off's IR check puts each partition's whole current on one node at
-  its centre (run 24a: 6.05% and 6.02% at u_tile1's and u_tile3's
-  centres, against 2%),
-  which a tile draws through every stack on its nine pins. The pending
-  row evf_top:ir starts with "tool:", and `make ir-spread`
-  (scripts/ir_spread.sh), which spreads the current along the pins,
-  stands in for it. On a placed top with a trial power table it fails run
-  21a's grid (VDD 2.96% at tile 2's inner pin end) and passes the grid of
-  commit 3466eab (VDD 1.14%, VSS 0.89%). On the routed top of run 24a,
-  at sign-off's own instance power (each tile at its run's 52 mW), it
-  passes at VDD 0.85% and VSS 0.71%, where sign-off's one-node figure is
-  6.05% and 6.02%, the figure that the replica gave on run 21a's placed
-  top.
+  the routed database with every other wire kept: a buffer beside the
+  driver of each net to or from a partition that breaks the slew limit
+  (repair_design leaves such nets), the port registers' clock delays,
+  and hold buffers to 5 ps, and to 16 ps more on paths into a partition.
+  Its reroute stopped on DRT-1231 (no access point) at pins that it had
+  not touched, which no new or moved cell lies near; the stage now takes
+  the wires off the nets of the pins that the router names and routes
+  again, up to four times. Why those pins lose their access points when
+  the router starts from a routed database is not known. It is not yet
+  in the default path (`FINAL_FROM_evf_top=5_3_fix` asks for it) and has
+  not been through sign-off (runs/20_top_strap_abstract.rst).
+- IR drop: sign-off 1.6d's IR check passes run 26's top (VDD 0.95%,
+  VSS 1.06% against 2%), so the "tool:" row of run 24a (6.05% and 6.02%
+  with each partition's current on one node) is removed. `make ir-spread`
+  (scripts/ir_spread.sh), which spreads each partition's current along
+  its pins, stays as the project's own check; on run 24a's routed top it
+  read VDD 0.85% and VSS 0.71%, and it has not been run on run 26.
 - Flat timing of the final slice (run 24a, `make flat-timing` on sign-off's
   outputs of runs 23a, 23b and 24a) meets setup at SS (+0.3 ps) and hold
   at SS (+1.0 ps) in func mode, and misses hold at FF by 8.3 ps (TNS
@@ -192,8 +150,8 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
 - The top's grid has no M8 straps: with the 5.76 um edge strips, every M8
   offset tried left pdngen's channels between M8 straps unconnected
   (PDN-0179). Sign-off feeds the block over its M9 pins, which run the
-  length of every M9 strap; with the current spread along the partitions'
-  pins the drop is estimated above, and sign-off has not measured it.
+  length of every M9 strap; on that grid sign-off's IR check reads
+  0.95% and 1.06% on run 26's top.
 - The crossbar's utilization is 56.5% of its core against the project's
   50% within 6 points (run 18b; 59.1% in run 13b). The relinked chains
   took its hold buffers from 3,539 to 1,048 (1.92% of cell area); the
