@@ -79,7 +79,7 @@ a9963e2's); the pictures above are the placed tile of run 3a, drawn by
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Outputs around resets (`make reset-proof`) | Passes on the changed tile RTL to 96 steps, and fails on its planted fault; it found the release buffer's late reset (Open items) |
-| Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice of run 24a: flat timing fails (func setup +0.3 ps at SS, hold -8.3 ps at FF in func and shift mode on the evaluator ports into the tiles, flat skew 122.0 ps; shift mode read on sign-off's sequential views since commit 7ef1054, -18.2 ps before), physical checks pass at the top (hold buffers 2.40%, SLVT 3.2%, channels 9.43 to 11.52 um), the spread IR check passes (VDD 0.85%, VSS 0.71% at sign-off's power), scan flush passes through all 25 chains of the three final netlists; on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
+| Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice of run 26: flat timing fails (setup +0.1 ps at SS, hold -1.8 ps at FF in func and shift mode, flat skew 117.6 ps at SS); on that of run 24a: physical checks pass at the top (hold buffers 2.40%, SLVT 3.2%, channels 9.43 to 11.52 um), the spread IR check passes (VDD 0.85%, VSS 0.71% at sign-off's power), scan flush passes through all 25 chains of the three final netlists; on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
@@ -125,28 +125,26 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   (scripts/ir_spread.sh), which spreads each partition's current along
   its pins, stays as the project's own check; on run 24a's routed top it
   read VDD 0.85% and VSS 0.71%, and it has not been run on run 26.
-- Flat timing of the final slice (run 24a, `make flat-timing` on sign-off's
-  outputs of runs 23a, 23b and 24a) meets setup at SS (+0.3 ps) and hold
-  at SS (+1.0 ps) in func mode, and misses hold at FF by 8.3 ps (TNS
-  -1,182.3 ps) from the evaluator data ports into the tiles' input FIFOs,
-  where the top, timed against the tiles' models, reads +7.1 ps. The
+- Flat timing of the final slice (run 26, scripts/flat_timing.sh on
+  sign-off's outputs of run 26's swap stage and of runs 23a and 23b)
+  meets setup at SS (+0.1 ps) and hold at SS (+8.0 ps) in func and shift
+  mode, and misses hold at FF by 1.8 ps (TNS -11.9 ps): the scan link
+  that sign-off's slack check names (-1.75 ps) and the evaluator data
+  port ev0_in_data[60] into tile 0's input FIFO (-1.2 ps; -8.3 ps in run
+  24a, where the top, timed against the tiles' models, read +7.1 ps). The
   tiles' timing models carry no OCV, since write_timing_model leaves the
-  SDC's derates out (10.7 ps on that path), and the top takes its port
-  reference among its own registers where flat timing takes it among all
-  (3.9 ps). The fix stage therefore repairs paths into a partition to
-  16 ps more hold than the top's SDC asks. Shift mode read -18.2 ps at FF
-  because the kit's sequential views pass no clock through a clock gate
-  with scan_en held at 1, so the SDC took its port reference among the
-  ungated registers alone; flat timing now reads sign-off's copies of
-  those views (as sign-off does), and on run 24a's outputs shift mode
-  reads -8.3 ps at FF and +1.0 ps at SS, as func mode does. Flat skew is
-  122.0 ps at SS and 101.3 ps at FF against 100 (insertion 417.4 to
-  539.3 ps against 595); inside each partition it is 62.0 ps (tile) and
-  42.0 ps (crossbar) against 80. The worst hold at FF by crossing group:
-  tile to station +6.5 ps, station to crossbar +72.5, crossbar to station
-  +0.5, station to tile +30.7, store and link into the crossbar +33.1,
-  crossbar into the store and link -4.1 (u_xbar's output 8 into
-  u_link/xs_tx_data[62]).
+  SDC's derates out (10.7 ps on that path in run 24a), and the top takes
+  its port reference among its own registers where flat timing takes it
+  among all (3.9 ps), so the fix stage repairs paths into a partition to
+  16 ps more hold than the top's SDC asks. Flat timing reads sign-off's
+  copies of the kit's sequential views, as sign-off does (shift mode read
+  -18.2 ps at FF on run 24a before that). Flat skew is 117.6 ps at SS and
+  84.7 ps at FF against 100 (insertion 411.9 to 529.5 ps at SS against
+  595); inside each partition it is 62.0 ps (tile) and 42.0 ps
+  (crossbar) against 80. The worst hold at FF by crossing group in run
+  26: tile to station +9.5 ps, station to crossbar +80.6, crossbar to
+  station +7.3, station to tile +44.6, store and link into the crossbar
+  +30.0, crossbar into the store and link +10.2 (run 24a: -4.1).
 - The top's grid has no M8 straps: with the 5.76 um edge strips, every M8
   offset tried left pdngen's channels between M8 straps unconnected
   (PDN-0179). Sign-off feeds the block over its M9 pins, which run the
