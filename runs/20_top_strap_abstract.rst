@@ -144,8 +144,24 @@ of every neighbour's net and the padding are gone (commit d56438a).
   seconds); attempt 2, with ``net4015`` and ``net4076`` rerouted too,
   finished the first pass with 1,146 markers and was into the second when
   it was stopped to free memory for run 26.
-* On run 26's database (section 5): attempt 1 stopped on
-  ``tile_tl_data[245]$_DFF_P_/SE`` (``net4151``); attempt 2 went on.
+* On run 26's database (section 5, 8 threads): attempt 1 stopped on
+  ``tile_tl_data[245]$_DFF_P_/SE`` (``net4151``) 30% into the first
+  pass; attempt 2 finished the first pass (730 markers, 27 minutes) and
+  the second (512) and stopped in the third on
+  ``g_lane[5].u_ingress/skid_data[51]$_DFF_P_/D`` (``net5596``), about
+  70 minutes in; attempt 3 started again from the database as it was.
+
+``tile_tl_data[245]`` is the same flop with the same pin as
+``u_tau/advance``, and its kept wire joins the SE pin's M2 bar the same
+way, at the end 1 um from the access point (x = 243.405 against
+244.377 um). The D pin of ``skid_data[51]`` breaks that pattern: its
+kept M2 wire ends at x = 240.561 um, the access point's x. The cause is
+therefore still not known, and the retry costs a restart of the whole
+reroute each time, since the router writes nothing back to the database
+when it stops. A restart after a stop in a late pass costs about as much
+as routing every net again from its guides, which is what the
+partitions' ECO stage does (``flow/eco.tcl``, clean in each of three
+rounds) and what the top's fix stage may have to do.
 
 5. The fix stage on run 26
 ==========================

@@ -56,12 +56,14 @@ on the routed database, with 16 ps more into the partitions, buffers
 slew nets to and from partitions and delays early port registers, and
 reroutes only the nets that it touched. Its reroute used to stop on
 DRT-1231 (a pin with no access point) at pins that it had not touched;
-it now takes the wires off the named pins' nets and routes again, and
-on run 24a's database its second attempt passed the router's first
-pass. On run 26 it ran with the earlier slew rule (it left one of the
-two slew pins), and its result is in runs/20_top_strap_abstract.rst;
-`make` runs the top's final stage from the swap stage unless
-`FINAL_FROM_evf_top=5_3_fix` asks for the fix stage.
+it now takes the wires off the named pins' nets and routes again from
+the database as it was. On run 26's database (with the earlier slew
+rule, which left one of the two slew pins) its first attempt stopped
+30% into the first pass and its second in the third pass, on another
+pin, about 70 minutes in; each restart costs the whole reroute, so the
+stage has not yet finished on a top, and `make` runs the top's final
+stage from the swap stage unless `FINAL_FROM_evf_top=5_3_fix` asks for
+the fix stage (runs/20_top_strap_abstract.rst).
 
 Figures below are from the runs named in runs/runs.rst, each listed there
 with the commit of its flow (the latest at the top, run 26, on commit
