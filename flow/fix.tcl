@@ -298,13 +298,15 @@ if {$dry_run} {
 # ---------------------------------------------------------------------------
 # Every other wire is kept. The router can stop on DRT-1231, a pin with no
 # access point, at a pin that the fix did not touch: on run 24a's database
-# it stopped at the scan enables of u_tau/advance and
-# u_store/tail_body[137], with no new or moved cell within 2 um of either.
-# The kept wire of the first one's net joins the pin's M2 bar at its far
-# end, about 1 um from the pin's one access point; whether that is the
-# cause is not known. The nets of the pins that the router names lose
-# their wires, and the route starts again from the database as it was,
-# up to four times.
+# at the scan enables of u_tau/advance and u_store/tail_body[137], with no
+# new or moved cell within 2 um of either, and on run 26's at
+# tile_tl_data[245]/SE 30% into the first pass and, with that net's wire
+# taken off, at g_lane[5].u_ingress/skid_data[51]/D in the third pass,
+# 70 minutes in. The cause is not known, and since the router writes
+# nothing back when it stops, each new attempt costs the whole reroute.
+# After a first stop every signal net therefore loses its wire and is
+# routed again from the incremental global route's guides, as the
+# partitions' ECO stage does; the route stage never met DRT-1231.
 proc destroy_wire {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -312,28 +314,20 @@ proc destroy_wire {net} {
 
 proc route_touched {output report} {
     set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $::build_dir/reports/${output}_drc.rpt -droute_end_iter 32 -verbose 1
-        } message]
-        set log [utl::teeStringEnd]
-        if {!$failed} return
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-        if {$pins eq ""} { error "fix: detailed route stopped: $message" }
-        set names {}
-        foreach {line pin} $pins {
-            regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} { error "fix: DRT-1231 names $pin, which is not in the database" }
-            set net [[$inst findITerm $term_name] getNet]
-            destroy_wire $net
-            lappend names "$pin ([$net getName])"
-        }
-        puts $report "route attempt $attempt stopped on DRT-1231 at [join $names {, }]; their nets lose their wires"
-        flush $report
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $::build_dir/reports/${output}_drc.rpt -droute_end_iter 32 -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$pins eq ""} { error "fix: detailed route stopped: $message" }
+    puts $report "route with kept wires stopped on DRT-1231 at [join [lmap {line pin} $pins { set pin }] {, }]; every signal net is routed again"
+    flush $report
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { destroy_wire $net }
     }
-    error "fix: detailed route stopped on DRT-1231 in four attempts"
+    detailed_route -output_drc $::build_dir/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 set violations 0
