@@ -161,7 +161,11 @@ reroute each time, since the router writes nothing back to the database
 when it stops. A restart after a stop in a late pass costs about as much
 as routing every net again from its guides, which is what the
 partitions' ECO stage does (``flow/eco.tcl``, clean in each of three
-rounds) and what the top's fix stage may have to do.
+rounds). After a first stop the fix stage now does the same: every
+signal net loses its wire and is routed from the incremental global
+route's guides (commit a4a70a0). That version has not been run; on the
+top it should take about as long as the route stage's detailed route
+(1 hour 41 minutes on 11 threads in run 26).
 
 5. The fix stage on run 26
 ==========================
