@@ -202,3 +202,44 @@ run 26's swapped database (4 threads) cleared both:
 Its full run was started beside the first and stopped before its
 reroute, since the two together would not have left memory for either
 and it could not have reached sign-off in the session.
+
+6. Where the top's tree spreads
+===============================
+
+The top's registers spread over 69.3 ps at SS on the tree stage's
+estimate and 117.6 ps on run 26's extracted wires (411.9 to 529.5 ps).
+Every clock-tree pin's arrival at SS was timed twice on run 26's swapped
+database, once on the placement estimate with the tree stage's wire
+model (``set_wire_rc -clock -layer M5``) and once on the route's
+extraction, and each pin's change was split along its path from the
+clock port (a scratch script; its figures are not from a committed
+check):
+
+.. code-block:: text
+
+   gated sinks    3,937: change +14.5 ps mean (-21.6 to +39.4); at their clock gate's
+                  CLK input +14.2 ps, from the gate's input to the sink +0.3 ps (-2.1 to +8.6)
+   ungated sinks  3,406: change -24.7 ps mean (-42.6 to +22.6)
+
+   input of                 net                 estimate   extracted   change
+   clkbuf_regs_0_clk/A      net1588             161.7      146.8       -14.9   root of the ungated tree
+   clkbuf_0_clk/A           net1588             159.5      156.1        -3.4   root of the gated tree
+   clkbuf_0_clk_regs/A      clk_regs            210.4      191.7       -18.7
+   clkbuf_1_1_0_clk_regs/A  clknet_0_clk_regs   244.6      223.6       -21.0
+   wire1501/A               clknet_1_1_0_clk    264.6      273.8        +9.2   a wire buffer in the gated tree
+
+So the clock gates and what lies below them carry almost none of the
+change; it arises in the few nets above them, and most of the ungated
+side's in one net. ``net1588`` is driven by ``clock_register_delay_11592``
+(BUFx4) at (196.6, 2.2) um by the south edge and runs up 106 um of M7 to
+``clkbuf_regs_0_clk`` at (216.5, 109.1) um and across M6 and M5 to
+``clkbuf_0_clk`` at (148.8, 67.5) um. The estimate prices every clock
+wire as M5, so the long M7 run to the ungated root comes out 14.9 ps
+faster extracted than estimated, and the ungated tree's next levels lose
+about 6 ps more; on the gated side a wire buffer and the leaf nets near
+the crossbar come out slower. The tree stage balances the gated against
+the ungated side on that estimate, which is why the two groups part on
+the extracted wires. Balancing the tree on global-route parasitics
+(which know each wire's layer), or driving the register tree's root from
+beside its loads so that no long trunk differs in layer from the
+estimate, are the fixes to try; neither has been run.

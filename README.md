@@ -109,8 +109,14 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   skew read 48.3 ps at SS against 44.45 ps in run 24a. The tree stage
   now holds port registers' groups to +/-15 ps, and in run 26 port skew
   passes at 38.9 ps, though the top's registers still spread over
-  117.6 ps at SS (411.9 to 529.5 ps). Which part of each branch carries
-  the change is not yet read, and the flat skew stays open.
+  117.6 ps at SS (411.9 to 529.5 ps). Read stage by stage on run 26,
+  the change arises above the clock gates, not below them: the ungated
+  tree's root net (net1588, a BUFx4 by the south edge driving 106 um of
+  M7) is 14.9 ps faster extracted than on the tree stage's M5 wire
+  model, and the gated side's upper nets slower (runs/20_top_strap_abstract.rst,
+  section 6). Balancing the tree on global-route parasitics, or driving
+  the register tree's root from beside its loads, has not been tried,
+  and the flat skew stays open.
 - The top's fix stage (flow/fix.tcl, after the swap stage) adds cells on
   the routed database with every other wire kept: a buffer beside the
   driver of each net to or from a partition that breaks the slew limit
