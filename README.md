@@ -226,11 +226,13 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   55 minutes (tile, 4 threads) and 115 minutes (crossbar, 7 threads, with
   its ECO round; runs 23a and 23b, side by side, about 1 hour 45 minutes
   to both views), and the top to its clock tree in 6 to 10 minutes. The
-  top's route stage took 3 hours 32 minutes on 7 threads (run 24a, beside
-  run 24b on 7 more), its swap stage 131 s and its final stage about
-  2 minutes on 14, and its sign-off 30 minutes on 11, so a clean build is
-  about 6 hours: the partitions' 1 hour 45 minutes, then the top's 4 hours
-  15 minutes.
+  top's route stage took 1 hour 49 minutes on 11 threads (run 26; 3 hours
+  32 minutes on 7 in run 24a), its swap stage 119 s and its final stage
+  91 s, and its sign-off 37 minutes on 6 (run 26), so a clean build to the
+  swap stage's sign-off is about 4 hours 30 minutes: the partitions' 1 hour
+  45 minutes, then the top's 2 hours 45 minutes. The fix stage's reroute,
+  if it has to route every net again, adds about as much as the route
+  stage's detailed route.
 
 ## Targets against measured results
 
@@ -243,17 +245,17 @@ latest measurement and the run that made it.
 | Hold at FF, tile | >= 0 | +4.4 ps (sign-off) | run 20a |
 | Setup at SS, 889 ps, crossbar | WNS >= 0 | +0.9 ps (sign-off) | run 18b |
 | Hold at FF, crossbar | >= 0 | +5.1 ps (sign-off) | run 18b |
-| Setup at SS, 889 ps, top | WNS >= 0 | +0.27 ps (sign-off); flat +0.3 ps | run 24a |
-| Hold, top | >= 0 | -0.14 ps at FF (sign-off, 2 endpoints, one scan link); flat -8.3 ps at FF in func and shift mode (shift mode read on sign-off's sequential views, commit 7ef1054; -18.2 ps before) on the evaluator ports into the tiles | run 24a |
+| Setup at SS, 889 ps, top | WNS >= 0 | +0.11 ps (sign-off); flat +0.1 ps | run 26 |
+| Hold, top | >= 0 | -1.75 ps at FF (sign-off, 1 endpoint, one scan link); flat -1.8 ps at FF in func and shift mode (the scan link, and -1.2 ps from ev0_in_data[60] into tile 0); +8.0 ps flat at SS | run 26 |
 | First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency |
 | New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency |
 | Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
 | Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate |
-| Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 417.4 to 539.3 ps (flat timing, extracted) | run 24a |
-| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 122.0 flat at SS (101.3 at FF), tile 62.0 and crossbar 42.0 in the flat tree, top 122.0 (flat timing); tile 46.8 and crossbar 42.0 in their own sign-off (runs 18a, 18b) | runs 24a, 18a, 18b |
+| Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 411.9 to 529.5 ps (flat timing, extracted) | run 26 |
+| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 117.6 flat at SS (84.7 at FF), tile 62.0 and crossbar 42.0 in the flat tree, top 117.6 (flat timing); tile 46.8 and crossbar 42.0 in their own sign-off (runs 18a, 18b) | runs 26, 18a, 18b |
 | Hold buffers, share of cell area | < 8% per level | tile 1.84%, crossbar 1.92%, top 2.40% (final) | runs 18a, 18b, 24a |
 | SLVT share of cells | <= 28% | tile 0.2%, crossbar 0.2%, top 3.2% (final) | runs 18a, 18b, 24a |
-| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.28% VDD, 0.35% VSS; top 6.05% VDD, 6.02% VSS (sign-off, one node per partition); spread along the pins 0.85% VDD, 0.71% VSS at sign-off's power (`make ir-spread`) | runs 18a, 18b, 24a |
+| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.28% VDD, 0.35% VSS; top 0.95% VDD, 1.06% VSS (sign-off 1.6d) | runs 18a, 18b, 26 |
 | Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed; 54.6% / 56.5% final | runs 3a, 3b, 18a, 18b |
 | Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
 | Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
