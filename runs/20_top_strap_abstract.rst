@@ -243,3 +243,25 @@ the extracted wires. Balancing the tree on global-route parasitics
 (which know each wire's layer), or driving the register tree's root from
 beside its loads so that no long trunk differs in layer from the
 estimate, are the fixes to try; neither has been run.
+
+To see whether global-route parasitics would serve, run 26's tree-stage
+database (4_cts.odb, before any repair) was timed at SS on the
+placement estimate and again after a global route with the route
+stage's layer settings (``estimate_parasitics -global_routing``), and
+each of its 7,343 registers compared with the same register on the
+routed, extracted wires of the swap stage (a scratch script):
+
+.. code-block:: text
+
+   tree stage, placement estimate     mean 473.5 min 440.4 max 509.7 spread 69.3 ps
+   tree stage, global-route estimate  mean 509.8 min 458.6 max 576.7 spread 118.1 ps
+   routed, extracted                  mean 469.9 min 411.9 max 529.5 spread 117.6 ps
+   extracted minus placement estimate     mean -3.7 sd 22.2, widest from its mean 43.1; correlation 0.828
+   extracted minus global-route estimate  mean -39.9 sd 7.0, widest from its mean 15.1; correlation 0.981
+
+The global-route estimate is about 40 ps slow everywhere but orders the
+registers as the extraction does (7.0 ps standard deviation about that
+offset, against 22.2 ps for the placement estimate), and it shows the
+spread that the routed top has. Balancing the tree's groups on
+global-route parasitics, rather than on the placement estimate, is
+therefore the next change to the tree stage; it has not been run.

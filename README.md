@@ -114,9 +114,13 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   tree's root net (net1588, a BUFx4 by the south edge driving 106 um of
   M7) is 14.9 ps faster extracted than on the tree stage's M5 wire
   model, and the gated side's upper nets slower (runs/20_top_strap_abstract.rst,
-  section 6). Balancing the tree on global-route parasitics, or driving
-  the register tree's root from beside its loads, has not been tried,
-  and the flat skew stays open.
+  section 6). On run 26's tree-stage database a global route's
+  parasitics order the registers as the extraction does (correlation
+  0.981, 7.0 ps deviation about a 39.9 ps offset, spread 118.1 ps against
+  117.6 ps extracted), where the placement estimate does not (0.828,
+  22.2 ps, 69.3 ps). Balancing the tree on global-route parasitics is
+  the next change to the tree stage; it has not been run, and the flat
+  skew stays open.
 - The top's fix stage (flow/fix.tcl, after the swap stage) adds cells on
   the routed database with every other wire kept: a buffer beside the
   driver of each net to or from a partition that breaks the slew limit
