@@ -296,17 +296,18 @@ if {$dry_run} {
 # ---------------------------------------------------------------------------
 # Reroute of the touched nets
 # ---------------------------------------------------------------------------
-# Every other wire is kept. The router can stop on DRT-1231, a pin with no
-# access point, at a pin that the fix did not touch: on run 24a's database
-# at the scan enables of u_tau/advance and u_store/tail_body[137], with no
-# new or moved cell within 2 um of either, and on run 26's at
-# tile_tl_data[245]/SE 30% into the first pass and, with that net's wire
-# taken off, at g_lane[5].u_ingress/skid_data[51]/D in the third pass,
-# 70 minutes in. The cause is not known, and since the router writes
-# nothing back when it stops, each new attempt costs the whole reroute.
-# After a first stop every signal net therefore loses its wire and is
-# routed again from the incremental global route's guides, as the
-# partitions' ECO stage does; the route stage never met DRT-1231.
+# Every signal net loses its wire and is routed again from the
+# incremental global route's guides, as the partitions' ECO stage does.
+# With the untouched wires kept, the router stopped on DRT-1231 (a pin
+# with no access point) at pins that the fix had not touched: on run
+# 24a's database at the scan enables of u_tau/advance and
+# u_store/tail_body[137], with no new or moved cell within 2 um of either,
+# and on run 26's at tile_tl_data[245]/SE and, with that net's wire taken
+# off too, at g_lane[5].u_ingress/skid_data[51]/D in the third pass. With
+# those nets' wires taken off as well, run 26's reroute ran all 33 passes
+# and stayed at 512 markers from the eighth on, 489 of them M1 and M2
+# spacing, as the tile's ECO reroute with kept wires stayed at 787 in run
+# 12d. The route stage's full route never met either.
 proc destroy_wire {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -314,16 +315,6 @@ proc destroy_wire {net} {
 
 proc route_touched {output report} {
     set block [ord::get_db_block]
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $::build_dir/reports/${output}_drc.rpt -droute_end_iter 32 -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$pins eq ""} { error "fix: detailed route stopped: $message" }
-    puts $report "route with kept wires stopped on DRT-1231 at [join [lmap {line pin} $pins { set pin }] {, }]; every signal net is routed again"
-    flush $report
     foreach net [$block getNets] {
         if {![$net isSpecial]} { destroy_wire $net }
     }

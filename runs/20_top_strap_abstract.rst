@@ -149,7 +149,11 @@ of every neighbour's net and the padding are gone (commit d56438a).
   pass; attempt 2 finished the first pass (730 markers, 27 minutes) and
   the second (512) and stopped in the third on
   ``g_lane[5].u_ingress/skid_data[51]$_DFF_P_/D`` (``net5596``), about
-  70 minutes in; attempt 3 started again from the database as it was.
+  70 minutes in; attempt 3, with both nets' wires taken off, ran all
+  33 passes (0 to 32) without a stop and stayed at 512 markers from the
+  eighth pass on (489 M1 and M2 spacing, 10 shorts, 9 end-of-line
+  keep-outs, 1 cut short), so the stage failed on its router check after
+  about 2 hours 20 minutes in all.
 
 ``tile_tl_data[245]`` is the same flop with the same pin as
 ``u_tau/advance``, and its kept wire joins the SE pin's M2 bar the same
@@ -163,7 +167,10 @@ as routing every net again from its guides, which is what the
 partitions' ECO stage does (``flow/eco.tcl``, clean in each of three
 rounds). After a first stop the fix stage now does the same: every
 signal net loses its wire and is routed from the incremental global
-route's guides (commit a4a70a0). That version has not been run; on the
+route's guides (commit a4a70a0). Since the kept-wire route also stalls
+where it does not stop, as the tile's did in run 12d (787 markers for 64
+passes), the stage now routes every signal net again from its guides at
+once, with no kept-wire attempt. That version has not been run; on the
 top it should take about as long as the route stage's detailed route
 (1 hour 41 minutes on 11 threads in run 26).
 

@@ -60,9 +60,10 @@ it now takes the wires off the named pins' nets and routes again from
 the database as it was. On run 26's database (with the earlier slew
 rule, which left one of the two slew pins) its first attempt stopped
 30% into the first pass and its second in the third pass, on another
-pin, about 70 minutes in; each restart costs the whole reroute. After a
-first stop the stage now routes every signal net again from its guides,
-as the partitions' ECO stage does (commit a4a70a0, not yet run). The
+pin, about 70 minutes in; with those nets rerouted too, its third ran
+all 33 passes and stayed at 512 markers (M1 and M2 spacing against kept
+wires). The stage now routes every signal net again from its guides,
+as the partitions' ECO stage does (not yet run). The
 stage has not yet finished on a top, and `make` runs the top's final
 stage from the swap stage unless `FINAL_FROM_evf_top=5_3_fix` asks for
 the fix stage (runs/20_top_strap_abstract.rst).
@@ -128,8 +129,9 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   and hold buffers to 5 ps, and to 16 ps more on paths into a partition.
   Its reroute stopped on DRT-1231 (no access point) at pins that it had
   not touched, which no new or moved cell lies near, and again at other
-  pins with those pins' nets rerouted; after a first stop the stage now
-  routes every signal net again from its guides. Why those pins lose their access points when
+  pins with those pins' nets rerouted, and the third attempt stayed at
+  512 markers for 25 passes; the stage now routes every signal net again
+  from its guides. Why those pins lose their access points when
   the router starts from a routed database is not known. It is not yet
   in the default path (`FINAL_FROM_evf_top=5_3_fix` asks for it) and has
   not been through sign-off (runs/20_top_strap_abstract.rst).
