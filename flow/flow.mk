@@ -16,7 +16,7 @@ TIME      := /usr/bin/time -f "stage %C: %e s, %M kB"
 export LEVEL THREADS
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth floorplan pdn place cts route eco swap fix final views check clean FORCE
+.PHONY: synth floorplan pdn place cts route eco swap fix reswap final views check clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -74,11 +74,13 @@ $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) $(ROUTE_T
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESSION) $(LATE) $(ECO_TCL) $(BUILD)/stamps/eco_rounds))
 $(eval $(call stamp,swap,$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/swap.tcl))
 $(eval $(call stamp,fix,$(BUILD)/5_2_swap.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/fix.tcl))
-# The fix stage keeps the routed wires. Its reroute stopped on DRT-1231 at
-# two untouched scan-enable pins on run 24a's database, so the top's final
-# stage starts from the swap stage unless FINAL_FROM_evf_top=5_3_fix asks
-# for it. The top's GDS merges the partitions' own.
-FINAL_SOURCE_evf_top := 5_2_swap
+$(eval $(call stamp,reswap,$(BUILD)/5_3_fix.odb $(BUILD)/5_3_fix.spef $(SDC) $(SESSION) $(LATE) flow/swap.tcl))
+# The top's fix stage routes every signal net again, which moved its
+# setup from +0.1 to -54.7 ps at SS (run 27), so the threshold swaps are
+# made once more on its wires, and the top's final stage starts from that
+# second swap. FINAL_FROM_evf_top=5_2_swap (or 5_3_fix) starts it earlier.
+# The top's GDS merges the partitions' own.
+FINAL_SOURCE_evf_top := 5_4_swap
 FINAL_SOURCE := $(or $(FINAL_FROM_$(LEVEL)),$(FINAL_SOURCE_$(LEVEL)),5_2_swap)
 export FINAL_SOURCE
 FINAL_INPUTS_evf_top := $(foreach part,$(PARTITIONS),$(PARTITION_ROOT)/$(part)/6_final.gds) scripts/gds_unique.py
@@ -105,7 +107,8 @@ route: cts $(BUILD)/5_route.odb $(BUILD)/reports/5_route_timing.txt
 eco: route $(BUILD)/5_1_eco.odb $(BUILD)/reports/5_1_eco_timing.txt
 swap: eco $(BUILD)/5_2_swap.odb $(BUILD)/reports/5_2_swap_timing.txt
 fix: swap $(BUILD)/5_3_fix.odb $(BUILD)/reports/5_3_fix_timing.txt
-final: $(if $(filter 5_3_fix,$(FINAL_SOURCE)),fix,swap) $(BUILD)/6_final.odb $(BUILD)/reports/6_final_timing.txt
+reswap: fix $(BUILD)/5_4_swap.odb $(BUILD)/reports/5_4_swap_timing.txt
+final: $(if $(filter 5_4_swap,$(FINAL_SOURCE)),reswap,$(if $(filter 5_3_fix,$(FINAL_SOURCE)),fix,swap)) $(BUILD)/6_final.odb $(BUILD)/reports/6_final_timing.txt
 views: $(BUILD)/views/$(LEVEL).lef
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
@@ -205,12 +208,21 @@ $(BUILD)/5_1_eco.spef: $(BUILD)/5_1_eco.odb
 $(BUILD)/5_2_swap.odb: $(BUILD)/stamps/swap.sha
 	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_2_swap.log flow/swap.tcl > /dev/null
 
-# New cells for the hold and slew left after the swaps, with every other
-# wire kept. With nothing left the swapped database passes on unrouted.
+# New cells for the hold and slew left after the swaps, after which every
+# signal net is routed again from its guides. With nothing left the
+# swapped database passes on unrouted.
 $(BUILD)/5_3_fix.odb: $(BUILD)/stamps/fix.sha
 	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_3_fix.log flow/fix.tcl > /dev/null
 
 $(BUILD)/5_3_fix.spef: $(BUILD)/5_3_fix.odb
+
+# The fix stage routes every signal net again, so the threshold swaps are
+# made once more on its extracted wires
+$(BUILD)/5_4_swap.odb: $(BUILD)/stamps/reswap.sha
+	SWAP_INPUT=5_3_fix SWAP_OUTPUT=5_4_swap \
+	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_4_swap.log flow/swap.tcl > /dev/null
+
+$(BUILD)/5_4_swap.spef: $(BUILD)/5_4_swap.odb
 
 # The GDS, netlist and SPEF are written by the same session
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.sha

@@ -9,12 +9,17 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 set reports $build_dir/reports
 
+# The stage runs after the last ECO round and, at the top, again after the
+# fix stage, whose reroute of every signal net moves the extracted timing
+set input  [expr {[info exists ::env(SWAP_INPUT)]  ? $::env(SWAP_INPUT)  : "5_1_eco"}]
+set output [expr {[info exists ::env(SWAP_OUTPUT)] ? $::env(SWAP_OUTPUT) : "5_2_swap"}]
+
 # ---------------------------------------------------------------------------
 # Routed database and its parasitics
 # ---------------------------------------------------------------------------
 # A cell's twins in the other threshold flavours share its footprint and
 # pins, so a swap keeps every wire and the ECO's extraction still holds.
-load_corners $build_dir/5_1_eco.odb
+load_corners $build_dir/$input.odb
 if {$level eq "evf_top"} {
     foreach partition $partitions {
         foreach corner {slow fast} {
@@ -23,7 +28,7 @@ if {$level eq "evf_top"} {
     }
 }
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_1_eco.spef
+    read_spef -corner $corner $build_dir/$input.spef
 }
 
 proc read_mode {mode} {
@@ -243,9 +248,9 @@ puts "swap: after, [slack_line]"
 # ---------------------------------------------------------------------------
 # Database and record
 # ---------------------------------------------------------------------------
-write_stage 5_2_swap
-file copy -force $build_dir/5_1_eco.spef $build_dir/5_2_swap.spef
-set channel [open $reports/5_2_swap.txt w]
+write_stage $output
+file copy -force $build_dir/$input.spef $build_dir/$output.spef
+set channel [open $reports/$output.txt w]
 puts $channel "before  $before"
 puts $channel "after   [slack_line]"
 puts $channel ""
@@ -253,4 +258,4 @@ dict for {name original} $swapped {
     puts $channel [format "%-60s %-28s %s" $name $original [get_property [get_cells $name] ref_name]]
 }
 close $channel
-write_cell_mix $reports/5_2_swap_cells.txt
+write_cell_mix $reports/${output}_cells.txt
