@@ -81,6 +81,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 24b    86a82ff     evf_top   det. route  +3.08      0            -3.86    0         7894   n/a         18_top_channel_blockages.rst
 25     57c97f0     evf_top   det. route  +0.45      0            -9.63    0         37     n/a         19_top_abstract_fix_stage.rst
 26     a9963e2     evf_top   GDS         +0.11      0            -1.75    0         0      6,696       20_top_strap_abstract.rst
+27     98cb8e5     evf_top   GDS         +0.42      0            +4.13    0         0      6,711       21_top_fix_reroute.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -226,3 +227,13 @@ build copied in; its detailed route ended clean after 14 passes
 for its clock tree, 6,537 s for its route stage (1 hour 41 minutes of
 it in the detailed route), 119 s for its swap stage and 91 s for its
 final stage, on 11 threads.
+
+Run 27 is run 26's swap-stage database through the fix stage of commit
+1747b2d (hold and slew buffers, then every signal net routed again from
+its guides: 17 passes, 2 hours 38 minutes of stage on 11 threads), a
+second threshold swap on the rerouted wires (104 s) and the final stage
+(147 s), with sign-off's own figures (setup at SS, hold at FF, cell area
+without macros) from a run in the checkout; sign-off failed it on two
+slew pins and on its IR check, whose partition currents sit on one node
+(runs/21_top_fix_reroute.rst). Its commit column names the commit that
+adds the second swap stage.

@@ -13,7 +13,7 @@ four copies of `evf_tile` (8 SRAMs each), one `evf_xbar` and the top `evf_top`
 
 ![Placed tile partition, run 3a: macros grey, LVT cells green, RVT blue, SLVT red, M6 reservation bands lilac](doc/images/evf_tile_place.png)
 
-![Routed top, run 26: the four tiles and the crossbar as outlined macros under the top's wiring, the store SRAMs grey, the top's own cells green (LVT), blue (RVT) and red (SLVT)](doc/images/evf_top_route.png)
+![Routed top, run 27: the four tiles and the crossbar as outlined macros under the top's wiring, the store SRAMs grey, the top's own cells green (LVT), blue (RVT) and red (SLVT)](doc/images/evf_top_route.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review findings in doc/design_review.rst and the
@@ -27,51 +27,42 @@ RTL) at setup +12.9 ps at SS and hold +4.4 ps at FF, with no ECO round,
 and the crossbar (run 18b) at setup +0.9 ps and hold +5.1 ps, with one.
 The crossbar's RTL has not changed since run 18b.
 
-The top is routed against those partitions (run 26, flow of commit
-a9963e2; runs/20_top_strap_abstract.rst) on abstracts that close M1 to
-M4 over each partition's core and hold every M5 supply shape as drawn,
-since the abstract writer leaves supply straps out (run 24a's one short
-lay on such a strap). Its detailed route ended clean after 14 passes in
-1 hour 41 minutes on 11 threads, and its route stage took 1 hour
-49 minutes. Sign-off's own run on the swap and final stages' outputs
-(signoff 1.6d, in a clone of commit d56438a with run 26's build copied
-in) fails (SIGNOFF FAIL):
+The top (run 27, runs/21_top_fix_reroute.rst) is run 26's routed top
+(flow of commit a9963e2, on the strap-form abstracts) taken through the
+fix stage of commit 1747b2d, which adds hold and slew buffers and then
+routes every signal net again from its guides (17 passes, 2 hours
+38 minutes on 11 threads), a second threshold swap on the rerouted
+wires (commit 98cb8e5) and the final stage. Sign-off's own run in the
+checkout (signoff 1.6d) fails it (SIGNOFF FAIL):
 
-- hold -1.75 ps at FF in func and shift mode on one scan link
-  (u_store/u_free/g_quarter[1].u_quarter/free_map[101] to the scan input
-  of tile_tl_data[159]); setup +0.11 ps at SS;
-- 2 pins over the slew limit at SS (0.390 and 0.331 ns against
-  0.32 ns), two INVx1 cells of lane 3's ingress station each driving
-  about 57 um of wire into an input of u_tile1;
-- routing (no open, short or rule marker), clocks (port skew 38.9 ps at
-  SS against 44.45 ps), IR drop (VDD 0.95%, VSS 1.06% against 2%), DRC
-  and LVS pass; their pending rows are removed, the IR "tool:" row with
-  them, since sign-off 1.6d's IR check passes this top;
-- that run's lock and levels checks do not count, since the clone has no
-  lock folder beside it and no sign-off runs of the partitions; both
-  passed on run 24a's top in the checkout.
+- every timing item passes: setup +0.42 ps at SS and hold +4.13 ps at
+  FF, in func and shift mode, at every corner;
+- 2 pins over the slew limit at SS (0.330 and 0.321 ns against
+  0.32 ns) in lane 3's ingress station, on nets that came out of the
+  fix stage's reroute longer, with no stage after it to buffer them;
+- the IR check reads VDD 6.05% and VSS 6.02% against 2%, with each
+  partition's whole current on one node: a "tool:" row, for which the
+  project's `make ir-spread`, with the current along each partition's
+  pins, stands in and passes at VDD 0.85% and VSS 0.71% on this top.
+  Run 26's 0.95% and 1.06% were read in a clone without the partitions'
+  sign-off runs, where the check took the partitions at 0 W; they do not
+  count, and the IR pass claimed from them is withdrawn;
+- routing, clocks (port skew 39.6 ps at SS against 44.45 ps), DRC, LVS,
+  equivalence, gate simulation, bench, coverage and mutants pass, and
+  no top row is in runs/signoff.csv.
 
-The fix stage (flow/fix.tcl, after the swap stage) repairs hold to 5 ps
-on the routed database, with 16 ps more into the partitions, buffers
-slew nets to and from partitions and delays early port registers, and
-reroutes only the nets that it touched. Its reroute used to stop on
-DRT-1231 (a pin with no access point) at pins that it had not touched;
-it now takes the wires off the named pins' nets and routes again from
-the database as it was. On run 26's database (with the earlier slew
-rule, which left one of the two slew pins) its first attempt stopped
-30% into the first pass and its second in the third pass, on another
-pin, about 70 minutes in; with those nets rerouted too, its third ran
-all 33 passes and stayed at 512 markers (M1 and M2 spacing against kept
-wires). The stage now routes every signal net again from its guides,
-as the partitions' ECO stage does (not yet run). The
-stage has not yet finished on a top, and `make` runs the top's final
-stage from the swap stage unless `FINAL_FROM_evf_top=5_3_fix` asks for
-the fix stage (runs/20_top_strap_abstract.rst).
+Flat timing of run 27's slice meets setup and hold in both modes at SS
+and FF (setup +0.4 ps, hold +4.1 ps at FF) and misses only the flat
+skew: 114.9 ps at SS against 100, set by the top's own registers. Run 28
+(branch tree-gr, commit 307b11c) rebuilds the top's tree balanced on
+global-route parasitics; on the tree stage's database a global route
+puts the top's registers over 83.4 ps where run 26's tree read 119.1 ps
+by the same measure (117.6 ps extracted). Its route has not finished.
 
 Figures below are from the runs named in runs/runs.rst, each listed there
-with the commit of its flow (the latest at the top, run 26, on commit
-a9963e2's); the pictures above are the placed tile of run 3a, drawn by
-`make picture`, and the routed top of run 26, drawn by the same script
+with the commit of its flow (the latest at the top, run 27, on commit
+98cb8e5's); the pictures above are the placed tile of run 3a, drawn by
+`make picture`, and the routed top of run 27, drawn by the same script
 (scripts/layout_picture.py) from that run's DEF.
 
 | Item | State |
@@ -84,11 +75,11 @@ a9963e2's); the pictures above are the placed tile of run 3a, drawn by
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Outputs around resets (`make reset-proof`) | Passes on the changed tile RTL to 96 steps, and fails on its planted fault; it found the release buffer's late reset (Open items) |
-| Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice of run 26: flat timing fails (setup +0.1 ps at SS, hold -1.8 ps at FF in func and shift mode, flat skew 117.6 ps at SS); on that of run 24a: physical checks pass at the top (hold buffers 2.40%, SLVT 3.2%, channels 9.43 to 11.52 um), the spread IR check passes (VDD 0.85%, VSS 0.71% at sign-off's power), scan flush passes through all 25 chains of the three final netlists; on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
+| Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice of run 27: flat timing passes setup and hold in func and shift mode at SS and FF (setup +0.4 ps, hold +4.1 ps at FF) and fails the flat skew (114.9 ps at SS against 100), the clock report (doc/clock_report.rst) fails on the same skew, the spread IR check passes (VDD 0.85%, VSS 0.71% at sign-off's power); on that of run 24a: physical checks pass at the top (hold buffers 2.40%, SLVT 3.2%, channels 9.43 to 11.52 um), scan flush passes through all 25 chains of the three final netlists; on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
-| Top clock tree, routing, GDS, sign-off | Routed clean against runs 20a and 18b on the strap-form abstracts, through the swap and final stages (run 26, 1 hour 49 minutes of route stage on 11 threads); SIGNOFF FAIL, misses in slack (hold -1.75 ps on one scan link) and electrical (2 slew pins); routing, clocks (port skew 38.9 ps), IR drop (0.95% / 1.06%), DRC and LVS pass (Open items) |
+| Top clock tree, routing, GDS, sign-off | Routed clean against runs 20a and 18b on the strap-form abstracts (run 26), then the fix stage with its reroute of every signal net, a second threshold swap and the final stage (run 27); SIGNOFF FAIL: electrical (2 slew pins, 0.330 and 0.321 ns) and IR (6.05% / 6.02% with each partition's current on one node, a "tool:" row; own spread check 0.85% / 0.71%); timing (setup +0.42 ps, hold +4.13 ps), routing, clocks (port skew 39.6 ps), DRC and LVS pass (Open items) |
 
 ### Open items
 
@@ -119,53 +110,66 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   parasitics order the registers as the extraction does (correlation
   0.981, 7.0 ps deviation about a 39.9 ps offset, spread 118.1 ps against
   117.6 ps extracted), where the placement estimate does not (0.828,
-  22.2 ps, 69.3 ps). Balancing the tree on global-route parasitics is
-  the next change to the tree stage; it has not been run, and the flat
-  skew stays open.
-- The top's fix stage (flow/fix.tcl, after the swap stage) adds cells on
-  the routed database with every other wire kept: a buffer beside the
-  driver of each net to or from a partition that breaks the slew limit
-  (repair_design leaves such nets), the port registers' clock delays,
-  and hold buffers to 5 ps, and to 16 ps more on paths into a partition.
-  Its reroute stopped on DRT-1231 (no access point) at pins that it had
-  not touched, which no new or moved cell lies near, and again at other
-  pins with those pins' nets rerouted, and the third attempt stayed at
-  512 markers for 25 passes; the stage now routes every signal net again
-  from its guides. Why those pins lose their access points when
-  the router starts from a routed database is not known. It is not yet
-  in the default path (`FINAL_FROM_evf_top=5_3_fix` asks for it) and has
-  not been through sign-off (runs/20_top_strap_abstract.rst).
-- IR drop: sign-off 1.6d's IR check passes run 26's top (VDD 0.95%,
-  VSS 1.06% against 2%), so the "tool:" row of run 24a (6.05% and 6.02%
-  with each partition's current on one node) is removed. `make ir-spread`
-  (scripts/ir_spread.sh), which spreads each partition's current along
-  its pins, stays as the project's own check; on run 24a's routed top it
-  read VDD 0.85% and VSS 0.71%, and it has not been run on run 26.
-- Flat timing of the final slice (run 26, scripts/flat_timing.sh on
-  sign-off's outputs of run 26's swap stage and of runs 23a and 23b)
-  meets setup at SS (+0.1 ps) and hold at SS (+8.0 ps) in func and shift
-  mode, and misses hold at FF by 1.8 ps (TNS -11.9 ps): the scan link
-  that sign-off's slack check names (-1.75 ps) and the evaluator data
-  port ev0_in_data[60] into tile 0's input FIFO (-1.2 ps; -8.3 ps in run
-  24a, where the top, timed against the tiles' models, read +7.1 ps). The
-  tiles' timing models carry no OCV, since write_timing_model leaves the
-  SDC's derates out (10.7 ps on that path in run 24a), and the top takes
-  its port reference among its own registers where flat timing takes it
-  among all (3.9 ps), so the fix stage repairs paths into a partition to
-  16 ps more hold than the top's SDC asks. Flat timing reads sign-off's
-  copies of the kit's sequential views, as sign-off does (shift mode read
-  -18.2 ps at FF on run 24a before that). Flat skew is 117.6 ps at SS and
-  84.7 ps at FF against 100 (insertion 411.9 to 529.5 ps at SS against
-  595); inside each partition it is 62.0 ps (tile) and 42.0 ps
+  22.2 ps, 69.3 ps). Run 27 keeps run 26's tree (114.9 ps at SS). The
+  tree stage on branch tree-gr (commit 307b11c) now routes the repaired
+  tree globally, corrects each register's arrival by its global-route
+  offset less the registers' mean, delays the early register root and
+  each early group, trims the branches again and takes the common delay
+  back to the 480 ps target. On run 26's placement a fresh global route
+  of its database reads the top's registers over 83.4 ps at SS (442.5 to
+  525.9 ps, offset removed), against 119.1 ps for run 26's tree by the
+  same measure, with the register mean at 479.9 ps. In a first trial of
+  the change, the gate groups of lanes 2 and 3 beside the crossbar read
+  up to 65 ps earlier on a fresh global route than the tree stage's own
+  route had put them, so the correction is only as good as the route it
+  reads. Run 28 routes the tree; it has not finished, and the flat skew
+  stays open.
+- The top's fix stage (flow/fix.tcl, after the swap stage) adds a
+  buffer beside the driver of each net to or from a partition that
+  breaks the slew limit (repair_design leaves such nets), the port
+  registers' clock delays, and hold buffers to 5 ps, and to 16 ps more on
+  paths into a partition. Kept-wire reroutes stopped on DRT-1231 (no
+  access point) at pins that the stage had not touched, or stayed at 512
+  markers (run 26); why those pins lose their access points when the
+  router starts from a routed database is not known. The stage therefore
+  routes every signal net again from its guides: on run 27 that
+  converged in 17 passes (2 hours 38 minutes on 11 threads) and moved
+  setup from +0.1 to -54.7 ps at SS on the store's bank-write path, which
+  a second threshold swap (20 cells for hold, 28 for setup) took to
+  +0.4 ps. The reroute also made two new slew pins, which no later stage
+  buffers (runs/21_top_fix_reroute.rst). The top's final stage now
+  starts from the second swap (`FINAL_FROM_evf_top=5_2_swap` starts it
+  from the first).
+- IR drop: sign-off 1.6d's IR check puts each partition's whole current
+  on one node and reads VDD 6.05% and VSS 6.02% against 2% on run 27's
+  top (run 24a the same), so evf_top:ir stays a "tool:" row. Run 26's
+  0.95% and 1.06% came from a sign-off run in a clone without the
+  partitions' sign-off runs, which took the partitions at 0 W, and are
+  withdrawn. `make ir-spread` (scripts/ir_spread.sh), which spreads each
+  partition's current along its pins, stands in: VDD 0.85% and VSS
+  0.71% on run 27's top at sign-off's instance power.
+- Flat timing of the final slice (run 27, scripts/flat_timing.sh on
+  sign-off's outputs of run 27's top and of runs 23a and 23b) meets
+  setup (+0.4 ps at SS) and hold (+16.0 ps at SS, +4.1 ps at FF) in func
+  and shift mode; run 26's misses at FF (the scan link, -1.8 ps, and
+  ev0_in_data[60] into tile 0, -1.2 ps) are repaired by the fix stage,
+  which holds paths into a partition to 16 ps more than the top's SDC
+  asks, since the tiles' timing models carry no OCV (write_timing_model
+  leaves the SDC's derates out, 10.7 ps on that path in run 24a) and the
+  top takes its port reference among its own registers where flat timing
+  takes it among all (3.9 ps). Flat timing reads sign-off's copies of
+  the kit's sequential views, as sign-off does. Flat skew is 114.9 ps at
+  SS and 84.3 ps at FF against 100 (insertion 413.7 to 528.5 ps at SS
+  against 595); inside each partition it is 62.0 ps (tile) and 42.0 ps
   (crossbar) against 80. The worst hold at FF by crossing group in run
-  26: tile to station +9.5 ps, station to crossbar +80.6, crossbar to
-  station +7.3, station to tile +44.6, store and link into the crossbar
-  +30.0, crossbar into the store and link +10.2 (run 24a: -4.1).
+  27: tile to station +10.7 ps, station to crossbar +80.1, crossbar to
+  station +4.4, station to tile +45.3, store and link into the crossbar
+  +29.7, crossbar into the store and link +7.7.
 - The top's grid has no M8 straps: with the 5.76 um edge strips, every M8
   offset tried left pdngen's channels between M8 straps unconnected
   (PDN-0179). Sign-off feeds the block over its M9 pins, which run the
-  length of every M9 strap; on that grid sign-off's IR check reads
-  0.95% and 1.06% on run 26's top.
+  length of every M9 strap; on that grid the project's spread IR check
+  reads 0.85% and 0.71% on run 27's top.
 - The crossbar's utilization is 56.5% of its core against the project's
   50% within 6 points (run 18b; 59.1% in run 13b). The relinked chains
   took its hold buffers from 3,539 to 1,048 (1.92% of cell area); the
@@ -233,44 +237,47 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   its ECO round; runs 23a and 23b, side by side, about 1 hour 45 minutes
   to both views), and the top to its clock tree in 6 to 10 minutes. The
   top's route stage took 1 hour 49 minutes on 11 threads (run 26; 3 hours
-  32 minutes on 7 in run 24a), its swap stage 119 s and its final stage
-  91 s, and its sign-off 37 minutes on 6 (run 26), so a clean build to the
-  swap stage's sign-off is about 4 hours 30 minutes: the partitions' 1 hour
-  45 minutes, then the top's 2 hours 45 minutes. The fix stage's reroute,
-  if it has to route every net again, adds about as much as the route
-  stage's detailed route.
+  32 minutes on 7 in run 24a), its swap stage 119 s, its fix stage 2 hours
+  38 minutes, its second swap 104 s and its final stage 147 s (run 27, on
+  11 threads, the fix stage's last 70 minutes beside another route on 8),
+  and its sign-off 44 minutes on 7 (run 27), so a clean build to the top's
+  sign-off is about 7 hours 30 minutes: the partitions' 1 hour 45 minutes,
+  then the top's 5 hours 45 minutes.
 
 ## Targets against measured results
 
 The following table holds each target of the specification against the
 latest measurement and the run that made it.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at SS, 889 ps, tile | WNS >= 0 | +12.9 ps (sign-off) | run 20a |
-| Hold at FF, tile | >= 0 | +4.4 ps (sign-off) | run 20a |
-| Setup at SS, 889 ps, crossbar | WNS >= 0 | +0.9 ps (sign-off) | run 18b |
-| Hold at FF, crossbar | >= 0 | +5.1 ps (sign-off) | run 18b |
-| Setup at SS, 889 ps, top | WNS >= 0 | +0.11 ps (sign-off); flat +0.1 ps | run 26 |
-| Hold, top | >= 0 | -1.75 ps at FF (sign-off, 1 endpoint, one scan link); flat -1.8 ps at FF in func and shift mode (the scan link, and -1.2 ps from ev0_in_data[60] into tile 0); +8.0 ps flat at SS | run 26 |
-| First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency |
-| New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency |
-| Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload |
-| Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate |
-| Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 411.9 to 529.5 ps (flat timing, extracted) | run 26 |
-| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 117.6 flat at SS (84.7 at FF), tile 62.0 and crossbar 42.0 in the flat tree, top 117.6 (flat timing); tile 46.8 and crossbar 42.0 in their own sign-off (runs 18a, 18b) | runs 26, 18a, 18b |
-| Hold buffers, share of cell area | < 8% per level | tile 1.84%, crossbar 1.92%, top 2.40% (final) | runs 18a, 18b, 24a |
-| SLVT share of cells | <= 28% | tile 0.2%, crossbar 0.2%, top 3.2% (final) | runs 18a, 18b, 24a |
-| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.28% VDD, 0.35% VSS; top 0.95% VDD, 1.06% VSS (sign-off 1.6d) | runs 18a, 18b, 26 |
-| Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed; 54.6% / 56.5% final | runs 3a, 3b, 18a, 18b |
-| Channels between partitions | <= 12 um | 11.52 and 9.43 um | flow/evf_top.floorplan.tcl |
-| Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv |
-| Cells after synthesis: tile, crossbar, top's own | estimate 20,000, 19,000, 13,000; corrected 15,000, 20,470, 39,000 | 14,996, 20,470, 38,575 | runs 13a, 13b, 13c |
-| Outline, tile / crossbar / top | <= 11,600 / 7,500 / 74,000 um2 | 11,545.8 / 7,465.0 um2 (sign-off); top 73,794 um2 in the flow (388.224 x 190.08 um) | runs 18a, 18b, 15a |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Setup at SS, 889 ps, tile | WNS >= 0 | +12.9 ps (sign-off) | 20a | 6575683 |
+| Hold at FF, tile | >= 0 | +4.4 ps (sign-off) | 20a | 6575683 |
+| Setup at SS, 889 ps, crossbar | WNS >= 0 | +0.9 ps (sign-off) | 18b | bbc5574 |
+| Hold at FF, crossbar | >= 0 | +5.1 ps (sign-off) | 18b | bbc5574 |
+| Setup at SS, 889 ps, top | WNS >= 0 | +0.42 ps (sign-off); flat +0.4 ps | 27 | 98cb8e5 |
+| Hold, top | >= 0 | +4.13 ps at FF in func and shift mode (sign-off); flat +4.1 ps at FF, +16.0 ps at SS | 27 | 98cb8e5 |
+| Slew at SS, top | <= 0.32 ns | 2 pins over: 0.330 and 0.321 ns (sign-off) | 27 | 98cb8e5 |
+| First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency, sign-off of run 27 | 98cb8e5 |
+| New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency, sign-off of run 27 | 98cb8e5 |
+| Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload, sign-off of run 27 | 98cb8e5 |
+| Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate, sign-off of run 27 | 98cb8e5 |
+| Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 413.7 to 528.5 ps (flat timing, extracted) | 27 | 98cb8e5 |
+| Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 114.9 flat at SS (84.3 at FF), tile 62.0 and crossbar 42.0 in the flat tree, top 114.9 (flat timing); tile 46.8 and crossbar 42.0 in their own sign-off | 27; 18a, 18b | 98cb8e5; bbc5574 |
+| Port registers against their level's mean | <= 44.45 ps (5% of the period) | 39.6 ps at SS (sign-off) | 27 | 98cb8e5 |
+| Hold buffers, share of cell area | < 8% per level | tile 1.84%, crossbar 1.92%, top 1.78% (final) | 18a, 18b, 27 | bbc5574, 98cb8e5 |
+| SLVT share of cells | <= 28% | tile 0.2%, crossbar 0.2%, top 3.2% (final) | 18a, 18b, 27 | bbc5574, 98cb8e5 |
+| Static IR drop | <= 1.0% partition, 2.0% top | tile 0.60% VDD, 0.52% VSS; crossbar 0.28% VDD, 0.35% VSS (sign-off); top 6.05% VDD, 6.02% VSS in sign-off with each partition's current on one node (a "tool:" row), 0.85% VDD, 0.71% VSS in `make ir-spread` | 18a, 18b, 27 | bbc5574, 98cb8e5 |
+| Utilization, tile / crossbar | 52% / 50% | 51.9% / 50.0% placed; 54.6% / 56.5% final | 3a, 3b, 18a, 18b | 916b445, bbc5574 |
+| Channels between partitions | <= 12 um | 11.52 and 9.43 um (physical checks) | 27 | 98cb8e5 |
+| Crossbar queue depth | 2 to 4 | 4 | rtl/xbar/evf_xbar.sv | 98cb8e5 |
+| Cells after synthesis: tile, crossbar, top's own | estimate 20,000, 19,000, 13,000; corrected 15,000, 20,470, 39,000 | 14,996, 20,470, 38,575 | 13a, 13b, 13c | 93889bd, d726988 |
+| Outline, tile / crossbar / top | <= 11,600 / 7,500 / 74,000 um2 | 11,545.8 / 7,465.0 / 73,793.6 um2 (sign-off) | 18a, 18b, 27 | bbc5574, 98cb8e5 |
+| Power at TT, bench workload | none | 230.5 mW for the slice (sign-off of the top, with the partitions' own figures) | 27 | 98cb8e5 |
 
 The bench, mutant and coverage figures are from sign-off's checks on commit
-487e1e9's RTL and bench, and again in runs 12a to 12c, 13a, 13b, 18a, 18b
-and 24a; placement, clock-tree and global-route figures are the flow's
+487e1e9's RTL and bench, and again in runs 12a to 12c, 13a, 13b, 18a, 18b,
+24a and 27; placement, clock-tree and global-route figures are the flow's
 estimates, not sign-off results.
 
 ## Building and testing
@@ -294,7 +301,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 | `make place-evf_tile` (and `evf_xbar`, `evf_top`) | Synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make views-evf_tile` | Hand-off views of a routed level: LEF, GDS, netlist, Liberty of both modes at SS, TT and FF, SPEF per corner, SDC per mode |
 | `make check-floorplan-evf_tile` | Holds a placed level to the floorplan and scan targets |
-| `make final-evf_tile` | Clock tree, routing, the level's ECO rounds (tile 0, crossbar 1, top 0; `ECO_ROUNDS=` overrides), threshold swaps on the routed wires, at the top the fix stage on the routed wires when `FINAL_FROM_evf_top=5_3_fix` is given (not by default, since its reroute has not yet finished), fill and GDS of one level |
+| `make final-evf_tile` | Clock tree, routing, the level's ECO rounds (tile 0, crossbar 1, top 0; `ECO_ROUNDS=` overrides), threshold swaps on the routed wires, at the top the fix stage (hold and slew buffers, then every signal net routed again) and a second threshold swap, fill and GDS of one level |
 | `make signoff` | Every level to GDS and through the sign-off command, then the own checks (not yet run through for the top) |
 | `make views` | Hand-off views of every level: LEF, Liberty per corner, GDS, netlist, SPEF and SDC |
 | `make own-checks` | Flat timing and clock report, scan flush and physical checks on the signed-off results |
