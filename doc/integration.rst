@@ -29,8 +29,7 @@ South, centre               ``clk``, ``rst_n``, ``pclk``, ``presetn``,
 
 Signals route inside the block on M1 to M7, and M9 carries the block's power
 straps, which are its supply pins. Every evaluator port has a buffer of its
-own in the 5.76 um strip at its edge. The last signed-off top (run 11) had
-the earlier outline of 381.312 by 190.08 um, without those buffers.
+own in the 5.76 um strip at its edge.
 
 
 2. Clocks and latency
@@ -47,18 +46,22 @@ clock latency. The figures are given in the following table.
 =========  ========  ===============  ===============  ===============================  ================
 Clock      Period    Latency at SS    Latency at FF    Target                           Run
 =========  ========  ===============  ===============  ===============================  ================
-``clk``    889 ps    484.8 ps         293.2 ps         480 ps, budget 480 to 540 ps,    13c, estimate
+``clk``    889 ps    469.9 ps         293.6 ps         480 ps, budget 480 to 540 ps,    27, sign-off
                                                        limit 595 ps
-``pclk``   10 ns     139.4 ps         81.5 ps          none (asynchronous)              13c, estimate
+``pclk``   10 ns     129.0 ps         76.3 ps          none (asynchronous)              27, sign-off
 =========  ========  ===============  ===============  ===============================  ================
 
-The latencies are the means over the top's own registers on the top's clock
-tree with estimated wires, and each partition's branch is balanced to the same
-mean. On those wires every flop and SRAM clock pin of the slice lies between
-463.4 and 535.5 ps at SS (run 13c, with the partitions' insertion from their
-own sign-off). On run 11's routed top they lay between 427.4 and 529.1 ps, a
-flat skew of 101.7 ps against the limit of 100 ps. Inside each partition the
-skew limit is 80 ps.
+The latencies are sign-off's means over the top's own registers on the
+routed top's extracted wires, and each partition's branch is balanced to the
+same mean on the tree stage's estimate. Timed flat on the extracted wires of
+every level (doc/clock_report.rst), every flop and SRAM clock pin of the
+slice lies between 413.7 and 528.5 ps at SS and between 252.5 and 336.8 ps
+at FF (run 27), so the latest sink is 11.5 ps inside the 540 ps budget, and
+the mean lies 10.1 ps below the 480 ps target. The
+flat skew is 114.9 ps at SS against the limit of 100 ps, set by the top's own
+registers; the partitions' sinks lie between 444.5 and 521.9 ps. Inside each
+partition the skew is 62.0 ps (tile) and 42.0 ps (crossbar) against 80 ps.
+The slice is not signed off (README).
 
 
 3. Port timing
@@ -79,29 +82,34 @@ Ports                                  Direction  Clock     Maximum   Minimum  S
                                                             (ps)      (ps)     slack at  slack
                                                                                SS (ps)   (ps)
 =====================================  =========  ========  ========  =======  ========  ========
-``evK_in_data``, ``evK_in_valid``,     in         ``clk``   356       0        104.5     6.9
+``evK_in_data``, ``evK_in_valid``,     in         ``clk``   356       0        60.2      12.5
 ``evK_out_ready``, ``evK_idle``
-``evK_out_data``, ``evK_out_valid``,   out        ``clk``   356       0        157.5     77.9
+``evK_out_data``, ``evK_out_valid``,   out        ``clk``   356       0        133.4     81.9
 ``evK_in_ready``
-``time_now``                           out        ``clk``   356       0        180.9     105.1
-``xs_rx_valid``, ``xs_rx_data``,       in         ``clk``   445       0        161.3     7.2
+``time_now``                           out        ``clk``   356       0        160.8     113.8
+``xs_rx_valid``, ``xs_rx_data``,       in         ``clk``   445       0        133.5     16.1
 ``xs_tx_credit``, ``xs_tx_up``,
 ``xs_safe_time``
-``xs_tx_valid``, ``xs_tx_data``,       out        ``clk``   445       0        107.4     91.5
+``xs_tx_valid``, ``xs_tx_data``,       out        ``clk``   445       0        138.2     83.5
 ``xs_rx_credit``, ``xs_rx_up``
-``rst_n``                              in         ``clk``   356       0        280.6     12.2
-``scan_in[23:0]``                      in         ``clk``   356       0        155.1     8.5
-``scan_out[23:0]``                     out        ``clk``   356       0        100.3     54.7
-``apb_*``, ``presetn``,                in         ``pclk``  4,000     0        5,570.1   8.2
+``rst_n``                              in         ``clk``   356       0        221.0     43.7
+``scan_in[23:0]``                      in         ``clk``   356       0        142.8     8.0
+``scan_out[23:0]``                     out        ``clk``   356       0        54.4      49.4
+``apb_*``, ``presetn``,                in         ``pclk``  4,000     0        5,569.2   5.8
 ``scan_in[24]``
-``apb_*``, ``scan_out[24]``            out        ``pclk``  4,000     0        5,795.2   50.1
+``apb_*``, ``scan_out[24]``            out        ``pclk``  4,000     0        5,808.4   51.0
 =====================================  =========  ========  ========  =======  ========  ========
 
 In mode ``shift`` every port has a maximum of 4,000 ps (40% of 10 ns) and a
-minimum of 0 ps. The slack is the top's timing at run 13c, on its clock tree
-with estimated wires and the partitions by their timing views, the hold slack
-the worse of FF and SS. These are estimates, to be replaced by the routed
-top's sign-off figures.
+minimum of 0 ps. The slack is the routed top's at run 27, on its final
+database and extracted wires with the partitions by their timing models, as
+scripts/port_timing.tcl reads it in the flow's own session (setup at SS, hold
+at FF, which is the worse of FF and SS for every group). Sign-off's worst
+slack over the whole top is +0.42 ps for setup and +4.13 ps for hold at FF,
+on internal paths. The evaluator inputs run into the tiles, whose models read
+hold 11.7 to 24.5 ps better than flat timing (runs/21_top_fix_reroute.rst,
+section 7): timed flat, the worst hold at FF from an evaluator port into a
+tile is +6.8 to +7.5 ps (run 27).
 
 A link crossing joins the output budget of one slice to the input budget of the
 other. Each slice may use 889 - 25 - 445 = 419 ps inside, so at the full
@@ -279,19 +287,20 @@ following table shows.
 Level                    Copies  Per copy   Of it,       Total      Run
                                  (mW)       SRAMs (mW)   (mW)
 =======================  ======  =========  ===========  =========  ==============
-``evf_tile``             4       52.0       49.7         208.0      18a, estimate
+``evf_tile``             4       52.0       49.7         208.0      18a
 ``evf_xbar``             1       1.74       0            1.74       18b
-``evf_top``, own logic   1       not        4.0          not        11
-and store SRAMs                  recorded                recorded
+``evf_top``, own logic   1       20.75      10.30        20.75      27
+and store SRAMs
+Slice                                                    230.5      27
 =======================  ======  =========  ===========  =========  ==============
 
-The tile's figure is that of ``u_tile0``, and the total takes the four copies
-at that figure. SRAM power is that of the kit's models plus the
-specification's 2.0 mW per ``fakeram_256x64``, 1.2 mW per ``fakeram7_256x34``
-and 1.5 mW per ``fakeregfile_128x64``. The kit's SRAMs are abstract models, so
-these figures are estimates. The top's own power was not recorded from run
-11's sign-off; the store's two SRAMs take 4.0 mW at the specification's
-figure. The slice therefore draws at least 209.7 mW plus the top's own logic.
+The tile's figure is that of ``u_tile0``, and sign-off of the top takes each
+copy at that figure: its 230.5 mW holds 220.0 mW in macros (the four tiles,
+the crossbar and the store's two SRAMs at 5.15 mW each) and 10.45 mW in the
+top's own cells, 5.46 mW of them in its clock tree. SRAM power is that of the
+kit's models plus the specification's 2.0 mW per ``fakeram_256x64``, 1.2 mW
+per ``fakeram7_256x34`` and 1.5 mW per ``fakeregfile_128x64``. The kit's
+SRAMs are abstract models, so these figures are estimates.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. Each level's share, its limit in sign-off and its measured
@@ -303,14 +312,18 @@ Level          Share   mV     VDD drop              VSS drop              Run
 =============  ======  =====  ====================  ====================  ====
 ``evf_tile``   1.0%    7      0.60% (4.17 mV)       0.52% (3.62 mV)       18a
 ``evf_xbar``   1.0%    7      0.28% (1.99 mV)       0.35% (2.42 mV)       18b
-``evf_top``    2.0%    14     4.61% (32.2 mV)       4.91% (34.4 mV)       11
-Slice          3.0%    21
+``evf_top``    2.0%    14     0.85% (5.98 mV)       0.71% (4.96 mV)       27
+Slice          3.0%    21     1.45%                 1.23%
 =============  ======  =====  ====================  ====================  ====
 
-The top's drop of run 11 is more than its share, worst in the south tiles, with
-each supply entering on 22 M9 pin shapes. The drop is measured from the
-slice's supply pins, so any drop in the chip's grid above the slice adds to it
-and must be budgeted by the chip.
+The top's figures are those of the project's spread IR check
+(``make ir-spread``), which draws each partition's current along its supply
+pins at sign-off's instance power. Sign-off's own IR check puts each
+partition's whole current on one node and reads 6.05% and 6.02% on the same
+top, which the project does not take as the slice's drop (README, open
+items). The slice row adds the worst level drops, tile and top. The drop is
+measured from the slice's supply pins, so any drop in the chip's grid above
+the slice adds to it and must be budgeted by the chip.
 
 
 10. Partition budgets and clock targets
@@ -407,19 +420,20 @@ Tree                        Target  Window          Mean at SS /      Sinks at S
 flops and SRAMs
 ``evf_xbar``, clock pin to  300     260 to 340      297.4 / 178.1     274.2 to 316.2   42.0    18b
 flops
-Top, port to its own        480     skew at most    476.8 / 290.1     440.5 to 515.4   74.9    19, estimate
+Top, port to its own        480     skew at most    469.9 / 293.6     413.7 to 528.5   114.9   27, extracted
 registers                           80
-Top, port to each           180     partition mean  175.6 to 191.5                             19, estimate
-partition clock pin                 within 10 of
+Top, port to each           180     partition mean  partition means                            27, extracted
+partition clock pin                 within 10 of    467.7 to 476.9
                                     the top's
 ==========================  ======  ==============  ================  ===============  ======  =============
 
-The last row's latencies are 188.9 ps at the crossbar's clock pin and 202.5 to
-204.5 ps at the tiles'. With them, the partitions' flat means are 488.0 ps for
-the crossbar and 485.0 to 487.0 ps for the tiles, against the top's 484.8 ps
-(run 13c, estimate). The tile's sinks include its SRAM clock pins, and its
-skew, like the crossbar's, is sign-off's over its flops. On run 11's routed top
-the top's own registers spread to 79.3 ps at SS (427.4 to 506.8 ps).
+The last row gives the partitions' flat means at SS (doc/clock_report.rst):
+467.7 ps for the crossbar and 471.8 to 476.9 ps for the tiles, against the
+top's 469.9 ps, so each lies within 7.0 ps of it. The tile's sinks include
+its SRAM clock pins, and its skew, like the crossbar's, is sign-off's over
+its flops. The top's own registers spread over 114.9 ps at SS against its
+80 ps: the tree stage balances them on the placement estimate, on which they
+spread over 69.3 ps (run 26's tree, which run 27 keeps).
 
 
 11. Hand-off views
