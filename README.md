@@ -118,12 +118,12 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   back to the 480 ps target. On run 26's placement a fresh global route
   of its database reads the top's registers over 83.4 ps at SS (442.5 to
   525.9 ps, offset removed), against 119.1 ps for run 26's tree by the
-  same measure, with the register mean at 479.9 ps. In a first trial of
-  the change, the gate groups of lanes 2 and 3 beside the crossbar read
-  up to 65 ps earlier on a fresh global route than the tree stage's own
-  route had put them, so the correction is only as good as the route it
-  reads. Run 28 routes the tree; it has not finished, and the flat skew
-  stays open.
+  same measure, with the register mean at 479.9 ps. In an earlier trial
+  of the change, the gate groups of lanes 2 and 3 beside the crossbar
+  moved by 41 ps between the tree stage's own global route and a fresh
+  one of its output, so the correction is only as good as the route it
+  reads. Run 28 routes the tree (runs/22_top_tree_global_route.rst); it
+  has not finished, and the flat skew stays open.
 - The top's fix stage (flow/fix.tcl, after the swap stage) adds a
   buffer beside the driver of each net to or from a partition that
   breaks the slew limit (repair_design leaves such nets), the port
