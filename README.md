@@ -291,7 +291,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 
 | Target | What it does |
 |---|---|
-| `make ci` | The continuous-integration steps above (17 of 17 steps passing in 1,034 s of steps on 8 threads, on a clean clone with an empty HOME at commit 514d705, beside a router run on 8 more; the aim is 20 minutes) |
+| `make ci` | The continuous-integration steps above (17 of 17 steps passing in 1,180 s of steps on 8 threads, on a clean clone with an empty HOME at commit e774f67, beside a router run on 8 more; the aim is 20 minutes) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
