@@ -75,7 +75,7 @@ with the commit of its flow (the latest at the top, run 27, on commit
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Outputs around resets (`make reset-proof`) | Passes on the changed tile RTL to 96 steps, and fails on its planted fault; it found the release buffer's late reset (Open items) |
-| Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice of run 27: flat timing passes setup and hold in func and shift mode at SS and FF (setup +0.4 ps, hold +4.1 ps at FF) and fails the flat skew (114.9 ps at SS against 100), the clock report (doc/clock_report.rst) fails on the same skew, the spread IR check passes (VDD 0.85%, VSS 0.71% at sign-off's power); on that of run 24a: physical checks pass at the top (hold buffers 2.40%, SLVT 3.2%, channels 9.43 to 11.52 um), scan flush passes through all 25 chains of the three final netlists; on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
+| Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice of run 27: flat timing passes setup and hold in func and shift mode at SS and FF (setup +0.4 ps, hold +4.1 ps at FF) and fails the flat skew (114.9 ps at SS against 100), the clock report (doc/clock_report.rst) fails on the same skew, the spread IR check passes (VDD 0.85%, VSS 0.71% at sign-off's power), physical checks pass at the top (hold buffers 1.78%, SLVT 3.2%, channels 9.43 to 11.52 um) and scan flush passes through all 25 chains of its final netlist (7,473 flops); on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b) |
