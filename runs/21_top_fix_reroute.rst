@@ -215,3 +215,17 @@ crossing in func mode, since the models carry no OCV and the top takes
 its port reference among its own registers; this is why the fix stage
 holds paths into a partition 16 ps above the top's own margin, and why
 the top's hold is judged flat.
+
+8. Other own checks on run 27
+=============================
+
+``make physical-checks-evf_top`` on ``build/evf_top/6_final.odb``:
+
+.. code-block:: text
+
+   PASS   hold_buffers   1636 buffers, 1.78% of 6696.1 um2 of cell area, limit under 8%
+   PASS   slvt_share     1508 of 46476 cells SLVT, 3.2%, limit 28%
+   PASS   channels       5 channels, 9.43 to 11.52 um, limit 12
+
+``make scan-flush-evf_top`` on sign-off's final netlist: ``SCAN PASS:
+evf_top, 25 chains``, 7,473 flops on the chains and 7,473 in the module.
