@@ -104,3 +104,19 @@ beside it part of the time):
 .. code-block:: text
 
    24,711  7,337  6,154  1,188  695  572
+   then 419  208  106  38  17  17  17  4  20  13  6  5  5  1  1  1  1  1  0 (clean after 28 passes)
+
+Extracted, after the route stage (``reports/5_route_timing.txt``):
+
+.. code-block:: text
+
+   func   slow  extracted  setup WNS    -42.5 TNS    -1212.0   hold WNS     15.9 ps
+   func   slow  extracted  clock sinks 7345  mean 482.9  min 440.8  max 535.5  skew 94.7 ps
+   func   fast  extracted  setup WNS    225.6 TNS        0.0   hold WNS     -5.4 TNS  -12.2 ps
+   func   fast  extracted  clock sinks 7345  mean 301.7  min 267.7  max 353.5  skew 85.7 ps
+
+The top's registers spread over 94.7 ps at SS extracted, against 117.6 ps
+in run 26 and 114.9 ps in run 27, with the mean at 482.9 ps. Setup
+(-42.5 ps) and hold at FF (-5.4 ps) are before the swap stage; the swap,
+fix and second swap stages, sign-off and flat timing of this run have not
+been run, so its flat skew with the partitions is not yet known.

@@ -57,7 +57,8 @@ skew: 114.9 ps at SS against 100, set by the top's own registers. Run 28
 (branch tree-gr, commit 307b11c) rebuilds the top's tree balanced on
 global-route parasitics; on the tree stage's database a global route
 puts the top's registers over 83.4 ps where run 26's tree read 119.1 ps
-by the same measure (117.6 ps extracted). Its route has not finished.
+by the same measure (117.6 ps extracted); routed, its registers spread
+over 94.7 ps at SS extracted. Its later stages have not been run.
 
 Figures below are from the runs named in runs/runs.rst, each listed there
 with the commit of its flow (the latest at the top, run 27, on commit
@@ -123,7 +124,9 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   moved by 41 ps between the tree stage's own global route and a fresh
   one of its output, so the correction is only as good as the route it
   reads. Run 28 routes the tree (runs/22_top_tree_global_route.rst); it
-  has not finished, and the flat skew stays open.
+  routed clean, and its top registers spread over 94.7 ps at SS
+  extracted (run 26: 117.6); its later stages and sign-off have not been
+  run, and the flat skew stays open.
 - The top's fix stage (flow/fix.tcl, after the swap stage) adds a
   buffer beside the driver of each net to or from a partition that
   breaks the slew limit (repair_design leaves such nets), the port
