@@ -509,37 +509,41 @@ set register_steps $steps
 set outward      {west {-1 0} east {1 0} south {0 -1} north {0 1}}
 set trim_masters {BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set least_step   13.0
-foreach iterm $partition_pins {
-    set instance [[$iterm getInst] getName]
-    lassign [dict get $pin_buffers $instance] name x y edge
-    lassign [dict get $outward $edge] step_x step_y
-    set target [branch_target $iterm $top_mean]
-    set steps 0
-    while {$steps < 20} {
-        set gap [expr {$target - [pin_latency $iterm]}]
-        if {$gap < $least_step / 2} break
-        incr steps
-        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] \
-            -location [list [expr {$x + $step_x * $steps}] [expr {$y + $step_y * $steps}]] \
-            -buffer_name ${name}_delay_$steps
-        estimate_parasitics -placement
-        if {$gap > $delay_step} continue
-
-        set buffer [driver_of [[[$block findInst $name] findITerm A] getNet]]
-        set best   ""
-        foreach master $trim_masters {
-            $buffer swapMaster [[ord::get_db] findMaster $master]
+proc trim_branches {top_mean} {
+    global partition_pins pin_buffers outward delay_cell least_step delay_step trim_masters block
+    foreach iterm $partition_pins {
+        set instance [[$iterm getInst] getName]
+        lassign [dict get $pin_buffers $instance] name x y edge
+        lassign [dict get $outward $edge] step_x step_y
+        set target [branch_target $iterm $top_mean]
+        set steps 0
+        while {$steps < 20} {
+            set gap [expr {$target - [pin_latency $iterm]}]
+            if {$gap < $least_step / 2} break
+            incr steps
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] \
+                -location [list [expr {$x + $step_x * $steps}] [expr {$y + $step_y * $steps}]] \
+                -buffer_name ${name}_delay_$steps
             estimate_parasitics -placement
-            set error [expr {abs([pin_latency $iterm] - $target)}]
-            if {$best eq "" || $error < [lindex $best 1]} { set best [list $master $error] }
+            if {$gap > $delay_step} continue
+
+            set buffer [driver_of [[[$block findInst $name] findITerm A] getNet]]
+            set best   ""
+            foreach master $trim_masters {
+                $buffer swapMaster [[ord::get_db] findMaster $master]
+                estimate_parasitics -placement
+                set error [expr {abs([pin_latency $iterm] - $target)}]
+                if {$best eq "" || $error < [lindex $best 1]} { set best [list $master $error] }
+            }
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+            estimate_parasitics -placement
+            break
         }
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-        estimate_parasitics -placement
-        break
+        puts [format "cts: %s pin at %.1f ps, target %.1f ps, %d delay steps" $instance \
+            [pin_latency $iterm] $target $steps]
     }
-    puts [format "cts: %s pin at %.1f ps, target %.1f ps, %d delay steps" $instance \
-        [pin_latency $iterm] $target $steps]
 }
+trim_branches $top_mean
 
 # ---------------------------------------------------------------------------
 # Common delay
@@ -611,6 +615,223 @@ repair_timing -setup -repair_tns 0 -max_passes 2 -max_iterations 20 -skip_last_g
 # stays at 6 ps and routed hold is left to the swap stage.
 repair_timing -hold -hold_margin 6 -max_buffer_percent 25
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# Balance on global routes
+# ---------------------------------------------------------------------------
+# The placement estimate models every clock wire alike. In run 26 the top's
+# registers spread over 69.3 ps at SS on this stage's estimate and over
+# 117.6 ps extracted: the ungated tree's registers came early and the
+# gated ones late, by up to 40 ps each. On that run's tree-stage database
+# the registers' arrivals on a global route's parasitics followed the
+# extracted ones (correlation 0.981, deviation 7.0 ps about an offset of
+# 39.9 ps common to all, spread 118.1 ps), where the estimate's did not
+# (0.828, 22.2 ps). The partitions' clock pins, at the end of the trunks,
+# read within 4 ps of the estimate extracted. So the finished tree is
+# routed globally once, and each register takes as its correction the
+# difference between its arrival on the global routes and on the
+# estimate, less the registers' mean difference. On corrected arrivals an
+# early register root is delayed as a whole, and then each group whose
+# registers lie below a window of balance_window either side of the
+# middle of the latest window gets delay buffers on its clock pin. Delay
+# is only added. The branches are trimmed again to the new mean, and the
+# common delay is taken back to the latency target. This is done on the
+# repaired tree: on the tree before the port buffers and the repair of
+# long nets, a global route read the registers' offset at 93.5 ps against
+# the finished tree's 36.4 ps, and the gated tree earlier than the ungated
+# one where the finished tree and the extraction have it 48.5 ps later.
+proc register_arrivals {} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set latency [slow_arrival [$inst getName]/CLK]
+        if {$latency ne ""} { dict set arrivals [$inst getName] $latency }
+    }
+    return $arrivals
+}
+
+set estimated [register_arrivals]
+route_layers
+foreach layer {M4 M5 M6} {
+    set_global_routing_layer_adjustment $layer 0.0
+}
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+set routed [register_arrivals]
+estimate_parasitics -placement
+
+set offsets {}
+dict for {name latency} $estimated {
+    if {[dict exists $routed $name]} { dict set offsets $name [expr {[dict get $routed $name] - $latency}] }
+}
+set common_offset [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets]}]
+dict for {name offset} $offsets {
+    dict set offsets $name [expr {$offset - $common_offset}]
+}
+puts [format "cts: %d registers on global routes, common offset %.1f ps" [dict size $offsets] $common_offset]
+
+# Corrected arrival of each register
+proc corrected_arrivals {} {
+    set corrected {}
+    dict for {name latency} [register_arrivals] {
+        if {[dict exists $::offsets $name]} { dict set corrected $name [expr {$latency + [dict get $::offsets $name]}] }
+    }
+    return $corrected
+}
+
+# Mean corrected arrival below each register root
+proc root_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [driver_of $net]] ne ""} {
+        foreach root $::register_roots {
+            if {[$driver getName] eq [file dirname $root]} { return $root }
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set corrected [corrected_arrivals]
+set values [dict values $corrected]
+puts [format "cts: registers on corrected arrivals %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+set root_members {}
+dict for {name latency} $corrected {
+    dict lappend root_members [root_of [$block findInst $name]] $name
+}
+
+# Mean and latest corrected arrival of some registers
+proc corrected_stats {corrected names} {
+    set values [lmap name $names { dict get $corrected $name }]
+    list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+set root_means {}
+dict for {root names} $root_members {
+    set mean [lindex [corrected_stats $corrected $names] 0]
+    dict set root_means $root $mean
+    puts [format "cts: root %s, %d registers, corrected mean %.1f ps" \
+        [expr {$root eq "" ? "(none)" : $root}] [llength $names] $mean]
+}
+
+# An early root takes delay buffers one at a time, each measured, while it
+# lies more than half a step below the latest root's mean and its own
+# latest register stays within 5 ps of the latest of all
+set latest_root [tcl::mathfunc::max {*}[dict values $root_means]]
+set latest      [tcl::mathfunc::max {*}[dict values $corrected]]
+set root_pads 0
+dict for {root names} $root_members {
+    if {$root eq ""} continue
+    set inst [$block findInst [file dirname $root]]
+    lassign [$inst getLocation] x y
+    set step  $delay_step
+    set steps 0
+    while {$steps < 10} {
+        lassign [corrected_stats $corrected $names] mean high
+        if {$latest_root - $mean < $step / 2 || $high + $step > $latest + 5.0} break
+        incr steps
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $root] \
+            -location [list [expr {$x / double($dbu) - 1.0 * $steps}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_root_delay
+        estimate_parasitics -placement
+        set corrected [corrected_arrivals]
+        set step [expr {[lindex [corrected_stats $corrected $names] 0] - $mean}]
+        incr root_pads
+    }
+    if {$steps > 0} {
+        puts [format "cts: root %s, %d delay steps, corrected mean %.1f ps" $root $steps \
+            [lindex [corrected_stats $corrected $names] 0]]
+    }
+}
+
+# Groups below the window under the latest register. A gate takes its
+# delay on its clock pin; an ungated group takes it in front of its own
+# registers, since a buffer of the ungated tree that drives registers may
+# drive further buffers too.
+set latest [tcl::mathfunc::max {*}[dict values $corrected]]
+set floor  [expr {$latest - 2 * $balance_window}]
+set group_pads 0
+set groups {}
+dict for {name latency} $corrected {
+    set net  [[[$block findInst $name] findITerm CLK] getNet]
+    set gate [gate_above $net]
+    set pin  [expr {$gate ne "" ? "[$gate getName]/CLK" : "[[driver_of $net] getName]/A"}]
+    dict lappend groups $pin [list $name $latency]
+}
+dict for {pin members} $groups {
+    lassign [group_range [lmap member $members { lindex $member 1 }]] low high
+    if {$low >= $floor} continue
+    set steps [expr {int(round(($latest - $balance_window - ($low + $high) / 2.0) / $delay_step))}]
+    while {$steps > 0 && $high + $steps * $delay_step > $latest + 5.0} { incr steps -1 }
+    if {$steps == 0} continue
+    set inst [$block findInst [file dirname $pin]]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set loads [get_pins $pin]
+    } else {
+        set loads [get_pins [lmap member $members { expr {"[lindex $member 0]/CLK"} }]]
+    }
+    lassign [$inst getLocation] x y
+    for {set k 1} {$k <= $steps} {incr k} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $loads \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 0.27 * $k}]] \
+            -buffer_name clock_wire_delay
+        incr group_pads
+    }
+    puts [format "cts: group %s, %d registers at %.1f to %.1f ps, %d delay steps" $pin [llength $members] $low $high $steps]
+}
+estimate_parasitics -placement
+set values [dict values [corrected_arrivals]]
+set corrected_low  [tcl::mathfunc::min {*}$values]
+set corrected_high [tcl::mathfunc::max {*}$values]
+puts [format "cts: %d root and %d group delay buffers, registers on corrected arrivals %.1f to %.1f ps" \
+    $root_pads $group_pads $corrected_low $corrected_high]
+
+set top_mean [register_mean]
+trim_branches $top_mean
+
+# The common delay at the port is taken back, buffer by buffer from the
+# port, while the mean stays above the latency target by more than half
+# a step
+proc remove_clock_buffer {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[[$iterm getInst] getName] eq [$inst getName]} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+set mean [register_mean]
+set removed 0
+while {$mean > $latency_target + $step / 2} {
+    set first ""
+    foreach iterm [$clock_net getITerms] {
+        if {[string match clock_common_delay* [[$iterm getInst] getName]]} { set first [$iterm getInst] }
+    }
+    if {$first eq ""} break
+    remove_clock_buffer $first
+    estimate_parasitics -placement
+    set step [expr {$mean - [register_mean]}]
+    set mean [expr {$mean - $step}]
+    incr removed
+    incr common_steps -1
+}
+puts [format "cts: %d common delay steps taken back, register mean %.1f ps" $removed $mean]
+
+# The clock pins that moved take their hold repair again, with the port
+# budgets' reference register chosen again on the finished tree
+detailed_placement
+estimate_parasitics -placement
+read_sdc $sdc_file
+free_scan_enable
+repair_timing -hold -hold_margin 6 -max_buffer_percent 25
+detailed_placement
 check_placement -verbose
 global_connect
 
@@ -648,6 +869,10 @@ foreach iterm $partition_pins {
 }
 puts $channel ""
 puts $channel [format "%-34s %8.1f %8.1f   skew %.1f ps" "flat window" $low $high [expr {$high - $low}]]
+set values [dict values [corrected_arrivals]]
+puts $channel [format "%-34s %8.1f %8.1f   skew %.1f ps" "top flops, global-route correction" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 puts $channel [format "%-34s %8d %8d" "register and common delay steps" $register_steps $common_steps]
 close $channel
 write_cell_mix $reports/4_cts_cells.txt
