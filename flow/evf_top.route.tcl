@@ -82,6 +82,74 @@ puts [format "route: on global routes, setup WNS %.1f TNS %.1f  hold WNS %.1f TN
 
 repair_timing -setup -repair_tns 100 -max_passes 4 -skip_last_gasp
 repair_timing -hold -hold_margin 6 -max_buffer_percent 25
+
+# Paths into a partition get 16 ps more hold here, as the fix stage gives
+# them: a partition's timing model carries no OCV and the top takes its
+# port reference among its own registers, so flat timing reads those paths
+# up to 15.4 ps worse than the top (run 24a), and without the fix stage
+# flat hold missed by 1.2 ps at FF on ev0_in_data[60] into tile 0 (run 26).
+# Repaired here, on the global routes, the buffers are routed with the
+# rest instead of by a reroute after the detailed route.
+set partition_hold_margin 16.0
+set sdc_hold_uncertainty  8.0
+set partition_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL"} continue
+    lappend partition_clock_pins [get_pins [$inst getName]/clk]
+}
+foreach pin $partition_clock_pins {
+    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $partition_hold_margin}] $pin
+}
+puts [format "route: hold with %.0f ps more at the partitions' clock pins: WNS %.1f TNS %.1f ps" \
+    $partition_hold_margin [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+repair_timing -hold -hold_margin 6 -max_buffer_percent 25
+foreach pin $partition_clock_pins {
+    set_clock_uncertainty -hold $sdc_hold_uncertainty $pin
+}
+
+# A net to or from a partition's pin is not buffered by repair_design, and
+# the detailed route left such nets over the slew limit at SS: an INVx1 of
+# lane 3's ingress station driving 57 um to u_tile1/xi1_data[6] at
+# 0.390 ns (run 26), the crossbar's out_data[226] at 0.321 ns (run 27).
+# Each such net that the global routes put within 20% of the limit gets a
+# buffer beside its driver.
+set slew_limit 320.0
+set slew_margin 0.20
+set_max_transition [expr {$slew_limit * (1.0 - $slew_margin)}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -verbose
+set slew_text [sta::redirect_string_end]
+set slew_buffer BUFx6f_ASAP7_75t_L
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set buffered [dict create]
+set slew_pin_count 0
+foreach {line name} [regexp -all -inline -line {^Pin (\S+)} $slew_text] {
+    incr slew_pin_count
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq "" || [dict exists $buffered [get_full_name $net]]} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $driver] != 1 || $loads eq ""} continue
+    set driver [sta::sta_to_db_pin $driver]
+    if {$driver eq "NULL"} continue
+    set partition_pins [expr {[[[$driver getInst] getMaster] isBlock]}]
+    foreach load $loads {
+        set load [sta::sta_to_db_pin $load]
+        if {$load ne "NULL" && [[[$load getInst] getMaster] isBlock]} { incr partition_pins }
+    }
+    if {$partition_pins == 0} continue
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell $slew_buffer -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slew_buffer
+    dict set buffered [get_full_name $net] 1
+}
+puts [format "route: %d pins within %.0f%% of the slew limit on global routes, %d nets to or from partitions buffered" \
+    $slew_pin_count [expr {100 * $slew_margin}] [dict size $buffered]]
+set_max_transition $slew_limit [current_design]
+puts [format "route: after the repair, setup WNS %.1f TNS %.1f  hold WNS %.1f TNS %.1f ps, %d slew violations" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::max_slew_violation_count]]
 global_route -start_incremental
 detailed_placement
 set overflow [routed_overflow {
