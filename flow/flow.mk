@@ -75,12 +75,15 @@ $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESS
 $(eval $(call stamp,swap,$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/swap.tcl))
 $(eval $(call stamp,fix,$(BUILD)/5_2_swap.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/fix.tcl))
 $(eval $(call stamp,reswap,$(BUILD)/5_3_fix.odb $(BUILD)/5_3_fix.spef $(SDC) $(SESSION) $(LATE) flow/swap.tcl))
-# The top's fix stage routes every signal net again, which moved its
-# setup from +0.1 to -54.7 ps at SS (run 27), so the threshold swaps are
-# made once more on its wires, and the top's final stage starts from that
-# second swap. FINAL_FROM_evf_top=5_2_swap (or 5_3_fix) starts it earlier.
+# The top's fix stage routes every signal net again (2 hours 38 minutes
+# on 11 threads), which moved its setup from +0.1 to -54.7 ps at SS (run
+# 27), so the threshold swaps are made once more on its wires. Its hold
+# margin into the partitions and its slew buffers are now made by the
+# route stage on the global routes, so the top's final stage starts from
+# the first swap; FINAL_FROM_evf_top=5_4_swap (or 5_3_fix) takes it
+# through the fix stage and the second swap.
 # The top's GDS merges the partitions' own.
-FINAL_SOURCE_evf_top := 5_4_swap
+FINAL_SOURCE_evf_top := 5_2_swap
 FINAL_SOURCE := $(or $(FINAL_FROM_$(LEVEL)),$(FINAL_SOURCE_$(LEVEL)),5_2_swap)
 export FINAL_SOURCE
 FINAL_INPUTS_evf_top := $(foreach part,$(PARTITIONS),$(PARTITION_ROOT)/$(part)/6_final.gds) scripts/gds_unique.py
