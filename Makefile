@@ -127,7 +127,7 @@ signoff: signoff-evf_tile signoff-evf_xbar views-evf_tile views-evf_xbar signoff
 SIGNOFF_ROOT ?= build/signoff
 CHECKS       := build/checks
 
-.PHONY: own-checks flat-timing scan-flush physical-checks ir-spread test-checks
+.PHONY: own-checks flat-timing scan-flush physical-checks ir-spread ir-centre test-checks
 
 own-checks: flat-timing scan-flush physical-checks ir-spread
 
@@ -150,6 +150,11 @@ physical-checks: $(addprefix physical-checks-,$(LEVELS))
 # sign-off's IR check puts on one node (README, open items)
 ir-spread:
 	SIGNOFF_ROOT=$(SIGNOFF_ROOT) OUT=$(CHECKS)/ir_spread scripts/ir_spread.sh evf_top
+
+# The same solve with each partition's current on one node at its centre,
+# to compare with sign-off's IR check
+ir-centre:
+	SIGNOFF_ROOT=$(SIGNOFF_ROOT) OUT=$(CHECKS)/ir_centre CENTRE=1 scripts/ir_spread.sh evf_top
 
 test-checks:
 	tests/checks/run_checks.sh build/test_checks

@@ -8,8 +8,10 @@
 # the instance power of its sign-off run (POWER, the power check's
 # instances.tsv), with each partition's current spread over sinks every
 # STEP um along its M6 supply pins instead of on one node, and compares the
-# worst drop with the level's ir_drop_pct. The exit status is 1 when a
-# limit is missed or an input, a figure or a solver run is missing.
+# worst drop with the level's ir_drop_pct. CENTRE=1 puts each partition's
+# current on the one pin point nearest its centre instead, as sign-off's IR
+# check puts it on one node, to compare with that check. The exit status is
+# 1 when a limit is missed or an input, a figure or a solver run is missing.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,6 +20,7 @@ odb=${ODB:-build/$level/6_final.odb}
 power=${POWER:-${SIGNOFF_ROOT:-build/signoff}/$level/power/instances.tsv}
 out=${OUT:-build/checks/ir_spread}
 step=${STEP:-2.16}
+centre=${CENTRE:-0}
 partitions=${PARTITIONS:-evf_tile evf_xbar}
 limits=signoff/$level.limits.toml
 rc_file=${FLOW_HOME:-}/platforms/asap7/setRC.tcl
@@ -81,7 +84,7 @@ echo "ir_spread: ohm per square and per cut: $rc"
 status=0
 for net in VDD VSS; do
   export IR_ODB=$odb IR_NET=$net IR_OUT=$out IR_POWER=$power IR_PARTITIONS="$partitions" \
-         IR_STEP=$step IR_RC="$rc" IR_VOLTS=$volts
+         IR_STEP=$step IR_CENTRE=$centre IR_RC="$rc" IR_VOLTS=$volts
   rm -f "$out/$net.sinks.odb" "$out/$net.voltage.csv"
   IR_PHASE=sinks openroad -exit -no_init -threads 1 -log "$out/$net.sinks.log" \
     scripts/ir_spread.tcl > /dev/null 2>&1

@@ -112,6 +112,16 @@ if {$env(IR_PHASE) eq "sinks"} {
             }
         }
         if {[llength $points] == 0} { fail "[$inst getName] has no M6 shape on $net_name" }
+        # IR_CENTRE=1 puts the whole current on the pin point nearest the
+        # partition's centre, as sign-off's IR check puts it on one node
+        if {[info exists ::env(IR_CENTRE)] && $::env(IR_CENTRE)} {
+            set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            set nearest [lindex [lsort -real -index 0 [lmap point $points {
+                list [expr {hypot([lindex $point 0] - $cx, [lindex $point 1] - $cy)}] $point
+            }]] 0 1]
+            set points [list $nearest]
+        }
         set property [odb::dbDoubleProperty_find $inst ir_watts]
         set share [expr {[$property getValue] / [llength $points]}]
         set count 0
