@@ -82,6 +82,8 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 25     57c97f0     evf_top   det. route  +0.45      0            -9.63    0         37     n/a         19_top_abstract_fix_stage.rst
 26     a9963e2     evf_top   GDS         +0.11      0            -1.75    0         0      6,696       20_top_strap_abstract.rst
 27     98cb8e5     evf_top   GDS         +0.42      0            +4.13    0         0      6,711       21_top_fix_reroute.rst
+29a    dc27467     evf_tile  GDS         +12.9      0            +4.4     0         0      2,705       23_new_machine_rebuild.rst
+29b    dc27467     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       23_new_machine_rebuild.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -237,3 +239,10 @@ without macros) from a run in the checkout; sign-off failed it on two
 slew pins and on its IR check, whose partition currents sit on one node
 (runs/21_top_fix_reroute.rst). Its commit column names the commit that
 adds the second swap stage.
+
+Runs 29a and 29b are sign-off's own runs of both partitions rebuilt from
+an empty build folder on a new machine, on which every routing stage took
+about twice its earlier time (setup at SS, hold at FF, DRC from KLayout);
+they repeat runs 18b and 20a figure for figure, and the tile also passes
+``signoff run --release`` (runs/23_new_machine_rebuild.rst). The stage
+wall times of that machine are in the record.

@@ -27,6 +27,17 @@ RTL) at setup +12.9 ps at SS and hold +4.4 ps at FF, with no ECO round,
 and the crossbar (run 18b) at setup +0.9 ps and hold +5.1 ps, with one.
 The crossbar's RTL has not changed since run 18b.
 
+Run 29 (runs/23_new_machine_rebuild.rst) rebuilds the slice from an
+empty build folder on a new machine, on which every routing stage takes
+about twice its earlier time. Both partitions pass sign-off again with
+the same figures (runs 29a and 29b, commit dc27467's flow), and the tile
+also passes `signoff run --release`. The top (run 29c) is rebuilt with
+the tree balanced on global-route parasitics (run 28's change) and a
+route stage that now makes the fix stage's hold margin into the
+partitions and its slew buffers before the detailed route, so that the
+final stage starts from the first swap without a full reroute.
+Its route stage was under way when this was written.
+
 The top (run 27, runs/21_top_fix_reroute.rst) is run 26's routed top
 (flow of commit a9963e2, on the strap-form abstracts) taken through the
 fix stage of commit 1747b2d, which adds hold and slew buffers and then
@@ -140,9 +151,14 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   setup from +0.1 to -54.7 ps at SS on the store's bank-write path, which
   a second threshold swap (20 cells for hold, 28 for setup) took to
   +0.4 ps. The reroute also made two new slew pins, which no later stage
-  buffers (runs/21_top_fix_reroute.rst). The top's final stage now
-  starts from the second swap (`FINAL_FROM_evf_top=5_2_swap` starts it
-  from the first).
+  buffers (runs/21_top_fix_reroute.rst). The route stage now makes the
+  first two of those repairs on the global routes, before the detailed
+  route (16 ps more hold on paths into a partition, and a buffer beside
+  the driver of each net to or from a partition within 20% of the slew
+  limit), and the top's final stage starts from the first swap; the fix
+  stage and second swap stay reachable with `FINAL_FROM_evf_top=5_4_swap`.
+  Whether the swap stage's top then passes sign-off's hold and slew is
+  not yet shown (run 29c).
 - IR drop: sign-off 1.6d's IR check puts each partition's whole current
   on one node and reads VDD 6.05% and VSS 6.02% against 2% on run 27's
   top (run 24a the same), so evf_top:ir stays a "tool:" row. Run 26's
@@ -150,7 +166,11 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   partitions' sign-off runs, which took the partitions at 0 W, and are
   withdrawn. `make ir-spread` (scripts/ir_spread.sh), which spreads each
   partition's current along its pins, stands in: VDD 0.85% and VSS
-  0.71% on run 27's top at sign-off's instance power.
+  0.71% on run 27's top at sign-off's instance power. `make ir-centre`
+  runs the same solve with each partition's current on the one pin
+  point nearest its centre, to show whether the project's solve
+  reproduces sign-off's figure under sign-off's assumption; it has not
+  yet been run on a routed top, so that comparison is still owed.
 - Flat timing of the final slice (run 27, scripts/flat_timing.sh on
   sign-off's outputs of run 27's top and of runs 23a and 23b) meets
   setup (+0.4 ps at SS) and hold (+16.0 ps at SS, +4.1 ps at FF) in func
@@ -245,7 +265,14 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   11 threads, the fix stage's last 70 minutes beside another route on 8),
   and its sign-off 44 minutes on 7 (run 27), so a clean build to the top's
   sign-off is about 7 hours 30 minutes: the partitions' 1 hour 45 minutes,
-  then the top's 5 hours 45 minutes.
+  then the top's 5 hours 45 minutes. Without the fix stage (the default
+  since run 29) that is about 4 hours 50 minutes on that machine. On the
+  machine of run 29 every routing stage takes about twice as long: the
+  tile's route 88 minutes on 4 threads, the crossbar's route and ECO
+  round 97 and 98 minutes on 7, the partitions to both views 3 hours
+  27 minutes side by side, and the top to its clock tree 30 minutes. A
+  clean `make signoff` does not fit in 7 hours there; the routers hold
+  it (runs/23_new_machine_rebuild.rst).
 
 ## Targets against measured results
 
@@ -294,7 +321,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 
 | Target | What it does |
 |---|---|
-| `make ci` | The continuous-integration steps above (17 of 17 steps passing in 1,180 s of steps on 8 threads, on a clean clone with an empty HOME at commit e774f67, beside a router run on 8 more; the aim is 20 minutes) |
+| `make ci` | The continuous-integration steps above (17 of 17 steps passing in 1,962 s of steps on 8 threads, on a clean clone with an empty HOME at commit dc27467 on the machine of run 29, beside the crossbar's ECO round on 7 more; 1,180 s at commit e774f67 on the earlier machine; the aim is 20 minutes) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
@@ -304,7 +331,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 | `make place-evf_tile` (and `evf_xbar`, `evf_top`) | Synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make views-evf_tile` | Hand-off views of a routed level: LEF, GDS, netlist, Liberty of both modes at SS, TT and FF, SPEF per corner, SDC per mode |
 | `make check-floorplan-evf_tile` | Holds a placed level to the floorplan and scan targets |
-| `make final-evf_tile` | Clock tree, routing, the level's ECO rounds (tile 0, crossbar 1, top 0; `ECO_ROUNDS=` overrides), threshold swaps on the routed wires, at the top the fix stage (hold and slew buffers, then every signal net routed again) and a second threshold swap, fill and GDS of one level |
+| `make final-evf_tile` | Clock tree, routing, the level's ECO rounds (tile 0, crossbar 1, top 0; `ECO_ROUNDS=` overrides), threshold swaps on the routed wires, fill and GDS of one level; at the top, `FINAL_FROM_evf_top=5_4_swap` adds the fix stage (hold and slew buffers, then every signal net routed again) and a second threshold swap |
 | `make signoff` | Every level to GDS and through the sign-off command, then the own checks (not yet run through for the top) |
 | `make views` | Hand-off views of every level: LEF, Liberty per corner, GDS, netlist, SPEF and SDC |
 | `make own-checks` | Flat timing and clock report, scan flush and physical checks on the signed-off results |
