@@ -7,7 +7,30 @@ source flow/session.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-load_corners $build_dir/4_cts.odb
+
+# ROUTE_RESUME=1 starts the detailed route again from the database that an
+# earlier run of this stage left on its global routes, when that run had
+# the same inputs: its copy of the stage's input stamp must equal the
+# present one. Otherwise the stage runs whole.
+proc file_text {name} {
+    set channel [open $name]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+set stamp_file $build_dir/stamps/route.sha
+set kept_stamp $build_dir/5_route_global.sha
+set resume 0
+if {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME)} {
+    if {[file exists $build_dir/5_route_global.odb] && [file exists $stamp_file] && [file exists $kept_stamp]
+        && [file_text $stamp_file] eq [file_text $kept_stamp]} {
+        set resume 1
+        puts "route: resumed from 5_route_global.odb, whose inputs equal the present ones"
+    } else {
+        puts "route: ROUTE_RESUME is set, but no global-route database of the present inputs is kept; the stage runs whole"
+    }
+}
+load_corners $build_dir/[expr {$resume ? "5_route_global" : "4_cts"}].odb
 foreach partition $partitions {
     foreach corner {slow fast} {
         read_liberty -corner $corner $partition_root/$partition/views/${partition}_$corner.lib
@@ -17,164 +40,189 @@ estimate_parasitics -placement
 read_sdc $sdc_file
 set reports $build_dir/reports
 
-# ---------------------------------------------------------------------------
-# Layers
-# ---------------------------------------------------------------------------
-# Signals on M2 to M7, the clock on M4 to M7 as its wires were estimated.
-# Over the partitions only M7 and the M6 bands that their abstracts leave
-# open are free. route_layers holds part of each layer back for the
-# detailed router; with M2 and M3 held back to 0.50 and 0.40 the top's
-# global route did not converge in an hour.
-route_layers
+if {$resume} {
+    # The overflow of the kept database, from its report
+    if {![regexp {overflow (\d+)} [file_text $reports/5_route_global.txt] -> overflow]} {
+        error "route: no overflow in $reports/5_route_global.txt"
+    }
+} else {
+    # ---------------------------------------------------------------------------
+    # Layers
+    # ---------------------------------------------------------------------------
+    # Signals on M2 to M7, the clock on M4 to M7 as its wires were estimated.
+    # Over the partitions only M7 and the M6 bands that their abstracts leave
+    # open are free. route_layers holds part of each layer back for the
+    # detailed router; with M2 and M3 held back to 0.50 and 0.40 the top's
+    # global route did not converge in an hour.
+    route_layers
 
-# The tree's nets cross the channels beside the crossbar on M4 to M6. With
-# any of those layers held back, the router ripped them up and detoured
-# them by up to 220 um, which clocked a spill station 340 ps late (run 19);
-# with nothing held back there, the same database routed in 9 extra passes
-# and no clock arrival moved more than 51 ps.
-foreach layer {M4 M5 M6} {
-    set_global_routing_layer_adjustment $layer 0.0
-}
+    # The tree's nets cross the channels beside the crossbar on M4 to M6. With
+    # any of those layers held back, the router ripped them up and detoured
+    # them by up to 220 um, which clocked a spill station 340 ps late (run 19);
+    # with nothing held back there, the same database routed in 9 extra passes
+    # and no clock arrival moved more than 51 ps.
+    foreach layer {M4 M5 M6} {
+        set_global_routing_layer_adjustment $layer 0.0
+    }
 
-# ---------------------------------------------------------------------------
-# Global route
-# ---------------------------------------------------------------------------
-# Overflow is read from the router's own summary. The stage stops there
-# when any remains, and keeps the database for study.
-proc routed_overflow {script} {
-    utl::redirectStringBegin
-    set failed [catch {uplevel 1 $script} message]
-    set output [utl::redirectStringEnd]
-    puts $output
-    if {$failed} { error $message }
-    set overflow 0
-    foreach line [split $output "\n"] {
-        if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> most_horizontal most_vertical total]} {
-            set overflow $total
+    # ---------------------------------------------------------------------------
+    # Global route
+    # ---------------------------------------------------------------------------
+    # Overflow is read from the router's own summary. The stage stops there
+    # when any remains, and keeps the database for study.
+    proc routed_overflow {script} {
+        utl::redirectStringBegin
+        set failed [catch {uplevel 1 $script} message]
+        set output [utl::redirectStringEnd]
+        puts $output
+        if {$failed} { error $message }
+        set overflow 0
+        foreach line [split $output "\n"] {
+            if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> most_horizontal most_vertical total]} {
+                set overflow $total
+            }
         }
+        return $overflow
     }
-    return $overflow
-}
 
-set overflow [routed_overflow {
-    global_route -congestion_iterations 50 -allow_congestion -verbose \
-        -congestion_report_file $reports/5_route_congestion.rpt
-}]
-puts "route: global route overflow $overflow"
+    set overflow [routed_overflow {
+        global_route -congestion_iterations 50 -allow_congestion -verbose \
+            -congestion_report_file $reports/5_route_congestion.rpt
+    }]
+    puts "route: global route overflow $overflow"
 
-# ---------------------------------------------------------------------------
-# Timing on the global routes
-# ---------------------------------------------------------------------------
-# The top takes no repair_design here: on global-route parasitics it had
-# not finished its first iteration over 46,851 nets after 35 minutes (run
-# 10). Setup gets four bounded passes without the last-gasp moves, which
-# took run 16a's global route from -37.1 ps (the store's stage-valid
-# fanout) to +0.6 ps in under half a minute. Hold is repaired, because the
-# global route detours the tree's leaf nets and the east stations' clock
-# arrives up to 40 ps later than the tree's estimate; on run 15b's
-# database the repair took 11 minutes and moved hold from -48.2 to
-# -7.9 ps. What the extracted wires still miss is left to the swap stage.
-free_scan_enable
-estimate_parasitics -global_routing
-puts [format "route: on global routes, setup WNS %.1f TNS %.1f  hold WNS %.1f TNS %.1f ps" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-
-repair_timing -setup -repair_tns 100 -max_passes 4 -skip_last_gasp
-repair_timing -hold -hold_margin 6 -max_buffer_percent 25
-
-# Paths into a partition get 16 ps more hold here, as the fix stage gives
-# them: a partition's timing model carries no OCV and the top takes its
-# port reference among its own registers, so flat timing reads those paths
-# up to 15.4 ps worse than the top (run 24a), and without the fix stage
-# flat hold missed by 1.2 ps at FF on ev0_in_data[60] into tile 0 (run 26).
-# Repaired here, on the global routes, the buffers are routed with the
-# rest instead of by a reroute after the detailed route.
-set partition_hold_margin 16.0
-set sdc_hold_uncertainty  8.0
-set partition_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL"} continue
-    lappend partition_clock_pins [get_pins [$inst getName]/clk]
-}
-foreach pin $partition_clock_pins {
-    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $partition_hold_margin}] $pin
-}
-puts [format "route: hold with %.0f ps more at the partitions' clock pins: WNS %.1f TNS %.1f ps" \
-    $partition_hold_margin [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-repair_timing -hold -hold_margin 6 -max_buffer_percent 25
-foreach pin $partition_clock_pins {
-    set_clock_uncertainty -hold $sdc_hold_uncertainty $pin
-}
-
-# A net to or from a partition's pin is not buffered by repair_design, and
-# the detailed route left such nets over the slew limit at SS: an INVx1 of
-# lane 3's ingress station driving 57 um to u_tile1/xi1_data[6] at
-# 0.390 ns (run 26), the crossbar's out_data[226] at 0.321 ns (run 27).
-# Each such net that the global routes put within 20% of the limit gets a
-# buffer beside its driver.
-set slew_limit 320.0
-set slew_margin 0.20
-set_max_transition [expr {$slew_limit * (1.0 - $slew_margin)}] [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators -verbose
-set slew_text [sta::redirect_string_end]
-set slew_buffer BUFx6f_ASAP7_75t_L
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set buffered [dict create]
-set slew_pin_count 0
-foreach {line name} [regexp -all -inline -line {^Pin (\S+)} $slew_text] {
-    incr slew_pin_count
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    if {$net eq "" || [dict exists $buffered [get_full_name $net]]} continue
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $driver] != 1 || $loads eq ""} continue
-    set driver [sta::sta_to_db_pin $driver]
-    if {$driver eq "NULL"} continue
-    set partition_pins [expr {[[[$driver getInst] getMaster] isBlock]}]
-    foreach load $loads {
-        set load [sta::sta_to_db_pin $load]
-        if {$load ne "NULL" && [[[$load getInst] getMaster] isBlock]} { incr partition_pins }
+    # A net to or from a partition's pin is not buffered by repair_design, and
+    # the detailed route left such nets over the slew limit at SS: an INVx1 of
+    # lane 3's ingress station driving 57 um to u_tile1/xi1_data[6] at
+    # 0.390 ns (run 26), the crossbar's out_data[226] at 0.321 ns (run 27).
+    # Each such net that the global routes put within 20% of the limit gets a
+    # buffer beside its driver. The check is made on the routes that the
+    # repair's incremental global route leaves: before it, run 29c's stage
+    # saw no such net, and after it lane 2's egress INVx1 drove 28 fF of
+    # global route to u_xbar/in_data[141] at 404 ps.
+    proc buffer_partition_slew {} {
+        set slew_limit 320.0
+        set slew_margin 0.20
+        set_max_transition [expr {$slew_limit * (1.0 - $slew_margin)}] [current_design]
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators -verbose
+        set slew_text [sta::redirect_string_end]
+        set slew_buffer BUFx6f_ASAP7_75t_L
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set buffered [dict create]
+        set slew_pin_count 0
+        foreach {line name} [regexp -all -inline -line {^Pin (\S+)} $slew_text] {
+            incr slew_pin_count
+            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+            if {$net eq "" || [dict exists $buffered [get_full_name $net]]} continue
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $driver] != 1 || $loads eq ""} continue
+            set driver [sta::sta_to_db_pin $driver]
+            if {$driver eq "NULL"} continue
+            set partition_pins [expr {[[[$driver getInst] getMaster] isBlock]}]
+            foreach load $loads {
+                set load [sta::sta_to_db_pin $load]
+                if {$load ne "NULL" && [[[$load getInst] getMaster] isBlock]} { incr partition_pins }
+            }
+            if {$partition_pins == 0} continue
+            lassign [$driver getAvgXY] found x y
+            insert_buffer -buffer_cell $slew_buffer -load_pins $loads \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slew_buffer
+            puts "route: slew buffer on [get_full_name $net]"
+            dict set buffered [get_full_name $net] 1
+        }
+        puts [format "route: %d pins within %.0f%% of the slew limit on global routes, %d nets to or from partitions buffered" \
+            $slew_pin_count [expr {100 * $slew_margin}] [dict size $buffered]]
+        set_max_transition $slew_limit [current_design]
+        return [dict size $buffered]
     }
-    if {$partition_pins == 0} continue
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell $slew_buffer -load_pins $loads \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name slew_buffer
-    dict set buffered [get_full_name $net] 1
-}
-puts [format "route: %d pins within %.0f%% of the slew limit on global routes, %d nets to or from partitions buffered" \
-    $slew_pin_count [expr {100 * $slew_margin}] [dict size $buffered]]
-set_max_transition $slew_limit [current_design]
-puts [format "route: after the repair, setup WNS %.1f TNS %.1f  hold WNS %.1f TNS %.1f ps, %d slew violations" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
-    [sta::max_slew_violation_count]]
-global_route -start_incremental
-detailed_placement
-set overflow [routed_overflow {
-    global_route -end_incremental -verbose -congestion_report_file $reports/5_route_congestion.rpt
-}]
 
-check_placement -verbose
-global_connect
+    # ---------------------------------------------------------------------------
+    # Timing on the global routes
+    # ---------------------------------------------------------------------------
+    # The top takes no repair_design here: on global-route parasitics it had
+    # not finished its first iteration over 46,851 nets after 35 minutes (run
+    # 10). Setup gets four bounded passes without the last-gasp moves, which
+    # took run 16a's global route from -37.1 ps (the store's stage-valid
+    # fanout) to +0.6 ps in under half a minute. Hold is repaired, because the
+    # global route detours the tree's leaf nets and the east stations' clock
+    # arrives up to 40 ps later than the tree's estimate; on run 15b's
+    # database the repair took 11 minutes and moved hold from -48.2 to
+    # -7.9 ps. What the extracted wires still miss is left to the swap stage.
+    free_scan_enable
+    estimate_parasitics -global_routing
+    puts [format "route: on global routes, setup WNS %.1f TNS %.1f  hold WNS %.1f TNS %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 
-estimate_parasitics -global_routing
-set channel [open $reports/5_route_global.txt w]
-puts $channel "overflow $overflow"
-close $channel
-tee -file $reports/5_route_global.txt -append {report_worst_slack -max}
-tee -file $reports/5_route_global.txt -append {report_worst_slack -min}
-tee -file $reports/5_route_global.txt -append {report_tns -max}
-tee -file $reports/5_route_global.txt -append {report_tns -min}
-report_checks -path_delay max -format summary -group_path_count 20 >> $reports/5_route_global.txt
-report_checks -path_delay min -format summary -group_path_count 20 >> $reports/5_route_global.txt
+    repair_timing -setup -repair_tns 100 -max_passes 4 -skip_last_gasp
+    repair_timing -hold -hold_margin 6 -max_buffer_percent 25
 
-# The database on its global routes is kept for study and for a detailed
-# route started again from it
-write_db $build_dir/5_route_global.odb
-if {$overflow > 0} {
-    error "route: $overflow overflow after global route, see $reports/5_route_congestion.rpt"
+    # Paths into a partition get 16 ps more hold here, as the fix stage gives
+    # them: a partition's timing model carries no OCV and the top takes its
+    # port reference among its own registers, so flat timing reads those paths
+    # up to 15.4 ps worse than the top (run 24a), and without the fix stage
+    # flat hold missed by 1.2 ps at FF on ev0_in_data[60] into tile 0 (run 26).
+    # Repaired here, on the global routes, the buffers are routed with the
+    # rest instead of by a reroute after the detailed route.
+    set partition_hold_margin 16.0
+    set sdc_hold_uncertainty  8.0
+    set partition_clock_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL"} continue
+        lappend partition_clock_pins [get_pins [$inst getName]/clk]
+    }
+    foreach pin $partition_clock_pins {
+        set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $partition_hold_margin}] $pin
+    }
+    puts [format "route: hold with %.0f ps more at the partitions' clock pins: WNS %.1f TNS %.1f ps" \
+        $partition_hold_margin [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    repair_timing -hold -hold_margin 6 -max_buffer_percent 25
+    foreach pin $partition_clock_pins {
+        set_clock_uncertainty -hold $sdc_hold_uncertainty $pin
+    }
+
+    global_route -start_incremental
+    detailed_placement
+    set overflow [routed_overflow {
+        global_route -end_incremental -verbose -congestion_report_file $reports/5_route_congestion.rpt
+    }]
+    estimate_parasitics -global_routing
+    if {[buffer_partition_slew] > 0} {
+        global_route -start_incremental
+        detailed_placement
+        set overflow [routed_overflow {
+            global_route -end_incremental -verbose -congestion_report_file $reports/5_route_congestion.rpt
+        }]
+        estimate_parasitics -global_routing
+    }
+    puts [format "route: after the repair, setup WNS %.1f TNS %.1f  hold WNS %.1f TNS %.1f ps, %d slew violations" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+        [sta::max_slew_violation_count]]
+
+    check_placement -verbose
+    global_connect
+
+    estimate_parasitics -global_routing
+    set channel [open $reports/5_route_global.txt w]
+    puts $channel "overflow $overflow"
+    close $channel
+    tee -file $reports/5_route_global.txt -append {report_worst_slack -max}
+    tee -file $reports/5_route_global.txt -append {report_worst_slack -min}
+    tee -file $reports/5_route_global.txt -append {report_tns -max}
+    tee -file $reports/5_route_global.txt -append {report_tns -min}
+    report_checks -path_delay max -format summary -group_path_count 20 >> $reports/5_route_global.txt
+    report_checks -path_delay min -format summary -group_path_count 20 >> $reports/5_route_global.txt
+
+    # The database on its global routes is kept for study and for a detailed
+    # route started again from it
+    write_db $build_dir/5_route_global.odb
+    if {[file exists $stamp_file]} { file copy -force $stamp_file $kept_stamp }
+    if {$overflow > 0} {
+        error "route: $overflow overflow after global route, see $reports/5_route_congestion.rpt"
+    }
 }
 
 # ---------------------------------------------------------------------------
