@@ -83,4 +83,49 @@ figure for figure: 2 root and 167 group delay buffers, registers on the
 global-route correction 448.7 to 523.6 ps (75.0 ps), estimate 435.6 to
 536.0 ps, register mean 479.9 ps. Synthesis took 69 s, the floorplan
 56 s, the grid 5 s, placement 275 s and the clock tree about 20 minutes.
-The route stage was under way when this record was written.
+The route stage's first try (commit 7185bc4's stage, 13 threads, 30
+minutes to the detailed route):
+
+.. code-block:: text
+
+   route: global route overflow 0
+   route: on global routes, setup WNS -80.2 TNS -4507.9  hold WNS -46.5 TNS -17231.3 ps
+   route: hold with 16 ps more at the partitions' clock pins: WNS -6.9 TNS -41.7 ps
+   route: 130 pins within 20% of the slew limit on global routes, 0 nets to or from partitions buffered
+   route: after the repair, setup WNS 0.5 TNS 0.0  hold WNS -4.9 TNS -7.7 ps, 0 slew violations
+
+The first two lines repeat run 28's. The partitions' extra margin found
+32 endpoints and left the worst hold where the stage's own repair had
+left it (-4.9 ps, as in run 28). No net to or from a partition was
+within 20% of the slew limit when the check ran, before the repair's
+incremental global route. Read again in a session of its own on the
+kept global-route database (``5_route_global.odb``, after that route),
+two pins were over 320 ps: ``u_xbar/in_data[141]`` at 404 ps and its
+driver ``g_lane[2].u_egress/_444_/Y`` at 383 ps, an INVx1 at
+(152, 17) um driving 28.0 fF of global route to the crossbar's west
+edge at (151, 53) um, 36 um away, so the route detours; the two nets of
+run 26 (``ingress_data[198]`` and ``[233]`` to ``u_tile1``) read 208 and
+127 ps there. The detailed route was stopped, and the check now runs on
+the routes that the incremental global route leaves, with another
+incremental route when it buffers (commit 31ed48a).
+
+The second try, with that change:
+
+.. code-block:: text
+
+   route: global route overflow 0
+   route: on global routes, setup WNS -80.2 TNS -4507.9  hold WNS -46.5 TNS -17231.3 ps
+   route: hold with 16 ps more at the partitions' clock pins: WNS -6.9 TNS -41.7 ps
+   route: slew buffer on xbar_in_data[141]
+   route: 132 pins within 20% of the slew limit on global routes, 1 nets to or from partitions buffered
+   route: after the repair, setup WNS 0.5 TNS 0.0  hold WNS -4.9 TNS -12.1 ps, 0 slew violations
+   reports/5_route_global.txt: overflow 0, worst slack max 0.46, min -4.93, tns min -12.06
+
+The stage took 22 minutes to its global-route database. The worst hold
+on the global routes (-4.93 ps, TNS -12.06 ps) is run 28's, where the
+stage's repair stops; run 28's extraction read -5.4 ps at FF there,
+which the swap stage is left to close. The detailed route started at
+about 07:45 on 13 threads and was still running when the session's runs
+ended; its database on the global routes is kept for
+``ROUTE_RESUME=1``, and the swap stage, final stage, sign-off and flat
+timing of this top have not been run.

@@ -84,6 +84,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 27     98cb8e5     evf_top   GDS         +0.42      0            +4.13    0         0      6,711       21_top_fix_reroute.rst
 29a    dc27467     evf_tile  GDS         +12.9      0            +4.4     0         0      2,705       23_new_machine_rebuild.rst
 29b    dc27467     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       23_new_machine_rebuild.rst
+29c    31ed48a     evf_top   global rt.  +0.46      0            -4.93    0         n/a    n/a         23_new_machine_rebuild.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -243,6 +244,11 @@ adds the second swap stage.
 Runs 29a and 29b are sign-off's own runs of both partitions rebuilt from
 an empty build folder on a new machine, on which every routing stage took
 about twice its earlier time (setup at SS, hold at FF, DRC from KLayout);
-they repeat runs 18b and 20a figure for figure, and the tile also passes
+they repeat runs 20a and 18b figure for figure, and the tile also passes
 ``signoff run --release`` (runs/23_new_machine_rebuild.rst). The stage
-wall times of that machine are in the record.
+wall times of that machine are in the record. Run 29c is the top of the
+same build with run 28's tree and the route stage's new repairs (a hold
+margin of 16 ps more into the partitions, and slew buffers on nets to or
+from them, on the global routes), its figures the route stage's after
+its repair on the global routes; its detailed route did not finish in
+the session.

@@ -35,8 +35,12 @@ also passes `signoff run --release`. The top (run 29c) is rebuilt with
 the tree balanced on global-route parasitics (run 28's change) and a
 route stage that now makes the fix stage's hold margin into the
 partitions and its slew buffers before the detailed route, so that the
-final stage starts from the first swap without a full reroute.
-Its route stage was under way when this was written.
+final stage starts from the first swap without a full reroute. Its
+route stage reaches the global routes with no overflow, setup +0.46 ps
+and hold -4.93 ps (run 28's figures; one crossbar input net buffered for
+slew); its detailed route did not finish within the session, so the
+swap stage, sign-off and flat timing of run 29c are not yet run, and the
+top's figures below stay those of run 27.
 
 The top (run 27, runs/21_top_fix_reroute.rst) is run 26's routed top
 (flow of commit a9963e2, on the strap-form abstracts) taken through the
