@@ -164,8 +164,10 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   Whether the swap stage's top then passes sign-off's hold and slew is
   not yet shown (run 29c). The route stage keeps its database on the
   global routes with a copy of its input stamp, and `ROUTE_RESUME=1`
-  starts the detailed route again from it when the inputs are unchanged;
-  that path has not yet been run.
+  starts the detailed route again from it when the inputs are unchanged
+  (tried up to the detailed route on run 29c's build: it resumes there,
+  and with a changed stamp it runs the stage whole); a resumed detailed
+  route has not yet been run to its end.
 - IR drop: sign-off 1.6d's IR check puts each partition's whole current
   on one node and reads VDD 6.05% and VSS 6.02% against 2% on run 27's
   top (run 24a the same), so evf_top:ir stays a "tool:" row. Run 26's
