@@ -73,6 +73,9 @@ macros, antenna, rebuilt, levels, faults), setup +0.9 ps at SS, hold
 +5.1 ps at FF, cell area 3,980.7 um2, utilization 56.5%, power 1.74 mW,
 IR 0.35%, clock skew 42.0 ps, port skew 21.8 ps, the figures of runs 18b
 and 23b. Its ECO round touched 272 instances and 533 nets, as in run 18b.
+``signoff run --release`` on the same build (-j 2, 4,017 s, beside the top's
+route stage on 13 threads): SIGNOFF PASS, 28 passed, the same not
+applicable.
 
 3. The top (run 29c)
 ====================

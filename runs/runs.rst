@@ -244,7 +244,7 @@ adds the second swap stage.
 Runs 29a and 29b are sign-off's own runs of both partitions rebuilt from
 an empty build folder on a new machine, on which every routing stage took
 about twice its earlier time (setup at SS, hold at FF, DRC from KLayout);
-they repeat runs 20a and 18b figure for figure, and the tile also passes
+they repeat runs 20a and 18b figure for figure, and both also pass
 ``signoff run --release`` (runs/23_new_machine_rebuild.rst). The stage
 wall times of that machine are in the record. Run 29c is the top of the
 same build with run 28's tree and the route stage's new repairs (a hold

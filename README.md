@@ -30,8 +30,8 @@ The crossbar's RTL has not changed since run 18b.
 Run 29 (runs/23_new_machine_rebuild.rst) rebuilds the slice from an
 empty build folder on a new machine, on which every routing stage takes
 about twice its earlier time. Both partitions pass sign-off again with
-the same figures (runs 29a and 29b, commit dc27467's flow), and the tile
-also passes `signoff run --release`. The top (run 29c) is rebuilt with
+the same figures (runs 29a and 29b, commit dc27467's flow), and both
+also pass `signoff run --release`. The top (run 29c) is rebuilt with
 the tree balanced on global-route parasitics (run 28's change) and a
 route stage that now makes the fix stage's hold margin into the
 partitions and its slew buffers before the detailed route, so that the
@@ -94,7 +94,7 @@ with the commit of its flow (the latest at the top, run 27, on commit
 | Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice of run 27: flat timing passes setup and hold in func and shift mode at SS and FF (setup +0.4 ps, hold +4.1 ps at FF) and fails the flat skew (114.9 ps at SS against 100), the clock report (doc/clock_report.rst) fails on the same skew, the spread IR check passes (VDD 0.85%, VSS 0.71% at sign-off's power), physical checks pass at the top (hold buffers 1.78%, SLVT 3.2%, channels 9.43 to 11.52 um) and scan flush passes through all 25 chains of its final netlist (7,473 flops); on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps); the same figures from an empty build folder on the machine of run 29 (run 29a), where `signoff run --release` also passes |
-| Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b); the same figures from an empty build folder on the machine of run 29 (run 29b, ECO round 98 minutes) |
+| Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b); the same figures from an empty build folder on the machine of run 29 (run 29b, ECO round 98 minutes), where `signoff run --release` also passes |
 | Top clock tree, routing, GDS, sign-off | Routed clean against runs 20a and 18b on the strap-form abstracts (run 26), then the fix stage with its reroute of every signal net, a second threshold swap and the final stage (run 27); SIGNOFF FAIL: electrical (2 slew pins, 0.330 and 0.321 ns) and IR (6.05% / 6.02% with each partition's current on one node, a "tool:" row; own spread check 0.85% / 0.71%); timing (setup +0.42 ps, hold +4.13 ps), routing, clocks (port skew 39.6 ps), DRC and LVS pass (Open items) |
 
 ### Open items
