@@ -124,6 +124,17 @@ The second try, with that change:
    route: after the repair, setup WNS 0.5 TNS 0.0  hold WNS -4.9 TNS -12.1 ps, 0 slew violations
    reports/5_route_global.txt: overflow 0, worst slack max 0.46, min -4.93, tns min -12.06
 
+The worst hold paths on the global routes (``reports/5_route_global.txt``):
+
+.. code-block:: text
+
+   u_tile1/xo1_data[23]  g_lane[3].u_egress/skid_data[23]$_DFF_P_/D   -4.93
+   xs_rx_data[45] (input)  u_link/arrive_data[45]$_DFF_P_/D           -4.35
+   u_tile1/xo1_data[10]  g_lane[3].u_egress/skid_data[10]$_DFF_P_/D   -2.16
+   u_tile1/xo1_data[19]  g_lane[3].u_egress/skid_data[19]$_DFF_P_/D   -0.62
+
+Why the repair leaves these four is not yet read from its paths.
+
 The stage took 22 minutes to its global-route database. The worst hold
 on the global routes (-4.93 ps, TNS -12.06 ps) is run 28's, where the
 stage's repair stops; run 28's extraction read -5.4 ps at FF there,
