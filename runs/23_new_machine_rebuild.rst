@@ -133,7 +133,18 @@ The worst hold paths on the global routes (``reports/5_route_global.txt``):
    u_tile1/xo1_data[10]  g_lane[3].u_egress/skid_data[10]$_DFF_P_/D   -2.16
    u_tile1/xo1_data[19]  g_lane[3].u_egress/skid_data[19]$_DFF_P_/D   -0.62
 
-Why the repair leaves these four is not yet read from its paths.
+Timed in a session of its own on the kept database (func, FF, scan
+enable free), the worst path is ``u_tile1/xo1_data[23]`` straight into
+the skid register's D pin over 4.7 ps of wire, with 629.1 ps of setup
+slack on the same endpoint: the tile's clock pin sits at 115.4 ps and
+its clock-to-output is 250.5 ps, while the skid register, behind lane
+3's skid clock gate, is clocked at 368.5 ps. The repair had all the
+setup room it needed and still added nothing on this net, which a
+partition's output pin drives, as repair_design leaves such nets
+unbuffered; a delay buffer placed by script at the register's input,
+as the slew buffers are placed, is the fix that this points to, not yet
+made. The link input ``xs_rx_data[45]`` read +17.0 ps in that session
+against -4.35 ps in the stage; the difference was not read.
 
 The stage took 22 minutes to its global-route database. The worst hold
 on the global routes (-4.93 ps, TNS -12.06 ps) is run 28's, where the

@@ -38,7 +38,10 @@ partitions and its slew buffers before the detailed route, so that the
 final stage starts from the first swap without a full reroute. Its
 route stage reaches the global routes with no overflow, setup +0.46 ps
 and hold -4.93 ps (run 28's figures; one crossbar input net buffered for
-slew); its detailed route did not finish within the session, so the
+slew; the worst hold, -4.93 ps, is a net that tile 1's output pin drives
+straight into lane 3's egress skid register, which the hold repair
+leaves although the endpoint has 629 ps of setup slack); its detailed
+route did not finish within the session, so the
 swap stage, sign-off and flat timing of run 29c are not yet run, and the
 top's figures below stay those of run 27.
 
