@@ -91,6 +91,33 @@ if {$resume} {
     }]
     puts "route: global route overflow $overflow"
 
+    # A net that a partition's output pin drives straight into a register
+    # takes no hold buffer from repair_timing: in run 29c tile 1's
+    # xo1_data[23] reached lane 3's egress skid register at -4.93 ps with
+    # 629 ps of setup slack on the endpoint. Each such net into an
+    # endpoint below the margin gets a buffer beside the endpoint, whose
+    # net the repair can then lengthen.
+    proc isolate_partition_hold {margin} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set isolated [dict create]
+        foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+            set endpoint [get_property $path endpoint]
+            set net [get_nets -quiet -of_objects $endpoint]
+            if {$net eq "" || [dict exists $isolated [get_full_name $net]]} continue
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} continue
+            set driver [sta::sta_to_db_pin $driver]
+            if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
+            set load [sta::sta_to_db_pin $endpoint]
+            lassign [$load getAvgXY] found x y
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $endpoint \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name hold_isolation
+            puts "route: hold isolation buffer on [get_full_name $net] to [get_full_name $endpoint]"
+            dict set isolated [get_full_name $net] 1
+        }
+        return [dict size $isolated]
+    }
+
     # A net to or from a partition's pin is not buffered by repair_design, and
     # the detailed route left such nets over the slew limit at SS: an INVx1 of
     # lane 3's ingress station driving 57 um to u_tile1/xi1_data[6] at
@@ -189,7 +216,12 @@ if {$resume} {
         global_route -end_incremental -verbose -congestion_report_file $reports/5_route_congestion.rpt
     }]
     estimate_parasitics -global_routing
-    if {[buffer_partition_slew] > 0} {
+    set isolated [isolate_partition_hold 6]
+    if {$isolated > 0} {
+        puts "route: $isolated hold isolation buffers"
+        repair_timing -hold -hold_margin 6 -max_buffer_percent 25
+    }
+    if {[buffer_partition_slew] + $isolated > 0} {
         global_route -start_incremental
         detailed_placement
         set overflow [routed_overflow {
