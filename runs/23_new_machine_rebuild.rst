@@ -141,16 +141,39 @@ its clock-to-output is 250.5 ps, while the skid register, behind lane
 3's skid clock gate, is clocked at 368.5 ps. The repair had all the
 setup room it needed and still added nothing on this net, which a
 partition's output pin drives, as repair_design leaves such nets
-unbuffered; a delay buffer placed by script at the register's input,
-as the slew buffers are placed, is the fix that this points to, not yet
-made. The link input ``xs_rx_data[45]`` read +17.0 ps in that session
+unbuffered. In the same session, after a legalization, a BUFx2 placed
+by script beside each endpoint below the 6 ps margin whose net a
+partition's output pin drives (8 nets: six of tile 1's outputs into lane
+3's egress skid registers, two of the crossbar's into lane 2's ingress
+skid registers) took hold from -4.87 to +3.75 ps, and the hold repair
+run again then added 14 buffers and reached +6.01 ps, with setup
+unchanged at +0.35 ps. The route stage now does this after the repair's
+incremental global route (commit 0fed85f). The link input ``xs_rx_data[45]`` read +17.0 ps in that session
 against -4.35 ps in the stage; the difference was not read.
 
 The stage took 22 minutes to its global-route database. The worst hold
 on the global routes (-4.93 ps, TNS -12.06 ps) is run 28's, where the
 stage's repair stops; run 28's extraction read -5.4 ps at FF there,
 which the swap stage is left to close. The detailed route started at
-about 07:45 on 13 threads and was still running when the session's runs
-ended; its database on the global routes is kept for
-``ROUTE_RESUME=1``, and the swap stage, final stage, sign-off and flat
-timing of this top have not been run.
+about 07:45 on 13 threads and was stopped at 08:00 for the third try.
+
+The third try, with the hold isolation (commit 0fed85f):
+
+.. code-block:: text
+
+   route: hold with 16 ps more at the partitions' clock pins: WNS -6.9 TNS -41.7 ps
+   route: hold isolation buffer on egress_data[215] to g_lane[3].u_egress/skid_data[23]$_DFF_P_/D
+   ... (8 nets, as in the trial)
+   route: 8 hold isolation buffers
+   route: slew buffer on xbar_in_data[141]
+   route: 132 pins within 20% of the slew limit on global routes, 1 nets to or from partitions buffered
+   route: after the repair, setup WNS 0.5 TNS 0.0  hold WNS 4.3 TNS 0.0 ps, 0 slew violations
+   reports/5_route_global.txt: overflow 0, worst slack max 0.46, min 4.27, tns 0.00 and 0.00
+
+On the global routes the top now meets setup (+0.46 ps) and hold
+(+4.27 ps at FF) with no overflow and no slew violation, 21 minutes
+after the stage started. The database was written at 08:20 with its
+copy of the input stamp, so ``ROUTE_RESUME=1 make final-evf_top``
+starts the detailed route from it. The detailed route started at 08:20
+and was stopped when the session's runs ended; the swap stage, final
+stage, sign-off and flat timing of this top have not been run.

@@ -85,6 +85,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 29a    dc27467     evf_tile  GDS         +12.9      0            +4.4     0         0      2,705       23_new_machine_rebuild.rst
 29b    dc27467     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       23_new_machine_rebuild.rst
 29c    31ed48a     evf_top   global rt.  +0.46      0            -4.93    0         n/a    n/a         23_new_machine_rebuild.rst
+29d    0fed85f     evf_top   global rt.  +0.46      0            +4.27    0         n/a    n/a         23_new_machine_rebuild.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -250,5 +251,7 @@ wall times of that machine are in the record. Run 29c is the top of the
 same build with run 28's tree and the route stage's new repairs (a hold
 margin of 16 ps more into the partitions, and slew buffers on nets to or
 from them, on the global routes), its figures the route stage's after
-its repair on the global routes; its detailed route did not finish in
-the session.
+its repair on the global routes; its detailed route was stopped. Run
+29d is the same route stage with hold isolation buffers on nets that a
+partition's output pin drives into a failing endpoint; its detailed
+route did not finish in the session.

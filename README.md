@@ -36,12 +36,15 @@ the tree balanced on global-route parasitics (run 28's change) and a
 route stage that now makes the fix stage's hold margin into the
 partitions and its slew buffers before the detailed route, so that the
 final stage starts from the first swap without a full reroute. Its
-route stage reaches the global routes with no overflow, setup +0.46 ps
-and hold -4.93 ps (run 28's figures; one crossbar input net buffered for
-slew; the worst hold, -4.93 ps, is a net that tile 1's output pin drives
-straight into lane 3's egress skid register, which the hold repair
-leaves although the endpoint has 629 ps of setup slack); its detailed
-route did not finish within the session, so the
+route stage first reached the global routes at setup +0.46 ps and hold
+-4.93 ps (run 28's figures), the worst hold a net that tile 1's output
+pin drives straight into lane 3's egress skid register, which the hold
+repair leaves although the endpoint has 629 ps of setup slack. The stage
+now puts a buffer beside such an endpoint before repairing again, and
+buffers one crossbar input net for slew; on the global routes the top
+then meets setup (+0.46 ps) and hold (+4.27 ps at FF) with no overflow
+and no slew violation (run 29d, commit 0fed85f). Its detailed route did
+not finish within the session, so the
 swap stage, sign-off and flat timing of run 29c are not yet run, and the
 top's figures below stay those of run 27.
 
