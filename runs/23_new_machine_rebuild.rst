@@ -177,3 +177,84 @@ copy of the input stamp, so ``ROUTE_RESUME=1 make final-evf_top``
 starts the detailed route from it. The detailed route started at 08:20
 and was stopped when the session's runs ended; the swap stage, final
 stage, sign-off and flat timing of this top have not been run.
+
+Detailed route of run 29d (resumed)
+===================================
+
+The next session found the build folder intact and started the detailed
+route again from the kept global-route database
+(``ROUTE_RESUME=1 make final-evf_top THREADS=14``; the stage printed
+``route: resumed from 5_route_global.odb, whose inputs equal the present
+ones``) at 09:10. Pin access took 3 minutes. The router's own counts,
+iteration by iteration (from ``logs/5_route.log``):
+
+=========  ==========  ========  ==================
+Iteration  Violations  Elapsed   CPU / elapsed
+=========  ==========  ========  ==================
+0          20,424      35:39     13.2
+1          6,828       39:30     13.2
+2          5,974       21:28     12.2
+3          1,161       17:50     10.7
+4          814         8:56      5.2
+5          622         9:21      2.7
+6          549         9:12      2.4
+7          499         9:14      2.0
+8          448         11:45     1.6
+9          369         11:51     1.4
+10         185         11:10     1.2
+11         93          11:53     1.5
+12         67          25:45     1.1
+13         48          21:03     1.1
+14         26          12:34     1.1
+15         25          13:26     1.1
+16         23          8:45      1.1
+=========  ==========  ========  ==================
+
+From iteration 4 the router works on one spot on one thread. The
+markers of each iteration's DRC report (``reports/5_route_drc.rpt-N.rpt``)
+were binned by position: in iterations 8 and 9, 329 of them lay in
+x 141.8 to 147.4 um, y 35.8 to 46.1 um, the same number in both; from
+iteration 12 on nearly all lie in x 141.8 to 147.2, y 39.9 to 44.3 (21
+of iteration 16's 23, the other two at x 239 to 242 in the east channel),
+mostly on M3 and M4, shorts and end-of-line keep-outs. That spot is the
+9.4 um channel between tile 1's east edge (139.392 um) and the
+crossbar's west edge (150.912 um), where its rows run from 140.508 to
+149.796 um.
+
+Cell area over area in that channel's 5 um bins, x 140.5 to 149.8 um
+(``scripts/channel_density.tcl`` on each stage's database, macros left
+out):
+
+============  ========  ========  ========  ========  ========
+Database      y 30-35   y 35-40   y 40-45   y 45-50   y 50-55
+============  ========  ========  ========  ========  ========
+3_place       0.41      0.52      0.54      0.53      0.42
+4_cts         0.50      0.72      0.72      0.68      0.52
+5_route_gl.   0.51      0.73      0.73      0.69      0.55
+============  ========  ========  ========  ========  ========
+
+The floorplan's 55% partial blockage over the channels holds global
+placement there (0.52 to 0.54), and the placement stage drops it before
+legalization. The tree stage then adds about 20 points in these bins: in
+the spot, 6.1 by 11 um, are about a hundred buffers named ``wireN``
+(BUFx3, BUFx4f, BUFx6f and BUFx16f, numbered after the tree's own
+``clock_balance_delay`` buffers, so from the tree stage's
+``repair_design -max_wire_length 60``), against 7 hold buffers and 2
+hold isolation buffers of the route stage. The east channel's bins
+reach 0.75 and 0.80 at the tree stage as well, but its markers cleared by
+iteration 12. The channel's rows are full of repeaters of the nets that
+cross it between tile 1's east pins and the crossbar's west pins while
+the vertical nets along it run over them on M3.
+
+The indicated fix, not yet made or tried: hold the channel bins to the
+placement's cap through the tree stage's repair, for example by putting
+the partial blockages back for that repair and legalizing with padding
+on the cells in the channels, or by limiting the repair's buffering of
+nets that only cross a channel. The detailed route was still running at
+iteration 17 with 23 markers when the session ended, 4 hours 45 minutes
+after it started; the swap stage, final stage and sign-off of this top
+were again not run.
+
+CI at commit 8819568 (a clean clone with an empty HOME, ``.ci/run``):
+17 of 17 steps passed in 1,533 s of steps on 8 threads, beside this
+detailed route.

@@ -43,10 +43,16 @@ repair leaves although the endpoint has 629 ps of setup slack. The stage
 now puts a buffer beside such an endpoint before repairing again, and
 buffers one crossbar input net for slew; on the global routes the top
 then meets setup (+0.46 ps) and hold (+4.27 ps at FF) with no overflow
-and no slew violation (run 29d, commit 0fed85f). Its detailed route did
-not finish within the session, so the
-swap stage, sign-off and flat timing of run 29c are not yet run, and the
-top's figures below stay those of run 27.
+and no slew violation (run 29d, commit 0fed85f). Its detailed route,
+resumed from that database in the next session, came down from 20,424
+markers to 23 in 16 iterations and 4 hours 45 minutes on 14 threads and
+had not finished when the session ended: from the fourth iteration the
+router worked on one spot in the 9.4 um channel between tile 1 and the
+crossbar, whose 5 um bins the tree stage's repair takes from the
+placement's 52 to 54% of cell area to 72%
+(runs/23_new_machine_rebuild.rst). The swap stage, sign-off and flat
+timing of this top are not yet run, and the top's figures below stay
+those of run 27.
 
 The top (run 27, runs/21_top_fix_reroute.rst) is run 26's routed top
 (flow of commit a9963e2, on the strap-form abstracts) taken through the
@@ -172,8 +178,17 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   global routes with a copy of its input stamp, and `ROUTE_RESUME=1`
   starts the detailed route again from it when the inputs are unchanged
   (tried up to the detailed route on run 29c's build: it resumes there,
-  and with a changed stamp it runs the stage whole); a resumed detailed
-  route has not yet been run to its end.
+  and with a changed stamp it runs the stage whole). Run 29d's detailed
+  route, resumed so, stood at 23 markers after 16 iterations (4 hours
+  45 minutes on 14 threads) and was stopped with the session; every
+  iteration from the fourth spent its time on one spot of the west
+  channel between tile 1 and the crossbar (x 141.8 to 147.4 um, y 36 to
+  46 um), on M3 and M4. The floorplan's 55% partial blockage holds the
+  channel's bins to 52 to 54% of cell area at placement; the tree
+  stage's `repair_design -max_wire_length 60` fills them to 72% with
+  repeaters of the nets that cross the channel (scripts/channel_density.tcl).
+  Holding the channels to the placement's cap through that repair is
+  the indicated fix; it is not yet made.
 - IR drop: sign-off 1.6d's IR check puts each partition's whole current
   on one node and reads VDD 6.05% and VSS 6.02% against 2% on run 27's
   top (run 24a the same), so evf_top:ir stays a "tool:" row. Run 26's
@@ -336,7 +351,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 
 | Target | What it does |
 |---|---|
-| `make ci` | The continuous-integration steps above (17 of 17 steps passing in 1,962 s of steps on 8 threads, on a clean clone with an empty HOME at commit dc27467 on the machine of run 29, beside the crossbar's ECO round on 7 more; 1,180 s at commit e774f67 on the earlier machine; the aim is 20 minutes) |
+| `make ci` | The continuous-integration steps above (17 of 17 steps passing in 1,533 s of steps on 8 threads, on a clean clone with an empty HOME at commit 8819568 on the machine of run 29, beside the top's detailed route; 1,962 s at commit dc27467 beside the crossbar's ECO round; 1,180 s at commit e774f67 on the earlier machine; the aim is 20 minutes) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
