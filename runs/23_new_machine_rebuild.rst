@@ -208,7 +208,15 @@ Iteration  Violations  Elapsed   CPU / elapsed
 14         26          12:34     1.1
 15         25          13:26     1.1
 16         23          8:45      1.1
+17         23          12:57     1.8
+18         19          7:06      1.1
+19         18          1:49      1.2
+20         16          1:43      1.0
+21         16          1:33      1.0
 =========  ==========  ========  ==================
+
+Iteration 22, the router's first "stubborn tiles" iteration, had run for
+more than 25 minutes when the session's runs were stopped.
 
 From iteration 4 the router works on one spot on one thread. The
 markers of each iteration's DRC report (``reports/5_route_drc.rpt-N.rpt``)
@@ -246,14 +254,23 @@ iteration 12. The channel's rows are full of repeaters of the nets that
 cross it between tile 1's east pins and the crossbar's west pins while
 the vertical nets along it run over them on M3.
 
-The indicated fix, not yet made or tried: hold the channel bins to the
-placement's cap through the tree stage's repair, for example by putting
-the partial blockages back for that repair and legalizing with padding
-on the cells in the channels, or by limiting the repair's buffering of
-nets that only cross a channel. The detailed route was still running at
-iteration 17 with 23 markers when the session ended, 4 hours 45 minutes
-after it started; the swap stage, final stage and sign-off of this top
-were again not run.
+The indicated fix is to hold the channel bins to the placement's cap
+through the tree stage's repair. One form was tried at the tree stage
+and does not work: on branch channel-spread (commit 0d1a16b),
+``CHANNEL_PAD=2`` legalizes the 4,444 movable cells whose centres lie in
+either channel again with 2 sites of padding on each side, then takes
+the padding off. It moved them by 1,497 um in all (5.0 um at most) and
+left the west channel's bins at y 35 to 45 um at 0.72 and 0.70 of cell
+area, where the tree stage alone leaves 0.72 and 0.72, and the balance
+on global routes that follows took 310 group delay buffers against 167.
+Two sites on cells of 3 to 20 sites do not push the bins past what the
+rows hold, so the legalizer keeps the cells where they are. Not yet
+tried: limiting the repair's buffering of nets that only cross a
+channel, or putting the partial blockages back for an incremental
+placement of the repair's buffers. The detailed route stood at 16
+markers after 21 iterations (5 hours 9 minutes on 14 threads) and was
+stopped in its 22nd; the swap stage, final stage and sign-off of this
+top were again not run.
 
 CI at commit 8819568 (a clean clone with an empty HOME, ``.ci/run``):
 17 of 17 steps passed in 1,533 s of steps on 8 threads, beside this

@@ -255,7 +255,7 @@ its repair on the global routes; its detailed route was stopped. Run
 29d is the same route stage with hold isolation buffers on nets that a
 partition's output pin drives into a failing endpoint; its detailed
 route, resumed from the kept global routes in the next session, stood at
-23 markers after 16 iterations (4 hours 45 minutes on 14 threads), all
-but two in the west channel between tile 1 and the crossbar, which the
+16 markers after 21 iterations (5 hours 9 minutes on 14 threads), nearly
+all in the west channel between tile 1 and the crossbar, which the
 tree stage's repair fills from 54% to 72% of cell area, and was stopped
 with the session.

@@ -45,7 +45,7 @@ buffers one crossbar input net for slew; on the global routes the top
 then meets setup (+0.46 ps) and hold (+4.27 ps at FF) with no overflow
 and no slew violation (run 29d, commit 0fed85f). Its detailed route,
 resumed from that database in the next session, came down from 20,424
-markers to 23 in 16 iterations and 4 hours 45 minutes on 14 threads and
+markers to 16 in 21 iterations and 5 hours 9 minutes on 14 threads and
 had not finished when the session ended: from the fourth iteration the
 router worked on one spot in the 9.4 um channel between tile 1 and the
 crossbar, whose 5 um bins the tree stage's repair takes from the
@@ -179,8 +179,8 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   starts the detailed route again from it when the inputs are unchanged
   (tried up to the detailed route on run 29c's build: it resumes there,
   and with a changed stamp it runs the stage whole). Run 29d's detailed
-  route, resumed so, stood at 23 markers after 16 iterations (4 hours
-  45 minutes on 14 threads) and was stopped with the session; every
+  route, resumed so, stood at 16 markers after 21 iterations (5 hours
+  9 minutes on 14 threads) and was stopped with the session; every
   iteration from the fourth spent its time on one spot of the west
   channel between tile 1 and the crossbar (x 141.8 to 147.4 um, y 36 to
   46 um), on M3 and M4. The floorplan's 55% partial blockage holds the
@@ -188,7 +188,11 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   stage's `repair_design -max_wire_length 60` fills them to 72% with
   repeaters of the nets that cross the channel (scripts/channel_density.tcl).
   Holding the channels to the placement's cap through that repair is
-  the indicated fix; it is not yet made.
+  the indicated fix. Legalizing the channels' cells again with 2 sites
+  of padding on each side (branch channel-spread, commit 0d1a16b) was
+  tried at the tree stage and left the bins at 0.72 and 0.70, so it is
+  not taken; limiting the repair's buffering of nets that only cross a
+  channel is not yet tried.
 - IR drop: sign-off 1.6d's IR check puts each partition's whole current
   on one node and reads VDD 6.05% and VSS 6.02% against 2% on run 27's
   top (run 24a the same), so evf_top:ir stays a "tool:" row. Run 26's
