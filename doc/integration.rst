@@ -208,6 +208,8 @@ Step  Action
 3     Release both, in either order. The core leaves reset about 5 ``clk``
       cycles after ``rst_n`` rises (synchronizer and reset pipeline), and the
       APB bridge 2 to 3 ``pclk`` cycles after ``presetn`` rises.
+      ``xs_rx_up`` falls 4 edges after the first edge that samples ``rst_n``
+      low and rises 4 edges after the first edge that samples it high.
 4     Write ``SLICE``. A core-domain access that starts within 5 ``clk``
       cycles plus 3 ``pclk`` cycles after ``rst_n`` rises may end with
       PSLVERR, and is then repeated.

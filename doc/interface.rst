@@ -193,7 +193,8 @@ until the transfer. ``evK_out_ready`` may depend on ``evK_out_valid``.
 
 An event of time T is offered only while ``time_now`` equals T, and every
 event of time T for evaluator K is released before ``time_now`` changes again.
-For one evaluator, events of one time for one pin that were emitted by one
+For one evaluator, events of one time for one pin (one gate and pin field)
+that were emitted by one
 source evaluator, of this slice or of the peer, leave in the order in which
 they were emitted. Events of one time from different source evaluators, and
 events of one time for different pins, leave in any order.
@@ -204,10 +205,12 @@ events of one time for different pins, leave in any order.
 ``evK_idle`` is sampled at every edge. An evaluator that takes a released event
 at edge x may still present ``evK_idle`` high at edge x+1. It must present it
 low at edge x+2 and at every later edge until every event that it emits in
-response has been taken on ``evK_in``. An evaluator that emits events without
-being prompted must present ``evK_idle`` low at the edge that takes its first
-event, and hold it low in the same way. An evaluator raises ``evK_idle`` at
-edge i when edge i+1 is the first at which it presents it high.
+response has been taken on ``evK_in``. It may present it high at the edge that
+takes the last of them. An evaluator that emits nothing in response may keep
+``evK_idle`` high. An evaluator that emits events without being prompted must
+present ``evK_idle`` low at the edge that takes its first event, and hold it
+low in the same way. An evaluator raises ``evK_idle`` at edge i when edge i+1
+is the first at which it presents it high.
 
 3.4 Current time
 ----------------
@@ -268,8 +271,9 @@ other received flit is classified as section 3.1 gives.
 4.3 Up signals
 --------------
 
-``xs_rx_up`` is 0 while this slice's core is in reset and 1 after, so it is
-low for as many cycles as the ``rst_n`` pulse. When ``xs_tx_up`` falls while
+``xs_rx_up`` falls 4 edges after the first edge that samples ``rst_n`` low and
+rises 4 edges after the first edge that samples it high, so it is low for as
+many cycles as the ``rst_n`` pulse. When ``xs_tx_up`` falls while
 the transmitter holds fewer than 8 credits, flits in flight may have been
 lost, and ``STATUS`` bit 1 (link lost) is set.
 
@@ -306,7 +310,8 @@ slice's own ``time_now`` + 0x7FFFFFFF.
 5. APB registers
 ================
 
-The APB port is an APB3 slave. Registers are 32 bits wide at word-aligned
+The APB port is an APB3 slave. ``pclk`` may run at 10 ns or slower, and may
+stop between accesses. Registers are 32 bits wide at word-aligned
 addresses, and an address whose bits [1:0] are not 0 is unlisted. The slice
 decodes an access in its setup phase and answers from registers, so the
 following complete in the first access cycle, without wait states or error:
@@ -371,7 +376,8 @@ To load a table word, software writes ``TBL_ADDR``, ``TBL_DATA0`` and
 ``TBL_DATA1`` in any order and then writes ``TBL_LOAD``. The staging registers
 keep their values, so a later load needs only the registers that change. The
 write to ``TBL_LOAD`` completes once the tile has written the whole word into
-its SRAM. It ends with PSLVERR, and loads nothing, when the table is the fanout
+its SRAM. It ends with PSLVERR in its first access cycle, and loads nothing,
+when the table is the fanout
 list and either entry's delay (``TBL_DATA0[31:24]`` or ``TBL_DATA1[31:24]``) is
 0. That check is made in the ``pclk`` domain, before the handshake. An unused
 half of a fanout-list word must therefore also carry a delay of 1 or more.
@@ -405,6 +411,8 @@ access starts.
 
 Requests can meet on one address or resource in the cases that follow. The
 following table gives the outcome of each, or states that the order is free.
+Where a row counts ``clk`` and ``pclk`` cycles from an edge of ``rst_n``, an
+access starts at the ``pclk`` edge that ends its setup phase.
 
 .. list-table::
    :header-rows: 1
@@ -477,8 +485,10 @@ following table gives the outcome of each, or states that the order is free.
    * - A read of ``TIME``, ``STATUS`` or a counter while it changes
      - Returns the value before or after the change.
    * - A ``SLICE`` write while flits are in flight
-     - Each flit is classified with the old or the new value. ``SLICE``
-       should be written after a core reset and before traffic starts.
+     - Each flit is classified with the old or the new value. Flits of
+       events taken after the write has completed use the new value.
+       ``SLICE`` should be written after a core reset and before traffic
+       starts.
    * - A flit behind the current time (late)
      - Discarded at its wheel, and ``LATE_COUNT`` increments. It is never
        stored.
@@ -515,7 +525,8 @@ interface.
   ahead, and only flits in flight or an evaluator's idle input hold the time.
   Then ``time_now`` changes exactly 6 edges after the edge after which the last
   flit-holding register is empty, and exactly 7 edges after the edge at which
-  the last evaluator raises ``evK_idle``.
+  the last evaluator raises ``evK_idle``. A store that has taken entries holds
+  the time until its walk has visited them, at most one a cycle.
 
 The bound on the first is 15 edges and on the second 8.
 

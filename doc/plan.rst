@@ -248,7 +248,8 @@ registered on the dequeue edge, and the flit crosses the switch in the next
 cycle into the output register (edge 9). ``in_ready`` is a flop that counts
 the entry being written.
 
-Each output stage is its output register plus a two-entry skid. An arbiter
+Each output stage is its output register plus a two-entry skid. A valid
+output holds its data until ``out_ready`` takes it. An arbiter
 grants only while its stage could take the flit with ``out_ready`` low on the
 grant's edge and on the next, so a grant made one edge before it lands always
 has room, and ``out_ready``, which arrives late from the port, never reaches
@@ -529,10 +530,11 @@ flits carry reinj = 1, mark = 0 and port = wheel.
 
 The store registers the core reset once more and leaves reset one cycle after
 the rest of the core; its ready outputs are reset flops, so they are low while
-it is in reset. The store reports busy while it holds an entry of offset 0, any wheel's marker
-for the current epoch is unsent, an input queue, the write stage or the output
-skid holds an event, a re-injection is in flight, or its earliest offset is
-settling. The offset is formed from the least time in two 16-bit steps, so the
+it is in reset. The store reports busy while it holds an entry of offset 0,
+any wheel's marker for the current epoch is unsent, an input queue, the write
+stage or the output skid holds an event, a re-injection is in flight, its walk
+is visiting the entries written since its last pass (at most one a cycle), or
+its earliest offset is settling. The offset is formed from the least time in two 16-bit steps, so the
 store stays busy for one cycle after its least time or the current time
 changes. Whenever it reports quiet, its earliest offset is the exact minimum
 over all entries.

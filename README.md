@@ -245,7 +245,8 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   offered only while `time_now` equals T. The release buffer now takes the
   ready flops' reset. On the changed RTL the proof's claims hold to 96
   steps with a legal pulse of either reset, alone or together: `xs_rx_up`
-  is low for exactly the `rst_n` pulse, five edges later, and while it is
+  falls 4 edges after the first edge that samples `rst_n` low and rises 4
+  edges after the first that samples it high, and while it is
   low every `evK_in_ready`, `evK_out_valid`, `xs_tx_valid` and
   `xs_rx_credit` is low and `time_now` is 0; in the first cycle after the
   reset `time_now` is 0 and no valid output is high; and `apb_pready` is
