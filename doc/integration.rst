@@ -212,8 +212,10 @@ Step  Action
       cycles plus 3 ``pclk`` cycles after ``rst_n`` rises may end with
       PSLVERR, and is then repeated.
 5     Load the tables (section 7).
-6     Let the evaluators send events. ``evK_in_ready`` is high once the core
-      is out of reset.
+6     Let the evaluators send events. Once the core is out of reset,
+      ``evK_in_ready`` rises a few cycles after the evaluator lowers
+      ``evK_idle`` or raises ``evK_in_valid`` (Estampie-EVF slice interface
+      specification, section 3.1).
 ====  ==========================================================================
 
 A core reset alone returns the core logic, the wheels, the store, the link, the

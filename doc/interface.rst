@@ -162,9 +162,17 @@ loaded.
 The slice takes an event from evaluator K at each edge at which
 ``evK_in_valid`` and ``evK_in_ready`` are both high. ``evK_in_ready`` does not
 depend on ``evK_in_valid`` in the same cycle, and it is low while the core
-domain is in reset. The slice places no rule on how valid and data change
-between transfers. An evaluator stamps each event with the current value of
-``time_now``, and the link's safe time (section 4.4) rests on this.
+domain is in reset. It is also low at edge e when evaluator K was asleep at one
+of the edges e-6 to e-1 and ``evK_out_valid`` was low at every later edge up to
+e-1. Evaluator K is asleep at every edge at which the core domain is in reset,
+and at an edge at which ``evK_idle`` is high and ``evK_in_valid`` and
+``evK_out_valid`` are low, unless it took a released event at the edge before.
+The first event of an evaluator that starts to emit without being prompted is
+therefore taken 6 edges after it lowers ``evK_idle`` or raises ``evK_in_valid``
+at the earliest, by which time any step decided without it has been broadcast.
+The slice places no rule on how valid and data change between transfers. An
+evaluator stamps each event with the value of ``time_now`` at the edge that
+takes it, and the link's safe time (section 4.4) rests on this.
 
 The events of one evaluator are expanded in the order they were taken. Each
 flit for this slice is classified by its offset from the current time, as the
@@ -206,18 +214,20 @@ at edge x may still present ``evK_idle`` high at edge x+1. It must present it
 low at edge x+2 and at every later edge until every event that it emits in
 response has been taken on ``evK_in``. An evaluator that emits events without
 being prompted must present ``evK_idle`` low at the edge that takes its first
-event, and hold it low in the same way. An evaluator raises ``evK_idle`` at
-edge i when edge i+1 is the first at which it presents it high.
+event, and hold it low in the same way. An edge at which ``evK_in_valid`` is
+high keeps the slice from being quiet, whatever ``evK_idle`` shows. An
+evaluator raises ``evK_idle`` at edge i when edge i+1 is the first at which it
+presents it high.
 
 3.4 Current time
 ----------------
 
 ``time_now`` resets to 0 and changes only when the whole slice is quiet. The
-slice is quiet when nothing is in flight, every ``evK_idle`` is
-high, every unit has adopted the current time, and the store has not
-overflowed. It then moves to the earliest pending event, but never beyond the
-time given by ``xs_safe_time``. The new value lies 1 to 2^31-1 ahead of the
-old one. With no pending event the time stays.
+slice is quiet when nothing is in flight, every ``evK_idle`` is high and every
+``evK_in_valid`` low, every unit has adopted the current time, and the store
+has not overflowed. It then moves to the earliest pending event, but never
+beyond the time given by ``xs_safe_time``. The new value lies 1 to 2^31-1
+ahead of the old one. With no pending event the time stays.
 
 
 4. Inter-slice link

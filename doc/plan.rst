@@ -131,7 +131,9 @@ Lane report      Busy, idle, epoch, next slot,          flops
 
 **Input FIFO.** The FIFO has four entries. ``evK_in_ready`` is a flop that is
 high when the FIFO is not full, counting a write in the same cycle, and low in
-reset.
+reset. It is also held low for a while after the evaluator has been asleep,
+as section 5 gives. The flop's input is prepared for both values of
+``evK_in_valid``, which selects between them last.
 
 **Expander.** The expander reads the net-index word at net[8:1] and selects the
 half given by net[0]. It then reads one fanout-list word per cycle at index
@@ -226,12 +228,13 @@ Field                  Bits   Meaning
 ``repL_late``          1      One flit was discarded as behind the current time
 =====================  =====  ==================================================
 
-The lane is busy while any of these hold a flit or work: the input FIFO, the
-expander stages and egress register, the ingress pipeline, the spill queue and
-the tile's spill register (both lanes report it), phase F or S unfinished, the
-release queue or output register not empty, and the two cycles after each
-``evK_out`` transfer. The last item covers an evaluator that keeps
-``evK_idle`` high for one cycle after it takes an event.
+The lane is busy while any of these hold a flit or work: the input FIFO,
+including an event that it refused at the last edge, the expander stages and
+egress register, the ingress pipeline, the spill queue and the tile's spill
+register (both lanes report it), phase F or S unfinished, the release queue or
+output register not empty, and the two cycles after each ``evK_out``
+transfer. The last item covers an evaluator that keeps ``evK_idle`` high for
+one cycle after it takes an event.
 
 **Spill channel.** The two lanes' spill queues are arbitrated round robin into
 the tile's spill register, a two-entry station with valid and ready towards
@@ -442,9 +445,26 @@ and a station) to reach its wheel's classification. The wheel has therefore
 adopted the time that the routing used. This ordering is reasoned from the
 pipeline and not model-checked.
 
-Evaluators stamp each event with the current ``time_now``. Release order is
-kept among the events of one source (an evaluator of this slice or the link
-peer) for one wheel, pin and time, and is free between sources.
+Evaluators stamp each event with ``time_now`` at the edge that takes it.
+Release order is kept among the events of one source (an evaluator of this
+slice or the link peer) for one wheel, pin and time, and is free between
+sources.
+
+A step is broadcast 6 edges after the evaluator state that its snapshot shows
+(``evK_idle`` at edge i+1 in section 4, ``time_now`` at i+7). An evaluator that
+was idle in that state and starts to emit in the next 6 edges would stamp its
+first event with the time that the step is leaving, and the event's flits would
+arrive behind the new time. Each input FIFO therefore counts its evaluator as
+asleep at an edge at which ``evK_idle`` is high and ``evK_in_valid`` and
+``evK_out_valid`` are low, unless a released event was taken at the edge
+before, and holds ``evK_in_ready`` low for the 6 edges after each such edge,
+counting the reset as one. The event is then taken with the new time. An edge
+at which ``evK_out_valid`` is high ends the hold, because the slice has not
+been quiet since the offered event's time was broadcast, so an evaluator that
+answers a released event loses no cycle. A refused event keeps its lane busy,
+so the time holds while the event waits out the hold, and moves on if valid
+falls again without a transfer. The hold length follows the report path and the
+TAU's two minimum stages, and must change with them.
 
 ``xs_safe_time`` is the earliest time that a flit not yet received on ``xs_rx``
 can carry. The link transmitter reports busy until every credit has returned,

@@ -12,10 +12,14 @@ module evf_input_fifo #(
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [W-1:0] in_data,
+  input  logic         idle,
+  input  logic         release_valid,
+  input  logic         release_ready,
   output logic         out_valid,
   input  logic         out_pop,
   output logic [W-1:0] out_data,
-  output logic         busy
+  output logic         busy,
+  output logic         refused
 );
 
   // Gate-level runs start from random state before the reset has acted, and
@@ -100,14 +104,74 @@ module evf_input_fifo #(
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Wake hold-off
+  // ---------------------------------------------------------------------------
+  // A step decided from a snapshot that saw this evaluator idle is broadcast
+  // up to 6 edges after that idle sample. Ready therefore stays low for 6
+  // edges after the last edge at which the evaluator was asleep, so its first
+  // unprompted event is stamped with the new time. The asleep edge itself
+  // blocks the first of them, and the count the other 5.
+  //
+  // An offered released event ends the hold, because the slice has not been
+  // quiet since that event's time was broadcast. The lane stays busy after
+  // the transfer, so the edge after it is not asleep either.
+  localparam logic [2:0] HOLD_EDGES = 3'd5;
+
+  logic       released;
+  logic       asleep;
+  logic [2:0] hold_count;
+
+  assign asleep = idle & !in_valid & !release_valid & !released;
+
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      released   <= 1'b0;
+      hold_count <= HOLD_EDGES;
+    end else begin
+      released <= release_valid & release_ready;
+      if (release_valid) begin
+        hold_count <= '0;
+      end else if (asleep) begin
+        hold_count <= HOLD_EDGES;
+      end else if (hold_count != '0) begin
+        hold_count <= hold_count - 3'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ready
+  // ---------------------------------------------------------------------------
+  // Ready is prepared for both values of in_valid, which selects last, so
+  // the port's late arrival meets one mux. A pop always leaves room.
+  logic awake_if_valid;
+  logic awake_if_not;
+  logic ready_if_valid;
+  logic ready_if_not;
+
+  assign awake_if_valid = release_valid | (hold_count == '0);
+  assign awake_if_not   = release_valid | ((hold_count == '0) & !(idle & !released));
+  assign ready_if_valid = awake_if_valid & (pop | ((count + 3'(ready_q)) != 3'(DEPTH)));
+  assign ready_if_not   = awake_if_not & (pop | (count != 3'(DEPTH)));
+
   // Ready takes the reset one cycle ahead of the entries, so it is already
-  // low in the first cycle that the FIFO spends in reset. A pop always
-  // leaves room, so it enters last.
+  // low in the first cycle that the FIFO spends in reset.
   always_ff @(posedge clk) begin
     if (!ready_rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= pop | ((count + 3'(push)) != 3'(DEPTH));
+      ready_q <= in_valid ? ready_if_valid : ready_if_not;
+    end
+  end
+
+  // An event refused at an edge leaves the lane busy for the next cycle, so
+  // the time holds while it waits out the hold-off.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+    end else begin
+      refused <= in_valid & !ready_q;
     end
   end
 

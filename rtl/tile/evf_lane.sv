@@ -54,6 +54,7 @@ module evf_lane
   logic               fifo_valid;
   logic               fifo_pop;
   logic               fifo_busy;
+  logic               fifo_refused;
   logic               expander_busy;
   logic [TIME_W-1:0]  lane_time;
 
@@ -67,17 +68,21 @@ module evf_lane
   evf_input_fifo #(
     .W (EVENT_W)
   ) u_fifo (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .ready_rst_n (ready_rst_n),
-    .scan_en     (scan_en),
-    .in_valid    (ev_in_valid),
-    .in_ready    (ev_in_ready),
-    .in_data     (fifo_in),
-    .out_valid   (fifo_valid),
-    .out_pop     (fifo_pop),
-    .out_data    (fifo_out),
-    .busy        (fifo_busy)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ready_rst_n   (ready_rst_n),
+    .scan_en       (scan_en),
+    .in_valid      (ev_in_valid),
+    .in_ready      (ev_in_ready),
+    .in_data       (fifo_in),
+    .idle          (ev_idle),
+    .release_valid (ev_out_valid),
+    .release_ready (ev_out_ready),
+    .out_valid     (fifo_valid),
+    .out_pop       (fifo_pop),
+    .out_data      (fifo_out),
+    .busy          (fifo_busy),
+    .refused       (fifo_refused)
   );
 
   // ---------------------------------------------------------------------------
@@ -125,7 +130,7 @@ module evf_lane
     .ev_out_ready     (ev_out_ready),
     .ev_out_data      (ev_out_data),
     .ev_idle          (ev_idle),
-    .source_busy      (fifo_busy | expander_busy | spill_busy),
+    .source_busy      (fifo_busy | fifo_refused | expander_busy | spill_busy),
     .rep_busy         (rep_busy),
     .rep_idle         (rep_idle),
     .rep_epoch        (rep_epoch),

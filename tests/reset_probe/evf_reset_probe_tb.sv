@@ -157,11 +157,12 @@ module evf_reset_probe_tb;
     table_load(1'b0, NET_WORD, 32'd0);
     table_load(1'b1, FANOUT_WORD, FANOUT_PAD);
 
+    // Ready rises only once evaluator 3 has lowered its idle
     @(negedge clk);
-    while (in_ready[3] !== 1'b1) @(negedge clk);
     idle[3]      = 1'b0;
     ev3_in_valid = 1'b1;
     ev3_in_data  = {32'd0, 2'd1, 21'd0, 9'd0};
+    while (in_ready[3] !== 1'b1) @(negedge clk);
     @(negedge clk);
     ev3_in_valid = 1'b0;
     idle[3]      = 1'b1;
