@@ -523,33 +523,47 @@ The bound on the first is 15 edges and on the second 8.
 8. Testbench figures
 ====================
 
-The top-level testbench prints four figures. Wheel writes are derived from the
+The top-level testbench prints five figures. Wheel writes are derived from the
 latencies of section 7.
 
-==============================  ===============  ==============================================
-Figure                          Goal             Definition
-==============================  ===============  ==============================================
-``FIGURE first_fanout_cycles``  at most 15       Directed run without contention. Each event has
-                                                 one fanout and the evaluator goes idle at once,
-                                                 so the wheel write is the last activity. The
-                                                 figure is the edge of the ``time_now`` change
-                                                 minus 6, minus the edge of the event's transfer
-                                                 on ``evK_in``, worst over the run. Only this
-                                                 run prints it.
-``FIGURE time_advance_cycles``  at most 8        Edges from the ``evK_idle`` rise that ends a
-                                                 step to the ``time_now`` change, worst step.
-``FIGURE events_per_cycle``     at least 4.0     Bursts in which all eight lanes expand flits
-                                                 that all go into wheel slots, with uniformly
-                                                 random wheels and delays of 1 to 31. For each
-                                                 burst of N flits, the first wheel write is the
-                                                 first ``evK_in`` transfer plus 13, and the last
-                                                 is the ``time_now`` change minus 6, all
-                                                 evaluators being idle after their last
-                                                 emission. The figure is the total N over the
-                                                 total of (last - first + 1).
-``FIGURE wheel_rate``           at least 0.99    The same for a burst in which all eight lanes
-                                                 send to one wheel.
-==============================  ===============  ==============================================
+=====================================  =============  ==============================================
+Figure                                 Goal           Definition
+=====================================  =============  ==============================================
+``FIGURE first_fanout_cycles``         at most 15     Directed run without contention. Each event has
+                                                      one fanout and the evaluator goes idle at once,
+                                                      so the wheel write is the last activity. The
+                                                      figure is the edge of the ``time_now`` change
+                                                      minus 6, minus the edge of the event's transfer
+                                                      on ``evK_in``, worst over the run. Only this
+                                                      run prints it.
+``FIGURE time_advance_cycles``         at most 8      Edges from the ``evK_idle`` rise that ends a
+                                                      step to the ``time_now`` change, worst step.
+``FIGURE events_per_cycle``            at least 4.0   Sustained closed loop with 640 events in the
+                                                      slice. Each evaluator has 32 nets of one
+                                                      fanout entry, whose wheel is uniformly random
+                                                      and whose delay is uniform over 1 to 31, drawn
+                                                      without rejection. Every evaluator answers each
+                                                      released event at the next edge with one event
+                                                      on a random net of its own, so the number of
+                                                      events in the slice stays at 640. After 40
+                                                      steps of warm-up, the figure is the releases
+                                                      on ``evK_out`` over the edges of the next 100
+                                                      whole steps, from one ``time_now`` change to
+                                                      the change 100 steps later. The window
+                                                      therefore contains every time advance, release
+                                                      phase and release of those steps.
+``FIGURE burst_events_per_cycle``      none           Burst that opens the same run. Each evaluator
+                                                      emits each of its 32 nets once, in random
+                                                      order, into empty wheels. The first wheel write
+                                                      is the first ``evK_in`` transfer plus 13, and
+                                                      the last is the ``time_now`` change minus 6, all
+                                                      evaluators being idle after their last
+                                                      emission. The figure is the 256 flits over
+                                                      (last - first + 1).
+``FIGURE wheel_rate``                  at least 0.99  The same as ``burst_events_per_cycle`` for a
+                                                      burst in which all eight lanes send 31 flits
+                                                      each to one wheel.
+=====================================  =============  ==============================================
 
 Every run fails if any event is discarded, unless discarding is what the run
 tests. Each run reads ``LATE_COUNT``, ``DROP_COUNT`` and ``MISROUTE_COUNT`` at

@@ -1235,32 +1235,50 @@ computed from them are estimates.
 
 Each wheel accepts one flit per cycle. Over eight busy lanes with uniformly
 random destination wheels, the crossbar's head-of-line limit gives about 4.9
-flits per cycle (4.947 measured at ``QDEPTH`` 4, section 3.2), above the
-required 4. This is the fabric rate while events are being expanded, and it is
-what the throughput figure measures.
+flits per cycle (4.947 measured at ``QDEPTH`` 4, section 3.2). At the top
+level, a burst in which every evaluator expands each of its 32 random fanout
+entries once into empty wheels reaches 4.41 flits per cycle
+(``burst_events_per_cycle``).
 
-Over many time steps the rate is lower, because a step releases at most 8
-events per wheel from its slot. The shortest step is counted in the following
-table, for a step in which every wheel releases a full slot and has no far
-events.
+Sustained over many time steps, the slice releases 0.621 events per cycle,
+against the required 4. This is the testbench's ``events_per_cycle``, a closed
+loop with 640 events in the slice under uniform random fanout (interface
+specification, section 8). A step then releases 38.9 events in 62.6 cycles on
+average, and the following table divides those cycles as the ports show them.
 
-======================================================  ========
-Part of a step                                          Cycles
-======================================================  ========
-Last ``evK_idle`` rise to the new ``time_now``          7
-``time_now`` to the tile's adopted time                 2
-Phase F, credit to the store and marker back            about 10
-Phase S, slot read into the release queue               about 3
-Release of 8 events, one per cycle                      8
-======================================================  ========
+==========================================================  ========
+Part of a step                                              Cycles
+==========================================================  ========
+``time_now`` change to the first release, on wheel 0        17.0
+Wheel 0's to wheel 7's first release, 2 per wheel           14.0
+Rest of the releases of the last wheels                     8.7
+Last release to its answer on ``evK_in``                    1.0
+Answer to its wheel write (13) and to the new time (6)      19.0
+Waits for contention and for spills into the store          2.9
+Total                                                       62.6
+==========================================================  ========
 
-By this count a step takes about 30 cycles, and it never takes fewer than
-about 25. Eight wheels that release 64 events every 25 to 30 cycles give a
-per-step capacity of about 2 to 3 events per cycle (2.1 to 2.6) over a long
-multi-step run. A step in which the store holds entries takes longer, because
-its walk visits the lists (section 6.2). With time held, the 2,048 wheel
-entries and 512 store entries fill in about 520 cycles at the full fabric
-rate.
+Wheel k releases its first event 17 + 2k cycles after every time change,
+whatever the load, because the store sends the wheels' phase F markers one
+wheel at a time. About 51 cycles of each step are therefore fixed, and a step
+releases the events of one time only, at most 8 per wheel from the slots. A
+step in which every wheel releases a full slot and nothing else would take
+about 58 cycles for 64 events, which is 1.1 events per cycle. The figure is
+thus set by the step's fixed latency against the slot depth, and not by the
+fabric.
+
+The load of 640 events is where the rate is highest. A lighter load releases
+fewer events in a step of the same fixed length. A heavier load overfills the
+slots, and the spilled events cost store writes and phase B re-injections. In
+the same run, 47 of the 100 steps release events from the store and take 10.3
+more release cycles than steps that release slots alone, and 63 steps have an
+answer that spills, which adds 3.7 cycles before the new time. With 1,024
+events in the slice, the store holds about 65 events at each time change, a
+step takes 141 cycles for 62.5 events, and the rate falls to 0.44 events per
+cycle.
+
+With time held, the 2,048 wheel entries and 512 store entries fill in about
+520 cycles at the full fabric rate.
 
 
 15. Protocol models

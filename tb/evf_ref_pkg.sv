@@ -70,6 +70,8 @@ package evf_ref_pkg;
   // ---------------------------------------------------------------------------
   // A released event whose gate has bit 14 set names a command. The time
   // field of each listed event holds a signed offset from the current time.
+  // With random_nets above 0, each event takes a net drawn from 0 to
+  // random_nets - 1 at every release.
   class evf_command;
     bit [63:0] events[$];
     int        repeats      = -1;
@@ -77,8 +79,8 @@ package evf_ref_pkg;
     int        used[WHEELS];
     int        think        = 0;
     int        stall        = 0;
-    bit        barrier      = 0;
     bit        random_value = 0;
+    int        random_nets  = 0;
     int        kind         = 0;
 
     // Returns 0 once the command has run out of repeats for this evaluator

@@ -186,8 +186,6 @@ module evf_tb;
   // Evaluators
   bit [63:0]   emit_queue [8][$];
   int          emit_hold_until [8];
-  bit [7:0]    barrier_wait;
-  int          barrier_size;
   int          think_left [8];
   int          stall_until [8];
   int          ready_percent [8];
@@ -537,22 +535,12 @@ module evf_tb;
       data[63:32] = model.now + data[63:32];
       if (command.random_value) data[31:30] = 2'(rng.range(0, 3));
       data[29:9] = 21'(rng.next());
+      if (command.random_nets > 0) data[8:0] = 9'(rng.range(0, command.random_nets - 1));
       emit_queue[lane].push_back(data);
     end
     if (command.think > think_left[lane]) think_left[lane] = command.think;
     if (command.stall > 0) stall_until[lane] = cycle + command.stall;
     if (command.kind != KIND_PLAIN) step_kind = command.kind;
-    if (command.barrier) begin
-      barrier_wait[lane] = 1;
-      if (barrier_wait == 8'hFF || $countones(barrier_wait) >= barrier_size) begin
-        barrier_wait = 0;
-        if (figures_on) begin
-          burst_open         = 1;
-          burst_first_accept = -1;
-          burst_flits        = 0;
-        end
-      end
-    end
   endfunction
 
   // Events emitted without a release, while the slice is drained
@@ -573,7 +561,6 @@ module evf_tb;
       emit_queue[k].delete();
       think_left[k] = 0;
     end
-    barrier_wait = 0;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -800,7 +787,7 @@ module evf_tb;
       // Next emission; valid is held until accepted
       if (in_valid[k] === 1'b1 && in_ready[k] !== 1'b1) begin
         next_in_valid[k] = 1'b1;
-      end else if (emit_queue[k].size() > 0 && cycle >= emit_hold_until[k] && !barrier_wait[k] &&
+      end else if (emit_queue[k].size() > 0 && cycle >= emit_hold_until[k] &&
                    !rng.chance(gap_percent)) begin
         next_in_valid[k] = 1'b1;
         next_in_data[k]  = emit_queue[k][0];
@@ -1120,8 +1107,6 @@ module evf_tb;
     worst_time_advance = 0;
     hop_steps          = 0;
     think_steps        = 0;
-    barrier_wait       = 0;
-    barrier_size       = 8;
     late_idle_percent  = 0;
     gap_percent        = 0;
     evaluators_on      = 8'h00;
@@ -1271,55 +1256,285 @@ module evf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // workload: eight lanes expand random bursts over several time steps
+  // Closed-loop step monitor
   // ---------------------------------------------------------------------------
-  task automatic test_workload();
-    localparam int STEPS = 4;
-    localparam int FANOUT = 48;
-    int         occupancy [8][STEPS + 32];
-    bit [31:0]  entries[$];
-    int         burst;
-    int         wheel;
-    int         delay;
-    bit         fits;
-    watchdog_cycles = 120000;
-    start_run();
-    burst = new_command();
-    commands[burst].barrier      = 1;
-    commands[burst].random_value = 1;
-    commands[burst].per_lane     = 1;
-    commands[burst].set_repeats(STEPS - 1);
-    commands[burst].events.push_back(command_event(0, 0));
+  // A step runs from one time_now change to the next. Its cycles are split at
+  // the first and last release and at the last evK_in transfer.
+  typedef struct {
+    int     steps;
+    longint cycles;
+    longint events;
+    longint to_first;
+    longint releasing;
+    longint to_answer;
+    longint to_time;
+    longint busiest;
+    longint stored;
+    int     spills;
+    longint to_time_spill;
+    int     reinjected;
+    longint releasing_reinjected;
+  } loop_sum_t;
 
-    // Destinations fit the slots over all steps, because a lane emits the
-    // same net at each step and time moves by one per step.
-    for (int w = 0; w < 8; w++) for (int t = 0; t < STEPS + 32; t++) occupancy[w][t] = 0;
-    for (int lane = 0; lane < 8; lane++) for (int k = 0; k < STEPS; k++) occupancy[lane][k + 1]++;
+  bit          loop_on        = 0;
+  bit          loop_window    = 0;
+  bit          loop_counting  = 0;
+  int          loop_edge      = 0;
+  int          loop_changes   = 0;
+  int          loop_in_flight = 0;
+  bit [31:0]   loop_time;
+  int          loop_start;
+  int          loop_first;
+  int          loop_last;
+  int          loop_answer;
+  int          loop_events;
+  int          loop_stored;
+  longint      loop_seq;
+  int          loop_wheel_events [8];
+  int          loop_wheel_first [8];
+  loop_sum_t   loop_sum;
+  longint      wheel_start_sum [8];
+  int          wheel_start_count [8];
+
+  always @(posedge clk) if (loop_on && !finished) loop_monitor();
+
+  // Store entries implied by the pending events: a slot keeps the first 8
+  // events of its wheel and time, and the rest spill
+  function automatic int stored_estimate();
+    int count [8][bit [31:0]];
+    int total;
+    for (int k = 0; k < 8; k++) foreach (model.pending[k][i]) count[k][model.pending[k][i].at]++;
+    total = 0;
+    for (int k = 0; k < 8; k++) foreach (count[k][at]) if (count[k][at] > 8) total += count[k][at] - 8;
+    return total;
+  endfunction
+
+  // Flits of this step's answers that spilled: in each wheel and time the
+  // latest arrivals beyond 8 go to the store, and the answers are the latest
+  function automatic int step_spills(longint first_seq);
+    int total [8][bit [31:0]];
+    int fresh [8][bit [31:0]];
+    int spills;
+    for (int k = 0; k < 8; k++) begin
+      foreach (model.pending[k][i]) begin
+        total[k][model.pending[k][i].at]++;
+        if (model.pending[k][i].seq >= first_seq) fresh[k][model.pending[k][i].at]++;
+      end
+    end
+    spills = 0;
+    for (int k = 0; k < 8; k++) begin
+      foreach (fresh[k][at]) begin
+        if (total[k][at] > 8) spills += (fresh[k][at] < total[k][at] - 8) ? fresh[k][at] : total[k][at] - 8;
+      end
+    end
+    return spills;
+  endfunction
+
+  function automatic int events_held();
+    int total;
+    total = model.total_pending();
+    for (int k = 0; k < 8; k++) total += emit_queue[k].size();
+    return total;
+  endfunction
+
+  function automatic void close_step(int change_edge);
+    int busiest;
+    if (loop_first < 0 || loop_answer < loop_last) begin
+      fail($sformatf("step from edge %0d has %0d releases and its last answer at edge %0d",
+                     loop_start, loop_events, loop_answer));
+      return;
+    end
+    busiest = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (loop_wheel_events[k] > busiest) busiest = loop_wheel_events[k];
+      if (loop_wheel_first[k] < 0) continue;
+      wheel_start_sum[k] += loop_wheel_first[k] - loop_start;
+      wheel_start_count[k]++;
+    end
+    loop_sum.steps++;
+    loop_sum.cycles    += change_edge - loop_start;
+    loop_sum.events    += loop_events;
+    loop_sum.to_first  += loop_first - loop_start;
+    loop_sum.releasing += loop_last - loop_first;
+    loop_sum.to_answer += loop_answer - loop_last;
+    loop_sum.to_time   += change_edge - loop_answer;
+    loop_sum.busiest   += busiest;
+    loop_sum.stored    += loop_stored;
+
+    // A wheel that releases more than a slot holds takes spilled events back from the store
+    if (busiest > 8) begin
+      loop_sum.reinjected++;
+      loop_sum.releasing_reinjected += loop_last - loop_first;
+    end
+    if (step_spills(loop_seq) > 0) begin
+      loop_sum.spills++;
+      loop_sum.to_time_spill += change_edge - loop_answer;
+    end
+  endfunction
+
+  function automatic void loop_monitor();
+    loop_edge++;
+    if (time_now !== loop_time) begin
+      if (loop_counting) close_step(loop_edge - 1);
+
+      // Each release is answered with one event, so the load stays as it was set
+      if (loop_window && events_held() != loop_in_flight)
+        fail($sformatf("%0d events held at a time change, expected %0d", events_held(), loop_in_flight));
+      loop_changes++;
+      loop_time     = time_now;
+      loop_counting = loop_window;
+      loop_start    = loop_edge - 1;
+      loop_first    = -1;
+      loop_last     = -1;
+      loop_answer   = -1;
+      loop_events   = 0;
+      loop_stored   = loop_counting ? stored_estimate() : 0;
+      loop_seq      = model.seq;
+      for (int k = 0; k < 8; k++) begin
+        loop_wheel_events[k] = 0;
+        loop_wheel_first[k]  = -1;
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (out_valid[k] === 1'b1 && out_ready[k] === 1'b1) begin
+        if (loop_first < 0) loop_first = loop_edge;
+        if (loop_wheel_first[k] < 0) loop_wheel_first[k] = loop_edge;
+        loop_last = loop_edge;
+        loop_events++;
+        loop_wheel_events[k]++;
+      end
+      if (in_valid[k] === 1'b1 && in_ready[k] === 1'b1) loop_answer = loop_edge;
+    end
+  endfunction
+
+  function automatic real mean(longint total, int count);
+    return (count > 0) ? real'(total) / real'(count) : 0.0;
+  endfunction
+
+  task automatic wait_steps(int count);
+    int target;
+    target = loop_changes + count;
+    while (loop_changes < target && !finished) next_cycle();
+  endtask
+
+  // Whole steps at the present load, from the next time change on
+  task automatic measure_steps(int steps, output real rate);
+    real   n;
+    string starts;
+    loop_sum = '{default: 0};
+    for (int k = 0; k < 8; k++) begin
+      wheel_start_sum[k]   = 0;
+      wheel_start_count[k] = 0;
+    end
+    loop_window = 1;
+    wait_steps(steps);
+    loop_window = 0;
+    wait_steps(1);
+    n    = real'(loop_sum.steps);
+    rate = real'(loop_sum.events) / real'(loop_sum.cycles);
+    starts = "";
+    for (int k = 0; k < 8; k++)
+      starts = {starts, $sformatf(" %0.1f", real'(wheel_start_sum[k]) / real'(wheel_start_count[k]))};
+    $display("bench: %0d events in flight, %0d steps, %0d releases in %0d cycles, %0.3f per cycle",
+             loop_in_flight, loop_sum.steps, loop_sum.events, loop_sum.cycles, rate);
+    $display("bench:   step of %0.1f cycles: %0.1f to the first release, %0.1f releasing, %0.1f to the last answer, %0.1f to the new time",
+             loop_sum.cycles / n, loop_sum.to_first / n, loop_sum.releasing / n, loop_sum.to_answer / n,
+             loop_sum.to_time / n);
+    $display("bench:   %0.1f releases a step, %0.1f on the busiest wheel, %0.1f events stored at the time change",
+             loop_sum.events / n, loop_sum.busiest / n, loop_sum.stored / n);
+    $display("bench:   releasing %0.1f cycles in %0d steps from slots alone, %0.1f in %0d with events from the store",
+             mean(loop_sum.releasing - loop_sum.releasing_reinjected, loop_sum.steps - loop_sum.reinjected),
+             loop_sum.steps - loop_sum.reinjected, mean(loop_sum.releasing_reinjected, loop_sum.reinjected),
+             loop_sum.reinjected);
+    $display("bench:   last answer to the new time %0.1f cycles in %0d steps without a spill, %0.1f in %0d with one",
+             mean(loop_sum.to_time - loop_sum.to_time_spill, loop_sum.steps - loop_sum.spills),
+             loop_sum.steps - loop_sum.spills, mean(loop_sum.to_time_spill, loop_sum.spills), loop_sum.spills);
+    $display("bench:   first release of wheels 0 to 7 after the time change:%s", starts);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload: sustained closed loop under uniform random fanout
+  // ---------------------------------------------------------------------------
+  // Every net has one fanout entry with a random wheel and delay, and each
+  // evaluator answers every release at once with an event on a random net of
+  // its own, so the number of events in the slice stays constant. A burst of
+  // every entry once opens the run.
+  task automatic test_workload();
+    localparam int NETS   = 32;
+    localparam int LOAD   = 640;
+    localparam int HEAVY  = 1024;
+    localparam int WARMUP = 40;
+    localparam int STEPS  = 100;
+    int        answers[$];
+    int        order[$];
+    int        id;
+    int        wheel;
+    int        delay;
+    int        pin;
+    int        swap;
+    real       rate;
+    real       heavy_rate;
+    watchdog_cycles = 150000;
+    start_run();
     for (int lane = 0; lane < 8; lane++) begin
-      entries.delete();
-      entries.push_back(entry(1, lane, command_gate(burst), 0));
-      while (entries.size() < FANOUT + 1) begin
+      for (int n = 0; n < NETS; n++) begin
+        id = new_command();
+        commands[id].random_value = 1;
+        commands[id].random_nets  = NETS;
+        commands[id].events.push_back(command_event(0, 0));
+        answers.push_back(id);
         wheel = rng.range(0, 7);
         delay = rng.range(1, 31);
-        fits  = 1;
-        for (int k = 0; k < STEPS; k++) if (occupancy[wheel][delay + k] >= 8) fits = 0;
-        if (!fits) continue;
-        for (int k = 0; k < STEPS; k++) occupancy[wheel][delay + k]++;
-        entries.push_back(entry(delay, wheel, 15'(new_gate()), rng.range(0, 3)));
+        pin   = rng.range(0, 3);
+        void'(add_net(lane, '{entry(delay, wheel, command_gate(id), pin)}, n));
       end
-      void'(add_net(lane, entries, 0));
     end
     load_tables();
+    evaluators_on = 8'hFF;
+    loop_on       = 1;
+    loop_time     = time_now;
 
-    evaluators_on      = 8'hFF;
+    // Burst of every net once per lane, in random order
     figures_on         = 1;
     burst_open         = 1;
     burst_first_accept = -1;
     burst_flits        = 0;
-    for (int lane = 0; lane < 8; lane++) inject(lane, 0, rng.range(0, 3));
+    for (int lane = 0; lane < 8; lane++) begin
+      order.delete();
+      for (int n = 0; n < NETS; n++) order.push_back(n);
+      for (int i = NETS - 1; i > 0; i--) begin
+        swap     = rng.range(0, i);
+        id       = order[i];
+        order[i] = order[swap];
+        order[swap] = id;
+      end
+      foreach (order[i]) inject(lane, order[i], rng.range(0, 3));
+    end
+    wait_steps(1);
+    if (burst_count != 1 || burst_total_flits != 8 * NETS)
+      fail($sformatf("burst of %0d flits measured in %0d steps, expected %0d in one", burst_total_flits,
+                     burst_count, 8 * NETS));
+
+    // Sustained load, then a heavier one that overfills the slots
+    loop_in_flight = LOAD;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int i = NETS; i < LOAD / 8; i++) inject(lane, rng.range(0, NETS - 1), rng.range(0, 3));
+    end
+    wait_steps(WARMUP);
+    measure_steps(STEPS, rate);
+    loop_in_flight = HEAVY;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int i = LOAD / 8; i < HEAVY / 8; i++) inject(lane, rng.range(0, NETS - 1), rng.range(0, 3));
+    end
+    wait_steps(WARMUP);
+    measure_steps(STEPS / 2, heavy_rate);
+
+    // Answers stop, and the slice drains
+    foreach (answers[i]) commands[answers[i]].set_repeats(0);
+    loop_on = 0;
     finish_run();
-    if (burst_count != STEPS) fail($sformatf("%0d bursts measured, expected %0d", burst_count, STEPS));
-    $display("FIGURE events_per_cycle %0.3f", real'(burst_total_flits) / real'(burst_total_span));
+    $display("FIGURE burst_events_per_cycle %0.3f", real'(burst_total_flits) / real'(burst_total_span));
+    $display("FIGURE events_per_cycle %0.3f", rate);
   endtask
 
   // ---------------------------------------------------------------------------
