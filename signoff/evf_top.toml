@@ -50,6 +50,16 @@ name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 # ----------------------------------------------------------------------------
+# Power activity
+# ----------------------------------------------------------------------------
+# The workload run spends more than half of its cycles loading tables, so its
+# power is taken over the sustained window that events_per_cycle counts.
+[power]
+workload = "test=workload"
+from_ns  = "sustained_from_ns"
+to_ns    = "sustained_to_ns"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -1474,6 +1474,8 @@ module evf_tb;
     int        swap;
     real       rate;
     real       heavy_rate;
+    realtime   window_start_ns;
+    realtime   window_end_ns;
     watchdog_cycles = 150000;
     start_run();
     for (int lane = 0; lane < 8; lane++) begin
@@ -1521,7 +1523,9 @@ module evf_tb;
       for (int i = NETS; i < LOAD / 8; i++) inject(lane, rng.range(0, NETS - 1), rng.range(0, 3));
     end
     wait_steps(WARMUP);
+    window_start_ns = $realtime;
     measure_steps(STEPS, rate);
+    window_end_ns = $realtime;
     loop_in_flight = HEAVY;
     for (int lane = 0; lane < 8; lane++) begin
       for (int i = LOAD / 8; i < HEAVY / 8; i++) inject(lane, rng.range(0, NETS - 1), rng.range(0, 3));
@@ -1535,6 +1539,8 @@ module evf_tb;
     finish_run();
     $display("FIGURE burst_events_per_cycle %0.3f", real'(burst_total_flits) / real'(burst_total_span));
     $display("FIGURE events_per_cycle %0.3f", rate);
+    $display("FIGURE sustained_from_ns %0.0f", window_start_ns);
+    $display("FIGURE sustained_to_ns %0.0f", window_end_ns);
   endtask
 
   // ---------------------------------------------------------------------------
