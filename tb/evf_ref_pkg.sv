@@ -359,6 +359,7 @@ package evf_ref_pkg;
       bit [31:0] safe_offset;
       bit [31:0] choice;
       string     tried;
+      bit [31:0] tried_times[$];
       int        left;
       left = 0;
       for (int k = 0; k < WHEELS; k++) begin
@@ -381,7 +382,10 @@ package evf_ref_pkg;
           step++;
           return "";
         end
-        tried = {tried, $sformatf(" %0d", now + choice)};
+        if (!(now + choice inside {tried_times})) begin
+          tried_times.push_back(now + choice);
+          tried = {tried, $sformatf(" %0d", now + choice)};
+        end
       end
       return $sformatf("time moved from %0d to %0d, expected one of%s (earliest event %0d)",
                        now, new_time, tried, now + event_offset);

@@ -172,8 +172,11 @@ module evf_tb;
   // ---------------------------------------------------------------------------
   int          cycle;
   bit          finished;
+  string       trial;
 
-  // Values for the DUT inputs, applied at the falling edge
+  // Values for the DUT inputs, applied at the falling edge. The time field
+  // of next_in_data, and of every event that an evaluator queues, is an
+  // offset from time_now.
   logic [7:0]  next_in_valid;
   logic [63:0] next_in_data [8];
   logic [7:0]  next_out_ready;
@@ -198,6 +201,9 @@ module evf_tb;
   bit [7:0]    evaluators_on;
   int          last_low_edge [8];
   int          last_rise_edge;
+  bit [2:0]    release_history [8];
+  int          unprompted_start [8];
+  int          low_before_unprompted [8];
   bit [7:0]    out_waiting;
   bit [7:0]    release_record;
   int          release_edges [8][$];
@@ -301,7 +307,11 @@ module evf_tb;
   function automatic void fail(string reason);
     if (finished) return;
     finished = 1;
-    $display("BENCH FAIL: %s (test %s, cycle %0d, time %0d)", reason, test_name, cycle, seen_time);
+    if (trial != "")
+      $display("BENCH FAIL: %s (test %s, %s, cycle %0d, time %0d)", reason, test_name, trial, cycle,
+               seen_time);
+    else
+      $display("BENCH FAIL: %s (test %s, cycle %0d, time %0d)", reason, test_name, cycle, seen_time);
     $finish;
   endfunction
 
@@ -337,7 +347,14 @@ module evf_tb;
     in_valid     = next_in_valid;
     out_ready    = next_out_ready;
     idle         = next_idle;
-    for (int k = 0; k < 8; k++) in_data[k] = next_in_data[k];
+
+    // Each event carries the time_now of the edge that takes it, so an event
+    // held by a low ready is stamped again when the time moves
+    for (int k = 0; k < 8; k++) begin
+      in_data[k]        = next_in_data[k];
+      in_data[k][63:32] = time_now + next_in_data[k][63:32];
+    end
+
     // A peer in reset drives no credit and no flit
     xs_tx_credit = next_tx_credit && peer_up;
     xs_tx_up     = peer_up;
@@ -534,7 +551,6 @@ module evf_tb;
     if (!command.take(lane)) return;
     foreach (command.events[i]) begin
       data = command.events[i];
-      data[63:32] = model.now + data[63:32];
       if (command.random_value) data[31:30] = 2'(rng.range(0, 3));
       data[29:9] = 21'(rng.next());
       emit_queue[lane].push_back(data);
@@ -560,7 +576,7 @@ module evf_tb;
                                  int hold = 3);
     bit [63:0] data;
     for (int c = 0; c < copies; c++) begin
-      data = make_event(model.now + 32'(offset), 2'(value), 30'(net));
+      data = make_event(32'(offset), 2'(value), 30'(net));
       data[29:9] = 21'(rng.next());
       emit_queue[lane].push_back(data);
     end
@@ -673,10 +689,15 @@ module evf_tb;
       return;
     end
     check_flights(change_edge);
+
+    // The time follows the last idle rise by exactly 7 edges, so an
+    // unprompted idle low after the deciding snapshot cannot hold the step
     for (int k = 0; k < 8; k++) begin
-      if (last_low_edge[k] > change_edge - 6)
+      int low_edge;
+      low_edge = (unprompted_start[k] > change_edge - 6) ? low_before_unprompted[k] : last_low_edge[k];
+      if (low_edge > change_edge - 6)
         fail($sformatf("time moved at edge %0d, %0d edges after ev%0d_idle was low", change_edge,
-                       change_edge - last_low_edge[k], k));
+                       change_edge - low_edge, k));
     end
     if (last_credit_low_edge > change_edge - 6 && last_peer_down_edge < change_edge - 12)
       fail($sformatf("time moved at edge %0d while link credits were outstanding at edge %0d",
@@ -758,6 +779,7 @@ module evf_tb;
   task automatic release_monitor();
     string error;
     for (int k = 0; k < 8; k++) begin
+      release_history[k] = {release_history[k][1:0], out_valid[k] === 1'b1 && out_ready[k] === 1'b1};
       if (out_waiting[k] && !reset_window && !(out_valid[k] === 1'b1 && out_data[k] === out_waiting_data[k]))
         fail($sformatf("ev%0d_out dropped or changed an event before ready", k));
       out_waiting[k]      = out_valid[k] === 1'b1 && out_ready[k] !== 1'b1;
@@ -780,7 +802,16 @@ module evf_tb;
   task automatic evaluator_step();
     int flits;
     for (int k = 0; k < 8; k++) begin
-      if (idle[k] !== 1'b1) last_low_edge[k] = cycle;
+      // Idle low without a release at either of the two edges before is
+      // unprompted. A release during such a stretch ends its exemption.
+      if (idle[k] !== 1'b1) begin
+        if (last_low_edge[k] != cycle - 1) begin
+          unprompted_start[k]      = (release_history[k][2:1] == 0) ? cycle : -1;
+          low_before_unprompted[k] = last_low_edge[k];
+        end
+        last_low_edge[k] = cycle;
+      end
+      if (release_history[k][0]) unprompted_start[k] = -1;
 
       // Acceptance on evK_in
       if (in_valid[k] === 1'b1 && in_ready[k] === 1'b1) begin
@@ -849,6 +880,9 @@ module evf_tb;
       dut_flits_seen++;
       if (verbose) $display("bench: edge %0d slice sends %016h, peer up %0b", cycle, xs_tx_data, peer_up);
       if (peer_up && dut_credit <= 0) fail("xs_tx sent a flit beyond the credits that the peer returned");
+      if (xs_tx_data[63:32] == time_now || is_behind(xs_tx_data[63:32], time_now))
+        fail($sformatf("flit of time %0d leaves on xs_tx at time %0d, not later than the slice's time",
+                       xs_tx_data[63:32], time_now));
       if (!peer_up) begin
         lost_flits++;
         model.link_lost(xs_tx_data);
@@ -1097,6 +1131,7 @@ module evf_tb;
   initial begin
     cycle              = 0;
     finished           = 0;
+    trial              = "";
     rst_seen           = 0;
     model_cleared      = 0;
     clear_edge         = 0;
@@ -1182,6 +1217,9 @@ module evf_tb;
       ready_period[k]    = 0;
       low_mask[k]        = 0;
       last_low_edge[k]   = 0;
+      release_history[k] = 0;
+      unprompted_start[k] = -1;
+      low_before_unprompted[k] = 0;
       releases[k]        = 0;
       lane_emit[k]       = 0;
       accept_edge[k]     = -1;
@@ -1414,7 +1452,7 @@ module evf_tb;
     for (int gap = 0; gap < 4; gap++) begin
       inject(0, 3, 2, 0, 1, 2);
       inject(3, 5, 1, 0, 1, 18);
-      for (int i = 0; i <= gap; i++) emit_queue[3].push_back(make_event(model.now, 2'(i), 30'd2));
+      for (int i = 0; i <= gap; i++) emit_queue[3].push_back(make_event(32'd0, 2'(i), 30'd2));
       wait_drained(8);
     end
 
@@ -1677,7 +1715,8 @@ module evf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // stall: release side held while the lane expands to its own wheel
+  // stall: release side held while the lane expands to its own wheel, then
+  // unprompted events that meet a decided time step
   // ---------------------------------------------------------------------------
   task automatic test_stall();
     int        stall_one;
@@ -1751,6 +1790,61 @@ module evf_tb;
     wait_drained();
     for (int lane = 0; lane < 8; lane++) ready_period[lane] = 0;
     finish_run();
+
+    unprompted_sweep();
+    finish_run();
+  endtask
+
+  // Evaluator 7 holds the time while evaluator 1 leaves one event pending,
+  // then raises its idle at edge i. Evaluator 0, idle until then, emits one
+  // event at edge i + lag with its idle low from that edge, while the step
+  // to the pending event may already be decided.
+  task automatic unprompted_event(int lag, int net, int pending_net, bit to_peer, string fanout);
+    int rise;
+    int earlier;
+    trial = $sformatf("ev0 emits unprompted %0d edges after the last idle rise, fanout %s", lag, fanout);
+    earlier = releases[0];
+    evaluators_on[7] = 0;
+    inject(1, pending_net, 1, 0, 1, 0);
+    wait_cycles(60);
+
+    rise = cycle + 2;
+    while (!finished) begin
+      if (cycle == rise - 1) evaluators_on[7] = 1;
+      if (cycle == rise + lag - 2) inject(0, net, lag % 4, 0, 1, 0);
+      if (cycle >= rise - 1 && cycle >= rise + lag - 2) break;
+      next_cycle();
+    end
+    next_cycle();
+    if (last_rise_edge != rise)
+      fail($sformatf("last idle rise at edge %0d, where the sweep planned edge %0d", last_rise_edge, rise));
+    wait_drained(8);
+
+    if (!to_peer && releases[0] != earlier + 1)
+      fail($sformatf("ev0 takes %0d releases after its unprompted event, expected 1", releases[0] - earlier));
+    apb_expect(REG_LATE, 32'd0, "LATE_COUNT");
+    trial = "";
+  endtask
+
+  task automatic unprompted_sweep();
+    int near_net;
+    int peer_net;
+    int far_net;
+    int pending_net;
+    int pending_far_net;
+    set_ready(100);
+    late_idle_percent = 0;
+    near_net        = add_net(0, '{entry(1, 0, 15'(new_gate()), 1)});
+    peer_net        = add_net(0, '{remote_entry(1, 1, 0, 15'(new_gate()), 2)});
+    far_net         = add_net(0, '{entry(40, 0, 15'(new_gate()), 3)});
+    pending_net     = add_net(1, '{entry(20, 1, 15'(new_gate()), 0)});
+    pending_far_net = add_net(1, '{entry(50, 1, 15'(new_gate()), 1)});
+    load_tables();
+
+    for (int lag = 0; lag <= 9; lag++) unprompted_event(lag, near_net, pending_net, 0, "delay 1 to wheel 0");
+    for (int lag = 0; lag <= 9; lag++) unprompted_event(lag, peer_net, pending_net, 1, "delay 1 to the peer");
+    for (int lag = 0; lag <= 9; lag++)
+      unprompted_event(lag, far_net, pending_far_net, 0, "delay 40 to wheel 0, pending event 50 ahead");
   endtask
 
   // ---------------------------------------------------------------------------
