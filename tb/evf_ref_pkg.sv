@@ -513,6 +513,9 @@ package evf_ref_pkg;
       if (write) kind = "write";
       else kind = "read";
       if (error) kind = {kind, " with PSLVERR"};
+      if (known && prdata !== expected && core_edges != start_edges)
+        return $sformatf("%s of %03h leaves %0h on apb_prdata, expected %0h, the value before the core reset that cut it",
+                         kind, address, prdata, expected);
       if (known && prdata !== expected)
         return $sformatf("%s of %03h leaves %0h on apb_prdata, expected %0h", kind, address, prdata,
                          expected);

@@ -2239,16 +2239,70 @@ module evf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // apb_reset: a core-domain access in the first cycle after an APB reset
+  // apb_reset: a core-domain access in the first cycle after an APB reset,
+  // then SLICE writes cut by core resets
   // ---------------------------------------------------------------------------
   task automatic test_apb_reset();
-    watchdog_cycles = 20000;
+    real leads[] = '{30.0, 20.0, 10.0, 3.0, 0.4, 0.2, -5.0, -10.0};
+    int  lengths[] = '{4, 5, 6, 7, 12, 23};
+    watchdog_cycles = 40000;
     start_run();
     evaluators_on = 8'hFF;
     set_slice(3);
     apb_reset(4);
     apb_expect(REG_SLICE, 32'd3, "SLICE in the first cycle after the APB reset");
     finish_run();
+
+    foreach (leads[i]) foreach (lengths[j]) slice_write_cut(leads[i], lengths[j]);
+
+    // Requests that reach the bridge just as a short reset begins
+    for (int length = 5; length <= 6; length++) begin
+      slice_write_cut(0.1, length);
+      slice_write_cut(0.3, length);
+    end
+    finish_run();
+  endtask
+
+  // A write of 9 to SLICE whose setup phase ends lead ns before rst_n falls
+  // (after it, when negative), and a read right behind it. The reset clears
+  // the write whatever its outcome, so SLICE reads 0 once the bridge sees
+  // the core again.
+  task automatic slice_write_cut(real lead, int length);
+    bit [31:0] rdata;
+    bit        error;
+    realtime   setup_end;
+    realtime   rise_at;
+    bit        write_error;
+    string     cut;
+    cut   = $sformatf("SLICE write of 9 whose setup phase ends %0.1f ns %s rst_n falls, %0d-cycle core reset",
+                      lead < 0.0 ? -lead : lead, lead < 0.0 ? "after" : "before", length);
+    trial = cut;
+    apb_align();
+    setup_end = last_pclk_rise + 20.0;
+    fork
+      begin
+        @(posedge pclk);
+        #1;
+        apb_access(1'b1, REG_SLICE, 32'd9, rdata, write_error);
+        cut   = {cut, write_error ? ", write ended with PSLVERR" : ", write ended without error"};
+        trial = {cut, ", read right behind it"};
+        apb_access(1'b0, REG_SLICE, 32'd0, rdata, error);
+      end
+      begin
+        #(setup_end + lead - $realtime);
+        rst_n = 1'b0;
+        apb_view.core_reset_fall();
+        #(length * period_ns);
+        rst_n   = 1'b1;
+        rise_at = $realtime;
+        apb_view.core_reset_rise();
+      end
+    join
+
+    while ($realtime < rise_at + 5.0 * period_ns + 30.0 && !finished) next_cycle();
+    trial = {cut, ", read once the bridge sees the core again"};
+    apb_expect(REG_SLICE, 32'd0, "SLICE after the core reset");
+    trial = "";
   endtask
 
   // ---------------------------------------------------------------------------
