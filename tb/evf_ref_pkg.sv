@@ -228,6 +228,23 @@ package evf_ref_pkg;
       return count;
     endfunction
 
+    // Received flit that a time step has passed; returns 0 when the model
+    // does not hold it
+    function bit pass_link(bit [63:0] flit);
+      bit [2:0] wheel;
+      wheel = flit[25:23];
+      foreach (pending[wheel][i]) begin
+        if (pending[wheel][i].source == LINK_SOURCE && pending[wheel][i].at == flit[63:32] &&
+            pending[wheel][i].value == flit[31:30] && pending[wheel][i].gate == flit[22:8] &&
+            pending[wheel][i].pin == flit[7:6]) begin
+          pending[wheel].delete(i);
+          late_expected++;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // Flit taken by the link receiver
     function void receive_link(bit [63:0] flit);
       if (flit[29:26] != slice_id) begin

@@ -27,6 +27,8 @@ module evf_tb;
   localparam int        SAFE_FAR   = 0;
   localparam int        SAFE_VALUE = 1;
   localparam int        SAFE_MIN   = 2;
+  localparam int        SAFE_APART = 3;
+  localparam bit [31:0] APART_AHEAD = 32'h7FFF_FFFF;
 
   localparam int        KIND_PLAIN = 0;
   localparam int        KIND_HOP   = 1;
@@ -283,6 +285,13 @@ module evf_tb;
   } peer_item_t;
   peer_item_t  peer_script[$];
 
+  typedef struct {
+    int        accept;
+    bit [63:0] flit;
+  } received_t;
+  received_t   apart_flits[$];
+  int          last_rx_edge;
+
   // Tables as loaded
   bit [33:0]   net_image [8][256];
   bit          net_dirty [8][256];
@@ -360,7 +369,11 @@ module evf_tb;
     xs_tx_up     = peer_up;
     xs_rx_valid  = next_rx_valid && peer_up;
     xs_rx_data   = next_rx_data;
-    xs_safe_time = next_safe_time;
+
+    // Once the link has been down the times of the pair are unrelated, and
+    // the safe time follows the slice's own time
+    if (safe_mode == SAFE_APART) xs_safe_time = time_now + APART_AHEAD;
+    else xs_safe_time = next_safe_time;
   end
 
   // ---------------------------------------------------------------------------
@@ -636,6 +649,7 @@ module evf_tb;
       clear_edge    = cycle;
       model.core_reset();
       flights.delete();
+      apart_flits.delete();
       for (int k = 0; k < 8; k++) lane_emit[k] = 0;
       burst_open = 0;
       step_kind  = KIND_PLAIN;
@@ -683,6 +697,7 @@ module evf_tb;
     if (time_now === seen_time) return;
     change_edge = cycle - 1;
     for (int e = change_edge - 10; e <= change_edge - 2; e++) if (e >= 0) candidates.push_back(safe_ring[e % 32]);
+    passed_link_flits(change_edge);
     error = model.advance(time_now, candidates);
     if (error != "") begin
       fail(error);
@@ -730,6 +745,19 @@ module evf_tb;
     last_change_edge = change_edge;
     time_changes++;
   endtask
+
+  // With unrelated times a peer flit may arrive after the snapshot that
+  // decided a step and lie behind the new time. It is then late.
+  function automatic void passed_link_flits(int change_edge);
+    received_t kept[$];
+    foreach (apart_flits[i]) begin
+      if (apart_flits[i].accept <= change_edge - 6) continue;
+      if (apart_flits[i].flit[63:32] - model.now < time_now - model.now && model.pass_link(apart_flits[i].flit))
+        continue;
+      kept.push_back(apart_flits[i]);
+    end
+    apart_flits = kept;
+  endfunction
 
   // Earliest edges at which an event's flits can leave the slice's registers.
   // The expander emits one flit per cycle from edge 5 after the event is
@@ -909,8 +937,10 @@ module evf_tb;
       if (!reset_taking_hold()) begin
         flights.push_back('{cycle, cycle + 1, LINK_SOURCE});
         model.receive_link(xs_rx_data);
+        if (safe_mode == SAFE_APART) apart_flits.push_back('{cycle, xs_rx_data});
       end
       peer_flits_sent++;
+      last_rx_edge = cycle;
     end
     if (xs_tx_credit === 1'b1) dut_credit++;
 
@@ -1183,6 +1213,7 @@ module evf_tb;
     peer_down_until    = 0;
     peer_down_edges    = 0;
     last_peer_down_edge = -100;
+    last_rx_edge       = -1;
     link_was_up        = 0;
     peer_rx_count      = 0;
     peer_owe           = 0;
@@ -2008,6 +2039,84 @@ module evf_tb;
                      model.link_pending.size(), model.link_pending[0]));
     check_credits_regained();
     finish_run(2, 0, 1, 4'b1111, 4'b1110);
+
+    passed_flit_sweep();
+  endtask
+
+  // A core reset of the slice clears its time and counters, and a peer
+  // reset then leaves the times of the pair unrelated
+  task automatic passed_flit_sweep();
+    int arrivals[] = '{2, 0, 1, 3, 4, 5, 6, 7, 8};
+    int late;
+    peer_send_percent = 0;
+    flush_evaluators();
+    core_reset(12);
+    peer_script.delete();
+    wait_cycles(60);
+    set_slice(9);
+    set_ready(100);
+    late_idle_percent  = 0;
+    peer_send_percent  = 100;
+    peer_drain_percent = 100;
+    peer_reset(4);
+    wait_cycles(20);
+    safe_mode = SAFE_APART;
+    peer_flit(peer_event(32'd180, 1, 9, 3, 15'(new_gate()), 0), 0, 0, 0, SAFE_APART, 0);
+    wait_drained();
+    if (seen_time != 32'd180) fail($sformatf("time %0d after the peer event of 180", seen_time));
+
+    late = 0;
+    foreach (arrivals[i]) begin
+      passed_flit(arrivals[i]);
+      if (arrivals[i] >= 2) late++;
+    end
+    finish_run(late);
+  endtask
+
+  // Evaluator 7 holds the time at T while a link event of T+60 waits in the
+  // store, then raises its idle at edge i. The peer presents a flit of T+40
+  // at edge i + lag. From a lag of 2 on, the step to T+60 is decided
+  // without the flit, which is then late.
+  task automatic passed_flit(int lag);
+    bit [31:0] start;
+    int        rise;
+    int        rise_seen;
+    int        earlier;
+    int        late_before;
+    bit        passed;
+    start       = seen_time;
+    earlier     = releases[5];
+    late_before = model.late_expected;
+    passed      = lag >= 2;
+    trial = $sformatf("peer flit of %0d presented %0d edges after the last idle rise, link event of %0d pending",
+                      start + 40, lag, start + 60);
+    evaluators_on[7] = 0;
+    peer_flit(peer_event(start + 60, 1, 9, 4, 15'(new_gate()), 1), 0, 0, 0, SAFE_APART, 0);
+    wait_cycles(60);
+
+    rise = cycle + 2;
+    while (!finished && cycle < rise + lag) begin
+      if (cycle == rise - 1) evaluators_on[7] = 1;
+      if (cycle == rise + lag - 2)
+        peer_flit(peer_event(start + 40, 2, 9, 5, 15'(new_gate()), 2), 0, 0, 0, SAFE_APART, 0);
+      next_cycle();
+      if (cycle == rise) rise_seen = last_rise_edge;
+    end
+    if (rise_seen != rise || last_rx_edge != rise + lag)
+      fail($sformatf("last idle rise at edge %0d and peer flit at edge %0d, where the sweep planned edges %0d and %0d",
+                     rise_seen, last_rx_edge, rise, rise + lag));
+    wait_drained(8);
+    wait_cycles(60);
+
+    if (seen_time != start + 60) fail($sformatf("time is %0d, expected %0d", seen_time, start + 60));
+    if (releases[5] != earlier + (passed ? 0 : 1))
+      fail($sformatf("ev5 takes %0d releases of the peer flit, expected %0d", releases[5] - earlier,
+                     passed ? 0 : 1));
+    if (model.late_expected != late_before + (passed ? 1 : 0))
+      fail($sformatf("peer flit counted late %0d times by the model, expected %0d",
+                     model.late_expected - late_before, passed ? 1 : 0));
+    poll_register(REG_LATE, 32'(model.late_expected), 10, "LATE_COUNT");
+    trial = "";
   endtask
 
   // ---------------------------------------------------------------------------
