@@ -230,6 +230,23 @@ package evf_ref_pkg;
       return count;
     endfunction
 
+    // Received flit that a time step has passed; returns 0 when the model
+    // does not hold it
+    function bit pass_link(bit [63:0] flit);
+      bit [2:0] wheel;
+      wheel = flit[25:23];
+      foreach (pending[wheel][i]) begin
+        if (pending[wheel][i].source == LINK_SOURCE && pending[wheel][i].at == flit[63:32] &&
+            pending[wheel][i].value == flit[31:30] && pending[wheel][i].gate == flit[22:8] &&
+            pending[wheel][i].pin == flit[7:6]) begin
+          pending[wheel].delete(i);
+          late_expected++;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // Flit taken by the link receiver
     function void receive_link(bit [63:0] flit);
       if (flit[29:26] != slice_id) begin
@@ -361,6 +378,7 @@ package evf_ref_pkg;
       bit [31:0] safe_offset;
       bit [31:0] choice;
       string     tried;
+      bit [31:0] tried_times[$];
       int        left;
       left = 0;
       for (int k = 0; k < WHEELS; k++) begin
@@ -383,7 +401,10 @@ package evf_ref_pkg;
           step++;
           return "";
         end
-        tried = {tried, $sformatf(" %0d", now + choice)};
+        if (!(now + choice inside {tried_times})) begin
+          tried_times.push_back(now + choice);
+          tried = {tried, $sformatf(" %0d", now + choice)};
+        end
       end
       return $sformatf("time moved from %0d to %0d, expected one of%s (earliest event %0d)",
                        now, new_time, tried, now + event_offset);
@@ -511,6 +532,9 @@ package evf_ref_pkg;
       if (write) kind = "write";
       else kind = "read";
       if (error) kind = {kind, " with PSLVERR"};
+      if (known && prdata !== expected && core_edges != start_edges)
+        return $sformatf("%s of %03h leaves %0h on apb_prdata, expected %0h, the value before the core reset that cut it",
+                         kind, address, prdata, expected);
       if (known && prdata !== expected)
         return $sformatf("%s of %03h leaves %0h on apb_prdata, expected %0h", kind, address, prdata,
                          expected);

@@ -27,6 +27,8 @@ module evf_tb;
   localparam int        SAFE_FAR   = 0;
   localparam int        SAFE_VALUE = 1;
   localparam int        SAFE_MIN   = 2;
+  localparam int        SAFE_APART = 3;
+  localparam bit [31:0] APART_AHEAD = 32'h7FFF_FFFF;
 
   localparam int        KIND_PLAIN = 0;
   localparam int        KIND_HOP   = 1;
@@ -172,8 +174,11 @@ module evf_tb;
   // ---------------------------------------------------------------------------
   int          cycle;
   bit          finished;
+  string       trial;
 
-  // Values for the DUT inputs, applied at the falling edge
+  // Values for the DUT inputs, applied at the falling edge. The time field
+  // of next_in_data, and of every event that an evaluator queues, is an
+  // offset from time_now.
   logic [7:0]  next_in_valid;
   logic [63:0] next_in_data [8];
   logic [7:0]  next_out_ready;
@@ -196,6 +201,9 @@ module evf_tb;
   bit [7:0]    evaluators_on;
   int          last_low_edge [8];
   int          last_rise_edge;
+  bit [2:0]    release_history [8];
+  int          unprompted_start [8];
+  int          low_before_unprompted [8];
   bit [7:0]    out_waiting;
   bit [7:0]    release_record;
   int          release_edges [8][$];
@@ -275,6 +283,13 @@ module evf_tb;
   } peer_item_t;
   peer_item_t  peer_script[$];
 
+  typedef struct {
+    int        accept;
+    bit [63:0] flit;
+  } received_t;
+  received_t   apart_flits[$];
+  int          last_rx_edge;
+
   // Tables as loaded
   bit [33:0]   net_image [8][256];
   bit          net_dirty [8][256];
@@ -299,7 +314,11 @@ module evf_tb;
   function automatic void fail(string reason);
     if (finished) return;
     finished = 1;
-    $display("BENCH FAIL: %s (test %s, cycle %0d, time %0d)", reason, test_name, cycle, seen_time);
+    if (trial != "")
+      $display("BENCH FAIL: %s (test %s, %s, cycle %0d, time %0d)", reason, test_name, trial, cycle,
+               seen_time);
+    else
+      $display("BENCH FAIL: %s (test %s, cycle %0d, time %0d)", reason, test_name, cycle, seen_time);
     $finish;
   endfunction
 
@@ -335,13 +354,24 @@ module evf_tb;
     in_valid     = next_in_valid;
     out_ready    = next_out_ready;
     idle         = next_idle;
-    for (int k = 0; k < 8; k++) in_data[k] = next_in_data[k];
+
+    // Each event carries the time_now of the edge that takes it, so an event
+    // held by a low ready is stamped again when the time moves
+    for (int k = 0; k < 8; k++) begin
+      in_data[k]        = next_in_data[k];
+      in_data[k][63:32] = time_now + next_in_data[k][63:32];
+    end
+
     // A peer in reset drives no credit and no flit
     xs_tx_credit = next_tx_credit && peer_up;
     xs_tx_up     = peer_up;
     xs_rx_valid  = next_rx_valid && peer_up;
     xs_rx_data   = next_rx_data;
-    xs_safe_time = next_safe_time;
+
+    // Once the link has been down the times of the pair are unrelated, and
+    // the safe time follows the slice's own time
+    if (safe_mode == SAFE_APART) xs_safe_time = time_now + APART_AHEAD;
+    else xs_safe_time = next_safe_time;
   end
 
   // ---------------------------------------------------------------------------
@@ -532,7 +562,6 @@ module evf_tb;
     if (!command.take(lane)) return;
     foreach (command.events[i]) begin
       data = command.events[i];
-      data[63:32] = model.now + data[63:32];
       if (command.random_value) data[31:30] = 2'(rng.range(0, 3));
       data[29:9] = 21'(rng.next());
       if (command.random_nets > 0) data[8:0] = 9'(rng.range(0, command.random_nets - 1));
@@ -548,7 +577,7 @@ module evf_tb;
                                  int hold = 3);
     bit [63:0] data;
     for (int c = 0; c < copies; c++) begin
-      data = make_event(model.now + 32'(offset), 2'(value), 30'(net));
+      data = make_event(32'(offset), 2'(value), 30'(net));
       data[29:9] = 21'(rng.next());
       emit_queue[lane].push_back(data);
     end
@@ -607,6 +636,7 @@ module evf_tb;
       clear_edge    = cycle;
       model.core_reset();
       flights.delete();
+      apart_flits.delete();
       for (int k = 0; k < 8; k++) lane_emit[k] = 0;
       burst_open = 0;
       step_kind  = KIND_PLAIN;
@@ -654,16 +684,22 @@ module evf_tb;
     if (time_now === seen_time) return;
     change_edge = cycle - 1;
     for (int e = change_edge - 10; e <= change_edge - 2; e++) if (e >= 0) candidates.push_back(safe_ring[e % 32]);
+    passed_link_flits(change_edge);
     error = model.advance(time_now, candidates);
     if (error != "") begin
       fail(error);
       return;
     end
     check_flights(change_edge);
+
+    // The time follows the last idle rise by exactly 7 edges, so an
+    // unprompted idle low after the deciding snapshot cannot hold the step
     for (int k = 0; k < 8; k++) begin
-      if (last_low_edge[k] > change_edge - 6)
+      int low_edge;
+      low_edge = (unprompted_start[k] > change_edge - 6) ? low_before_unprompted[k] : last_low_edge[k];
+      if (low_edge > change_edge - 6)
         fail($sformatf("time moved at edge %0d, %0d edges after ev%0d_idle was low", change_edge,
-                       change_edge - last_low_edge[k], k));
+                       change_edge - low_edge, k));
     end
     if (last_credit_low_edge > change_edge - 6 && last_peer_down_edge < change_edge - 12)
       fail($sformatf("time moved at edge %0d while link credits were outstanding at edge %0d",
@@ -696,6 +732,19 @@ module evf_tb;
     last_change_edge = change_edge;
     time_changes++;
   endtask
+
+  // With unrelated times a peer flit may arrive after the snapshot that
+  // decided a step and lie behind the new time. It is then late.
+  function automatic void passed_link_flits(int change_edge);
+    received_t kept[$];
+    foreach (apart_flits[i]) begin
+      if (apart_flits[i].accept <= change_edge - 6) continue;
+      if (apart_flits[i].flit[63:32] - model.now < time_now - model.now && model.pass_link(apart_flits[i].flit))
+        continue;
+      kept.push_back(apart_flits[i]);
+    end
+    apart_flits = kept;
+  endfunction
 
   // Earliest edges at which an event's flits can leave the slice's registers.
   // The expander emits one flit per cycle from edge 5 after the event is
@@ -745,6 +794,7 @@ module evf_tb;
   task automatic release_monitor();
     string error;
     for (int k = 0; k < 8; k++) begin
+      release_history[k] = {release_history[k][1:0], out_valid[k] === 1'b1 && out_ready[k] === 1'b1};
       if (out_waiting[k] && !reset_window && !(out_valid[k] === 1'b1 && out_data[k] === out_waiting_data[k]))
         fail($sformatf("ev%0d_out dropped or changed an event before ready", k));
       out_waiting[k]      = out_valid[k] === 1'b1 && out_ready[k] !== 1'b1;
@@ -767,7 +817,16 @@ module evf_tb;
   task automatic evaluator_step();
     int flits;
     for (int k = 0; k < 8; k++) begin
-      if (idle[k] !== 1'b1) last_low_edge[k] = cycle;
+      // Idle low without a release at either of the two edges before is
+      // unprompted. A release during such a stretch ends its exemption.
+      if (idle[k] !== 1'b1) begin
+        if (last_low_edge[k] != cycle - 1) begin
+          unprompted_start[k]      = (release_history[k][2:1] == 0) ? cycle : -1;
+          low_before_unprompted[k] = last_low_edge[k];
+        end
+        last_low_edge[k] = cycle;
+      end
+      if (release_history[k][0]) unprompted_start[k] = -1;
 
       // Acceptance on evK_in
       if (in_valid[k] === 1'b1 && in_ready[k] === 1'b1) begin
@@ -836,6 +895,9 @@ module evf_tb;
       dut_flits_seen++;
       if (verbose) $display("bench: edge %0d slice sends %016h, peer up %0b", cycle, xs_tx_data, peer_up);
       if (peer_up && dut_credit <= 0) fail("xs_tx sent a flit beyond the credits that the peer returned");
+      if (xs_tx_data[63:32] == time_now || is_behind(xs_tx_data[63:32], time_now))
+        fail($sformatf("flit of time %0d leaves on xs_tx at time %0d, not later than the slice's time",
+                       xs_tx_data[63:32], time_now));
       if (!peer_up) begin
         lost_flits++;
         model.link_lost(xs_tx_data);
@@ -862,8 +924,10 @@ module evf_tb;
       if (!reset_taking_hold()) begin
         flights.push_back('{cycle, cycle + 1, LINK_SOURCE});
         model.receive_link(xs_rx_data);
+        if (safe_mode == SAFE_APART) apart_flits.push_back('{cycle, xs_rx_data});
       end
       peer_flits_sent++;
+      last_rx_edge = cycle;
     end
     if (xs_tx_credit === 1'b1) dut_credit++;
 
@@ -1084,6 +1148,7 @@ module evf_tb;
   initial begin
     cycle              = 0;
     finished           = 0;
+    trial              = "";
     rst_seen           = 0;
     model_cleared      = 0;
     clear_edge         = 0;
@@ -1133,6 +1198,7 @@ module evf_tb;
     peer_down_until    = 0;
     peer_down_edges    = 0;
     last_peer_down_edge = -100;
+    last_rx_edge       = -1;
     link_was_up        = 0;
     peer_rx_count      = 0;
     peer_owe           = 0;
@@ -1167,6 +1233,9 @@ module evf_tb;
       ready_period[k]    = 0;
       low_mask[k]        = 0;
       last_low_edge[k]   = 0;
+      release_history[k] = 0;
+      unprompted_start[k] = -1;
+      low_before_unprompted[k] = 0;
       releases[k]        = 0;
       lane_emit[k]       = 0;
       accept_edge[k]     = -1;
@@ -1635,7 +1704,7 @@ module evf_tb;
     for (int gap = 0; gap < 4; gap++) begin
       inject(0, 3, 2, 0, 1, 2);
       inject(3, 5, 1, 0, 1, 18);
-      for (int i = 0; i <= gap; i++) emit_queue[3].push_back(make_event(model.now, 2'(i), 30'd2));
+      for (int i = 0; i <= gap; i++) emit_queue[3].push_back(make_event(32'd0, 2'(i), 30'd2));
       wait_drained(8);
     end
 
@@ -1898,7 +1967,8 @@ module evf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // stall: release side held while the lane expands to its own wheel
+  // stall: release side held while the lane expands to its own wheel, then
+  // unprompted events that meet a decided time step
   // ---------------------------------------------------------------------------
   task automatic test_stall();
     int        stall_one;
@@ -1972,6 +2042,61 @@ module evf_tb;
     wait_drained();
     for (int lane = 0; lane < 8; lane++) ready_period[lane] = 0;
     finish_run();
+
+    unprompted_sweep();
+    finish_run();
+  endtask
+
+  // Evaluator 7 holds the time while evaluator 1 leaves one event pending,
+  // then raises its idle at edge i. Evaluator 0, idle until then, emits one
+  // event at edge i + lag with its idle low from that edge, while the step
+  // to the pending event may already be decided.
+  task automatic unprompted_event(int lag, int net, int pending_net, bit to_peer, string fanout);
+    int rise;
+    int earlier;
+    trial = $sformatf("ev0 emits unprompted %0d edges after the last idle rise, fanout %s", lag, fanout);
+    earlier = releases[0];
+    evaluators_on[7] = 0;
+    inject(1, pending_net, 1, 0, 1, 0);
+    wait_cycles(60);
+
+    rise = cycle + 2;
+    while (!finished) begin
+      if (cycle == rise - 1) evaluators_on[7] = 1;
+      if (cycle == rise + lag - 2) inject(0, net, lag % 4, 0, 1, 0);
+      if (cycle >= rise - 1 && cycle >= rise + lag - 2) break;
+      next_cycle();
+    end
+    next_cycle();
+    if (last_rise_edge != rise)
+      fail($sformatf("last idle rise at edge %0d, where the sweep planned edge %0d", last_rise_edge, rise));
+    wait_drained(8);
+
+    if (!to_peer && releases[0] != earlier + 1)
+      fail($sformatf("ev0 takes %0d releases after its unprompted event, expected 1", releases[0] - earlier));
+    apb_expect(REG_LATE, 32'd0, "LATE_COUNT");
+    trial = "";
+  endtask
+
+  task automatic unprompted_sweep();
+    int near_net;
+    int peer_net;
+    int far_net;
+    int pending_net;
+    int pending_far_net;
+    set_ready(100);
+    late_idle_percent = 0;
+    near_net        = add_net(0, '{entry(1, 0, 15'(new_gate()), 1)});
+    peer_net        = add_net(0, '{remote_entry(1, 1, 0, 15'(new_gate()), 2)});
+    far_net         = add_net(0, '{entry(40, 0, 15'(new_gate()), 3)});
+    pending_net     = add_net(1, '{entry(20, 1, 15'(new_gate()), 0)});
+    pending_far_net = add_net(1, '{entry(50, 1, 15'(new_gate()), 1)});
+    load_tables();
+
+    for (int lag = 0; lag <= 9; lag++) unprompted_event(lag, near_net, pending_net, 0, "delay 1 to wheel 0");
+    for (int lag = 0; lag <= 9; lag++) unprompted_event(lag, peer_net, pending_net, 1, "delay 1 to the peer");
+    for (int lag = 0; lag <= 9; lag++)
+      unprompted_event(lag, far_net, pending_far_net, 0, "delay 40 to wheel 0, pending event 50 ahead");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2135,6 +2260,84 @@ module evf_tb;
                      model.link_pending.size(), model.link_pending[0]));
     check_credits_regained();
     finish_run(2, 0, 1, 4'b1111, 4'b1110);
+
+    passed_flit_sweep();
+  endtask
+
+  // A core reset of the slice clears its time and counters, and a peer
+  // reset then leaves the times of the pair unrelated
+  task automatic passed_flit_sweep();
+    int arrivals[] = '{2, 0, 1, 3, 4, 5, 6, 7, 8};
+    int late;
+    peer_send_percent = 0;
+    flush_evaluators();
+    core_reset(12);
+    peer_script.delete();
+    wait_cycles(60);
+    set_slice(9);
+    set_ready(100);
+    late_idle_percent  = 0;
+    peer_send_percent  = 100;
+    peer_drain_percent = 100;
+    peer_reset(4);
+    wait_cycles(20);
+    safe_mode = SAFE_APART;
+    peer_flit(peer_event(32'd180, 1, 9, 3, 15'(new_gate()), 0), 0, 0, 0, SAFE_APART, 0);
+    wait_drained();
+    if (seen_time != 32'd180) fail($sformatf("time %0d after the peer event of 180", seen_time));
+
+    late = 0;
+    foreach (arrivals[i]) begin
+      passed_flit(arrivals[i]);
+      if (arrivals[i] >= 2) late++;
+    end
+    finish_run(late);
+  endtask
+
+  // Evaluator 7 holds the time at T while a link event of T+60 waits in the
+  // store, then raises its idle at edge i. The peer presents a flit of T+40
+  // at edge i + lag. From a lag of 2 on, the step to T+60 is decided
+  // without the flit, which is then late.
+  task automatic passed_flit(int lag);
+    bit [31:0] start;
+    int        rise;
+    int        rise_seen;
+    int        earlier;
+    int        late_before;
+    bit        passed;
+    start       = seen_time;
+    earlier     = releases[5];
+    late_before = model.late_expected;
+    passed      = lag >= 2;
+    trial = $sformatf("peer flit of %0d presented %0d edges after the last idle rise, link event of %0d pending",
+                      start + 40, lag, start + 60);
+    evaluators_on[7] = 0;
+    peer_flit(peer_event(start + 60, 1, 9, 4, 15'(new_gate()), 1), 0, 0, 0, SAFE_APART, 0);
+    wait_cycles(60);
+
+    rise = cycle + 2;
+    while (!finished && cycle < rise + lag) begin
+      if (cycle == rise - 1) evaluators_on[7] = 1;
+      if (cycle == rise + lag - 2)
+        peer_flit(peer_event(start + 40, 2, 9, 5, 15'(new_gate()), 2), 0, 0, 0, SAFE_APART, 0);
+      next_cycle();
+      if (cycle == rise) rise_seen = last_rise_edge;
+    end
+    if (rise_seen != rise || last_rx_edge != rise + lag)
+      fail($sformatf("last idle rise at edge %0d and peer flit at edge %0d, where the sweep planned edges %0d and %0d",
+                     rise_seen, last_rx_edge, rise, rise + lag));
+    wait_drained(8);
+    wait_cycles(60);
+
+    if (seen_time != start + 60) fail($sformatf("time is %0d, expected %0d", seen_time, start + 60));
+    if (releases[5] != earlier + (passed ? 0 : 1))
+      fail($sformatf("ev5 takes %0d releases of the peer flit, expected %0d", releases[5] - earlier,
+                     passed ? 0 : 1));
+    if (model.late_expected != late_before + (passed ? 1 : 0))
+      fail($sformatf("peer flit counted late %0d times by the model, expected %0d",
+                     model.late_expected - late_before, passed ? 1 : 0));
+    poll_register(REG_LATE, 32'(model.late_expected), 10, "LATE_COUNT");
+    trial = "";
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2366,16 +2569,70 @@ module evf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // apb_reset: a core-domain access in the first cycle after an APB reset
+  // apb_reset: a core-domain access in the first cycle after an APB reset,
+  // then SLICE writes cut by core resets
   // ---------------------------------------------------------------------------
   task automatic test_apb_reset();
-    watchdog_cycles = 20000;
+    real leads[] = '{30.0, 20.0, 10.0, 3.0, 0.4, 0.2, -5.0, -10.0};
+    int  lengths[] = '{4, 5, 6, 7, 12, 23};
+    watchdog_cycles = 40000;
     start_run();
     evaluators_on = 8'hFF;
     set_slice(3);
     apb_reset(4);
     apb_expect(REG_SLICE, 32'd3, "SLICE in the first cycle after the APB reset");
     finish_run();
+
+    foreach (leads[i]) foreach (lengths[j]) slice_write_cut(leads[i], lengths[j]);
+
+    // Requests that reach the bridge just as a short reset begins
+    for (int length = 5; length <= 6; length++) begin
+      slice_write_cut(0.1, length);
+      slice_write_cut(0.3, length);
+    end
+    finish_run();
+  endtask
+
+  // A write of 9 to SLICE whose setup phase ends lead ns before rst_n falls
+  // (after it, when negative), and a read right behind it. The reset clears
+  // the write whatever its outcome, so SLICE reads 0 once the bridge sees
+  // the core again.
+  task automatic slice_write_cut(real lead, int length);
+    bit [31:0] rdata;
+    bit        error;
+    realtime   setup_end;
+    realtime   rise_at;
+    bit        write_error;
+    string     cut;
+    cut   = $sformatf("SLICE write of 9 whose setup phase ends %0.1f ns %s rst_n falls, %0d-cycle core reset",
+                      lead < 0.0 ? -lead : lead, lead < 0.0 ? "after" : "before", length);
+    trial = cut;
+    apb_align();
+    setup_end = last_pclk_rise + 20.0;
+    fork
+      begin
+        @(posedge pclk);
+        #1;
+        apb_access(1'b1, REG_SLICE, 32'd9, rdata, write_error);
+        cut   = {cut, write_error ? ", write ended with PSLVERR" : ", write ended without error"};
+        trial = {cut, ", read right behind it"};
+        apb_access(1'b0, REG_SLICE, 32'd0, rdata, error);
+      end
+      begin
+        #(setup_end + lead - $realtime);
+        rst_n = 1'b0;
+        apb_view.core_reset_fall();
+        #(length * period_ns);
+        rst_n   = 1'b1;
+        rise_at = $realtime;
+        apb_view.core_reset_rise();
+      end
+    join
+
+    while ($realtime < rise_at + 5.0 * period_ns + 30.0 && !finished) next_cycle();
+    trial = {cut, ", read once the bridge sees the core again"};
+    apb_expect(REG_SLICE, 32'd0, "SLICE after the core reset");
+    trial = "";
   endtask
 
   // ---------------------------------------------------------------------------
