@@ -120,9 +120,12 @@ and their planted faults are run by ``make model``.
        not 4. With the time held, the wheels and store fill in about 520
        cycles.
      - high
-     - The requirement is read as the fabric rate while events are expanded.
-       The figure counts wheel acceptances over bursts that fit the wheels,
-       and the specification states the per-step capacity.
+     - The requirement is read as the sustained rate over many steps under
+       uniform random fanout, which test=workload measures as
+       ``events_per_cycle``. The slice misses it, because about 51 cycles of
+       every step are fixed by the pipeline (plan, section 14), and the miss
+       is listed as open. The fabric rate into empty wheels is measured
+       separately as ``burst_events_per_cycle``.
      - test=workload, test=wheel_rate
    * - R12
      - Counted from the ideal clock edge, 480 ps of insertion plus an output
