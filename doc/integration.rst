@@ -209,7 +209,8 @@ Step  Action
       cycles after ``rst_n`` rises (synchronizer and reset pipeline), and the
       APB bridge 2 to 3 ``pclk`` cycles after ``presetn`` rises.
 4     Write ``SLICE``. A core-domain access that starts within 5 ``clk``
-      cycles plus 3 ``pclk`` cycles after ``rst_n`` rises may end with
+      cycles plus 3 ``pclk`` cycles after ``rst_n`` rises, or within 8
+      ``clk`` cycles plus 6 ``pclk`` cycles after it fell, may end with
       PSLVERR, and is then repeated.
 5     Load the tables (section 7).
 6     Let the evaluators send events. ``evK_in_ready`` is high once the core

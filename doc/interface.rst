@@ -449,11 +449,17 @@ following table gives the outcome of each, or states that the order is free.
      - Ends with PSLVERR, or normally if the core side had already completed
        it. A ``SLICE`` write is cleared by the reset in either case. A
        ``TBL_LOAD`` may or may not have written the whole word, and it never
-       writes part of one.
-   * - Core-domain access that starts less than 5 ``clk`` cycles plus 3
-       ``pclk`` cycles after ``rst_n`` rises
+       writes part of one. This holds for a reset of any legal length. When
+       the fall comes before accesses complete normally again after the
+       previous core reset (next row), an access that starts after the fall
+       may instead complete normally.
+   * - Core-domain access that starts later, but less than 5 ``clk`` cycles
+       plus 3 ``pclk`` cycles after ``rst_n`` rises or less than 8 ``clk``
+       cycles plus 6 ``pclk`` cycles after it falls
      - Either ends with PSLVERR and has no effect, or completes normally.
-       Later accesses complete normally.
+       Later accesses complete normally. The second bound applies to resets
+       shorter than about 3 ``clk`` cycles plus 3 ``pclk`` cycles, which the
+       bridge sees only after they have ended.
    * - Write to a read-only register, or read of ``TBL_LOAD``, while the core
        is in reset
      - Completes in its first access cycle without error, as at any other

@@ -315,7 +315,9 @@ and is specified in section 7.
 
 The APB registers sit in the ``pclk`` domain. An access to a core-domain
 register or a table load crosses to ``clk`` through a four-phase request and
-acknowledge handshake with two-flop synchronizers in both directions. A table
+acknowledge handshake with two-flop synchronizers in both directions. A ready
+level from the core and the bridge's registered view of it, returned to the
+core, cross the same way and tell the bridge of a core reset. A table
 word is staged whole in APB registers and written in one SRAM write, so no
 read-modify-write is needed. The load travels on a ``clk`` bus through
 pipeline flops to the tile, where it takes the SRAM port for one cycle and the
@@ -637,14 +639,19 @@ staged word into the addressed table and completes once the tile has written
 it. Counters saturate, and counters and sticky bits clear only on a core
 reset. ``TBL_*`` registers reset to 0 on an APB reset.
 
-The bridge sees the core in reset through the same handshake. A core-domain
-access ends with PSLVERR, and has no effect, while the bridge sees the core
-domain in reset. That view lags the raw ``rst_n`` by the reset synchronizer and
-pipeline (5 ``clk`` cycles) and a two-flop synchronizer into ``pclk`` (2 to 3
-``pclk`` cycles). An access that starts within that bound after ``rst_n``
-rises therefore ends either with PSLVERR or normally, and the testbench
-accepts either outcome. The register map, the field layouts and the outcome of
-every conflict are given in the interface specification, sections 5 and 6.
+The bridge sees the core in reset through a ready level that the core
+domain drives and that crosses into ``pclk`` in a two-flop synchronizer. A
+core-domain access ends with PSLVERR, and has no effect, while the bridge sees
+the level low. That view lags the raw ``rst_n`` by the reset synchronizer and
+pipeline (5 ``clk`` cycles) and the synchronizer into ``pclk`` (2 to 3
+``pclk`` cycles). After a reset the level rises once the bridge has seen it
+low (section 9), at most 5 ``clk`` cycles after ``rst_n`` rises, or 8 ``clk``
+cycles plus 3 ``pclk`` cycles after it fell when the reset was too short for
+the bridge to see it in time. An access that starts less than 3 ``pclk``
+cycles after that therefore ends either with PSLVERR or normally, and the
+testbench accepts either outcome. The register map, the field layouts and the
+outcome of every conflict are given in the interface specification, sections 5
+and 6.
 
 
 9. Resets
@@ -693,10 +700,21 @@ APB access to a core register       ends with PSLVERR                wait states
 ==================================  ===============================  =================================
 
 A core reset of any legal length is seen by the bridge, although 4 cycles of
-``clk`` (3.6 ns) are shorter than one ``pclk`` cycle. The core side keeps its
-reset indication set until it has seen the request line low once after the
-reset, so an access in progress when a core reset begins ends with PSLVERR as
-well, and a handshake cut off by either reset never completes twice. The
+``clk`` (3.6 ns) are shorter than one ``pclk`` cycle. The bridge registers the
+ready level that its response logic used at each ``pclk`` edge and returns
+that register to the core in a two-flop synchronizer. After a core reset the
+core keeps its ready level low until the returned level and the request line,
+both through synchronizers that the core reset does not clear, are low. The
+bridge has then ended the access that the reset cut, with PSLVERR unless the
+core had completed it before the reset, and any request that the core sees
+afterwards belongs to a new access. A handshake cut off by either reset
+therefore never completes twice. The returned level changes only at edges at
+which the bridge may also change the request, so the core never takes it as
+low while a request raised on the old level is still on its way. A second core
+reset that comes before the returned level has risen again after the first
+can find it still low, and an access that starts after the second reset's fall
+can then complete normally, as the interface specification, section 6,
+allows. The
 operation staging registers (the register code, the write bit and the write
 data) have no reset, so an APB reset alone cannot change them under a request
 that the core is still serving.

@@ -14,15 +14,20 @@
 # so a pass holds for the real units, while a failure may need the bench to
 # show that it can happen.
 #
-# Tasks held and release must pass. Task witness must fail, because its
+# Tasks held, release and access must pass. Task access claims that a
+# core-domain access in progress when the core enters reset is never served
+# by the core after that reset. It also cuts the tiles, the link, the TAU and
+# the stations, keeps the bridge and the reset pipeline, and is proved for
+# every depth (PDR) instead of to the bound. Task witness must fail, because its
 # trace offers evaluator 3 an event of a time after 0 in the last cycle
 # before xs_rx_up falls, which shows that task release covers the cycle in
 # which the core enters reset. The bench then applies a 4-cycle core reset
 # to the uncut RTL while evaluator 3 holds a released event, and must see no
 # valid output high while xs_rx_up is low.
 #
-# --bad gives the tile's ready flops the later tile reset in a copy of the
-# RTL, and passes only if task held then fails.
+# --bad gives the tile's ready flops the later tile reset and lets the
+# bridge's core raise its ready level without the bridge's returned view in a
+# copy of the RTL, and passes only if tasks held and access then fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
@@ -53,26 +58,33 @@ if [ "$bad" = 1 ]; then
   sed 's/^\(\s*\.ready_rst_n\s*\)(ready_rst_n)/\1(core_rst_n)/' rtl/tile/evf_tile.sv > "$out/rtl/evf_tile.sv"
   cmp -s rtl/tile/evf_tile.sv "$out/rtl/evf_tile.sv" && { echo "RESET PROOF FAIL: the bad copy did not change"; exit 1; }
   files=${files/$root\/rtl\/tile\/evf_tile.sv/$root/$out/rtl/evf_tile.sv}
+  sed 's/if (!request_core \&\& !ready_seen_core) begin/if (!request_core) begin/' rtl/top/evf_apb.sv > "$out/rtl/evf_apb.sv"
+  cmp -s rtl/top/evf_apb.sv "$out/rtl/evf_apb.sv" && { echo "RESET PROOF FAIL: the bad bridge copy did not change"; exit 1; }
+  files=${files/$root\/rtl\/top\/evf_apb.sv/$root/$out/rtl/evf_apb.sv}
 fi
 
 # ----------------------------------------------------------------------------
 # Formal tasks
 # ----------------------------------------------------------------------------
 cut="a:src=*rtl/xbar/* a:src=*rtl/top/evf_store* %u a:src=*rtl/top/evf_counters.sv:* %u"
+access_cut="a:src=*rtl/tile/* a:src=*rtl/top/evf_link.sv:* %u a:src=*rtl/top/evf_tau.sv:* %u a:src=*rtl/common/evf_station.sv:* %u"
 
 cat > "$out/reset.sby" <<END
 [tasks]
 held
 release
 witness
+access
 
 [options]
-mode bmc
-depth $depth
+~access: mode bmc
+~access: depth $depth
+access: mode prove
 multiclock on
 
 [engines]
-abc bmc3
+~access: abc bmc3
+access: abc pdr
 
 [script]
 read_verilog -lib $root/tb/models/fakeram_256x64.v $root/tb/models/fakeram7_256x34.v $root/tb/models/fakeregfile_128x64.v
@@ -80,10 +92,15 @@ read_slang --top evf_top --ignore-timing --ignore-assertions -I$root/rtl/common 
 held: read_verilog -formal -sv -DHELD $root/$harness
 release: read_verilog -formal -sv -DRELEASE $root/$harness
 witness: read_verilog -formal -sv -DWITNESS $root/$harness
+access: read_verilog -formal -sv -DACCESS $root/$harness
 hierarchy -top evf_reset_proof
 proc
 flatten
+connect -set bridge_rst_n dut.u_apb.rst_n
+connect -set bridge_start dut.u_apb.start
+connect -set bridge_active dut.u_apb.active
 cutpoint $cut t:* %i
+access: cutpoint $access_cut t:* %i
 cutpoint -blackbox
 setundef -undriven -anyseq
 opt_clean
@@ -98,7 +115,9 @@ run_task() {
   local line
   timeout 3600 sby -f "$out/reset.sby" "$task" > "$out/$task.log" 2>&1 || status=$?
   result=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$out/$task.log" | tail -1)
-  echo "reset proof: task $task, depth $depth, sby exit $status, result ${result:-none}, $((SECONDS - start)) s ($out/$task.log)"
+  local bound="depth $depth"
+  [ "$task" = access ] && bound="every depth"
+  echo "reset proof: task $task, $bound, sby exit $status, result ${result:-none}, $((SECONDS - start)) s ($out/$task.log)"
   line=$(sed -n "s/.*failed assertion .*$(basename $harness):\([0-9]*\)\..*step \([0-9]*\).*/\1 \2/p" "$out/$task.log" | head -1)
   if [ -n "$line" ]; then
     echo "reset proof: task $task fails at step ${line#* } on: $(sed -n "${line% *}p" $harness | sed 's/^ *//')"
@@ -115,8 +134,12 @@ show_trace() {
 }
 
 if [ "$bad" = 1 ]; then
+  caught=1
   run_task held
-  [ "$result" = FAIL ] && { echo "RESET PROOF: the bad copy fails task held, as it must"; exit 0; }
+  [ "$result" = FAIL ] && echo "RESET PROOF: the bad copy fails task held, as it must" || caught=0
+  run_task access
+  [ "$result" = FAIL ] && echo "RESET PROOF: the bad copy fails task access, as it must" || caught=0
+  [ "$caught" = 1 ] && exit 0
   echo "RESET PROOF FAIL: the bad copy was not caught"
   exit 1
 fi
@@ -130,6 +153,13 @@ if [ "$result" = FAIL ]; then
   show_trace release rst_n dut.u_tau.rst_n dut.u_tile1.core_rst_n xs_rx_up time_now out_valid out_ready || status=1
 fi
 [ "$result" = PASS ] || { echo "RESET PROOF FAIL: task release, an evK_out_valid is high while xs_rx_up is low"; status=1; }
+
+run_task access
+if [ "$result" = FAIL ]; then
+  show_trace access rst_n dut.u_apb.rst_n presetn apb_psel apb_pready apb_pslverr dut.u_apb.active \
+    dut.u_apb.request dut.u_apb.request_core dut.u_apb.ready_core dut.u_apb.ready_seen_core dut.u_apb.start || status=1
+fi
+[ "$result" = PASS ] || { echo "RESET PROOF FAIL: task access, the core served an access that its reset cut"; status=1; }
 
 run_task witness
 if [ "$result" = FAIL ]; then

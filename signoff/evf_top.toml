@@ -71,8 +71,8 @@ reason = "both resets are asynchronous at the pins and pass two flops of their o
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.request", "u_apb.acknowledge_core", "u_apb.request_seen_low"]
-reason = "the APB request, its acknowledge and the core's ready level cross in two-flop synchronizers"
+from   = ["u_apb.request", "u_apb.acknowledge_core", "u_apb.ready_core", "u_apb.ready_seen"]
+reason = "the APB request, its acknowledge, the core's ready level and the bridge's registered view of that level, returned to the core, cross in two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"

@@ -88,6 +88,7 @@ module evf_apb (
   logic        request;
   logic        acknowledge;
   logic        core_ready;
+  logic        ready_seen;
   logic        complete;
   logic        prdata_load;
   logic [31:0] prdata_next;
@@ -105,7 +106,8 @@ module evf_apb (
 
   // Core side
   logic        request_core;
-  logic        request_seen_low;
+  logic        ready_seen_core;
+  logic        ready_core;
   logic        acknowledge_core;
   logic [1:0]  core_state;
   logic        start;
@@ -302,11 +304,14 @@ module evf_apb (
   // ---------------------------------------------------------------------------
   // Crossings
   // ---------------------------------------------------------------------------
+  // No core reset on the request: a synchronizer cleared by the core reset
+  // shows the request low after the reset, while the request of a cut access
+  // may still be up.
   evf_sync #(
     .W (1)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_core)
   );
@@ -328,28 +333,48 @@ module evf_apb (
   ) u_ready_sync (
     .clk   (pclk),
     .rst_n (1'b1),
-    .d     (request_seen_low),
+    .d     (ready_core),
     .q     (core_ready)
+  );
+
+  // The ready level that the response logic used at each edge, returned to
+  // the core. It changes only at edges at which the bridge may raise or drop
+  // the request, so the core never takes it as low while a request raised on
+  // the old level is still on its way. No reset, so that it always holds the
+  // level that the bridge acted on.
+  always_ff @(posedge pclk) begin
+    ready_seen <= core_ready;
+  end
+
+  evf_sync #(
+    .W (1)
+  ) u_seen_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ready_seen),
+    .q     (ready_seen_core)
   );
 
   // ---------------------------------------------------------------------------
   // Core registers
   // ---------------------------------------------------------------------------
-  // A request still high from before a core reset is not served: the core
-  // waits for it to fall once, which the APB side does when it sees the reset.
-  assign start = (core_state == CORE_IDLE) & request_seen_low & request_core;
+  // A core reset can be shorter than one pclk cycle, so the ready level stays
+  // low after it until the bridge has seen it low and the request has fallen.
+  // The bridge then has ended any access that the reset cut, and a raised
+  // request is a new one.
+  assign start = (core_state == CORE_IDLE) & ready_core & request_core;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_seen_low <= 1'b0;
+      ready_core       <= 1'b0;
       acknowledge_core <= 1'b0;
       core_state       <= CORE_IDLE;
       slice_id         <= '0;
       tl_valid         <= 1'b0;
     end else begin
       tl_valid <= 1'b0;
-      if (!request_core) begin
-        request_seen_low <= 1'b1;
+      if (!request_core && !ready_seen_core) begin
+        ready_core <= 1'b1;
       end
       case (core_state)
         CORE_IDLE: begin

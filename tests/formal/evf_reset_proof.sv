@@ -248,6 +248,50 @@ module evf_reset_proof (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Core reset during a core-domain access
+  // ---------------------------------------------------------------------------
+  // The proof script connects these to the bridge's core reset, service
+  // start and access flag. The access in progress when the core enters reset
+  // is marked on clk and unmarked on pclk when it ends, by PREADY or by an
+  // APB reset, so that the mark follows that access whatever the two clocks
+  // do in between.
+  logic bridge_rst_n;
+  logic bridge_start;
+  logic bridge_active;
+  logic bridge_rst_before = 1'b0;
+  logic cut_marked        = 1'b0;
+  logic cut_ended         = 1'b0;
+  logic cut;
+  logic armed;
+
+  // Both domains must have been through their first reset, which pclk may
+  // not have reached when clk has
+  assign armed = (edges == 4'd8) && (pclk_edges == 3'd4);
+  assign cut   = cut_marked ^ cut_ended;
+
+  always_ff @(posedge clk) begin
+    bridge_rst_before <= bridge_rst_n;
+    if (armed && bridge_rst_before && !bridge_rst_n && bridge_active && !cut) begin
+      cut_marked <= !cut_marked;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (cut && (apb_pready || !presetn)) begin
+      cut_ended <= !cut_ended;
+    end
+  end
+
+  // That access is never served by the core after the reset
+  always @(posedge clk) begin
+    if (armed) begin
+`ifdef ACCESS
+      assert (!(bridge_rst_n && bridge_start && cut));
+`endif
+    end
+  end
+
   // The bridge applies its synchronized reset two pclk edges after presetn
   // is sampled low. From the edge after that, until the bridge has left
   // reset, apb_pready stays low.
