@@ -331,7 +331,7 @@ Addr   Name                Access  Domain  Reset         Function
 0x008  ``TIME``            RO      core    0x00000000    [31:0] ``time_now``
 0x00C  ``STATUS``          RO      core    see below     Status bits, see below
 0x010  ``LATE_COUNT``      RO      core    0x00000000    Flits discarded as behind the current
-                                                         time, all wheels, saturating
+                                                         time, wheels and store, saturating
 0x014  ``DROP_COUNT``      RO      core    0x00000000    Events discarded by a full store,
                                                          saturating
 0x018  ``MISROUTE_COUNT``  RO      core    0x00000000    Received link flits for another slice,
@@ -488,6 +488,11 @@ following table gives the outcome of each, or states that the order is free.
    * - A flit behind the current time (late)
      - Discarded at its wheel, and ``LATE_COUNT`` increments. It is never
        stored.
+   * - A flit on its way to the store that falls behind the current time
+       before it is stored (the time moves on a step decided before the flit
+       reached the store)
+     - Discarded by the store, and ``LATE_COUNT`` increments. It is never
+       stored or released and never moves or holds the time.
    * - A flit 32 or more ahead (far future)
      - Kept in the store and released at its time after the wheel's other
        events of earlier times.

@@ -458,7 +458,9 @@ derive.
 The TAU never ignores ``xs_safe_time``. Once a slice has seen ``xs_tx_up``
 low, the times of the two slices are unrelated, so from then until both cores
 of the pair are reset together the chip must drive ``xs_safe_time`` as the
-slice's own ``time_now`` + 0x7FFFFFFF, which never limits its time.
+slice's own ``time_now`` + 0x7FFFFFFF, which never limits its time. A flit
+received then may carry any time, and the time may move past it on its way
+to a wheel or to the store, which discard it as late (section 6.1).
 
 
 6. Overflow store
@@ -510,6 +512,21 @@ registered count says that all 512 entries are used. A writer is stalled for
 bandwidth only, never for occupancy, and each writer's own order is kept. With
 all five writers busy the store's own unit bench measured about 2.0 writes a
 cycle.
+
+A flit reaches the store behind the current time when the time has moved on a
+step that was decided before the flit arrived. This happens to a link flit
+that the link routed as far against the old time while the times of the pair
+are unrelated (section 5). The store takes such a flit from its writer,
+discards it and counts it in ``LATE_COUNT`` instead of queueing it, so it is
+never stored, released or folded into the earliest time. The check compares
+the time in the station's output register with the store's own copy of
+``time_now``, which lags the broadcast by one cycle. That lag is safe because
+a flit that a snapshot did not see reaches a store input queue no earlier than
+3 edges after the broadcast of the step decided from that snapshot (the link
+path, the shortest). Every flit that the store queues is therefore at or
+ahead of the current time, and stays so until it is re-injected, because a
+flit in the store keeps it busy until the walk has folded it into the
+earliest time.
 
 6.2 Re-injection
 ----------------

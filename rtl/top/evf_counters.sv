@@ -6,7 +6,7 @@ module evf_counters (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [7:0]  late,
+  input  logic [12:0] late,
   input  logic        drop,
   input  logic        misroute,
   output logic [31:0] late_count,
@@ -14,7 +14,7 @@ module evf_counters (
   output logic [31:0] misroute_count
 );
 
-  logic [7:0]  late_q;
+  logic [12:0] late_q;
   logic [3:0]  late_sum;
   logic        late_full;
   logic        late_clock;
@@ -37,8 +37,9 @@ module evf_counters (
   // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
-  // At most eight late flits a cycle, so only a count whose upper bits are all
-  // ones can pass the top. The test stays off the carry chain.
+  // At most thirteen late flits a cycle (eight wheels and five store
+  // writers), so only a count whose upper bits are all ones can pass the top.
+  // The test stays off the carry chain.
   assign late_full = (&late_count[31:4])
                    & ((5'(late_count[3:0]) + 5'(late_sum)) > 5'd15);
 

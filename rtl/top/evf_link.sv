@@ -184,8 +184,10 @@ module evf_link
   // ---------------------------------------------------------------------------
   // Receive
   // ---------------------------------------------------------------------------
-  // The port is chosen on entry to the buffer. Time cannot pass the flit's own
-  // time while it is held here, so the choice stays valid until injection.
+  // The port is chosen on entry to the buffer. While the times of the pair
+  // are unrelated, a step decided without the flit can still take the time
+  // past it before it reaches its wheel or the store, which then discard it
+  // as late.
   //
   // The choice is made against a local copy of the time, advanced by the
   // same step at the same edge as the broadcast register, so that the

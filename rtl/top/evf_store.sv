@@ -26,7 +26,8 @@ module evf_store
   output logic             earliest_valid,
   output logic [31:0]      earliest_offset,
   output logic             overflow,
-  output logic             drop
+  output logic             drop,
+  output logic [4:0]       late
 );
 
   // The store leaves reset one cycle after the core, from a local flop that
@@ -90,6 +91,8 @@ module evf_store
   // Input queues
   logic [WRITERS-1:0]              writer_ready;
   logic [WRITERS-1:0]              accept;
+  logic [WRITERS-1:0]              arrive_late;
+  logic [WRITERS-1:0]              enqueue;
   logic [WRITERS-1:0]              head_valid;
   logic [WRITERS-1:0][1:0][BODY_W-1:0] queue_body;
   logic [WRITERS-1:0]              queue_pointer;
@@ -302,6 +305,19 @@ module evf_store
   // arbitration starts without the pointer multiplexer.
   assign accept = writer_valid & writer_ready;
 
+  // A flit routed here against an earlier time arrives behind the current
+  // one when a step decided without it has been broadcast on its way. It is
+  // taken and discarded as late instead of queued. The compare starts from
+  // the station's output register and the local copy of the time, which lags
+  // the broadcast by a cycle. No flit that entered the slice after the
+  // decision's snapshot gets here that soon, so none is queued behind the
+  // time and none is ever a step candidate.
+  for (genvar i = 0; i < WRITERS; i++) begin : g_arrival
+    assign arrive_late[i] = offset_behind(writer_data[i][FL_TIME_LSB +: TIME_W] - now);
+  end
+
+  assign enqueue = accept & ~arrive_late;
+
   for (genvar i = 0; i < WRITERS; i++) begin : g_input
     logic [7:0]             arriving;
     logic [7:0]             second_select;
@@ -311,7 +327,7 @@ module evf_store
     logic                   read_pointer;
 
     assign arriving         = wheel_select(writer_wheel[i]);
-    assign count_next       = count + 2'(accept[i]) - 2'(dequeue[i]);
+    assign count_next       = count + 2'(enqueue[i]) - 2'(dequeue[i]);
     assign head_valid[i]    = (count != 2'd0);
     assign queue_pointer[i] = read_pointer;
     assign queued_wheels[i] = (head_valid[i] ? head_select[i] : 8'd0)
@@ -325,17 +341,17 @@ module evf_store
         writer_ready[i] <= 1'b0;
       end else begin
         count           <= count_next;
-        write_pointer   <= write_pointer ^ accept[i];
+        write_pointer   <= write_pointer ^ enqueue[i];
         read_pointer    <= read_pointer ^ dequeue[i];
         writer_ready[i] <= dequeue[i] | !((count == 2'd2) | ((count == 2'd1) & accept[i]));
       end
     end
 
     always_ff @(posedge clk) begin
-      if (accept[i] && !write_pointer) begin
+      if (enqueue[i] && !write_pointer) begin
         queue_body[i][0] <= writer_body[i];
       end
-      if (accept[i] && write_pointer) begin
+      if (enqueue[i] && write_pointer) begin
         queue_body[i][1] <= writer_body[i];
       end
     end
@@ -344,10 +360,10 @@ module evf_store
     always_ff @(posedge clk) begin
       if (dequeue[i] && count == 2'd2) begin
         head_select[i] <= second_select;
-      end else if (accept[i] && (count == 2'd0 || dequeue[i])) begin
+      end else if (enqueue[i] && (count == 2'd0 || dequeue[i])) begin
         head_select[i] <= arriving;
       end
-      if (accept[i] && count == 2'd1 && !dequeue[i]) begin
+      if (enqueue[i] && count == 2'd1 && !dequeue[i]) begin
         second_select <= arriving;
       end
     end
@@ -356,6 +372,7 @@ module evf_store
       if (local_rst_n && check_armed == CHECK_ARMED) begin
         assert (!dequeue[i] || head_valid[i]);
         assert (!accept[i] || count != 2'd2);
+        assert (!enqueue[i] || !offset_behind(writer_data[i][FL_TIME_LSB +: TIME_W] - time_now));
       end
     end
   end
@@ -1293,12 +1310,14 @@ module evf_store
       earliest_valid <= 1'b0;
       overflow       <= 1'b0;
       drop           <= 1'b0;
+      late           <= '0;
     end else begin
       busy           <= busy_next;
       epoch          <= current_epoch;
       earliest_valid <= least_valid & !adopt;
       overflow       <= overflow | drop_grant;
       drop           <= drop_grant;
+      late           <= accept & arrive_late;
     end
   end
 
@@ -1344,6 +1363,7 @@ module evf_store
       assert (11'(used) + 11'(stage_count) <= 11'd512);
       assert (walk_select == wheel_select(walk_wheel));
       assert (!held_valid || held_now == (held_body[51:20] == time_now));
+      assert (!walk_valid || !offset_behind(walk_body[51:20] - time_now));
       for (int w = 0; w < 8; w++) begin
         assert (!(walk_tail_turn && walk_select[w]) || tail_now[w] == tail_at_now[w]);
       end

@@ -147,6 +147,7 @@ module evf_top (
   logic [31:0]      store_earliest_offset;
   logic             store_overflow;
   logic             store_drop;
+  logic [4:0]       store_late;
   logic             station_busy;
   logic             station_busy_delay;
   logic             load_busy;
@@ -573,7 +574,8 @@ module evf_top (
     .earliest_valid  (store_earliest_valid),
     .earliest_offset (store_earliest_offset),
     .overflow        (store_overflow),
-    .drop            (store_drop)
+    .drop            (store_drop),
+    .late            (store_late)
   );
 
   // ---------------------------------------------------------------------------
@@ -703,7 +705,7 @@ module evf_top (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .late           (lane_late),
+    .late           ({store_late, lane_late}),
     .drop           (store_drop),
     .misroute       (link_misroute),
     .late_count     (late_count),

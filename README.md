@@ -97,7 +97,7 @@ with the commit of its flow (the latest at the top, run 27, on commit
 |---|---|
 | Specification, interface, review table, integration notes | Written; updated to the design as built |
 | Protocol models (`make model`) | Pass: 5,106,419 and 129,197 states from the RTL's reset state; all seven planted faults rejected |
-| RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for, one to the APB bridge's core-ready synchronizer that the bench's first-cycle run called for, a reset flop per free-map quarter of the store, the link's and TAU's own last reset stage (runs 15, 15d, 15e), and the tile's release buffer on the ready flops' earlier reset, which `make reset-proof` called for; QDEPTH 4. After the layout of run 27, the APB bridge's handshake of a core reset, which no layout holds yet |
+| RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for, one to the APB bridge's core-ready synchronizer that the bench's first-cycle run called for, a reset flop per free-map quarter of the store, the link's and TAU's own last reset stage (runs 15, 15d, 15e), and the tile's release buffer on the ready flops' earlier reset, which `make reset-proof` called for; QDEPTH 4. After the layout of run 27, the APB bridge's handshake of a core reset and the store's discard of a flit that arrives behind the current time, which no layout holds yet |
 | Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commits 5cb95b7 and 6575683) |
 | Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 20 of 20 in control logic (commit 5cb95b7, and in CI at 52d11e3); the one survivor cannot be killed by legal input, as `make proof` shows (Open items) |
 | Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
