@@ -211,7 +211,8 @@ Step  Action
       ``xs_rx_up`` falls 4 edges after the first edge that samples ``rst_n``
       low and rises 4 edges after the first edge that samples it high.
 4     Write ``SLICE``. A core-domain access that starts within 5 ``clk``
-      cycles plus 3 ``pclk`` cycles after ``rst_n`` rises may end with
+      cycles plus 3 ``pclk`` cycles after ``rst_n`` rises, or within 8
+      ``clk`` cycles plus 6 ``pclk`` cycles after it fell, may end with
       PSLVERR, and is then repeated.
 5     Load the tables (section 7).
 6     Let the evaluators send events. Once the core is out of reset,

@@ -346,7 +346,7 @@ Addr   Name                Access  Domain  Reset         Function
 0x008  ``TIME``            RO      core    0x00000000    [31:0] ``time_now``
 0x00C  ``STATUS``          RO      core    see below     Status bits, see below
 0x010  ``LATE_COUNT``      RO      core    0x00000000    Flits discarded as behind the current
-                                                         time, all wheels, saturating
+                                                         time, wheels and store, saturating
 0x014  ``DROP_COUNT``      RO      core    0x00000000    Events discarded by a full store,
                                                          saturating
 0x018  ``MISROUTE_COUNT``  RO      core    0x00000000    Received link flits for another slice,
@@ -467,11 +467,17 @@ access starts at the ``pclk`` edge that ends its setup phase.
      - Ends with PSLVERR, or normally if the core side had already completed
        it. A ``SLICE`` write is cleared by the reset in either case. A
        ``TBL_LOAD`` may or may not have written the whole word, and it never
-       writes part of one.
-   * - Core-domain access that starts less than 5 ``clk`` cycles plus 3
-       ``pclk`` cycles after ``rst_n`` rises
+       writes part of one. This holds for a reset of any legal length. When
+       the fall comes before accesses complete normally again after the
+       previous core reset (next row), an access that starts after the fall
+       may instead complete normally.
+   * - Core-domain access that starts later, but less than 5 ``clk`` cycles
+       plus 3 ``pclk`` cycles after ``rst_n`` rises or less than 8 ``clk``
+       cycles plus 6 ``pclk`` cycles after it falls
      - Either ends with PSLVERR and has no effect, or completes normally.
-       Later accesses complete normally.
+       Later accesses complete normally. The second bound applies to resets
+       shorter than about 3 ``clk`` cycles plus 3 ``pclk`` cycles, which the
+       bridge sees only after they have ended.
    * - Write to a read-only register, or read of ``TBL_LOAD``, while the core
        is in reset
      - Completes in its first access cycle without error, as at any other
@@ -502,6 +508,11 @@ access starts at the ``pclk`` edge that ends its setup phase.
    * - A flit behind the current time (late)
      - Discarded at its wheel, and ``LATE_COUNT`` increments. It is never
        stored.
+   * - A flit on its way to the store that falls behind the current time
+       before it is stored (the time moves on a step decided before the flit
+       reached the store)
+     - Discarded by the store, and ``LATE_COUNT`` increments. It is never
+       stored or released and never moves or holds the time.
    * - A flit 32 or more ahead (far future)
      - Kept in the store and released at its time after the wheel's other
        events of earlier times.
