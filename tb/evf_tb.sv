@@ -2601,6 +2601,7 @@ module evf_tb;
     bit [31:0] rdata;
     bit        error;
     realtime   setup_end;
+    realtime   fall_at;
     realtime   rise_at;
     bit        write_error;
     string     cut;
@@ -2620,7 +2621,8 @@ module evf_tb;
       end
       begin
         #(setup_end + lead - $realtime);
-        rst_n = 1'b0;
+        rst_n   = 1'b0;
+        fall_at = $realtime;
         apb_view.core_reset_fall();
         #(length * period_ns);
         rst_n   = 1'b1;
@@ -2629,7 +2631,10 @@ module evf_tb;
       end
     join
 
-    while ($realtime < rise_at + 5.0 * period_ns + 30.0 && !finished) next_cycle();
+    // Accesses complete normally from 5 clk plus 3 pclk cycles after the rise
+    // and 8 clk plus 6 pclk cycles after the fall
+    while (($realtime < rise_at + 5.0 * period_ns + 30.0 || $realtime < fall_at + 8.0 * period_ns + 60.0) &&
+           !finished) next_cycle();
     trial = {cut, ", read once the bridge sees the core again"};
     apb_expect(REG_SLICE, 32'd0, "SLICE after the core reset");
     trial = "";

@@ -419,10 +419,13 @@ module evf_apb (
     endcase
   end
 
+  // The read register has no reset, and its gate stays shut in a core reset,
+  // so an answer that the core gave before the reset reaches the bridge as
+  // given.
   evf_clock_gate u_read_gate (
     .clk     (clk),
     .en      (start),
-    .rst_n   (rst_n),
+    .rst_n   (1'b1),
     .scan_en (scan_en),
     .gclk    (read_clock)
   );
