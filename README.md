@@ -21,11 +21,24 @@ integration notes in doc/integration.rst.
 
 ## Status
 
-The slice is not signed off. Both partitions pass sign-off with their
-figures recorded in runs/signoff.csv: the tile (run 20a, on the current
-RTL) at setup +12.9 ps at SS and hold +4.4 ps at FF, with no ECO round,
-and the crossbar (run 18b) at setup +0.9 ps and hold +5.1 ps, with one.
-The crossbar's RTL has not changed since run 18b.
+The slice is not signed off, and no layout of the top holds the current
+RTL. Run 30 (runs/24_rtl_mends.rst, commit 44f56e5) mends three RTL
+defects, each with a test in the bench that fails on the earlier RTL: an
+event emitted without a prompt while a step already decided was being
+broadcast (the lane now holds `evK_in_ready` for 6 edges after its
+evaluator was asleep, interface specification 3.1), a core-domain access
+cut by a core reset and served again after it (the APB bridge), and a far
+flit that fell behind the time on its way to the store (the store now
+discards and counts it). The bench's workload run now measures the
+sustained rate under uniform random fanout: 0.630 events per cycle
+against the required 4.0, a miss listed in signoff/pending, set by about
+51 cycles of every time step that the pipeline fixes (plan, section 14).
+Both partitions were rebuilt on this RTL from an empty build folder
+(PARTITION_STATUS). The top was started on it with a new placement step
+for the west channel (TOP_STATUS).
+
+The figures of the top's earlier runs below (runs 27 to 29d) are of the
+RTL before these mends.
 
 Run 29 (runs/23_new_machine_rebuild.rst) rebuilds the slice from an
 empty build folder on a new machine, on which every routing stage takes
@@ -113,6 +126,25 @@ with the commit of its flow (the latest at the top, run 27, on commit
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
+- Sustained throughput: 0.630 events per cycle against 4.0 (bench
+  test=workload, 640 events in the slice, 100 steps). A step releases
+  38.0 events in 60.4 cycles; 17 cycles pass from the time change to
+  wheel 0's first release, the wheels start their releases 2 cycles
+  apart, and an answer takes 13 edges to its wheel and 6 more to the next
+  time. Even a full slot on every wheel would give about 1.1 events per
+  cycle, so the target needs a different time-advance scheme. At 1,024
+  events the rate is 0.418.
+- After a core reset too short for the APB bridge to see before it ends,
+  core-domain accesses end with PSLVERR until 8 `clk` plus 6 `pclk`
+  cycles after the fall (up to 64.4 ns measured), and when a second core
+  reset falls before that bound, an access that starts after the second
+  fall can complete normally (interface specification, section 6). No
+  bound free of the clock ratio was found for that case.
+- The lane's hold of `evK_in_ready` (6 edges) matches the depth of the
+  time-advance unit's decision pipeline; nothing checks the two against
+  each other if either changes. The Murphi models do not model an
+  unprompted emission against a decided step.
+
 - The top's detailed route converged in run 24a (3 hours 13 minutes on 7
   threads, one M5 short on a tile supply strap that the abstract left
   open) and in run 26 on the strap-form abstracts (1 hour 41 minutes on
@@ -191,8 +223,11 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   the indicated fix. Legalizing the channels' cells again with 2 sites
   of padding on each side (branch channel-spread, commit 0d1a16b) was
   tried at the tree stage and left the bins at 0.72 and 0.70, so it is
-  not taken; limiting the repair's buffering of nets that only cross a
-  channel is not yet tried.
+  not taken. The top's placement now makes the tree stage's 60 um cut
+  before its first repair and places the repeaters again by global
+  placement under the partial blockages (3,692 repeaters); on a trial
+  build the west channel's bins at the tree stage read 0.65 and 0.66
+  (runs/24_rtl_mends.rst). Its detailed route has not been run.
 - IR drop: sign-off 1.6d's IR check puts each partition's whole current
   on one node and reads VDD 6.05% and VSS 6.02% against 2% on run 27's
   top (run 24a the same), so evf_top:ir stays a "tool:" row. Run 26's
@@ -323,10 +358,11 @@ latest measurement and the run that made it.
 | Setup at SS, 889 ps, top | WNS >= 0 | +0.42 ps (sign-off); flat +0.4 ps | 27 | 98cb8e5 |
 | Hold, top | >= 0 | +4.13 ps at FF in func and shift mode (sign-off); flat +4.1 ps at FF, +16.0 ps at SS | 27 | 98cb8e5 |
 | Slew at SS, top | <= 0.32 ns | 2 pins over: 0.330 and 0.321 ns (sign-off) | 27 | 98cb8e5 |
-| First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency, sign-off of run 27 | 98cb8e5 |
-| New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency, sign-off of run 27 | 98cb8e5 |
-| Events per cycle, eight wheels | >= 4.0 | 4.612 | bench test=workload, sign-off of run 27 | 98cb8e5 |
-| Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate, sign-off of run 27 | 98cb8e5 |
+| First fanout written into its wheel | <= 15 cycles | 13 | bench test=latency, run 30 | 44f56e5 |
+| New time after the last quiescence report | <= 8 cycles | 7 | bench test=latency, run 30 | 44f56e5 |
+| Events per cycle, eight wheels, sustained under uniform random fanout | >= 4.0 | 0.630, missed (signoff/pending): about 51 cycles of each time step are fixed by the pipeline | bench test=workload, run 30 | 44f56e5 |
+| Events per cycle into empty wheels (burst, the fabric rate) | none | 4.414 | bench test=workload, run 30 | 44f56e5 |
+| Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate, run 30 | 44f56e5 |
 | Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 413.7 to 528.5 ps (flat timing, extracted) | 27 | 98cb8e5 |
 | Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 114.9 flat at SS (84.3 at FF), tile 62.0 and crossbar 42.0 in the flat tree, top 114.9 (flat timing); tile 46.8 and crossbar 42.0 in their own sign-off | 27; 18a, 18b | 98cb8e5; bbc5574 |
 | Port registers against their level's mean | <= 44.45 ps (5% of the period) | 39.6 ps at SS (sign-off) | 27 | 98cb8e5 |
