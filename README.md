@@ -34,7 +34,7 @@ sustained rate under uniform random fanout: 0.630 events per cycle
 against the required 4.0, a miss listed in signoff/pending, set by about
 51 cycles of every time step that the pipeline fixes (plan, section 14).
 Both partitions were rebuilt on this RTL from an empty build folder
-(PARTITION_STATUS). The top was started on it with a new placement step
+(the tile passes sign-off in run 30a at setup +35.7 ps and hold +4.9 ps, its figures recorded; the crossbar, whose RTL has not changed, in run 30b at setup +0.9 ps and hold +5.1 ps, as in run 18b, with one ECO round). The top was started on it with a new placement step
 for the west channel (TOP_STATUS).
 
 The figures of the top's earlier runs below (runs 27 to 29d) are of the
@@ -110,16 +110,16 @@ with the commit of its flow (the latest at the top, run 27, on commit
 |---|---|
 | Specification, interface, review table, integration notes | Written; updated to the design as built |
 | Protocol models (`make model`) | Pass: 5,106,419 and 129,197 states from the RTL's reset state; all seven planted faults rejected |
-| RTL of every level, at full size | Frozen at commit 2e28abb, then one change to the assertions' arming that a failing gate simulation called for, one to the APB bridge's core-ready synchronizer that the bench's first-cycle run called for, a reset flop per free-map quarter of the store, the link's and TAU's own last reset stage (runs 15, 15d, 15e), and the tile's release buffer on the ready flops' earlier reset, which `make reset-proof` called for; QDEPTH 4. After the layout of run 27, the APB bridge's handshake of a core reset and the store's discard of a flit that arrives behind the current time, which no layout holds yet |
-| Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commits 5cb95b7 and 6575683) |
-| Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 20 of 20 in control logic (commit 5cb95b7, and in CI at 52d11e3); the one survivor cannot be killed by legal input, as `make proof` shows (Open items) |
-| Coverage (sign-off), lines / branches | tile 100 / 100, crossbar 100 / 100, top 99.3 / 97.7; in CI |
+| RTL of every level, at full size | Frozen at commit 2e28abb, then changes that failing checks called for (assertion arming, the bridge's core-ready synchronizer, store and link reset stages, the tile's release-buffer reset; runs 15 to 20), and run 30's three mends: the lane's hold of `evK_in_ready` after its evaluator was asleep, the bridge's handshake across a core reset, and the store's discard of a flit behind the time (commit 44f56e5); QDEPTH 4 |
+| Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commit 44f56e5), with a test for each of run 30's mends that fails on the RTL before them |
+| Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 20 of 20 in control logic (commit 44f56e5's RTL and bench); the survivor is tile 2 lane 1's refused-event busy term stuck at 0 (`evf_lane.sv:133`, Open items) |
+| Coverage (sign-off), lines / branches | top 99.7 / 98.6 (commit 44f56e5); tile and crossbar in their sign-off runs of run 30 |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
-| Outputs around resets (`make reset-proof`) | Passes on the changed tile RTL to 96 steps, and fails on its planted fault; it found the release buffer's late reset (Open items). Its claim that the core never serves a core-domain access cut by a core reset is proved for every depth, and fails on the bridge's planted fault |
+| Outputs around resets (`make reset-proof`) | Passes on run 30's RTL (bounded to 96 steps around legal resets, and a task proved by PDR that an access in progress when the core enters reset is never served after it), and fails on its planted faults |
 | Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice of run 27: flat timing passes setup and hold in func and shift mode at SS and FF (setup +0.4 ps, hold +4.1 ps at FF) and fails the flat skew (114.9 ps at SS against 100), the clock report (doc/clock_report.rst) fails on the same skew, the spread IR check passes (VDD 0.85%, VSS 0.71% at sign-off's power), physical checks pass at the top (hold buffers 1.78%, SLVT 3.2%, channels 9.43 to 11.52 um) and scan flush passes through all 25 chains of its final netlist (7,473 flops); on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
-| Tile to GDS and sign-off | SIGNOFF PASS on the current RTL, figures recorded (run 20a, setup +12.9 ps, hold +4.4 ps); the same figures from an empty build folder on the machine of run 29 (run 29a), where `signoff run --release` also passes |
-| Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b); the same figures from an empty build folder on the machine of run 29 (run 29b, ECO round 98 minutes), where `signoff run --release` also passes |
+| Tile to GDS and sign-off | SIGNOFF PASS on run 30's RTL from an empty build folder, figures recorded (run 30a: setup +35.7 ps, hold +4.9 ps, 15,089 cells after synthesis) |
+| Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b); the same figures from an empty build folder on the machine of run 29 (run 29b, ECO round 98 minutes), where `signoff run --release` also passes; again from an empty build folder on run 30's machine (run 30b), with the same setup and hold |
 | Top clock tree, routing, GDS, sign-off | Routed clean against runs 20a and 18b on the strap-form abstracts (run 26), then the fix stage with its reroute of every signal net, a second threshold swap and the final stage (run 27); SIGNOFF FAIL: electrical (2 slew pins, 0.330 and 0.321 ns) and IR (6.05% / 6.02% with each partition's current on one node, a "tool:" row; own spread check 0.85% / 0.71%); timing (setup +0.42 ps, hold +4.13 ps), routing, clocks (port skew 39.6 ps), DRC and LVS pass (Open items) |
 
 ### Open items
@@ -351,8 +351,8 @@ latest measurement and the run that made it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, 889 ps, tile | WNS >= 0 | +12.9 ps (sign-off) | 20a | 6575683 |
-| Hold at FF, tile | >= 0 | +4.4 ps (sign-off) | 20a | 6575683 |
+| Setup at SS, 889 ps, tile | WNS >= 0 | +35.7 ps (sign-off) | 30a | 44f56e5 |
+| Hold at FF, tile | >= 0 | +4.9 ps (sign-off) | 30a | 44f56e5 |
 | Setup at SS, 889 ps, crossbar | WNS >= 0 | +0.9 ps (sign-off) | 18b | bbc5574 |
 | Hold at FF, crossbar | >= 0 | +5.1 ps (sign-off) | 18b | bbc5574 |
 | Setup at SS, 889 ps, top | WNS >= 0 | +0.42 ps (sign-off); flat +0.4 ps | 27 | 98cb8e5 |
@@ -397,7 +397,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
 | `make proof` | SymbiYosys proof that evaluator 3's input-FIFO busy term never decides a quiet snapshot, its cover witnesses, and its unconstrained case, which must fail |
-| `make reset-proof` | Bounded SymbiYosys check of every valid, ready and credit output, `xs_rx_up`, `time_now` and `apb_pready` around legal resets, its planted fault, and a bench that resets the core while an event waits (outside CI, about 14 minutes) |
+| `make reset-proof` | Bounded SymbiYosys check of every valid, ready and credit output, `xs_rx_up`, `time_now` and `apb_pready` around legal resets, a proof that a core-domain access cut by a core reset is never served after it, their planted faults, and a bench that resets the core while an event waits (outside CI, about 14 minutes) |
 | `make bench` | `signoff run --only lock,design,bench` on the top |
 | `make place-evf_tile` (and `evf_xbar`, `evf_top`) | Synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make views-evf_tile` | Hand-off views of a routed level: LEF, GDS, netlist, Liberty of both modes at SS, TT and FF, SPEF per corner, SDC per mode |
