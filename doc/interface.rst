@@ -217,10 +217,8 @@ response has been taken on ``evK_in``. It may present it high at the edge that
 takes the last of them. An evaluator that emits nothing in response may keep
 ``evK_idle`` high. An evaluator that emits events without being prompted must
 present ``evK_idle`` low at the edge that takes its first event, and hold it
-low in the same way. An edge at which ``evK_in_valid`` is high keeps the slice
-from being quiet, whatever ``evK_idle`` shows. An evaluator raises
-``evK_idle`` at edge i when edge i+1 is the first at which it presents it
-high.
+low in the same way. An evaluator raises ``evK_idle`` at edge i when edge i+1
+is the first at which it presents it high.
 
 3.4 Current time
 ----------------

@@ -1297,22 +1297,23 @@ level, a burst in which every evaluator expands each of its 32 random fanout
 entries once into empty wheels reaches 4.41 flits per cycle
 (``burst_events_per_cycle``).
 
-Sustained over many time steps, the slice releases 0.621 events per cycle,
+Sustained over many time steps, the slice releases 0.630 events per cycle,
 against the required 4. This is the testbench's ``events_per_cycle``, a closed
 loop with 640 events in the slice under uniform random fanout (interface
-specification, section 8). A step then releases 38.9 events in 62.6 cycles on
-average, and the following table divides those cycles as the ports show them.
+specification, section 8). A step then releases 38.0 events in 60.4 cycles on
+average, and the following table divides those cycles as the ports show them
+(parts rounded).
 
 ==========================================================  ========
 Part of a step                                              Cycles
 ==========================================================  ========
 ``time_now`` change to the first release, on wheel 0        17.0
 Wheel 0's to wheel 7's first release, 2 per wheel           14.0
-Rest of the releases of the last wheels                     8.7
+Rest of the releases of the last wheels                     7.6
 Last release to its answer on ``evK_in``                    1.0
 Answer to its wheel write (13) and to the new time (6)      19.0
-Waits for contention and for spills into the store          2.9
-Total                                                       62.6
+Waits for contention and for spills into the store          1.7
+Total                                                       60.4
 ==========================================================  ========
 
 Wheel k releases its first event 17 + 2k cycles after every time change,
@@ -1327,11 +1328,11 @@ fabric.
 The load of 640 events is where the rate is highest. A lighter load releases
 fewer events in a step of the same fixed length. A heavier load overfills the
 slots, and the spilled events cost store writes and phase B re-injections. In
-the same run, 47 of the 100 steps release events from the store and take 10.3
-more release cycles than steps that release slots alone, and 63 steps have an
-answer that spills, which adds 3.7 cycles before the new time. With 1,024
-events in the slice, the store holds about 65 events at each time change, a
-step takes 141 cycles for 62.5 events, and the rate falls to 0.44 events per
+the same run, 36 of the 100 steps release events from the store and take 10.1
+more release cycles than steps that release slots alone, and 48 steps have an
+answer that spills, which adds 3.1 cycles before the new time. With 1,024
+events in the slice, the store holds about 72 events at each time change, a
+step takes 149 cycles for 62.1 events, and the rate falls to 0.418 events per
 cycle.
 
 With time held, the 2,048 wheel entries and 512 store entries fill in about

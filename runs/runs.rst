@@ -86,6 +86,10 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 29b    dc27467     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       23_new_machine_rebuild.rst
 29c    31ed48a     evf_top   global rt.  +0.46      0            -4.93    0         n/a    n/a         23_new_machine_rebuild.rst
 29d    0fed85f     evf_top   global rt.  +0.46      0            +4.27    0         n/a    n/a         23_new_machine_rebuild.rst
+30a    44f56e5     evf_tile  GDS         +35.7      0            +4.9     0         0      2,696       24_rtl_mends.rst
+30b    44f56e5     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       24_rtl_mends.rst
+30c    scratch     evf_top   CTS         -13.9      -83.0        +5.8     not run   n/a    n/a         24_rtl_mends.rst
+30d    RUN30D_COMMIT     evf_top   RUN30D_STAGE
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -259,3 +263,13 @@ route, resumed from the kept global routes in the next session, stood at
 all in the west channel between tile 1 and the crossbar, which the
 tree stage's repair fills from 54% to 72% of cell area, and was stopped
 with the session.
+
+Runs 30a to 30d were made on another new machine with an empty build
+folder, on the RTL with the lane's hold of ``evK_in_ready``, the bridge's
+handshake across a core reset and the store's discard of late flits. Runs
+30a and 30b are sign-off's own runs of the tile (rebuilt on that RTL) and
+the crossbar (unchanged RTL). Run 30c is a scratch top, with the tile of
+commit c701c8c and run 30b's crossbar, that tries the placement's cut of
+nets over 60 um before the tree stage; its figures are the tree stage's
+estimate. Run 30d is the top on the mended RTL with that cut, against
+runs 30a and 30b.
