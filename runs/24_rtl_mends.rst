@@ -120,11 +120,39 @@ Trial, tree stage                   0.65      0.66      0.65
 The trial's tree stage estimated setup at -13.9 ps at SS and hold at
 +5.8 ps at FF. Its route stage and detailed route were not run.
 
-4. What was not run
+4. The top on the mended RTL
+============================
+
+Run 30d builds the top on commit 44f56e5's RTL with the placement cut,
+against runs 30a and 30b. Placement is close to the trial: 3,692
+repeaters, setup -0.43 ps on the estimate, and the west channel's bins at
+y 35 to 50 at 0.50, 0.62 and 0.58. The tree stage then fails to balance.
+Its global route of the built tree puts the clocks of the stations beside
+tile 1 far later than the rest (tree-stage log):
+
+.. code-block:: text
+
+    cts: registers on corrected arrivals 401.0 to 864.2 ps
+    cts: group g_lane\[2\].u_ingress/u_skid_gate/u_icg/CLK, 64 registers at 837.3 ...
+    cts: group g_spill\[1\].u_spill/u_out_gate/u_icg/CLK, 64 registers at 775.7 ...
+    cts: 4 root and 4763 group delay buffers, registers on corrected arrivals 499.8 to 862.0 ps
+
+The balance chases those groups with 4,763 delay buffers (run 29d: 167),
+the top's registers end at 461.8 to 871.3 ps at SS on the estimate, setup
+at -349.4 ps and hold at -154.3 ps at FF, and the channel bins rise to
+0.80 to 0.95. The trial (run 30c), with the same flow and placement step
+but the earlier tile, read 427.8 to 532.3 ps on the same correction. The
+cause of the late global routes of lanes 2 and 3 and spill 1 was not
+found in the session; the tree stage's global route does not log its
+overflow. The balance's reliance on a single global route of the tree,
+which one congested spot can throw off by 300 ps, is a weakness of the
+tree stage. The route stage was stopped.
+
+5. What was not run
 ===================
 
-The top on the mended RTL was started from synthesis with the channel
-change (section 5 gives how far it came); its detailed route, swap,
+The top on the mended RTL reached its tree stage only (section 4); its
+global and detailed route, swap,
 final stage, sign-off, flat timing, scan flush and IR checks were not
 run, so no layout yet holds the mended RTL at the top. The Murphi models
 were not extended to unprompted emission against a decided step.

@@ -89,7 +89,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 30a    44f56e5     evf_tile  GDS         +35.7      0            +4.9     0         0      2,696       24_rtl_mends.rst
 30b    44f56e5     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       24_rtl_mends.rst
 30c    scratch     evf_top   CTS         -13.9      -83.0        +5.8     not run   n/a    n/a         24_rtl_mends.rst
-30d    RUN30D_COMMIT     evf_top   RUN30D_STAGE
+30d    4295a32     evf_top   CTS         -349.4     -329,985     -154.3   not run   n/a    n/a         24_rtl_mends.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -272,4 +272,6 @@ the crossbar (unchanged RTL). Run 30c is a scratch top, with the tile of
 commit c701c8c and run 30b's crossbar, that tries the placement's cut of
 nets over 60 um before the tree stage; its figures are the tree stage's
 estimate. Run 30d is the top on the mended RTL with that cut, against
-runs 30a and 30b.
+runs 30a and 30b, to its tree stage (figures the tree stage's estimate,
+hold at FF); its tree failed to balance, and its route stage was
+stopped.

@@ -35,7 +35,11 @@ against the required 4.0, a miss listed in signoff/pending, set by about
 51 cycles of every time step that the pipeline fixes (plan, section 14).
 Both partitions were rebuilt on this RTL from an empty build folder
 (the tile passes sign-off in run 30a at setup +35.7 ps and hold +4.9 ps, its figures recorded; the crossbar, whose RTL has not changed, in run 30b at setup +0.9 ps and hold +5.1 ps, as in run 18b, with one ECO round). The top was started on it with a new placement step
-for the west channel (TOP_STATUS).
+for the west channel, which on a trial build held the channel at 65 to
+66% of cell area through the tree stage (72% in run 29d); on the mended
+RTL (run 30d) the tree stage's global route put the clocks of the
+stations beside tile 1 about 300 ps late, its balance added 4,763 delay
+buffers, and the run was stopped at the tree stage, cause not yet found.
 
 The figures of the top's earlier runs below (runs 27 to 29d) are of the
 RTL before these mends.
