@@ -122,7 +122,7 @@ with the commit of its flow (the latest at the top, run 27, on commit
 | Outputs around resets (`make reset-proof`) | Passes on run 30's RTL (bounded to 96 steps around legal resets, and a task proved by PDR that an access in progress when the core enters reset is never served after it), and fails on its planted faults |
 | Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI; the spread IR check's failing grid is run 21a's placed top); on the final slice of run 27: flat timing passes setup and hold in func and shift mode at SS and FF (setup +0.4 ps, hold +4.1 ps at FF) and fails the flat skew (114.9 ps at SS against 100), the clock report (doc/clock_report.rst) fails on the same skew, the spread IR check passes (VDD 0.85%, VSS 0.71% at sign-off's power), physical checks pass at the top (hold buffers 1.78%, SLVT 3.2%, channels 9.43 to 11.52 um) and scan flush passes through all 25 chains of its final netlist (7,473 flops); on the partitions of runs 18a and 18b: scan flush passes each partition's four chains, physical checks pass at the tile (54.6%) and fail utilization at the crossbar (56.5% against 50% within 6 points) |
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
-| Tile to GDS and sign-off | SIGNOFF PASS on run 30's RTL from an empty build folder, figures recorded (run 30a: setup +35.7 ps, hold +4.9 ps, 15,089 cells after synthesis) |
+| Tile to GDS and sign-off | SIGNOFF PASS on run 30's RTL from an empty build folder, figures recorded (run 30a: setup +35.7 ps, hold +4.9 ps, 15,089 cells after synthesis); `signoff run --release` also passes |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b); the same figures from an empty build folder on the machine of run 29 (run 29b, ECO round 98 minutes), where `signoff run --release` also passes; again from an empty build folder on run 30's machine (run 30b), with the same setup and hold |
 | Top clock tree, routing, GDS, sign-off | Routed clean against runs 20a and 18b on the strap-form abstracts (run 26), then the fix stage with its reroute of every signal net, a second threshold swap and the final stage (run 27); SIGNOFF FAIL: electrical (2 slew pins, 0.330 and 0.321 ns) and IR (6.05% / 6.02% with each partition's current on one node, a "tool:" row; own spread check 0.85% / 0.71%); timing (setup +0.42 ps, hold +4.13 ps), routing, clocks (port skew 39.6 ps), DRC and LVS pass (Open items) |
 
@@ -297,8 +297,13 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   `xs_rx_up` and `apb_pready` are still high in their unit's first reset
   cycle; at the ports each follows `xs_rx_up` or the bridge's reset as
   above, so this is not counted as a miss.
-- Mutant survivor (29 of 30 killed and 20 of 20 in control logic, sign-off's
-  mutants check on commit 5cb95b7): tile 1 lane 1's input-FIFO busy term
+- Mutant survivor on commit 44f56e5 (29 of 30 killed and 20 of 20 in
+  control logic): tile 2 lane 1's refused-event busy term stuck at 0
+  (`evf_lane.sv:133`). It matters when an evaluator keeps `evK_idle` high
+  while its event waits out the lane's hold and lowers it only at the
+  transfer: without the term the slice can count as quiet while the event
+  waits. No bench run drives that case yet. The earlier draw's survivor
+  (commit 5cb95b7, 29 of 30 and 20 of 20): tile 1 lane 1's input-FIFO busy term
   stuck at 0 cannot be killed by any legal input. It changes the busy report
   only while an event waits in the FIFO with the expander empty. `make proof`
   proves with SymbiYosys (ABC's PDR) that whenever that term alone could
