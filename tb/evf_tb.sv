@@ -202,6 +202,7 @@ module evf_tb;
   int          last_low_edge [8];
   int          last_rise_edge;
   bit [2:0]    release_history [8];
+  bit [7:0]    idle_until_taken;
   int          unprompted_start [8];
   int          low_before_unprompted [8];
   bit [7:0]    out_waiting;
@@ -217,6 +218,7 @@ module evf_tb;
   int          last_change_edge;
   int          time_changes;
   bit [31:0]   safe_ring [32];
+  bit [7:0]    valid_ring [32];
   bit          reset_window;
   int          reset_window_until;
   int          reset_fall_edge;
@@ -354,6 +356,10 @@ module evf_tb;
     in_valid     = next_in_valid;
     out_ready    = next_out_ready;
     idle         = next_idle;
+
+    // An evaluator that keeps its idle high while its event waits lowers it
+    // once it sees ready, at the edge that takes the event
+    idle = idle & ~(idle_until_taken & next_in_valid & in_ready);
 
     // Each event carries the time_now of the edge that takes it, so an event
     // held by a low ready is stamped again when the time moves
@@ -618,6 +624,7 @@ module evf_tb;
     evaluator_step();
     peer_step();
     safe_ring[cycle % 32] = xs_safe_time;
+    valid_ring[cycle % 32] = in_valid;
   endtask
 
   // Core reset seen at the port. The model is cleared once xs_rx_up shows
@@ -683,6 +690,15 @@ module evf_tb;
     end
     if (time_now === seen_time) return;
     change_edge = cycle - 1;
+
+    // The step is decided from the snapshot of edge E-6, and an offered
+    // event keeps that snapshot from being quiet whatever idle shows
+    if (change_edge >= 6 && valid_ring[(change_edge - 6) % 32] != 8'h00) begin
+      fail($sformatf("time moved at edge %0d although evK_in_valid was %02h at edge %0d", change_edge,
+                     valid_ring[(change_edge - 6) % 32], change_edge - 6));
+      return;
+    end
+
     for (int e = change_edge - 10; e <= change_edge - 2; e++) if (e >= 0) candidates.push_back(safe_ring[e % 32]);
     passed_link_flits(change_edge);
     error = model.advance(time_now, candidates);
@@ -856,8 +872,8 @@ module evf_tb;
 
       if (emit_queue[k].size() == 0 && think_left[k] > 0) think_left[k]--;
 
-      next_idle[k] = evaluators_on[k] && !low_mask[k][0] && emit_queue[k].size() == 0 &&
-                     think_left[k] == 0;
+      next_idle[k] = evaluators_on[k] && !low_mask[k][0] && think_left[k] == 0 &&
+                     (emit_queue[k].size() == 0 || idle_until_taken[k]);
       if (next_idle[k] && idle[k] !== 1'b1) last_rise_edge = cycle;
       low_mask[k] = low_mask[k] >> 1;
 
@@ -1175,6 +1191,7 @@ module evf_tb;
     late_idle_percent  = 0;
     gap_percent        = 0;
     evaluators_on      = 8'h00;
+    idle_until_taken   = 8'h00;
     last_rise_edge     = 0;
     out_waiting        = 0;
     release_record     = 0;
@@ -1250,6 +1267,7 @@ module evf_tb;
       end
     end
     for (int e = 0; e < 32; e++) safe_ring[e] = FAR_AHEAD;
+    for (int e = 0; e < 32; e++) valid_ring[e] = 8'h00;
   end
 
   // ---------------------------------------------------------------------------
@@ -2097,6 +2115,52 @@ module evf_tb;
     for (int lag = 0; lag <= 9; lag++) unprompted_event(lag, peer_net, pending_net, 1, "delay 1 to the peer");
     for (int lag = 0; lag <= 9; lag++)
       unprompted_event(lag, far_net, pending_far_net, 0, "delay 40 to wheel 0, pending event 50 ahead");
+
+    waiting_sweep(5, pending_net);
+    waiting_sweep(2, pending_net);
+  endtask
+
+  // Evaluator 7 holds the time while evaluator 1 leaves one event pending 20
+  // ahead, then raises its idle at edge i. The evaluator under test, asleep
+  // until then, offers one event of delay 1 from edge i + lag and keeps its
+  // idle high until the edge that takes it. Its ready is low for 6 edges, so
+  // for lags up to 1 only the offered event holds the step.
+  task automatic waiting_event(int lane, int lag, int net, int pending_net);
+    int rise;
+    int earlier;
+    trial = $sformatf("ev%0d offers an event with idle high from %0d edges after the last idle rise",
+                      lane, lag);
+    earlier = releases[lane];
+    evaluators_on[7] = 0;
+    inject(1, pending_net, 1, 0, 1, 0);
+    wait_cycles(60);
+
+    idle_until_taken[lane] = 1;
+    rise = cycle + 2 + ((lag < 0) ? -lag : 0);
+    while (!finished) begin
+      if (cycle == rise - 1) evaluators_on[7] = 1;
+      if (cycle == rise + lag - 2) inject(lane, net, (lag + 4) % 4, 0, 1, 0);
+      if (cycle >= rise - 1 && cycle >= rise + lag - 2) break;
+      next_cycle();
+    end
+    next_cycle();
+    if (last_rise_edge != rise)
+      fail($sformatf("last idle rise at edge %0d, where the sweep planned edge %0d", last_rise_edge, rise));
+    wait_drained(8);
+    idle_until_taken[lane] = 0;
+
+    if (releases[lane] != earlier + 1)
+      fail($sformatf("ev%0d takes %0d releases after its offered event, expected 1", lane,
+                     releases[lane] - earlier));
+    apb_expect(REG_LATE, 32'd0, "LATE_COUNT");
+    trial = "";
+  endtask
+
+  task automatic waiting_sweep(int lane, int pending_net);
+    int net;
+    net = add_net(lane, '{entry(1, lane, 15'(new_gate()), 2)});
+    load_tables();
+    for (int lag = -5; lag <= 3; lag++) waiting_event(lane, lag, net, pending_net);
   endtask
 
   // ---------------------------------------------------------------------------
