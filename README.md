@@ -302,7 +302,9 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   (`evf_lane.sv:133`). It matters when an evaluator keeps `evK_idle` high
   while its event waits out the lane's hold and lowers it only at the
   transfer: without the term the slice can count as quiet while the event
-  waits. No bench run drives that case yet. The earlier draw's survivor
+  waits. The stall run now drives that case on evaluators 5 and 2 and
+  fails with this mutant in a hand-built bench (commit bc41876); sign-off's
+  mutants check has not been run again on it. The earlier draw's survivor
   (commit 5cb95b7, 29 of 30 and 20 of 20): tile 1 lane 1's input-FIFO busy term
   stuck at 0 cannot be killed by any legal input. It changes the busy report
   only while an event waits in the FIFO with the expander empty. `make proof`
