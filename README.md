@@ -115,7 +115,7 @@ with the commit of its flow (the latest at the top, run 27, on commit
 | Specification, interface, review table, integration notes | Written; updated to the design as built |
 | Protocol models (`make model`) | Pass: 5,106,419 and 129,197 states from the RTL's reset state; all seven planted faults rejected |
 | RTL of every level, at full size | Frozen at commit 2e28abb, then changes that failing checks called for (assertion arming, the bridge's core-ready synchronizer, store and link reset stages, the tile's release-buffer reset; runs 15 to 20), and run 30's three mends: the lane's hold of `evK_in_ready` after its evaluator was asleep, the bridge's handshake across a core reset, and the store's discard of a flit behind the time (commit 44f56e5); QDEPTH 4 |
-| Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commit 44f56e5), with a test for each of run 30's mends that fails on the RTL before them |
+| Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commits 44f56e5 and fd6a319), with a test for each of run 30's mends that fails on the RTL before them |
 | Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 20 of 20 in control logic (commit 44f56e5's RTL and bench); the survivor is tile 2 lane 1's refused-event busy term stuck at 0 (`evf_lane.sv:133`, Open items) |
 | Coverage (sign-off), lines / branches | top 99.7 / 98.6 (commit 44f56e5); tile and crossbar in their sign-off runs of run 30 |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
