@@ -116,7 +116,7 @@ with the commit of its flow (the latest at the top, run 27, on commit
 | Protocol models (`make model`) | Pass: 5,106,419 and 129,197 states from the RTL's reset state; all seven planted faults rejected |
 | RTL of every level, at full size | Frozen at commit 2e28abb, then changes that failing checks called for (assertion arming, the bridge's core-ready synchronizer, store and link reset stages, the tile's release-buffer reset; runs 15 to 20), and run 30's three mends: the lane's hold of `evK_in_ready` after its evaluator was asleep, the bridge's handshake across a core reset, and the store's discard of a flit behind the time (commit 44f56e5); QDEPTH 4 |
 | Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commits 44f56e5 and fd6a319), with a test for each of run 30's mends that fails on the RTL before them |
-| Mutants (sign-off) | Pass: 29 of 30 (bar 85%) and 20 of 20 in control logic (commit 44f56e5's RTL and bench); the survivor is tile 2 lane 1's refused-event busy term stuck at 0 (`evf_lane.sv:133`, Open items) |
+| Mutants (sign-off) | Pass: 30 of 30 (bar 85%) and 20 of 20 in control logic on the bench of commit bc41876 (merged at afdd5ef); on 44f56e5's bench 29 of 30, the survivor killed since (Open items) |
 | Coverage (sign-off), lines / branches | top 99.7 / 98.6 (commit 44f56e5); tile and crossbar in their sign-off runs of run 30 |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Outputs around resets (`make reset-proof`) | Passes on run 30's RTL (bounded to 96 steps around legal resets, and a task proved by PDR that an access in progress when the core enters reset is never served after it), and fails on its planted faults |
@@ -297,14 +297,15 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   `xs_rx_up` and `apb_pready` are still high in their unit's first reset
   cycle; at the ports each follows `xs_rx_up` or the bridge's reset as
   above, so this is not counted as a miss.
-- Mutant survivor on commit 44f56e5 (29 of 30 killed and 20 of 20 in
-  control logic): tile 2 lane 1's refused-event busy term stuck at 0
+- Mutant survivor on commit 44f56e5's bench (29 of 30 killed and 20 of
+  20 in control logic), now killed: tile 2 lane 1's refused-event busy term stuck at 0
   (`evf_lane.sv:133`). It matters when an evaluator keeps `evK_idle` high
   while its event waits out the lane's hold and lowers it only at the
   transfer: without the term the slice can count as quiet while the event
-  waits. The stall run now drives that case on evaluators 5 and 2 and
-  fails with this mutant in a hand-built bench (commit bc41876); sign-off's
-  mutants check has not been run again on it. The earlier draw's survivor
+  waits. The stall run now drives that case on evaluators 5 and 2, and a
+  time check fails any step decided from a snapshot with a valid input
+  high; sign-off's mutants check then catches 30 of 30 (commit bc41876).
+  The earlier draw's survivor
   (commit 5cb95b7, 29 of 30 and 20 of 20): tile 1 lane 1's input-FIFO busy term
   stuck at 0 cannot be killed by any legal input. It changes the busy report
   only while an event waits in the FIFO with the expander empty. `make proof`
