@@ -665,11 +665,37 @@ set offsets {}
 dict for {name latency} $estimated {
     if {[dict exists $routed $name]} { dict set offsets $name [expr {[dict get $routed $name] - $latency}] }
 }
-set common_offset [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets]}]
+set sorted_offsets [lsort -real [dict values $offsets]]
+set common_offset [lindex $sorted_offsets [expr {[llength $sorted_offsets] / 2}]]
 dict for {name offset} $offsets {
     dict set offsets $name [expr {$offset - $common_offset}]
 }
-puts [format "cts: %d registers on global routes, common offset %.1f ps" [dict size $offsets] $common_offset]
+puts [format "cts: %d registers on global routes, common offset %.1f ps (median)" [dict size $offsets] $common_offset]
+
+# A single global route is not a route of the clock that the route stage
+# will repeat. On the mended RTL the tree stage's global route took nets
+# of the register tree that run down the channel between tile 1 and the
+# crossbar round the tiles (on run 30d's tree, 511 um and 808 um of wire
+# for 125 um between their pins), and read registers up to 417 ps (run
+# 31c) and 164 ps (run 31e) later than the median correction; the balance
+# then padded every other group towards them (4,763 delay buffers in run
+# 30d, 2,441 in run 31d). Run 26's extraction, where no such detour was
+# taken, differed from the placement estimate by about 40 ps at most for
+# a group, and a second global route of one database moved a group by
+# 41 ps (run 28). The common offset is therefore the median, and each
+# correction is held to correction_limit either side of it; what the
+# routes really give is read again at the route stage.
+set correction_limit 50.0
+set held 0
+set widest 0.0
+dict for {name offset} $offsets {
+    if {abs($offset) > abs($widest)} { set widest $offset }
+    if {abs($offset) > $correction_limit} {
+        dict set offsets $name [expr {$offset > 0 ? $correction_limit : -$correction_limit}]
+        incr held
+    }
+}
+puts [format "cts: %d corrections held to +/- %.0f ps, the widest %.1f ps" $held $correction_limit $widest]
 
 # Corrected arrival of each register
 proc corrected_arrivals {} {

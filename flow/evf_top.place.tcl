@@ -22,22 +22,4 @@ proc drop_partial_blockages {args} {
     puts "place: $dropped partial placement blockages dropped before legalization"
 }
 trace add execution detailed_placement enter drop_partial_blockages
-
-# The tree stage cuts every net at 60 um. Its repeaters were legalized into
-# the channels beside the crossbar without the channels' density cap, and in
-# run 29d took the west channel from 54% to 72% of cell area, where the
-# detailed route then worked for hours. The cut is made here as well, before
-# the first repair, and global placement places the repeaters again under
-# the partial blockages.
-proc cut_long_nets {args} {
-    trace remove execution repair_design enter cut_long_nets
-    set before [llength [[ord::get_db_block] getInsts]]
-    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
-    set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
-    global_placement -incremental -timing_driven -routability_driven -skip_io \
-        -density 0.70 -pad_left 1 -pad_right 1
-    estimate_parasitics -placement
-    puts "place: $added repeaters on nets over 60 um, placed again under the channel caps"
-}
-trace add execution repair_design enter cut_long_nets
 source flow/place.tcl
