@@ -12,6 +12,8 @@ LOGS      := $(BUILD)/logs
 YOSYS     ?= yosys
 OPENROAD  ?= openroad
 TIME      := /usr/bin/time -f "stage %C: %e s, %M kB"
+# A stage's standard output goes to <stage>.out beside its log: the text of
+# a Tcl error that ends a stage is written there and not to the log
 
 export LEVEL THREADS
 export BUILD_DIR := $(BUILD)
@@ -118,13 +120,13 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 	$(TIME) $(YOSYS) -c flow/synth.tcl -l $(LOGS)/1_synth.log > /dev/null
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/floorplan.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl > $(LOGS)/2_1_floorplan.out
 
 $(BUILD)/2_2_pdn.odb: $(BUILD)/stamps/pdn.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/2_2_pdn.log $(PDN_TCL) > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/2_2_pdn.log $(PDN_TCL) > $(LOGS)/2_2_pdn.out
 
 $(BUILD)/3_place.odb: $(BUILD)/stamps/place.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/3_place.log $(PLACE_TCL) > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/3_place.log $(PLACE_TCL) > $(LOGS)/3_place.out
 
 # The placed level is checked in each mode: constraints that match nothing,
 # unconstrained endpoints, illegal cells and macros, and unconnected supplies.
@@ -133,7 +135,7 @@ $(BUILD)/reports/3_place_check.txt: $(BUILD)/3_place.odb flow/place_check.tcl $(
 	status=0; \
 	for mode in func shift; do \
 	  CHECK_MODE=$$mode $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	    -log $(LOGS)/3_place_check_$$mode.log flow/place_check.tcl > /dev/null || status=1; \
+	    -log $(LOGS)/3_place_check_$$mode.log flow/place_check.tcl > $(LOGS)/3_place_check_$$mode.out || status=1; \
 	  grep -E "^(PASS|FAIL) |^  " $(LOGS)/3_place_check_$$mode.log; \
 	done > $@.new; \
 	cat $@.new; \
@@ -162,10 +164,10 @@ define report_stage
 endef
 
 $(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/4_cts.log $(CTS_TCL) > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/4_cts.log $(CTS_TCL) > $(LOGS)/4_cts.out
 
 $(BUILD)/5_route.odb: $(BUILD)/stamps/route.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_route.log $(ROUTE_TCL) > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_route.log $(ROUTE_TCL) > $(LOGS)/5_route.out
 
 # The route session writes the extracted parasitics beside its database
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb
@@ -195,12 +197,12 @@ ifeq ($(ECO_ROUNDS),0)
 	cp $(BUILD)/5_route.odb $@
 else ifeq ($(ECO_ROUNDS),1)
 	ECO_INPUT=5_route ECO_OUTPUT=5_1_eco \
-	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco.log $(ECO_TCL) > /dev/null
+	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco.log $(ECO_TCL) > $(LOGS)/5_1_eco.out
 else ifeq ($(ECO_ROUNDS),2)
 	ECO_INPUT=5_route ECO_OUTPUT=5_1_eco_first \
-	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco_first.log $(ECO_TCL) > /dev/null
+	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco_first.log $(ECO_TCL) > $(LOGS)/5_1_eco_first.out
 	ECO_INPUT=5_1_eco_first ECO_OUTPUT=5_1_eco \
-	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco.log $(ECO_TCL) > /dev/null
+	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_1_eco.log $(ECO_TCL) > $(LOGS)/5_1_eco.out
 else
 	@echo "ECO_ROUNDS must be 0, 1 or 2, not $(ECO_ROUNDS)"; exit 1
 endif
@@ -209,13 +211,13 @@ $(BUILD)/5_1_eco.spef: $(BUILD)/5_1_eco.odb
 
 # Threshold swaps keep every wire, so they come after the last reroute
 $(BUILD)/5_2_swap.odb: $(BUILD)/stamps/swap.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_2_swap.log flow/swap.tcl > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_2_swap.log flow/swap.tcl > $(LOGS)/5_2_swap.out
 
 # New cells for the hold and slew left after the swaps, after which every
 # signal net is routed again from its guides. With nothing left the
 # swapped database passes on unrouted.
 $(BUILD)/5_3_fix.odb: $(BUILD)/stamps/fix.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_3_fix.log flow/fix.tcl > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_3_fix.log flow/fix.tcl > $(LOGS)/5_3_fix.out
 
 $(BUILD)/5_3_fix.spef: $(BUILD)/5_3_fix.odb
 
@@ -223,13 +225,13 @@ $(BUILD)/5_3_fix.spef: $(BUILD)/5_3_fix.odb
 # made once more on its extracted wires
 $(BUILD)/5_4_swap.odb: $(BUILD)/stamps/reswap.sha
 	SWAP_INPUT=5_3_fix SWAP_OUTPUT=5_4_swap \
-	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_4_swap.log flow/swap.tcl > /dev/null
+	  $(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/5_4_swap.log flow/swap.tcl > $(LOGS)/5_4_swap.out
 
 $(BUILD)/5_4_swap.spef: $(BUILD)/5_4_swap.odb
 
 # The GDS, netlist and SPEF are written by the same session
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.sha
-	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/6_final.log $(FINAL_TCL) > /dev/null
+	$(TIME) $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(LOGS)/6_final.log $(FINAL_TCL) > $(LOGS)/6_final.out
 
 $(BUILD)/reports/%_timing.txt: $(BUILD)/%.odb $(LATE) $(SDC)
 	@$(call report_stage,$*)
