@@ -90,6 +90,12 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 30b    44f56e5     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       24_rtl_mends.rst
 30c    scratch     evf_top   CTS         -13.9      -83.0        +5.8     not run   n/a    n/a         24_rtl_mends.rst
 30d    4295a32     evf_top   CTS         -349.4     -329,985     -154.3   not run   n/a    n/a         24_rtl_mends.rst
+31a    scratch     evf_top   CTS         stopped    n/a          n/a      not run   n/a    n/a         25_top_clock_detours.rst
+31b    scratch     evf_top   CTS         stopped    n/a          n/a      not run   n/a    n/a         25_top_clock_detours.rst
+31c    scratch     evf_top   CTS         failed     n/a          n/a      not run   n/a    n/a         25_top_clock_detours.rst
+31d    scratch     evf_top   CTS         -168.7     -76,952      +6.0     not run   n/a    n/a         25_top_clock_detours.rst
+31e    722c414     evf_top   CTS         -65.6      -7,494       +6.0     not run   n/a    n/a         25_top_clock_detours.rst
+31f    722c414     evf_top   global rt.  -344.6     -61,929      -261.1   0         n/a    n/a         25_top_clock_detours.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -275,3 +281,18 @@ estimate. Run 30d is the top on the mended RTL with that cut, against
 runs 30a and 30b, to its tree stage (figures the tree stage's estimate,
 hold at FF); its tree failed to balance, and its route stage was
 stopped.
+
+Runs 31a to 31f were made on the machine of run 30, with runs 30a and
+30b as the partitions and the RTL of commit 44f56e5. Runs 31a to 31c
+are tree stages on run 30d's placement (the cut of nets over 60 um):
+31a and 31b open M3, then M2, to the top's clock and were stopped at
+their global-route correction, which still read registers up to 790.9
+and 923.0 ps; 31c holds each correction to 50 ps about the median and
+ended with an error after its last legalization, whose text was not
+kept. Runs 31d and 31e are tree stages on run 29d's placement, without
+and with that hold (figures the tree stage's estimate, setup at SS,
+hold at FF). Run 31f is the route stage on run 31e's tree, its figures
+on the global routes before any repair (hold the worse of SS and FF);
+its setup repair left -285.7 ps, and it was stopped in its hold repair,
+since its global route takes the register tree's nets round the tiles
+as the tree stage's did.

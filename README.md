@@ -39,7 +39,22 @@ for the west channel, which on a trial build held the channel at 65 to
 66% of cell area through the tree stage (72% in run 29d); on the mended
 RTL (run 30d) the tree stage's global route put the clocks of the
 stations beside tile 1 about 300 ps late, its balance added 4,763 delay
-buffers, and the run was stopped at the tree stage, cause not yet found.
+buffers, and the run was stopped at the tree stage.
+
+Run 31 (runs/25_top_clock_detours.rst) finds the cause of that: with
+the mended tile's views, the global router sends long nets of the top's
+register tree out of the channel between tile 1 and the crossbar and
+round the tiles (808 um and 511 um of wire for 125 um between pins, with
+no overflow left anywhere), on either placement. The tree stage now
+takes the median of its global-route offsets and holds each register's
+correction to 50 ps (commit 722c414), which keeps the balance to 873
+delay buffers, and the placement's cut is taken out again. The route
+stage's own global route of that tree (run 31f) detours the same way:
+setup -344.6 ps and hold -261.1 ps on the global routes, so no layout
+of the top holds the mended RTL yet, and a clock that the global router
+cannot send round the tiles (routed ahead of the signals, or a tree that
+keeps out of the west channel) is the open step; the router offers no
+working way to route the clock first (section 1 of the record).
 
 The figures of the top's earlier runs below (runs 27 to 29d) are of the
 RTL before these mends.
@@ -124,7 +139,7 @@ with the commit of its flow (the latest at the top, run 27, on commit
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on run 30's RTL from an empty build folder, figures recorded (run 30a: setup +35.7 ps, hold +4.9 ps, 15,089 cells after synthesis); `signoff run --release` also passes |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b); the same figures from an empty build folder on the machine of run 29 (run 29b, ECO round 98 minutes), where `signoff run --release` also passes; again from an empty build folder on run 30's machine (run 30b), with the same setup and hold |
-| Top clock tree, routing, GDS, sign-off | Routed clean against runs 20a and 18b on the strap-form abstracts (run 26), then the fix stage with its reroute of every signal net, a second threshold swap and the final stage (run 27); SIGNOFF FAIL: electrical (2 slew pins, 0.330 and 0.321 ns) and IR (6.05% / 6.02% with each partition's current on one node, a "tool:" row; own spread check 0.85% / 0.71%); timing (setup +0.42 ps, hold +4.13 ps), routing, clocks (port skew 39.6 ps), DRC and LVS pass (Open items) |
+| Top clock tree, routing, GDS, sign-off | Routed clean against runs 20a and 18b on the strap-form abstracts (run 26), then the fix stage with its reroute of every signal net, a second threshold swap and the final stage (run 27); SIGNOFF FAIL: electrical (2 slew pins, 0.330 and 0.321 ns) and IR (6.05% / 6.02% with each partition's current on one node, a "tool:" row; own spread check 0.85% / 0.71%); timing (setup +0.42 ps, hold +4.13 ps), routing, clocks (port skew 39.6 ps), DRC and LVS pass (Open items); all of this on the RTL before run 30's mends. On the mended RTL the top has reached its route stage's global route only (run 31f: setup -344.6 ps, hold -261.1 ps, the register tree's nets detoured round the tiles) |
 
 ### Open items
 
@@ -227,11 +242,27 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   the indicated fix. Legalizing the channels' cells again with 2 sites
   of padding on each side (branch channel-spread, commit 0d1a16b) was
   tried at the tree stage and left the bins at 0.72 and 0.70, so it is
-  not taken. The top's placement now makes the tree stage's 60 um cut
-  before its first repair and places the repeaters again by global
+  not taken. The top's placement made the tree stage's 60 um cut
+  before its first repair and placed the repeaters again by global
   placement under the partial blockages (3,692 repeaters); on a trial
   build the west channel's bins at the tree stage read 0.65 and 0.66
-  (runs/24_rtl_mends.rst). Its detailed route has not been run.
+  (runs/24_rtl_mends.rst). On the mended RTL that placement gave the
+  worst clock detours of run 31 (registers up to 417 ps past the median
+  correction, against 164 ps on run 29d's placement), so it is taken out
+  again (commit 722c414), and the channel's density after the tree stage
+  is back at 0.71 to 0.78 (run 31e); the hotspot stays open.
+- The top's clock at global route (run 31, runs/25_top_clock_detours.rst):
+  on the mended tile's views the global router takes long nets of the
+  register tree that run along the west channel round tile 1, tile 0 or
+  both, with no overflow left, at the tree stage and again at the route
+  stage, where run 31f read setup -344.6 ps and hold -261.1 ps before
+  its repairs. Opening M3 and M2 to the clock did not help (runs 31a,
+  31b). Routing the clock first is not available: a global route limited
+  to the clock nets works, but routing the signals around it
+  incrementally crashed the router, and routes read back from a guide
+  file give no parasitics. The tree stage's hold of its corrections
+  (50 ps about the median) keeps the balance sane but leaves the detour
+  to the route stage.
 - IR drop: sign-off 1.6d's IR check puts each partition's whole current
   on one node and reads VDD 6.05% and VSS 6.02% against 2% on run 27's
   top (run 24a the same), so evf_top:ir stays a "tool:" row. Run 26's
