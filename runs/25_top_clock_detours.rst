@@ -128,14 +128,72 @@ late as the uncorrected balance said. The hold of the corrections stays
 in the flow, since it keeps the balance from padding the whole tree
 towards one detoured net, but it does not mend the detour.
 
-4. What was not run
-===================
+4. Global routes that do not know the clock
+===========================================
+
+The global router counts a net as a clock from the timing constraints
+(``GRT-0019 Found 1351 clock nets`` with the SDC read, ``Found 0`` without
+it). On run 31e's tree-stage database, a scratch script (outside the
+flow, 4 to 6 threads) routed with the tree stage's settings and counted
+the nets whose guides are longer than twice their half perimeter plus
+30 um:
+
+.. code-block:: text
+
+   constraints read   layer change        clock nets detoured   signal nets detoured
+   yes                (none)              5 of 1,351            140 of 47,565
+   no                 (none)              3                     121
+   no                 M2 and M3 at 0.0    2                     73
+
+With the constraints read, the two upper nets of the register tree are
+among them (``clknet_1_0_0_clk`` 125.0 um between pins, 325.5 um of
+guides; ``delaynet_11_clk`` 128.1 um, 344.9 um); without, they are not.
+Three leaf nets in the west channel are detoured either way
+(``clknet_leaf_308_clk_regs``, ten sinks, 52.5 um between pins and 286.7
+um of guides; ``clknet_leaf_15_clk`` 73.9 um and 279.9 um;
+``clknet_5_1_0_clk_regs`` 63.0 um and 200.6 um), as are 121 to 140
+signal nets, so part of the detour is the channel's own congestion
+and not the clock's. The channel between y 25 and 60 um holds, besides
+the spill and lane stations and the table-load data registers, 324
+repeaters of ``repair_design`` (``wire``, BUFx3 to BUFx16f).
+
+A scratch script that does what the route stage does up to its first
+timing, but reads the SDC only after the global route, so that the
+router knows no clock, read on run 31e's tree (8 threads, 7 minutes of
+global route, no overflow)::
+
+    blind: on global routes, setup WNS -316.8 TNS -58658.8  hold WNS -120.6 TNS -23168.6 ps
+    blind: clock sinks 7357 at SS 425.4 to 642.4 ps
+
+against run 31f's setup -344.6 ps and hold -261.1 ps with the clock
+known. Its worst setup path is not the clock's: spill 1's
+``out_data[62]`` register in the west channel drives its output net for
+287.5 ps and the first repeater after it takes 208.7 ps, a data net
+detoured like the others, on its way to the store's queue. So the
+west channel's congestion at global route, which the mended tile's
+views bring about on either placement, is the cause to mend; a clock
+unknown to the router removes only the upper tree's detours.
+
+Removing the clocks from a timed session to route (``delete_clock
+[all_clocks]``, then reading the SDC again) ended in an STA exception
+(``ORD-2018 Pin is not ITerm or BTerm or modITerm``) in the next timing
+update, so it is not usable in the flow. A tree stage with that change
+(run 31g) ended earlier, with a segmentation fault in the hold repair
+before the change was reached, on a database that run 31e's stage had
+passed through; why is not known.
+
+5. What was not run
+====================
 
 No detailed route, swap, final stage, sign-off, flat timing, scan flush
 or IR check of the top on the mended RTL was run. The cause of the
-detours is known only as far as section 1 goes: the router sends long
-nets of the register tree out of the west channel, with no overflow left
-anywhere, on both placements, with the mended tile's views and not with
-the earlier tile's (run 28's trial 3 and run 30c, whose tree stages read
-422.4 to 540.5 ps and 427.8 to 532.3 ps on the same correction). The tile's pins are unchanged; its
-abstract's blockages inside M1 to M6 and its timing views differ.
+detours is known as far as sections 1 and 4 go: the router sends long
+nets of the register tree, and 121 to 140 signal nets, out of the west
+channel, with no overflow left anywhere, on both placements. With the
+earlier tile the same correction read the registers over 422.4 to
+540.5 ps (run 28, trial 3) and 427.8 to 532.3 ps (run 30c); its
+detours were not counted. The tile's pins are unchanged; its abstract's
+blockages inside M1 to M6 and its timing views differ. Why the mended
+tile makes the west channel busier at global route was not found; the
+channel's cell density after the tree stage is the same as in run 29d
+(section 2).

@@ -96,6 +96,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 31d    scratch     evf_top   CTS         -168.7     -76,952      +6.0     not run   n/a    n/a         25_top_clock_detours.rst
 31e    722c414     evf_top   CTS         -65.6      -7,494       +6.0     not run   n/a    n/a         25_top_clock_detours.rst
 31f    722c414     evf_top   global rt.  -344.6     -61,929      -261.1   0         n/a    n/a         25_top_clock_detours.rst
+31g    scratch     evf_top   CTS         failed     n/a          n/a      not run   n/a    n/a         25_top_clock_detours.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -295,4 +296,6 @@ hold at FF). Run 31f is the route stage on run 31e's tree, its figures
 on the global routes before any repair (hold the worse of SS and FF);
 its setup repair left -285.7 ps, and it was stopped in its hold repair,
 since its global route takes the register tree's nets round the tiles
-as the tree stage's did.
+as the tree stage's did. Run 31g is run 31e's tree stage with the clocks
+deleted around its global route; it ended with a segmentation fault in
+the hold repair before that point.
