@@ -51,10 +51,13 @@ correction to 50 ps (commit 722c414), which keeps the balance to 873
 delay buffers, and the placement's cut is taken out again. The route
 stage's own global route of that tree (run 31f) detours the same way:
 setup -344.6 ps and hold -261.1 ps on the global routes, so no layout
-of the top holds the mended RTL yet, and a clock that the global router
-cannot send round the tiles (routed ahead of the signals, or a tree that
-keeps out of the west channel) is the open step; the router offers no
-working way to route the clock first (section 1 of the record).
+of the top holds the mended RTL yet. A global route that is not told
+which nets are clocks routes the tree's upper nets straight but still
+detours three leaf nets of the tree and 121 to 140 signal nets in the
+west channel (setup -316.8 ps, hold -120.6 ps on such a route), so the
+channel's congestion at global route is the open step; the router
+offers no working way to route the clock first (sections 1 and 4 of
+the record).
 
 The figures of the top's earlier runs below (runs 27 to 29d) are of the
 RTL before these mends.
@@ -262,7 +265,13 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   incrementally crashed the router, and routes read back from a guide
   file give no parasitics. The tree stage's hold of its corrections
   (50 ps about the median) keeps the balance sane but leaves the detour
-  to the route stage.
+  to the route stage. With the SDC read only after the global route, so
+  that the router knows no clock, the tree's upper nets go straight, but
+  three leaf nets of the tree and 121 to 140 signal nets in the west
+  channel are still detoured (route-stage timing on such a route: setup
+  -316.8 ps on a detoured data net from spill 1 to the store, hold
+  -120.6 ps). Deleting the clocks inside a timed session to route ends
+  in an STA exception (ORD-2018).
 - IR drop: sign-off 1.6d's IR check puts each partition's whole current
   on one node and reads VDD 6.05% and VSS 6.02% against 2% on run 27's
   top (run 24a the same), so evf_top:ir stays a "tool:" row. Run 26's
