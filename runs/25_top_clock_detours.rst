@@ -153,7 +153,15 @@ Three leaf nets in the west channel are detoured either way
 um of guides; ``clknet_leaf_15_clk`` 73.9 um and 279.9 um;
 ``clknet_5_1_0_clk_regs`` 63.0 um and 200.6 um), as are 121 to 140
 signal nets, so part of the detour is the channel's own congestion
-and not the clock's. The channel between y 25 and 60 um holds, besides
+and not the clock's. A second such route with the constraints read
+listed the 140 detoured signal nets: 32 between tile 1's pins and the
+lane stations, 20 between tile 0's and the lane stations, 8 inside
+spill stations, 4 from the crossbar to lane stations, 5 in the TAU, 3 in
+the link, 2 from tile 1 to spill stations, and 59 driven by the flow's
+repeaters (``wire``, ``max_length`` and ``load_slew`` buffers); by their
+first pin, 56 lie in the west channel (x 140 to 160 um, y 0 to
+80 um) and 25 beside tile 1's north edge (x 80 to 120 um, y 80 to
+100 um). The channel between y 25 and 60 um holds, besides
 the spill and lane stations and the table-load data registers, 324
 repeaters of ``repair_design`` (``wire``, BUFx3 to BUFx16f).
 
