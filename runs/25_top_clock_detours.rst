@@ -174,7 +174,11 @@ global route, no overflow)::
     blind: clock sinks 7357 at SS 425.4 to 642.4 ps
 
 against run 31f's setup -344.6 ps and hold -261.1 ps with the clock
-known. Its worst setup path is not the clock's: spill 1's
+known. With the clock known and M2 and M3 held back by nothing (the
+flow holds back 25% and 10%), the same script read setup -319.6 ps,
+hold -185.6 ps and clock sinks at 424.7 to 731.9 ps at SS (4 minutes
+20 seconds of global route), so the capacity that the flow keeps back
+for the detailed router is not the whole of it either. Its worst setup path is not the clock's: spill 1's
 ``out_data[62]`` register in the west channel drives its output net for
 287.5 ps and the first repeater after it takes 208.7 ps, a data net
 detoured like the others, on its way to the store's queue. So the
