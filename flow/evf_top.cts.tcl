@@ -656,7 +656,10 @@ route_layers
 foreach layer {M4 M5 M6} {
     set_global_routing_layer_adjustment $layer 0.0
 }
-global_route -congestion_iterations 50 -allow_congestion
+# The route stage routes globally with CUGR (flow/evf_top.route.tcl,
+# section "Global route"), so the tree is balanced on the same router's
+# wires.
+global_route -use_cugr
 estimate_parasitics -global_routing
 set routed [register_arrivals]
 estimate_parasitics -placement

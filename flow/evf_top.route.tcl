@@ -68,25 +68,66 @@ if {$resume} {
     # ---------------------------------------------------------------------------
     # Global route
     # ---------------------------------------------------------------------------
-    # Overflow is read from the router's own summary. The stage stops there
-    # when any remains, and keeps the database for study.
+    # The top is routed globally by CUGR (global_route -use_cugr), and so
+    # are the incremental routes of the repairs below. On the mended tile's
+    # views FastRoute removed its overflow in the channel between tile 1 and
+    # the crossbar by detouring clock and data nets round the tiles: on run
+    # 31e's tree its route ended with no overflow and setup -344.6 ps, hold
+    # -261.1 ps, 140 signal nets and 5 clock nets routed over twice their
+    # half perimeter plus 30 um (run 31f). On the same database CUGR took
+    # 10 seconds, routed 30 signal nets and no clock net so, and read setup
+    # -95.3 ps and hold -30.4 ps, and it leaves its overflow (367 on its
+    # model, at the partitions' pin edges beside the channel) to the
+    # detailed router (run 32, runs/26_top_cugr.rst).
+    #
+    # Overflow is logged from the router's own summary where it gives one
+    # (FastRoute's table, CUGR's "Total wire overflow") and counted on the
+    # routing grid; a database without a routing grid is an error.
     proc routed_overflow {script} {
         utl::redirectStringBegin
         set failed [catch {uplevel 1 $script} message]
         set output [utl::redirectStringEnd]
         puts $output
         if {$failed} { error $message }
-        set overflow 0
+        set overflow ""
         foreach line [split $output "\n"] {
             if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> most_horizontal most_vertical total]} {
                 set overflow $total
             }
+            if {[regexp {^Total wire overflow:\s+(\d+)} $line -> total]} {
+                set overflow $total
+            }
         }
-        return $overflow
+        # CUGR's incremental route prints no summary, so the stage's figure
+        # is counted on the routing grid that the router leaves in the
+        # database: the sum over routing layers and cells of the usage above
+        # capacity. On run 31e's tree CUGR's summary read 367 and the grid
+        # 749.
+        set grid_overflow [gcell_overflow]
+        puts [format "route: overflow %s in the router's summary, %d on the routing grid" \
+            [expr {$overflow eq "" ? "not given" : $overflow}] $grid_overflow]
+        return $grid_overflow
+    }
+    proc gcell_overflow {} {
+        set grid [[ord::get_db_block] getGCellGrid]
+        if {$grid eq "NULL"} { error "route: no routing grid in the database to count overflow on" }
+        set columns [llength [$grid getGridX]]
+        set rows [llength [$grid getGridY]]
+        set total 0.0
+        foreach layer [[[ord::get_db] getTech] getLayers] {
+            if {[$layer getType] ne "ROUTING"} continue
+            for {set i 0} {$i < $columns} {incr i} {
+                for {set j 0} {$j < $rows} {incr j} {
+                    set excess [expr {[$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j]}]
+                    if {$excess > 0} { set total [expr {$total + $excess}] }
+                }
+            }
+        }
+        return [expr {int(ceil($total))}]
     }
 
     set overflow [routed_overflow {
-        global_route -congestion_iterations 50 -allow_congestion -verbose \
+        global_route -use_cugr -verbose \
             -congestion_report_file $reports/5_route_congestion.rpt
     }]
     puts "route: global route overflow $overflow"
@@ -210,10 +251,10 @@ if {$resume} {
         set_clock_uncertainty -hold $sdc_hold_uncertainty $pin
     }
 
-    global_route -start_incremental
+    global_route -start_incremental -use_cugr
     detailed_placement
     set overflow [routed_overflow {
-        global_route -end_incremental -verbose -congestion_report_file $reports/5_route_congestion.rpt
+        global_route -end_incremental -use_cugr -verbose -congestion_report_file $reports/5_route_congestion.rpt
     }]
     estimate_parasitics -global_routing
     set isolated [isolate_partition_hold 6]
@@ -222,10 +263,10 @@ if {$resume} {
         repair_timing -hold -hold_margin 6 -max_buffer_percent 25
     }
     if {[buffer_partition_slew] + $isolated > 0} {
-        global_route -start_incremental
+        global_route -start_incremental -use_cugr
         detailed_placement
         set overflow [routed_overflow {
-            global_route -end_incremental -verbose -congestion_report_file $reports/5_route_congestion.rpt
+            global_route -end_incremental -use_cugr -verbose -congestion_report_file $reports/5_route_congestion.rpt
         }]
         estimate_parasitics -global_routing
     }
@@ -252,9 +293,10 @@ if {$resume} {
     # route started again from it
     write_db $build_dir/5_route_global.odb
     if {[file exists $stamp_file]} { file copy -force $stamp_file $kept_stamp }
-    if {$overflow > 0} {
-        error "route: $overflow overflow after global route, see $reports/5_route_congestion.rpt"
-    }
+    # The detailed route starts on CUGR's routes with the overflow that they
+    # leave; the detailed router's markers and sign-off's routing check
+    # judge the result.
+    puts "route: the detailed route starts with $overflow overflow on the routing grid"
 }
 
 # ---------------------------------------------------------------------------
