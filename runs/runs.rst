@@ -97,6 +97,8 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 31e    722c414     evf_top   CTS         -65.6      -7,494       +6.0     not run   n/a    n/a         25_top_clock_detours.rst
 31f    722c414     evf_top   global rt.  -344.6     -61,929      -261.1   0         n/a    n/a         25_top_clock_detours.rst
 31g    scratch     evf_top   CTS         failed     n/a          n/a      not run   n/a    n/a         25_top_clock_detours.rst
+32a    c01c66f     evf_top   CTS         -36.0      -1,191       +6.0     not run   n/a    n/a         26_top_cugr.rst
+32b    c01c66f     evf_top   global rt.  -68.5      -2,431       +5.9     984       n/a    n/a         26_top_cugr.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -299,3 +301,12 @@ since its global route takes the register tree's nets round the tiles
 as the tree stage's did. Run 31g is run 31e's tree stage with the clocks
 deleted around its global route; it ended with a segmentation fault in
 the hold repair before that point.
+
+Runs 32a and 32b were made on the machine of runs 30 and 31, with runs
+30a and 30b as the partitions and the RTL of commit 44f56e5, and with
+CUGR as the global router of the tree stage and the route stage. Run
+32a is the tree stage on a new placement of the committed placement step
+(12 threads; figures the tree stage's estimate, setup at SS, hold at
+FF). Run 32b is the route stage on 14 threads, its figures on the global
+routes after the stage's repairs (hold the worse of SS and FF), its
+overflow the count on the routing grid (CUGR's own summary: 545).

@@ -1,0 +1,162 @@
+==============================================================
+Run 32: the top's global route by CUGR in place of FastRoute
+==============================================================
+
+Run 31 (runs/25_top_clock_detours.rst) left the top on the mended RTL
+at its route stage's global route, where FastRoute removes its overflow
+beside tile 1 by detouring clock and data nets round the tiles (run 31f:
+no overflow, setup -344.6 ps, hold -261.1 ps before any repair). This run
+compares the two global routers of the installed OpenROAD (FastRoute, the
+default, and CUGR, ``global_route -use_cugr``) on run 31e's tree-stage
+database, then takes the top through the flow with CUGR at the tree
+stage's and the route stage's global routes. Machine of runs 30 and 31
+(15 cores, 47 GB), partitions of runs 30a and 30b, RTL of commit 44f56e5.
+
+1. The two routers on run 31e's tree
+====================================
+
+Each line is a scratch script (outside the flow) on run 31e's
+``4_cts.odb`` with the route stage's layer settings (``route_layers``,
+M4 to M6 at no adjustment) and the SDC read, so that the router knows
+the clock nets; timing is on the global routes before any repair (setup
+at SS, hold the worse of SS and FF), and a net counts as detoured when
+its guides are longer than twice its half perimeter plus 30 um.
+
+.. code-block:: text
+
+   router     settings                       time      overflow   wire length   setup     hold     clock sinks at SS   detoured clock / signal
+   FastRoute  50 congestion iterations       ~7 min    0          n/a           -344.6    -261.1   n/a                 5 / 140     (run 31f, run 31 section 4)
+   FastRoute  same, 20% critical nets        9 m 16 s  0          624,600 um    -271.7    -108.6   425.4 to 633.4 ps   3 / 157
+   FastRoute  1 congestion iteration         11 s      518        n/a           n/a       n/a      n/a                 n/a
+   CUGR       (as the flow's)                10 s      367        589,386 um    -95.3     -30.4    402.3 to 549.6 ps   0 / 30
+
+FastRoute's overflow after its first iteration (518: at most 8 in a
+horizontal and 11 in a vertical edge) lies mostly on M6 at the
+crossbar's west edge (152 cells of the routing grid over capacity at x
+150 to 160 um, y 40 to 60 um, where the pins of lanes 2 and 3 sit) and
+on M3, M5 and M7 at tile 1's east edge (x 130 to 145 um, y 30 to 50
+um). Its next 49 iterations remove it by detours. CUGR's overflow (its
+summary: "Total wire overflow: 367") lies mostly on M4 and M6 at the
+corner where tiles 0 and 1 face the crossbar (x 120 to 140 um, y 80 to
+100 um: 325 cells over capacity on M4, 118 on M6). Both routers find the
+same shortage; FastRoute trades it for detours, CUGR leaves it.
+
+CUGR gave the same overflow on 4 and on 8 threads. With other hold-backs
+on M2 and M3 it was not better (4 threads):
+
+.. code-block:: text
+
+   M2 / M3 adjustment   overflow   setup     hold
+   0.25 / 0.10 (flow)   367        -95.3     -30.4
+   0.00 / 0.00          604        -89.0     -5.1
+   0.10 / 0.05          747        -210.0    -8.9
+   0.40 / 0.20          346        -200.7    -6.3
+
+so the flow's adjustments stay. Two CUGR routes in one session are not
+independent: the second one read 26,293 of overflow, as if the first
+one's wires were still in place, so each variant above ran in a session
+of its own.
+
+The route stage's repairs on CUGR's routes (a scratch copy of the route
+stage up to its detailed route, the incremental routes also by CUGR)::
+
+    route: on global routes, setup WNS -95.3 TNS -22926.6  hold WNS -30.4 TNS -1233.0 ps
+    setup repair: 87 buffers, 194 cells resized, WNS -0.029 ps
+    hold repair: 346 buffers, then 477 with the partitions' 16 ps margin
+    route: after the repair, setup WNS 0.5 TNS 0.0  hold WNS 5.8 TNS 0.0 ps, 17 slew violations
+
+For comparison, run 30c's tree (the tile and top before run 30's mends,
+on the placement with the cut of long nets) routed by FastRoute in 3
+minutes 35 seconds with no overflow, no clock net and 10 signal nets
+detoured, where run 30d's tree (the same placement step on the mended
+RTL and tile) had not finished 40 of FastRoute's 50 iterations after 28
+minutes on 3 threads.
+
+2. What changed in the flow
+===========================
+
+- flow/evf_top.cts.tcl: the tree stage's global route, on whose
+  parasitics the tree is balanced, is CUGR's.
+- flow/evf_top.route.tcl: the first global route and the incremental
+  routes after the repairs are CUGR's. The stage's overflow figure is
+  counted on the routing grid that the router leaves in the database
+  (the sum over routing layers and cells of usage above capacity), since
+  CUGR's incremental route prints no summary; on run 31e's tree that
+  count read 749 where CUGR's summary read 367. A database without a
+  routing grid stops the stage. The detailed route now starts with the
+  overflow that CUGR leaves, which the stage logs and writes to
+  reports/5_route_global.txt; before, any overflow stopped the stage.
+  The earlier parser also read 0 when the router printed no table, which
+  CUGR's first route showed (it printed "route: global route overflow 0"
+  for a route whose summary said 367); the grid count replaces it.
+
+3. Tree stage (run 32a)
+=======================
+
+``make cts-evf_top THREADS=12`` placed the top again with the committed
+placement step (no cut of long nets, 174 s) and built the tree (708 s).
+With CUGR's routes, no register's global-route correction reached the
+50 ps hold, and the balance added a fifth of run 31e's delay buffers::
+
+    cts: 7355 registers on global routes, common offset -3.5 ps (median)
+    cts: 0 corrections held to +/- 50 ps, the widest 19.5 ps
+    cts: registers on corrected arrivals 426.4 to 527.1 ps
+    cts: 0 root and 177 group delay buffers, registers on corrected arrivals 426.4 to 527.1 ps
+
+against run 31e's 1,114 held corrections (widest 164.0 ps) and 873
+group delay buffers. The stage's estimate (``reports/4_cts_timing.txt``)::
+
+    func   slow  estimated  setup WNS    -36.0 TNS    -1191.3   hold WNS     14.1 TNS        0.0 ps
+    func   slow  estimated  clock sinks 7357  mean 482.1  min 434.3  max 515.9  skew 81.6 ps
+    func   fast  estimated  setup WNS    235.2 TNS        0.0   hold WNS      6.0 TNS        0.0 ps
+    shift  fast  estimated  setup WNS   4806.6 TNS        0.0   hold WNS      2.7 TNS        0.0 ps
+
+The registers spread over 81.6 ps at SS on the estimate, against 114.0 ps
+in run 31e.
+
+4. Route stage (run 32b)
+========================
+
+``make route-evf_top THREADS=14`` on run 32a's tree. CUGR's first route
+and the stage's repairs::
+
+    route: overflow 545 in the router's summary, 984 on the routing grid
+    route: on global routes, setup WNS -96.2 TNS -5714.1  hold WNS -42.7 TNS -1010.1 ps
+    route: hold with 16 ps more at the partitions' clock pins: WNS -9.9 TNS -280.5 ps
+    route: overflow not given in the router's summary, 984 on the routing grid
+    route: 105 pins within 20% of the slew limit on global routes, 14 nets to or from partitions buffered
+    route: overflow not given in the router's summary, 984 on the routing grid
+    route: after the repair, setup WNS -68.5 TNS -2431.4  hold WNS 5.9 TNS 0.0 ps, 13 slew violations
+    route: the detailed route starts with 984 overflow on the routing grid
+
+The setup repair (four passes) left one endpoint, ``scan_out[1]`` at
+-68.8 ps; the two hold repairs (231 and 230 buffers) and the incremental
+routes brought the store's paths from ``held_valid`` back to -34.8 ps and
+the TNS to -2431.4 ps. The count on the routing grid read 984 after
+each of the two incremental routes as after the first route, to the
+unit: CUGR's incremental route does not appear to write its usage back
+to the grid, so that figure is the first route's and not a count of the
+final routes. This is a weakness of the stage's own check, not mended.
+
+The worst path starts at tile 0's ``scan_out[1]`` (clock-to-output
+517.8 ps in the tile's slow view) and runs through three ``wire``
+repeaters to the output buffer of the port at the south centre. On the
+placement estimate it has +120.4 ps. A count of the nets on the stage's
+kept database (``5_route_global.odb``; guides longer than twice the half
+perimeter plus 30 um) finds 1 clock net (``clknet_leaf_15_clk``, 73.9 um
+between pins, 185.2 um of guides) and 54 signal nets detoured, among
+them that path's ``net3985`` (95.2 um between its two repeaters, 383.6
+um of guides). The 54 are mostly repeater-to-repeater nets of 65 to 95
+um that cross the west channel at y 50 to 67 um or the south region at
+y 18 to 21 um (TAU, table-load and scan nets), and one crossbar ready
+net into lane 2's ingress station. CUGR detours far fewer nets than
+FastRoute (140 on run 31e's tree), but the long repeater chains through
+the channel are still among them.
+
+The detailed route was started on this database, with 984 on the grid
+and setup at -68.5 ps, against the flow's working rule of a detailed
+route only at no overflow and timing nearly met: the alternative on
+these views, FastRoute's detoured routes, had setup at -344.6 ps, and
+the route stage's database is kept (``5_route_global.odb``) for a
+restart. Its first pass left 17,706 markers after 20 minutes on 14
+threads (run 29d's first pass: 20,424).
