@@ -59,6 +59,23 @@ channel's congestion at global route is the open step; the router
 offers no working way to route the clock first (sections 1 and 4 of
 the record).
 
+Run 32 (runs/26_top_cugr.rst, commit c01c66f) routes the top globally
+with CUGR (`global_route -use_cugr`), the installed OpenROAD's second
+global router, at the tree stage and the route stage. On run 31e's tree
+CUGR routed in 10 seconds with no clock net and 30 signal nets detoured
+and read setup -95.3 ps and hold -30.4 ps, where FastRoute's detours
+read -344.6 and -261.1 ps; it leaves an overflow (367 on its own model)
+at the partitions' pin edges beside the channel instead. The tree stage
+on CUGR's routes held no correction (widest 19.5 ps) and added 177
+delay buffers (873 in run 31e); its estimate reads setup -36.0 ps at SS,
+hold +6.0 ps at FF and a register skew of 81.6 ps (run 32a). The route
+stage (run 32b) ends its global route at setup -68.5 ps, set by one
+scan-out net that CUGR detoured (95 um between two repeaters, 384 um of
+guides), and hold +5.9 ps, with 984 overflow counted on the routing
+grid; its detailed route was started on that database, against the
+flow's rule of no overflow at the start, since FastRoute's overflow-free
+routes miss timing by far more.
+
 The figures of the top's earlier runs below (runs 27 to 29d) are of the
 RTL before these mends.
 
@@ -142,7 +159,7 @@ with the commit of its flow (the latest at the top, run 27, on commit
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on run 30's RTL from an empty build folder, figures recorded (run 30a: setup +35.7 ps, hold +4.9 ps, 15,089 cells after synthesis); `signoff run --release` also passes |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b); the same figures from an empty build folder on the machine of run 29 (run 29b, ECO round 98 minutes), where `signoff run --release` also passes; again from an empty build folder on run 30's machine (run 30b), with the same setup and hold |
-| Top clock tree, routing, GDS, sign-off | Routed clean against runs 20a and 18b on the strap-form abstracts (run 26), then the fix stage with its reroute of every signal net, a second threshold swap and the final stage (run 27); SIGNOFF FAIL: electrical (2 slew pins, 0.330 and 0.321 ns) and IR (6.05% / 6.02% with each partition's current on one node, a "tool:" row; own spread check 0.85% / 0.71%); timing (setup +0.42 ps, hold +4.13 ps), routing, clocks (port skew 39.6 ps), DRC and LVS pass (Open items); all of this on the RTL before run 30's mends. On the mended RTL the top has reached its route stage's global route only (run 31f: setup -344.6 ps, hold -261.1 ps, the register tree's nets detoured round the tiles) |
+| Top clock tree, routing, GDS, sign-off | Routed clean against runs 20a and 18b on the strap-form abstracts (run 26), then the fix stage with its reroute of every signal net, a second threshold swap and the final stage (run 27); SIGNOFF FAIL: electrical (2 slew pins, 0.330 and 0.321 ns) and IR (6.05% / 6.02% with each partition's current on one node, a "tool:" row; own spread check 0.85% / 0.71%); timing (setup +0.42 ps, hold +4.13 ps), routing, clocks (port skew 39.6 ps), DRC and LVS pass (Open items); all of this on the RTL before run 30's mends. On the mended RTL the top's global route by FastRoute detoured the register tree's nets round the tiles (run 31f: setup -344.6 ps, hold -261.1 ps); by CUGR it reads setup -68.5 ps (one detoured scan-out net) and hold +5.9 ps with 984 overflow on the routing grid (run 32b), and its detailed route was started there |
 
 ### Open items
 
