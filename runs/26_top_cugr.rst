@@ -160,3 +160,30 @@ these views, FastRoute's detoured routes, had setup at -344.6 ps, and
 the route stage's database is kept (``5_route_global.odb``) for a
 restart. Its first pass left 17,706 markers after 20 minutes on 14
 threads (run 29d's first pass: 20,424).
+
+5. Detailed route (run 32b)
+===========================
+
+The detailed route's markers gather where run 29d's did: after its
+fifth pass (492 markers), 375 lay in the 10 um bin of the west channel
+at x 140 to 150 um, y 40 to 50 um, and 66 in the bin below it. A scratch
+script on the stage's kept database counted that bin's cells (x 139.4 to
+150.9 um, y 40 to 50 um: 67.4 um2 of cells in 115.0 um2, 59%) and, for
+the ``wire`` repeaters of ``repair_design`` between y 30 and 50 um,
+traced each back to its source and on to its loads:
+
+.. code-block:: text
+
+   repeaters   source        loads
+   95          u_tile1       lane egress stations (tile 1's xo data pins, y 69.5 to 88.3 um,
+                             to the stations by the crossbar's lane 2 and 3 pins, y 38.5 to 63.7 um)
+   83          u_apb         tile_tl_data registers (the table-load broadcast from the south region)
+   16          lane ingress  u_tile1
+   9           u_tile1       spill station 1
+   7, 3, 2, 1  u_apb         tile_tl_addr, tile_tl_data, tile_tl_lane, tile_tl_table registers
+   6           u_tile1       report_lane_next_offset registers
+
+So the bin's wiring is set by the partitions' pin plans: tile 1's lane
+pins lie 25 um above the crossbar's lane 2 and 3 pins, and the
+table-load broadcast climbs the same channel to tile 1's and tile 0's
+banks. Neither is changed by the global router.
