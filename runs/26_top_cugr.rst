@@ -187,3 +187,59 @@ So the bin's wiring is set by the partitions' pin plans: tile 1's lane
 pins lie 25 um above the crossbar's lane 2 and 3 pins, and the
 table-load broadcast climbs the same channel to tile 1's and tile 0's
 banks. Neither is changed by the global router.
+
+The detailed route was stopped after its 17th pass, 2 hours 40 minutes
+in, to try a change of placement in the session's remaining time: its
+markers by pass were 17,706, 4,092, 3,006, 771, 492, 453, 437, 350,
+305, 219, 184, 69, 48, 46, 45, 45 and 26, all of the last ones in that
+bin. The last pass, which took it from 45 to 26, was read only after the
+stop. The stage's database on its global routes is kept
+(``5_route_global.odb`` with its input stamp), so ``ROUTE_RESUME=1``
+starts the detailed route again from it; the placement step repeats to
+the bit on 12 and 14 threads (the same SHA-1), so the tree and route
+stages' inputs are those of runs 32a and 32b.
+
+6. Where the lane stations were placed (runs 32a, 33)
+=====================================================
+
+Run 32a's placement, read station by station (the flops of each
+station's registers; a scratch script):
+
+.. code-block:: text
+
+   station            x (um)           y (um)          median (x, y)
+   lane 0 egress      103.3 to 148.0   66.4 to 98.0    140.7, 77.0
+   lane 1 egress      101.4 to 130.7   91.3 to 98.0    116.2, 94.2
+   lane 1 ingress     100.2 to 146.8   87.5 to 101.0   133.2, 94.8
+   lane 2 egress      142.0 to 158.0   4.0 to 20.2     147.5, 12.2
+   lane 3 egress      140.6 to 161.1   5.9 to 25.9     148.3, 14.0
+   lane 3 ingress     140.6 to 164.5   8.4 to 20.2     154.4, 15.9
+   lane 4 egress      251.1 to 294.6   91.8 to 98.0    272.8, 95.0
+   lane 6 egress      220.7 to 246.3   3.2 to 35.9     240.6, 17.0
+   lane 7 egress      223.9 to 245.9   9.2 to 32.4     234.8, 18.6
+   lane 7 ingress     228.3 to 246.2   4.3 to 20.8     239.5, 14.3
+
+The global placer puts lane 1's egress station in the channel between
+tiles 0 and 1, and the stations of lanes 2, 3, 6 and 7 in the south
+region below the crossbar. A bit of lane 3's egress then runs from tile
+1's pin at y 69.5 um down to its station at y 10 um and back up to the
+crossbar's lane 3 pin at y 38.5 to 51.0 um, and each such net got a
+repeater in the channel (``wire3850`` to ``wire3855``: BUFx4f at y 37
+to 39 um between ``u_tile1/xo1_data[63..56]`` and lane 3's egress
+registers at y 8 to 14 um). The west channel's stations alone are 513
+um2 of cells, 52% of the channel's 995 um2 beside the crossbar, which
+its partial placement blockage holds to 55%.
+
+Run 33 tried to hold the stations in the channels, outside the flow
+(a changed ``flow/evf_top.place.tcl`` in a scratch checkout):
+
+- Run 33a: a region group per channel (type INCLUSIVE) created before
+  global placement stopped it at once: ``GPL-0301 Utilization 610.760 %
+  exceeds 100%``. Without the partial blockages the same regions were
+  accepted (utilization 59.4% in each), so the placer counts the
+  blockages against a region's area.
+- Run 33b: the stations moved into their channel as global placement
+  ended, and held there by the regions for legalization: the legalizer failed on
+  378 cells (``DPL-0034``), spill station 3's among them, since the
+  channel then held the stations and everything else the placer had put
+  there.

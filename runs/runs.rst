@@ -99,6 +99,9 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 31g    scratch     evf_top   CTS         failed     n/a          n/a      not run   n/a    n/a         25_top_clock_detours.rst
 32a    c01c66f     evf_top   CTS         -36.0      -1,191       +6.0     not run   n/a    n/a         26_top_cugr.rst
 32b    c01c66f     evf_top   global rt.  -68.5      -2,431       +5.9     984       n/a    n/a         26_top_cugr.rst
+32b    c01c66f     evf_top   det. route  stopped    n/a          n/a      984       26     n/a         26_top_cugr.rst
+33a    scratch     evf_top   placement   failed     n/a          not run  not run   n/a    n/a         26_top_cugr.rst
+33b    scratch     evf_top   placement   failed     n/a          not run  not run   n/a    n/a         26_top_cugr.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -310,3 +313,7 @@ CUGR as the global router of the tree stage and the route stage. Run
 FF). Run 32b is the route stage on 14 threads, its figures on the global
 routes after the stage's repairs (hold the worse of SS and FF), its
 overflow the count on the routing grid (CUGR's own summary: 545).
+Its detailed route was stopped after 17 passes with 26 markers (the DRC
+column). Runs 33a and 33b are placements that hold the lane stations in
+the channels by region groups, made outside the flow: 33a stopped in
+global placement (GPL-0301), 33b in legalization (DPL-0034).

@@ -74,7 +74,21 @@ scan-out net that CUGR detoured (95 um between two repeaters, 384 um of
 guides), and hold +5.9 ps, with 984 overflow counted on the routing
 grid; its detailed route was started on that database, against the
 flow's rule of no overflow at the start, since FastRoute's overflow-free
-routes miss timing by far more.
+routes miss timing by far more. The detailed route came down from
+17,706 markers to 45 in 15 passes and 26 in 17 (2 hours 40 minutes on
+14 threads), every late marker in one 10 um bin of the west channel
+(x 140 to 150 um, y 40 to 50 um), and was stopped there; its global-route
+database is kept for `ROUTE_RESUME=1`. The cause of that bin's load is
+the placement of the lane stations: the global placer puts the stations
+of lanes 2, 3, 6 and 7 in the south region below the crossbar and lane
+1's egress station between tiles 0 and 1, so that each bit of lane 3's
+egress runs from tile 1's pin down to y 10 um and back up to the
+crossbar's pin, through the channel twice and with a repeater in it.
+The west channel's stations alone are 52% of the channel's area, so
+they cannot simply be held in it: two trials of region groups (run 33)
+stopped global placement (GPL-0301) or left 378 cells that the
+legalizer could not place (section 6 of the record). No layout of the
+top holds the mended RTL yet.
 
 The figures of the top's earlier runs below (runs 27 to 29d) are of the
 RTL before these mends.
@@ -159,11 +173,24 @@ with the commit of its flow (the latest at the top, run 27, on commit
 | Placement at 889 ps | Tile +100.2 ps, crossbar +1.1 ps, top -2.1 ps (runs 7, 11, 13c); top clock tree +0.9 ps setup, +5.6 ps hold at FF on its estimate (run 19) |
 | Tile to GDS and sign-off | SIGNOFF PASS on run 30's RTL from an empty build folder, figures recorded (run 30a: setup +35.7 ps, hold +4.9 ps, 15,089 cells after synthesis); `signoff run --release` also passes |
 | Crossbar to GDS and sign-off | SIGNOFF PASS: rebuilt from synthesis with relinked chains, one ECO round (47 minutes), 12 threshold swaps for hold; figures recorded again, since cell area fell by 4.3% (run 18b); the same figures from an empty build folder on the machine of run 29 (run 29b, ECO round 98 minutes), where `signoff run --release` also passes; again from an empty build folder on run 30's machine (run 30b), with the same setup and hold |
-| Top clock tree, routing, GDS, sign-off | Routed clean against runs 20a and 18b on the strap-form abstracts (run 26), then the fix stage with its reroute of every signal net, a second threshold swap and the final stage (run 27); SIGNOFF FAIL: electrical (2 slew pins, 0.330 and 0.321 ns) and IR (6.05% / 6.02% with each partition's current on one node, a "tool:" row; own spread check 0.85% / 0.71%); timing (setup +0.42 ps, hold +4.13 ps), routing, clocks (port skew 39.6 ps), DRC and LVS pass (Open items); all of this on the RTL before run 30's mends. On the mended RTL the top's global route by FastRoute detoured the register tree's nets round the tiles (run 31f: setup -344.6 ps, hold -261.1 ps); by CUGR it reads setup -68.5 ps (one detoured scan-out net) and hold +5.9 ps with 984 overflow on the routing grid (run 32b), and its detailed route was started there |
+| Top clock tree, routing, GDS, sign-off | Routed clean against runs 20a and 18b on the strap-form abstracts (run 26), then the fix stage with its reroute of every signal net, a second threshold swap and the final stage (run 27); SIGNOFF FAIL: electrical (2 slew pins, 0.330 and 0.321 ns) and IR (6.05% / 6.02% with each partition's current on one node, a "tool:" row; own spread check 0.85% / 0.71%); timing (setup +0.42 ps, hold +4.13 ps), routing, clocks (port skew 39.6 ps), DRC and LVS pass (Open items); all of this on the RTL before run 30's mends. On the mended RTL the top's global route by FastRoute detoured the register tree's nets round the tiles (run 31f: setup -344.6 ps, hold -261.1 ps); by CUGR it reads setup -68.5 ps (one detoured scan-out net) and hold +5.9 ps with 984 overflow on the routing grid (run 32b); its detailed route reached 26 markers in 17 passes, all in the west channel where the lane stations' wires cross twice, and was stopped (Open items) |
 
 ### Open items
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
+
+- The top on the mended RTL is not routed. Its global route by CUGR
+  meets hold and misses setup by 68.5 ps on one detoured scan-out net
+  (run 32b); its detailed route stalls in the west channel beside tile 1,
+  where the placement sends the lane 2 and 3 stations' wires through
+  twice (runs/26_top_cugr.rst, sections 5 and 6). Next: place each
+  lane's stations between its tile's pins and the crossbar's (the west
+  channel is too small for all four lanes' stations, so lanes 0 and 1
+  need room north of the crossbar beside tile 0's pins), then the route
+  stage, swap, final stage, sign-off, flat timing and the own checks.
+  CUGR's incremental routes leave the routing grid's usage as the first
+  route left it (984 after each), so the route stage's overflow figure
+  after its repairs is the first route's.
 
 - Sustained throughput: 0.630 events per cycle against 4.0 (bench
   test=workload, 640 events in the slice, 100 steps). A step releases
