@@ -243,3 +243,24 @@ Run 33 tried to hold the stations in the channels, outside the flow
   378 cells (``DPL-0034``), spill station 3's among them, since the
   channel then held the stations and everything else the placer had put
   there.
+- Run 33c: a region group for each pair of lanes, between their tile's
+  pins and the crossbar's, with the partial placement blockages taken
+  out before global placement (west: lanes 2 and 3 at x 139.392 to
+  150.912 um, y 38.0 to 95.0 um; lanes 0 and 1 at y 95.0 to 108.0 um in
+  the channel and x 139.392 to 160.0 um, y 108.0 to 126.0 um north of
+  the crossbar beside tile 0's pins; the east mirrored; 256.5 um2 of
+  station cells in 520.7 to 656.6 um2 each). Global placement diverged
+  and went back to its iteration 305 at an overflow of 0.247 (GPL-0324,
+  GPL-0998), and the stage ended with status 1 in legalization after
+  1,105 s on 6 threads. Its error text was lost: a tree stage queued
+  behind it with ``;`` started the placement again and overwrote its
+  logs.
+
+What these trials leave open is a placement that keeps each station
+between its pins without overfilling the channel: the west channel
+holds 513 um2 of station cells in 995 um2 beside the crossbar, so lanes
+0 and 1 (tile 0, whose lane pins lie at y 101 to 126 um, above the
+crossbar's top at 108 um) need room north of the crossbar, and the
+channel's other cells (spill station 1, tile 1's table-load bank, the
+repeaters) room elsewhere.
+

@@ -102,6 +102,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 32b    c01c66f     evf_top   det. route  stopped    n/a          n/a      984       26     n/a         26_top_cugr.rst
 33a    scratch     evf_top   placement   failed     n/a          not run  not run   n/a    n/a         26_top_cugr.rst
 33b    scratch     evf_top   placement   failed     n/a          not run  not run   n/a    n/a         26_top_cugr.rst
+33c    scratch     evf_top   placement   failed     n/a          not run  not run   n/a    n/a         26_top_cugr.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -316,4 +317,6 @@ overflow the count on the routing grid (CUGR's own summary: 545).
 Its detailed route was stopped after 17 passes with 26 markers (the DRC
 column). Runs 33a and 33b are placements that hold the lane stations in
 the channels by region groups, made outside the flow: 33a stopped in
-global placement (GPL-0301), 33b in legalization (DPL-0034).
+global placement (GPL-0301), 33b in legalization (DPL-0034), and 33c, with
+a region for each pair of lanes and no partial blockages, diverged in
+global placement and ended with status 1 in legalization.

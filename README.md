@@ -85,7 +85,7 @@ of lanes 2, 3, 6 and 7 in the south region below the crossbar and lane
 egress runs from tile 1's pin down to y 10 um and back up to the
 crossbar's pin, through the channel twice and with a repeater in it.
 The west channel's stations alone are 52% of the channel's area, so
-they cannot simply be held in it: two trials of region groups (run 33)
+they cannot simply be held in it: three trials of region groups (run 33)
 stopped global placement (GPL-0301) or left 378 cells that the
 legalizer could not place (section 6 of the record). No layout of the
 top holds the mended RTL yet.
