@@ -256,6 +256,16 @@ Run 33 tried to hold the stations in the channels, outside the flow
   behind it with ``;`` started the placement again and overwrote its
   logs.
 
+Global placement alone with run 33c's regions (a scratch script, 8
+threads; with and without ``-routability_driven`` the log is the same)
+diverges at the same point (back to iteration 305, overflow 0.247) and
+ends with the stations where they were meant to be (lane 3's egress
+flops at y 42.9 to 74.2 um, its ingress at y 46.5 to 63.7 um, lanes 0
+and 1 at y 95.6 to 125.1 um beside tile 0's pins), but with a quarter
+of the design's cell area still overlapping, spill stations 0 and 1
+partly over tile 0 and tile 1 (x from 136.1 um), for the legalizer to
+resolve; that is where run 33c failed.
+
 What these trials leave open is a placement that keeps each station
 between its pins without overfilling the channel: the west channel
 holds 513 um2 of station cells in 995 um2 beside the crossbar, so lanes
