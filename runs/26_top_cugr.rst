@@ -265,6 +265,12 @@ and 1 at y 95.6 to 125.1 um beside tile 0's pins), but with a quarter
 of the design's cell area still overlapping, spill stations 0 and 1
 partly over tile 0 and tile 1 (x from 136.1 um), for the legalizer to
 resolve; that is where run 33c failed.
+Without ``-timing_driven`` it diverged at the same iteration, and at a
+density of 0.60 at iteration 311 (overflow 0.250), so in this OpenROAD
+global placement does not converge with these region groups, whatever
+its mode; a station placement will have to be made another way (for
+example placed by script beside the pins and fixed through global
+placement).
 
 What these trials leave open is a placement that keeps each station
 between its pins without overfilling the channel: the west channel
