@@ -280,3 +280,37 @@ crossbar's top at 108 um) need room north of the crossbar, and the
 channel's other cells (spill station 1, tile 1's table-load bank, the
 repeaters) room elsewhere.
 
+Run 33d places the stations in two passes instead (a scratch script,
+12 threads, on the top's ``2_2_pdn.odb``): the flow's global placement
+first; then each lane pair's station cells mapped, keeping their
+relative order, from their placed bounding box onto run 33c's region
+boxes, legalized (all cells: 63,684 um of displacement, at most 21.5
+um), set FIRM, the channel blockages taken out, global placement run
+again for every other cell, and the whole legalized with the stations
+FIRM (7,485 um of displacement, at most 15.1 um, HPWL +1%). Every step
+ran to its end, and the stations lie between their pins:
+
+.. code-block:: text
+
+   station           x (um)           y (um)
+   lane 0 egress     140.6 to 157.9   93.7 to 121.8
+   lane 1 egress     139.9 to 151.1   98.0 to 123.4
+   lane 2 egress     140.6 to 148.3   24.8 to 52.6
+   lane 3 egress     140.6 to 148.3   25.4 to 55.4
+   lane 3 ingress    140.6 to 148.3   27.0 to 58.9
+   lane 6 egress     238.5 to 246.3   30.5 to 62.1
+   lane 7 ingress    238.5 to 246.3   30.0 to 53.5
+
+Spill station 1 moved to x 129.0 to 144.1 um, y 60.2 to 98.3 um (the
+corner between tiles 0 and 1). Three tries before it failed: a second
+``global_placement -incremental`` does nothing when every cell is placed
+(GPL-0156); a second global placement with the stations fixed where the
+mapping left them, overlapping, diverged (GPL-0305), with and without
+the channel blockages; a final legalization with the region groups in
+place stopped at ``DPL-0017 cannot place instance
+g_lane[1].u_ingress/_432_``, and without the groups (the stations FIRM)
+it passed. That placement had no scan stitching, repair or tree, so its
+timing (-1,319 ps, unbuffered) says nothing yet; it is the next step's
+starting point, to be written into flow/evf_top.place.tcl and taken
+through the tree, the route stage and a detailed route.
+

@@ -103,6 +103,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 33a    scratch     evf_top   placement   failed     n/a          not run  not run   n/a    n/a         26_top_cugr.rst
 33b    scratch     evf_top   placement   failed     n/a          not run  not run   n/a    n/a         26_top_cugr.rst
 33c    scratch     evf_top   placement   failed     n/a          not run  not run   n/a    n/a         26_top_cugr.rst
+33d    scratch     evf_top   global pl.  n/a        n/a          not run  not run   n/a    n/a         26_top_cugr.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -319,4 +320,7 @@ column). Runs 33a and 33b are placements that hold the lane stations in
 the channels by region groups, made outside the flow: 33a stopped in
 global placement (GPL-0301), 33b in legalization (DPL-0034), and 33c, with
 a region for each pair of lanes and no partial blockages, diverged in
-global placement and ended with status 1 in legalization.
+global placement and ended with status 1 in legalization. Run 33d places
+the stations in two global placements, the second with the stations
+legalized and fixed, and legalizes; it has no repair, so its timing is
+not a figure (n/a).

@@ -87,8 +87,10 @@ crossbar's pin, through the channel twice and with a repeater in it.
 The west channel's stations alone are 52% of the channel's area, so
 they cannot simply be held in it: three trials of region groups (run 33)
 stopped global placement (GPL-0301) or left 378 cells that the
-legalizer could not place (section 6 of the record). No layout of the
-top holds the mended RTL yet.
+legalizer could not place; a fourth, in two global placements with the
+stations legalized and fixed between their pins before the second, ran
+to a legal placement (run 33d, no repair yet; section 6 of the record).
+No layout of the top holds the mended RTL yet.
 
 The figures of the top's earlier runs below (runs 27 to 29d) are of the
 RTL before these mends.
@@ -186,8 +188,10 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   twice (runs/26_top_cugr.rst, sections 5 and 6). Next: place each
   lane's stations between its tile's pins and the crossbar's (the west
   channel is too small for all four lanes' stations, so lanes 0 and 1
-  need room north of the crossbar beside tile 0's pins), then the route
-  stage, swap, final stage, sign-off, flat timing and the own checks.
+  take room north of the crossbar beside tile 0's pins) by run 33d's two
+  global placements, written into the top's placement step, then the
+  tree, the route stage, swap, final stage, sign-off, flat timing and
+  the own checks.
   CUGR's incremental routes leave the routing grid's usage as the first
   route left it (984 after each), so the route stage's overflow figure
   after its repairs is the first route's.
