@@ -314,3 +314,19 @@ timing (-1,319 ps, unbuffered) says nothing yet; it is the next step's
 starting point, to be written into flow/evf_top.place.tcl and taken
 through the tree, the route stage and a detailed route.
 
+7. Run 34: the two placements in the flow
+=========================================
+
+Commit of this section: run 33d's steps are written into
+flow/evf_top.place.tcl (the top's placement step), around the flow's
+own global placement, scan stitching, repairs and legalizations.
+``make place-evf_top THREADS=12`` ran in 231 s and its checks pass
+(``reports/3_place_check.txt``); the stations lie as in run 33d (lane 3's
+egress flops at x 140.6 to 148.3 um, y 25.4 to 55.4 um; lanes 0 and 1 at
+y 93.7 to 123.4 um), and the placement's estimate (SS, ideal clock)::
+
+    worst slack max -3.39
+    tns max -23.89
+
+against run 32a's placement at -2.84 ps and -3.07 ps.
+
