@@ -330,3 +330,27 @@ y 93.7 to 123.4 um), and the placement's estimate (SS, ideal clock)::
 
 against run 32a's placement at -2.84 ps and -3.07 ps.
 
+Its tree stage (``make cts-evf_top THREADS=14``) and the first global
+route of its route stage::
+
+    cts: 7355 registers on global routes, common offset 2.5 ps (median)
+    cts: 1742 corrections held to +/- 50 ps, the widest 281.7 ps
+    cts: 0 root and 971 group delay buffers, registers on corrected arrivals 438.4 to 560.3 ps
+    func   slow  estimated  setup WNS   -124.1 TNS   -37444.6   hold WNS     14.1 TNS        0.0 ps
+    func   slow  estimated  clock sinks 7357  mean 486.3  min 436.6  max 566.9  skew 130.4 ps
+    shift  fast  estimated  setup WNS   5056.4 TNS        0.0   hold WNS     -2.4 TNS       -9.6 ps
+    route: overflow 8533 in the router's summary, 14461 on the routing grid
+    route: on global routes, setup WNS -773.6 TNS -261076.6  hold WNS -164.7 TNS -52230.4 ps
+
+against run 32's 545 and 984 of overflow, setup -96.2 ps and hold -42.7
+ps at the same point. With the stations between their pins the channels
+carry their 513 um2 of cells and every one of their pins, and CUGR's
+overflow rose fifteenfold; the route stage was stopped there. The
+stations' double crossing is the lesser load, so the placement step goes
+back to run 32's (the commit after run 34's), and run 32b's global-route
+database is kept for a restart. Holding the stations between their pins
+needs room that the channels do not have; the partitions' pin plans
+(tile 1's lane pins 25 um above the crossbar's lane 2 and 3 pins, tile
+0's above the crossbar's top) are where that room would have to come
+from.
+

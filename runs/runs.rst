@@ -104,6 +104,9 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 33b    scratch     evf_top   placement   failed     n/a          not run  not run   n/a    n/a         26_top_cugr.rst
 33c    scratch     evf_top   placement   failed     n/a          not run  not run   n/a    n/a         26_top_cugr.rst
 33d    scratch     evf_top   global pl.  n/a        n/a          not run  not run   n/a    n/a         26_top_cugr.rst
+34a    dc1b5c5     evf_top   placement   -3.4       -24          not run  not run   n/a    n/a         26_top_cugr.rst
+34b    dc1b5c5     evf_top   CTS         -124.1     -37,445      +5.4     not run   n/a    n/a         26_top_cugr.rst
+34c    dc1b5c5     evf_top   global rt.  -773.6     -261,077     -164.7   14,461    n/a    n/a         26_top_cugr.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -324,3 +327,9 @@ global placement and ended with status 1 in legalization. Run 33d places
 the stations in two global placements, the second with the stations
 legalized and fixed, and legalizes; it has no repair, so its timing is
 not a figure (n/a).
+Runs 34a to 34c take run 33d's station placement through the flow
+(commit dc1b5c5): placement, tree stage (estimate, hold at FF) and the
+route stage's first global route before any repair (hold the worse of
+SS and FF, overflow on the routing grid); the route stage was stopped
+there and the placement step went back to run 32's.
+

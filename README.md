@@ -89,8 +89,11 @@ they cannot simply be held in it: three trials of region groups (run 33)
 stopped global placement (GPL-0301) or left 378 cells that the
 legalizer could not place; a fourth, in two global placements with the
 stations legalized and fixed between their pins before the second, ran
-to a legal placement (run 33d, no repair yet; section 6 of the record).
-No layout of the top holds the mended RTL yet.
+to a legal placement (run 33d), but taken through the flow (run 34) it
+raised CUGR's overflow fifteenfold (14,461 on the grid) and read setup
+-773.6 ps on the global routes, so the placement step stays run 32's
+(section 7 of the record). No layout of the top holds the mended RTL
+yet.
 
 The figures of the top's earlier runs below (runs 27 to 29d) are of the
 RTL before these mends.
@@ -185,13 +188,15 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   meets hold and misses setup by 68.5 ps on one detoured scan-out net
   (run 32b); its detailed route stalls in the west channel beside tile 1,
   where the placement sends the lane 2 and 3 stations' wires through
-  twice (runs/26_top_cugr.rst, sections 5 and 6). Next: place each
-  lane's stations between its tile's pins and the crossbar's (the west
-  channel is too small for all four lanes' stations, so lanes 0 and 1
-  take room north of the crossbar beside tile 0's pins) by run 33d's two
-  global placements, written into the top's placement step, then the
-  tree, the route stage, swap, final stage, sign-off, flat timing and
-  the own checks.
+  twice (runs/26_top_cugr.rst, sections 5 to 7). Holding the stations
+  between their pins overloads the channels far more (run 34), so the
+  room has to come from the partitions' pin plans (tile 1's lane pins
+  lie 25 um above the crossbar's lane 2 and 3 pins). Next: resume run
+  32b's detailed route from its kept global-route database
+  (`make route-evf_top THREADS=14 ROUTE_RESUME=1`, about 3 hours to its
+  17th pass) or bound it and mend the last markers by a scripted ECO;
+  then swap, final stage, sign-off (the scan-out net at -68.5 ps needs
+  a reroute), flat timing and the own checks.
   CUGR's incremental routes leave the routing grid's usage as the first
   route left it (984 after each), so the route stage's overflow figure
   after its repairs is the first route's.
