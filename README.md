@@ -78,8 +78,8 @@ routes miss timing by far more. The detailed route came down from
 17,706 markers to 45 in 15 passes and 26 in 17 (2 hours 40 minutes on
 14 threads), every late marker in one 10 um bin of the west channel
 (x 140 to 150 um, y 40 to 50 um), and was stopped there; its global-route
-database is kept for `ROUTE_RESUME=1`. The cause of that bin's load is
-the placement of the lane stations: the global placer puts the stations
+database is kept for `ROUTE_RESUME=1`. Part of that bin's load comes
+from the placement of the lane stations: the global placer puts the stations
 of lanes 2, 3, 6 and 7 in the south region below the crossbar and lane
 1's egress station between tiles 0 and 1, so that each bit of lane 3's
 egress runs from tile 1's pin down to y 10 um and back up to the
@@ -186,9 +186,9 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
 
 - The top on the mended RTL is not routed. Its global route by CUGR
   meets hold and misses setup by 68.5 ps on one detoured scan-out net
-  (run 32b); its detailed route stalls in the west channel beside tile 1,
-  where the placement sends the lane 2 and 3 stations' wires through
-  twice (runs/26_top_cugr.rst, sections 5 to 7). Holding the stations
+  (run 32b); its detailed route was still at 26 markers after 17 passes
+  in the west channel beside tile 1, where the placement sends the lane 2
+  and 3 stations' wires through twice (runs/26_top_cugr.rst, sections 5 to 7). Holding the stations
   between their pins overloads the channels far more (run 34), so the
   room has to come from the partitions' pin plans (tile 1's lane pins
   lie 25 um above the crossbar's lane 2 and 3 pins). Next: resume run
