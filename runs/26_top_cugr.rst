@@ -194,10 +194,13 @@ markers by pass were 17,706, 4,092, 3,006, 771, 492, 453, 437, 350,
 305, 219, 184, 69, 48, 46, 45, 45 and 26, all of the last ones in that
 bin. The last pass, which took it from 45 to 26, was read only after the
 stop. The stage's database on its global routes is kept
-(``5_route_global.odb`` with its input stamp), so ``ROUTE_RESUME=1``
-starts the detailed route again from it; the placement step repeats to
-the bit on 12 and 14 threads (the same SHA-1), so the tree and route
-stages' inputs are those of runs 32a and 32b.
+(``5_route_global.odb`` with its input stamp), but ``ROUTE_RESUME=1``
+can use it only while the tree stage's database is run 32a's. The
+placement step gave run 32a's database bit for bit once more on 14
+threads (SHA-1 efd44837), but a later run on 12 threads gave another
+(37886c97, in 96 s against 174 s), so the placement does not always
+repeat at a fixed thread count, and run 32a's tree was overwritten by
+run 34's: the route stage will run whole.
 
 6. Where the lane stations were placed (runs 32a, 33)
 =====================================================

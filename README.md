@@ -77,8 +77,7 @@ flow's rule of no overflow at the start, since FastRoute's overflow-free
 routes miss timing by far more. The detailed route came down from
 17,706 markers to 45 in 15 passes and 26 in 17 (2 hours 40 minutes on
 14 threads), every late marker in one 10 um bin of the west channel
-(x 140 to 150 um, y 40 to 50 um), and was stopped there; its global-route
-database is kept for `ROUTE_RESUME=1`. Part of that bin's load comes
+(x 140 to 150 um, y 40 to 50 um), and was stopped there. Part of that bin's load comes
 from the placement of the lane stations: the global placer puts the stations
 of lanes 2, 3, 6 and 7 in the south region below the crossbar and lane
 1's egress station between tiles 0 and 1, so that each bit of lane 3's
@@ -191,12 +190,14 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   and 3 stations' wires through twice (runs/26_top_cugr.rst, sections 5 to 7). Holding the stations
   between their pins overloads the channels far more (run 34), so the
   room has to come from the partitions' pin plans (tile 1's lane pins
-  lie 25 um above the crossbar's lane 2 and 3 pins). Next: resume run
-  32b's detailed route from its kept global-route database
-  (`make route-evf_top THREADS=14 ROUTE_RESUME=1`, about 3 hours to its
-  17th pass) or bound it and mend the last markers by a scripted ECO;
-  then swap, final stage, sign-off (the scan-out net at -68.5 ps needs
-  a reroute), flat timing and the own checks.
+  lie 25 um above the crossbar's lane 2 and 3 pins). Next: the tree and
+  route stages on run 32's flow again (the placement did not repeat bit
+  for bit on one later run, so run 32b's kept global-route database no
+  longer matches; about 3 hours of detailed route to run 32b's 17th
+  pass), with a bound on its passes and a scripted ECO on the last
+  markers; then swap, final stage, sign-off (the scan-out net at
+  -68.5 ps needs a reroute), flat timing and the own checks. Placement
+  that does not repeat at a fixed thread count is itself open.
   CUGR's incremental routes leave the routing grid's usage as the first
   route left it (984 after each), so the route stage's overflow figure
   after its repairs is the first route's.
