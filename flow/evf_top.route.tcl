@@ -47,6 +47,49 @@ if {$resume} {
     }
 } else {
     # ---------------------------------------------------------------------------
+    # Supply via stacks in the west channel
+    # ---------------------------------------------------------------------------
+    # The channel between tile 1 and the crossbar (x 139.4 to 150.9 um)
+    # holds two pairs of M5 straps, at x 141.8 and 147.2 um, each with an
+    # M2 to M5 via stack on every rail, one every 0.27 um. The detailed
+    # route's markers gather where the stations by the crossbar's lane 2
+    # and 3 pins meet tile 1's wires: in run 32b, 453 of 492 markers after
+    # the fifth pass lay between y 36 and 48 um, 24 of them on the M3 pads
+    # of the stacks at x 141.8 um, and 10 of the 26 left after the 17th
+    # pass were spacing to a VDD or VSS stack. Between y 33 and 51 um
+    # the stacks of the pair at x 141.8 um are taken out, so that each rail
+    # there is fed by the stack of the pair at x 147.2 um, 7.7 um from the
+    # tile's edge at most, and the M5 straps stay whole.
+    proc thin_channel_stacks {xlo xhi ylo yhi} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set removed [dict create]
+        foreach name {VDD VSS} {
+            foreach swire [[$block findNet $name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia]} continue
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    set bottom [[$via getBottomLayer] getName]
+                    if {$bottom ni {M2 M3 M4}} continue
+                    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                    if {$x < $xlo || $x > $xhi || $y < $ylo || $y > $yhi} continue
+                    dict incr removed "$name $bottom"
+                    odb::dbSBox_destroy $box
+                }
+            }
+        }
+        # One via per rail and cut layer: 33 VDD and 33 VSS rails
+        if {[dict size $removed] != 6} { error "route: channel stacks not found as expected: $removed" }
+        dict for {key count} $removed {
+            if {$count != 33} { error "route: channel stacks not found as expected: $removed" }
+        }
+        puts "route: supply vias taken out of the west channel's stacks at x $xlo to $xhi um, y $ylo to $yhi um: $removed"
+    }
+    thin_channel_stacks 141.5 142.2 33.0 51.0
+
+    # ---------------------------------------------------------------------------
     # Layers
     # ---------------------------------------------------------------------------
     # Signals on M2 to M7, the clock on M4 to M7 as its wires were estimated.
@@ -304,11 +347,16 @@ if {$resume} {
 # ---------------------------------------------------------------------------
 detailed_layers
 # A marker report after every pass shows where the violations gather while
-# the route runs
+# the route runs. The route is bounded at 20 passes: run 32b's markers by
+# pass were 17,706, 4,092, 3,006, 771, 492, 453, 437, 350, 305, 219, 184,
+# 69, 48, 46, 45, 45 and 26 after 2 hours 40 minutes on 14 threads, every
+# late one in one 10 um bin of the west channel. What the bound leaves is
+# taken by the ECO stage (flow/evf_top.eco.tcl), which reroutes only the
+# nets at the markers, so the stage's database is written either way.
 detailed_route \
     -output_drc          $reports/5_route_drc.rpt \
     -drc_report_iter_step 1 \
-    -droute_end_iter     64 \
+    -droute_end_iter     20 \
     -verbose             1
 
 set violations 0

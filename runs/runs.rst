@@ -107,6 +107,8 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 34a    dc1b5c5     evf_top   placement   -3.4       -24          not run  not run   n/a    n/a         26_top_cugr.rst
 34b    dc1b5c5     evf_top   CTS         -124.1     -37,445      +5.4     not run   n/a    n/a         26_top_cugr.rst
 34c    dc1b5c5     evf_top   global rt.  -773.6     -261,077     -164.7   14,461    n/a    n/a         26_top_cugr.rst
+35a    scratch     evf_top   global rt.  -68.5      -2,431       +5.9     984       n/a    n/a         27_top_channel_stacks.rst
+35b    PENDING     evf_top   global rt.  -5.8       -17.6        +4.0     1,061     n/a    n/a         27_top_channel_stacks.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -332,4 +334,12 @@ Runs 34a to 34c take run 33d's station placement through the flow
 route stage's first global route before any repair (hold the worse of
 SS and FF, overflow on the routing grid); the route stage was stopped
 there and the placement step went back to run 32's.
+
+Runs 35a and 35b are the route stage on 14 threads on a repeat of run
+32a's placement and tree (same machine, partitions and RTL), with the
+detailed route bounded at 20 passes; figures as run 32b's. Run 35a
+repeated run 32b's global route and repair figure for figure and was
+stopped as its detailed route began. Run 35b takes the supply via stacks
+of one strap pair out of the west channel's markers' stretch before the
+global route (runs/27_top_channel_stacks.rst).
 
