@@ -73,7 +73,9 @@ $(eval $(call stamp,pdn,$(BUILD)/2_1_floorplan.odb $(SESSION) $(PDN_TCL)))
 $(eval $(call stamp,place,$(BUILD)/2_2_pdn.odb $(SDC) $(SESSION) $(PLACE_TCL) $(filter-out $(PLACE_TCL),flow/place.tcl) flow/scan.tcl))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SDC) $(SESSION) $(LATE) $(CTS_TCL) flow/scan.tcl))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(SDC) $(SESSION) $(LATE) $(ROUTE_TCL)))
-$(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESSION) $(LATE) $(ECO_TCL) $(BUILD)/stamps/eco_rounds))
+# The top's ECO reads the router's marker report by flow/markers.tcl
+ECO_SOURCES_evf_top := flow/markers.tcl
+$(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC) $(SESSION) $(LATE) $(ECO_TCL) $(ECO_SOURCES_$(LEVEL)) $(BUILD)/stamps/eco_rounds))
 $(eval $(call stamp,swap,$(BUILD)/5_1_eco.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/swap.tcl))
 $(eval $(call stamp,fix,$(BUILD)/5_2_swap.odb $(BUILD)/5_1_eco.spef $(SDC) $(SESSION) $(LATE) flow/fix.tcl))
 $(eval $(call stamp,reswap,$(BUILD)/5_3_fix.odb $(BUILD)/5_3_fix.spef $(SDC) $(SESSION) $(LATE) flow/swap.tcl))
@@ -178,11 +180,13 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb
 # of hold to repair skips it, and the threshold swaps that follow close
 # that on the routed wires: the tile's route met setup at SS (+31.3 ps) and
 # slew, and missed hold at FF by 2.4 ps (run 13a). One round met setup and
-# hold at the crossbar (run 12b). The top passes its routed database on as
-# it is: its detailed route took close to three hours on 8 threads (run 11).
+# hold at the crossbar (run 12b). The top's round is its own
+# (flow/evf_top.eco.tcl): no timing repair, since its detailed route took
+# close to three hours on 8 threads (run 11), but the markers that its
+# bounded detailed route leaves, cleared at their sources.
 ECO_ROUNDS_evf_tile := 0
 ECO_ROUNDS_evf_xbar := 1
-ECO_ROUNDS_evf_top  := 0
+ECO_ROUNDS_evf_top  := 1
 ECO_ROUNDS ?= $(ECO_ROUNDS_$(LEVEL))
 
 # The number of rounds is an input of the stage

@@ -108,7 +108,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 34b    dc1b5c5     evf_top   CTS         -124.1     -37,445      +5.4     not run   n/a    n/a         26_top_cugr.rst
 34c    dc1b5c5     evf_top   global rt.  -773.6     -261,077     -164.7   14,461    n/a    n/a         26_top_cugr.rst
 35a    scratch     evf_top   global rt.  -68.5      -2,431       +5.9     984       n/a    n/a         27_top_channel_stacks.rst
-35b    PENDING     evf_top   global rt.  -5.8       -17.6        +4.0     1,061     n/a    n/a         27_top_channel_stacks.rst
+35b    6ad8f21     evf_top   global rt.  -5.8       -17.6        +4.0     1,061     n/a    n/a         27_top_channel_stacks.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b

@@ -120,5 +120,17 @@ expect fail ir_spread_no_database \
 expect fail ir_spread_no_power \
   env ODB=tests/cases/physical_checks/evf_tile_bad.def POWER="$out/no_such.tsv" OUT="$out/ir_spread" scripts/ir_spread.sh evf_top
 
+# ---------------------------------------------------------------------------
+# The top ECO's reading of the router's marker report
+# ---------------------------------------------------------------------------
+# good.rpt is the first three markers of run 32b's 17th pass as the router
+# wrote them; the bad ones lose a box's second corner or a marker's last
+# two lines, and a missing report must fail too
+m=tests/cases/markers
+expect pass markers_good        tclsh tests/checks/markers.tcl $m/good.rpt 3
+expect fail markers_bad_box     tclsh tests/checks/markers.tcl $m/bad_box.rpt 2
+expect fail markers_bad_cut     tclsh tests/checks/markers.tcl $m/bad_cut.rpt 1
+expect fail markers_no_report   tclsh tests/checks/markers.tcl $out/no_such.rpt 0
+
 echo "run_checks: $broken broken"
 [ $broken -eq 0 ]
