@@ -1,6 +1,7 @@
 # ============================================================================
 # evf_top.eco.tcl
-# Slice ECO: the markers that the bounded detailed route leaves
+# Slice ECO: the markers that the bounded detailed route leaves, and the
+# timing of its extracted wires
 # ============================================================================
 #
 # The route stage bounds the top's detailed route at 20 passes and writes
@@ -13,6 +14,10 @@
 #     channel's width; no wire moves
 #   - every other marker's signal nets lose their wires, and the detailed
 #     router routes them again from their guides, every other wire kept
+#
+# Hold is repaired by buffers on the route's extracted wires before that
+# route, so that the nets that the repair touches are routed in the same
+# pass.
 #
 # The stage fails if any marker is left, and keeps that database for study.
 
@@ -33,6 +38,13 @@ foreach partition $partitions {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# New and changed nets take the placement estimate, every routed net the
+# route's extraction. The incremental global route is FastRoute's: with
+# CUGR's, started before or after the parasitics, the resizer built trees
+# from global routes that it did not have (RSZ-0074 on the store's
+# _12761_, "found route to 1 pins, expected 7").
+route_layers
+global_route -start_incremental
 estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/$input.spef
@@ -142,29 +154,157 @@ foreach marker $markers {
 puts "eco: $removed_stacks supply stacks taken out, [dict size $rip] signal nets to route again"
 
 # ---------------------------------------------------------------------------
+# Timing on the extracted wires
+# ---------------------------------------------------------------------------
+# The route's extraction reads setup and hold below what the global routes
+# promised (run 35b: setup -45.7 ps at SS into the store's SRAM write
+# data, hold -9.8 ps at FF on evaluator inputs into the tiles and on scan
+# links). Hold is repaired by buffers here, on the same incremental route
+# as the markers' nets; the swap stage then closes what threshold swaps
+# can. Paths into a partition keep the route stage's
+# 16 ps more of hold.
+proc flavour_free {master} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master {}
+}
+proc instance_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [flavour_free [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+set instances_before [instance_state]
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+set hold_margin 5.0
+set partition_hold_margin 16.0
+set sdc_hold_uncertainty  8.0
+# Shift mode is read as sign-off reads it, with scan_en held; functional
+# mode leaves it free, as the other stages do
+proc read_mode {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::sdc_file
+    if {$mode eq "func"} { free_scan_enable }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL"} continue
+        set_clock_uncertainty -hold [expr {$::sdc_hold_uncertainty + $::partition_hold_margin}] [get_pins [$inst getName]/clk]
+    }
+}
+
+read_mode shift
+puts "eco: shift mode, [slack_line]"
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+read_mode func
+puts "eco: functional mode, [slack_line]"
+# No setup repair here: in this session repair_timing -setup stopped on
+# RSZ-0074 (a tree from global routes that it did not have, on the store's
+# _12761_) with either global router's incremental route open, so setup is
+# left to the swap stage's threshold swaps.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+puts "eco: after hold repair, [slack_line]"
+
+# Only new and resized cells may move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $instances_before $name]} continue
+    if {[lindex [dict get $instances_before $name] 0] ne [flavour_free [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# A net is touched when one of its pins is new, changed or moved
+set changed_instances 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [flavour_free [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq $state} continue
+    incr changed_instances
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+puts "eco: $changed_instances new, resized or moved instances, [dict size $touched] nets touched"
+
+# ---------------------------------------------------------------------------
 # Reroute
 # ---------------------------------------------------------------------------
-# The nets keep their guides in the database, so the detailed router routes
-# them again inside them, with every other wire kept.
+# The touched nets get guides from the incremental global route, the
+# markers' nets keep theirs, and the detailed router routes both again
+# with every other wire kept. A kept wire can leave a pin that the router
+# finds no access point for (DRT-1231, runs 7 and 26); that pin's net then
+# loses its wire too and the route runs again, up to four times.
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+proc find_net {name} {
+    # The router's report writes some names with their escapes and some
+    # without
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\[ \\[ \] \\]} $name]] }
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "eco: $name is no net of the design" }
+    return $net
+}
+foreach name [dict keys $rip] {
+    set net [find_net $name]
+    if {[llength [$net getGuides]] == 0} { error "eco: net $name has no guides to route again from" }
+    destroy_wire $net
+}
+dict for {name net} $touched { destroy_wire $net }
+global_route -end_incremental -verbose -congestion_report_file $reports/${output}_congestion.rpt
+set log_file $build_dir/logs/${output}.log
 set violations 0
-if {[dict size $rip] > 0} {
-    foreach name [dict keys $rip] {
-        # The router's report writes some names with their escapes and
-        # some without
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {\[ \\[ \] \\]} $name]] }
-        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-        if {$net eq "NULL"} { error "eco: marker source $name is no net of the design" }
-        if {[llength [$net getGuides]] == 0} { error "eco: net $name has no guides to route again from" }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+if {[dict size $rip] + [dict size $touched] > 0} {
     detailed_layers
-    detailed_route \
-        -output_drc           $reports/${output}_drc.rpt \
-        -drc_report_iter_step 1 \
-        -droute_end_iter      20 \
-        -verbose              1
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {
+            detailed_route \
+                -output_drc           $reports/${output}_drc.rpt \
+                -drc_report_iter_step 1 \
+                -droute_end_iter      20 \
+                -verbose              1
+        } message]
+        if {!$failed} break
+        if {$attempt >= 4 || ![string match *DRT-1231* $message]} { error $message }
+        set channel [open $log_file]
+        set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        if {$pins eq ""} { error "eco: DRT-1231 without a pin in $log_file" }
+        set pin_name [lindex $pins end]
+        regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} { error "eco: DRT-1231 pin $pin_name on no instance" }
+        set net [[$inst findITerm $term_name] getNet]
+        puts "eco: DRT-1231 at $pin_name, net [$net getName] loses its wire too (attempt $attempt)"
+        destroy_wire $net
+    }
     set violations [llength [read_markers $reports/${output}_drc.rpt]]
 } else {
     # No wire moved: the route's markers are all cleared by the removals
@@ -176,7 +316,9 @@ set antenna_nets [check_antennas -report_file $reports/${output}_antenna.txt]
 set channel [open $reports/${output}_drc.txt w]
 puts $channel [format "%-30s %d" "route markers" [llength $markers]]
 puts $channel [format "%-30s %d" "supply stacks taken out" $removed_stacks]
-puts $channel [format "%-30s %d" "nets routed again" [dict size $rip]]
+puts $channel [format "%-30s %d" "markers' nets routed again" [dict size $rip]]
+puts $channel [format "%-30s %d" "instances new or changed" $changed_instances]
+puts $channel [format "%-30s %d" "touched nets routed again" [dict size $touched]]
 puts $channel [format "%-30s %d" "router violations" $violations]
 puts $channel [format "%-30s %d" "nets breaking antenna rules" $antenna_nets]
 close $channel
