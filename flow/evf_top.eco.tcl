@@ -292,10 +292,16 @@ if {[dict size $rip] + [dict size $touched] > 0} {
         } message]
         if {!$failed} break
         if {$attempt >= 4 || ![string match *DRT-1231* $message]} { error $message }
-        set channel [open $log_file]
-        set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-        close $channel
-        if {$pins eq ""} { error "eco: DRT-1231 without a pin in $log_file" }
+        # The message reaches the stage's standard output (<stage>.out)
+        # before its log
+        set pins {}
+        foreach file [list $log_file [file rootname $log_file].out] {
+            if {![file exists $file]} continue
+            set channel [open $file]
+            lappend pins {*}[regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+            close $channel
+        }
+        if {$pins eq ""} { error "eco: DRT-1231 without a pin in $log_file or its .out" }
         set pin_name [lindex $pins end]
         regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
         set inst [$block findInst $inst_name]

@@ -78,3 +78,35 @@ read worse (setup -139.4 ps against -96.2 ps, at the store's
 ``queue_body`` registers), but after the stage's repair setup is -5.8 ps
 (run 35a: -68.5 ps on the detoured scan-out net) and hold +4.0 ps. The
 detailed route started on that database at 17:53 on 14 threads.
+
+5. Run 35b: detailed route
+==========================
+
+The detailed route's markers by pass (the router's own count after each
+of its 20 passes)::
+
+    17,022  3,321  2,549  276  53  11  10  10  1  1  1  1  1  1  1  1  1  1  1  1
+
+against run 32b's 17,706, 4,092, 3,006, 771, 492 and 26 after 17 passes.
+The fifth pass's 53 markers lay 44 in the bin x 140 to 150 um, y 40 to
+50 um, 21 of them on supply shapes (13 on the stacks of the pair at x
+147.2 um, which now feed the thinned stretch alone). From the ninth pass
+one marker was left: metal spacing on M7 between ``spill_data[108]`` and
+VDD at (136.36, 54.89) um, over tile 1, beside a stack of the top's M9
+strap down to the tile's M6 pins. The stage took 4,783 s (1 hour 20
+minutes; its detailed route about 1 hour 12 minutes) and 26.3 GB on 14
+threads, against run 32b's 2 hours 40 minutes to its 17th pass.
+
+The stage's extracted timing (``reports/5_route_timing.txt``)::
+
+    func   slow  extracted  setup WNS    -45.7 TNS     -322.5   hold WNS      4.7 TNS        0.0 ps
+    func   slow  extracted  clock sinks 7357  mean 450.2  min 412.1  max 537.2  skew 125.1 ps
+    func   fast  extracted  setup WNS    170.7 TNS        0.0   hold WNS     -9.7 TNS     -115.1 ps
+    func   fast  extracted  clock sinks 7357  mean 273.5  min 247.0  max 345.7  skew 98.7 ps
+    shift  slow  extracted  setup WNS   3642.6 TNS        0.0   hold WNS     -7.1 TNS      -91.3 ps
+    shift  fast  extracted  setup WNS   4404.1 TNS        0.0   hold WNS     -9.8 TNS    -1155.7 ps
+
+Setup misses at SS on the store's paths into SRAM bank 1's write data
+(``body_from_b[3]`` to ``wd_in[46]``, -45.7 ps, through a hold buffer
+of the route stage's repair and five repeaters), hold at FF on evaluator
+inputs into tiles 2 and 3 and on scan links (-9.8 ps at most).

@@ -94,6 +94,25 @@ raised CUGR's overflow fifteenfold (14,461 on the grid) and read setup
 (section 7 of the record). No layout of the top holds the mended RTL
 yet.
 
+Run 35 (runs/27_top_channel_stacks.rst, commits 6ad8f21 to 52658bd)
+repeats run 32's placement and tree and routes the top again with two
+changes. Run 32b's marker reports put its late markers between y 36 and
+48 um in the west channel, many of them on the M3 pads of the supply via
+stacks that the channel's two M5 strap pairs drop on every rail, so the
+route stage now takes the stacks of the pair at x 141.8 um out between y
+33 and 51 um (each rail there is fed by the other pair's stack, 7.7 um
+from the tile's edge at most), and its detailed route is bounded at 20
+passes. The global routes then read setup -5.8 ps and hold +4.0 ps after
+the stage's repair (run 32b: -68.5 ps and +5.9 ps), and the detailed
+route came down to 53 markers after 5 passes (run 32b: 492) and to one
+after 9 (an M7 spacing marker over tile 1), in 1 hour 12 minutes on 14
+threads. Its extraction reads setup -45.7 ps at SS (the store's paths
+into an SRAM's write data) and hold -9.8 ps at FF. A new ECO stage for
+the top (flow/evf_top.eco.tcl) clears the markers at their sources,
+repairs hold by buffers on the extracted wires and routes only the
+touched nets again, every other wire kept; its figures are in the
+record.
+
 The figures of the top's earlier runs below (runs 27 to 29d) are of the
 RTL before these mends.
 
@@ -183,24 +202,21 @@ with the commit of its flow (the latest at the top, run 27, on commit
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top on the mended RTL is not routed. Its global route by CUGR
-  meets hold and misses setup by 68.5 ps on one detoured scan-out net
-  (run 32b); its detailed route was still at 26 markers after 17 passes
-  in the west channel beside tile 1, where the placement sends the lane 2
-  and 3 stations' wires through twice (runs/26_top_cugr.rst, sections 5 to 7). Holding the stations
-  between their pins overloads the channels far more (run 34), so the
-  room has to come from the partitions' pin plans (tile 1's lane pins
-  lie 25 um above the crossbar's lane 2 and 3 pins). Next: the tree and
-  route stages on run 32's flow again (the placement did not repeat bit
-  for bit on one later run, so run 32b's kept global-route database no
-  longer matches; about 3 hours of detailed route to run 32b's 17th
-  pass), with a bound on its passes and a scripted ECO on the last
-  markers; then swap, final stage, sign-off (the scan-out net at
-  -68.5 ps needs a reroute), flat timing and the own checks. Placement
-  that does not repeat at a fixed thread count is itself open.
-  CUGR's incremental routes leave the routing grid's usage as the first
-  route left it (984 after each), so the route stage's overflow figure
-  after its repairs is the first route's.
+- The top on the mended RTL has no signed-off layout yet. Run 35's
+  route stage ends with one marker and setup -45.7 ps at SS, hold
+  -9.8 ps at FF on its extracted wires; its ECO stage (hold buffers and
+  an incremental route of the touched nets) is the next step, then the
+  swap and final stages, sign-off, flat timing and the own checks
+  (runs/27_top_channel_stacks.rst). The ECO's setup repair by
+  repair_timing stops on RSZ-0074 with an incremental global route open,
+  so setup is left to the threshold swaps. Placement that does not repeat
+  at a fixed thread count is itself open (run 35 repeated run 32a's
+  placement on 14 threads, but its tree database's SHA-1 differs from
+  run 32a's though every figure is the same). CUGR's incremental routes
+  leave the routing grid's usage as the first route left it, so the
+  route stage's overflow figure after its repairs is the first route's.
+  The route stage starts its detailed route with CUGR's overflow (1,061
+  on the grid in run 35b), against the flow's rule of none at the start.
 
 - Sustained throughput: 0.630 events per cycle against 4.0 (bench
   test=workload, 640 events in the slice, 100 steps). A step releases
