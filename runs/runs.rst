@@ -109,6 +109,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 34c    dc1b5c5     evf_top   global rt.  -773.6     -261,077     -164.7   14,461    n/a    n/a         26_top_cugr.rst
 35a    scratch     evf_top   global rt.  -68.5      -2,431       +5.9     984       n/a    n/a         27_top_channel_stacks.rst
 35b    6ad8f21     evf_top   global rt.  -5.8       -17.6        +4.0     1,061     n/a    n/a         27_top_channel_stacks.rst
+35b    6ad8f21     evf_top   det. route  -45.7      -322.5       -9.8     1,061     1      n/a         27_top_channel_stacks.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -341,5 +342,7 @@ detailed route bounded at 20 passes; figures as run 32b's. Run 35a
 repeated run 32b's global route and repair figure for figure and was
 stopped as its detailed route began. Run 35b takes the supply via stacks
 of one strap pair out of the west channel's markers' stretch before the
-global route (runs/27_top_channel_stacks.rst).
+global route (runs/27_top_channel_stacks.rst). Its detailed-route row
+gives the route stage's extracted timing (setup at SS, hold the worse of
+both modes at FF) and the router's markers after its 20th pass.
 
