@@ -302,14 +302,17 @@ if {[dict size $rip] + [dict size $touched] > 0} {
             close $channel
         }
         if {$pins eq ""} { error "eco: DRT-1231 without a pin in $log_file or its .out" }
-        set pin_name [lindex $pins end]
-        regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-        if {$inst eq "NULL"} { error "eco: DRT-1231 pin $pin_name on no instance" }
-        set net [[$inst findITerm $term_name] getNet]
-        puts "eco: DRT-1231 at $pin_name, net [$net getName] loses its wire too (attempt $attempt)"
-        destroy_wire $net
+        # Every pin named so far loses its net's wire: one route can name
+        # several before it stops
+        foreach {match pin_name} $pins {
+            regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+            if {$inst eq "NULL"} { error "eco: DRT-1231 pin $pin_name on no instance" }
+            set net [[$inst findITerm $term_name] getNet]
+            puts "eco: DRT-1231 at $pin_name, net [$net getName] loses its wire too (attempt $attempt)"
+            destroy_wire $net
+        }
     }
     set violations [llength [read_markers $reports/${output}_drc.rpt]]
 } else {

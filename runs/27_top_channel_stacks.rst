@@ -110,3 +110,68 @@ Setup misses at SS on the store's paths into SRAM bank 1's write data
 (``body_from_b[3]`` to ``wd_in[46]``, -45.7 ps, through a hold buffer
 of the route stage's repair and five repeaters), hold at FF on evaluator
 inputs into tiles 2 and 3 and on scan links (-9.8 ps at most).
+
+6. Run 35c: the top's ECO stage
+===============================
+
+The ECO stage (``make -f flow/flow.mk LEVEL=evf_top THREADS=14 eco``)
+was started three times on run 35b's routed database before it ran:
+
+- with ``repair_timing -setup`` (sizing only) after CUGR's incremental
+  route was opened, and then with the incremental route opened ahead of
+  the parasitics, it stopped on RSZ-0074 ("Failed to build tree from
+  global routes for pin u_store/_28246_/Y and net u_store/_12761_ ...
+  found route to 1 pins, expected 7"); with FastRoute's incremental route
+  in place of CUGR's it stopped the same way, so the setup repair was
+  taken out and setup is left to the swap stage (commit 52658bd)
+- the stage's own figures, in the session that reads the route's
+  extraction::
+
+      eco: before, setup WNS -45.7 TNS -324.6  hold WNS -9.7 TNS -57.5 ps
+      eco: 1 markers from the route
+      eco: 0 supply stacks taken out, 1 signal nets to route again
+      eco: shift mode, setup WNS 5424.1 TNS 0.0  hold WNS -25.7 TNS -6680.6 ps
+      eco: functional mode, setup WNS -29.3 TNS -160.8  hold WNS -9.7 TNS -53.0 ps
+      eco: after hold repair, setup WNS -29.3 TNS -160.8  hold WNS 5.0 TNS 0.0 ps
+      eco: 983 new, resized or moved instances, 1544 nets touched
+
+  Shift mode, read with the paths into the partitions held to 16 ps
+  more, took 931 hold buffers (401 endpoints), functional mode 52 more.
+- its incremental detailed route of the 1,545 nets, every other wire
+  kept, counted 587 markers after its first pass (about 26 minutes on 14
+  threads) and 456 after its second, and then stopped on DRT-1231 ("Pin
+  g_lane\[4\].u_ingress/out_data\[13\]$_DFF_P_/D does not have access
+  point"), a pin whose net the ECO had not touched. The stage read the
+  pin from its log, where the message had not yet been written, and
+  failed; it now reads the stage's standard output as well.
+
+The third start took the same repair, met the same DRT-1231 after the
+same two passes, took that pin's net (``g_lane\[4\].u_ingress/_208_``)
+off too and routed again: 1,045 markers after the first pass of that
+second route and 912 after its second.
+Its third pass then named two more pins without an access point
+(``g_lane\[7\].u_ingress/out_data\[27\]$_DFF_P_/D`` and
+``u_store/stage_kept\[91\]$_DFFE_PP_/SE``), of which the stage took only
+the last one's net off before routing a third time; it now takes off the
+net of every pin named so far. The third route was stopped at 21:56, an
+hour and 43 minutes into the stage, to leave the session's remaining
+time to the records: at two passes and about 35 minutes a route, with
+markers falling from 1,045 to 912 in the second, the incremental route
+of 1,545 nets does not converge in the time that a full detailed route
+takes (run 35b: 1 hour 12 minutes to one marker).
+
+7. Where this leaves the top
+============================
+
+- The route stage (run 35b) is one marker from clean, with setup
+  -45.7 ps at SS and hold -9.8 ps at FF on its extraction.
+- An ECO that keeps every untouched wire runs into DRT-1231 on pins that
+  it did not touch, as the fix stage found in runs 24a and 26, and
+  converges slowly when it touches 1,545 nets.
+- Next: either an ECO with far fewer touched nets (the one marker's net,
+  and hold left to the swap stage's slower flavours or taken with fewer
+  buffers; 931 of the 983 came from shift mode read with the partitions'
+  16 ps more), or the ECO's reroute of every signal net from its guides,
+  which the route stage's own detailed route shows to take about 1 hour
+  12 minutes; then the swap and final stages, sign-off, flat timing and
+  the own checks.

@@ -110,6 +110,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 35a    scratch     evf_top   global rt.  -68.5      -2,431       +5.9     984       n/a    n/a         27_top_channel_stacks.rst
 35b    6ad8f21     evf_top   global rt.  -5.8       -17.6        +4.0     1,061     n/a    n/a         27_top_channel_stacks.rst
 35b    6ad8f21     evf_top   det. route  -45.7      -322.5       -9.8     1,061     1      n/a         27_top_channel_stacks.rst
+35c    52658bd     evf_top   ECO         stopped    n/a          n/a      n/a       912    n/a         27_top_channel_stacks.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -344,5 +345,8 @@ stopped as its detailed route began. Run 35b takes the supply via stacks
 of one strap pair out of the west channel's markers' stretch before the
 global route (runs/27_top_channel_stacks.rst). Its detailed-route row
 gives the route stage's extracted timing (setup at SS, hold the worse of
-both modes at FF) and the router's markers after its 20th pass.
+both modes at FF) and the router's markers after its 20th pass. Run 35c
+is the top's ECO stage on run 35b's routed database, stopped in its
+third incremental detailed route; its DRC column is the markers after
+the last pass that it finished.
 

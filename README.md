@@ -110,8 +110,12 @@ threads. Its extraction reads setup -45.7 ps at SS (the store's paths
 into an SRAM's write data) and hold -9.8 ps at FF. A new ECO stage for
 the top (flow/evf_top.eco.tcl) clears the markers at their sources,
 repairs hold by buffers on the extracted wires and routes only the
-touched nets again, every other wire kept; its figures are in the
-record.
+touched nets again, every other wire kept. On run 35b it took 983 hold
+buffers (931 of them for shift mode read with the partitions' 16 ps
+more; hold +5.0 ps in its session) and routed 1,545 nets again, but its
+incremental route stopped twice on DRT-1231 at pins it had not touched,
+was at 912 markers after two passes of its third start and was stopped
+(run 35c), so no layout of the top holds the mended RTL yet.
 
 The figures of the top's earlier runs below (runs 27 to 29d) are of the
 RTL before these mends.
@@ -204,10 +208,15 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
 
 - The top on the mended RTL has no signed-off layout yet. Run 35's
   route stage ends with one marker and setup -45.7 ps at SS, hold
-  -9.8 ps at FF on its extracted wires; its ECO stage (hold buffers and
-  an incremental route of the touched nets) is the next step, then the
-  swap and final stages, sign-off, flat timing and the own checks
-  (runs/27_top_channel_stacks.rst). The ECO's setup repair by
+  -9.8 ps at FF on its extracted wires. Its ECO stage's incremental
+  route of 1,545 touched nets, every other wire kept, stopped on
+  DRT-1231 at untouched pins and converged slowly (912 markers after two
+  passes of its third start, run 35c). Next: an ECO that touches far
+  fewer nets (the marker's net, hold by the swap stage's slower flavours
+  or fewer buffers), or one that routes every signal net again from its
+  guides (about 1 hour 12 minutes by run 35b's route), then the swap and
+  final stages, sign-off, flat timing and the own checks
+  (runs/27_top_channel_stacks.rst, section 7). The ECO's setup repair by
   repair_timing stops on RSZ-0074 with an incremental global route open,
   so setup is left to the threshold swaps. Placement that does not repeat
   at a fixed thread count is itself open (run 35 repeated run 32a's
