@@ -175,3 +175,29 @@ takes (run 35b: 1 hour 12 minutes to one marker).
   which the route stage's own detailed route shows to take about 1 hour
   12 minutes; then the swap and final stages, sign-off, flat timing and
   the own checks.
+
+8. Run 35d: an incremental route of the marker's net alone
+==========================================================
+
+A scratch copy of the ECO stage without its hold repair (outside the
+flow; output ``5_1_eco_try``) took run 35b's one marker's net
+(``spill_data[108]``) off and routed it again with every other wire
+kept, on 14 threads. Its first pass counted 456 markers and its second
+455 (about 35 minutes in all), and it was stopped at the session's end.
+A count of the second pass's report (a scratch Python script):
+
+.. code-block:: text
+
+   markers   type and layer          on a VDD or VSS shape   where (20 um bins with the most)
+   307       metal spacing, M2       404 of the 455          x 120-140 y 80-100: 60, x 140-160 y 0-20: 47,
+   145       metal spacing, M1                                x 200-220 y 0-20: 30, x 100-120 y 80-100: 29,
+   2         short, M7                                        x 180-200 y 0-20: 29, x 240-260 y 80-100: 22
+   1         metal spacing, M3
+
+So the markers of the incremental routes (runs 35c and 35d) are mostly
+M1 and M2 spacing to the supply rails, spread along the south region and
+the channel between the tiles, and not where the ECO changed anything:
+the detailed router, started on a routed database with its wires kept,
+reads the route stage's own clean wiring against the rails as markers.
+Why is not yet known; an ECO that routes every signal net again from its
+guides avoids the question.

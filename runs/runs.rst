@@ -111,6 +111,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 35b    6ad8f21     evf_top   global rt.  -5.8       -17.6        +4.0     1,061     n/a    n/a         27_top_channel_stacks.rst
 35b    6ad8f21     evf_top   det. route  -45.7      -322.5       -9.8     1,061     1      n/a         27_top_channel_stacks.rst
 35c    52658bd     evf_top   ECO         stopped    n/a          n/a      n/a       912    n/a         27_top_channel_stacks.rst
+35d    scratch     evf_top   ECO         stopped    n/a          n/a      n/a       455    n/a         27_top_channel_stacks.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -348,5 +349,7 @@ gives the route stage's extracted timing (setup at SS, hold the worse of
 both modes at FF) and the router's markers after its 20th pass. Run 35c
 is the top's ECO stage on run 35b's routed database, stopped in its
 third incremental detailed route; its DRC column is the markers after
-the last pass that it finished.
+the last pass that it finished. Run 35d is a scratch copy of that stage
+without its hold repair, routing the one marker's net again, stopped
+after two passes.
 

@@ -115,7 +115,11 @@ buffers (931 of them for shift mode read with the partitions' 16 ps
 more; hold +5.0 ps in its session) and routed 1,545 nets again, but its
 incremental route stopped twice on DRT-1231 at pins it had not touched,
 was at 912 markers after two passes of its third start and was stopped
-(run 35c), so no layout of the top holds the mended RTL yet.
+(run 35c). Routing only the one marker's net again the same way (run
+35d, a scratch run) also left 455 markers after two passes, 404 of them
+M1 and M2 spacing to the supply rails across the die, so the router
+started on the routed database with its wires kept reads the route's
+own wiring as markers. No layout of the top holds the mended RTL yet.
 
 The figures of the top's earlier runs below (runs 27 to 29d) are of the
 RTL before these mends.
@@ -211,10 +215,11 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   -9.8 ps at FF on its extracted wires. Its ECO stage's incremental
   route of 1,545 touched nets, every other wire kept, stopped on
   DRT-1231 at untouched pins and converged slowly (912 markers after two
-  passes of its third start, run 35c). Next: an ECO that touches far
-  fewer nets (the marker's net, hold by the swap stage's slower flavours
-  or fewer buffers), or one that routes every signal net again from its
-  guides (about 1 hour 12 minutes by run 35b's route), then the swap and
+  passes of its third start, run 35c); routing only the marker's net
+  the same way left 455 markers, 404 of them M1 and M2 spacing to the
+  supply rails (run 35d). Next: an ECO that routes every signal net
+  again from its guides (about 1 hour 12 minutes by run 35b's route), or
+  the cause of those rail markers found, then the swap and
   final stages, sign-off, flat timing and the own checks
   (runs/27_top_channel_stacks.rst, section 7). The ECO's setup repair by
   repair_timing stops on RSZ-0074 with an incremental global route open,
