@@ -110,7 +110,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 35a    scratch     evf_top   global rt.  -68.5      -2,431       +5.9     984       n/a    n/a         27_top_channel_stacks.rst
 35b    6ad8f21     evf_top   global rt.  -5.8       -17.6        +4.0     1,061     n/a    n/a         27_top_channel_stacks.rst
 35b    6ad8f21     evf_top   det. route  -45.7      -322.5       -9.8     1,061     1      n/a         27_top_channel_stacks.rst
-35c    52658bd     evf_top   ECO         stopped    n/a          n/a      n/a       912    n/a         27_top_channel_stacks.rst
+35c    ca3b228     evf_top   ECO         stopped    n/a          n/a      n/a       912    n/a         27_top_channel_stacks.rst
 35d    scratch     evf_top   ECO         stopped    n/a          n/a      n/a       455    n/a         27_top_channel_stacks.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 

@@ -94,7 +94,7 @@ raised CUGR's overflow fifteenfold (14,461 on the grid) and read setup
 (section 7 of the record). No layout of the top holds the mended RTL
 yet.
 
-Run 35 (runs/27_top_channel_stacks.rst, commits 6ad8f21 to 52658bd)
+Run 35 (runs/27_top_channel_stacks.rst, commits 6ad8f21 to 3b5b275)
 repeats run 32's placement and tree and routes the top again with two
 changes. Run 32b's marker reports put its late markers between y 36 and
 48 um in the west channel, many of them on the M3 pads of the supply via
@@ -528,7 +528,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 
 | Target | What it does |
 |---|---|
-| `make ci` | The continuous-integration steps above (17 of 17 steps passing in 1,533 s of steps on 8 threads, on a clean clone with an empty HOME at commit 8819568 on the machine of run 29, beside the top's detailed route; 1,962 s at commit dc27467 beside the crossbar's ECO round; 1,180 s at commit e774f67 on the earlier machine; the aim is 20 minutes) |
+| `make ci` | The continuous-integration steps above (17 of 17 steps passing at commit 9fb9a95 on a clean clone with an empty HOME, on the machine of runs 30 to 35, beside the top's ECO; 1,533 s of steps on 8 threads, on a clean clone with an empty HOME at commit 8819568 on the machine of run 29, beside the top's detailed route; 1,962 s at commit dc27467 beside the crossbar's ECO round; 1,180 s at commit e774f67 on the earlier machine; the aim is 20 minutes) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
