@@ -420,7 +420,8 @@ access starts.
 Requests can meet on one address or resource in the cases that follow. The
 following table gives the outcome of each, or states that the order is free.
 Where a row counts ``clk`` and ``pclk`` cycles from an edge of ``rst_n``, an
-access starts at the ``pclk`` edge that ends its setup phase.
+access starts at the ``pclk`` edge that ends its setup phase. Only cycles in
+which ``pclk`` runs are counted.
 
 .. list-table::
    :header-rows: 1
@@ -468,14 +469,12 @@ access starts at the ``pclk`` edge that ends its setup phase.
        writes part of one. This holds for a reset of any legal length. When
        the fall comes before accesses complete normally again after the
        previous core reset (next row), an access that starts after the fall
-       may instead complete normally.
-   * - Core-domain access that starts later, but less than 5 ``clk`` cycles
-       plus 3 ``pclk`` cycles after ``rst_n`` rises or less than 8 ``clk``
-       cycles plus 6 ``pclk`` cycles after it falls
+       may instead complete normally. It then takes effect after the reset.
+   * - Core-domain access that starts after ``rst_n`` rises, but less than 5
+       ``clk`` cycles plus 3 ``pclk`` cycles after the rise or less than 8
+       ``clk`` cycles plus 6 ``pclk`` cycles after the fall
      - Either ends with PSLVERR and has no effect, or completes normally.
-       Later accesses complete normally. The second bound applies to resets
-       shorter than about 3 ``clk`` cycles plus 3 ``pclk`` cycles, which the
-       bridge sees only after they have ended.
+       Later accesses complete normally.
    * - Write to a read-only register, or read of ``TBL_LOAD``, while the core
        is in reset
      - Completes in its first access cycle without error, as at any other
@@ -541,10 +540,12 @@ interface.
   is written into its wheel at edge a + 13. Later flits of the same event
   follow one per cycle.
 * Suppose that every unit has adopted the current time, a pending event lies
-  ahead, and only flits in flight or an evaluator's idle input hold the time.
+  ahead, and only flits in flight or an evaluator's idle or valid input hold
+  the time.
   Then ``time_now`` changes exactly 6 edges after the edge after which the last
   flit-holding register is empty, and exactly 7 edges after the edge at which
-  the last evaluator raises ``evK_idle``. A store that has taken entries holds
+  the last evaluator raises ``evK_idle`` or lowers an ``evK_in_valid`` that was
+  not taken. A store that has taken entries holds
   the time until its walk has visited them, at most one a cycle.
 
 The bound on the first is 15 edges and on the second 8.
