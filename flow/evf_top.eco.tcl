@@ -12,12 +12,12 @@
 #   - a marker on a VDD or VSS via stack (M2 to M5) is cleared by taking
 #     that stack out, where the same rail keeps another stack within the
 #     channel's width; no wire moves
-#   - every other marker's signal nets lose their wires, and the detailed
-#     router routes them again from their guides, every other wire kept
+#   - every other marker's signal nets are routed again
 #
-# Hold is repaired by buffers on the route's extracted wires before that
-# route, so that the nets that the repair touches are routed in the same
-# pass.
+# Hold is repaired by buffers on the route's extracted wires. The touched
+# nets then get guides from an incremental global route, every signal net
+# loses its wire, and the detailed router routes the whole top again from
+# the guides.
 #
 # The stage fails if any marker is left, and keeps that database for study.
 
@@ -252,11 +252,17 @@ puts "eco: $changed_instances new, resized or moved instances, [dict size $touch
 # ---------------------------------------------------------------------------
 # Reroute
 # ---------------------------------------------------------------------------
-# The touched nets get guides from the incremental global route, the
-# markers' nets keep theirs, and the detailed router routes both again
-# with every other wire kept. A kept wire can leave a pin that the router
-# finds no access point for (DRT-1231, runs 7 and 26); that pin's net then
-# loses its wire too and the route runs again, up to four times.
+# The touched nets get guides from the incremental global route, and then
+# every signal net loses its wire and the detailed router routes the whole
+# top again from the guides, as the partitions' ECO stage does. With the
+# untouched wires kept, the router stopped on DRT-1231 at pins that the
+# ECO had not touched and stood at 912 markers after two passes of its
+# third start (run 35c); with only one marker's net routed again it left
+# 455 markers, 404 of them M1 and M2 spacing to the supply rails across the
+# die (run 35d). The full route from run 35b's guides ended at one marker.
+# A pin that the router finds no access point for (DRT-1231) is still
+# handled: its net's wire is taken off again and the route runs again, up
+# to four times.
 proc destroy_wire {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -278,9 +284,24 @@ foreach name [dict keys $rip] {
 }
 dict for {name net} $touched { destroy_wire $net }
 global_route -end_incremental -verbose -congestion_report_file $reports/${output}_congestion.rpt
+# Every routed signal net must have guides to be routed again from
+set unguided 0
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getGuides]] == 0} {
+        puts "eco: routed net [$net getName] has no guides"
+        incr unguided
+        continue
+    }
+    destroy_wire $net
+    incr rerouted
+}
+if {$unguided > 0} { error "eco: $unguided routed nets have no guides to route again from" }
+puts "eco: $rerouted signal nets lose their wires and are routed again from their guides"
 set log_file $build_dir/logs/${output}.log
 set violations 0
-if {[dict size $rip] + [dict size $touched] > 0} {
+if {$rerouted + [dict size $touched] > 0} {
     detailed_layers
     for {set attempt 1} {1} {incr attempt} {
         set failed [catch {
@@ -327,7 +348,8 @@ puts $channel [format "%-30s %d" "route markers" [llength $markers]]
 puts $channel [format "%-30s %d" "supply stacks taken out" $removed_stacks]
 puts $channel [format "%-30s %d" "markers' nets routed again" [dict size $rip]]
 puts $channel [format "%-30s %d" "instances new or changed" $changed_instances]
-puts $channel [format "%-30s %d" "touched nets routed again" [dict size $touched]]
+puts $channel [format "%-30s %d" "touched nets" [dict size $touched]]
+puts $channel [format "%-30s %d" "signal nets routed again" $rerouted]
 puts $channel [format "%-30s %d" "router violations" $violations]
 puts $channel [format "%-30s %d" "nets breaking antenna rules" $antenna_nets]
 close $channel
