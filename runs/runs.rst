@@ -112,6 +112,9 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 35b    6ad8f21     evf_top   det. route  -45.7      -322.5       -9.8     1,061     1      n/a         27_top_channel_stacks.rst
 35c    ca3b228     evf_top   ECO         stopped    n/a          n/a      n/a       912    n/a         27_top_channel_stacks.rst
 35d    scratch     evf_top   ECO         stopped    n/a          n/a      n/a       455    n/a         27_top_channel_stacks.rst
+36a    1c48299     evf_tile  GDS         +35.7      0            +4.9     0         0      2,696       28_top_full_reroute.rst
+36b    1c48299     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       28_top_full_reroute.rst
+36c    scratch     evf_tile  det. route  stopped    n/a          n/a      n/a       397    n/a         28_top_full_reroute.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -353,3 +356,10 @@ the last pass that it finished. Run 35d is a scratch copy of that stage
 without its hold repair, routing the one marker's net again, stopped
 after two passes.
 
+Runs 36a and 36b are sign-off's own runs of the tile and the crossbar,
+rebuilt from an empty build folder on a new machine on the RTL of commit
+44f56e5 (the flow's partition stages unchanged since run 30). Run 36c is a
+scratch detailed route, outside the flow, started on run 36a's
+route-stage database with nothing changed; its DRC column is the
+router's markers after its first and second passes, and it stopped in
+its third on DRT-1231.
