@@ -80,3 +80,58 @@ partitions' ECO stage and now the top's take every signal net's wire off
 and route again from the guides, which the crossbar's ECO round of this
 run did to 0 markers.
 
+3. The top's placement and tree
+===============================
+
+``make place-evf_top THREADS=14`` gave run 32a's placement bit for bit
+again (SHA-1 efd44837), on the views of runs 36a and 36b, and ``make
+cts-evf_top THREADS=12`` a tree with run 32a's figures to the digit (0
+corrections held, 177 group delay buffers, setup -36.0 ps at SS, hold
++6.0 ps at FF, skew 81.6 ps on the estimate), whose database's SHA-1
+(6036c941) is neither run 32a's nor run 35's. Placement took 173 s and
+the tree 719 s.
+
+4. The top's route stage (run 36d)
+==================================
+
+``make route-evf_top THREADS=14`` (route stage of commit 6ad8f21, as in
+run 35b) repeated run 35b figure for figure: CUGR's overflow 579 in its
+summary and 1,061 on the routing grid; setup -139.4 ps and hold
+-45.7 ps on the first global routes, -5.8 ps and +4.0 ps after the
+stage's repair, 10 nets to or from partitions buffered for slew, 17 slew
+violations; the detailed route's markers by pass::
+
+    17,022  3,321  2,549  276  53  11  10  10  1  1  1  1  1  1  1  1  1  1  1  1
+
+and the same extracted timing (``reports/5_route_timing.txt``)::
+
+    func   slow  extracted  setup WNS    -45.7 TNS     -322.5   hold WNS      4.7 TNS        0.0 ps
+    func   slow  extracted  clock sinks 7357  mean 450.2  min 412.1  max 537.2  skew 125.1 ps
+    func   fast  extracted  setup WNS    170.7 TNS        0.0   hold WNS     -9.7 TNS     -115.1 ps
+    func   fast  extracted  clock sinks 7357  mean 273.5  min 247.0  max 345.7  skew 98.7 ps
+    shift  slow  extracted  setup WNS   3642.6 TNS        0.0   hold WNS     -7.1 TNS      -91.3 ps
+    shift  fast  extracted  setup WNS   4404.1 TNS        0.0   hold WNS     -9.8 TNS    -1155.7 ps
+
+The stage took 5,344 s and 25.4 GB on 14 threads.
+
+5. The top's ECO stage with its full reroute (run 36e)
+======================================================
+
+``make -f flow/flow.mk LEVEL=evf_top THREADS=14 eco`` (commit 1c48299)
+on run 36d's routed database::
+
+    eco: before, setup WNS -45.7 TNS -324.6  hold WNS -9.7 TNS -57.5 ps
+    eco: 1 markers from the route
+    eco: 0 supply stacks taken out, 1 signal nets to route again
+    eco: shift mode, setup WNS 5424.1 TNS 0.0  hold WNS -25.7 TNS -6680.6 ps
+    eco: functional mode, setup WNS -29.3 TNS -160.8  hold WNS -9.7 TNS -53.0 ps
+    eco: after hold repair, setup WNS -29.3 TNS -160.8  hold WNS 5.0 TNS 0.0 ps
+    eco: 983 new, resized or moved instances, 1544 nets touched
+    eco: 48381 signal nets lose their wires and are routed again from their guides
+
+Shift mode is read here with the partitions' clock pins at 16 ps more
+hold uncertainty, as the route stage repairs, hence its -25.7 ps. The
+setup figure after the repair is read in functional mode with the same
+uncertainty and the FastRoute placement estimate on the new nets, so it
+is not the extracted -45.7 ps.
+
