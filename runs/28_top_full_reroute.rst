@@ -130,8 +130,9 @@ on run 36d's routed database::
     eco: 48381 signal nets lose their wires and are routed again from their guides
 
 Shift mode is read here with the partitions' clock pins at 16 ps more
-hold uncertainty, as the route stage repairs, hence its -25.7 ps. The
-setup figure after the repair is read in functional mode with the same
-uncertainty and the FastRoute placement estimate on the new nets, so it
-is not the extracted -45.7 ps.
+hold uncertainty, as the route stage repairs, hence its -25.7 ps.
+Functional mode, read after the shift-mode repair, reads setup -29.3 ps
+where the stage read -45.7 ps on the extracted wires before it; the
+nets that the repair split take the placement estimate, and which change
+moved the worst path was not traced.
 
