@@ -136,3 +136,36 @@ where the stage read -45.7 ps on the extracted wires before it; the
 nets that the repair split take the placement estimate, and which change
 moved the worst path was not traced.
 
+The detailed route from the guides began at about 10:48 on 14 threads.
+Its markers by pass, against run 36d's route of the same guides less the
+ECO's 983 cells and 1,544 touched nets::
+
+    ECO (run 36e)   16,919  3,267  2,609  235  90  51
+    route (36d)     17,022  3,321  2,549  276  53  11  10  10  1 ...
+
+Its passes took 25 min 51 s, 9 min 19 s, 5 min 47 s, 1 min 40 s and
+11 min 3 s (route: 24:38, 7:49, 4:50, 1:50 and 9:59). After its sixth
+pass 50 of the 51 markers lay in the west channel, 49 of them in the
+10 um bin x 140 to 150 um, y 40 to 50 um (scripts/marker_regions.py:
+end-of-line keep-out on M4 12, metal spacing on M3 8, shorts on M3 6
+and on M4 4, the rest on M2, M4 and M5), where run 32b's route had stalled
+and the route stage thins the supply stacks; the route stage's sixth
+pass had 11. The stage was still routing when the session's runs were
+stopped at its end, so it wrote no database: the swap and final
+stages, sign-off, flat timing and the own checks were not reached.
+
+6. Where this leaves the top
+============================
+
+- The route stage on the mended RTL repeats from an empty build folder
+  (runs 35b and 36d, figure for figure) and ends one marker from clean.
+- A detailed route restarted on a routed database reads its own wiring
+  as markers (run 36c), so the top's ECO routes every signal net again;
+  with the ECO's 983 hold buffers and 1,544 touched nets that route
+  converges more slowly than the route stage's in the west channel's
+  known hotspot (51 markers after six passes against 11).
+- Next: let the ECO stage's route run its 20 passes (about 1 hour 20
+  minutes by the route stage's), then the swap and final stages and
+  sign-off. If the hotspot holds markers at the end, fewer hold buffers
+  in the west channel (931 of the 983 come from shift mode read with the
+  partitions' 16 ps more) is the change to weigh.

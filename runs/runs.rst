@@ -115,6 +115,9 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 36a    1c48299     evf_tile  GDS         +35.7      0            +4.9     0         0      2,696       28_top_full_reroute.rst
 36b    1c48299     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       28_top_full_reroute.rst
 36c    scratch     evf_tile  det. route  stopped    n/a          n/a      n/a       397    n/a         28_top_full_reroute.rst
+36d    6ad8f21     evf_top   global rt.  -5.8       -17.6        +4.0     1,061     n/a    n/a         28_top_full_reroute.rst
+36d    6ad8f21     evf_top   det. route  -45.7      -322.5       -9.8     1,061     1      n/a         28_top_full_reroute.rst
+36e    1c48299     evf_top   ECO         stopped    n/a          n/a      n/a       51     n/a         28_top_full_reroute.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -362,4 +365,8 @@ rebuilt from an empty build folder on a new machine on the RTL of commit
 scratch detailed route, outside the flow, started on run 36a's
 route-stage database with nothing changed; its DRC column is the
 router's markers after its first and second passes, and it stopped in
-its third on DRT-1231.
+its third on DRT-1231. Run 36d is the top's route stage
+from an empty build folder on the views of runs 36a and 36b, with run
+35b's figures (columns as run 35b's). Run 36e is the top's ECO stage with
+its reroute of every signal net, stopped at the session's end; its DRC
+column is the markers after the sixth pass of its detailed route.

@@ -31,17 +31,21 @@ current RTL.
   synchronizer is off the core reset (a core-domain access cut by a core
   reset is not served again after it), and the store discards and counts a
   far flit behind the current time.
-- Partitions: the tile and the crossbar pass sign-off on that RTL (runs
-  30a and 30b; tile setup +35.7 ps and hold +4.9 ps, crossbar +0.9 ps and
-  +5.1 ps).
+- Partitions: the tile and the crossbar pass sign-off on that RTL, rebuilt
+  from an empty build folder (runs 36a and 36b, commit 1c48299's flow,
+  the figures of runs 30a and 30b; tile setup +35.7 ps and hold +4.9 ps,
+  crossbar +0.9 ps and +5.1 ps).
 - Top: the last finished top layout is run 27 (commit 98cb8e5), on the RTL
   before the mends; it does not hold them, and sign-off fails it on slew
-  (2 pins) and on the "tool:" IR row. On the mended RTL the route stage of
-  run 35b (commit 6ad8f21) ends its detailed route one marker from clean,
-  with setup -45.7 ps at SS and hold -9.8 ps at FF on its extracted wires;
-  the top's ECO stage now repairs hold on those wires and routes every
-  signal net again from its guides (commit 1c48299),
-  which has not yet been run.
+  (2 pins) and on the "tool:" IR row. On the mended RTL the top's route
+  stage (commit 6ad8f21) ends its detailed route one marker from clean,
+  with setup -45.7 ps at SS and hold -9.8 ps at FF on its extracted wires,
+  the same from an empty build folder (runs 35b and 36d). The top's ECO
+  stage (commit 1c48299) repairs hold on those wires with 983 buffers and
+  routes every signal net again from its guides; its route stood at 51
+  markers after six passes, 49 of them in the west channel's known
+  hotspot, when the session's runs were stopped (run 36e), so it has
+  written no database yet.
 - Sustained throughput is 0.630 events per cycle against the required 4.0,
   a miss listed in signoff/pending and set by the time-advance scheme
   (specification, section 14).
@@ -71,13 +75,17 @@ mends (scripts/layout_picture.py on that run's DEF).
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top on the mended RTL has no finished layout. Run 35b's route stage
-  ends one marker from clean, with setup -45.7 ps at SS and hold -9.8 ps
-  at FF on its extracted wires (runs/27_top_channel_stacks.rst). Still
-  to run on it: the ECO stage that repairs hold and routes every signal
-  net again from its guides, the swap and final stages, the top's
-  sign-off, flat timing in both modes at SS and FF with extracted
-  parasitics across both levels, the clock report and the own checks.
+- The top on the mended RTL has no finished layout. The route stage ends
+  one marker from clean (runs 35b and 36d); the ECO stage's reroute of
+  every signal net had not ended when it was stopped (run 36e, 51 markers
+  after six passes against the route stage's 11,
+  runs/28_top_full_reroute.rst). Still to run: that route to its end,
+  the swap and final stages, the top's sign-off, flat timing in both
+  modes at SS and FF with extracted parasitics across both levels, the
+  clock report and the own checks. A clean build to the top's sign-off
+  does not fit in one session on this machine (partitions about 2 hours
+  15 minutes side by side, the top's route stage 1 hour 29 minutes and
+  its ECO about as long, runs 36a to 36e).
 - Sustained throughput: 0.630 events per cycle against 4.0 (bench
   test=workload, 640 events in the slice, 100 steps). A step releases
   38.0 events in 60.4 cycles; 17 cycles pass from the time change to
@@ -124,11 +132,13 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   CUGR's incremental routes leave the grid's usage as the first route
   left it, so the stage's overflow figure after its repairs is the first
   route's.
-- A detailed route started on a routed top with its untouched wires kept
-  stops on DRT-1231 at pins that the ECO did not touch, or reads the
-  route's own wiring against the supply rails as markers (runs 35c and
-  35d: 912 and 455 markers); the cause is not known. The top's ECO stage
-  therefore routes every signal net again. repair_timing -setup stops on
+- A detailed route started again on a routed database of this flow reads
+  the route's own wiring as markers, mostly M1 and M2 spacing to the
+  supply rails, even with nothing changed (run 36c on the tile: 397
+  markers, then DRT-1231 on an untouched pin; runs 35c and 35d on the
+  top: 912 and 455), although sign-off's DRC passes that wiring; the
+  cause inside the router is not known. The ECO stages therefore route
+  every signal net again from its guides. repair_timing -setup stops on
   RSZ-0074 with an incremental global route open, so setup on the
   extracted wires is left to the threshold swaps.
 - The top's placement repeats at 14 threads (run 35 repeated run 32a's
@@ -158,11 +168,11 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   second threshold swap, which route every signal net of the top again
   after the first swap, made run 27 at commit 98cb8e5 and are reached with
   `FINAL_FROM_evf_top=5_4_swap`; the top's layout no longer uses them.
-- Turnaround: on the machine of run 29 the partitions build to both views
-  in about 3 hours 27 minutes side by side (the crossbar's route and ECO
-  round about 97 and 98 minutes on 7 threads), and the top's route stage
-  takes about 1 hour 20 minutes on 14 threads (run 35b), so a clean
-  `make signoff` does not fit in one working day there.
+- Turnaround (run 36): the tile builds to both views in 80 minutes on 4
+  threads and the crossbar in 135 minutes on 7 (route 65 minutes, ECO
+  round 52), side by side; the top's placement takes 3 minutes on 14
+  threads, its tree 12 minutes on 12, its route stage 89 minutes on 14,
+  and its ECO stage's reroute longer than the route stage's.
 
 ## Targets against measured results
 
