@@ -140,19 +140,16 @@ The detailed route from the guides began at about 10:48 on 14 threads.
 Its markers by pass, against run 36d's route of the same guides less the
 ECO's 983 cells and 1,544 touched nets::
 
-    ECO (run 36e)   16,919  3,267  2,609  235  90  51
-    route (36d)     17,022  3,321  2,549  276  53  11  10  10  1 ...
+    ECO (run 36e)   16,919  3,267  2,609  235  90  51  51  7  7  4  4  3  1  1  1  1  1  1  1  1
+    route (36d)     17,022  3,321  2,549  276  53  11  10  10  1  1  1  1  1  1  1  1  1  1  1  1
 
-Its passes took 25 min 51 s, 9 min 19 s, 5 min 47 s, 1 min 40 s and
-11 min 3 s (route: 24:38, 7:49, 4:50, 1:50 and 9:59). After its sixth
-pass 50 of the 51 markers lay in the west channel, 49 of them in the
-10 um bin x 140 to 150 um, y 40 to 50 um (scripts/marker_regions.py:
-end-of-line keep-out on M4 12, metal spacing on M3 8, shorts on M3 6
-and on M4 4, the rest on M2, M4 and M5), where run 32b's route had stalled
-and the route stage thins the supply stacks; the route stage's sixth
-pass had 11. The stage was still routing when the session's runs were
-stopped at its end, so it wrote no database: the swap and final
-stages, sign-off, flat timing and the own checks were not reached.
+After the sixth pass 49 of the 51 markers lay in the 10 um bin x 140 to
+150 um, y 40 to 50 um of the west channel (scripts/marker_regions.py).
+The one marker left after the 20th pass is the route stage's own: metal
+spacing on M7 between ``spill_data[108]`` and VDD at (136.36, 54.89) um,
+over tile 1, in both full routes of these guides. The route ended at
+about 12:21, and the stage then fails by design on a marker left; the
+session ended before its failed database was studied.
 
 6. Where this leaves the top
 ============================
@@ -161,11 +158,10 @@ stages, sign-off, flat timing and the own checks were not reached.
   (runs 35b and 36d, figure for figure) and ends one marker from clean.
 - A detailed route restarted on a routed database reads its own wiring
   as markers (run 36c), so the top's ECO routes every signal net again;
-  with the ECO's 983 hold buffers and 1,544 touched nets that route
-  converges more slowly than the route stage's in the west channel's
-  known hotspot (51 markers after six passes against 11).
-- Next: let the ECO stage's route run its 20 passes (about 1 hour 20
-  minutes by the route stage's), then the swap and final stages and
-  sign-off. If the hotspot holds markers at the end, fewer hold buffers
-  in the west channel (931 of the 983 come from shift mode read with the
-  partitions' 16 ps more) is the change to weigh.
+  with the ECO's 983 hold buffers it converged to the same single M7
+  marker as the route stage, in the same 20 passes.
+- Next: clear that one spot (spill_data[108] on M7 beside the VDD stack
+  of the top's M9 strap down to tile 1's pins at x 136.36 um, y 54.9 um),
+  for instance by a routing blockage on M7 beside that stack before the
+  route, then the ECO, swap and final stages, sign-off, flat timing and
+  the own checks.

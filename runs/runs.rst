@@ -117,7 +117,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 36c    scratch     evf_tile  det. route  stopped    n/a          n/a      n/a       397    n/a         28_top_full_reroute.rst
 36d    6ad8f21     evf_top   global rt.  -5.8       -17.6        +4.0     1,061     n/a    n/a         28_top_full_reroute.rst
 36d    6ad8f21     evf_top   det. route  -45.7      -322.5       -9.8     1,061     1      n/a         28_top_full_reroute.rst
-36e    1c48299     evf_top   ECO         stopped    n/a          n/a      n/a       51     n/a         28_top_full_reroute.rst
+36e    1c48299     evf_top   ECO         failed     n/a          n/a      n/a       1      n/a         28_top_full_reroute.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -368,5 +368,5 @@ router's markers after its first and second passes, and it stopped in
 its third on DRT-1231. Run 36d is the top's route stage
 from an empty build folder on the views of runs 36a and 36b, with run
 35b's figures (columns as run 35b's). Run 36e is the top's ECO stage with
-its reroute of every signal net, stopped at the session's end; its DRC
-column is the markers after the sixth pass of its detailed route.
+its reroute of every signal net; its DRC column is the router's markers
+after its 20th pass, on which the stage fails.

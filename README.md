@@ -42,10 +42,10 @@ current RTL.
   with setup -45.7 ps at SS and hold -9.8 ps at FF on its extracted wires,
   the same from an empty build folder (runs 35b and 36d). The top's ECO
   stage (commit 1c48299) repairs hold on those wires with 983 buffers and
-  routes every signal net again from its guides; its route stood at 51
-  markers after six passes, 49 of them in the west channel's known
-  hotspot, when the session's runs were stopped (run 36e), so it has
-  written no database yet.
+  routes every signal net again from its guides; that route ends, like
+  the route stage's, with one M7 spacing marker between `spill_data[108]`
+  and VDD over tile 1 after 20 passes, so the stage fails by design
+  (run 36e).
 - Sustained throughput is 0.630 events per cycle against the required 4.0,
   a miss listed in signoff/pending and set by the time-advance scheme
   (specification, section 14).
@@ -77,10 +77,10 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
 
 - The top on the mended RTL has no finished layout. The route stage ends
   one marker from clean (runs 35b and 36d); the ECO stage's reroute of
-  every signal net had not ended when it was stopped (run 36e, 51 markers
-  after six passes against the route stage's 11,
-  runs/28_top_full_reroute.rst). Still to run: that route to its end,
-  the swap and final stages, the top's sign-off, flat timing in both
+  every signal net ends with the same one M7 marker (run 36e,
+  runs/28_top_full_reroute.rst), a spot that both full routes of these
+  guides leave. Still to run: a change that clears that spot, the ECO,
+  swap and final stages, the top's sign-off, flat timing in both
   modes at SS and FF with extracted parasitics across both levels, the
   clock report and the own checks. A clean build to the top's sign-off
   does not fit in one session on this machine (partitions about 2 hours
@@ -172,7 +172,7 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   threads and the crossbar in 135 minutes on 7 (route 65 minutes, ECO
   round 52), side by side; the top's placement takes 3 minutes on 14
   threads, its tree 12 minutes on 12, its route stage 89 minutes on 14,
-  and its ECO stage's reroute longer than the route stage's.
+  and its ECO stage about 1 hour 35 minutes on 14.
 
 ## Targets against measured results
 
