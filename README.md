@@ -221,7 +221,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 
 | Target | What it does |
 |---|---|
-| `make ci` | The continuous-integration steps above (17 of 17 steps passing at commit 9fb9a95 on a clean clone with an empty HOME; the aim is 20 minutes) |
+| `make ci` | The continuous-integration steps above (17 of 17 steps passing at commit 069516c on a clean clone with an empty HOME; the aim is 20 minutes) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
