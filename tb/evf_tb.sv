@@ -418,6 +418,25 @@ module evf_tb;
     return net;
   endfunction
 
+  // A net whose fanout list is the first count entries of another net's
+  function automatic void add_prefix_net(int lane, int whole, int count, int number);
+    bit [16:0] field;
+    if (number < net_used[lane]) begin
+      fail($sformatf("lane %0d net %0d defined twice", lane, number));
+      return;
+    end
+    field = whole[0] ? net_image[lane][whole / 2][33:17] : net_image[lane][whole / 2][16:0];
+    if (count > int'(field[7:0])) begin
+      fail($sformatf("lane %0d net %0d has fewer than %0d entries", lane, whole, count));
+      return;
+    end
+    field[7:0] = 8'(count);
+    net_used[lane] = number + 1;
+    if (number[0]) net_image[lane][number / 2][33:17] = field;
+    else net_image[lane][number / 2][16:0] = field;
+    net_dirty[lane][number / 2] = 1;
+  endfunction
+
   function automatic bit [31:0] entry(int delay, int wheel, bit [14:0] gate, int pin);
     return make_entry(8'(delay), model.slice_id, 3'(wheel), gate, 2'(pin));
   endfunction
@@ -1740,8 +1759,78 @@ module evf_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // spill: mass spills below 512 entries, then store overflow
+  // spill: the store's write rate, mass spills below 512 entries, then store
+  // overflow
   // ---------------------------------------------------------------------------
+  // Each lane floods its own wheel's slot at now+1 with one event, so that
+  // every wheel spills and the four spill channels offer the store two flits
+  // a cycle each, four times what it can take. Each flood event is followed
+  // on its lane by RATE_TAIL events of a net with no fanout, which fill the
+  // lane's input FIFO, so that the lane accepts its last event only once the
+  // expander has emitted the flood's last flit, which it can do only as fast
+  // as the store takes the spills ahead of it. Edges from the injection to
+  // the last acceptance on any lane.
+  localparam int RATE_TAIL = 12;
+
+  task automatic spill_flood(int net, output int span);
+    int changes;
+    int waited;
+    int first;
+    int last_accept;
+    first = cycle;
+    for (int lane = 0; lane < 8; lane++) begin
+      inject(lane, net, lane % 4, 0, 1, 1);
+      inject(lane, 6, lane % 4, 0, RATE_TAIL, 1);
+    end
+    changes = time_changes;
+    waited  = 0;
+    while (time_changes == changes && !finished) begin
+      next_cycle();
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("spill flood of net %0d not released", net));
+        return;
+      end
+    end
+    last_accept = accept_edge[0];
+    for (int lane = 1; lane < 8; lane++) if (accept_edge[lane] > last_accept) last_accept = accept_edge[lane];
+    span = last_accept - first;
+    wait_drained();
+  endtask
+
+  // Two floods that differ only in their spill count: the difference of
+  // their spans is the time that the store took for the extra spills,
+  // whatever the fixed latencies and buffers. The store takes up to two
+  // writes a cycle, one per macro, for different wheels, and the four
+  // channels' writes are always for different wheels, so with more writers
+  // than that waiting it is stalled for bandwidth only and the extra spills
+  // must go in at two a cycle. RATE_MIN allows a tenth less, for the cycles
+  // in which two lists that write the same bank are taken one at a time
+  // until they settle into alternate banks. A store that makes one write a
+  // cycle measures 1.0 or less.
+  localparam int  RATE_SHORT = 24;
+  localparam int  RATE_LONG  = 56;
+  localparam real RATE_MIN   = 1.8;
+
+  task automatic store_rate();
+    int  short_span;
+    int  long_span;
+    real rate;
+    spill_flood(5, short_span);
+    spill_flood(4, long_span);
+    if (long_span <= short_span) begin
+      fail($sformatf("spill floods of %0d and %0d spills end their input %0d and %0d edges after injection",
+                     8 * RATE_SHORT, 8 * RATE_LONG, short_span, long_span));
+      return;
+    end
+    rate = real'(8 * (RATE_LONG - RATE_SHORT)) / real'(long_span - short_span);
+    $display("bench: spill floods of %0d and %0d spills end their input %0d and %0d edges after injection: %0.2f writes a cycle",
+             8 * RATE_SHORT, 8 * RATE_LONG, short_span, long_span, rate);
+    if (rate < RATE_MIN)
+      fail($sformatf("the store takes %0.2f writes a cycle from four busy spill channels, expected at least %0.2f",
+                     rate, RATE_MIN));
+  endtask
+
   task automatic test_spill();
     bit [31:0] entries[$];
     bit [31:0] start;
@@ -1773,9 +1862,19 @@ module evf_tb;
         else entries.push_back(entry(1, (lane + i - i / 5) % 8, 15'(new_gate()), i % 4));
       end
       void'(add_net(lane, entries, 3));
+      entries.delete();
+      for (int i = 0; i < 8 + RATE_LONG; i++) entries.push_back(entry(1, lane, 15'(new_gate()), i % 4));
+      void'(add_net(lane, entries, 4));
+      add_prefix_net(lane, 4, 8 + RATE_SHORT, 5);
+      entries.delete();
+      void'(add_net(lane, entries, 6));
     end
     load_tables();
     evaluators_on = 8'hFF;
+
+    // Write rate, on the empty store
+    store_rate();
+    check_counters(0, 0, 0, 4'b0011, 4'b0000);
 
     // Unit-delay flood: 48 flits per wheel for slot now+1, far events between
     for (int lane = 0; lane < 8; lane++) begin
