@@ -51,6 +51,11 @@ bench:
 mutants:
 	$(SIGNOFF) signoff/evf_top.toml --only mutants --out build/signoff/evf_top.mutants
 
+# The bench on copies of the RTL with the faults of tests/bench_faults, each
+# of which its named test must catch
+bench-fault:
+	THREADS=$(THREADS) scripts/bench_fault.sh
+
 coverage:
 	$(SIGNOFF) signoff/evf_top.toml --only coverage --out build/signoff/evf_top.coverage
 

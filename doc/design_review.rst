@@ -31,7 +31,8 @@ and their planted faults are run by ``make model``.
      - Every store writer has valid and ready. The store writes two events a
        cycle ahead of its reads and stalls a writer only for bandwidth. It
        discards only when all 512 entries are full.
-     - test=spill
+     - test=spill: the write rate with the four spill channels busy (at
+       least 1.8 a cycle), then floods with no discard below 512 entries
    * - R2
      - Three lanes expand a 255-entry net into one wheel with a single delay.
        About 250 more events spill than the store can hold, and a silent drop

@@ -530,9 +530,9 @@ updates the entry count, so a write lands two cycles after its handshake. The
 grants in the write stage are reserved against the 512 entries: a writer that
 the reservation refuses waits, and an event is discarded only when the
 registered count says that all 512 entries are used. A writer is stalled for
-bandwidth only, never for occupancy, and each writer's own order is kept. With
-all five writers busy the store's own unit bench measured about 2.0 writes a
-cycle.
+bandwidth only, never for occupancy, and each writer's own order is kept.
+With the four spill channels busy, the bench's spill run measures 1.91
+writes a cycle (bench test=spill, commit 413dda4) and fails below 1.8.
 
 A flit reaches the store behind the current time when the time has moved on a
 step that was decided before the flit arrived. This happens to a link flit

@@ -35,6 +35,7 @@ step lock_bench      signoff run -j "$THREADS" signoff/evf_top.toml  --only lock
 step lock_tile       signoff run -j "$THREADS" signoff/evf_tile.toml --only lock,design       --out build/signoff/ci.evf_tile.design
 step lock_xbar       signoff run -j "$THREADS" signoff/evf_xbar.toml --only lock,design       --out build/signoff/ci.evf_xbar.design
 step mutants         signoff run -j "$THREADS" signoff/evf_top.toml  --only mutants           --out build/signoff/ci.evf_top.mutants
+step bench_fault     make THREADS="$THREADS" bench-fault
 
 # Line and branch coverage of every level's bench configuration
 step coverage_tile   signoff run -j "$THREADS" signoff/evf_tile.toml --only coverage          --out build/signoff/ci.evf_tile.coverage

@@ -29,7 +29,7 @@ expect() {
     printf "BROKEN  %-30s %s, expected %s (see %s)\n" "$name" "$got" "$want" "$log"
     broken=$((broken + 1))
   fi
-  grep -h "^\(FAIL\|IR FAIL\|SCAN FAIL\|FLAT FAIL\|CLOCK FAIL\|VIEWS FAIL\|SCAN chain\|SCAN .*MISMATCH\)" "$log" | head -n 4 | sed 's/^/        /'
+  grep -h "^\(FAIL\|IR FAIL\|SCAN FAIL\|FLAT FAIL\|CLOCK FAIL\|VIEWS FAIL\|BENCH_FAULT FAIL\|SCAN chain\|SCAN .*MISMATCH\)" "$log" | head -n 4 | sed 's/^/        /'
 }
 
 # ---------------------------------------------------------------------------
@@ -131,6 +131,16 @@ expect pass markers_good        tclsh tests/checks/markers.tcl $m/good.rpt 3
 expect fail markers_bad_box     tclsh tests/checks/markers.tcl $m/bad_box.rpt 2
 expect fail markers_bad_cut     tclsh tests/checks/markers.tcl $m/bad_cut.rpt 1
 expect fail markers_no_report   tclsh tests/checks/markers.tcl $out/no_such.rpt 0
+
+# ---------------------------------------------------------------------------
+# The bench on planted faults
+# ---------------------------------------------------------------------------
+# A fault whose line does not hold its text, an empty list, and a change to a
+# comment, which the bench passes, must each fail the script
+b=tests/cases/bench_fault
+expect fail bench_fault_wrong_line scripts/bench_fault.sh $b/wrong_line.txt $out/bench_fault/wrong_line
+expect fail bench_fault_empty      scripts/bench_fault.sh $b/empty.txt $out/bench_fault/empty
+expect fail bench_fault_harmless   scripts/bench_fault.sh $b/harmless.txt $out/bench_fault/harmless
 
 echo "run_checks: $broken broken"
 [ $broken -eq 0 ]

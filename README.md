@@ -61,7 +61,7 @@ mends (scripts/layout_picture.py on that run's DEF).
 | Specification, interface, review table, integration notes | Written; true of the RTL of commit 44f56e5 |
 | Protocol models (`make model`) | Pass: 5,106,419 and 129,197 states from the RTL's reset state; all seven planted faults rejected |
 | RTL of every level, at full size | Commit 44f56e5; QDEPTH 4 |
-| Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commits 44f56e5 and fd6a319), with a test for each of the three mends that fails on the RTL before it |
+| Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commits 44f56e5 and fd6a319; the evf_top bench again at 413dda4), with a test for each of the three mends that fails on the RTL before it. Since commit 413dda4 the spill run measures the store's write rate with the four spill channels busy: 1.91 writes a cycle against a bar of 1.8; with the store's pairing term faulted to one write a cycle it reads 0.98 and fails |
 | Mutants (sign-off) | Pass: 30 of 30 (bar 85%) and 20 of 20 in control logic (commit bc41876) |
 | Coverage (sign-off), lines / branches | top 99.7 / 98.6 (commit 44f56e5); tile and crossbar in runs 30a and 30b |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
@@ -194,6 +194,7 @@ are of the RTL before commit 44f56e5's mends.
 | Events per cycle, eight wheels, sustained under uniform random fanout | >= 4.0 | 0.630, missed (signoff/pending): about 51 cycles of each time step are fixed by the pipeline | bench test=workload, run 30 | 44f56e5 |
 | Events per cycle into empty wheels (burst, the fabric rate) | none | 4.414 | bench test=workload, run 30 | 44f56e5 |
 | Events per cycle, one wheel | >= 0.99 | 1.000 | bench test=wheel_rate, run 30 | 44f56e5 |
+| Store writes per cycle, four spill channels busy | two a cycle (interface specification, section 6); bench bar >= 1.8 | 1.91 | bench test=spill | 413dda4 |
 | Clock insertion, every flop and SRAM, flat | <= 595 ps at SS | 413.7 to 528.5 ps (flat timing, extracted) | 27 | 98cb8e5 |
 | Skew flat / inside a partition / top's flops | <= 100 / 80 / 80 ps | 114.9 flat at SS (84.3 at FF), tile 62.0 and crossbar 42.0 in the flat tree, top 114.9 (flat timing); tile 46.8 and crossbar 42.0 in their own sign-off | 27; 18a, 18b | 98cb8e5; bbc5574 |
 | Port registers against their level's mean | <= 44.45 ps (5% of the period) | 39.6 ps at SS (sign-off) | 27 | 98cb8e5 |
@@ -214,7 +215,7 @@ not sign-off results.
 
 The test command is `make ci` (also run by `.ci/run`). It runs the sign-off
 command's lock, design, bench, mutant and coverage checks at every level, the
-four-state reset check, the busy-report proof, the project's own checks on
+bench on its planted faults, the four-state reset check, the busy-report proof, the project's own checks on
 their good and bad test cases, the tile partition through global placement
 with the floorplan check, the synthesis of the crossbar and the top, and
 `signoff run --early` at every level.
@@ -228,6 +229,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 | `make proof` | SymbiYosys proof that evaluator 3's input-FIFO busy term never decides a quiet snapshot, its cover witnesses, and its unconstrained case, which must fail |
 | `make reset-proof` | Bounded SymbiYosys check of every valid, ready and credit output, `xs_rx_up`, `time_now` and `apb_pready` around legal resets, a proof that a core-domain access cut by a core reset is never served after it, their planted faults, and a bench that resets the core while an event waits (outside CI, about 14 minutes) |
 | `make bench` | `signoff run --only lock,design,bench` on the top |
+| `make bench-fault` | The bench on copies of the RTL with the faults listed in tests/bench_faults/faults.txt, each of which its named test must fail on with its named message (scripts/bench_fault.sh) |
 | `make place-evf_tile` (and `evf_xbar`, `evf_top`) | Synthesis, floorplan, power grid, scan swap and placement of one level |
 | `make views-evf_tile` | Hand-off views of a routed level: LEF, GDS, netlist, Liberty of both modes at SS, TT and FF, SPEF per corner, SDC per mode |
 | `make check-floorplan-evf_tile` | Holds a placed level to the floorplan and scan targets |
@@ -251,7 +253,7 @@ when the content of its inputs changes.
 | rtl/common | Field package, SRAM, clock-gate and synchronizer wrappers, station |
 | rtl/tile, rtl/xbar, rtl/top | The three levels |
 | tb | Top-level bench, reference model, macro simulation models |
-| tests | Four-state check bench, scan flush bench, busy-report and reset proof harnesses (tests/formal), the reset bench (tests/reset_probe), the own checks' test runner and their test inputs (tests/cases) |
+| tests | Faults planted for the bench (tests/bench_faults), four-state check bench, scan flush bench, busy-report and reset proof harnesses (tests/formal), the reset bench (tests/reset_probe), the own checks' test runner and their test inputs (tests/cases) |
 | model | Murphi models of the message protocols and the wheel pipeline |
 | constraints | SDC per level, both modes |
 | flow | Yosys and OpenROAD scripts, one per stage, and their make rules |
