@@ -62,8 +62,9 @@ mends (scripts/layout_picture.py on that run's DEF).
 | Protocol models (`make model`) | Pass: 5,106,419 and 129,197 states from the RTL's reset state; all seven planted faults rejected |
 | RTL of every level, at full size | Commit 44f56e5; QDEPTH 4 |
 | Bench: twelve runs in sign-off's bench check | Pass, 16 of 16 items (commits 44f56e5 and fd6a319; the evf_top bench again at 413dda4), with a test for each of the three mends that fails on the RTL before it. Since commit 413dda4 the spill run measures the store's write rate with the four spill channels busy: 1.91 writes a cycle against a bar of 1.8; with the store's pairing term faulted to one write a cycle it reads 0.98 and fails |
-| Mutants (sign-off) | Pass: 30 of 30 (bar 85%) and 20 of 20 in control logic (commit bc41876) |
-| Coverage (sign-off), lines / branches | top 99.7 / 98.6 (commit 44f56e5); tile and crossbar in runs 30a and 30b |
+| Mutants (sign-off) | Pass: 30 of 30 (bar 85%) and 20 of 20 in control logic (commit bc41876, and again in CI at commit 8e9a1c3) |
+| Bench on planted faults (`make bench-fault`) | Pass: the store's pairing fault (one write a cycle) caught by test=spill (commit 8e9a1c3); the script fails on its three bad cases in `make test-checks` |
+| Coverage (sign-off), lines / branches | top 99.7 / 98.6 (commit 44f56e5, and the same in CI at commit 8e9a1c3); tile and crossbar in runs 30a and 30b |
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Outputs around resets (`make reset-proof`) | Passes on commit 44f56e5's RTL (bounded to 96 steps around legal resets, and a PDR proof that an access in progress when the core enters reset is never served after it), and fails on its planted faults |
 | Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI). Last run on run 27's slice (RTL before the mends): flat setup +0.4 ps and hold +4.1 ps at FF, flat skew 114.9 ps at SS against 100 (fail), spread IR 0.85% / 0.71%, physical checks pass at the top, scan flush passes all 25 chains. Not yet run on the mended RTL's top |
@@ -222,7 +223,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 
 | Target | What it does |
 |---|---|
-| `make ci` | The continuous-integration steps above (17 of 17 steps passing at commit 069516c on a clean clone with an empty HOME; the aim is 20 minutes) |
+| `make ci` | The continuous-integration steps above (18 of 18 steps passing at commit 8e9a1c3 on a clean clone with an empty HOME, in 25 minutes 33 seconds; the aim is 20 minutes) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
