@@ -470,7 +470,8 @@ which ``pclk`` runs are counted.
        the fall comes before accesses complete normally again after the
        previous core reset (next row), an access that starts after the fall
        may instead complete normally. It then takes effect after the reset.
-   * - Core-domain access that starts after ``rst_n`` rises, but less than 5
+   * - Core-domain access that starts after ``rst_n`` rises and at least 5
+       ``clk`` cycles plus 3 ``pclk`` cycles after the fall, but less than 5
        ``clk`` cycles plus 3 ``pclk`` cycles after the rise or less than 8
        ``clk`` cycles plus 6 ``pclk`` cycles after the fall
      - Either ends with PSLVERR and has no effect, or completes normally.
