@@ -17,7 +17,8 @@
 # Hold is repaired by buffers on the route's extracted wires. The touched
 # nets then get guides from an incremental global route, every signal net
 # loses its wire, and the detailed router routes the whole top again from
-# the guides.
+# the guides. With no marker and no hold to repair, the routed database
+# passes on unchanged.
 #
 # The stage fails if any marker is left, and keeps that database for study.
 
@@ -263,6 +264,28 @@ puts "eco: $changed_instances new, resized or moved instances, [dict size $touch
 # A pin that the router finds no access point for (DRT-1231) is still
 # handled: its net's wire is taken off again and the route runs again, up
 # to four times.
+# With no marker from the route and nothing that the repair changed, the
+# routed database passes on as it is: routing every signal net again from
+# its guides would only repeat the route stage's detailed route
+if {[llength $markers] == 0 && $changed_instances == 0 && [dict size $touched] == 0} {
+    file copy -force $build_dir/$input.odb $build_dir/$output.odb
+    file copy -force $build_dir/$input.spef $build_dir/$output.spef
+    set channel [open $reports/${output}_drc.rpt w]
+    close $channel
+    set channel [open $reports/${output}_drc.txt w]
+    puts $channel [format "%-30s %d" "route markers" 0]
+    puts $channel [format "%-30s %d" "instances new or changed" 0]
+    puts $channel [format "%-30s %d" "signal nets routed again" 0]
+    puts $channel "the route stage's database passes on unchanged"
+    close $channel
+    set channel [open $reports/${output}_summary.txt w]
+    puts $channel "before the ECO  $before"
+    puts $channel "after the ECO   unchanged: no marker and nothing to repair"
+    close $channel
+    puts "eco: no marker and nothing to repair; $input passes on as $output"
+    exit
+}
+
 proc destroy_wire {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -90,6 +90,66 @@ if {$resume} {
     thin_channel_stacks 141.5 142.2 33.0 51.0
 
     # ---------------------------------------------------------------------------
+    # M7 halos round the supply stacks over the partitions
+    # ---------------------------------------------------------------------------
+    # Over a partition the top routes on M7 and the open M6 bands, between
+    # the stacks that join the M9 straps to the partition's M6 supply pins.
+    # Each stack's M7 landing is 0.52 um wide, so a wire beside it needs
+    # 0.072 um of space, not the 0.032 um of two narrow M7 wires. Runs 35b,
+    # 36d and 36e each ended their 20 passes on one marker there: M7
+    # spacing between spill_data[108] and the VDD stack at (136.10, 55.02)
+    # um over tile 1, whose landing ends at x 136.358 um. Each landing over
+    # a partition gets an M7 obstruction 0.05 um wider on every side for the
+    # route, which keeps signal wires a track further off; the obstructions
+    # are taken out again after the detailed route.
+    proc stack_halos {halo} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set m7 [[ord::get_db_tech] findLayer M7]
+        set partition_boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} { lappend partition_boxes [$inst getBBox] }
+        }
+        set landings [dict create]
+        foreach name {VDD VSS} {
+            foreach swire [[$block findNet $name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia]} continue
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    if {"M7" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+                    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+                    set inside 0
+                    foreach bbox $partition_boxes {
+                        if {$cx > [$bbox xMin] && $cx < [$bbox xMax] && $cy > [$bbox yMin] && $cy < [$bbox yMax]} { set inside 1; break }
+                    }
+                    if {!$inside} continue
+                    set key [list $cx $cy]
+                    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    if {[dict exists $landings $key]} {
+                        lassign [dict get $landings $key] x1 y1 x2 y2
+                        set corners [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                                          [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+                    }
+                    dict set landings $key $corners
+                }
+            }
+        }
+        set margin [expr {round($halo * $dbu)}]
+        set halos {}
+        dict for {key corners} $landings {
+            lassign $corners x1 y1 x2 y2
+            lappend halos [odb::dbObstruction_create $block $m7 \
+                [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+        }
+        if {[llength $halos] == 0} { error "route: no supply stack over a partition to put an M7 halo round" }
+        puts "route: [llength $halos] M7 halos of $halo um round the supply stacks over the partitions"
+        return [llength $halos]
+    }
+    stack_halos 0.05
+
+    # ---------------------------------------------------------------------------
     # Layers
     # ---------------------------------------------------------------------------
     # Signals on M2 to M7, the clock on M4 to M7 as its wires were estimated.
@@ -267,32 +327,54 @@ if {$resume} {
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 
-    repair_timing -setup -repair_tns 100 -max_passes 4 -skip_last_gasp
-    repair_timing -hold -hold_margin 6 -max_buffer_percent 25
+    # Setup is repaired to 20 ps over the global routes' estimate, half of
+    # what run 36d's worst path lost on the extraction (below)
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 4 -skip_last_gasp
 
-    # Paths into a partition get 16 ps more hold here, as the fix stage gives
-    # them: a partition's timing model carries no OCV and the top takes its
-    # port reference among its own registers, so flat timing reads those paths
-    # up to 15.4 ps worse than the top (run 24a), and without the fix stage
-    # flat hold missed by 1.2 ps at FF on ev0_in_data[60] into tile 0 (run 26).
-    # Repaired here, on the global routes, the buffers are routed with the
-    # rest instead of by a reroute after the detailed route.
+    # Hold is repaired in each mode as sign-off reads it, shift mode first,
+    # with the margins that the ECO stage repairs to on the extracted wires
+    # (5 ps, and 16 ps more on paths into a partition) plus what the
+    # extracted wires lost against the global routes in run 36d: hold +4.0 ps
+    # after this stage's repair on the global routes, -9.7 ps at FF on the
+    # extraction, so 14 ps. There the ECO stage still found 401 endpoints in
+    # shift mode and 52 more in functional mode below its margins, and its
+    # 983 buffers cost a second detailed route of every signal net (run
+    # 36e). Run 36d's worst setup path, into SRAM bank 1's write data, read
+    # -5.8 ps on the global routes and -45.7 ps extracted, with one of this
+    # repair's hold buffers on it; a hold buffer here may not take a path's
+    # setup slack on the global routes below 10 ps. A larger guard would
+    # leave the SRAM's hold to the ECO stage's second detailed route.
+    #
+    # Paths into a partition get 16 ps more hold: a partition's timing model
+    # carries no OCV and the top takes its port reference among its own
+    # registers, so flat timing reads those paths up to 15.4 ps worse than
+    # the top (run 24a), and flat hold missed by 1.2 ps at FF on
+    # ev0_in_data[60] into tile 0 without it (run 26).
+    set hold_margin           [expr {5.0 + 14.0}]
+    set hold_setup_guard      10.0
     set partition_hold_margin 16.0
     set sdc_hold_uncertainty  8.0
     set partition_clock_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL"} continue
-        lappend partition_clock_pins [get_pins [$inst getName]/clk]
+        lappend partition_clock_pins [$inst getName]/clk
     }
-    foreach pin $partition_clock_pins {
-        set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $partition_hold_margin}] $pin
+    foreach mode {shift func} {
+        set ::env(SIGNOFF_MODE) $mode
+        read_sdc $sdc_file
+        if {$mode eq "func"} { free_scan_enable }
+        foreach pin $partition_clock_pins {
+            set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $partition_hold_margin}] [get_pins $pin]
+        }
+        puts [format "route: %s mode with %.0f ps more at the partitions' clock pins: setup WNS %.1f  hold WNS %.1f TNS %.1f ps" \
+            $mode $partition_hold_margin [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+            [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard -max_buffer_percent 25
     }
-    puts [format "route: hold with %.0f ps more at the partitions' clock pins: WNS %.1f TNS %.1f ps" \
-        $partition_hold_margin [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-    repair_timing -hold -hold_margin 6 -max_buffer_percent 25
-    foreach pin $partition_clock_pins {
-        set_clock_uncertainty -hold $sdc_hold_uncertainty $pin
-    }
+    # Both modes at once, as the rest of the stage reads them
+    unset ::env(SIGNOFF_MODE)
+    read_sdc $sdc_file
+    free_scan_enable
 
     global_route -start_incremental -use_cugr
     detailed_placement
@@ -366,6 +448,16 @@ if {[file exists $reports/5_route_drc.rpt]} {
     close $drc
 }
 puts "route: $violations violations after detailed route"
+
+# The M7 halos round the supply stacks served the route only
+set halos_removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] ne "M7"} continue
+    odb::dbObstruction_destroy $obstruction
+    incr halos_removed
+}
+if {$halos_removed == 0} { error "route: no M7 halo to take out after the detailed route" }
+puts "route: $halos_removed M7 halos taken out"
 
 # ---------------------------------------------------------------------------
 # Antennas
