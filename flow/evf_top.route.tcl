@@ -90,27 +90,31 @@ if {$resume} {
     thin_channel_stacks 141.5 142.2 33.0 51.0
 
     # ---------------------------------------------------------------------------
-    # M7 halos round the supply stacks over the partitions
+    # M7 blockages along the supply stacks over the partitions
     # ---------------------------------------------------------------------------
     # Over a partition the top routes on M7 and the open M6 bands, between
     # the stacks that join the M9 straps to the partition's M6 supply pins.
     # Each stack's M7 landing is 0.52 um wide, so a wire beside it needs
-    # 0.072 um of space, not the 0.032 um of two narrow M7 wires. Runs 35b,
-    # 36d and 36e each ended their 20 passes on one marker there: M7
-    # spacing between spill_data[108] and the VDD stack at (136.10, 55.02)
-    # um over tile 1, whose landing ends at x 136.358 um. Each landing over
-    # a partition gets an M7 obstruction 0.05 um wider on every side for the
-    # route, which keeps signal wires a track further off; the obstructions
-    # are taken out again after the detailed route.
-    proc stack_halos {halo} {
+    # 0.072 um of space, and a column of landings under one strap leaves
+    # little of its global-routing cell to M7 wires. Runs 35b, 36d and 36e
+    # each ended their 20 passes on one marker there: M7 spacing between
+    # spill_data[108] and the VDD stack at (136.10, 55.02) um over tile 1,
+    # whose global route ran down M7 in the cell column of that strap. With
+    # an obstruction 0.05 um round each landing alone (run 37) the router
+    # kept the wire in that column, against the obstruction. The landings
+    # under each strap over a partition therefore get one M7 obstruction
+    # from the lowest to the highest, 0.05 um wider on every side, so that
+    # the global route sees the column taken; the obstructions are taken out
+    # again after the detailed route.
+    proc stack_columns {halo} {
         set block [ord::get_db_block]
         set dbu [$block getDbUnitsPerMicron]
         set m7 [[ord::get_db_tech] findLayer M7]
-        set partition_boxes {}
+        set partitions [dict create]
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock]} { lappend partition_boxes [$inst getBBox] }
+            if {[[$inst getMaster] isBlock]} { dict set partitions [$inst getName] [$inst getBBox] }
         }
-        set landings [dict create]
+        set columns [dict create]
         foreach name {VDD VSS} {
             foreach swire [[$block findNet $name] getSWires] {
                 foreach box [$swire getWires] {
@@ -120,34 +124,35 @@ if {$resume} {
                     if {"M7" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
                     set cx [expr {([$box xMin] + [$box xMax]) / 2}]
                     set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-                    set inside 0
-                    foreach bbox $partition_boxes {
-                        if {$cx > [$bbox xMin] && $cx < [$bbox xMax] && $cy > [$bbox yMin] && $cy < [$bbox yMax]} { set inside 1; break }
+                    set partition ""
+                    dict for {name bbox} $partitions {
+                        if {$cx > [$bbox xMin] && $cx < [$bbox xMax] && $cy > [$bbox yMin] && $cy < [$bbox yMax]} {
+                            set partition $name
+                            break
+                        }
                     }
-                    if {!$inside} continue
-                    set key [list $cx $cy]
+                    if {$partition eq ""} continue
+                    set key [list $partition $cx]
                     set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                    if {[dict exists $landings $key]} {
-                        lassign [dict get $landings $key] x1 y1 x2 y2
+                    if {[dict exists $columns $key]} {
+                        lassign [dict get $columns $key] x1 y1 x2 y2
                         set corners [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
                                           [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
                     }
-                    dict set landings $key $corners
+                    dict set columns $key $corners
                 }
             }
         }
         set margin [expr {round($halo * $dbu)}]
-        set halos {}
-        dict for {key corners} $landings {
+        dict for {key corners} $columns {
             lassign $corners x1 y1 x2 y2
-            lappend halos [odb::dbObstruction_create $block $m7 \
-                [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+            odb::dbObstruction_create $block $m7 \
+                [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
         }
-        if {[llength $halos] == 0} { error "route: no supply stack over a partition to put an M7 halo round" }
-        puts "route: [llength $halos] M7 halos of $halo um round the supply stacks over the partitions"
-        return [llength $halos]
+        if {[dict size $columns] == 0} { error "route: no supply stack over a partition to block M7 along" }
+        puts "route: [dict size $columns] M7 blockages along the supply stacks over the partitions, $halo um wider"
     }
-    stack_halos 0.05
+    stack_columns 0.05
 
     # ---------------------------------------------------------------------------
     # Layers
@@ -342,8 +347,12 @@ if {$resume} {
     # 36e). Run 36d's worst setup path, into SRAM bank 1's write data, read
     # -5.8 ps on the global routes and -45.7 ps extracted, with one of this
     # repair's hold buffers on it; a hold buffer here may not take a path's
-    # setup slack on the global routes below 10 ps. A larger guard would
-    # leave the SRAM's hold to the ECO stage's second detailed route.
+    # functional setup slack on the global routes below 10 ps. Shift mode
+    # clocks clk at 10 ns, so its guard is that 10 ps plus the difference of
+    # the two periods: with 10 ps alone, run 37's shift-mode repair put 2,797
+    # buffers on paths that functional mode times at 889 ps, among them the
+    # store's SRAM write data, and functional setup fell from +3.1 to
+    # -86.8 ps on the global routes.
     #
     # Paths into a partition get 16 ps more hold: a partition's timing model
     # carries no OCV and the top takes its port reference among its own
@@ -359,17 +368,21 @@ if {$resume} {
         if {![[$inst getMaster] isBlock] || [$inst findITerm clk] eq "NULL"} continue
         lappend partition_clock_pins [$inst getName]/clk
     }
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $sdc_file
+    set func_period [get_property [get_clocks clk] period]
     foreach mode {shift func} {
         set ::env(SIGNOFF_MODE) $mode
         read_sdc $sdc_file
         if {$mode eq "func"} { free_scan_enable }
+        set setup_guard [expr {$hold_setup_guard + [get_property [get_clocks clk] period] - $func_period}]
         foreach pin $partition_clock_pins {
             set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $partition_hold_margin}] [get_pins $pin]
         }
         puts [format "route: %s mode with %.0f ps more at the partitions' clock pins: setup WNS %.1f  hold WNS %.1f TNS %.1f ps" \
             $mode $partition_hold_margin [sta::time_sta_ui [sta::worst_slack_cmd max]] \
             [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-        repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_guard -max_buffer_percent 25
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard -max_buffer_percent 25
     }
     # Both modes at once, as the rest of the stage reads them
     unset ::env(SIGNOFF_MODE)
@@ -449,15 +462,15 @@ if {[file exists $reports/5_route_drc.rpt]} {
 }
 puts "route: $violations violations after detailed route"
 
-# The M7 halos round the supply stacks served the route only
+# The M7 blockages along the supply stacks served the route only
 set halos_removed 0
 foreach obstruction [[ord::get_db_block] getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] ne "M7"} continue
     odb::dbObstruction_destroy $obstruction
     incr halos_removed
 }
-if {$halos_removed == 0} { error "route: no M7 halo to take out after the detailed route" }
-puts "route: $halos_removed M7 halos taken out"
+if {$halos_removed == 0} { error "route: no M7 blockage to take out after the detailed route" }
+puts "route: $halos_removed M7 blockages taken out"
 
 # ---------------------------------------------------------------------------
 # Antennas
