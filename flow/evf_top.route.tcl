@@ -332,8 +332,14 @@ if {$resume} {
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 
-    # Setup is repaired to 20 ps over the global routes' estimate, half of
-    # what run 36d's worst path lost on the extraction (below)
+    # Setup is repaired in functional mode as sign-off reads it, with the
+    # scan enable held low: with it free, the scan links into the tiles are
+    # timed at 889 ps too, and in run 37f a 10 ns scan path into tile 0
+    # (-63.1 ps) took the four passes. The margin is 20 ps over the global
+    # routes' estimate, half of what run 36d's worst path lost on the
+    # extraction (below).
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $sdc_file
     repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 4 -skip_last_gasp
 
     # Hold is repaired in each mode as sign-off reads it, shift mode first,
@@ -384,6 +390,16 @@ if {$resume} {
             [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard -max_buffer_percent 25
     }
+    # Setup once more in functional mode, without removing buffers: the hold
+    # buffers load the nets that they split, and in run 37f they took the
+    # store's held_valid fanout (far_count, rj_data) to -48.8 ps
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $sdc_file
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 4 -skip_last_gasp -skip_buffer_removal
+    puts [format "route: functional setup after the hold repair, WNS %.1f TNS %.1f ps  hold WNS %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
     # Both modes at once, as the rest of the stage reads them
     unset ::env(SIGNOFF_MODE)
     read_sdc $sdc_file
