@@ -333,11 +333,9 @@ if {$resume} {
         [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 
     # Setup is repaired in functional mode as sign-off reads it, with the
-    # scan enable held low: with it free, the scan links into the tiles are
-    # timed at 889 ps too, and in run 37f a 10 ns scan path into tile 0
-    # (-63.1 ps) took the four passes. The margin is 20 ps over the global
-    # routes' estimate, half of what run 36d's worst path lost on the
-    # extraction (below).
+    # scan enable held low. The margin is 20 ps over the global routes'
+    # estimate, half of what run 36d's worst path lost on the extraction
+    # (below).
     set ::env(SIGNOFF_MODE) func
     read_sdc $sdc_file
     repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 4 -skip_last_gasp
