@@ -118,6 +118,14 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 36d    6ad8f21     evf_top   global rt.  -5.8       -17.6        +4.0     1,061     n/a    n/a         28_top_full_reroute.rst
 36d    6ad8f21     evf_top   det. route  -45.7      -322.5       -9.8     1,061     1      n/a         28_top_full_reroute.rst
 36e    1c48299     evf_top   ECO         failed     n/a          n/a      n/a       1      n/a         28_top_full_reroute.rst
+37a    eb26b43     evf_tile  GDS         +35.7      0            +4.9     0         0      2,696       29_top_route_modes.rst
+37b    eb26b43     evf_xbar  GDS         +0.9       0            +5.1     0         0      3,981       29_top_route_modes.rst
+37c    eb26b43     evf_top   CTS         -36.0      -1,191       +6.0     not run   n/a    n/a         29_top_route_modes.rst
+37d    eb26b43     evf_top   global rt.  -91.9      -7,130       +17.2    964       n/a    n/a         29_top_route_modes.rst
+37d    eb26b43     evf_top   det. route  -128.5     -10,995      +5.7     964       1      n/a         29_top_route_modes.rst
+37e    eb26b43     evf_top   ECO         stopped    n/a          n/a      n/a       n/a    n/a         29_top_route_modes.rst
+37f    a5d5781     evf_top   global rt.  -48.8      -5,913       +16.3    1,001     n/a    n/a         29_top_route_modes.rst
+37g    5979cdc     evf_top   global rt.  +8.4       0            +14.8    1,001     n/a    n/a         29_top_route_modes.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b

@@ -15,6 +15,8 @@ four copies of `evf_tile` (8 SRAMs each), one `evf_xbar` and the top `evf_top`
 
 ![Routed top, run 27: the four tiles and the crossbar as outlined macros under the top's wiring, the store SRAMs grey, the top's own cells green (LVT), blue (RVT) and red (SLVT)](doc/images/evf_top_route.png)
 
+![Top after its route stage on the mended RTL, run 37d (one marker left, not finished): the same colours, the partitions' areas white under the top's M7 wiring](doc/images/evf_top_route_37.png)
+
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review findings in doc/design_review.rst and the
 integration notes in doc/integration.rst.
@@ -32,20 +34,25 @@ current RTL.
   reset is not served again after it), and the store discards and counts a
   far flit behind the current time.
 - Partitions: the tile and the crossbar pass sign-off on that RTL, rebuilt
-  from an empty build folder (runs 36a and 36b, commit 1c48299's flow,
-  the figures of runs 30a and 30b; tile setup +35.7 ps and hold +4.9 ps,
-  crossbar +0.9 ps and +5.1 ps).
+  from an empty build folder twice (runs 36a and 36b at commit 1c48299's
+  flow, runs 37a and 37b at commit eb26b43's, each with the figures of
+  runs 30a and 30b; tile setup +35.7 ps and hold +4.9 ps, crossbar
+  +0.9 ps and +5.1 ps).
 - Top: the last finished top layout is run 27 (commit 98cb8e5), on the RTL
   before the mends; it does not hold them, and sign-off fails it on slew
-  (2 pins) and on the "tool:" IR row. On the mended RTL the top's route
-  stage (commit 6ad8f21) ends its detailed route one marker from clean,
-  with setup -45.7 ps at SS and hold -9.8 ps at FF on its extracted wires,
-  the same from an empty build folder (runs 35b and 36d). The top's ECO
-  stage (commit 1c48299) repairs hold on those wires with 983 buffers and
-  routes every signal net again from its guides; that route ends, like
-  the route stage's, with one M7 spacing marker between `spill_data[108]`
-  and VDD over tile 1 after 20 passes, so the stage fails by design
-  (run 36e).
+  (2 pins) and on the "tool:" IR row. No top layout on the mended RTL has
+  finished. The latest, run 37d (route stage of commit eb26b43), meets
+  hold on its extracted wires (+6.6 ps at FF in functional mode, +5.7 ps
+  in shift mode) but misses setup by 128.5 ps at SS, because its
+  shift-mode hold repair guarded setup at shift mode's 10 ns period, and
+  it ends one M7 spacing marker from clean at the spot of runs 35b, 36d
+  and 36e (`spill_data[108]` beside the VDD stack of tile 1's lone M9
+  strap). Commits a5d5781 and 5979cdc guard functional setup in that
+  repair, repair setup in functional mode before and after the hold
+  repair, and block M7 along each strap's stacks over the partitions;
+  that route stage reached setup +8.4 ps and hold +14.8 ps on its global
+  routes (run 37g, against -5.8 ps and +4.0 ps in run 36d) but has not
+  been through a detailed route (runs/29_top_route_modes.rst).
 - Sustained throughput is 0.630 events per cycle against the required 4.0,
   a miss listed in signoff/pending and set by the time-advance scheme
   (specification, section 14).
@@ -53,8 +60,9 @@ current RTL.
 The figures below name the run that made them; runs/runs.rst lists each
 run with the commit of its flow, and the run records in runs/ tell how
 each was reached. The pictures above are the placed tile of run 3a
-(`make picture`) and the routed top of run 27, on the RTL before the
-mends (scripts/layout_picture.py on that run's DEF).
+(`make picture`), the routed top of run 27, on the RTL before the
+mends, and the top after run 37d's route stage (scripts/layout_picture.py
+on each run's DEF).
 
 | Item | State |
 |---|---|
@@ -68,25 +76,45 @@ mends (scripts/layout_picture.py on that run's DEF).
 | Four-state reset check (`make xcheck`) | Pass, and fails on its planted fault |
 | Outputs around resets (`make reset-proof`) | Passes on commit 44f56e5's RTL (bounded to 96 steps around legal resets, and a PDR proof that an access in progress when the core enters reset is never served after it), and fails on its planted faults |
 | Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI). Last run on run 27's slice (RTL before the mends): flat setup +0.4 ps and hold +4.1 ps at FF, flat skew 114.9 ps at SS against 100 (fail), spread IR 0.85% / 0.71%, physical checks pass at the top, scan flush passes all 25 chains. Not yet run on the mended RTL's top |
-| Tile to GDS and sign-off | SIGNOFF PASS (run 30a: setup +35.7 ps, hold +4.9 ps) |
-| Crossbar to GDS and sign-off | SIGNOFF PASS (run 30b: setup +0.9 ps, hold +5.1 ps, one ECO round) |
-| Top to GDS and sign-off | On the mended RTL: not finished (Open items). Run 27, on the RTL before the mends: SIGNOFF FAIL on electrical (2 slew pins, 0.330 and 0.321 ns) and IR (a "tool:" row); timing, routing, clocks, DRC and LVS pass |
+| Tile to GDS and sign-off | SIGNOFF PASS (run 30a: setup +35.7 ps, hold +4.9 ps; the same in runs 36a and 37a from an empty build folder) |
+| Crossbar to GDS and sign-off | SIGNOFF PASS (run 30b: setup +0.9 ps, hold +5.1 ps, one ECO round; the same in runs 36b and 37b) |
+| Top to GDS and sign-off | On the mended RTL: not finished (Open items); run 37d's route stage ends one marker from clean, setup -128.5 ps at SS, hold +5.7 ps at FF, extracted. Run 27, on the RTL before the mends: SIGNOFF FAIL on electrical (2 slew pins, 0.330 and 0.321 ns) and IR (a "tool:" row); timing, routing, clocks, DRC and LVS pass |
 
 ### Open items
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top on the mended RTL has no finished layout. The route stage ends
-  one marker from clean (runs 35b and 36d); the ECO stage's reroute of
-  every signal net ends with the same one M7 marker (run 36e,
-  runs/28_top_full_reroute.rst), a spot that both full routes of these
-  guides leave. Still to run: a change that clears that spot, the ECO,
-  swap and final stages, the top's sign-off, flat timing in both
-  modes at SS and FF with extracted parasitics across both levels, the
-  clock report and the own checks. A clean build to the top's sign-off
-  does not fit in one session on this machine (partitions about 2 hours
-  15 minutes side by side, the top's route stage 1 hour 29 minutes and
-  its ECO about as long, runs 36a to 36e).
+- The top on the mended RTL has no finished layout (runs 35b to 37e;
+  runs/29_top_route_modes.rst). Run 37d's route stage met hold on its
+  extraction and ended with one M7 marker where its global route sent
+  `spill_data[108]` down the cell column of tile 1's lone VDD strap, and
+  its shift-mode hold repair cost 128.5 ps of functional setup. The ECO
+  stage on it still found 447 hold buffers to add with the partitions'
+  16 ps, mostly on evaluator inputs into tile 0, and was stopped as its
+  reroute of every signal net began. The route stage of commit 5979cdc
+  (setup guarded in shift mode and repaired in functional mode before and
+  after the hold repair, M7 blocked along the strap columns) has not been
+  through a detailed route; after it come the ECO, swap and final stages,
+  the top's sign-off, flat timing in both modes at SS and FF with
+  extracted parasitics across both levels, the clock report and the own
+  checks. From the top's tree that is about 5 hours on this machine, and a
+  clean build to the top's sign-off does not fit in one session
+  (partitions 2 hours 28 minutes side by side, runs 37a and 37b).
+- Hold on evaluator inputs into the partitions loses up to about 29 ps
+  between the top's global routes and its extraction (run 37), more than
+  the route stage's 19 ps margin, so the ECO stage still routes every
+  signal net a second time. The cause was not traced; the clock's mean
+  arrival, which the ports' budgets take as reference, falls from 294.4 ps
+  on the tree's estimate to 273.0 ps extracted at FF.
+- A flit from the peer slice that falls behind the current time (after
+  the peer's own reset, interface specification 6) reaches its wheel's
+  late check in the very edge in which the wheel's copy of the time
+  changes. A probe bench outside the repository, sending such flits 0 to
+  8 edges after the last idle rise, passed on the RTL and failed (a flit
+  kept and released at the wrong time) with one more register on the
+  tiles' time input, so that margin is 0 edges and nothing in the RTL or
+  the bench guards it. The same reading of the RTL found no other place
+  where the causes of commit 44f56e5's three mends recur.
 - Sustained throughput: 0.630 events per cycle against 4.0 (bench
   test=workload, 640 events in the slice, 100 steps). A step releases
   38.0 events in 60.4 cycles; 17 cycles pass from the time change to
@@ -169,11 +197,13 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   second threshold swap, which route every signal net of the top again
   after the first swap, made run 27 at commit 98cb8e5 and are reached with
   `FINAL_FROM_evf_top=5_4_swap`; the top's layout no longer uses them.
-- Turnaround (run 36): the tile builds to both views in 80 minutes on 4
-  threads and the crossbar in 135 minutes on 7 (route 65 minutes, ECO
-  round 52), side by side; the top's placement takes 3 minutes on 14
-  threads, its tree 12 minutes on 12, its route stage 89 minutes on 14,
-  and its ECO stage about 1 hour 35 minutes on 14.
+- Turnaround (runs 36 and 37): the tile builds to both views in 67 to 80
+  minutes on 4 threads and the crossbar in 135 to 148 minutes on 7 (route
+  65 to 73 minutes, ECO round 52 to 65), side by side; the top's placement
+  takes 3 minutes on 14 threads, its tree 12 to 14 minutes on 12, its
+  route stage 89 minutes on 14 (run 36d) or 109 minutes on 12 (run 37d,
+  with 6,000 more hold buffers), and its ECO stage about 1 hour 35
+  minutes on 14.
 
 ## Targets against measured results
 
