@@ -253,7 +253,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 
 | Target | What it does |
 |---|---|
-| `make ci` | The continuous-integration steps above (18 of 18 steps passing at commit 8e9a1c3 on a clean clone with an empty HOME, in 25 minutes 33 seconds; the aim is 20 minutes) |
+| `make ci` | The continuous-integration steps above (18 of 18 steps passing at commit b88f3bf on a clean clone with an empty HOME, in about 19 minutes; the aim is 20 minutes) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
