@@ -314,6 +314,101 @@ if {$resume} {
         return [dict size $buffered]
     }
 
+    # A long net inside the top that the global route detours breaks the
+    # slew limit, since its repeaters were placed on the estimate: in run
+    # 38 the repeater chains of repair_design between the south region, the
+    # west channel and the east channel went round the crossbar (net3401,
+    # 69 um apart, 366 um of wire) and reached 699 ps at SS. Each net whose
+    # global route puts it within 20% of the limit, with no partition pin,
+    # gets a buffer for its loads more than 10 um from the driver. The
+    # buffer goes to the centre of the net's global-routing cell that lies
+    # farthest from both the driver and those loads, outside the
+    # partitions, so that each half carries about half of the detour. A
+    # net whose cells all lie within 20 um of its ends is not split: six
+    # such nets by the store's SRAMs and the time-advance unit were split
+    # in a trial on run 38's tree, and the faster wires took the SRAMs'
+    # write-data hold to -12.8 ps on the global routes.
+    proc buffer_detoured_slew {} {
+        set slew_limit 320.0
+        set slew_margin 0.20
+        set reach 10.0
+        set detour 20.0
+        set_max_transition [expr {$slew_limit * (1.0 - $slew_margin)}] [current_design]
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators -verbose
+        set slew_text [sta::redirect_string_end]
+        set_max_transition $slew_limit [current_design]
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set partition_boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set seen [dict create]
+        set split 0
+        foreach {line name} [regexp -all -inline -line {^Pin (\S+)} $slew_text] {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+            if {$net eq "" || [dict exists $seen [get_full_name $net]]} continue
+            dict set seen [get_full_name $net] 1
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $driver] != 1 || $loads eq ""} continue
+            set db_driver [sta::sta_to_db_pin $driver]
+            if {$db_driver eq "NULL" || [[[$db_driver getInst] getMaster] isBlock]} continue
+            set db_net [$db_driver getNet]
+            if {[$db_net getSigType] eq "CLOCK"} continue
+            lassign [$db_driver getAvgXY] found dx dy
+            set far {}
+            set far_x 0.0
+            set far_y 0.0
+            set partition_load 0
+            foreach load $loads {
+                set db_load [sta::sta_to_db_pin $load]
+                if {$db_load eq "NULL"} continue
+                if {[[[$db_load getInst] getMaster] isBlock]} { set partition_load 1; break }
+                lassign [$db_load getAvgXY] found lx ly
+                if {abs($lx - $dx) + abs($ly - $dy) > $reach * $dbu} {
+                    lappend far $load
+                    set far_x [expr {$far_x + $lx}]
+                    set far_y [expr {$far_y + $ly}]
+                }
+            }
+            if {$partition_load || $far eq ""} continue
+            set far_x [expr {$far_x / [llength $far]}]
+            set far_y [expr {$far_y / [llength $far]}]
+            set best ""
+            set best_distance 0
+            foreach guide [$db_net getGuides] {
+                set box [$guide getBox]
+                set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+                set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+                set inside 0
+                foreach partition $partition_boxes {
+                    lassign $partition px1 py1 px2 py2
+                    if {$cx >= $px1 && $cx <= $px2 && $cy >= $py1 && $cy <= $py2} { set inside 1; break }
+                }
+                if {$inside} continue
+                set distance [expr {min(abs($cx - $dx) + abs($cy - $dy), abs($cx - $far_x) + abs($cy - $far_y))}]
+                if {$distance > $best_distance} {
+                    set best_distance $distance
+                    set best [list $cx $cy]
+                }
+            }
+            if {$best eq "" || $best_distance < $detour * $dbu} continue
+            lassign $best cx cy
+            insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $far \
+                -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] -buffer_name slew_split
+            puts [format "route: slew split of %s at (%.1f, %.1f) um, %.1f um from its ends" [get_full_name $net] \
+                [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [expr {double($best_distance) / $dbu}]]
+            incr split
+        }
+        puts "route: $split detoured nets inside the top split by a buffer"
+        return $split
+    }
+
     # ---------------------------------------------------------------------------
     # Timing on the global routes
     # ---------------------------------------------------------------------------
@@ -414,7 +509,8 @@ if {$resume} {
         puts "route: $isolated hold isolation buffers"
         repair_timing -hold -hold_margin 6 -max_buffer_percent 25
     }
-    if {[buffer_partition_slew] + $isolated > 0} {
+    set partition_slew [buffer_partition_slew]
+    if {$partition_slew + [buffer_detoured_slew] + $isolated > 0} {
         global_route -start_incremental -use_cugr
         detailed_placement
         set overflow [routed_overflow {
