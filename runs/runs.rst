@@ -126,6 +126,14 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 37e    eb26b43     evf_top   ECO         stopped    n/a          n/a      n/a       n/a    n/a         29_top_route_modes.rst
 37f    a5d5781     evf_top   global rt.  -48.8      -5,913       +16.3    1,001     n/a    n/a         29_top_route_modes.rst
 37g    5979cdc     evf_top   global rt.  +8.4       0            +14.8    1,001     n/a    n/a         29_top_route_modes.rst
+38a    29c434f     evf_top   global rt.  +8.4       0            +14.8    1,001     n/a    n/a         30_top_route_slew.rst
+38a    29c434f     evf_top   det. route  -52.4      -622.5       +4.0     1,001     6      n/a         30_top_route_slew.rst
+38b    29c434f     evf_top   ECO         failed     n/a          n/a      n/a       1      n/a         30_top_route_slew.rst
+38c    scratch     evf_top   det. route  +0.2       0            +7.3     1,001     6      n/a         30_top_route_slew.rst
+38d    scratch     evf_top   ECO         0.0        0            +7.2     n/a       1      n/a         30_top_route_slew.rst
+38e    scratch     evf_top   global rt.  +8.4       0            +14.8    964       n/a    n/a         30_top_route_slew.rst
+38f    scratch     evf_top   global rt.  +8.4       0            -12.8    1,001     n/a    n/a         30_top_route_slew.rst
+38g    c49b0ee     evf_top   global rt.  +8.4       0            +14.8    1,001     n/a    n/a         30_top_route_slew.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -378,3 +386,18 @@ from an empty build folder on the views of runs 36a and 36b, with run
 35b's figures (columns as run 35b's). Run 36e is the top's ECO stage with
 its reroute of every signal net; its DRC column is the router's markers
 after its 20th pass, on which the stage fails.
+
+Run 38a is the top's route stage of commit 29c434f on run 37c's tree,
+through its detailed route (20 passes); its first row is the stage's
+figures after its repair on the global routes, its second the extracted
+timing (setup at SS, hold the worse of both modes at FF) and the
+router's markers after the 20th pass. Run 38b is the top's ECO stage on
+that database, which rerouted every signal net and failed on the one
+marker left. Runs 38c and 38d are the swap stage's code run in scratch
+build folders on run 38a's database and on run 38b's failed one
+(extracted there), their timing the swap stage's own after its swaps and
+their DRC column the router's markers of the database. Runs 38e to 38g
+are scratch runs of the route stage to the start of its detailed route:
+38e without the M7 blockages over the crossbar, 38f and 38g with a buffer
+on each detoured net inside the top, 38g as committed in c49b0ee
+(runs/30_top_route_slew.rst).

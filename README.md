@@ -15,7 +15,7 @@ four copies of `evf_tile` (8 SRAMs each), one `evf_xbar` and the top `evf_top`
 
 ![Routed top, run 27: the four tiles and the crossbar as outlined macros under the top's wiring, the store SRAMs grey, the top's own cells green (LVT), blue (RVT) and red (SLVT)](doc/images/evf_top_route.png)
 
-![Top after its route stage on the mended RTL, run 37d (one marker left, not finished): the same colours, the partitions' areas white under the top's M7 wiring](doc/images/evf_top_route_37.png)
+![Top after its ECO stage on the mended RTL, run 38b (one marker left, not finished): the same colours, the partitions' areas white under the top's M7 wiring](doc/images/evf_top_eco_38.png)
 
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review findings in doc/design_review.rst and the
@@ -41,18 +41,18 @@ current RTL.
 - Top: the last finished top layout is run 27 (commit 98cb8e5), on the RTL
   before the mends; it does not hold them, and sign-off fails it on slew
   (2 pins) and on the "tool:" IR row. No top layout on the mended RTL has
-  finished. The latest, run 37d (route stage of commit eb26b43), meets
-  hold on its extracted wires (+6.6 ps at FF in functional mode, +5.7 ps
-  in shift mode) but misses setup by 128.5 ps at SS, because its
-  shift-mode hold repair guarded setup at shift mode's 10 ns period, and
-  it ends one M7 spacing marker from clean at the spot of runs 35b, 36d
-  and 36e (`spill_data[108]` beside the VDD stack of tile 1's lone M9
-  strap). Commits a5d5781 and 5979cdc guard functional setup in that
-  repair, repair setup in functional mode before and after the hold
-  repair, and block M7 along each strap's stacks over the partitions;
-  that route stage reached setup +8.4 ps and hold +14.8 ps on its global
-  routes (run 37g, against -5.8 ps and +4.0 ps in run 36d) but has not
-  been through a detailed route (runs/29_top_route_modes.rst).
+  finished. The nearest is run 38b (commit 29c434f's flow): its route
+  stage (run 38a) left 6 markers and setup -52.4 ps at SS, and its ECO
+  stage repaired hold (+5.1 ps with the partitions' 16 ps) and rerouted
+  every signal net to one M3 spacing marker between a lane station's net
+  and the VSS stack at (147.18, 39.96) um in the west channel, so the
+  stage failed and the swap, final and sign-off stages did not run.
+  Threshold swaps close its setup in a scratch copy (0.0 ps, run 38d),
+  but 27 pins stay over the 320 ps slew limit at SS, on repeater chains
+  whose global routes go round the crossbar. Commit c49b0ee splits such
+  nets on the global routes (0 slew violations there, setup +8.4 ps,
+  hold +14.8 ps, run 38g); it has not been through a detailed route
+  (runs/30_top_route_slew.rst).
 - Sustained throughput is 0.630 events per cycle against the required 4.0,
   a miss listed in signoff/pending and set by the time-advance scheme
   (specification, section 14).
@@ -61,7 +61,7 @@ The figures below name the run that made them; runs/runs.rst lists each
 run with the commit of its flow, and the run records in runs/ tell how
 each was reached. The pictures above are the placed tile of run 3a
 (`make picture`), the routed top of run 27, on the RTL before the
-mends, and the top after run 37d's route stage (scripts/layout_picture.py
+mends, and the top after run 38b's ECO stage (scripts/layout_picture.py
 on each run's DEF).
 
 | Item | State |
@@ -78,32 +78,40 @@ on each run's DEF).
 | Own checks: flat timing, clock report, scan flush, physical checks, spread IR drop | Written, each failing on its bad cases (`make test-checks`, in CI). Last run on run 27's slice (RTL before the mends): flat setup +0.4 ps and hold +4.1 ps at FF, flat skew 114.9 ps at SS against 100 (fail), spread IR 0.85% / 0.71%, physical checks pass at the top, scan flush passes all 25 chains. Not yet run on the mended RTL's top |
 | Tile to GDS and sign-off | SIGNOFF PASS (run 30a: setup +35.7 ps, hold +4.9 ps; the same in runs 36a and 37a from an empty build folder) |
 | Crossbar to GDS and sign-off | SIGNOFF PASS (run 30b: setup +0.9 ps, hold +5.1 ps, one ECO round; the same in runs 36b and 37b) |
-| Top to GDS and sign-off | On the mended RTL: not finished (Open items); run 37d's route stage ends one marker from clean, setup -128.5 ps at SS, hold +5.7 ps at FF, extracted. Run 27, on the RTL before the mends: SIGNOFF FAIL on electrical (2 slew pins, 0.330 and 0.321 ns) and IR (a "tool:" row); timing, routing, clocks, DRC and LVS pass |
+| Top to GDS and sign-off | On the mended RTL: not finished (Open items); run 38b's ECO stage ends one marker from clean, with hold repaired and 27 slew violations at SS; its setup (-52.2 ps extracted) closes by swaps in a scratch copy (run 38d). Run 27, on the RTL before the mends: SIGNOFF FAIL on electrical (2 slew pins, 0.330 and 0.321 ns) and IR (a "tool:" row); timing, routing, clocks, DRC and LVS pass |
 
 ### Open items
 
 Each miss of a sign-off check stands in signoff/pending with its figure.
 
-- The top on the mended RTL has no finished layout (runs 35b to 37e;
-  runs/29_top_route_modes.rst). Run 37d's route stage met hold on its
-  extraction and ended with one M7 marker where its global route sent
-  `spill_data[108]` down the cell column of tile 1's lone VDD strap, and
-  its shift-mode hold repair cost 128.5 ps of functional setup. The ECO
-  stage on it still found 447 hold buffers to add with the partitions'
-  16 ps, mostly on evaluator inputs into tile 0, and was stopped as its
-  reroute of every signal net began. The route stage of commit 5979cdc
-  (setup guarded in shift mode and repaired in functional mode before and
-  after the hold repair, M7 blocked along the strap columns) has not been
-  through a detailed route; after it come the ECO, swap and final stages,
-  the top's sign-off, flat timing in both modes at SS and FF with
-  extracted parasitics across both levels, the clock report and the own
-  checks. From the top's tree that is about 5 hours on this machine, and a
-  clean build to the top's sign-off does not fit in one session
-  (partitions 2 hours 28 minutes side by side, runs 37a and 37b).
+- The top on the mended RTL has no finished layout (runs 35b to 38b;
+  runs/29_top_route_modes.rst, runs/30_top_route_slew.rst). Run 38a's
+  route stage (commit 29c434f) ended with 6 markers in the west channel
+  and no M7 marker; the ECO stage then added 458 hold buffers and
+  rerouted every signal net to one M3 marker against the channel's last
+  VSS stack column at (147.18, 39.96) um, which its stack removal rightly
+  keeps, and failed. Every marker of runs 38a and 38b lies in the west
+  channel between y 37 and 46 um.
+- Slew at the top: run 38b's wires hold 27 pins over 320 ps at SS (up to
+  699 ps), nearly all on repeater chains of the placement's repair_design
+  whose global routes go round the crossbar (`net3401`: 69 um apart,
+  366 um of wire). The M7 blockages along the strap columns lengthened
+  them (66 um in run 37d), but leaving out the eight over the crossbar
+  did not cure the slew (run 38e, 28 violations on the global routes).
+  Commit c49b0ee's route stage splits 38 such nets by a buffer and reads
+  no slew violation on its global routes (run 38g); its detailed route,
+  the ECO, swap and final stages, the top's sign-off, flat timing, the
+  clock report and the own checks have not run. From the top's tree that
+  is about 5.5 hours on this machine (route stage 2 hours 21 minutes, ECO
+  1 hour 32 minutes in run 38), more than fits in one session with room
+  to spare.
 - Hold on evaluator inputs into the partitions loses up to about 29 ps
-  between the top's global routes and its extraction (run 37), more than
-  the route stage's 19 ps margin, so the ECO stage still routes every
-  signal net a second time. The cause was not traced; the clock's mean
+  between the top's global routes and its extraction (runs 37 and 38:
+  the route stage repairs hold on the global routes to a 19 ps margin
+  with the partitions' 16 ps, and run 38b's ECO stage read -12.1 ps in
+  shift mode extracted with them), more than that margin,
+  so the ECO stage still adds hold buffers (458 in run 38b) and routes
+  every signal net a second time. The cause was not traced; the clock's mean
   arrival, which the ports' budgets take as reference, falls from 294.4 ps
   on the tree's estimate to 273.0 ps extracted at FF.
 - A flit from the peer slice that falls behind the current time (after
