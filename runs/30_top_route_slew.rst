@@ -150,7 +150,43 @@ time-advance unit, and the faster wires took the SRAMs' write-data hold
 leaves nets whose cells all lie within 20 um of their ends alone. Run
 38g's route has not been through a detailed route.
 
-5. Where this leaves the top
+5. The hold lost between the global routes and the extraction
+==============================================================
+
+Run 38h (scratch, 8 threads) loaded run 38a's database on its global
+routes (``5_route_global.odb``, the netlist that the detailed route
+kept), routed it globally again with the stage's own settings (overflow
+1,034 on the grid), and timed the evaluator input that leads the ECO's
+shift-mode hold repair, ``ev1_in_data[39]`` into tile 0, at FF in shift
+mode with the partitions' 16 ps; then it read run 38a's SPEF into the
+same session and timed it again:
+
+.. code-block:: text
+
+                                              global routes   extracted
+   port reference (mean register arrival)     266.9 ps        249.4 ps
+   data at u_tile0/ev1_in_data[39]            305.5 ps        286.1 ps
+   u_tile0/clk                                127.5 ps        142.0 ps
+     of it, clock_u_tile0_delay_11746         22.0 ps         37.5 ps
+   required (24 ps uncertainty, 129.0 ps hold of the tile's view)
+                                              280.4 ps        295.0 ps
+   slack                                      +25.0 ps        -9.0 ps
+
+Of the 34 ps, 17.5 ps is the port reference: the top's register tree
+reads faster extracted (``clkbuf_regs_0_clk`` 37.7 to 31.2 ps), and the
+ports' budgets take their reference from it. The other 14.5 ps is tile
+0's clock pin arriving later, nearly all in the buffer
+``clock_u_tile0_delay_11746``, whose input net ``clock_trunk_2_1_out``
+runs 76 um up the west channel on M5 without a non-default rule. Its
+extracted capacitance is 18.1 fF, 13.7 fF of it coupling to its
+neighbours in the channel, against about 13 fF of M5 at the stage's
+per-layer estimate (0.172 fF/um). 152 of the top's 1,214 clock nets,
+the tree's own roots among them, carry the tree's non-default rule; the
+trunk that the top's tree stage builds to the partitions does not.
+Not tried: that rule on the trunk's nets, or a margin on the partitions'
+inputs that follows the trunk's coupling.
+
+6. Where this leaves the top
 ============================
 
 - Run 38b is the nearest the top has come to a finished layout on the

@@ -399,5 +399,6 @@ build folders on run 38a's database and on run 38b's failed one
 their DRC column the router's markers of the database. Runs 38e to 38g
 are scratch runs of the route stage to the start of its detailed route:
 38e without the M7 blockages over the crossbar, 38f and 38g with a buffer
-on each detoured net inside the top, 38g as committed in c49b0ee
-(runs/30_top_route_slew.rst).
+on each detoured net inside the top, 38g as committed in c49b0ee. Run
+38h is a scratch timing session that traced one hold path from run 38a's
+global routes to its extraction (runs/30_top_route_slew.rst).

@@ -111,9 +111,15 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   with the partitions' 16 ps, and run 38b's ECO stage read -12.1 ps in
   shift mode extracted with them), more than that margin,
   so the ECO stage still adds hold buffers (458 in run 38b) and routes
-  every signal net a second time. The cause was not traced; the clock's mean
-  arrival, which the ports' budgets take as reference, falls from 294.4 ps
-  on the tree's estimate to 273.0 ps extracted at FF.
+  every signal net a second time. Traced on one path (run 38h,
+  `ev1_in_data[39]` into tile 0 at FF in shift mode, +25.0 ps on the
+  global routes, -9.0 ps extracted): 17.5 ps is the ports' reference,
+  since the top's register tree reads faster extracted, and 14.5 ps is
+  tile 0's clock pin arriving later, through the trunk net
+  `clock_trunk_2_1_out`, 76 um of M5 up the west channel with no
+  non-default rule and 13.7 fF of its 18.1 fF coupling to its
+  neighbours. Neither a rule on the trunk nor a margin that follows it
+  has been tried.
 - A flit from the peer slice that falls behind the current time (after
   the peer's own reset, interface specification 6) reaches its wheel's
   late check in the very edge in which the wheel's copy of the time
