@@ -8,7 +8,7 @@ runs/29_top_route_modes.rst). This run takes that stage (commit 29c434f,
 whose change from 5979cdc is a comment) through its detailed route and
 the top's ECO stage, on the same machine (15 cores, 47 GB), from run
 37c's placement and tree, with the partitions' views of runs 37a and 37b.
-RTL of commit 44f56e5. Runs 38c to 38g are scratch sessions outside the
+RTL of commit 44f56e5. Runs 38c to 38h are scratch sessions outside the
 flow's build folder, on the databases of runs 38a and 38b.
 
 1. The route stage (run 38a)
@@ -186,7 +186,29 @@ trunk that the top's tree stage builds to the partitions does not.
 Not tried: that rule on the trunk's nets, or a margin on the partitions'
 inputs that follows the trunk's coupling.
 
-6. Where this leaves the top
+6. The route stage of commit c49b0ee (run 39a, stopped)
+=======================================================
+
+``make route-evf_top THREADS=14`` on run 37c's tree, started beside the
+write-up of this record and a local CI run (8 threads). Its global route
+and repairs gave run 38g's figures (38 nets split, 0 slew violations,
+setup +8.4 ps, hold +14.8 ps, overflow 1,001), and it kept its global
+routes (``5_route_global.odb`` with the stage's input stamp) in the build
+folder. Its detailed route converged more slowly than run 38a's:
+
+.. code-block:: text
+
+   pass     0       1      2      3      4      5    6
+   39a      21,295  6,314  5,027  1,344  1,109  969  933
+   38a      20,428  5,038  4,220  1,018  507    373  313
+
+After its seventh pass 913 of the 933 markers lay in the west channel
+(630 in the 10 um bin at x 140 to 150 um, y 40 to 50 um), though only 5
+of the 38 split buffers stand there. Not traced: whether the split nets'
+new global routes now pass through the channel that their detours had
+avoided. The end of the session stopped the run.
+
+7. Where this leaves the top
 ============================
 
 - Run 38b is the nearest the top has come to a finished layout on the
@@ -195,8 +217,10 @@ inputs that follows the trunk's coupling.
   in a scratch copy (run 38d), and 27 slew violations at SS, which
   sign-off's electrical check would fail.
 - The route stage of commit c49b0ee splits the detoured nets and reads no
-  slew violation on its global routes (run 38g). Its detailed route and
-  everything after it have not run. From the top's tree that is about
+  slew violation on its global routes (run 38g), but its detailed route
+  stood at 933 markers after seven passes against run 38a's 313 (run
+  39a, stopped); the split may cost the west channel what it saves in
+  slew. Its detailed route and everything after it have not finished. From the top's tree that is about
   2 hours 20 minutes of route stage, 1 hour 30 minutes of ECO (a reroute
   of every signal net, as long as the ECO finds hold to repair or the
   route leaves a marker) and about 1 hour 30 minutes of swap, final and

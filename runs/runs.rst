@@ -134,6 +134,7 @@ Run    Commit      Level     Stage       WNS (ps)   TNS (ps)     Hold     Overfl
 38e    scratch     evf_top   global rt.  +8.4       0            +14.8    964       n/a    n/a         30_top_route_slew.rst
 38f    scratch     evf_top   global rt.  +8.4       0            -12.8    1,001     n/a    n/a         30_top_route_slew.rst
 38g    c49b0ee     evf_top   global rt.  +8.4       0            +14.8    1,001     n/a    n/a         30_top_route_slew.rst
+39a    c49b0ee     evf_top   det. route  not done   n/a          n/a      1,001     933    n/a         30_top_route_slew.rst
 =====  ==========  ========  ==========  =========  ===========  =======  ========  =====  ==========  =========================
 
 The top's area counts the four tiles and the crossbar as macros. Runs 1a and 1b
@@ -401,4 +402,7 @@ are scratch runs of the route stage to the start of its detailed route:
 38e without the M7 blockages over the crossbar, 38f and 38g with a buffer
 on each detoured net inside the top, 38g as committed in c49b0ee. Run
 38h is a scratch timing session that traced one hold path from run 38a's
-global routes to its extraction (runs/30_top_route_slew.rst).
+global routes to its extraction. Run 39a is the route stage of commit
+c49b0ee on run 37c's tree, stopped by the end of the session after the
+seventh pass of its detailed route; its DRC column is the router's
+markers after that pass (runs/30_top_route_slew.rst).

@@ -51,8 +51,9 @@ current RTL.
   but 27 pins stay over the 320 ps slew limit at SS, on repeater chains
   whose global routes go round the crossbar. Commit c49b0ee splits such
   nets on the global routes (0 slew violations there, setup +8.4 ps,
-  hold +14.8 ps, run 38g); it has not been through a detailed route
-  (runs/30_top_route_slew.rst).
+  hold +14.8 ps, run 38g); its detailed route converged more slowly than
+  run 38a's and was stopped after seven passes (run 39a;
+  runs/30_top_route_slew.rst).
 - Sustained throughput is 0.630 events per cycle against the required 4.0,
   a miss listed in signoff/pending and set by the time-advance scheme
   (specification, section 14).
@@ -99,9 +100,12 @@ Each miss of a sign-off check stands in signoff/pending with its figure.
   them (66 um in run 37d), but leaving out the eight over the crossbar
   did not cure the slew (run 38e, 28 violations on the global routes).
   Commit c49b0ee's route stage splits 38 such nets by a buffer and reads
-  no slew violation on its global routes (run 38g); its detailed route,
-  the ECO, swap and final stages, the top's sign-off, flat timing, the
-  clock report and the own checks have not run. From the top's tree that
+  no slew violation on its global routes (run 38g), but its detailed
+  route stood at 933 markers after seven passes, 913 in the west channel,
+  against run 38a's 313 (run 39a, stopped by the end of the session), so
+  the split may cost the channel what it saves in slew. That detailed
+  route, the ECO, swap and final stages, the top's sign-off, flat timing,
+  the clock report and the own checks have not run. From the top's tree that
   is about 5.5 hours on this machine (route stage 2 hours 21 minutes, ECO
   1 hour 32 minutes in run 38), more than fits in one session with room
   to spare.
@@ -267,7 +271,7 @@ with the floorplan check, the synthesis of the crossbar and the top, and
 
 | Target | What it does |
 |---|---|
-| `make ci` | The continuous-integration steps above (18 of 18 steps passing at commit b88f3bf on a clean clone with an empty HOME, in about 19 minutes; the aim is 20 minutes) |
+| `make ci` | The continuous-integration steps above (18 of 18 steps passing at commit 9fb0487 on a clean clone with an empty HOME, in about 29 minutes beside a 14-thread route run (19 minutes alone at b88f3bf); the aim is 20 minutes) |
 | `make lint` | Verilator lint of the whole RTL |
 | `make model` | The Murphi models of the protocols and their planted faults (rumur, outside CI) |
 | `make xcheck` | Four-state Icarus run after reset, and its planted fault |
